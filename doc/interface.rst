@@ -145,9 +145,10 @@ PFC change of a counter update at edge E    E + 2      at the pfc_xoff pins
 pool counters seen by a decision at D       D - 6      through the spine
 ==========================================  =========  =======================
 
-A descriptor that waits in the skid buffer behind a rule-table access
-reaches the enqueue outputs later. Its decision is always made two edges
-before its enqueue output appears.
+These latencies are fixed. A rule-table command delays no descriptor,
+because it uses a slot that its lane leaves empty (section 4.3), so the
+decision of a descriptor is always made two edges before its enqueue
+output appears.
 
 3.3 Reset
 ---------
@@ -175,7 +176,9 @@ Core reset (``rst_n`` low, ``axi_rst_n`` high):
 * The AXI4-Lite slave keeps running. Every access made while the core is
   in reset completes with SLVERR, and a read returns 0. An access already
   issued to the register bus when the registered core reset asserts
-  completes at once with SLVERR.
+  completes at once with SLVERR. An access whose address transfers within
+  four ``axi_clk`` cycles after ``rst_n`` returns high may still complete
+  with SLVERR, and every later one completes normally.
 * Software may set a partition's enable bit only after the queue manager
   has returned or discarded every handle issued before the reset. Until
   then the old packets still occupy the buffer, but the counters no longer
@@ -347,9 +350,13 @@ Bits   Field       Use
 =====  ==========  ===========================================================
 
 A rule-table command takes the lane's SRAM port for one cycle. The lane
-holds one descriptor back in its skid buffer for that cycle, which costs
-one transfer slot at the lane's ready. A lookup after the write's SRAM
-cycle sees the new word, and a lookup before it sees the old one.
+holds its ready low for one cycle, and the command uses the SRAM cycle of
+the slot so freed, so each command costs one transfer slot at the lane's
+ready. For a command that reaches the partition at edge q, ready is low
+after edge q+3, the SRAM access is made at edge q+7 and the response
+follows after edge q+8. A lookup whose SRAM read comes after the
+command's SRAM cycle sees the new word, and one before it sees the old
+word.
 
 5. Admission
 ============
@@ -434,9 +441,11 @@ above 262,143 is set to 262,143 and sets the overflow bit, in ERROR.
 
 A decision at edge D uses pool counters from edge D-6, so decisions at six
 edges (D-5 to D) by all eight lanes can be made without seeing each
-other's charges. A pool total can therefore exceed its size by at most
-8 x 6 x 255 = 12,240 cells, and pool sizes and headroom are programmed
-with that margin. The free space is clamped at 0, so a total above the
+other's charges. Admissions against the dynamic limit can therefore take
+a pool total beyond its size by at most 8 x 6 x 255 = 12,240 cells. Cells
+admitted under a minimum guarantee or into headroom come on top of that
+bound, so pool sizes, minimums and headroom are programmed with that
+margin. The free space is clamped at 0, so a total above the
 size, or a size lowered below the total, closes the dynamic limits but
 never wraps.
 

@@ -1,0 +1,240 @@
+.. ==========================================================================
+.. design_review.rst
+.. Failing cases found in the plan and their fixes
+.. ==========================================================================
+
+============================
+Anther-MMU Design Review
+============================
+
+The plan of Anther-MMU was worked through with concrete cases before any
+design work: area and pin counts against the floorplan, timing budgets
+across the boundary and the corners, the clock and power plans, and the
+block's own hazards. Every fault below was shown by a failing case, and
+the plan was fixed. Each row names the test or run that covers it. Status gives whether that test has run and what it
+gave.
+
+1. Plan
+=======
+
+The faults found in the plan are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - A pool of 10,000 cells has 1,000 free, and all eight lanes send
+       255-cell packets on one tag in every cycle. Six decisions see the
+       same stale 1,000 cells and admit 48 packets (12,240 cells). Size
+       minus total then wraps to about one million in 20 bits and opens
+       every dynamic limit. Lowering a pool size below its use wraps the
+       same way.
+     - high
+     - Free space clamped at 0. Every counter saturates at 0 and at full
+       scale and sets an error bit. The overshoot bound of 8 x 6 x 255 =
+       12,240 cells is stated (Anther-MMU Specification, section 3.6).
+     - ``+test=overshoot``: eight lanes on one pool near its size, and a
+       pool size lowered below its use
+     - not run yet
+   * - 2
+     - A group has minimum 100, XOFF 2,000, headroom 800 and alpha 1/2,
+       and its pool has 1,000 free. The shared limit is 500 while the
+       group holds 600, so its lossless packets are dropped below XOFF
+       and PFC never asserts. Admitting up to XOFF plus headroom instead
+       lets 32 groups overdraw the pool.
+     - high
+     - XOFF is the group's dynamic limit, XON a programmed offset below
+       it, and a lossless packet above XOFF is admitted into headroom
+       only.
+     - ``+test=pfc``: a pool filled from other ports, PFC asserted before
+       any lossless drop
+     - not run yet
+   * - 3
+     - With L = 4 and the bounce flag set for every tag, lossy tag 6
+       arrives. Saturation gives tag 3 (or tag 7 wraps to 0), so a lossy
+       packet takes a lossless pool and priority.
+     - medium
+     - Only a lossless tag is rewritten. A lossy tag keeps its tag and the
+       lossy pool and takes the entry's priority.
+     - ``+test=boundary``: bounce flag on tags 4 to 7
+     - not run yet
+   * - 4
+     - ``fakeram_256x128`` has no write mask. Writing one 8-bit entry
+       stores all 128 bits and clears the other 15 entries of the word,
+       and a read-modify-write needs two port cycles while ready drops
+       for one.
+     - medium
+     - Whole 128-bit words through four 32-bit staging registers, one
+       port cycle, ready low for one cycle.
+     - ``+test=rule_access``: words written and read during full
+       traffic, every lookup checked
+     - not run yet
+   * - 5
+     - A handle admitted with length 200 is released twice. The entry is
+       not cleared, since the admission owns the only write port, so both
+       counters lose 200 cells of live packets.
+     - high
+     - None in hardware. Detection needs a valid flop for each handle
+       (4,096 in a partition, about a sixth of its size) against a fault
+       of the queue manager. The specification requires every handle to
+       be released exactly once, and states that a repeated release is
+       not detected while an empty entry and a counter underflow are
+       detected and counted.
+     - ``+test=release``: release of an empty entry, underflow
+       saturation. ``+test=core_reset``: release of a handle from before
+       the reset
+     - not run yet
+   * - 6
+     - Traffic runs with groups above XOFF and the AXI4-Lite bus active,
+       and ``rst_n`` pulses. Thresholds return to their reset values,
+       every PFC bit drops, and 128 cycles later ingress reopens against
+       the reset thresholds, long before software restores them.
+     - high
+     - An enable bit for each partition resets to 0. Until software sets
+       it, ingress ready stays low and PFC is asserted on every lossless
+       priority.
+     - ``+test=core_reset``: core reset alone in mid-traffic, with an
+       access in the first cycle after it
+     - not run yet
+   * - 7
+     - A rule read is issued on the register bus and ``rst_n`` falls. The
+       partition drops the request, ``s_axi_rvalid`` never rises and the
+       management processor hangs.
+     - high
+     - An access already issued when the registered core reset asserts
+       completes at once with SLVERR, and a response without the tag of
+       the access being waited on is discarded.
+     - ``+test=core_reset``: ``rst_n`` asserted during an outstanding
+       read and an outstanding write
+     - not run yet
+   * - 8
+     - Every macro pin is on the macro's west edge, so macros stack only
+       north to south. The ten macros need 436.8 um, two columns of a 160
+       um outline hold 320 um, and a rule SRAM (84 um) is taller than its
+       lane's half.
+     - high
+     - Three macro columns, each with a channel of at least 10 um, about
+       72 um of the width. The outline is derived from the first
+       synthesis with the channels counted (Anther-MMU Specification,
+       sections 5.2 and 5.3).
+     - floorplan check in CI (``scripts/check_floorplan.tcl``)
+     - not run yet
+   * - 9
+     - The counter loop as first drawn puts a five-operand forward, an
+       18-bit carry, a compare carry, the decision, the update adder and
+       saturation in series, about 1.5 ns in LVT at SS against about 815
+       ps available.
+     - high
+     - Margins and the updates for each pair of admit bits are
+       precomputed in the stage before. The loop compares a small forward
+       delta with the margins and selects.
+     - placed timing at SS, within 5% of the period, then sign-off timing
+     - not run yet
+   * - 10
+     - A tuned ASAP7 tree of the partition's size has about 250 to 300 ps
+       of insertion at SS. Top registers balanced to a budget of 200 ps
+       launch 50 to 100 ps early into nearby partition inputs and miss
+       hold by up to about 25 ps at FF.
+     - medium
+     - Budget of 300 ps. The top is balanced at each corner to the routed
+       partition's timing views, written one corner per session.
+     - flat timing across both levels at SS and FF
+     - not run yet
+   * - 11
+     - ``axi_clk`` drives a few hundred flops, about 100 ps of insertion,
+       while the top's ``clk`` registers sit near 300 ps. Aligned-edge
+       paths from the AXI4-Lite slave to the register bus miss hold by
+       about 120 ps at SS.
+     - medium
+     - The ``axi_clk`` tree gets the same insertion target as the top's
+       ``clk`` registers, and the skew between the trees is reported at
+       SS and FF.
+     - flat timing across both levels at SS and FF, in both modes
+     - not run yet
+
+2. Admission and record rules
+=============================
+
+The admission and record rules were worked through again with cases once
+the plan was fixed. The faults found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 12
+     - A lossless group has minimum 0, alpha 1/4 and headroom 400, and
+       its pool has 4,000 free, so XOFF is 1,000 and the ceiling 1,400.
+       The group passes 1,000 and asserts PFC. Before the pause acts,
+       other ports take 2,000 cells, XOFF falls to 500 and the ceiling to
+       900, and packets in flight are dropped with almost none of the
+       headroom used.
+     - high
+     - When the PFC state rises, the count plus the headroom is latched
+       as the group's ceiling. While PFC is set, a lossless packet is
+       admitted up to that ceiling whatever the free space does
+       (Anther-MMU Interface, sections 5.3 and 5.4).
+     - ``+test=pfc``
+     - not run yet
+   * - 13
+     - Pools 0 and 1 hold 20,000 cells each, alpha is 1/2, and four ports
+       send tag 0 that all bounce into pool 1. A limit from pool 0 stays
+       at 10,000, so 40,000 cells enter pool 1 with no PFC and no drop.
+       A limit from the rewritten tag's pool gives one group two XOFF
+       levels.
+     - high
+     - One limit for each lossless group, from the smaller free space of
+       the pools that its tag can charge (its own and the next,
+       saturating), used for admission and PFC alike (Anther-MMU
+       Interface, section 5.2).
+     - ``+test=pfc``
+     - not run yet
+   * - 14
+     - A handle is admitted and released, and is then reused by a
+       descriptor that is dropped. The drop writes no entry, so the
+       release of the dropped handle reads the older entry and subtracts
+       its charges a second time.
+     - high
+     - Every dropped descriptor writes its entry with length 0 in its
+       otherwise unused write slot, and the release of a dropped handle
+       changes no counter (Anther-MMU Interface, section 6).
+     - ``+test=release``
+     - not run yet
+   * - 15
+     - A core reset alone clears the counters while the queue manager
+       still holds the old packets in the buffer. Once enabled, the block
+       admits a full pool on top of them.
+     - high
+     - None in hardware, because the block cannot know the buffer's
+       occupancy. Software sets the enable bits only after the queue
+       manager has returned or discarded every handle from before the
+       reset (Anther-MMU Interface, section 3.3).
+     - ``+test=core_reset``: core reset with a loaded buffer model
+     - not run yet
+   * - 16
+     - A group has minimum 32, alpha 1/8 and XON offset 96, and the free
+       space is held at 256. XOFF is 64 and XON -32, so the count never
+       reaches XON and the empty group stays paused.
+     - medium
+     - XON is the larger of the minimum and XOFF minus the offset, with a
+       signed subtraction, and PFC clears when the count is at or below
+       XON (Anther-MMU Interface, sections 5.2 and 5.4).
+     - ``+test=pfc``
+     - not run yet
+
+A later change to the architecture, such as the spine repeater register
+held in reserve (Anther-MMU Specification, section 2.2), is worked
+through the same way before it is made.

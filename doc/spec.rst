@@ -1,0 +1,731 @@
+.. ==========================================================================
+.. spec.rst
+.. Design, floorplan and clocking of the block
+.. ==========================================================================
+
+==========================
+Anther-MMU Specification
+==========================
+
+Anther-MMU admits packet descriptors into the shared buffer of one 32-port
+pipe and keeps the buffer accounts that drive priority flow control (PFC).
+The chip holds four blocks, one for each pipe. Ports, registers and the
+exact admission rules are those of the Anther-MMU Interface. ``L`` stands
+for ``LOSSLESS_TAGS`` and ``G`` for ``L + 1``.
+
+Figures marked *planned* are estimates made before the first synthesis.
+Each is replaced by the measured figure, with the name of the run that
+gave it, once that run exists.
+
+1. Design
+=========
+
+1.1 Block and partitions
+------------------------
+
+The block is built as one top level, ``anther_mmu``, and four instances of
+one hardened partition, ``anther_partition``, in ASAP7 at 1.0 GHz. The top
+level is called the spine. It holds the port registers, the AXI4-Lite
+slave, the per-partition register bus, the pool totals and the PFC output
+registers. Each partition serves eight 100G ingress ports through two
+lanes and holds the rule tables, the admission logic, the counters and the
+accounting records of those ports.
+
+The levels are listed in the following table.
+
+==================  ==============================  =======================  ===============
+Level               Instances                       Macros                   Cells (planned)
+==================  ==============================  =======================  ===============
+anther_partition    u_part_nw, u_part_ne,           2 x fakeram_256x128,     24,000 each
+                    u_part_sw, u_part_se            8 x fakeregfile_128x64
+anther_mmu          one                             none of its own          14,000
+block               all five                        40                       110,000
+==================  ==============================  =======================  ===============
+
+Each lane has one ``fakeram_256x128`` for its rule table and four
+``fakeregfile_128x64`` for its 2,048 record entries (four 16-bit entries
+to a 64-bit word, written with the bit mask).
+
+1.2 Lanes and throughput
+------------------------
+
+A lane accepts one descriptor and one release in every cycle. A partition
+therefore sustains two admissions and two releases per cycle, and the
+block eight of each. A lane serves four 100G ports. At the smallest
+Ethernet frame (64 bytes plus 20 bytes of preamble and gap) a port
+carries 148.8 million packets per second, so a lane needs 595 million
+descriptors per second against the 1,000 million that it accepts.
+
+The workload run (``+test=workload``) measures both rates for each
+partition over its measured window and reports the lowest of the four.
+Both must be 2.0 per cycle. The rates hold while no rule-table command
+is made, because each command costs its lane one transfer slot.
+
+``LOSSLESS_TAGS`` changes the number of counters, not the rate (section
+7.2).
+
+2. Descriptor path
+==================
+
+2.1 Pipeline
+------------
+
+The descriptor path has eight register stages. Edge ``a`` is the edge at
+which the north port register captures a descriptor, and ``D = a + 5`` is
+the decision edge.
+
+The stages are listed in the following table.
+
+=======  ==========  ==================================================================
+Edge     Level       Register stage
+=======  ==========  ==================================================================
+a        top         north port register
+a+1      partition   input register, drives the rule SRAM address
+a+2      partition   rule SRAM captures the address
+a+3      partition   rule entry selected from the 128-bit word and registered
+a+4      partition   tag rewrite, group and pool index, counter select, margins
+a+5      partition   decision and counter update (edge D)
+a+6      partition   enqueue register drives the partition pins, record write issued
+a+7      top         south port register
+=======  ==========  ==================================================================
+
+The lane has no stall point, because the enqueue output has no ready and
+the record write port is free in every admission slot. A rule-table
+command therefore needs no skid buffer. The lane lowers its ready for one
+cycle, and the slot so emptied reaches the rule SRAM four edges later,
+where the command uses it. The input register is the only buffer, and
+every descriptor keeps the latency of the table below.
+
+The record SRAM writes the entry at a+7, one edge after the write is
+issued. A release of the handle can transfer at the south pins from a+8
+and reads the record at r+2 >= a+10, so it always finds the new entry.
+
+2.2 Latency ledger
+------------------
+
+The architecture allows at most 10 cycles from north pin to south pin for
+every partition. A descriptor presented in the cycle before edge a is
+driven on the south pins in the cycle after edge a+7, eight cycles later.
+
+The ledger is given in the following table.
+
+=================================================  ======
+Item                                               Cycles
+=================================================  ======
+north port register (top)                          1
+input register to enqueue register (partition)     6
+south port register (top)                          1
+**used**                                           **8**
+spine repeater register, kept in reserve           1
+margin                                             1
+**limit**                                          **10**
+=================================================  ======
+
+The longest leg runs from the north port register to lane 1 of a south
+partition, about 330 um (section 5.5). If placed timing shows that the
+spine's wires cannot cross it in one cycle, one repeater register is
+added between the north port register and the input of all four
+partitions, so every lane keeps the same latency and a decision stays two
+edges before its enqueue output. That register also lengthens the ready
+loop by one cycle, so it changes the handshake rule at the partition's
+pins and the latencies of the Anther-MMU Interface (sections 1.2 and
+3.2). It is therefore added only as a change of the interface, worked
+through with failing cases like every other change of the architecture.
+Repeaters inserted for least delay cost a large share of the wire's power
+(Low-Power and High-Speed VLSIs: Cooperation between Levels, section 4), so
+the long buses run on M7 and their repeaters are sized to meet the cycle,
+not to minimize delay.
+
+2.3 Release path
+----------------
+
+A release reaches the counters five edges after the south port register
+captures it. Edge ``r`` is the edge of that capture.
+
+The stages are listed in the following table.
+
+=======  ==========  ==================================================================
+Edge     Level       Register stage
+=======  ==========  ==================================================================
+r        top         south port register
+r+1      partition   release input register, drives the record read address
+r+2      partition   record SRAM captures the address
+r+3      partition   16-bit entry selected from the 64-bit word and registered
+r+4      partition   entry registered in the admission stage, counter select
+r+5      partition   release applied to the counters together with the charges
+=======  ==========  ==================================================================
+
+2.4 Counter loop
+----------------
+
+Two charges and two releases can reach one pool counter in one cycle, and
+each group counter sees one of each. A straight add, compare and update
+of these takes about 1.5 ns at SS, against the cycle of 1.0 ns. The loop
+is therefore split across two stages.
+
+* The stage ending at D-1 selects the group and pool counts and
+  precomputes, for each check, the margin (limit minus count minus
+  length) and the updated counts for each pair of admit bits of the two
+  lanes.
+* The stage ending at D applies the previous cycle's charges and releases
+  to the margins as a small forward delta, compares, decides and selects
+  the precomputed update.
+
+Both lanes of one cycle see the pool counts as they stood at the start of
+that cycle. The counter array sits between the two lanes' record SRAMs,
+which are the sources of the releases. The loop is held to placed timing
+at SS with slack of at least minus 5% of the period before routing.
+
+3. Accounting
+=============
+
+3.1 Groups and pools
+--------------------
+
+Every ingress port has one priority group for each lossless tag and one
+for all lossy tags. A partition has one pool for each lossless tag and
+one shared lossy pool, and the spine sums each pool over the four
+partitions. An admitted descriptor is charged to the group it arrived on
+and to the pool of its rewritten tag. A bounce rewrites only a lossless
+tag, and the rewritten tag saturates at L-1 (Anther-MMU Interface, section
+5.1).
+
+The state kept for the accounts at the built value L = 4 is listed in the
+following table.
+
+========================  =========================  =====================  ======
+Counter or state          Kept by                    Number                 Bits
+========================  =========================  =====================  ======
+group count               lane, for its four ports   8 x G = 40, partition  18
+pool count                partition, both lanes      G = 5, partition       18
+PFC state                 lane                       8 x L = 32, partition  1
+headroom ceiling          lane                       8 x L = 32, partition  19
+pool total                spine                      G = 5, block           20
+free space                spine                      G = 5, block           20
+========================  =========================  =====================  ======
+
+The widths hold every value without a wrap. Four 18-bit pool counts sum
+to at most 1,048,572, within 20 bits. A limit is at most 262,143 plus
+1,048,575, and with a headroom of at most 262,143 added it stays below
+2,097,152, within the 21 bits of ``LIMIT``.
+
+3.2 Limits, headroom and PFC
+----------------------------
+
+Each group has one limit, computed from the minimum guarantee and a
+power-of-two share of the free space. For a lossless group the limit is
+also its XOFF level, and its free space is the smaller of the two pools
+that its tag can charge, since a bounce charges the next pool. The same
+limit serves admission and PFC, so a lossless group asserts PFC at the
+level where its shared space runs out, and its headroom takes the packets
+still in flight.
+
+Above XOFF a lossless group is admitted into its headroom only. When its
+PFC state rises, its count plus its headroom is latched as its ceiling,
+and while PFC stays set its packets are admitted up to that ceiling
+whatever the free space does. PFC clears when the count falls to XON,
+which is a programmed offset below XOFF and never lies below the minimum
+guarantee. A lossy group is admitted up to its limit and dropped above
+it. The exact rules are given in the Anther-MMU Interface, sections 5.2
+to 5.4.
+
+A change of a count at edge E reaches the ``pfc_xoff`` pins after edge
+E+2. The PFC state register updates at E+1 and the spine's PFC output
+register at E+2.
+
+3.3 Counters and errors
+-----------------------
+
+Every counter takes the sum of its charges minus the sum of its releases
+at each edge, and a charge and a release of one counter in one cycle are
+both applied. A result below 0 or above 262,143 is saturated and sets an
+error bit, so no error of the queue manager or of software makes a count
+wrap (Anther-MMU Interface, section 5.5).
+
+3.4 Records and releases
+------------------------
+
+Each lane keeps one 16-bit record entry for each of its 2,048 handles,
+holding the local port, group, pool and length. The admission owns the
+single write port. It writes the entry of every descriptor, with the
+length for an admitted one and with length 0 for a dropped one, so a
+reused handle never keeps an older packet's charges. A release reads the
+entry and subtracts its length from the group and pool counts, so both
+charges leave together.
+
+A release never clears its entry, since the write port is taken by the
+admission in every cycle. A repeated release of an admitted handle is
+therefore charged again. Detecting it would take a valid flop for each
+handle, 4,096 in a partition and about a sixth of its size, against a
+fault of the queue manager. The queue manager must release every handle
+exactly once (Anther-MMU Interface, section 6). A release that finds an
+empty entry is counted in ``REL_EMPTY``, and a count that would fall
+below 0 saturates and sets the underflow bit.
+
+After a core reset each lane writes all four record SRAMs at once, 128
+writes, before ``rel_ready`` rises. A release of a handle from before the
+reset therefore finds an empty entry.
+
+3.5 Shared free-space lag
+-------------------------
+
+The requirements allow the shared free space to lag the pool counters by
+at most 6 cycles. The design uses all six. A decision at edge D uses the
+pool counts as they stood after edge D-6, and the path from a pool
+counter to the decision has one register at each step.
+
+The path is traced register by register in the following table.
+
+=======  ==========  ===========================================================
+Edge     Level       Register and what it holds
+=======  ==========  ===========================================================
+D-6      partition   pool counter, with the charges of D-6, drives ``pool_count``
+D-5      spine       pool input register, one set for each partition
+D-4      spine       pool total, the sum of the four partitions' counts
+D-3      spine       free space, size minus total clamped at 0, drives ``pool_free``
+D-2      partition   free-space input register
+D-1      partition   margin register: limit from the free space, and margins
+D        partition   decision, counters updated
+=======  ==========  ===========================================================
+
+Charges made at the six edges D-5 to D are not seen by a decision at D.
+The lag has no spare cycle, so no repeater register may be added on this
+path. The pool input registers sit in the spine beside each partition's
+pool pins, and the total and free-space registers at the spine's middle,
+so the longest wire of the path (about 90 um, from a pool input register
+to the total) is crossed in one cycle.
+
+3.6 Pool overshoot bound
+------------------------
+
+All eight lanes of the block can decide against one stale free space at
+six successive edges. Each decision charges a pool at most 255 cells.
+A pool total can therefore exceed its size by at most::
+
+    8 lanes x 6 edges x 255 cells = 12,240 cells
+
+The bound follows from the lag. For the total after edge D, let s be the
+last edge at or before D after which the pool's total is at most its
+size. A dynamic admission at edge t
+needs a free space above 0, that is a total below the size after edge
+t-6, so t-6 <= s. Dynamic charges after s can only fall at the six edges
+s+1 to s+6, eight lanes at each, and releases only lower the total.
+
+The bound counts the shared part of a pool. Admissions under the minimum
+guarantee and into lossless headroom do not depend on the free space, so
+their cells come on top of it. The free space is clamped at 0, so a total
+above the size, or a size lowered below the total, closes every dynamic
+limit and never wraps. The testbench measures the bound with all eight
+lanes on one pool near its size (``+test=overshoot``).
+
+4. Clocks, resets and test
+==========================
+
+4.1 Clocks
+----------
+
+The block has two functional clocks and no asynchronous clock. ``axi_clk``
+is divided synchronously from ``clk`` outside the block, and its rising
+edges are aligned with every other rising edge of ``clk`` at the block's
+pins. The SDC creates both clocks at their ports with the same origin and
+times every path between them.
+
+The clocks are listed in the following table.
+
+=========  =========  ============  =============  =============================================
+Clock      Port       func period   shift period   Domain
+=========  =========  ============  =============  =============================================
+clk        clk        1.0 ns        10 ns          partitions, spine data path, register bus
+axi_clk    axi_clk    2.0 ns        10 ns          AXI4-Lite slave
+=========  =========  ============  =============  =============================================
+
+A path from ``axi_clk`` to ``clk`` is captured 1.0 ns after launch, and a
+path from ``clk`` launched between two ``axi_clk`` edges is captured 1.0
+ns later, so every crossing has the setup budget of ``clk``. Hold on the
+crossings is checked at the common edge and depends on the balance of the
+two trees (section 4.5).
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with
+extracted parasitics and 5% on-chip variation. The clock uncertainty is
+30 ps for setup and 8 ps for hold in every mode.
+
+4.2 Port budgets
+----------------
+
+Budgets count from the mean clock arrival at the port registers. A
+handshake signal that runs against its group's direction has the group's
+budget. The partition's budgets are derived from the top's timing and
+kept in the partition's own configuration.
+
+The budgets are listed in the following table.
+
+==========  =====  ====================================================  =======  ========
+Group       Edge   Top ports                                             Clock    Budget
+==========  =====  ====================================================  =======  ========
+ingress     north  ``ing_valid``, ``ing_desc``, ``ing_ready``            clk      400 ps
+PFC         north  ``pfc_xoff``                                          clk      500 ps
+enqueue     south  ``enq_valid``, ``enq_admit``, ``enq_priority``,       clk      450 ps
+                   ``enq_desc``
+release     south  ``rel_valid``, ``rel_handle``, ``rel_ready``          clk      550 ps
+AXI4-Lite   south  ``s_axi_*``                                           axi_clk  800 ps
+reset       south  ``rst_n``, ``axi_rst_n``                              own      500 ps
+scan        south  ``scan_en``, ``scan_in``, ``scan_out``                shift    2.5 ns
+==========  =====  ====================================================  =======  ========
+
+4.3 Resets
+----------
+
+``rst_n`` and ``axi_rst_n`` are synchronous and active low. ASAP7 scan
+flops have no asynchronous reset, so every register resets through its
+data input. ``rst_n`` is registered at entry in the spine and again at
+each partition's entry, and ``axi_rst_n`` is registered at entry in the
+AXI4-Lite slave. The reset nets are timed as data. What a reset of one
+domain alone does is given in the Anther-MMU Interface, section 3.3.
+
+4.4 Modes and scan
+------------------
+
+The block has two modes. In ``func`` the SDC holds ``scan_en`` at 0. In
+``shift`` it holds ``scan_en`` at 1 and both clocks run at 10 ns.
+
+Scan is full scan with mux-scan flops (``SDFH``) and separate chains for
+each clock. The RTL drives ``scan_out`` low, and the flow stitches the
+chains.
+
+The chains are listed in the following table.
+
+=========  ===========================  =========  ===================================
+Chains     Level                        Clock      Flops per chain (planned)
+=========  ===========================  =========  ===================================
+0 to 15    partition p: 4p to 4p+3      clk        about 900
+16 to 18   top                          clk        about 950
+19         top                          axi_clk    about 250
+=========  ===========================  =========  ===================================
+
+At 100 MHz the longest chain shifts in about 9.5 us.
+
+Clock gates sit on register banks that change rarely (configuration and
+status) and on the record read registers. Each is an ``ICGx1_ASAP7_75t_R``
+behind the wrapper ``anther_clock_gate``, with ``scan_en`` on its test
+enable, so every gate is open in shift.
+
+4.5 Clock tree and insertion
+----------------------------
+
+The top drives each partition's ``clk`` pin from a trunk in the spine.
+The partition's own insertion delay, from its ``clk`` pin to its register
+clock pins, is budgeted at 300 ps at SS. At each corner the top balances
+its own ``clk`` registers to the latency at the partition's ``clk`` pin
+plus the insertion that the routed partition's timing view gives at that
+corner. The ``axi_clk`` tree gets the same target as the top's ``clk``
+registers, and the clock plan reports the skew between the two trees at
+SS and FF.
+
+SRAM clock pins hang on the register tree, not on a separate macro tree.
+The flow disconnects them before clock tree synthesis and connects them
+to the nearest register branch after it.
+
+The partition closes hold with 6 ps of margin above the uncertainty,
+because flat timing reads hold inside a partition a few picoseconds worse
+than the partition's own timing does.
+
+4.6 Timing views
+----------------
+
+The partition's Liberty timing view and its LEF abstract are written from
+the routed partition. Views are written one corner per session, because
+a session holding several corners can give the fast view the slow
+corner's clock-to-output and hide hold at the top. They are written from
+an SDC without a driving cell on the clock port, which would otherwise be
+counted into every arc. The top reads each corner's view at that corner.
+Flat timing across both levels at SS and FF, with extracted parasitics,
+closes the boundary.
+
+5. Floorplan
+============
+
+5.1 Arrangement
+---------------
+
+The four partitions sit west and east of a north-south spine, in two rows
+separated by a channel, with port strips along the north and south edges.
+Every partition pin is on the spine-facing edge. The master has its pins
+on its west edge. ``u_part_ne`` and ``u_part_se`` are placed R0 and
+``u_part_nw`` and ``u_part_sw`` MY, so outline, pins and macro placement
+are identical in all four.
+
+The arrangement is drawn below.
+
+::
+
+                 north edge: ingress, PFC
+    +-----------------------------------------------+
+    |               north port strip                |
+    +--------------------+----+---------------------+
+    |  u_part_nw (MY)    |    |   u_part_ne (R0)    |
+    |  lane 0      pins >|    |< pins      lane 0   |
+    |  lane 1      pins >| s  |< pins      lane 1   |
+    +--------------------+ p  +---------------------+
+    |       channel        i         channel        |
+    +--------------------+ n  +---------------------+
+    |  u_part_sw (MY)    | e  |   u_part_se (R0)    |
+    |  lane 0      pins >|    |< pins      lane 0   |
+    |  lane 1      pins >|    |< pins      lane 1   |
+    +--------------------+----+---------------------+
+    |               south port strip                |
+    +-----------------------------------------------+
+       south edge: enqueue, release, AXI4-Lite,
+                   reset, scan, clocks
+
+Buses for the far pair (the south pair from the north edge and the north
+pair from the south edge) run north-south over the near pair on M7. They
+turn east or west on the M6 tracks that the partitions leave free, to
+reach the spine beside the far partition's pins.
+
+5.2 Partition outline
+---------------------
+
+The outline is sized at 53% utilization, counted as standard-cell and
+macro area over core area, with an aspect of about 1.6 (tall). The
+standard-cell area comes from the first synthesis. Until then it is the
+planned estimate of about 3,600 scan flops at 0.3645 um\ :sup:`2` and
+20,400 other cells at about 0.10 um\ :sup:`2`.
+
+The derivation is given in the following table.
+
+=========================================  ======================  ==========================
+Item                                       Planned                 First synthesis
+=========================================  ======================  ==========================
+standard-cell area                         3,400 um\ :sup:`2`      not run yet
+2 x fakeram_256x128 (16.72 x 84.0 um)      2,809 um\ :sup:`2`      same
+8 x fakeregfile_128x64 (8.36 x 33.6 um)    2,247 um\ :sup:`2`      same
+total at 53%                               15,955 um\ :sup:`2`     not run yet
+height at aspect 1.6                       160 um                  not run yet
+width                                      100 um                  not run yet
+=========================================  ======================  ==========================
+
+The outline never falls below what the macros need, which is a height of
+151.2 um plus the halos at both ends and a width of 71.8 um plus the
+logic along the west edge. At the planned outline the logic strip west of
+the macros is 28.2 um wide.
+
+Partition origins in the top lie on multiples of 0.192 um in y, the
+least common multiple of the M4 and M6 pitches, so that the pins and the
+withheld tracks of every instance fall on the top's tracks. MY mirrors x
+only and keeps every horizontal track where it was.
+
+5.3 Macro placement
+-------------------
+
+Every macro pin is on the macro's west edge on M4, so macros stack only
+north to south and each needs a clear channel on its west side. The ten
+macros need 436.8 um of stacking, more than two columns of a 160 um
+outline hold. They therefore sit in three columns on the east side with
+their pins facing west, each column with a channel of at least 10 um on
+its west side for pin access and the hold buffers that the macro inputs
+need.
+
+The columns are listed from west to east in the following table.
+
+======  ========================================  ==========  ===================
+Column  Macros from north to south                Stack       Width with channel
+======  ========================================  ==========  ===================
+1       2 record (lane 0), 2 record (lane 1)      134.4 um    8.36 + 10 um
+2       rule (lane 0), 2 record (lane 1)          151.2 um    16.72 + 10 um
+3       2 record (lane 0), rule (lane 1)          151.2 um    16.72 + 10 um
+total                                             436.8 um    71.8 um
+======  ========================================  ==========  ===================
+
+Column 2 is aligned to the north end and column 3 to the south end, so
+the rule SRAMs lie at the ends of their lanes' halves and every lane's
+four record SRAMs lie in its own half, toward the middle where the
+counter array sits. Column 1, with four record SRAMs, stands nearest the
+counter array because every admission and every release uses a record
+SRAM. Input and output registers sit along the west edge.
+
+Spare cells for the late change are spread over the logic, denser near
+the tag rewrite.
+
+5.4 Partition pins
+------------------
+
+The partition's signal pins are counted from its port list (Anther-MMU
+Interface, section 4.1). The pool buses grow with G and the rest is
+fixed, so the count is 457 + 38G.
+
+The pins at L = 4 are listed in the following table.
+
+===============  ===================================================  ======
+Group            Ports                                                Pins
+===============  ===================================================  ======
+clock, reset     ``clk``, ``rst_n``                                   2
+ingress          ``ing_valid``, ``ing_desc``, ``ing_ready``           132
+enqueue          ``enq_valid``, ``enq_admit``, ``enq_priority``,      138
+                 ``enq_desc``
+release          ``rel_valid``, ``rel_handle``, ``rel_ready``         26
+PFC              ``pfc_xoff``                                         64
+pool             ``pool_count``, ``pool_free``                        190
+register bus     ``cfg_req_*``, ``cfg_rsp_*``                         86
+scan             ``scan_en``, ``scan_in``, ``scan_out``               9
+**total**                                                             **647**
+===============  ===================================================  ======
+
+The count is 571 at L = 2 and 723 at L = 6. Lane 0's ingress, enqueue,
+release and PFC pins (180) are placed in the north half of the edge and
+lane 1's in the south half. The pool, register bus, clock, reset and scan
+pins (287) are placed at the middle, beside the counter array.
+
+Pins are placed on M4 and on the usable M6 tracks, never on a withheld
+track, at least two pitches apart. Every third M6 track over the whole
+partition is withheld for the top as a routing blockage, laid out in
+evenly spaced horizontal bands, and no partition pin or strap uses it.
+The track pitches are those of the ASAP7 technology LEF.
+
+The capacity of the west edge at the planned height of 160 um is given in
+the following table.
+
+=====  ==========  ========  ======  ========  ======  ==========
+Layer  Direction   Pitch     Tracks  Withheld  Usable  Pin slots
+=====  ==========  ========  ======  ========  ======  ==========
+M4     horizontal  0.048 um  3,333   0         3,333   1,666
+M6     horizontal  0.064 um  2,500   833       1,667   833
+total                                                  2,499
+=====  ==========  ========  ======  ========  ======  ==========
+
+The 647 pins take 26% of the slots, and 723 at L = 6 take 29%. M4 alone
+would hold them at 39% (43% at L = 6), so the withheld M6 tracks do not
+limit the edge. The densest half holds lane 0's 180 pins and half of the
+shared ones, about 324 pins against 1,249 slots. The M6 straps of the
+partition grid take part of the usable M6 tracks, and the floorplan
+script reports the count that remains.
+
+5.5 Block outline and pins
+--------------------------
+
+The block is two partitions side by side with the spine between them, and
+two rows with the channel between them and a port strip at each end. The
+spine and the channel are each at most 12 um wide. A port strip holds its
+edge's port registers and port buffers. The north strip holds 784 scan
+flops (0.3645 um\ :sup:`2`) and 784 buffers (0.0729 um\ :sup:`2`), 343
+um\ :sup:`2` in all, which fills a 6 um strip to 27%.
+
+The outline is derived in the following table.
+
+==========  =====================================  ==============
+Direction   Parts (um)                             Size (planned)
+==========  =====================================  ==============
+width       100 + 12 (spine) + 100                 212 um
+height      6 + 160 + 12 (channel) + 160 + 6       344 um
+==========  =====================================  ==============
+
+The spine, the channel and the strips together give about 8,900 um\
+:sup:`2` for the top's 14,000 cells (planned, about 1,960 um\ :sup:`2`),
+22% before the clock tree and repeaters.
+
+The block's pins are counted against its north and south edges in the
+following table. Pins on these edges are on M5, which is vertical, at
+least two pitches apart. The clock pins sit at the spine's south end,
+where the trunks start.
+
+=====  ===================================================  ======  ==========  ====
+Edge   Groups                                               Pins    M5 slots    Use
+=====  ===================================================  ======  ==========  ====
+north  ingress 528, PFC 256                                 784     2,208       36%
+south  enqueue 552, release 104, AXI4-Lite 120,             821     2,208       37%
+       reset 2, scan 41, clocks 2
+=====  ===================================================  ======  ==========  ====
+
+The east and west edges have no pins.
+
+5.6 Routing layers
+------------------
+
+The layers are assigned as in the following table.
+
+=================  =========================  ==========================================
+Level              Signal layers              Use
+=================  =========================  ==========================================
+anther_partition   M1 to M6                   every third M6 track withheld for the top
+anther_mmu         M1 to M7                   M7 and withheld M6 over the partitions
+both               M8, M9                     power only
+=================  =========================  ==========================================
+
+Over a partition of 100 um width, M7 has 1,562 tracks. The far pair's
+ingress and PFC buses cross a north partition on about 196 of them, and
+its enqueue and release buses cross a south partition on about 164. The
+withheld M6 tracks over one partition number 833.
+
+6. Power
+========
+
+6.1 Grid
+--------
+
+The partition grid runs M1 rails and M5 and M6 straps, with its supply
+pins on M6, and the straps avoid the withheld tracks. The top grid runs
+rails and straps in the spine, the channel and the strips, M7 straps down
+to the partitions' supply pins, and an M8 and M9 mesh fed at the chip's
+bump sites.
+
+6.2 Static IR drop
+------------------
+
+The static IR drop of each rail may be 3% of the supply. The drops of the
+two levels add, so the budget is shared as given in the following table.
+
+=================  ========  ===================
+Level              Share     At 0.7 V nominal
+=================  ========  ===================
+anther_partition   1.0%      7 mV
+anther_mmu         2.0%      14 mV
+**total**          **3.0%**  **21 mV**
+=================  ========  ===================
+
+The SRAM powers are estimates, 3 mW for each ``fakeram_256x128`` and 1.5
+mW for each ``fakeregfile_128x64``, because the macros have abstract
+views only. A partition's SRAMs draw 18 mW and the block's 72 mW, which
+alone is about 1 W/mm\ :sup:`2` over the planned block outline. The logic
+power comes from the workload run's activity, which has not run yet.
+Every drop computed with these estimates is marked as an estimate.
+
+7. Cell mix and sizing
+======================
+
+7.1 Threshold mix
+-----------------
+
+SLVT cells are at most 28% of the cells at each level, counted on the
+partition's netlist and on the top's own netlist separately. Synthesis
+uses LVT and RVT, and flops and clock buffers take LVT. SLVT goes only to
+paths that still miss after sizing, and sizing and threshold are chosen
+together rather than by swapping thresholds after the fact, since a
+joint choice reaches the same delay with fewer fast cells (Directions in
+Low-Power CAD, dual-Vth assignment formulation).
+
+7.2 Sizing rule for LOSSLESS_TAGS
+---------------------------------
+
+``LOSSLESS_TAGS`` may be 2 to 6 and is planned at 4. After the first
+synthesis it is set to the value that brings the partition's cell count
+nearest 24,000. The partition is split into the logic repeated for each
+group (group and pool counters, PFC state and ceilings, thresholds, limit
+and compare logic, pool pins) and the rest. The count at another value is
+estimated from the first synthesis's hierarchy report as a fixed part
+plus G times the per-group part.
+
+The planned estimates are given in the following table.
+
+====  ==  ================  ========================
+L     G   Partition pins    Cells (planned)
+====  ==  ================  ========================
+2     3   571               19,200
+3     4   609               21,600
+4     5   647               24,000
+5     6   685               26,400
+6     7   723               28,800
+====  ==  ================  ========================
+
+The planned figures assume a fixed part of 12,000 cells and 2,400 cells
+for each group. Throughput does not depend on L. The value is set once,
+in ``anther_pkg``, and the partitions are instantiated without a
+parameter override.

@@ -1,0 +1,88 @@
+// ============================================================================
+// anther_reset_dist.sv
+// Reset entry registers and spine reset tree
+// ============================================================================
+
+module anther_reset_dist
+  import anther_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  axi_clk,
+  input  logic                  rst_n,
+  input  logic                  axi_rst_n,
+  output logic [PARTITIONS-1:0] partition_rst_n,
+  output logic                  north_rst_n,
+  output logic                  south_rst_n,
+  output logic                  spine_rst_n,
+  output logic                  totals_rst_n,
+  output logic                  bridge_rst_n,
+  output logic                  axi_entry_rst_n
+);
+
+  // ==========================================================================
+  // Entry registers
+  // ==========================================================================
+
+  logic       core_entry_n;
+  logic [3:1] core_delay_n;
+
+  always_ff @(posedge clk) begin
+    core_entry_n <= rst_n;
+    core_delay_n <= {core_delay_n[2:1], core_entry_n};
+  end
+
+  always_ff @(posedge axi_clk) begin
+    axi_entry_rst_n <= axi_rst_n;
+  end
+
+  // ==========================================================================
+  // Partition resets
+  // ==========================================================================
+
+  // One register per partition, kept apart so that each is placed beside
+  // its partition's reset pin.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
+    (* keep *) logic partition_q;
+
+    always_ff @(posedge clk) begin
+      partition_q <= core_entry_n;
+    end
+
+    assign partition_rst_n[p] = partition_q;
+  end
+
+  // ==========================================================================
+  // Spine resets
+  // ==========================================================================
+
+  // Port registers and spine registers stay in reset one cycle longer than
+  // the partition pins, so that they never sample a partition output from
+  // before the partition's own reset has acted.
+  (* keep *) logic north_q;
+  (* keep *) logic south_q;
+  (* keep *) logic spine_q;
+
+  always_ff @(posedge clk) begin
+    north_q <= core_entry_n & core_delay_n[1];
+    south_q <= core_entry_n & core_delay_n[1];
+    spine_q <= core_entry_n & core_delay_n[1];
+  end
+
+  assign north_rst_n = north_q;
+  assign south_rst_n = south_q;
+  assign spine_rst_n = spine_q;
+
+  // The sum registers hold counts from before the reset until two cycles
+  // after the partition counters clear, so the peak and overcommit state
+  // stays in reset until then.
+  always_ff @(posedge clk) begin
+    totals_rst_n <= core_delay_n[3];
+  end
+
+  // The bridge sees the reset as soon as the spine does and leaves it only
+  // when every pool total and free space is computed from cleared counters.
+  always_ff @(posedge clk) begin
+    bridge_rst_n <= core_entry_n & core_delay_n[1] & core_delay_n[2] & core_delay_n[3] & totals_rst_n;
+  end
+
+endmodule

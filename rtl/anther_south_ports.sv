@@ -1,0 +1,67 @@
+// ============================================================================
+// anther_south_ports.sv
+// Enqueue and release port registers
+// ============================================================================
+
+module anther_south_ports
+  import anther_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // Block pins
+  output logic [PARTITIONS*LANES-1:0]            enq_valid,
+  output logic [PARTITIONS*LANES-1:0]            enq_admit,
+  output logic [PARTITIONS*LANES*3-1:0]          enq_priority,
+  output logic [PARTITIONS*LANES*DESC_BITS-1:0]  enq_desc,
+  input  logic [PARTITIONS*LANES-1:0]            rel_valid,
+  input  logic [PARTITIONS*LANES*HANDLE_BITS-1:0] rel_handle,
+  output logic [PARTITIONS*LANES-1:0]            rel_ready,
+
+  // Partition side
+  input  logic [PARTITIONS*LANES-1:0]            part_enq_valid,
+  input  logic [PARTITIONS*LANES-1:0]            part_enq_admit,
+  input  logic [PARTITIONS*LANES*3-1:0]          part_enq_priority,
+  input  logic [PARTITIONS*LANES*DESC_BITS-1:0]  part_enq_desc,
+  output logic [PARTITIONS*LANES-1:0]            part_rel_valid,
+  output logic [PARTITIONS*LANES*HANDLE_BITS-1:0] part_rel_handle,
+  input  logic [PARTITIONS*LANES-1:0]            part_rel_ready
+);
+
+  // ==========================================================================
+  // Enqueue
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_valid <= '0;
+    end else begin
+      enq_valid <= part_enq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    enq_admit    <= part_enq_admit;
+    enq_priority <= part_enq_priority;
+    enq_desc     <= part_enq_desc;
+  end
+
+  // ==========================================================================
+  // Release
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_ready      <= '0;
+      part_rel_valid <= '0;
+    end else begin
+      rel_ready      <= part_rel_ready;
+      part_rel_valid <= rel_valid & rel_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_rel_handle <= rel_handle;
+  end
+
+endmodule
