@@ -55,6 +55,7 @@
   "bench": {
     "top": "anther_tb",
     "files": [
+      "models/ICGx1_ASAP7_75t_R.v",
       "models/fakeram_256x128.v",
       "models/fakeregfile_128x64.v",
       "tb/anther_model.sv",

@@ -43,6 +43,7 @@
       "rtl/anther_reg_bridge.sv",
       "rtl/anther_axi_slave.sv",
       "rtl/anther_mmu.sv",
+      "models/ICGx1_ASAP7_75t_R.v",
       "models/fakeram_256x128.v",
       "models/fakeregfile_128x64.v",
       "tb/anther_model.sv",

@@ -129,9 +129,13 @@ module anther_pg_counters
   end
 
   // Count of the next charged group after this edge, forwarded from the
-  // updates so that stage 6 starts from a register.
+  // updates so that stage 6 starts from a register. Both forwarded counts
+  // are reset with the counters, because an idle release slot still writes
+  // its forwarded count back to the counter that the stale entry names.
   always_ff @(posedge clk) begin
-    if (admit && forward_charge) begin
+    if (!rst_n) begin
+      charge_count <= '0;
+    end else if (admit && forward_charge) begin
       charge_count <= admitted_value;
     end else if (forward_charge) begin
       charge_count <= dropped_value;
@@ -144,7 +148,9 @@ module anther_pg_counters
 
   // Count of the next released group after this edge, forwarded likewise
   always_ff @(posedge clk) begin
-    if (admit && release_forward_charge) begin
+    if (!rst_n) begin
+      release_count <= '0;
+    end else if (admit && release_forward_charge) begin
       release_count <= admitted_value;
     end else if (release_forward_charge) begin
       release_count <= dropped_value;

@@ -8,7 +8,7 @@
 package anther_pkg;
 
   // Build parameter and groups
-  localparam int LOSSLESS_TAGS = 4;
+  localparam int LOSSLESS_TAGS = 2;
   localparam int GROUPS        = LOSSLESS_TAGS + 1;
 
   // Counter and limit widths

@@ -1,0 +1,2814 @@
+// ============================================================================
+// anther_tb.sv
+// Self-checking top-level testbench of the block
+// ============================================================================
+
+module anther_tb;
+
+  import anther_model_pkg::*;
+
+  // ==========================================================================
+  // Sizes and register map
+  // ==========================================================================
+  localparam int PART_WINDOW   = 'h8000;
+  localparam int REG_ID        = 'h000;
+  localparam int REG_OVERCOMMIT= 'h008;
+  localparam int REG_POOL_SIZE = 'h010;
+  localparam int REG_TOTAL     = 'h040;
+  localparam int REG_FREE      = 'h060;
+  localparam int REG_PEAK      = 'h080;
+  localparam int REG_CTRL      = 'h000;
+  localparam int REG_STATUS    = 'h004;
+  localparam int REG_ERROR     = 'h008;
+  localparam int REG_REL_EMPTY = 'h00C;
+  localparam int REG_DROP      = 'h010;
+  localparam int REG_PFC_STATE = 'h020;
+  localparam int REG_MIN       = 'h040;
+  localparam int REG_HEADROOM  = 'h044;
+  localparam int REG_XON       = 'h048;
+  localparam int REG_ALPHA     = 'h04C;
+  localparam int REG_RULE_INDEX= 'h100;
+  localparam int REG_RULE_CMD  = 'h104;
+  localparam int REG_RULE_DATA = 'h110;
+  localparam int REG_PG_COUNT  = 'h200;
+  localparam int REG_POOL_COUNT= 'h300;
+  localparam int REG_LIMIT     = 'h320;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int LATENCY       = 7;
+  localparam int CLEAR_CYCLES  = 128;
+  localparam int OVERSHOOT     = 8 * 6 * 255;
+
+  // ==========================================================================
+  // Clocks, resets and pins
+  // ==========================================================================
+  logic          clk;
+  logic          axi_clk;
+  logic          rst_n;
+  logic          axi_rst_n;
+
+  logic [7:0]    ing_valid;
+  logic [511:0]  ing_desc;
+  logic [7:0]    ing_ready;
+  logic [255:0]  pfc_xoff;
+  logic [7:0]    enq_valid;
+  logic [7:0]    enq_admit;
+  logic [23:0]   enq_priority;
+  logic [511:0]  enq_desc;
+  logic [7:0]    rel_valid;
+  logic [87:0]   rel_handle;
+  logic [7:0]    rel_ready;
+
+  logic          s_axi_awvalid;
+  logic          s_axi_awready;
+  logic [15:0]   s_axi_awaddr;
+  logic [2:0]    s_axi_awprot;
+  logic          s_axi_wvalid;
+  logic          s_axi_wready;
+  logic [31:0]   s_axi_wdata;
+  logic [3:0]    s_axi_wstrb;
+  logic          s_axi_bvalid;
+  logic          s_axi_bready;
+  logic [1:0]    s_axi_bresp;
+  logic          s_axi_arvalid;
+  logic          s_axi_arready;
+  logic [15:0]   s_axi_araddr;
+  logic [2:0]    s_axi_arprot;
+  logic          s_axi_rvalid;
+  logic          s_axi_rready;
+  logic [31:0]   s_axi_rdata;
+  logic [1:0]    s_axi_rresp;
+
+  logic          scan_en;
+  logic [19:0]   scan_in;
+  logic [19:0]   scan_out;
+
+  anther_mmu dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .ing_valid     (ing_valid),
+    .ing_desc      (ing_desc),
+    .ing_ready     (ing_ready),
+    .pfc_xoff      (pfc_xoff),
+    .enq_valid     (enq_valid),
+    .enq_admit     (enq_admit),
+    .enq_priority  (enq_priority),
+    .enq_desc      (enq_desc),
+    .rel_valid     (rel_valid),
+    .rel_handle    (rel_handle),
+    .rel_ready     (rel_ready),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  typedef struct {
+    logic [63:0] desc;
+    longint      arrival;
+  } pending_t;
+
+  typedef struct {
+    logic [63:0] desc;
+    bit          admitted;
+    longint      eligible;
+    bit          old;
+  } held_t;
+
+  typedef struct {
+    logic [10:0] handle;
+    bit          free_after;
+  } forced_t;
+
+  anther_model   model;
+  longint        cycle;
+  int            failures;
+  int            seed;
+  string         test_name;
+  longint        watchdog_cycles;
+  bit            monitor_on;
+  logic [255:0]  pfc_previous;
+
+  // Core reset edges: e is the first edge with rst_n low, f the first high
+  longint        reset_low_edge;
+  longint        reset_high_edge;
+  bit            enable_issued   [PARTS];
+  bit            clear_seen      [LANES];
+
+  // Ingress offers and traffic shape
+  bit            offer_valid     [LANES];
+  logic [63:0]   offer_desc      [LANES];
+  bit            offer_scripted  [LANES];
+  bit            lane_active     [LANES];
+  int            lane_rate       [LANES];
+  logic [3:0]    lane_ports      [LANES];
+  logic [7:0]    lane_tags       [LANES];
+  int            length_min      [LANES];
+  int            length_max      [LANES];
+  bit            random_upper_ingress;
+  int            lane_words      [LANES][4][$];
+  int            word_blocked    [LANES][WORDS];
+  logic [63:0]   script          [LANES][$];
+  int            free_handles    [LANES][$];
+  pending_t      pending         [LANES][$];
+  int            latency_slack   [LANES];
+
+  // Queue manager
+  held_t         held            [LANES][$];
+  forced_t       forced          [LANES][$];
+  bit            qm_active       [LANES];
+  int            qm_rate         [LANES];
+  int            qm_backlog      [LANES];
+  bit            qm_oldest_first [LANES];
+  bit            release_offer_valid  [LANES];
+  logic [10:0]   release_offer_handle [LANES];
+  bit            release_offer_free   [LANES];
+  bit            release_offer_old    [LANES];
+  bit            handle_used          [LANES][HANDLES];
+  bit            release_log_valid    [32][LANES];
+  logic [10:0]   release_log_handle   [32][LANES];
+  int            releases_after_enqueue;
+
+  // Readiness and rule-command accounting
+  bit            expect_ing_ready [LANES];
+  bit            expect_rel_ready [LANES];
+  bit            ready_drops_allowed;
+  longint        ready_low        [LANES];
+  int            rule_commands    [LANES];
+
+  // Masks for PFC and configuration windows
+  longint        pfc_mask_until   [PARTS];
+  int            pfc_mask_open    [PARTS];
+  longint        config_from      [PARTS];
+  longint        config_until     [PARTS];
+  int            config_open      [PARTS];
+
+  // Throughput window
+  longint        window_first;
+  longint        window_last;
+  longint        window_desc      [PARTS];
+  longint        window_rel       [PARTS];
+
+  // Scenario records
+  longint        first_pfc_edge   [PARTS][PORTS][G];
+  longint        first_drop_edge  [PARTS][PORTS][G];
+  int            priority_checks;
+  int            ambiguous_lookups;
+  int            bounce_saturations;
+  int            lossy_bounces;
+
+  // Loop bounds inside tasks are variables, so that Verilator does not
+  // unroll loops around register accesses into thousands of call sites
+  int            part_count;
+  int            group_count;
+  int            port_count;
+  int            lane_count;
+  int            word_parts;
+  int            entry_count;
+  int            word_count;
+  int            handle_count;
+  int            lossless_count;
+
+  // AXI master
+  bit            axi_lock;
+  bit            axi_abandon;
+  bit            axi_immediate;
+
+  // ==========================================================================
+  // Failure report
+  // ==========================================================================
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 60)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+  // axi_clk toggles on every rising edge of clk, so its rising edges are
+  // aligned with every other rising edge of clk.
+  real half_period;
+
+  initial begin
+    real period;
+    half_period = 0.5;
+    if ($value$plusargs("period_ns=%f", period))
+      half_period = period / 2.0;
+    clk     = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(half_period);
+      clk     = 1'b1;
+      axi_clk = ~axi_clk;
+      #(half_period);
+      clk     = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  always @(negedge clk) begin
+    if (monitor_on && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Small helpers
+  // ==========================================================================
+  function automatic int spine(int offset);
+    return offset;
+  endfunction
+
+  function automatic int part(int p, int offset);
+    return PART_WINDOW + 'h1000 * p + offset;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic int ingress_of(int lane, int port);
+    if (random_upper_ingress)
+      return {3'($urandom), 2'(port)};
+    return 4 * lane + port;
+  endfunction
+
+  function automatic logic [63:0] make_desc(int handle, int length, int tag, int egress, int ingress, logic [29:0] metadata);
+    logic [63:0] desc;
+    desc[63:53] = 11'(handle);
+    desc[52:45] = 8'(length);
+    desc[44:42] = 3'(tag);
+    desc[41:35] = 7'(egress);
+    desc[34:30] = 5'(ingress);
+    desc[29:0]  = metadata;
+    return desc;
+  endfunction
+
+  // ==========================================================================
+  // Monitor: runs after every rising edge E of clk, at the falling edge
+  // ==========================================================================
+  // The pins seen here hold their values from edge E to E+1. Inputs set here
+  // are taken at E+1. Enqueue outputs seen here were decided at E-2, so the
+  // model steps edge E-2, and the PFC pins after E-1 show P(E-2).
+  always @(negedge clk) begin
+    if (monitor_on) begin
+      check_reset_pins();
+      score_step();
+      check_pfc();
+      drive_ingress();
+      drive_release();
+      pfc_previous = pfc_xoff;
+      apply_reset_request();
+    end
+  end
+
+  function automatic bit in_reset_window();
+    return (reset_low_edge >= 0) && (cycle >= reset_low_edge + 2) && (reset_high_edge < reset_low_edge);
+  endfunction
+
+  // Nothing is judged before the first reset has acted
+  function automatic bit judged();
+    return cycle >= 4;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ready and valid rules around the core reset
+  // --------------------------------------------------------------------------
+  function automatic void check_reset_pins();
+    if (!judged())
+      return;
+    if ($isunknown(ing_ready) || $isunknown(rel_ready) || $isunknown(enq_valid) || $isunknown(pfc_xoff))
+      fail($sformatf("unknown control output ing_ready=%b rel_ready=%b enq_valid=%b", ing_ready, rel_ready, enq_valid));
+    if (reset_low_edge >= 0 && cycle == reset_low_edge + 2) begin
+      for (int lane = 0; lane < lane_count; lane++) begin
+        clear_seen[lane]       = 0;
+        expect_ing_ready[lane] = 0;
+        expect_rel_ready[lane] = 0;
+      end
+      for (int p = 0; p < part_count; p++)
+        enable_issued[p] = 0;
+    end
+    if (in_reset_window()) begin
+      if (ing_ready != 0 || rel_ready != 0 || enq_valid != 0)
+        fail($sformatf("core in reset since edge %0d: ing_ready=%b rel_ready=%b enq_valid=%b", reset_low_edge, ing_ready, rel_ready, enq_valid));
+      return;
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (ing_ready[lane] && !enable_issued[lane / 2])
+        fail($sformatf("lane %0d ing_ready high before its partition's enable was written", lane));
+      if (rel_ready[lane] && !clear_seen[lane]) begin
+        if (cycle < reset_high_edge + CLEAR_CYCLES)
+          fail($sformatf("lane %0d rel_ready high %0d cycles after the reset ended, before the 128-cycle clear", lane, cycle - reset_high_edge));
+        clear_seen[lane] = 1;
+        expect_rel_ready[lane] = 1;
+      end
+      if (expect_rel_ready[lane] && !rel_ready[lane])
+        fail($sformatf("lane %0d rel_ready low after the clear", lane));
+      if (enable_issued[lane / 2] && ing_ready[lane] && !ready_drops_allowed && clear_seen[lane])
+        expect_ing_ready[lane] = 1;
+      if (!ing_ready[lane] && clear_seen[lane] && enable_issued[lane / 2] && expect_ing_ready[lane]) begin
+        ready_low[lane]++;
+        if (!ready_drops_allowed)
+          fail($sformatf("lane %0d ing_ready low with no rule-table access", lane));
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Enqueue scoreboard and model step
+  // --------------------------------------------------------------------------
+  function automatic void flush_for_reset();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      while (pending[lane].size() != 0) begin
+        pending_t entry;
+        entry = pending[lane].pop_front();
+        if (entry.arrival <= reset_low_edge - 7)
+          fail($sformatf("lane %0d descriptor %h taken at edge %0d never reached the enqueue outputs before the reset", lane, entry.desc, entry.arrival));
+        free_handles[lane].push_back(int'(entry.desc[63:53]));
+      end
+      for (int i = 0; i < held[lane].size(); i++)
+        held[lane][i].old = 1;
+      if (release_offer_valid[lane])
+        release_offer_old[lane] = 1;
+    end
+    for (int slot = 0; slot < 32; slot++)
+      for (int lane = 0; lane < lane_count; lane++)
+        release_log_valid[slot][lane] = 0;
+  endfunction
+
+  function automatic void score_step();
+    longint decision_edge;
+    decision_edge = cycle - 2;
+
+    if (reset_low_edge >= 0 && cycle == reset_low_edge + 2) begin
+      flush_for_reset();
+      model.reset_core();
+    end
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      model.decide_valid[lane] = 0;
+      if (judged() && enq_valid[lane] === 1'b1) begin
+        if (pending[lane].size() == 0) begin
+          fail($sformatf("lane %0d enqueue output %h with no descriptor outstanding", lane, enq_desc[64*lane +: 64]));
+        end else begin
+          pending_t    entry;
+          logic [63:0] seen;
+          int          delay;
+          int          p;
+          entry = pending[lane].pop_front();
+          seen  = enq_desc[64*lane +: 64];
+          delay = int'(cycle - entry.arrival) - LATENCY;
+          p     = lane / 2;
+          if ({seen[63:45], seen[41:0]} !== {entry.desc[63:45], entry.desc[41:0]})
+            fail($sformatf("lane %0d enqueue descriptor %h, expected %h (tag aside)", lane, seen, entry.desc));
+          if (delay < 0 || delay > latency_slack[lane])
+            fail($sformatf("lane %0d descriptor taken at edge %0d reached the enqueue outputs at edge %0d (latency %0d, expected %0d)",
+                           lane, entry.arrival, cycle, cycle - entry.arrival, LATENCY));
+          if (config_open[p] != 0 || (decision_edge >= config_from[p] - 2 && decision_edge <= config_until[p]))
+            fail($sformatf("bench: lane %0d decision at edge %0d during a threshold or pool-size write", lane, decision_edge));
+          model.decide_valid[lane]   = 1;
+          model.decide_desc[lane]    = entry.desc;
+          model.decide_arrival[lane] = entry.arrival;
+        end
+      end
+      while (pending[lane].size() != 0 && pending[lane][0].arrival + LATENCY + latency_slack[lane] < cycle) begin
+        pending_t entry;
+        entry = pending[lane].pop_front();
+        fail($sformatf("lane %0d descriptor %h taken at edge %0d missing at the enqueue outputs", lane, entry.desc, entry.arrival));
+        free_handles[lane].push_back(int'(entry.desc[63:53]));
+      end
+    end
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      int slot;
+      slot = int'((decision_edge - 5) % 32);
+      model.release_valid[lane] = 0;
+      if (decision_edge - 5 >= 0 && release_log_valid[slot][lane]) begin
+        model.release_valid[lane]  = 1;
+        model.release_handle[lane] = release_log_handle[slot][lane];
+        release_log_valid[slot][lane] = 0;
+      end
+    end
+
+    model.step(decision_edge);
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (judged() && enq_valid[lane] === 1'b1) begin
+        logic [63:0] seen;
+        logic [2:0]  priority_seen;
+        lookup_t     result;
+        held_t       item;
+        int          p;
+        int          lp;
+        int          g;
+        if (!model.decide_valid_last[lane])
+          continue;
+        seen          = enq_desc[64*lane +: 64];
+        priority_seen = enq_priority[3*lane +: 3];
+        result        = model.out_lookup[lane];
+        p             = lane / 2;
+        lp            = 4 * (lane % 2) + int'(seen[31:30]);
+        g             = result.group;
+        if (result.bounce_conflict)
+          fail($sformatf("bench: lane %0d descriptor %h judged on a rule entry whose bounce flag was being rewritten", lane, seen));
+        if (enq_admit[lane] !== model.out_admit[lane])
+          fail($sformatf("lane %0d descriptor %h decided at edge %0d: admit=%b, model %b (group %0d count %0d limit %0d pfc %0b ceiling %0d)",
+                         lane, seen, decision_edge, enq_admit[lane], model.out_admit[lane], g,
+                         model.last_count[lane], model.last_limit[lane], model.last_pfc[lane], model.last_ceiling[lane]));
+        if (seen[44:42] !== result.tag)
+          fail($sformatf("lane %0d descriptor %h: enqueue tag %0d, model %0d", lane, seen, seen[44:42], result.tag));
+        if (priority_seen !== result.priority_value && !(result.ambiguous && priority_seen === result.priority_other))
+          fail($sformatf("lane %0d descriptor %h: priority %0d, model %0d", lane, seen, priority_seen, result.priority_value));
+        priority_checks++;
+        if (result.ambiguous)
+          ambiguous_lookups++;
+        if (model.decide_desc[lane][44:42] == 3'(L - 1) && result.tag == 3'(L - 1) && result.pool == L - 1 && model.last_bounce[lane])
+          bounce_saturations++;
+        if (int'(model.decide_desc[lane][44:42]) >= L && model.last_bounce[lane])
+          lossy_bounces++;
+        if (!enq_admit[lane] && first_drop_edge[p][lp][g] < 0)
+          first_drop_edge[p][lp][g] = decision_edge;
+        item.desc     = seen;
+        item.admitted = enq_admit[lane];
+        item.eligible = cycle + 1;
+        item.old      = 0;
+        held[lane].push_back(item);
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // PFC pins against the model
+  // --------------------------------------------------------------------------
+  function automatic void check_pfc();
+    longint model_edge;
+    model_edge = cycle - 2;
+    if (!judged() || cycle == reset_low_edge + 2)
+      return;
+    for (int p = 0; p < part_count; p++) begin
+      logic [63:0] expected;
+      logic [63:0] seen;
+      expected = model.pfc_pins(p);
+      seen     = pfc_previous[64*p +: 64];
+      if (pfc_mask_open[p] != 0 || model_edge <= pfc_mask_until[p])
+        continue;
+      for (int lp = 0; lp < port_count; lp++)
+        for (int t = 0; t < lossless_count; t++)
+          if (seen[8*lp + t] === 1'b1 && first_pfc_edge[p][lp][t] < 0 && model.enable[p])
+            first_pfc_edge[p][lp][t] = model_edge;
+      if (seen !== expected)
+        fail($sformatf("partition %0d pfc_xoff after edge %0d = %h, model %h", p, cycle - 1, seen, expected));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ingress driver
+  // --------------------------------------------------------------------------
+  function automatic bit new_offer(int lane, output logic [63:0] desc, output bit scripted);
+    int port;
+    int tag;
+    int word;
+    int egress;
+    int choices;
+    int handle;
+    scripted = 0;
+    if (free_handles[lane].size() == 0)
+      return 0;
+    if (script[lane].size() != 0) begin
+      desc        = script[lane].pop_front();
+      handle      = free_handles[lane].pop_front();
+      desc[63:53] = 11'(handle);
+      scripted    = 1;
+      handle_used[lane][handle] = 1;
+      return 1;
+    end
+    if (!lane_active[lane] || int'($urandom % 100) >= lane_rate[lane])
+      return 0;
+    for (int tries = 0; tries < 16; tries++) begin
+      port = int'($urandom % 4);
+      if (!lane_ports[lane][port])
+        continue;
+      choices = lane_words[lane][port].size();
+      if (choices == 0)
+        continue;
+      word = lane_words[lane][port][$urandom % choices];
+      if (word_blocked[lane][{port[1:0], word[5:0]}] != 0)
+        continue;
+      do
+        tag = int'($urandom % 8);
+      while (!lane_tags[lane][tag]);
+      egress = {word[5:0], 1'($urandom)};
+      handle = free_handles[lane].pop_front();
+      handle_used[lane][handle] = 1;
+      desc   = make_desc(handle, random_range(length_min[lane], length_max[lane]), tag, egress,
+                         ingress_of(lane, port), 30'($urandom));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void drive_ingress();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      bit take;
+      if (offer_valid[lane] && !offer_scripted[lane] && !lane_active[lane]) begin
+        free_handles[lane].push_front(int'(offer_desc[lane][63:53]));
+        offer_valid[lane] = 0;
+      end
+      if (!offer_valid[lane]) begin
+        logic [63:0] desc;
+        bit          scripted;
+        if (new_offer(lane, desc, scripted)) begin
+          offer_valid[lane]    = 1;
+          offer_desc[lane]     = desc;
+          offer_scripted[lane] = scripted;
+        end
+      end
+      ing_valid[lane]           = offer_valid[lane];
+      ing_desc[64*lane +: 64]   = offer_valid[lane] ? offer_desc[lane] : 64'h0;
+      take = offer_valid[lane] && ing_ready[lane] === 1'b1;
+      if (reset_low_edge >= 0 && reset_high_edge < reset_low_edge && cycle + 1 >= reset_low_edge + 2)
+        take = 0;
+      if (take) begin
+        pending_t entry;
+        entry.desc    = offer_desc[lane];
+        entry.arrival = cycle + 1;
+        pending[lane].push_back(entry);
+        offer_valid[lane] = 0;
+        if (cycle + 1 >= window_first && cycle + 1 <= window_last)
+          window_desc[lane / 2]++;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Queue manager: returns every handle once, after its enqueue output
+  // --------------------------------------------------------------------------
+  function automatic void drive_release();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      bit take;
+      if (!release_offer_valid[lane]) begin
+        if (forced[lane].size() != 0) begin
+          forced_t item;
+          item = forced[lane].pop_front();
+          release_offer_valid[lane]  = 1;
+          release_offer_handle[lane] = item.handle;
+          release_offer_free[lane]   = item.free_after;
+          release_offer_old[lane]    = 0;
+        end else if (held[lane].size() != 0) begin
+          int  eligible;
+          int  pick;
+          bit  old_waiting;
+          eligible    = 0;
+          old_waiting = held[lane][0].old;
+          for (int i = 0; i < held[lane].size(); i++)
+            if (held[lane][i].eligible <= cycle + 1)
+              eligible++;
+          if (eligible != 0 && (old_waiting || (qm_active[lane] && held[lane].size() > qm_backlog[lane] &&
+                                int'($urandom % 100) < qm_rate[lane]))) begin
+            if (qm_oldest_first[lane] || old_waiting)
+              pick = 0;
+            else
+              pick = int'($urandom % eligible);
+            if (held[lane][pick].eligible == cycle + 1)
+              releases_after_enqueue++;
+            release_offer_valid[lane]  = 1;
+            release_offer_handle[lane] = held[lane][pick].desc[63:53];
+            release_offer_free[lane]   = 1;
+            release_offer_old[lane]    = held[lane][pick].old;
+            held[lane].delete(pick);
+          end
+        end
+      end
+      rel_valid[lane]              = release_offer_valid[lane];
+      rel_handle[11*lane +: 11]    = release_offer_valid[lane] ? release_offer_handle[lane] : 11'h0;
+      take = release_offer_valid[lane] && rel_ready[lane] === 1'b1;
+      if (reset_low_edge >= 0 && reset_high_edge < reset_low_edge && cycle + 1 >= reset_low_edge + 2)
+        take = 0;
+      if (take) begin
+        int slot;
+        slot = int'((cycle + 1) % 32);
+        release_log_valid[slot][lane]  = 1;
+        release_log_handle[slot][lane] = release_offer_handle[lane];
+        if (release_offer_free[lane])
+          free_handles[lane].push_back(int'(release_offer_handle[lane]));
+        release_offer_valid[lane] = 0;
+        release_offer_old[lane]   = 0;
+        if (cycle + 1 >= window_first && cycle + 1 <= window_last)
+          window_rel[lane / 2]++;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+  // Every step waits for the falling edge of clk just after a rising edge of
+  // axi_clk. Inputs set there are taken at the next axi_clk edge.
+  task automatic axi_edge();
+    do
+      @(negedge clk);
+    while (axi_clk !== 1'b1);
+  endtask
+
+  task automatic axi_acquire();
+    while (axi_lock)
+      @(negedge clk);
+    axi_lock = 1;
+  endtask
+
+  // One process drives the pins; each access posts a request and waits for
+  // it. Verilator inlines every task at its call sites, so keeping the pin
+  // sequence in one place keeps the build small.
+  bit          request_pending;
+  bit          request_write;
+  int          request_address;
+  logic [31:0] request_data;
+  logic [3:0]  request_strobe;
+  logic [31:0] result_data;
+  logic [1:0]  result_response;
+  bit          result_done;
+
+  initial begin
+    request_pending = 0;
+    forever begin
+      wait (request_pending);
+      serve_access();
+      request_pending = 0;
+    end
+  end
+
+  task automatic serve_access();
+    longint start;
+    bit     taken;
+    if (axi_immediate)
+      axi_immediate = 0;
+    else
+      axi_edge();
+    result_done     = 0;
+    result_data     = 'x;
+    result_response = 2'bxx;
+    start           = cycle;
+    if (request_write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = 16'(request_address);
+      s_axi_wvalid  = 1'b1;
+      s_axi_wdata   = request_data;
+      s_axi_wstrb   = request_strobe;
+      s_axi_bready  = 1'b1;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr  = 16'(request_address);
+      s_axi_rready  = 1'b1;
+    end
+    forever begin
+      if (s_axi_awready !== s_axi_wready)
+        fail($sformatf("AXI awready=%b and wready=%b differ", s_axi_awready, s_axi_wready));
+      if (request_write)
+        taken = (s_axi_awready === 1'b1) && (s_axi_wready === 1'b1);
+      else
+        taken = (s_axi_arready === 1'b1);
+      axi_edge();
+      if (taken || axi_abandon || cycle - start > 4000)
+        break;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (taken) begin
+      forever begin
+        taken = request_write ? (s_axi_bvalid === 1'b1) : (s_axi_rvalid === 1'b1);
+        if (taken) begin
+          result_response = request_write ? s_axi_bresp : s_axi_rresp;
+          result_data     = s_axi_rdata;
+        end
+        axi_edge();
+        if (taken || axi_abandon || cycle - start > 4000)
+          break;
+      end
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    result_done = taken;
+    if (!taken && !axi_abandon)
+      fail($sformatf("AXI %s of %h hangs", request_write ? "write" : "read", request_address));
+  endtask
+
+  task automatic axi_write(input int address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit done);
+    axi_acquire();
+    request_write   = 1;
+    request_address = address;
+    request_data    = data;
+    request_strobe  = strobe;
+    request_pending = 1;
+    wait (!request_pending);
+    response = result_response;
+    done     = result_done;
+    axi_lock = 0;
+  endtask
+
+  task automatic axi_read(input int address, output logic [31:0] data, output logic [1:0] response, output bit done);
+    axi_acquire();
+    request_write   = 0;
+    request_address = address;
+    request_pending = 1;
+    wait (!request_pending);
+    data     = result_data;
+    response = result_response;
+    done     = result_done;
+    axi_lock = 0;
+  endtask
+
+  // ==========================================================================
+  // Register access with the expected outcome
+  // ==========================================================================
+  task automatic direct_write(input int address, input logic [31:0] data);
+    logic [1:0] response;
+    bit         done;
+    axi_write(address, data, 4'b1111, response, done);
+    if (done && response !== OKAY)
+      fail($sformatf("write of %h to %h: response %b, expected OKAY", data, address, response));
+  endtask
+
+  task automatic direct_read(input int address, output logic [31:0] data);
+    logic [1:0] response;
+    bit         done;
+    axi_read(address, data, response, done);
+    if (done && response !== OKAY)
+      fail($sformatf("read of %h: response %b, expected OKAY", address, response));
+  endtask
+
+  task automatic direct_check(input int address, input logic [31:0] expected, input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    direct_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s at %h reads %h, expected %h (mask %h)", name, address, data, expected, mask));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Register jobs
+  // ==========================================================================
+  // Composite register sequences run in one process, so that each is built
+  // once instead of at every call site.
+  typedef enum int {
+    JOB_POOL_SIZE,
+    JOB_GROUP,
+    JOB_MIN,
+    JOB_ENABLE,
+    JOB_WRITE_RULE,
+    JOB_CHECK_RULE,
+    JOB_PARTITION,
+    JOB_SPINE,
+    JOB_POOL_GROUPS,
+    JOB_WRITE,
+    JOB_READ,
+    JOB_CHECK
+  } job_t;
+
+  bit           job_pending;
+  bit           job_lock;
+  job_t         job_kind;
+  int           job_arg [6];
+  logic [127:0] job_data;
+  string        job_name;
+  logic [31:0]  job_result;
+
+  initial begin
+    job_pending = 0;
+    job_lock    = 0;
+    forever begin
+      wait (job_pending);
+      case (job_kind)
+        JOB_POOL_SIZE:   do_set_pool_size(job_arg[0], job_arg[1]);
+        JOB_GROUP:       do_set_group(job_arg[0], job_arg[1], job_arg[2], job_arg[3], job_arg[4], job_arg[5]);
+        JOB_MIN:         do_set_min(job_arg[0], job_arg[1], job_arg[2]);
+        JOB_ENABLE:      do_set_enable(job_arg[0], job_arg[1] != 0);
+        JOB_WRITE_RULE:  do_write_rule(job_arg[0], job_arg[1], job_data);
+        JOB_CHECK_RULE:  do_check_rule(job_arg[0], job_arg[1]);
+        JOB_PARTITION:   do_check_partition(job_arg[0]);
+        JOB_SPINE:       do_check_spine();
+        JOB_WRITE:       direct_write(job_arg[0], job_data[31:0]);
+        JOB_READ:        direct_read(job_arg[0], job_result);
+        JOB_CHECK:       direct_check(job_arg[0], job_data[31:0], job_data[63:32], job_name);
+        default:         do_check_pool_and_groups(job_arg[0], job_arg[1]);
+      endcase
+      job_pending = 0;
+    end
+  end
+
+  task automatic run_job(input job_t kind, input int a0, input int a1, input int a2, input int a3, input int a4, input int a5,
+                         input logic [127:0] data);
+    while (job_lock)
+      @(negedge clk);
+    job_lock    = 1;
+    job_kind    = kind;
+    job_arg[0]  = a0;
+    job_arg[1]  = a1;
+    job_arg[2]  = a2;
+    job_arg[3]  = a3;
+    job_arg[4]  = a4;
+    job_arg[5]  = a5;
+    job_data    = data;
+    job_pending = 1;
+    wait (!job_pending);
+    job_lock    = 0;
+  endtask
+
+  task automatic set_pool_size(input int g, input int size);
+    run_job(JOB_POOL_SIZE, g, size, 0, 0, 0, 0, '0);
+  endtask
+
+  task automatic set_group(input int p, input int g, input int minimum, input int head, input int offset, input int shift);
+    run_job(JOB_GROUP, p, g, minimum, head, offset, shift, '0);
+  endtask
+
+  task automatic set_min(input int p, input int g, input int minimum);
+    run_job(JOB_MIN, p, g, minimum, 0, 0, 0, '0);
+  endtask
+
+  task automatic set_enable(input int p, input bit value);
+    run_job(JOB_ENABLE, p, int'(value), 0, 0, 0, 0, '0);
+  endtask
+
+  task automatic write_rule(input int lane, input int word, input logic [127:0] data);
+    run_job(JOB_WRITE_RULE, lane, word, 0, 0, 0, 0, data);
+  endtask
+
+  task automatic check_rule(input int lane, input int word);
+    run_job(JOB_CHECK_RULE, lane, word, 0, 0, 0, 0, '0);
+  endtask
+
+  task automatic check_partition(input int p);
+    run_job(JOB_PARTITION, p, 0, 0, 0, 0, 0, '0);
+  endtask
+
+  task automatic check_spine();
+    run_job(JOB_SPINE, 0, 0, 0, 0, 0, 0, '0);
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] data);
+    run_job(JOB_WRITE, address, 0, 0, 0, 0, 0, {96'h0, data});
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] data);
+    run_job(JOB_READ, address, 0, 0, 0, 0, 0, '0);
+    data = job_result;
+  endtask
+
+  task automatic reg_check(input int address, input logic [31:0] expected, input logic [31:0] mask, input string name);
+    job_name = name;
+    run_job(JOB_CHECK, address, 0, 0, 0, 0, 0, {64'h0, mask, expected});
+  endtask
+
+  task automatic check_pool_and_groups(input int p, input int g);
+    run_job(JOB_POOL_GROUPS, p, g, 0, 0, 0, 0, '0);
+  endtask
+
+  // ==========================================================================
+  // Configuration, mirrored into the model
+  // ==========================================================================
+  task automatic config_begin(input int p);
+    for (int q = 0; q < part_count; q++)
+      if (p < 0 || p == q) begin
+        config_open[q]++;
+        pfc_mask_open[q]++;
+        config_from[q] = cycle;
+      end
+  endtask
+
+  // A change reaches the limits through the free-space lag, so no decision
+  // is judged within 12 cycles of the write response.
+  task automatic config_end(input int p);
+    wait_cycles(12);
+    for (int q = 0; q < part_count; q++)
+      if (p < 0 || p == q) begin
+        config_open[q]--;
+        pfc_mask_open[q]--;
+        config_until[q]   = cycle;
+        pfc_mask_until[q] = cycle;
+      end
+  endtask
+
+  task automatic do_set_pool_size(input int g, input int size);
+    config_begin(-1);
+    direct_write(spine(REG_POOL_SIZE + 4 * g), 32'(size));
+    model.pool_size[g] = size;
+    config_end(-1);
+  endtask
+
+  task automatic do_set_group(input int p, input int g, input int minimum, input int head, input int offset, input int shift);
+    config_begin(p);
+    direct_write(part(p, REG_HEADROOM + 16 * g), 32'(head));
+    model.headroom[p][g] = head;
+    direct_write(part(p, REG_XON + 16 * g), 32'(offset));
+    model.xon_offset[p][g] = offset;
+    direct_write(part(p, REG_ALPHA + 16 * g), 32'(shift));
+    model.alpha[p][g] = shift;
+    direct_write(part(p, REG_MIN + 16 * g), 32'(minimum));
+    model.min_guarantee[p][g] = minimum;
+    config_end(p);
+  endtask
+
+  task automatic do_set_min(input int p, input int g, input int minimum);
+    config_begin(p);
+    direct_write(part(p, REG_MIN + 16 * g), 32'(minimum));
+    model.min_guarantee[p][g] = minimum;
+    config_end(p);
+  endtask
+
+  task automatic set_all_groups(input int minimum, input int head, input int offset, input int shift);
+    for (int p = 0; p < part_count; p++)
+      for (int g = 0; g < group_count; g++)
+        set_group(p, g, minimum, head, offset, shift);
+  endtask
+
+  function automatic int old_handles();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      for (int i = 0; i < held[lane].size(); i++)
+        if (held[lane][i].old)
+          count++;
+      if (release_offer_valid[lane] && release_offer_old[lane])
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic do_set_enable(input int p, input bit value);
+    if (value && old_handles() != 0)
+      fail($sformatf("bench: enable of partition %0d written with %0d handles from before the reset still out", p, old_handles()));
+    pfc_mask_open[p]++;
+    if (value)
+      enable_issued[p] = 1;
+    direct_write(part(p, REG_CTRL), {31'h0, value});
+    model.enable[p] = value;
+    if (!value)
+      enable_issued[p] = 0;
+    wait_cycles(8);
+    pfc_mask_open[p]--;
+    pfc_mask_until[p] = cycle;
+  endtask
+
+  // ==========================================================================
+  // Rule table
+  // ==========================================================================
+  function automatic logic [127:0] random_rule_word(input int bounce_percent);
+    logic [127:0] word;
+    for (int k = 0; k < 16; k++) begin
+      word[8*k + 7 -: 4] = 4'($urandom);
+      word[8*k + 3 -: 3] = 3'($urandom);
+      word[8*k]          = int'($urandom % 100) < bounce_percent;
+    end
+    return word;
+  endfunction
+
+  task automatic do_write_rule(input int lane, input int word, input logic [127:0] data);
+    int     p;
+    longint first;
+    p = lane / 2;
+    for (int k = 0; k < word_parts; k++)
+      direct_write(part(p, REG_RULE_DATA + 4 * k), data[32*k +: 32]);
+    direct_write(part(p, REG_RULE_INDEX), {23'h0, 1'(lane % 2), 8'(word)});
+    first = cycle;
+    model.write_rule(lane, word, data, first - 8, 64'h7FFF_FFFF_FFFF_FFFF);
+    direct_write(part(p, REG_RULE_CMD), 32'd2);
+    rule_commands[lane]++;
+    model.change_last[lane][word] = cycle + 2;
+  endtask
+
+  task automatic read_rule(input int lane, input int word, output logic [127:0] data);
+    int p;
+    p = lane / 2;
+    direct_write(part(p, REG_RULE_INDEX), {23'h0, 1'(lane % 2), 8'(word)});
+    direct_write(part(p, REG_RULE_CMD), 32'd1);
+    rule_commands[lane]++;
+    for (int k = 0; k < word_parts; k++)
+      direct_read(part(p, REG_RULE_DATA + 4 * k), data[32*k +: 32]);
+  endtask
+
+  task automatic do_check_rule(input int lane, input int word);
+    logic [127:0] data;
+    read_rule(lane, word, data);
+    if (data !== model.rule[lane][word])
+      fail($sformatf("lane %0d rule word %0d reads %h, written %h", lane, word, data, model.rule[lane][word]));
+  endtask
+
+  // Words that traffic uses: count of e[6:1] values for each local port
+  task automatic program_rules(input int count, input int bounce_percent);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      for (int port = 0; port < word_parts; port++) begin
+        lane_words[lane][port].delete();
+        for (int i = 0; i < count; i++) begin
+          int e61;
+          e61 = (lane * 11 + port * 17 + i * 23 + int'($urandom % 3)) % 64;
+          if (i != 0 && e61 == lane_words[lane][port][0])
+            e61 = (e61 + 32) % 64;
+          lane_words[lane][port].push_back(e61);
+          write_rule(lane, {port[1:0], e61[5:0]}, random_rule_word(bounce_percent));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic control
+  // ==========================================================================
+  task automatic traffic(input bit on, input int rate, input int low, input int high, input logic [7:0] tags);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_active[lane] = on;
+      lane_rate[lane]   = rate;
+      length_min[lane]  = low;
+      length_max[lane]  = high;
+      lane_tags[lane]   = tags;
+      lane_ports[lane]  = 4'hF;
+    end
+  endtask
+
+  task automatic queue_manager(input bit on, input int rate, input int backlog);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      qm_active[lane]  = on;
+      qm_rate[lane]    = rate;
+      qm_backlog[lane] = backlog;
+    end
+  endtask
+
+  function automatic bit ingress_idle();
+    for (int lane = 0; lane < lane_count; lane++)
+      if (offer_valid[lane] || pending[lane].size() != 0 || script[lane].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int held_count();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < lane_count; lane++)
+      count += held[lane].size() + forced[lane].size() + int'(release_offer_valid[lane]);
+    return count;
+  endfunction
+
+  task automatic stop_traffic();
+    for (int lane = 0; lane < lane_count; lane++)
+      lane_active[lane] = 0;
+    while (!ingress_idle())
+      @(negedge clk);
+    wait_cycles(12);
+  endtask
+
+  task automatic drain();
+    stop_traffic();
+    queue_manager(1, 100, 0);
+    while (held_count() != 0)
+      @(negedge clk);
+    wait_cycles(16);
+  endtask
+
+  task automatic wait_scripts();
+    while (!ingress_idle())
+      @(negedge clk);
+    wait_cycles(12);
+  endtask
+
+  function automatic int find_held(input int lane, input logic [29:0] metadata);
+    for (int i = 0; i < held[lane].size(); i++)
+      if (held[lane][i].desc[29:0] == metadata)
+        return i;
+    return -1;
+  endfunction
+
+  // Takes a handle out of the queue manager and releases it now
+  task automatic release_marked(input int lane, input logic [29:0] metadata, input bit free_after, output logic [10:0] handle);
+    int      index;
+    forced_t item;
+    index = find_held(lane, metadata);
+    if (index < 0) begin
+      fail($sformatf("bench: lane %0d has no outstanding descriptor with metadata %h", lane, metadata));
+      handle = 0;
+      return;
+    end
+    handle = held[lane][index].desc[63:53];
+    held[lane].delete(index);
+    item.handle     = handle;
+    item.free_after = free_after;
+    forced[lane].push_back(item);
+  endtask
+
+  task automatic release_handle(input int lane, input logic [10:0] handle);
+    forced_t item;
+    item.handle     = handle;
+    item.free_after = 0;
+    forced[lane].push_back(item);
+  endtask
+
+  task automatic send(input int lane, input int port, input int tag, input int length, input int word, input logic [29:0] metadata);
+    script[lane].push_back(make_desc(0, length, tag, {word[5:0], 1'b0}, ingress_of(lane, port), metadata));
+  endtask
+
+  // ==========================================================================
+  // Counter and status checks against the model at a quiescent point
+  // ==========================================================================
+  task automatic do_check_partition(input int p);
+    direct_check(part(p, REG_CTRL), {31'h0, model.enable[p]}, 32'hFFFF_FFFF, $sformatf("partition %0d CTRL", p));
+    direct_check(part(p, REG_ERROR), {28'h0, model.error_bits[p]}, 32'hFFFF_FFFF, $sformatf("partition %0d ERROR", p));
+    direct_check(part(p, REG_REL_EMPTY), {16'(model.rel_empty[p][1]), 16'(model.rel_empty[p][0])}, 32'hFFFF_FFFF,
+              $sformatf("partition %0d REL_EMPTY", p));
+    for (int l = 0; l < 2; l++) begin
+      direct_check(part(p, REG_DROP + 4 * l), 32'(model.drop_count[p][l]), 32'hFFFF_FFFF, $sformatf("partition %0d DROP_COUNT lane %0d", p, l));
+      direct_check(part(p, REG_PFC_STATE + 4 * l), model.pfc_pins(p) >> (32 * l), 32'hFFFF_FFFF, $sformatf("partition %0d PFC_STATE %0d", p, l));
+    end
+    for (int g = 0; g < group_count; g++) begin
+      direct_check(part(p, REG_POOL_COUNT + 4 * g), 32'(model.pool_count[p][g]), 32'hFFFF_FFFF, $sformatf("partition %0d POOL_COUNT %0d", p, g));
+      direct_check(part(p, REG_LIMIT + 4 * g), 32'(model.limit(p, g)), 32'hFFFF_FFFF, $sformatf("partition %0d LIMIT %0d", p, g));
+      for (int lp = 0; lp < port_count; lp++)
+        direct_check(part(p, REG_PG_COUNT + 4 * (8 * lp + g)), 32'(model.pg_count[p][lp][g]), 32'hFFFF_FFFF,
+                  $sformatf("partition %0d PG_COUNT port %0d group %0d", p, lp, g));
+    end
+  endtask
+
+  task automatic do_check_spine();
+    logic [31:0] overcommit;
+    overcommit = '0;
+    for (int g = 0; g < group_count; g++) begin
+      overcommit[g] = model.overcommit[g];
+      direct_check(spine(REG_POOL_SIZE + 4 * g), 32'(model.pool_size[g]), 32'hFFFF_FFFF, $sformatf("POOL_SIZE %0d", g));
+      direct_check(spine(REG_TOTAL + 4 * g), 32'(model.total[g]), 32'hFFFF_FFFF, $sformatf("POOL_TOTAL %0d", g));
+      direct_check(spine(REG_FREE + 4 * g), 32'(model.free_space[g]), 32'hFFFF_FFFF, $sformatf("POOL_FREE %0d", g));
+      direct_check(spine(REG_PEAK + 4 * g), 32'(model.peak[g]), 32'hFFFF_FFFF, $sformatf("POOL_PEAK %0d", g));
+    end
+    direct_check(spine(REG_OVERCOMMIT), overcommit, 32'hFFFF_FFFF, "OVERCOMMIT");
+  endtask
+
+  task automatic check_all();
+    check_spine();
+    for (int p = 0; p < part_count; p++)
+      check_partition(p);
+  endtask
+
+  task automatic do_check_pool_and_groups(input int p, input int g);
+    direct_check(part(p, REG_POOL_COUNT + 4 * g), 32'(model.pool_count[p][g]), 32'hFFFF_FFFF, $sformatf("partition %0d POOL_COUNT %0d", p, g));
+    direct_check(part(p, REG_LIMIT + 4 * g), 32'(model.limit(p, g)), 32'hFFFF_FFFF, $sformatf("partition %0d LIMIT %0d", p, g));
+    for (int lp = 0; lp < port_count; lp++)
+      direct_check(part(p, REG_PG_COUNT + 4 * (8 * lp + g)), 32'(model.pg_count[p][lp][g]), 32'hFFFF_FFFF,
+                $sformatf("partition %0d PG_COUNT port %0d group %0d", p, lp, g));
+  endtask
+
+  // ==========================================================================
+  // Reset sequences
+  // ==========================================================================
+  // The monitor applies rst_n after it has sampled the pins, so that the
+  // change never races the sampling in the same time step.
+  bit reset_request;
+  bit reset_value;
+
+  function automatic void apply_reset_request();
+    if (!reset_request)
+      return;
+    reset_request = 0;
+    rst_n = reset_value;
+    if (!reset_value) begin
+      reset_low_edge  = cycle + 1;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        expect_ing_ready[lane] = 0;
+        expect_rel_ready[lane] = 0;
+      end
+      note($sformatf("rst_n low from edge %0d", reset_low_edge));
+    end else begin
+      reset_high_edge = cycle + 1;
+      note($sformatf("rst_n high from edge %0d", reset_high_edge));
+    end
+  endfunction
+
+  task automatic assert_core_reset();
+    reset_value   = 0;
+    reset_request = 1;
+    wait (!reset_request);
+  endtask
+
+  task automatic release_core_reset();
+    reset_value   = 1;
+    reset_request = 1;
+    wait (!reset_request);
+  endtask
+
+  task automatic wait_clear();
+    longint start;
+    bit     all;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      all = 1;
+      for (int lane = 0; lane < lane_count; lane++)
+        all &= clear_seen[lane];
+      if (cycle - start > CLEAR_CYCLES + 200) begin
+        fail($sformatf("rel_ready still low %0d cycles after the reset ended", cycle - reset_high_edge));
+        break;
+      end
+    end while (!all);
+  endtask
+
+  task automatic start_bench();
+    for (int p = 0; p < part_count; p++) begin
+      enable_issued[p]  = 0;
+      pfc_mask_until[p] = -1;
+      pfc_mask_open[p]  = 0;
+      config_from[p]    = -100;
+      config_until[p]   = -100;
+      config_open[p]    = 0;
+      window_desc[p]    = 0;
+      window_rel[p]     = 0;
+      for (int lp = 0; lp < port_count; lp++)
+        for (int g = 0; g < group_count; g++) begin
+          first_pfc_edge[p][lp][g]  = -1;
+          first_drop_edge[p][lp][g] = -1;
+        end
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      offer_valid[lane]         = 0;
+      offer_desc[lane]          = '0;
+      offer_scripted[lane]      = 0;
+      lane_active[lane]         = 0;
+      lane_rate[lane]           = 100;
+      lane_ports[lane]          = 4'hF;
+      lane_tags[lane]           = 8'hFF;
+      length_min[lane]          = 1;
+      length_max[lane]          = 255;
+      latency_slack[lane]       = 0;
+      qm_active[lane]           = 0;
+      qm_rate[lane]             = 100;
+      qm_backlog[lane]          = 0;
+      qm_oldest_first[lane]     = 0;
+      release_offer_valid[lane] = 0;
+      release_offer_handle[lane]= '0;
+      release_offer_free[lane]  = 0;
+      release_offer_old[lane]   = 0;
+      for (int h = 0; h < handle_count; h++)
+        handle_used[lane][h] = 0;
+      expect_ing_ready[lane]    = 0;
+      expect_rel_ready[lane]    = 0;
+      clear_seen[lane]          = 0;
+      ready_low[lane]           = 0;
+      rule_commands[lane]       = 0;
+      free_handles[lane].delete();
+      for (int h = 0; h < handle_count; h++)
+        free_handles[lane].push_back(h);
+      for (int w = 0; w < word_count; w++)
+        word_blocked[lane][w] = 0;
+      for (int slot = 0; slot < 32; slot++)
+        release_log_valid[slot][lane] = 0;
+    end
+    random_upper_ingress   = 0;
+    ready_drops_allowed    = 0;
+    window_first           = -1;
+    window_last            = -2;
+    releases_after_enqueue = 0;
+    priority_checks        = 0;
+    ambiguous_lookups      = 0;
+    bounce_saturations     = 0;
+    lossy_bounces          = 0;
+    axi_lock               = 0;
+    axi_abandon            = 0;
+    axi_immediate          = 0;
+    ing_valid      = '0;
+    ing_desc       = '0;
+    rel_valid      = '0;
+    rel_handle     = '0;
+    s_axi_awvalid  = 1'b0;
+    s_axi_awaddr   = '0;
+    s_axi_awprot   = '0;
+    s_axi_wvalid   = 1'b0;
+    s_axi_wdata    = '0;
+    s_axi_wstrb    = '0;
+    s_axi_bready   = 1'b0;
+    s_axi_arvalid  = 1'b0;
+    s_axi_araddr   = '0;
+    s_axi_arprot   = '0;
+    s_axi_rready   = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+    pfc_previous   = '0;
+    reset_low_edge  = -1;
+    reset_high_edge = -1;
+    reset_request   = 0;
+
+    // Both resets from time zero
+    rst_n      = 1'b0;
+    axi_rst_n  = 1'b0;
+    @(negedge clk);
+    reset_low_edge = 1;
+    monitor_on = 1;
+    wait_cycles(10);
+    axi_rst_n = 1'b1;
+    release_core_reset();
+    wait_clear();
+  endtask
+
+  // Lossless and lossy thresholds that admit ordinary traffic
+  task automatic open_config(input int size);
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, size);
+    set_all_groups(1000, 3000, 500, 1);
+  endtask
+
+  task automatic enable_all();
+    for (int p = 0; p < part_count; p++)
+      set_enable(p, 1);
+    wait_cycles(8);
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload on all lanes
+  // ==========================================================================
+  task automatic test_workload();
+    longint window_start;
+    longint window_length;
+    real    descriptors;
+    real    releases;
+    open_config(400000);
+    program_rules(2, 40);
+    enable_all();
+
+    traffic(1, 100, 1, 255, 8'hFF);
+    queue_manager(1, 100, 40);
+    wait_cycles(300);
+
+    window_length = 2000;
+    window_start  = cycle + 4;
+    window_first  = window_start;
+    window_last   = window_start + window_length - 1;
+    wait_cycles(int'(window_length) + 8);
+    descriptors   = 1.0e9;
+    releases      = 1.0e9;
+    for (int p = 0; p < part_count; p++) begin
+      if (real'(window_desc[p]) / real'(window_length) < descriptors)
+        descriptors = real'(window_desc[p]) / real'(window_length);
+      if (real'(window_rel[p]) / real'(window_length) < releases)
+        releases = real'(window_rel[p]) / real'(window_length);
+    end
+    $display("FIGURE descriptors_per_cycle_per_partition %.3f", descriptors);
+    $display("FIGURE releases_per_cycle_per_partition %.3f", releases);
+    $display("FIGURE workload_window_start_ns %0d", longint'(2.0 * half_period * real'(window_start)));
+    $display("FIGURE workload_window_end_ns %0d", longint'(2.0 * half_period * real'(window_last + 1)));
+    if (descriptors < 2.0 || releases < 2.0)
+      fail($sformatf("throughput %.3f descriptors and %.3f releases per cycle per partition, 2.0 required", descriptors, releases));
+
+    drain();
+    check_all();
+    if (model.admits_by_min + model.admits_by_limit == 0)
+      fail("bench: workload admitted nothing");
+  endtask
+
+  // ==========================================================================
+  // Test: core reset alone in mid-traffic
+  // ==========================================================================
+  bit background_on;
+  bit background_idle;
+
+  task automatic background_registers();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    background_idle = 0;
+    while (background_on) begin
+      int p;
+      p = int'($urandom % PARTS);
+      case ($urandom % 4)
+        0: axi_read(part(p, REG_PG_COUNT + 4 * (8 * int'($urandom % PORTS) + int'($urandom % G))), data, response, done);
+        1: axi_read(spine(REG_TOTAL + 4 * int'($urandom % G)), data, response, done);
+        2: axi_write(part(p, REG_RULE_DATA + 4 * int'($urandom % 4)), $urandom, 4'hF, response, done);
+        default: axi_read(part(p, REG_STATUS), data, response, done);
+      endcase
+      if (done && response !== OKAY && rst_n)
+        fail($sformatf("background access in traffic: response %b", response));
+    end
+    background_idle = 1;
+  endtask
+
+  // Runs the register traffic while a test holds background_on high. A
+  // static process is used, because a fork with join_none inside the test
+  // task breaks Verilator's code generation when its functions are split.
+  initial begin : background_process
+    forever begin
+      wait (background_on);
+      background_registers();
+    end
+  end
+
+  // Reset watchers
+  // Each waits for a handshake of the access that the test makes and then
+  // resets one domain, so the access is in flight when the reset comes.
+  typedef enum int {
+    WATCH_NONE,
+    WATCH_WRITE_CORE,
+    WATCH_READ_CORE,
+    WATCH_READ_AXI,
+    WATCH_WRITE_AXI,
+    WATCH_ADDRESS_AXI
+  } watch_t;
+
+  watch_t watch_kind = WATCH_NONE;
+
+  initial begin : reset_watcher
+    forever begin
+      wait (watch_kind != WATCH_NONE);
+      case (watch_kind)
+        WATCH_WRITE_CORE: begin
+          while (!(s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1))
+            @(negedge clk);
+          wait_cycles(2);
+          assert_core_reset();
+        end
+        WATCH_READ_CORE: begin
+          while (!(s_axi_arvalid && s_axi_arready === 1'b1))
+            @(negedge clk);
+          wait_cycles(2);
+          assert_core_reset();
+        end
+        WATCH_READ_AXI: begin
+          while (!(s_axi_arvalid && s_axi_arready === 1'b1))
+            @(negedge clk);
+          axi_reset_pulse();
+        end
+        WATCH_WRITE_AXI: begin
+          while (!(s_axi_awvalid && s_axi_awready === 1'b1))
+            @(negedge clk);
+          axi_reset_pulse();
+        end
+        default: begin
+          while (!s_axi_arvalid)
+            @(negedge clk);
+          axi_reset_pulse();
+        end
+      endcase
+      watch_kind = WATCH_NONE;
+    end
+  end
+
+  task automatic reset_mid_traffic(input bit outstanding_write, input int reset_length);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    int          old;
+    int          returned_before;
+    int          expected_empty[PARTS][2];
+    int          rule_lane;
+    int          rule_word;
+
+    // Live traffic with AXI reads and writes
+    traffic(1, 90, 1, 255, 8'hFF);
+    queue_manager(1, 60, 24);
+    background_on = 1;
+    wait_cycles(400);
+    background_on = 0;
+    while (!background_idle)
+      @(negedge clk);
+
+    // One access on the register bus when rst_n falls
+    rule_lane = 3;
+    rule_word = {2'(0), 6'(lane_words[3][0][0])};
+    if (outstanding_write) begin
+      for (int k = 0; k < word_parts; k++)
+        reg_write(part(1, REG_RULE_DATA + 4 * k), $urandom);
+      reg_write(part(1, REG_RULE_INDEX), {23'h0, 1'b1, 8'(rule_word)});
+      watch_kind = WATCH_WRITE_CORE;
+      axi_write(part(1, REG_RULE_CMD), 32'd2, 4'hF, response, done);
+      wait (watch_kind == WATCH_NONE);
+      if (!done)
+        fail("write outstanding at the core reset never completed");
+      else if (response !== SLVERR)
+        fail($sformatf("write outstanding at the core reset completed with %b, expected SLVERR", response));
+      // The word may or may not have been written; traffic avoids it until rewritten
+      word_blocked[rule_lane][rule_word]++;
+    end else begin
+      watch_kind = WATCH_READ_CORE;
+      axi_read(part(1, REG_PG_COUNT + 4 * 3), data, response, done);
+      wait (watch_kind == WATCH_NONE);
+      if (!done)
+        fail("read outstanding at the core reset never completed");
+      else if (response !== SLVERR || data !== 32'h0)
+        fail($sformatf("read outstanding at the core reset completed with %b data %h, expected SLVERR and 0", response, data));
+    end
+
+    // Accesses while the core is in reset
+    wait_cycles(4);
+    axi_read(part(2, REG_CTRL), data, response, done);
+    if (response !== SLVERR || data !== 0)
+      fail($sformatf("read during core reset: response %b data %h, expected SLVERR and 0", response, data));
+    axi_write(part(2, REG_MIN), 32'h1234, 4'hF, response, done);
+    if (response !== SLVERR)
+      fail($sformatf("write during core reset: response %b, expected SLVERR", response));
+    axi_read(spine(REG_ID), data, response, done);
+    if (response !== SLVERR || data !== 0)
+      fail($sformatf("spine read during core reset: response %b data %h, expected SLVERR and 0", response, data));
+    while (cycle < reset_low_edge + reset_length)
+      @(negedge clk);
+
+    // Descriptor, release and AXI access in the first cycle after the reset
+    old = old_handles();
+    if (old == 0)
+      fail("bench: no handles outstanding at the core reset");
+    axi_acquire();
+    axi_edge();
+    axi_lock = 0;
+    release_core_reset();
+    axi_immediate = 1;
+    for (int lane = 0; lane < lane_count; lane++)
+      if (!release_offer_valid[lane] && !offer_valid[lane])
+        fail($sformatf("bench: lane %0d offers nothing in the first cycle after the reset", lane));
+    axi_read(part(0, REG_STATUS), data, response, done);
+    if (!done)
+      fail("first access after the core reset never completed");
+    else if (response === OKAY && data !== 32'h0)
+      fail($sformatf("STATUS read in the first cycle after the reset: %h, clear cannot be done yet", data));
+    else if (response !== OKAY && (response !== SLVERR || data !== 0))
+      fail($sformatf("first access after the core reset: response %b data %h", response, data));
+    else
+      note($sformatf("first access after the core reset completed with %s", response === OKAY ? "OKAY" : "SLVERR"));
+
+    // Return every old handle before software enables
+    wait_clear();
+    reg_check(part(0, REG_STATUS), 32'h1, 32'hFFFF_FFFF, "STATUS after the clear");
+    while (old_handles() != 0)
+      @(negedge clk);
+    wait_cycles(16);
+    for (int p = 0; p < part_count; p++) begin
+      reg_check(part(p, REG_CTRL), 32'h0, 32'hFFFF_FFFF, "CTRL after the core reset");
+      reg_check(part(p, REG_MIN), 32'h0, 32'hFFFF_FFFF, "MIN after the core reset");
+      reg_check(part(p, REG_RULE_INDEX), 32'h0, 32'hFFFF_FFFF, "RULE_INDEX after the core reset");
+      reg_check(part(p, REG_RULE_DATA), 32'h0, 32'hFFFF_FFFF, "RULE_DATA after the core reset");
+    end
+    check_all();
+
+    // Reprogram and reopen
+    if (outstanding_write) begin
+      write_rule(rule_lane, rule_word, random_rule_word(40));
+      word_blocked[rule_lane][rule_word]--;
+    end
+    open_config(60000);
+    set_group(0, 0, 200, 2000, 300, 3);
+    set_group(1, 1, 200, 2000, 300, 3);
+    set_group(2, L, 300, 0, 0, 4);
+    enable_all();
+  endtask
+
+  task automatic test_core_reset();
+    open_config(60000);
+    set_group(0, 0, 200, 2000, 300, 3);
+    set_group(1, 1, 200, 2000, 300, 3);
+    set_group(2, L, 300, 0, 0, 4);
+    program_rules(2, 40);
+    enable_all();
+
+    reset_mid_traffic(0, 24);
+    traffic(1, 90, 1, 255, 8'hFF);
+    queue_manager(1, 60, 24);
+    wait_cycles(300);
+    reset_mid_traffic(1, 12);
+    traffic(1, 90, 1, 255, 8'hFF);
+    queue_manager(1, 60, 24);
+    wait_cycles(300);
+    drain();
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: AXI reset alone in mid-traffic
+  // ==========================================================================
+  task automatic axi_reset_pulse();
+    axi_abandon = 1;
+    axi_rst_n   = 1'b0;
+    axi_edge();
+    axi_edge();
+    if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1 || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
+      fail($sformatf("AXI reset: awready=%b wready=%b arready=%b bvalid=%b rvalid=%b, all must be low",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    axi_rst_n     = 1'b1;
+    axi_abandon   = 0;
+    axi_immediate = 1;
+  endtask
+
+  task automatic test_axi_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    logic [31:0] previous_index;
+
+    open_config(80000);
+    set_group(2, 0, 777, 1500, 200, 2);
+    set_group(2, 1, 4321, 1500, 200, 2);
+    program_rules(2, 40);
+    enable_all();
+    traffic(1, 100, 1, 255, 8'hFF);
+    queue_manager(1, 100, 30);
+    wait_cycles(200);
+
+    // A read in flight on the register bus
+    watch_kind = WATCH_READ_AXI;
+    axi_read(part(2, REG_LIMIT), data, response, done);
+    wait (watch_kind == WATCH_NONE);
+    reg_read(part(2, REG_MIN), data);
+    if (data !== 32'd777)
+      fail($sformatf("first read after the AXI reset returned %h, expected MIN 777", data));
+    wait_cycles(100);
+
+    // A write in flight
+    reg_read(part(2, REG_RULE_INDEX), previous_index);
+    watch_kind = WATCH_WRITE_AXI;
+    axi_write(part(2, REG_RULE_INDEX), 32'h0000_01A5, 4'hF, response, done);
+    wait (watch_kind == WATCH_NONE);
+    reg_read(part(2, REG_RULE_INDEX), data);
+    if (data !== previous_index && data !== 32'h1A5)
+      fail($sformatf("RULE_INDEX after an abandoned write reads %h, expected %h or 1a5", data, previous_index));
+    wait_cycles(100);
+
+    // Reset while an address waits for its handshake, and at once after a read response
+    watch_kind = WATCH_ADDRESS_AXI;
+    axi_read(part(2, REG_MIN + 16), data, response, done);
+    wait (watch_kind == WATCH_NONE);
+    reg_read(part(2, REG_MIN + 16), data);
+    if (data !== 32'd4321)
+      fail($sformatf("read after an AXI reset during the address phase returned %h, expected 4321", data));
+    for (int i = 0; i < 8; i++) begin
+      int p;
+      p = i % PARTS;
+      reg_check(part(p, REG_CTRL), 32'h1, 32'hFFFF_FFFF, "CTRL in traffic after AXI resets");
+    end
+    wait_cycles(200);
+    drain();
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: rule-table reads and writes during full traffic
+  // ==========================================================================
+  task automatic test_rule_access();
+    int           accesses;
+    longint       ready_before [LANES];
+    int           commands_before [LANES];
+    logic [127:0] data;
+    logic [127:0] word_data;
+
+    open_config(200000);
+    set_all_groups(2000, 2000, 300, 2);
+    program_rules(2, 40);
+
+    // A third word per local port, dark until written during traffic
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int port = 0; port < word_parts; port++) begin
+        int e61;
+        e61 = (lane_words[lane][port][0] + 5) % 64;
+        while (e61 == lane_words[lane][port][1])
+          e61 = (e61 + 7) % 64;
+        word_blocked[lane][{port[1:0], e61[5:0]}]++;
+        lane_words[lane][port].push_back(e61);
+      end
+    enable_all();
+
+    ready_drops_allowed = 1;
+    for (int lane = 0; lane < lane_count; lane++)
+      expect_ing_ready[lane] = 1;
+    traffic(1, 100, 1, 255, 8'hFF);
+    queue_manager(1, 100, 32);
+    wait_cycles(50);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      ready_before[lane]    = ready_low[lane];
+      commands_before[lane] = rule_commands[lane];
+    end
+
+    accesses = 40;
+    for (int i = 0; i < accesses; i++) begin
+      int lane;
+      int port;
+      int which;
+      int word;
+      lane  = int'($urandom % LANES);
+      port  = int'($urandom % 4);
+      which = int'($urandom % 3);
+      word  = {port[1:0], 6'(lane_words[lane][port][which])};
+      case ($urandom % 3)
+        0: check_rule(lane, word);
+        1: begin
+          if (which == 2) begin
+            // Dark word: blocked while it changes, bounce flags included
+            if (word_blocked[lane][word] == 0)
+              word_blocked[lane][word]++;
+            wait_cycles(4);
+            write_rule(lane, word, random_rule_word(50));
+            wait_cycles(4);
+            word_blocked[lane][word]--;
+          end else begin
+            // Live word: priorities and spare bits change, bounce flags stay
+            word_data = random_rule_word(0);
+            for (int k = 0; k < entry_count; k++)
+              word_data[8*k] = model.rule[lane][word][8*k];
+            write_rule(lane, word, word_data);
+          end
+        end
+        default: begin
+          // A command that does nothing takes no slot
+          reg_write(part(lane / 2, REG_RULE_INDEX), {23'h0, 1'(lane % 2), 8'(word)});
+          reg_write(part(lane / 2, REG_RULE_CMD), 32'd3);
+        end
+      endcase
+    end
+    wait_cycles(40);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      longint drops;
+      int     commands;
+      drops    = ready_low[lane] - ready_before[lane];
+      commands = rule_commands[lane] - commands_before[lane];
+      if (drops != longint'(commands))
+        fail($sformatf("lane %0d ing_ready was low for %0d cycles over %0d rule-table commands", lane, drops, commands));
+    end
+    begin
+      longint drops;
+      int     commands;
+      drops    = 0;
+      commands = 0;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        drops    += ready_low[lane] - ready_before[lane];
+        commands += rule_commands[lane] - commands_before[lane];
+      end
+      note($sformatf("%0d rule-table commands in traffic, ing_ready low for %0d lane cycles", commands, drops));
+    end
+    if (ambiguous_lookups == 0)
+      note("no descriptor met a live rule word while it changed");
+    drain();
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int port = 0; port < word_parts; port++)
+        check_rule(lane, {port[1:0], 6'(lane_words[lane][port][2])});
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: boundaries
+  // ==========================================================================
+  task automatic test_boundary();
+    logic [127:0] word_data;
+    int           sat_word;
+    logic [10:0]  handle;
+
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, 1048575);
+    set_all_groups(0, 1000, 100, 0);
+    program_rules(1, 30);
+
+    // Every entry bounces on one word of local port 1 in each lane
+    sat_word = 50;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      word_data = random_rule_word(100);
+      write_rule(lane, {2'd1, 6'(sat_word)}, word_data);
+    end
+    enable_all();
+    random_upper_ingress = 1;
+
+    // Bounce on every tag, length 0 and 255
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int tag = 0; tag < 8; tag++) begin
+        send(lane, 1, tag, 255, sat_word, 30'h100 + tag);
+        send(lane, 1, tag, 0, sat_word, 30'h200 + tag);
+        send(lane, 1, tag, 1, sat_word, 30'h300 + tag);
+      end
+    queue_manager(1, 100, 0);
+    wait_scripts();
+    if (bounce_saturations < LANES * 3)
+      fail($sformatf("bench: %0d saturating bounces of the last lossless tag seen", bounce_saturations));
+    if (lossy_bounces < LANES * 3 * (8 - L))
+      fail($sformatf("bench: %0d bounced lossy descriptors seen", lossy_bounces));
+    if (model.zero_length < LANES * 8)
+      fail("bench: length-0 descriptors not decided");
+    drain();
+    check_all();
+
+    // 255-cell packets on every lane
+    traffic(1, 100, 255, 255, 8'hFF);
+    queue_manager(1, 100, 20);
+    wait_cycles(300);
+    drain();
+
+    // Counters to saturation: lossy pool of partition 0 from both lanes,
+    // then the group of local port 0 alone
+    queue_manager(0, 0, 0);
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_active[lane] = 1;
+      lane_rate[lane]   = 100;
+      lane_ports[lane]  = 4'b0001;
+      lane_tags[lane]   = 8'hFF << L;
+      length_min[lane]  = 255;
+      length_max[lane]  = 255;
+    end
+    wait_cycles(560);
+    stop_traffic();
+    reg_check(part(0, REG_ERROR), 32'h8, 32'hFFFF_FFFF, "ERROR after the pool count saturated");
+    check_pool_and_groups(0, L);
+    lane_active[1] = 0;
+    lane_active[0] = 1;
+    wait_cycles(600);
+    stop_traffic();
+    reg_check(part(0, REG_ERROR), 32'hA, 32'hFFFF_FFFF, "ERROR after the group count saturated");
+    check_partition(0);
+    reg_write(part(0, REG_ERROR), 32'h8);
+    model.error_bits[0] &= ~4'h8;
+    reg_check(part(0, REG_ERROR), 32'h2, 32'hFFFF_FFFF, "ERROR after clearing bit 3");
+    reg_write(part(0, REG_ERROR), 32'hF);
+    model.error_bits[0] = '0;
+    if (model.saturations == 0)
+      fail("bench: no counter saturated");
+
+    // Releasing everything takes the clamped counts below zero
+    drain();
+    reg_check(part(0, REG_ERROR), 32'h5, 32'hFFFF_FFFF, "ERROR after the counts fell below zero");
+    check_all();
+    reg_write(part(0, REG_ERROR), 32'h5);
+    model.error_bits[0] = '0;
+    reg_check(part(0, REG_ERROR), 32'h0, 32'hFFFF_FFFF, "ERROR after write-one-to-clear");
+  endtask
+
+  // ==========================================================================
+  // Test: pool overshoot and a pool size lowered below use
+  // ==========================================================================
+  task automatic test_overshoot();
+    int size;
+    int precharge;
+    size = 10000;
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, (g == L) ? size : 200000);
+    set_all_groups(0, 0, 0, 0);
+    set_min(3, L, 9000);
+    program_rules(1, 0);
+    enable_all();
+
+    // 35 packets of 255 cells take the lossy pool to 8,925 through the minimum
+    for (int i = 0; i < 35; i++)
+      send(6, 0, L, 255, lane_words[6][0][0], 30'h1000 + i);
+    wait_scripts();
+    set_min(3, L, 0);
+    precharge = model.total[L];
+    if (precharge != 35 * 255)
+      fail($sformatf("bench: lossy pool total %0d after the precharge", precharge));
+    check_spine();
+
+    // All eight lanes on the lossy pool with 255-cell packets
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_ports[lane]  = (lane == 6) ? 4'b1110 : 4'b1111;
+      lane_tags[lane]   = 8'hFF << L;
+      length_min[lane]  = 255;
+      length_max[lane]  = 255;
+      lane_rate[lane]   = 100;
+    end
+    for (int lane = 0; lane < lane_count; lane++)
+      lane_active[lane] = 1;
+    wait_cycles(60);
+    stop_traffic();
+    if (model.peak[L] > size + OVERSHOOT)
+      fail($sformatf("model: peak %0d beyond the size plus %0d", model.peak[L], OVERSHOOT));
+    if (model.peak[L] - precharge != 48 * 255)
+      note($sformatf("lossy pool rose by %0d cells in the burst", model.peak[L] - precharge));
+    check_spine();
+    for (int p = 0; p < part_count; p++)
+      check_pool_and_groups(p, L);
+    begin
+      logic [31:0] peak;
+      reg_read(spine(REG_PEAK + 4 * L), peak);
+      if (peak > size + OVERSHOOT)
+        fail($sformatf("POOL_PEAK %0d beyond the size plus %0d", peak, OVERSHOOT));
+      note($sformatf("lossy pool of size %0d peaked at %0d cells after a precharge of %0d", size, peak, precharge));
+    end
+
+    // OVERCOMMIT is set again while the total stays above the size
+    reg_write(spine(REG_OVERCOMMIT), 32'hFFFF_FFFF);
+    for (int g = 0; g < group_count; g++)
+      model.overcommit[g] = 0;
+    wait_cycles(4);
+    check_spine();
+    drain();
+    reg_write(spine(REG_OVERCOMMIT), 32'hFFFF_FFFF);
+    for (int g = 0; g < group_count; g++)
+      model.overcommit[g] = 0;
+    reg_write(spine(REG_PEAK + 4 * L), 32'h0);
+    model.clear_peak(L);
+    wait_cycles(4);
+    check_spine();
+
+    // Pool 1 size lowered below its use
+    set_all_groups(1500, 1000, 200, 1);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_ports[lane]  = 4'hF;
+      lane_tags[lane]   = 8'h02;
+      length_min[lane]  = 1;
+      length_max[lane]  = 255;
+    end
+    queue_manager(0, 0, 0);
+    for (int lane = 0; lane < lane_count; lane++)
+      lane_active[lane] = 1;
+    wait_cycles(40);
+    stop_traffic();
+    check_spine();
+    set_pool_size(1, model.total[1] / 2);
+    wait_cycles(8);
+    check_spine();
+    if (model.free_space[1] != 0 || !model.overcommit[1])
+      fail("bench: pool 1 not overcommitted after lowering its size");
+    for (int p = 0; p < part_count; p++) begin
+      check_pool_and_groups(p, 0);
+      check_pool_and_groups(p, 1);
+    end
+    traffic(1, 100, 1, 255, 8'h03);
+    wait_cycles(80);
+    drain();
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: PFC ahead of lossless drops, ceiling, XON clamp, two pools
+  // ==========================================================================
+  task automatic test_pfc();
+    int  victim_lane;
+    int  victim_port;
+    int  victim_group;
+    logic [127:0] plain;
+
+    victim_group = (L >= 3) ? 1 : 0;
+
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, 20000);
+    set_all_groups(0, 0, 0, 0);
+    for (int p = 1; p < PARTS; p++)
+      set_group(p, 0, 20000, 0, 0, 0);
+    set_group(0, 0, 100, 3000, 200, 1);
+    set_group(0, 1, 100, 3000, 200, 0);
+    set_group(0, L, 5000, 0, 0, 0);
+    for (int p = 1; p < PARTS; p++)
+      set_group(p, victim_group + 1, 20000, 0, 0, 0);
+
+    // No bounce anywhere, so tag t uses pool t
+    plain = '0;
+    for (int k = 0; k < entry_count; k++)
+      plain[8*k +: 8] = {4'h0, 3'(k % 8), 1'b0};
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int port = 0; port < word_parts; port++) begin
+        lane_words[lane][port].delete();
+        lane_words[lane][port].push_back(10 + port);
+        write_rule(lane, {port[1:0], 6'(10 + port)}, plain);
+      end
+    enable_all();
+
+    // Victim on partition 0 lane 0 port 0, tag 0; fillers elsewhere on tag 0
+    victim_lane = 0;
+    victim_port = 0;
+    lane_active[0]  = 1;
+    lane_rate[0]    = 50;
+    lane_ports[0]   = 4'b0001;
+    lane_tags[0]    = 8'h01;
+    length_min[0]   = 100;
+    length_max[0]   = 100;
+    for (int lane = 2; lane < LANES; lane++) begin
+      lane_active[lane] = 1;
+      lane_rate[lane]   = 100;
+      lane_ports[lane]  = 4'hF;
+      lane_tags[lane]   = 8'h01;
+      length_min[lane]  = 20;
+      length_max[lane]  = 60;
+    end
+    queue_manager(0, 0, 0);
+    wait_cycles(260);
+    stop_traffic();
+
+    if (first_pfc_edge[0][0][0] < 0)
+      fail("victim group never asserted PFC");
+    if (first_drop_edge[0][0][0] >= 0 && first_drop_edge[0][0][0] <= first_pfc_edge[0][0][0])
+      fail($sformatf("victim dropped a lossless packet at edge %0d before PFC at edge %0d", first_drop_edge[0][0][0], first_pfc_edge[0][0][0]));
+    if (model.admits_above_current == 0)
+      fail("bench: no lossless admission above the current XOFF plus headroom under the latched ceiling");
+    if (model.drops_lossless_paused == 0)
+      note("victim never reached its ceiling");
+    note($sformatf("victim PFC at edge %0d, first victim drop at edge %0d, %0d admissions above the current XOFF plus headroom",
+                   first_pfc_edge[0][0][0], first_drop_edge[0][0][0], model.admits_above_current));
+    check_spine();
+    check_pool_and_groups(0, 0);
+    reg_check(part(0, REG_PFC_STATE), model.pfc_pins(0), 32'hFFFF_FFFF, "PFC_STATE of partition 0");
+
+    // XON clamped at the minimum: release the victim slowly until empty
+    set_group(0, 0, 100, 3000, 262143, 1);
+    lane_active[0] = 0;
+    qm_active[0]     = 1;
+    qm_rate[0]       = 10;
+    qm_backlog[0]    = 0;
+    qm_oldest_first[0] = 1;
+    while (held[0].size() != 0)
+      @(negedge clk);
+    wait_cycles(16);
+    if (model.pfc[0][0][0])
+      fail("bench: victim PFC still set with the group empty");
+    reg_check(part(0, REG_PFC_STATE), model.pfc_pins(0), 32'hFFFF_FFFF, "PFC_STATE with the victim empty");
+
+    // Minimum 0: an empty group clears PFC with XON at 0
+    set_group(0, 0, 0, 600, 262143, 1);
+    lane_active[0] = 1;
+    lane_rate[0]   = 100;
+    wait_cycles(30);
+    stop_traffic();
+    while (held[0].size() != 0)
+      @(negedge clk);
+    wait_cycles(16);
+    reg_check(part(0, REG_PFC_STATE), model.pfc_pins(0), 32'hFFFF_FFFF, "PFC_STATE with minimum 0 and the group empty");
+
+    // A lossless group limited by the smaller free space of its two pools
+    drain();
+    queue_manager(0, 0, 0);
+    for (int lane = 2; lane < LANES; lane++) begin
+      lane_tags[lane]   = 8'h01 << (victim_group + 1);
+      lane_active[lane] = 1;
+    end
+    wait_cycles(40);
+    stop_traffic();
+    check_spine();
+    if (model.free_space[victim_group + 1] >= model.free_space[victim_group])
+      fail("bench: the second pool is not below the first");
+    reg_check(part(0, REG_LIMIT + 4 * victim_group),
+              32'(model.min_guarantee[0][victim_group] + (model.free_space[victim_group + 1] >> model.alpha[0][victim_group])),
+              32'hFFFF_FFFF, "LIMIT of a lossless group from the smaller free space of its two pools");
+    lane_active[1] = 1;
+    lane_rate[1]   = 100;
+    lane_ports[1]  = 4'b0001;
+    lane_tags[1]   = 8'h01 << victim_group;
+    length_min[1]  = 200;
+    length_max[1]  = 255;
+    wait_cycles(100);
+    stop_traffic();
+    check_pool_and_groups(0, victim_group);
+    drain();
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: releases
+  // ==========================================================================
+  task automatic test_release();
+    logic [10:0] handle_a;
+    logic [10:0] handle_b;
+    logic [10:0] handle;
+    int          word;
+
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, 100000);
+    set_all_groups(3000, 1000, 100, 2);
+    set_group(1, L, 0, 0, 0, 7);
+    program_rules(1, 30);
+    enable_all();
+
+    // Release at the first edge allowed, one group per lane
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_active[lane] = 1;
+      lane_rate[lane]   = 100;
+      lane_ports[lane]  = 4'b0001 << (lane % 4);
+      lane_tags[lane]   = 8'h01 | (8'h01 << L);
+      length_min[lane]  = 1;
+      length_max[lane]  = 40;
+      qm_oldest_first[lane] = 1;
+    end
+    queue_manager(1, 100, 0);
+    wait_cycles(300);
+    drain();
+    if (releases_after_enqueue == 0)
+      fail("bench: no release at the edge after its enqueue output");
+    if (model.charge_and_release == 0)
+      fail("bench: no charge and release of one group count in one cycle");
+    if (model.pool_double_update == 0)
+      fail("bench: no pool count with more than two updates in one cycle");
+    check_all();
+
+    // Dropped handles: lane 2 and 3 lossy traffic with a lossy limit of 0
+    queue_manager(0, 0, 0);
+    for (int lane = 2; lane < 4; lane++) begin
+      lane_active[lane] = 1;
+      lane_tags[lane]   = 8'hFF << L;
+      lane_ports[lane]  = 4'hF;
+      length_min[lane]  = 1;
+      length_max[lane]  = 255;
+    end
+    wait_cycles(30);
+    stop_traffic();
+    check_partition(1);
+    if (model.drop_count[1][0] == 0)
+      fail("bench: no dropped handle");
+    drain();
+    check_partition(1);
+    reg_write(part(1, REG_REL_EMPTY), 32'h0);
+    model.rel_empty[1][0] = 0;
+    model.rel_empty[1][1] = 0;
+    reg_write(part(1, REG_DROP), 32'h0);
+    model.drop_count[1][0] = 0;
+    check_partition(1);
+
+    // A handle admitted, released, then reused by a dropped descriptor
+    queue_manager(0, 0, 0);
+    word = lane_words[2][1][0];
+    send(2, 1, 7, 100, word, 30'h4A0);
+    wait_scripts();
+    release_marked(2, 30'h4A0, 0, handle_a);
+    wait_cycles(12);
+    for (int i = 0; i < 4; i++)
+      send(2, 1, 7, 250, word, 30'h4C0 + 30'(i));
+    wait_scripts();
+    free_handles[2].push_front(int'(handle_a));
+    send(2, 1, 7, 255, word, 30'h4B0);
+    wait_scripts();
+    if (find_held(2, 30'h4B0) < 0 || held[2][find_held(2, 30'h4B0)].admitted ||
+        held[2][find_held(2, 30'h4B0)].desc[63:53] != handle_a)
+      fail("bench: the reused handle was not dropped");
+    check_partition(1);
+    release_marked(2, 30'h4B0, 1, handle_b);
+    wait_cycles(12);
+    check_partition(1);
+    drain();
+    queue_manager(0, 0, 0);
+
+    // Repeated release of an admitted handle is charged again
+    word = lane_words[4][0][0];
+    send(4, 0, 7, 100, word, 30'h5A0);
+    send(4, 0, 7, 200, word, 30'h5B0);
+    wait_scripts();
+    check_pool_and_groups(2, L);
+    release_marked(4, 30'h5A0, 0, handle_a);
+    wait_cycles(12);
+    release_handle(4, handle_a);
+    wait_cycles(12);
+    check_pool_and_groups(2, L);
+    if (model.pg_count[2][0][L] != 100)
+      fail($sformatf("bench: model group count %0d after the repeated release", model.pg_count[2][0][L]));
+    release_marked(4, 30'h5B0, 1, handle_b);
+    wait_cycles(12);
+    reg_check(part(2, REG_ERROR), 32'h5, 32'hFFFF_FFFF, "ERROR after a release below zero");
+    check_partition(2);
+    free_handles[4].push_back(int'(handle_a));
+    reg_write(part(2, REG_ERROR), 32'h5);
+    model.error_bits[2] = '0;
+
+    // Releases of handles never used since the reset
+    for (int lane = 0; lane < lane_count; lane++) begin
+      int unused;
+      unused = HANDLES - 1;
+      while (unused > 0 && handle_used[lane][unused])
+        unused--;
+      handle = 11'(unused);
+      release_handle(lane, handle);
+      release_handle(lane, handle);
+    end
+    wait_cycles(16);
+    check_all();
+    for (int p = 0; p < part_count; p++) begin
+      reg_write(part(p, REG_REL_EMPTY), 32'h1);
+      model.rel_empty[p][0] = 0;
+      model.rel_empty[p][1] = 0;
+      reg_check(part(p, REG_REL_EMPTY), 32'h0, 32'hFFFF_FFFF, "REL_EMPTY after a write");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: register reset values, access types and errors
+  // ==========================================================================
+  task automatic check_access(input int address, input logic [31:0] mask, input string name);
+    logic [31:0] pattern;
+    pattern = $urandom;
+    reg_write(address, 32'hFFFF_FFFF);
+    reg_check(address, mask, 32'hFFFF_FFFF, {name, " after writing ones"});
+    reg_write(address, pattern);
+    reg_check(address, pattern & mask, 32'hFFFF_FFFF, {name, " after writing a pattern"});
+    reg_write(address, 32'h0);
+    reg_check(address, 32'h0, 32'hFFFF_FFFF, {name, " after writing zero"});
+  endtask
+
+  task automatic check_read_only(input int address, input logic [31:0] expected, input string name);
+    logic [1:0] response;
+    bit         done;
+    axi_write(address, 32'hFFFF_FFFF, 4'hF, response, done);
+    if (response !== OKAY && response !== SLVERR)
+      fail($sformatf("write to read-only %s: response %b", name, response));
+    reg_check(address, expected, 32'hFFFF_FFFF, {name, " after a write"});
+  endtask
+
+  task automatic check_unmapped(input int address);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    axi_read(address, data, response, done);
+    if (response !== SLVERR || data !== 32'h0)
+      fail($sformatf("read of unmapped %h: response %b data %h, expected SLVERR and 0", address, response, data));
+    axi_write(address, 32'hFFFF_FFFF, 4'hF, response, done);
+    if (response !== SLVERR)
+      fail($sformatf("write to unmapped %h: response %b, expected SLVERR", address, response));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0]  response;
+    logic [1:0]  read_response;
+    bit          done;
+    bit          read_done;
+    int          offsets[$];
+
+    // Reset values
+    reg_check(spine(REG_ID), 32'h414D_0000 | 32'(L), 32'hFFFF_000F, "ID");
+    check_all();
+    for (int p = 0; p < part_count; p++) begin
+      reg_check(part(p, REG_STATUS), 32'h1, 32'hFFFF_FFFF, "STATUS after the clear");
+      for (int g = 0; g < group_count; g++) begin
+        reg_check(part(p, REG_MIN + 16 * g), 0, 32'hFFFF_FFFF, "MIN reset value");
+        reg_check(part(p, REG_HEADROOM + 16 * g), 0, 32'hFFFF_FFFF, "HEADROOM reset value");
+        reg_check(part(p, REG_XON + 16 * g), 0, 32'hFFFF_FFFF, "XON_OFFSET reset value");
+        reg_check(part(p, REG_ALPHA + 16 * g), 0, 32'hFFFF_FFFF, "ALPHA reset value");
+      end
+      reg_check(part(p, REG_RULE_INDEX), 0, 32'hFFFF_FFFF, "RULE_INDEX reset value");
+      reg_check(part(p, REG_RULE_CMD), 0, 32'hFFFF_FFFF, "RULE_CMD reads 0");
+      for (int k = 0; k < word_parts; k++)
+        reg_check(part(p, REG_RULE_DATA + 4 * k), 0, 32'hFFFF_FFFF, "RULE_DATA reset value");
+    end
+
+    // Read-write fields
+    config_begin(-1);
+    for (int g = 0; g < group_count; g++)
+      check_access(spine(REG_POOL_SIZE + 4 * g), 32'h000F_FFFF, $sformatf("POOL_SIZE %0d", g));
+    for (int p = 0; p < part_count; p++) begin
+      for (int g = 0; g < group_count; g++) begin
+        check_access(part(p, REG_MIN + 16 * g), 32'h0003_FFFF, "MIN");
+        check_access(part(p, REG_HEADROOM + 16 * g), 32'h0003_FFFF, "HEADROOM");
+        check_access(part(p, REG_XON + 16 * g), 32'h0003_FFFF, "XON_OFFSET");
+        check_access(part(p, REG_ALPHA + 16 * g), 32'h0000_0007, "ALPHA");
+      end
+      check_access(part(p, REG_RULE_INDEX), 32'h0000_01FF, "RULE_INDEX");
+      for (int k = 0; k < word_parts; k++)
+        check_access(part(p, REG_RULE_DATA + 4 * k), 32'hFFFF_FFFF, "RULE_DATA");
+    end
+    wait_cycles(20);
+    config_end(-1);
+
+    // Read-only registers ignore writes
+    check_read_only(spine(REG_ID), dut_id(), "ID");
+    for (int g = 0; g < group_count; g++) begin
+      check_read_only(spine(REG_TOTAL + 4 * g), 0, "POOL_TOTAL");
+      check_read_only(spine(REG_FREE + 4 * g), 0, "POOL_FREE");
+    end
+    for (int p = 0; p < part_count; p++) begin
+      check_read_only(part(p, REG_STATUS), 1, "STATUS");
+      check_read_only(part(p, REG_PG_COUNT + 4 * (8 * (p + 3) + 1)), 0, "PG_COUNT");
+      check_read_only(part(p, REG_POOL_COUNT), 0, "POOL_COUNT");
+      check_read_only(part(p, REG_LIMIT + 4 * L), 0, "LIMIT");
+      check_read_only(part(p, REG_PFC_STATE + 4), model.pfc_pins(p) >> 32, "PFC_STATE");
+      check_read_only(part(p, REG_ERROR), 0, "ERROR");
+      check_read_only(part(p, REG_REL_EMPTY), 0, "REL_EMPTY");
+      check_read_only(part(p, REG_DROP + 4), 0, "DROP_COUNT");
+    end
+    check_read_only(spine(REG_OVERCOMMIT), 0, "OVERCOMMIT");
+
+    // Unmapped addresses
+    offsets = '{'h004, 'h00C, 'h038, 'h0A0, 'h0FC, 'h100, 'h800, 'hFFC, 'h1000, 'h4000, 'h7FFC, 'hC000, 'hE000, 'hFFFC};
+    foreach (offsets[i])
+      check_unmapped(offsets[i]);
+    for (int p = 0; p < part_count; p++) begin
+      offsets = '{'h028, 'h03C, 'h0C0, 'h0FC, 'h108, 'h10C, 'h120, 'h1FC, 'h3FC, 'h400, 'h800, 'hFFC};
+      foreach (offsets[i])
+        check_unmapped(part(p, offsets[i]));
+    end
+
+    // Partial strobes change nothing
+    config_begin(-1);
+    reg_write(part(1, REG_MIN), 32'h0001_2345);
+    for (int s = 0; s < 15; s++) begin
+      axi_write(part(1, REG_MIN), 32'h0003_FFFF, 4'(s), response, done);
+      if (response !== SLVERR)
+        fail($sformatf("write with wstrb %b: response %b, expected SLVERR", 4'(s), response));
+    end
+    reg_check(part(1, REG_MIN), 32'h0001_2345, 32'hFFFF_FFFF, "MIN after partial-strobe writes");
+    axi_write(spine(REG_POOL_SIZE), 32'h0000_0777, 4'b0011, response, done);
+    reg_check(spine(REG_POOL_SIZE), 32'h0, 32'hFFFF_FFFF, "POOL_SIZE after a partial-strobe write");
+
+    // Partition windows stay apart, and address bits 1:0 are ignored
+    for (int p = 0; p < part_count; p++)
+      reg_write(part(p, REG_HEADROOM + 16 * 2) + 3, 32'h100 + p);
+    for (int p = 0; p < part_count; p++)
+      reg_check(part(p, REG_HEADROOM + 16 * 2) + 1, 32'h100 + p, 32'hFFFF_FFFF, "HEADROOM of each partition window");
+
+    // A write and a read of one register at the same axi_clk edge
+    axi_acquire();
+    axi_edge();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = 16'(part(3, REG_XON));
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = 32'h0002_468A;
+    s_axi_wstrb   = 4'hF;
+    s_axi_bready  = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = 16'(part(3, REG_XON));
+    s_axi_rready  = 1'b1;
+    done      = 0;
+    read_done = 0;
+    for (int i = 0; i < 200 && !(done && read_done); i++) begin
+      bit aw_taken;
+      bit ar_taken;
+      bit b_taken;
+      bit r_taken;
+      aw_taken = s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      ar_taken = s_axi_arvalid && s_axi_arready === 1'b1;
+      b_taken  = s_axi_bvalid === 1'b1;
+      r_taken  = s_axi_rvalid === 1'b1;
+      if (b_taken) begin
+        response = s_axi_bresp;
+        done     = 1;
+      end
+      if (r_taken) begin
+        read_data     = s_axi_rdata;
+        read_response = s_axi_rresp;
+        read_done     = 1;
+      end
+      axi_edge();
+      if (aw_taken) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+      end
+      if (ar_taken)
+        s_axi_arvalid = 1'b0;
+      if (b_taken)
+        s_axi_bready = 1'b0;
+      if (r_taken)
+        s_axi_rready = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_rready  = 1'b0;
+    axi_lock = 0;
+    if (!done || !read_done)
+      fail("write and read at one edge: an access never completed");
+    else if (response !== OKAY || read_response !== OKAY || read_data !== 32'h0002_468A)
+      fail($sformatf("write and read at one edge: bresp %b rresp %b data %h, expected the written 0002468a", response, read_response, read_data));
+
+    // Address without data is not taken alone; a held response waits for bready
+    axi_acquire();
+    axi_edge();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = 16'(part(0, REG_HEADROOM));
+    s_axi_wdata   = 32'h0000_0ABC;
+    s_axi_wstrb   = 4'hF;
+    repeat (4) begin
+      axi_edge();
+      if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1)
+        fail("awready or wready high while wvalid is low");
+    end
+    s_axi_wvalid = 1'b1;
+    done = 0;
+    for (int i = 0; i < 50 && !done; i++) begin
+      done = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      axi_edge();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    while (s_axi_bvalid !== 1'b1)
+      axi_edge();
+    repeat (3) begin
+      axi_edge();
+      if (s_axi_bvalid !== 1'b1)
+        fail("bvalid fell before bready");
+    end
+    s_axi_bready = 1'b1;
+    axi_edge();
+    s_axi_bready = 1'b0;
+    axi_lock = 0;
+    reg_check(part(0, REG_HEADROOM), 32'h0ABC, 32'hFFFF_FFFF, "HEADROOM after a write with held response");
+    config_end(-1);
+
+    // Rule words of every lane written and read back; commands 0 and 3 do nothing
+    for (int lane = 0; lane < lane_count; lane++) begin
+      write_rule(lane, int'($urandom % 256), {$urandom, $urandom, $urandom, $urandom});
+      write_rule(lane, 255 - lane, {$urandom, $urandom, $urandom, $urandom});
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      for (int w = 0; w < word_count; w++)
+        if (model.change_last[lane][w] >= 0)
+          check_rule(lane, w);
+    end
+    for (int k = 0; k < word_parts; k++)
+      reg_write(part(2, REG_RULE_DATA + 4 * k), 32'hC0DE_0000 + k);
+    reg_write(part(2, REG_RULE_CMD), 32'd3);
+    reg_write(part(2, REG_RULE_CMD), 32'd0);
+    for (int k = 0; k < word_parts; k++)
+      reg_check(part(2, REG_RULE_DATA + 4 * k), 32'hC0DE_0000 + k, 32'hFFFF_FFFF, "RULE_DATA after commands 3 and 0");
+
+    // Enable, PFC state and limits
+    config_begin(-1);
+    for (int g = 0; g < group_count; g++) begin
+      reg_write(spine(REG_POOL_SIZE + 4 * g), 32'(5000 * (g + 1)));
+      model.pool_size[g] = 5000 * (g + 1);
+    end
+    for (int p = 0; p < part_count; p++)
+      for (int g = 0; g < group_count; g++) begin
+        reg_write(part(p, REG_MIN + 16 * g), 32'(100 * p + g));
+        model.min_guarantee[p][g] = 100 * p + g;
+        reg_write(part(p, REG_HEADROOM + 16 * g), 32'h0);
+        model.headroom[p][g] = 0;
+        reg_write(part(p, REG_XON + 16 * g), 32'h0);
+        model.xon_offset[p][g] = 0;
+        reg_write(part(p, REG_ALPHA + 16 * g), 32'(g % 4));
+        model.alpha[p][g] = g % 4;
+      end
+    wait_cycles(20);
+    config_end(-1);
+    enable_all();
+    wait_cycles(20);
+    check_all();
+  endtask
+
+  function automatic logic [31:0] dut_id();
+    return 32'h414D_0000 | 32'(L);
+  endfunction
+
+  // ==========================================================================
+  // Model self-test on hand-worked cases
+  // ==========================================================================
+  longint self_edge;
+
+  function automatic logic [63:0] self_desc(int handle, int length, int tag, int port);
+    return make_desc(handle, length, tag, 0, port, 30'h0);
+  endfunction
+
+  function automatic void self_step(anther_model m);
+    self_edge++;
+    m.step(self_edge);
+  endfunction
+
+  function automatic void self_settle(anther_model m);
+    for (int i = 0; i < 8; i++)
+      self_step(m);
+  endfunction
+
+  function automatic void self_expect(bit condition, string what);
+    if (!condition)
+      fail($sformatf("model self-test: %s", what));
+  endfunction
+
+  function automatic void model_self_test();
+    anther_model m;
+    int          admitted;
+    int          handle;
+    self_edge = 100;
+
+    // Overshoot: 10,000 cells with 1,000 free, eight lanes of 255 cells
+    m = new();
+    m.pool_size[L] = 10000;
+    m.pool_count[3][L] = 9000;
+    self_settle(m);
+    admitted = 0;
+    handle   = 0;
+    for (int step = 0; step < 8; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        m.decide_valid[lane]   = 1;
+        m.decide_desc[lane]    = self_desc(handle, 255, L, step % 4);
+        m.decide_arrival[lane] = 0;
+      end
+      handle++;
+      self_step(m);
+      for (int lane = 0; lane < LANES; lane++)
+        if (m.out_admit[lane]) begin
+          admitted++;
+          self_expect(step < 6, $sformatf("lane %0d admitted at step %0d after the stale free space", lane, step));
+        end
+    end
+    self_expect(admitted == 48, $sformatf("overshoot admitted %0d packets, 48 expected", admitted));
+    self_expect(m.peak[L] == 9000 + 12240, $sformatf("overshoot peak %0d", m.peak[L]));
+    self_expect(m.free_space[L] == 0 && m.overcommit[L], "free space not clamped at 0");
+    m.pool_size[L] = 5000;
+    self_settle(m);
+    self_expect(m.free_space[L] == 0 && m.limit(0, L) == 0, "pool size below its use opens the limit");
+
+    // XOFF is the dynamic limit; headroom above it
+    m = new();
+    m.pool_size[0] = 1600;
+    m.pool_size[1] = 100000;
+    m.pool_count[0][0] = 600;
+    m.pg_count[0][0][0] = 600;
+    m.min_guarantee[0][0] = 100;
+    m.alpha[0][0] = 1;
+    m.headroom[0][0] = 800;
+    self_settle(m);
+    self_expect(m.limit(0, 0) == 600, $sformatf("limit %0d, 600 expected", m.limit(0, 0)));
+    self_expect(!m.pfc[0][0][0], "PFC set at the limit");
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(1, 100, 0, 0);
+    self_step(m);
+    self_expect(m.out_admit[0], "lossless packet above XOFF dropped with headroom left");
+    self_step(m);
+    self_expect(m.pfc[0][0][0] && m.ceiling[0][0][0] == 1500, $sformatf("PFC %0b ceiling %0d, 1 and 1500 expected", m.pfc[0][0][0], m.ceiling[0][0][0]));
+
+    // Bounce: last lossless tag saturates, lossy tags keep tag and pool
+    m = new();
+    m.rule[0][0] = {16{8'b0000_1011}};
+    for (int tag = 0; tag < 8; tag++) begin
+      lookup_t result;
+      result = m.lookup(0, self_desc(0, 1, tag, 0), 0);
+      if (tag < L) begin
+        self_expect(int'(result.tag) == ((tag + 1 < L) ? tag + 1 : L - 1) && result.pool == int'(result.tag) && result.group == tag &&
+                    result.priority_value == result.tag, $sformatf("bounce of lossless tag %0d gives tag %0d pool %0d", tag, result.tag, result.pool));
+      end else begin
+        self_expect(int'(result.tag) == tag && result.pool == L && result.group == L && result.priority_value == 3'd5,
+                    $sformatf("bounce of lossy tag %0d gives tag %0d pool %0d priority %0d", tag, result.tag, result.pool, result.priority_value));
+      end
+    end
+
+    // Repeated release is charged again; reuse by a dropped descriptor
+    m = new();
+    m.pool_size[L] = 100000;
+    m.min_guarantee[0][L] = 1000;
+    self_settle(m);
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(7, 200, L, 0);
+    self_step(m);
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(8, 250, L, 0);
+    self_step(m);
+    m.release_valid[0]  = 1;
+    m.release_handle[0] = 7;
+    self_step(m);
+    m.release_valid[0]  = 1;
+    m.release_handle[0] = 7;
+    self_step(m);
+    self_expect(m.pg_count[0][0][L] == 50 && m.pool_count[0][L] == 50, $sformatf("repeated release leaves %0d", m.pg_count[0][0][L]));
+    m.min_guarantee[0][L] = 0;
+    m.pool_size[L] = 300;
+    self_settle(m);
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(7, 255, L, 0);
+    self_step(m);
+    self_expect(!m.out_admit[0], "reused handle not dropped");
+    m.release_valid[0]  = 1;
+    m.release_handle[0] = 7;
+    self_step(m);
+    self_expect(m.pg_count[0][0][L] == 50 && m.rel_empty[0][0] == 1, "release of a dropped reused handle charged again");
+    m.release_valid[0]  = 1;
+    m.release_handle[0] = 8;
+    self_step(m);
+    self_expect(m.pg_count[0][0][L] == 0 && m.error_bits[0] == 4'b0101, $sformatf("underflow: count %0d error %b", m.pg_count[0][0][L], m.error_bits[0]));
+
+    // Latched ceiling: minimum 0, alpha 1/4, headroom 400, 4,000 free
+    m = new();
+    m.pool_size[0] = 4000;
+    m.pool_size[1] = 100000;
+    m.alpha[0][0] = 2;
+    m.headroom[0][0] = 400;
+    self_settle(m);
+    self_expect(m.limit(0, 0) == 1000, "XOFF of 1,000");
+    m.pg_count[0][0][0] = 1100;
+    self_step(m);
+    self_expect(m.pfc[0][0][0] && m.ceiling[0][0][0] == 1500, "ceiling latched at 1,500");
+    m.pool_count[1][0] = 2000;
+    self_settle(m);
+    self_expect(m.limit(0, 0) == 500, "XOFF of 500 after the pool fills");
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(9, 200, 0, 0);
+    self_step(m);
+    self_expect(m.out_admit[0], "admission up to the latched ceiling");
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(10, 201, 0, 0);
+    self_step(m);
+    self_expect(!m.out_admit[0], "admission beyond the latched ceiling");
+
+    // One limit from the smaller free space of the two pools
+    if (L >= 2) begin
+      m = new();
+      m.pool_size[0] = 20000;
+      m.pool_size[1] = 20000;
+      m.alpha[0][0]  = 1;
+      m.pool_count[2][1] = 16000;
+      self_settle(m);
+      self_expect(m.limit(0, 0) == 2000, $sformatf("limit of group 0 is %0d, 2000 expected", m.limit(0, 0)));
+    end
+
+    // XON clamped at the minimum
+    m = new();
+    m.pool_size[0] = 256;
+    m.pool_size[1] = 100000;
+    m.min_guarantee[0][0] = 32;
+    m.alpha[0][0] = 3;
+    m.xon_offset[0][0] = 96;
+    m.pg_count[0][0][0] = 100;
+    self_settle(m);
+    self_expect(m.limit(0, 0) == 64 && m.xon(0, 0) == 32 && m.pfc[0][0][0], "XOFF 64, XON 32, PFC set");
+    m.pg_count[0][0][0] = 40;
+    self_settle(m);
+    self_expect(m.pfc[0][0][0], "PFC cleared above XON");
+    m.pg_count[0][0][0] = 0;
+    self_step(m);
+    self_expect(!m.pfc[0][0][0], "empty group stays paused");
+  endfunction
+
+  // ==========================================================================
+  // Test processes
+  // ==========================================================================
+  // Each test runs in a process of its own to keep the generated functions
+  // small.
+  int test_number;
+  bit test_done;
+
+  initial begin
+    wait (test_number == 1);
+    test_workload();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 2);
+    test_core_reset();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 3);
+    test_axi_reset();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 4);
+    test_rule_access();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 5);
+    test_boundary();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 6);
+    test_overshoot();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 7);
+    test_pfc();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 8);
+    test_release();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 9);
+    test_registers();
+    test_done = 1;
+  end
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    monitor_on  = 0;
+    test_number = 0;
+    cycle       = 0;
+    failures    = 0;
+    rst_n       = 1'b0;
+    axi_rst_n   = 1'b0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    part_count   = PARTS;
+    group_count  = G;
+    port_count   = PORTS;
+    lane_count   = LANES;
+    word_parts   = 4;
+    entry_count  = 16;
+    word_count   = WORDS;
+    handle_count = HANDLES;
+    lossless_count = L;
+    model = new();
+    model_self_test();
+    watchdog_cycles = 60000;
+    start_bench();
+
+    test_done = 0;
+    case (test_name)
+      "workload":    test_number = 1;
+      "core_reset":  test_number = 2;
+      "axi_reset":   test_number = 3;
+      "rule_access": test_number = 4;
+      "boundary":    test_number = 5;
+      "overshoot":   test_number = 6;
+      "pfc":         test_number = 7;
+      "release":     test_number = 8;
+      "registers":   test_number = 9;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_done = 1;
+      end
+    endcase
+    wait (test_done);
+
+    wait_cycles(20);
+    $display("FIGURE cycles %0d", cycle);
+    $display("test %s seed %0d: %0d decisions checked, %0d ambiguous priorities", test_name, seed, priority_checks, ambiguous_lookups);
+    $display("decisions: %0d admitted under the minimum, %0d under the limit, %0d into headroom, %0d above the current XOFF plus headroom",
+             model.admits_by_min, model.admits_by_limit, model.admits_in_headroom, model.admits_above_current);
+    $display("drops: %0d lossy, %0d lossless running, %0d lossless paused; PFC rose %0d and fell %0d times",
+             model.drops_lossy, model.drops_lossless_running, model.drops_lossless_paused, model.pfc_rises, model.pfc_falls);
+    $display("releases: %0d of empty entries; %0d group counts charged and released in one cycle; %0d counter saturations",
+             model.empty_releases, model.charge_and_release, model.saturations);
+    if (failures != 0)
+      $display("BENCH FAIL %s: %0d check failures", test_name, failures);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
