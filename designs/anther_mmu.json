@@ -18,6 +18,7 @@
     "rtl/anther_enqueue.sv",
     "rtl/anther_part_regs.sv",
     "rtl/anther_partition.sv",
+    "rtl/anther_reset_register.sv",
     "rtl/anther_reset_dist.sv",
     "rtl/anther_north_ports.sv",
     "rtl/anther_south_ports.sv",

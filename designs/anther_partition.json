@@ -35,6 +35,7 @@
   "bench": {
     "top": "anther_tb",
     "files": [
+      "rtl/anther_reset_register.sv",
       "rtl/anther_reset_dist.sv",
       "rtl/anther_north_ports.sv",
       "rtl/anther_south_ports.sv",

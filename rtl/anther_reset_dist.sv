@@ -39,16 +39,15 @@ module anther_reset_dist
   // Partition resets
   // ==========================================================================
 
-  // One register per partition, kept apart so that each is placed beside
-  // its partition's reset pin.
+  // One register per partition, each in a module of its own so that
+  // synthesis keeps the copies apart and each is placed beside its
+  // partition's reset pin.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
-    (* keep *) logic partition_q;
-
-    always_ff @(posedge clk) begin
-      partition_q <= core_entry_n;
-    end
-
-    assign partition_rst_n[p] = partition_q;
+    anther_reset_register u_partition_reset (
+      .clk         (clk),
+      .reset_in_n  (core_entry_n),
+      .reset_out_n (partition_rst_n[p])
+    );
   end
 
   // ==========================================================================
@@ -58,19 +57,27 @@ module anther_reset_dist
   // Port registers and spine registers stay in reset one cycle longer than
   // the partition pins, so that they never sample a partition output from
   // before the partition's own reset has acted.
-  (* keep *) logic north_q;
-  (* keep *) logic south_q;
-  (* keep *) logic spine_q;
+  logic spine_release_n;
 
-  always_ff @(posedge clk) begin
-    north_q <= core_entry_n & core_delay_n[1];
-    south_q <= core_entry_n & core_delay_n[1];
-    spine_q <= core_entry_n & core_delay_n[1];
-  end
+  assign spine_release_n = core_entry_n & core_delay_n[1];
 
-  assign north_rst_n = north_q;
-  assign south_rst_n = south_q;
-  assign spine_rst_n = spine_q;
+  anther_reset_register u_north_reset (
+    .clk         (clk),
+    .reset_in_n  (spine_release_n),
+    .reset_out_n (north_rst_n)
+  );
+
+  anther_reset_register u_south_reset (
+    .clk         (clk),
+    .reset_in_n  (spine_release_n),
+    .reset_out_n (south_rst_n)
+  );
+
+  anther_reset_register u_spine_reset (
+    .clk         (clk),
+    .reset_in_n  (spine_release_n),
+    .reset_out_n (spine_rst_n)
+  );
 
   // The sum registers hold counts from before the reset until two cycles
   // after the partition counters clear, so the peak and overcommit state

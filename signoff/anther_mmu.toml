@@ -40,7 +40,7 @@ model = ["models/fakeregfile_128x64.v"]
 name = "anther_partition"
 lef  = "build/anther_partition/views/anther_partition.lef"
 gds  = "build/anther_partition/final/anther_partition.gds"
-lib  = { slow = "build/anther_partition/views/anther_partition_ss.lib", fast = "build/anther_partition/views/anther_partition_ff.lib" }
+lib  = { slow = "build/anther_partition/views/anther_partition_ss.lib", typical = "build/anther_partition/views/anther_partition_tt.lib", fast = "build/anther_partition/views/anther_partition_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
