@@ -91,7 +91,7 @@ module anther_admission
   logic [LANES-1:0]                        admit;
   logic [LANES*GROUPS-1:0]                 charge_pool;
   logic [LANES*8-1:0]                      charge_length;
-  logic [LANES*LANE_PORTS*LOSSLESS_TAGS-1:0] pfc;
+  logic [LANES*LANE_PORTS*LOSSLESS_TAGS-1:0] pfc_next;
   logic [LANES-1:0]                        pg_underflow;
   logic [LANES-1:0]                        pg_overflow;
 
@@ -118,7 +118,7 @@ module anther_admission
       .admit         (admit[l]),
       .charge_pool   (charge_pool[l*GROUPS +: GROUPS]),
       .charge_length (charge_length[l*8 +: 8]),
-      .pfc           (pfc[l*LANE_PORTS*LOSSLESS_TAGS +: LANE_PORTS*LOSSLESS_TAGS]),
+      .pfc_next      (pfc_next[l*LANE_PORTS*LOSSLESS_TAGS +: LANE_PORTS*LOSSLESS_TAGS]),
       .pg_count      (pg_count[l*LANE_PORTS*GROUPS*COUNT_BITS +: LANE_PORTS*GROUPS*COUNT_BITS]),
       .underflow     (pg_underflow[l]),
       .overflow      (pg_overflow[l])
@@ -156,12 +156,19 @@ module anther_admission
     end
   end
 
-  // Lossless priorities pause while the partition is disabled.
-  always_comb begin
-    pfc_xoff = '0;
+  // Lossless priorities pause while the partition is disabled. The output
+  // register takes the next PFC state, so the pins follow the state flops
+  // in the same cycle and stay a register output.
+  always_ff @(posedge clk) begin
     for (int lp = 0; lp < LOCAL_PORTS; lp++) begin
-      for (int t = 0; t < LOSSLESS_TAGS; t++) begin
-        pfc_xoff[lp*8+t] = pfc[lp*LOSSLESS_TAGS+t] | ~enable;
+      for (int t = 0; t < 8; t++) begin
+        if (t >= LOSSLESS_TAGS) begin
+          pfc_xoff[lp*8+t] <= 1'b0;
+        end else if (!rst_n) begin
+          pfc_xoff[lp*8+t] <= 1'b1;
+        end else begin
+          pfc_xoff[lp*8+t] <= pfc_next[lp*LOSSLESS_TAGS+t] | ~enable;
+        end
       end
     end
   end

@@ -29,7 +29,7 @@ module anther_admission_lane
   output logic                                          admit,
   output logic [GROUPS-1:0]                             charge_pool,
   output logic [7:0]                                    charge_length,
-  output logic [LANE_PORTS*LOSSLESS_TAGS-1:0]           pfc,
+  output logic [LANE_PORTS*LOSSLESS_TAGS-1:0]           pfc_next,
   output logic [LANE_PORTS*GROUPS*COUNT_BITS-1:0]       pg_count,
   output logic                                          underflow,
   output logic                                          overflow
@@ -43,6 +43,7 @@ module anther_admission_lane
   localparam logic [GROUP_BITS-1:0] LOSSY_GROUP = GROUP_BITS'(LOSSLESS_TAGS);
 
   logic [CEILING_BITS*STATES-1:0] ceiling_next;
+  logic [STATES-1:0]              pfc;
 
   // ==========================================================================
   // Stage 5: tag, group and counter select
@@ -248,6 +249,7 @@ module anther_admission_lane
     .pfc_limit    (pfc_limit),
     .pfc_xon      (pfc_xon),
     .pfc          (pfc),
+    .pfc_next     (pfc_next),
     .ceiling_next (ceiling_next)
   );
 

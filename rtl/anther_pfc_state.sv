@@ -15,6 +15,7 @@ module anther_pfc_state
   input  logic [LOSSLESS_TAGS*LIMIT_BITS-1:0]              pfc_limit,
   input  logic [LOSSLESS_TAGS*LIMIT_BITS-1:0]              pfc_xon,
   output logic [LANE_PORTS*LOSSLESS_TAGS-1:0]              pfc,
+  output logic [LANE_PORTS*LOSSLESS_TAGS-1:0]              pfc_next,
   output logic [LANE_PORTS*LOSSLESS_TAGS*CEILING_BITS-1:0] ceiling_next
 );
 
@@ -32,13 +33,20 @@ module anther_pfc_state
       assign at_or_below_xon = LIMIT_BITS'(count) <= pfc_xon[g*LIMIT_BITS +: LIMIT_BITS];
 
       // State
+      always_comb begin
+        pfc_next[STATE] = pfc[STATE];
+        if (above_xoff) begin
+          pfc_next[STATE] = 1'b1;
+        end else if (at_or_below_xon) begin
+          pfc_next[STATE] = 1'b0;
+        end
+      end
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           pfc[STATE] <= 1'b0;
-        end else if (above_xoff) begin
-          pfc[STATE] <= 1'b1;
-        end else if (at_or_below_xon) begin
-          pfc[STATE] <= 1'b0;
+        end else begin
+          pfc[STATE] <= pfc_next[STATE];
         end
       end
 

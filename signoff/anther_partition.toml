@@ -24,6 +24,46 @@ name = "shift"
 sdc  = ["flow/sdc/anther_partition_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets, derived from the top's timing
+# ----------------------------------------------------------------------------
+
+# The top keeps 600 ps of each cycle for its port registers and the spine
+# wires, and 500 ps on the pool paths, whose top registers sit at the spine
+# centre. The partition keeps the rest.
+
+[[timing.port]]
+name      = "pool_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.500]
+output_ns = [0.0, 2.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
