@@ -469,6 +469,10 @@ the pool in 10:8 and the length in 7:0. Length 0 means empty.
   release of an admitted handle is not detected and is charged again. A
   release of a dropped handle changes no counter.
 * A charge and a release of one counter in one cycle are both applied.
+* A release whose record read meets the admission's write of the same
+  entry at one edge reads the entry as it was before that write. Only a
+  release that the queue manager must not make (one before the enqueue
+  output, or a repeated one after the handle was reused) can meet it.
 * After a core reset each lane writes every entry empty in 128 cycles
   before ``rel_ready`` rises, so a release of a handle from before the
   reset finds an empty entry.

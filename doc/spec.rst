@@ -31,16 +31,23 @@ registers. Each partition serves eight 100G ingress ports through two
 lanes and holds the rule tables, the admission logic, the counters and the
 accounting records of those ports.
 
-The levels are listed in the following table.
+The levels are listed in the following table. The plan's estimates were
+24,000 cells for each partition and 14,000 for the top. The first
+synthesis (run synth-partition-first, and run place-top-first for the
+top's own cells) gave the sizes below, which replace them.
 
-==================  ==============================  =======================  ===============
-Level               Instances                       Macros                   Cells (planned)
-==================  ==============================  =======================  ===============
-anther_partition    u_part_nw, u_part_ne,           2 x fakeram_256x128,     24,000 each
+==================  ==============================  =======================  =================
+Level               Instances                       Macros                   Cells (synthesis)
+==================  ==============================  =======================  =================
+anther_partition    u_part_nw, u_part_ne,           2 x fakeram_256x128,     21,500 each
                     u_part_sw, u_part_se            8 x fakeregfile_128x64
-anther_mmu          one                             none of its own          14,000
-block               all five                        40                       110,000
-==================  ==============================  =======================  ===============
+anther_mmu          one                             none of its own          6,500
+block               all five                        40                       92,500
+==================  ==============================  =======================  =================
+
+The top is about half of its estimate because it holds only port
+registers, the register slave and bridge, the pool totals and the reset
+registers, with no per-port state of its own.
 
 Each lane has one ``fakeram_256x128`` for its rule table and four
 ``fakeregfile_128x64`` for its 2,048 record entries (four 16-bit entries
@@ -487,27 +494,38 @@ reach the spine beside the far partition's pins.
 
 The outline is sized at 53% utilization, counted as standard-cell and
 macro area over core area, with an aspect of about 1.6 (tall). The
-standard-cell area comes from the first synthesis. Until then it is the
-planned estimate of about 3,600 scan flops at 0.3645 um\ :sup:`2` and
-20,400 other cells at about 0.10 um\ :sup:`2`.
+standard-cell area comes from the first synthesis, with every flop
+counted at the area of its scan twin. The plan estimated 3,600 scan flops
+at 0.3645 um\ :sup:`2` and 20,400 other cells at about 0.10 um\ :sup:`2`.
 
-The derivation is given in the following table.
+The derivation is given in the following table. The measured column is
+the partition flow's floorplan at ``LOSSLESS_TAGS`` = 2 (run
+place-partition-l2 in the run records).
 
 =========================================  ======================  ==========================
-Item                                       Planned                 First synthesis
+Item                                       Planned                 Measured
 =========================================  ======================  ==========================
-standard-cell area                         3,400 um\ :sup:`2`      not run yet
+standard-cell area (scan flops)            3,400 um\ :sup:`2`      2,950 um\ :sup:`2`
 2 x fakeram_256x128 (16.72 x 84.0 um)      2,809 um\ :sup:`2`      same
 8 x fakeregfile_128x64 (8.36 x 33.6 um)    2,247 um\ :sup:`2`      same
-total at 53%                               15,955 um\ :sup:`2`     not run yet
-height at aspect 1.6                       160 um                  not run yet
-width                                      100 um                  not run yet
+total at 53%                               15,955 um\ :sup:`2`     15,106 um\ :sup:`2`
+height                                     160 um                  171.720 um
+width                                      100 um                  91.584 um
+aspect                                     1.6                     1.88
 =========================================  ======================  ==========================
 
-The outline never falls below what the macros need, which is a height of
-151.2 um plus the halos at both ends and a width of 71.8 um plus the
-logic along the west edge. At the planned outline the logic strip west of
-the macros is 28.2 um wide.
+The outline never falls below what the macros need. The tallest stack is
+the middle column with its rule SRAM, a corridor of 10 um below it and two
+record SRAMs, and the west column parts its record SRAMs by passages of
+4 um, so the core must be 165.2 um tall plus halos of 2 um. At
+``LOSSLESS_TAGS`` = 2 the logic is smaller than planned, so that height
+sets the outline and the width follows from 53% utilization. The aspect
+is therefore 1.88 instead of about 1.6. Holding 1.6 would need a width of
+107 um and a starting utilization of 45%, so the utilization target is
+kept and the aspect is listed as missed. The die is 91.584 x 171.720 um
+and the core is inset by 1.08 um on every side. Widths are multiples of
+1.728 um, so that vertical tracks and sites line up in the mirrored
+instances, and heights are multiples of two rows.
 
 Partition origins in the top lie on multiples of 0.192 um in y, the
 least common multiple of the M4 and M6 pitches, so that the pins and the
@@ -713,19 +731,28 @@ and compare logic, pool pins) and the rest. The count at another value is
 estimated from the first synthesis's hierarchy report as a fixed part
 plus G times the per-group part.
 
-The planned estimates are given in the following table.
+The planned estimates and the first synthesis at each value are given in
+the following table. The first synthesis (run synth-partition-first) is
+the flow's synthesis at the slow corner, counting every cell of the
+netlist, buffers included, on the RTL of the same day.
 
-====  ==  ================  ========================
-L     G   Partition pins    Cells (planned)
-====  ==  ================  ========================
-2     3   571               19,200
-3     4   609               21,600
-4     5   647               24,000
-5     6   685               26,400
-6     7   723               28,800
-====  ==  ================  ========================
+====  ==  ================  ================  ================
+L     G   Partition pins    Cells (planned)   Cells (measured)
+====  ==  ================  ================  ================
+2     3   571               19,200            21,468
+3     4   609               21,600            28,096
+4     5   647               24,000            34,557
+5     6   685               26,400            not run
+6     7   723               28,800            not run
+====  ==  ================  ================  ================
 
-The planned figures assume a fixed part of 12,000 cells and 2,400 cells
-for each group. Throughput does not depend on L. The value is set once,
+The plan assumed a fixed part of 12,000 cells and 2,400 cells for each
+group. The measured step is about 6,500 cells a group, because the group
+counters, PFC ceilings and the limit and compare logic are wider than
+planned. ``LOSSLESS_TAGS`` is therefore set to 2, whose 21,468 cells lie
+nearest the planned 24,000. No logic was added or removed to reach a
+size, and the planned partition size of 24,000 cells in section 1 stands
+as the estimate it was.
+Throughput does not depend on L. The value is set once,
 in ``anther_pkg``, and the partitions are instantiated without a
 parameter override.

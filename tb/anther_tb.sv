@@ -332,6 +332,7 @@ module anther_tb;
   always @(negedge clk) begin
     if (monitor_on) begin
       check_reset_pins();
+      check_axi_reset_pins();
       score_step();
       check_pfc();
       drive_ingress();
@@ -340,6 +341,28 @@ module anther_tb;
       apply_reset_request();
     end
   end
+
+  // --------------------------------------------------------------------------
+  // AXI slave outputs while its registered reset acts
+  // --------------------------------------------------------------------------
+  // axi_rst_n is registered at entry, so the slave is in reset at every
+  // axi_clk edge that follows an edge with the pin low, the first edge with
+  // the pin high again included.
+  bit axi_reset_sampled;
+  bit axi_slave_in_reset;
+
+  always @(posedge axi_clk) begin
+    axi_slave_in_reset <= !axi_reset_sampled;
+    axi_reset_sampled  <= axi_rst_n;
+  end
+
+  function automatic void check_axi_reset_pins();
+    if (!judged() || axi_clk !== 1'b1 || !axi_slave_in_reset)
+      return;
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+      fail($sformatf("AXI slave in reset: awready=%b wready=%b arready=%b bvalid=%b rvalid=%b, all must be low",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+  endfunction
 
   function automatic bit in_reset_window();
     return (reset_low_edge >= 0) && (cycle >= reset_low_edge + 2) && (reset_high_edge < reset_low_edge);
@@ -1487,6 +1510,7 @@ module anther_tb;
     WATCH_READ_CORE,
     WATCH_READ_AXI,
     WATCH_WRITE_AXI,
+    WATCH_READY_AXI,
     WATCH_ADDRESS_AXI
   } watch_t;
 
@@ -1518,6 +1542,15 @@ module anther_tb;
             @(negedge clk);
           axi_reset_pulse();
         end
+        WATCH_READY_AXI: begin
+          // The master is reset with the slave, so its valids fall with the
+          // ready still high and the write is never taken
+          while (!(s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1))
+            @(negedge clk);
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid  = 1'b0;
+          axi_reset_pulse();
+        end
         default: begin
           while (!s_axi_arvalid)
             @(negedge clk);
@@ -1527,6 +1560,13 @@ module anther_tb;
       watch_kind = WATCH_NONE;
     end
   end
+
+  function automatic bit clear_before_release();
+    for (int lane = 0; lane < lane_count; lane++)
+      if (clear_seen[lane])
+        return 0;
+    return 1;
+  endfunction
 
   task automatic reset_mid_traffic(input bit outstanding_write, input int reset_length);
     logic [31:0] data;
@@ -1608,6 +1648,18 @@ module anther_tb;
       fail($sformatf("first access after the core reset: response %b data %h", response, data));
     else
       note($sformatf("first access after the core reset completed with %s", response === OKAY ? "OKAY" : "SLVERR"));
+
+    // Release counts cleared by the reset, read before any release
+    while (cycle < reset_high_edge + 12)
+      @(negedge clk);
+    for (int p = 0; p < part_count; p++) begin
+      axi_read(part(p, REG_REL_EMPTY), data, response, done);
+      if (!clear_before_release())
+        note($sformatf("REL_EMPTY of partition %0d read after the clear", p));
+      else if (!done || response !== OKAY || data !== 32'h0)
+        fail($sformatf("partition %0d REL_EMPTY before any release after the core reset: response %b data %h, expected OKAY and 0",
+                       p, response, data));
+    end
 
     // Return every old handle before software enables
     wait_clear();
@@ -1705,6 +1757,19 @@ module anther_tb;
       fail($sformatf("RULE_INDEX after an abandoned write reads %h, expected %h or 1a5", data, previous_index));
     wait_cycles(100);
 
+    // Reset with the write ready raised, the write never taken, and a write
+    // in the first cycle after the reset. The lossy group's HEADROOM has no
+    // effect, so traffic needs no configuration window.
+    previous_index = data;
+    watch_kind = WATCH_READY_AXI;
+    axi_write(part(2, REG_RULE_INDEX), 32'h0000_015A, 4'hF, response, done);
+    wait (watch_kind == WATCH_NONE);
+    reg_write(part(2, REG_HEADROOM + 16 * L), 32'h0001_2C3A);
+    model.headroom[2][L] = 32'h0001_2C3A;
+    reg_check(part(2, REG_HEADROOM + 16 * L), 32'h0001_2C3A, 32'hFFFF_FFFF, "lossy HEADROOM written in the first cycle after the AXI reset");
+    reg_check(part(2, REG_RULE_INDEX), previous_index, 32'hFFFF_FFFF, "RULE_INDEX after a write dropped at the AXI reset");
+    wait_cycles(100);
+
     // Reset while an address waits for its handshake, and at once after a read response
     watch_kind = WATCH_ADDRESS_AXI;
     axi_read(part(2, REG_MIN + 16), data, response, done);
@@ -1770,7 +1835,11 @@ module anther_tb;
       which = int'($urandom % 3);
       word  = {port[1:0], 6'(lane_words[lane][port][which])};
       case ($urandom % 3)
-        0: check_rule(lane, word);
+        0: begin
+          // A dark word holds whatever the SRAM powered up with until written
+          if (model.change_last[lane][word] >= 0)
+            check_rule(lane, word);
+        end
         1: begin
           if (which == 2) begin
             // Dark word: blocked while it changes, bounce flags included
@@ -1820,7 +1889,8 @@ module anther_tb;
     drain();
     for (int lane = 0; lane < lane_count; lane++)
       for (int port = 0; port < word_parts; port++)
-        check_rule(lane, {port[1:0], 6'(lane_words[lane][port][2])});
+        if (model.change_last[lane][{port[1:0], 6'(lane_words[lane][port][2])}] >= 0)
+          check_rule(lane, {port[1:0], 6'(lane_words[lane][port][2])});
     check_all();
   endtask
 
@@ -1871,7 +1941,8 @@ module anther_tb;
     drain();
 
     // Counters to saturation: lossy pool of partition 0 from both lanes,
-    // then the group of local port 0 alone
+    // then the groups of local ports 0 and 4 each through its own lane, so
+    // the saturated pool also takes charges of one lane alone
     queue_manager(0, 0, 0);
     for (int lane = 0; lane < 2; lane++) begin
       lane_active[lane] = 1;
@@ -1885,16 +1956,40 @@ module anther_tb;
     stop_traffic();
     reg_check(part(0, REG_ERROR), 32'h8, 32'hFFFF_FFFF, "ERROR after the pool count saturated");
     check_pool_and_groups(0, L);
-    lane_active[1] = 0;
-    lane_active[0] = 1;
-    wait_cycles(600);
-    stop_traffic();
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_active[lane] = 1;
+      wait_cycles(500);
+      stop_traffic();
+      if (model.pg_count[0][4 * lane][L] != COUNT_MAX)
+        fail($sformatf("bench: group count of local port %0d at %0d, not saturated", 4 * lane, model.pg_count[0][4 * lane][L]));
+    end
     reg_check(part(0, REG_ERROR), 32'hA, 32'hFFFF_FFFF, "ERROR after the group count saturated");
     check_partition(0);
     reg_write(part(0, REG_ERROR), 32'h8);
     model.error_bits[0] &= ~4'h8;
     reg_check(part(0, REG_ERROR), 32'h2, 32'hFFFF_FFFF, "ERROR after clearing bit 3");
     reg_write(part(0, REG_ERROR), 32'hF);
+    model.error_bits[0] = '0;
+
+    // Last lossless pool of partition 0 to saturation from both lanes, then
+    // from each lane alone
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_ports[lane] = 4'b0010;
+      lane_tags[lane]  = 8'h01 << (L - 1);
+      lane_active[lane] = 1;
+    end
+    wait_cycles(530);
+    stop_traffic();
+    if (model.pool_count[0][L - 1] != COUNT_MAX)
+      fail($sformatf("bench: pool %0d count of partition 0 at %0d, not saturated", L - 1, model.pool_count[0][L - 1]));
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_active[lane] = 1;
+      wait_cycles(16);
+      stop_traffic();
+    end
+    reg_check(part(0, REG_ERROR), 32'h8, 32'hFFFF_FFFF, "ERROR after the lossless pool count saturated");
+    check_partition(0);
+    reg_write(part(0, REG_ERROR), 32'h8);
     model.error_bits[0] = '0;
     if (model.saturations == 0)
       fail("bench: no counter saturated");
@@ -2123,6 +2218,145 @@ module anther_tb;
     check_pool_and_groups(0, victim_group);
     drain();
     check_all();
+    pfc_ceiling_boundary();
+    large_minimum();
+  endtask
+
+  // Every lane fills lossless groups of its ports one after another with no
+  // free space, so XOFF is the minimum and each ceiling is latched at a known
+  // count. Groups filled earlier stay paused while later ones still run, and
+  // the last packet of a group 1 fill is admitted only by the running rule.
+  // Probes then land one cell above and at each ceiling. Both ceilings have
+  // bit 4 clear.
+  //
+  //   group  headroom  fill                    count  ceiling
+  //   0      2004      31 x 100                3100   3104
+  //   1      50        9 x 100, 50, 100        1050   1100
+  localparam int CEILING_MIN = 1000;
+
+  function automatic int ceiling_headroom(int g);
+    return (g == 0) ? 2004 : 50;
+  endfunction
+
+  function automatic int ceiling_fill_count(int g);
+    return (g == 0) ? 31 : 11;
+  endfunction
+
+  function automatic int ceiling_fill_length(int g, int k);
+    if (g == 0 || k < 9 || k == 10)
+      return 100;
+    return 50;
+  endfunction
+
+  function automatic int ceiling_fill_total(int g);
+    int total;
+    total = 0;
+    for (int k = 0; k < ceiling_fill_count(g); k++)
+      total += ceiling_fill_length(g, k);
+    return total;
+  endfunction
+
+  // Count at the PFC rise is the first fill count above the minimum
+  function automatic int ceiling_value(int g);
+    int total;
+    total = 0;
+    for (int k = 0; k < ceiling_fill_count(g) && total <= CEILING_MIN; k++)
+      total += ceiling_fill_length(g, k);
+    return total + ceiling_headroom(g);
+  endfunction
+
+  function automatic logic [29:0] ceiling_tag(int lane, int port, int g, int index);
+    return 30'h0010_0000 | 30'(lane << 16) | 30'(port << 12) | 30'(g << 8) | 30'(index);
+  endfunction
+
+  task automatic pfc_ceiling_boundary();
+    int groups;
+    int margin;
+    int port_order[4] = '{3, 0, 1, 2};
+
+    groups = (L < 2) ? L : 2;
+    queue_manager(0, 0, 0);
+    for (int g = 0; g < L; g++)
+      set_pool_size(g, 0);
+    for (int p = 0; p < part_count; p++)
+      for (int g = 0; g < groups; g++)
+        set_group(p, g, CEILING_MIN, ceiling_headroom(g), 0, 0);
+
+    // Fill
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int g = 0; g < groups; g++)
+        for (int i = 0; i < 4; i++)
+          for (int k = 0; k < ceiling_fill_count(g); k++)
+            send(lane, port_order[i], g, ceiling_fill_length(g, k), lane_words[lane][port_order[i]][0], ceiling_tag(lane, port_order[i], g, k));
+    wait_scripts();
+
+    // Probes one cell above and at the ceiling
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int g = 0; g < groups; g++) begin
+        margin = ceiling_value(g) - ceiling_fill_total(g);
+        for (int i = 0; i < 4; i++) begin
+          send(lane, port_order[i], g, margin + 1, lane_words[lane][port_order[i]][0], ceiling_tag(lane, port_order[i], g, 200));
+          send(lane, port_order[i], g, margin, lane_words[lane][port_order[i]][0], ceiling_tag(lane, port_order[i], g, 201));
+        end
+      end
+    wait_scripts();
+
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int g = 0; g < groups; g++)
+        for (int port = 0; port < 4; port++) begin
+          int lp;
+          int dropped;
+          int index;
+          lp      = 4 * (lane % 2) + port;
+          dropped = 0;
+          for (int k = 0; k < ceiling_fill_count(g); k++) begin
+            index = find_held(lane, ceiling_tag(lane, port, g, k));
+            if (index < 0 || !held[lane][index].admitted)
+              dropped++;
+          end
+          if (dropped != 0)
+            fail($sformatf("lane %0d port %0d group %0d: %0d of %0d packets below the ceiling dropped", lane, port, g, dropped,
+                           ceiling_fill_count(g)));
+          index = find_held(lane, ceiling_tag(lane, port, g, 200));
+          if (index < 0 || held[lane][index].admitted)
+            fail($sformatf("lane %0d port %0d group %0d: packet one cell above the ceiling of %0d not dropped", lane, port, g,
+                           ceiling_value(g)));
+          index = find_held(lane, ceiling_tag(lane, port, g, 201));
+          if (index < 0 || !held[lane][index].admitted)
+            fail($sformatf("lane %0d port %0d group %0d: packet up to the ceiling of %0d not admitted", lane, port, g, ceiling_value(g)));
+          if (model.ceiling[lane / 2][lp][g] != ceiling_value(g) || !model.pfc[lane / 2][lp][g])
+            fail($sformatf("bench: model ceiling %0d pfc %0b for lane %0d port %0d group %0d", model.ceiling[lane / 2][lp][g],
+                           model.pfc[lane / 2][lp][g], lane, port, g));
+        end
+    check_partition(0);
+    drain();
+    check_all();
+  endtask
+
+  // Minimum guarantees with bit 17 set while the lossless pools have no free
+  // space, so every admission rests on the minimum alone
+  task automatic large_minimum();
+    int minimum;
+    minimum = 131072 + 2000;
+    queue_manager(0, 0, 0);
+    for (int p = 0; p < part_count; p++)
+      for (int g = 0; g < group_count; g++)
+        set_min(p, g, minimum);
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int g = 0; g < group_count; g++)
+        for (int k = 0; k < 12; k++)
+          send(lane, g % 4, g, 255, lane_words[lane][g % 4][0], 30'h0020_0000 | 30'(lane << 16) | 30'(g << 8) | 30'(k));
+    wait_scripts();
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int g = 0; g < group_count; g++)
+        for (int k = 0; k < 12; k++) begin
+          int index;
+          index = find_held(lane, 30'h0020_0000 | 30'(lane << 16) | 30'(g << 8) | 30'(k));
+          if (index < 0 || !held[lane][index].admitted)
+            fail($sformatf("lane %0d group %0d: packet %0d within the minimum guarantee of %0d dropped", lane, g, k, minimum));
+        end
+    drain();
+    check_all();
   endtask
 
   // ==========================================================================
@@ -2284,6 +2518,15 @@ module anther_tb;
       fail($sformatf("write to unmapped %h: response %b, expected SLVERR", address, response));
   endtask
 
+  int           rw_addresses [$];
+  logic [31:0]  rw_masks     [$];
+
+  // Neighbours differ in their low three bits, so a register that takes the
+  // next write shows even in the 3-bit ALPHA field
+  function automatic logic [31:0] distinct_value(int index);
+    return ((32'h9E37_79B9 * 32'(index + 1)) & ~32'h7) | 32'(index % 8);
+  endfunction
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -2325,6 +2568,41 @@ module anther_tb;
       for (int k = 0; k < word_parts; k++)
         check_access(part(p, REG_RULE_DATA + 4 * k), 32'hFFFF_FFFF, "RULE_DATA");
     end
+
+    // Each read-write register keeps its value while the others are written
+    rw_addresses.delete();
+    rw_masks.delete();
+    for (int g = 0; g < group_count; g++) begin
+      rw_addresses.push_back(spine(REG_POOL_SIZE + 4 * g));
+      rw_masks.push_back(32'h000F_FFFF);
+    end
+    for (int p = 0; p < part_count; p++) begin
+      for (int g = 0; g < group_count; g++) begin
+        rw_addresses.push_back(part(p, REG_MIN + 16 * g));
+        rw_masks.push_back(32'h0003_FFFF);
+        rw_addresses.push_back(part(p, REG_HEADROOM + 16 * g));
+        rw_masks.push_back(32'h0003_FFFF);
+        rw_addresses.push_back(part(p, REG_XON + 16 * g));
+        rw_masks.push_back(32'h0003_FFFF);
+        rw_addresses.push_back(part(p, REG_ALPHA + 16 * g));
+        rw_masks.push_back(32'h0000_0007);
+      end
+      rw_addresses.push_back(part(p, REG_RULE_INDEX));
+      rw_masks.push_back(32'h0000_01FF);
+      for (int k = 0; k < word_parts; k++) begin
+        rw_addresses.push_back(part(p, REG_RULE_DATA + 4 * k));
+        rw_masks.push_back(32'hFFFF_FFFF);
+      end
+    end
+    foreach (rw_addresses[i]) begin
+      reg_write(rw_addresses[i], distinct_value(i));
+      if (i > 0)
+        reg_check(rw_addresses[i - 1], distinct_value(i - 1) & rw_masks[i - 1], 32'hFFFF_FFFF, "read-write register after a write to the next");
+    end
+    foreach (rw_addresses[i])
+      reg_check(rw_addresses[i], distinct_value(i) & rw_masks[i], 32'hFFFF_FFFF, "read-write register after writes to the others");
+    foreach (rw_addresses[i])
+      reg_write(rw_addresses[i], 32'h0);
     wait_cycles(20);
     config_end(-1);
 
