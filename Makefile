@@ -9,10 +9,11 @@ SIGNOFF := signoff run
 
 export FLOW_HOME ?= /opt/orfs/flow
 
+include flow/stamps.mk
 include flow/partition.mk
 include flow/top.mk
 
-.PHONY: all test bench mutants coverage early check-floorplan signoff views clean
+.PHONY: all test bench mutants coverage early check-floorplan check-floorplan-selftest signoff views clean
 
 all: partition-place top-place
 
@@ -20,7 +21,7 @@ all: partition-place top-place
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-test: bench mutants partition-place check-floorplan early
+test: bench mutants partition-place check-floorplan check-floorplan-selftest early
 
 bench:
 	$(SIGNOFF) signoff/anther_partition.toml --only lock,design,bench --out build/signoff/bench_partition
@@ -36,6 +37,12 @@ check-floorplan: $(PARTITION_BUILD)/placed.odb
 	CHECK_LEVEL=partition CHECK_DB=$(PARTITION_BUILD)/placed.odb \
 	CHECK_CONFIG=flow/partition/config.mk CHECK_STAGE=place \
 	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The check must fail on settings that break the targets.
+check-floorplan-selftest: $(PARTITION_BUILD)/placed.odb
+	! CHECK_LEVEL=partition CHECK_DB=$(PARTITION_BUILD)/placed.odb \
+	  CHECK_CONFIG=tests/cases/floorplan_bad_settings.mk CHECK_STAGE=place \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 early: $(PARTITION_BUILD)/placed.odb $(TOP_NETLIST)
 	$(SIGNOFF) signoff/anther_partition.toml --early $(PARTITION_BUILD)/placed.odb --out build/signoff/early_partition

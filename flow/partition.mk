@@ -9,6 +9,8 @@ PARTITION_THREADS ?= 4
 PARTITION_RESULTS  = $(PARTITION_BUILD)/results
 PARTITION_SCRIPTS  = $(PARTITION_ROOT)/flow/scripts
 
+include $(PARTITION_ROOT)/flow/stamps.mk
+
 # The platform sets its own list of cells to avoid, so the list is given
 # here in full. DFFHQx4 is added because it has no scan twin.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -44,9 +46,9 @@ partition: partition-place
 partition-synth: $(PARTITION_RESULTS)/1_synth.odb
 
 # Sign-off reads the netlist as 1_synth.v
-$(PARTITION_RESULTS)/1_synth.odb: $(wildcard $(PARTITION_ROOT)/rtl/*.sv) \
-                                  $(PARTITION_ROOT)/flow/partition/config.mk \
-                                  $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
+$(PARTITION_RESULTS)/1_synth.odb: $(call content_stamp,partition_synth,$(wildcard $(PARTITION_ROOT)/rtl/*.sv) \
+                                    $(PARTITION_ROOT)/flow/partition/config.mk \
+                                    $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc)
 	$(PARTITION_ORFS) synth
 	cp $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_RESULTS)/1_synth.v
 
@@ -60,24 +62,24 @@ partition-pdn:       $(PARTITION_BUILD)/pdn.odb
 partition-place:     $(PARTITION_BUILD)/placed.odb
 
 $(PARTITION_BUILD)/floorplan.odb: $(PARTITION_RESULTS)/1_synth.odb \
-                                 $(PARTITION_SCRIPTS)/floorplan.tcl \
-                                 $(PARTITION_SCRIPTS)/partition_setup.tcl \
-                                 $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
+                                 $(call content_stamp,partition_floorplan,$(PARTITION_SCRIPTS)/floorplan.tcl \
+                                   $(PARTITION_SCRIPTS)/partition_setup.tcl \
+                                   $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc)
 	$(call partition_stage,floorplan,$<,$@)
 
 $(PARTITION_BUILD)/scan.odb: $(PARTITION_BUILD)/floorplan.odb \
-                            $(PARTITION_SCRIPTS)/scan_swap.tcl
+                            $(call content_stamp,partition_scan,$(PARTITION_SCRIPTS)/scan_swap.tcl)
 	$(call partition_stage,scan_swap,$<,$@)
 
 $(PARTITION_BUILD)/pdn.odb: $(PARTITION_BUILD)/scan.odb \
-                           $(PARTITION_SCRIPTS)/pdn.tcl \
-                           $(PARTITION_SCRIPTS)/partition_setup.tcl
+                           $(call content_stamp,partition_pdn,$(PARTITION_SCRIPTS)/pdn.tcl \
+                             $(PARTITION_SCRIPTS)/partition_setup.tcl)
 	$(call partition_stage,pdn,$<,$@)
 
 $(PARTITION_BUILD)/placed.odb: $(PARTITION_BUILD)/pdn.odb \
-                              $(PARTITION_SCRIPTS)/place.tcl \
-                              $(PARTITION_SCRIPTS)/partition_setup.tcl \
-                              $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
+                              $(call content_stamp,partition_place,$(PARTITION_SCRIPTS)/place.tcl \
+                                $(PARTITION_SCRIPTS)/partition_setup.tcl \
+                                $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc)
 	$(call partition_stage,place,$<,$@)
 
 partition-clean:

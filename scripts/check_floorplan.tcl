@@ -208,13 +208,25 @@ if {$pins_checked == 0} {
 # ----------------------------------------------------------------------------
 
 if {$level eq "partition"} {
-    set height [um [$die dy]]
-    set covered 0.0
+    # Count the M6 routing tracks whose centre lies in a band.
+    set grid [$block findTrackGrid [$tech findLayer M6]]
+    set tracks {}
+    if {$grid ne "NULL"} {
+        set tracks [$grid getGridY]
+    }
+    set withheld 0
+    foreach y $tracks {
+        foreach band $bands {
+            if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
+                incr withheld
+                break
+            }
+        }
+    }
     set full_width 1
     set gaps {}
     set previous ""
     foreach band $bands {
-        set covered [expr {$covered + [um [expr {[lindex $band 1] - [lindex $band 0]}]]}]
         if {[lindex $band 2] > [$die xMin] || [lindex $band 3] < [$die xMax]} {
             set full_width 0
         }
@@ -223,17 +235,19 @@ if {$level eq "partition"} {
         }
         set previous [lindex $band 0]
     }
-    set share [expr {$height > 0 ? $covered / $height : 0}]
-    if {[llength $bands] == 0} {
+    set share [expr {[llength $tracks] > 0 ? double($withheld) / [llength $tracks] : 0}]
+    if {[llength $tracks] == 0} {
+        fail "withheld M6: no M6 track grid"
+    } elseif {[llength $bands] == 0} {
         fail "withheld M6: no M6 routing blockage"
-    } elseif {$share < 0.30 || $share > 0.37} {
-        fail [format "withheld M6: blockages cover %.1f%% of the height, not a third" [expr {100 * $share}]]
+    } elseif {$share < 0.32 || $share > 0.35} {
+        fail [format "withheld M6: %d of %d tracks withheld (%.1f%%), not a third" $withheld [llength $tracks] [expr {100 * $share}]]
     } elseif {!$full_width} {
         fail "withheld M6: a band does not span the partition's width"
     } elseif {[llength $gaps] > 0 && [tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps] > 2 * $dbu / 1000} {
         fail "withheld M6: bands are not evenly spaced"
     } else {
-        pass [format "withheld M6: %d bands over %.1f%% of the height" [llength $bands] [expr {100 * $share}]]
+        pass [format "withheld M6: %d of %d tracks in %d bands (%.1f%%)" $withheld [llength $tracks] [llength $bands] [expr {100 * $share}]]
     }
 }
 

@@ -19,6 +19,16 @@ export SDC_FILE           = $(ANTHER_ROOT)/flow/sdc/anther_partition.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # ----------------------------------------------------------------------------
+# Floorplan and routing
+# ----------------------------------------------------------------------------
+
+# Starting utilization in percent, read by the floorplan stage. M6 is the
+# partition's top routing layer, and the top owns M7 and above.
+export CORE_UTILIZATION   = 53
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+
+# ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
 

@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set utilization 0.53
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect      1.6
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 
