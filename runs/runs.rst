@@ -1,0 +1,34 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ==========================================================================
+
+Runs
+====
+
+Each run that decided something has a record of its own in this folder.
+Slack is at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
+uncertainty, in ps. Hold is with ideal clocks until a tree is built. A
+dot means the figure does not exist at the stage reached.
+
+The runs are listed in the following table, oldest first.
+
+=====================  =========  ==========  =======  ========  ======  ========  =====  ===========
+Run                    Level      Stage       WNS      TNS       Hold    Overflow  DRC    Area (um2)
+=====================  =========  ==========  =======  ========  ======  ========  =====  ===========
+synth-partition-first  partition  synthesis   .        .         .       .         .      7,679 (L=2)
+place-partition-l4     partition  placement   -47.5    -582      13.8    524 (1)   .      9,243 (2)
+place-top-first        top        placement   +77.6    0         -0.9    .         .      1,201 (3)
+place-partition-l2     partition  placement   +45.6    0         13.8    .         .      15,726 (4)
+=====================  =========  ==========  =======  ========  ======  ========  =====  ===========
+
+Notes to the table:
+
+1. From a trial global route with the clock nets left out.
+2. Standard-cell area after synthesis.
+3. The top's own standard-cell area after synthesis; the block is
+   229.716 x 375.030 um.
+4. Die area, 91.584 x 171.720 um.
+
+Bench and mutant runs are recorded in bench-core-reset, mutants-first and
+mutants-second.
