@@ -11,8 +11,8 @@ The plan of Anther-MMU was worked through with concrete cases before any
 design work: area and pin counts against the floorplan, timing budgets
 across the boundary and the corners, the clock and power plans, and the
 block's own hazards. Every fault below was shown by a failing case, and
-the plan was fixed. Each row names the test or run that covers it. Status gives whether that test has run and what it
-gave.
+the plan was fixed. Each row names the test or run that covers it, and its status gives
+whether that test has run and what it gave.
 
 1. Plan
 =======
@@ -42,7 +42,7 @@ The faults found in the plan are listed in the following table.
        12,240 cells is stated (Anther-MMU Specification, section 3.6).
      - ``+test=overshoot``: eight lanes on one pool near its size, and a
        pool size lowered below its use
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 2
      - A group has minimum 100, XOFF 2,000, headroom 800 and alpha 1/2,
        and its pool has 1,000 free. The shared limit is 500 while the
@@ -55,7 +55,7 @@ The faults found in the plan are listed in the following table.
        only.
      - ``+test=pfc``: a pool filled from other ports, PFC asserted before
        any lossless drop
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 3
      - With L = 4 and the bounce flag set for every tag, lossy tag 6
        arrives. Saturation gives tag 3 (or tag 7 wraps to 0), so a lossy
@@ -64,7 +64,7 @@ The faults found in the plan are listed in the following table.
      - Only a lossless tag is rewritten. A lossy tag keeps its tag and the
        lossy pool and takes the entry's priority.
      - ``+test=boundary``: bounce flag on tags 4 to 7
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 4
      - ``fakeram_256x128`` has no write mask. Writing one 8-bit entry
        stores all 128 bits and clears the other 15 entries of the word,
@@ -75,7 +75,7 @@ The faults found in the plan are listed in the following table.
        port cycle, ready low for one cycle.
      - ``+test=rule_access``: words written and read during full
        traffic, every lookup checked
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 5
      - A handle admitted with length 200 is released twice. The entry is
        not cleared, since the admission owns the only write port, so both
@@ -90,7 +90,7 @@ The faults found in the plan are listed in the following table.
      - ``+test=release``: release of an empty entry, underflow
        saturation. ``+test=core_reset``: release of a handle from before
        the reset
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 6
      - Traffic runs with groups above XOFF and the AXI4-Lite bus active,
        and ``rst_n`` pulses. Thresholds return to their reset values,
@@ -102,7 +102,7 @@ The faults found in the plan are listed in the following table.
        priority.
      - ``+test=core_reset``: core reset alone in mid-traffic, with an
        access in the first cycle after it
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 7
      - A rule read is issued on the register bus and ``rst_n`` falls. The
        partition drops the request, ``s_axi_rvalid`` never rises and the
@@ -113,7 +113,7 @@ The faults found in the plan are listed in the following table.
        the access being waited on is discarded.
      - ``+test=core_reset``: ``rst_n`` asserted during an outstanding
        read and an outstanding write
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 8
      - Every macro pin is on the macro's west edge, so macros stack only
        north to south. The ten macros need 436.8 um, two columns of a 160
@@ -125,7 +125,7 @@ The faults found in the plan are listed in the following table.
        synthesis with the channels counted (Anther-MMU Specification,
        sections 5.2 and 5.3).
      - floorplan check in CI (``scripts/check_floorplan.tcl``)
-     - not run yet
+     - passes on the placed partition (place-partition-l2)
    * - 9
      - The counter loop as first drawn puts a five-operand forward, an
        18-bit carry, a compare carry, the decision, the update adder and
@@ -136,7 +136,7 @@ The faults found in the plan are listed in the following table.
        precomputed in the stage before. The loop compares a small forward
        delta with the margins and selects.
      - placed timing at SS, within 5% of the period, then sign-off timing
-     - not run yet
+     - placed WNS +45.6 ps at SS (place-partition-l2); sign-off timing not run yet
    * - 10
      - A tuned ASAP7 tree of the partition's size has about 250 to 300 ps
        of insertion at SS. Top registers balanced to a budget of 200 ps
@@ -188,7 +188,7 @@ the plan was fixed. The faults found are listed in the following table.
        admitted up to that ceiling whatever the free space does
        (Anther-MMU Interface, sections 5.3 and 5.4).
      - ``+test=pfc``
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 13
      - Pools 0 and 1 hold 20,000 cells each, alpha is 1/2, and four ports
        send tag 0 that all bounce into pool 1. A limit from pool 0 stays
@@ -201,7 +201,7 @@ the plan was fixed. The faults found are listed in the following table.
        saturating), used for admission and PFC alike (Anther-MMU
        Interface, section 5.2).
      - ``+test=pfc``
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 14
      - A handle is admitted and released, and is then reused by a
        descriptor that is dropped. The drop writes no entry, so the
@@ -212,7 +212,7 @@ the plan was fixed. The faults found are listed in the following table.
        otherwise unused write slot, and the release of a dropped handle
        changes no counter (Anther-MMU Interface, section 6).
      - ``+test=release``
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 15
      - A core reset alone clears the counters while the queue manager
        still holds the old packets in the buffer. Once enabled, the block
@@ -223,7 +223,7 @@ the plan was fixed. The faults found are listed in the following table.
        manager has returned or discarded every handle from before the
        reset (Anther-MMU Interface, section 3.3).
      - ``+test=core_reset``: core reset with a loaded buffer model
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
    * - 16
      - A group has minimum 32, alpha 1/8 and XON offset 96, and the free
        space is held at 256. XOFF is 64 and XON -32, so the count never
@@ -233,7 +233,7 @@ the plan was fixed. The faults found are listed in the following table.
        signed subtraction, and PFC clears when the count is at or below
        XON (Anther-MMU Interface, sections 5.2 and 5.4).
      - ``+test=pfc``
-     - not run yet
+     - passes at both levels (bench, runs bench-core-reset and mutants-second)
 
 A later change to the architecture, such as the spine repeater register
 held in reserve (Anther-MMU Specification, section 2.2), is worked
