@@ -12,6 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/stamps.mk
 include flow/partition.mk
 include flow/top.mk
+include scripts/checks.mk
 
 .PHONY: all test bench mutants coverage early check-floorplan check-floorplan-selftest signoff views clean
 

@@ -113,9 +113,16 @@ module anther_axi_slave (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (response) begin
+    if (!rst_n) begin
+      response_err_q <= 1'b0;
+    end else if (response) begin
       response_err_q <= ack_err;
-      s_axi_rdata    <= ack_rdata;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (response) begin
+      s_axi_rdata <= ack_rdata;
     end
   end
 

@@ -18,16 +18,19 @@ module anther_enqueue
   output logic [LANES*DESC_BITS-1:0] enq_desc
 );
 
+  // The admit bit is reset too, so that no control output is unknown
+  // after reset even while enq_valid is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_valid <= '0;
+      enq_admit <= '0;
     end else begin
       enq_valid <= s6_valid;
+      enq_admit <= s6_admit;
     end
   end
 
   always_ff @(posedge clk) begin
-    enq_admit    <= s6_admit;
     enq_priority <= s6_priority;
     enq_desc     <= s6_desc;
   end

@@ -32,16 +32,19 @@ module anther_south_ports
   // Enqueue
   // ==========================================================================
 
+  // The admit bit is reset too, so that no control output is unknown
+  // after reset even while enq_valid is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_valid <= '0;
+      enq_admit <= '0;
     end else begin
       enq_valid <= part_enq_valid;
+      enq_admit <= part_enq_admit;
     end
   end
 
   always_ff @(posedge clk) begin
-    enq_admit    <= part_enq_admit;
     enq_priority <= part_enq_priority;
     enq_desc     <= part_enq_desc;
   end
