@@ -45,7 +45,7 @@ check-floorplan-selftest: $(PARTITION_BUILD)/placed.odb
 	  CHECK_CONFIG=tests/cases/floorplan_bad_settings.mk CHECK_STAGE=place \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
-early: $(PARTITION_BUILD)/placed.odb $(TOP_NETLIST)
+early: $(PARTITION_BUILD)/placed.odb $(TOP_NETLIST) $(PARTITION_VIEWS)/anther_partition_tt.lib
 	$(SIGNOFF) signoff/anther_partition.toml --early $(PARTITION_BUILD)/placed.odb --out build/signoff/early_partition
 	$(SIGNOFF) signoff/anther_mmu.toml --early $(TOP_NETLIST) --out build/signoff/early_mmu
 
