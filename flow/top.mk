@@ -1,6 +1,6 @@
 # ============================================================================
 # top.mk
-# Block top flow from partition views to placement
+# Block top flow from partition views to the final database
 # ============================================================================
 
 TOP_THREADS          := 4
@@ -11,6 +11,7 @@ TOP_REPORTS          := $(TOP_BUILD)/reports
 
 PARTITION_BUILD      ?= build/anther_partition
 PARTITION_DB         ?= $(PARTITION_BUILD)/placed.odb
+PARTITION_GDS        ?= $(PARTITION_BUILD)/final/anther_partition.gds
 PARTITION_SDC        ?= flow/sdc/anther_partition.sdc
 PARTITION_VIEWS      ?= $(PARTITION_BUILD)/views
 PARTITION_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
@@ -19,9 +20,19 @@ PARTITION_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.li
 TOP_ORFS             := $(TOP_BUILD)/orfs
 TOP_NETLIST          ?= $(TOP_ORFS)/results/asap7/anther_mmu/base/1_2_yosys.v
 TOP_SDC              ?= flow/sdc/anther_mmu.sdc
+TOP_SHIFT_SDC        ?= flow/sdc/anther_mmu_shift.sdc
 TOP_FLOORPLAN_ODB    := $(TOP_BUILD)/2_floorplan.odb
 TOP_PDN_ODB          := $(TOP_BUILD)/2_pdn.odb
 TOP_PLACE_ODB        := $(TOP_BUILD)/3_place.odb
+TOP_SCAN_ODB         := $(TOP_BUILD)/3_scan.odb
+TOP_CTS_ODB          := $(TOP_BUILD)/4_cts.odb
+TOP_GRT_ODB          := $(TOP_BUILD)/5_1_grt.odb
+TOP_ROUTE_ODB        := $(TOP_BUILD)/5_route.odb
+TOP_FINAL            := $(TOP_BUILD)/final
+TOP_FINAL_ODB        := $(TOP_FINAL)/anther_mmu.odb
+TOP_FINAL_GDS        := $(TOP_FINAL)/anther_mmu.gds
+TOP_VIEW_LIBS         = $(PARTITION_VIEWS)/anther_partition_ss.lib $(PARTITION_VIEWS)/anther_partition_tt.lib \
+                        $(PARTITION_VIEWS)/anther_partition_ff.lib
 
 # The platform sets DONT_USE_CELLS with '=', so it is overridden on the
 # command line. DFFHQx4 has no scan twin and is kept out of mapping.
@@ -31,24 +42,20 @@ TOP_OPENROAD          = openroad -exit -no_init -no_splash -threads $(TOP_THREAD
 TOP_TIME              = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 
 export FLOW_HOME TOP_THREADS PARTITION_DB PARTITION_SDC PARTITION_VIEWS PARTITION_MACRO_LIBS
-export TOP_NETLIST TOP_SDC TOP_FLOORPLAN_ODB TOP_PDN_ODB TOP_PLACE_ODB TOP_REPORTS
+export TOP_NETLIST TOP_SDC TOP_SHIFT_SDC TOP_FLOORPLAN_ODB TOP_PDN_ODB TOP_PLACE_ODB TOP_REPORTS
+export PYTHON_EXE TOP_SCAN_ODB TOP_CTS_ODB TOP_GRT_ODB TOP_ROUTE_ODB TOP_FINAL TOP_FINAL_ODB TOP_FINAL_GDS PARTITION_GDS
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-clean
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-final top-clean
 
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 
-top-views: $(PARTITION_VIEWS)/anther_partition_ss.lib $(PARTITION_VIEWS)/anther_partition_tt.lib \
-           $(PARTITION_VIEWS)/anther_partition_ff.lib
-
-$(PARTITION_VIEWS)/anther_partition_ss.lib $(PARTITION_VIEWS)/anther_partition.lef &: $(PARTITION_DB) $(PARTITION_SDC) $(TOP_SCRIPTS)/top_abstract.tcl
-	mkdir -p $(TOP_LOGS) $(PARTITION_VIEWS)
-	VIEW_CORNER=ss $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/1_views_ss.log $(TOP_SCRIPTS)/top_abstract.tcl
-
-$(PARTITION_VIEWS)/anther_partition_%.lib: $(PARTITION_DB) $(PARTITION_SDC) $(TOP_SCRIPTS)/top_abstract.tcl
-	mkdir -p $(TOP_LOGS) $(PARTITION_VIEWS)
-	VIEW_CORNER=$* $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/1_views_$*.log $(TOP_SCRIPTS)/top_abstract.tcl
+# The partition flow writes these from the routed partition, one corner a
+# session, with the withheld M6 bands left open in the abstract. The top
+# only checks that they are there.
+top-views: $(PARTITION_VIEWS)/anther_partition.lef $(TOP_VIEW_LIBS)
+	@for view in $^; do test -s $$view || { echo "missing partition view $$view"; exit 1; }; done
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -88,6 +95,34 @@ top-place: $(TOP_PLACE_ODB)
 $(TOP_PLACE_ODB): $(TOP_PDN_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition_ss.lib $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/top_pins.tcl
 	mkdir -p $(TOP_REPORTS)
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/3_place.log $(TOP_SCRIPTS)/top_place.tcl
+
+# ----------------------------------------------------------------------------
+# Scan, clock tree, routing and final database
+# ----------------------------------------------------------------------------
+
+top-scan: $(TOP_SCAN_ODB)
+
+$(TOP_SCAN_ODB): $(TOP_PLACE_ODB) $(TOP_SCRIPTS)/top_scan.tcl $(TOP_SCRIPTS)/top_corners.tcl
+	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/3_scan.log $(TOP_SCRIPTS)/top_scan.tcl
+
+top-cts: $(TOP_CTS_ODB)
+
+$(TOP_CTS_ODB): $(TOP_SCAN_ODB) $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_corners.tcl
+	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/4_cts.log $(TOP_SCRIPTS)/top_cts.tcl
+
+top-route: $(TOP_ROUTE_ODB)
+
+$(TOP_ROUTE_ODB): $(TOP_CTS_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition.lef $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_corners.tcl
+	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_route.log $(TOP_SCRIPTS)/top_route.tcl
+
+top-final: $(TOP_FINAL_ODB) $(TOP_FINAL_GDS)
+
+# The final stage also merges the kit's cells and the partition's GDS into
+# the block's GDS, as ORFS does.
+$(TOP_FINAL_ODB) $(TOP_FINAL_GDS) &: $(TOP_ROUTE_ODB) $(TOP_SDC) $(TOP_VIEW_LIBS) $(PARTITION_GDS) \
+                                    $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_corners.tcl
+	mkdir -p $(TOP_FINAL)
+	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_final.log $(TOP_SCRIPTS)/top_final.tcl
 
 top-clean:
 	rm -rf $(TOP_BUILD)

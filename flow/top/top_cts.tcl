@@ -1,0 +1,496 @@
+# ============================================================================
+# top_cts.tcl
+# Spine trunk, register trees balanced to the partitions
+# ============================================================================
+
+set_thread_count $::env(TOP_THREADS)
+
+set reports $::env(TOP_REPORTS)
+set corners {ss ff}
+
+read_db $::env(TOP_SCAN_ODB)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+source [file dirname [info script]]/top_corners.tcl
+read_top_corners $corners
+read_sdc $::env(TOP_SDC)
+set_top_parasitics
+set_dont_use $top_dont_use
+
+# The platform estimates clock wires at 51 ohm/um. The trees run on M5,
+# which has 19.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Cells and placement helpers
+# ----------------------------------------------------------------------------
+
+set trunk_cell    BUFx16f_ASAP7_75t_L
+set tap_cell      BUFx24_ASAP7_75t_L
+set head_cell     BUFx12f_ASAP7_75t_L
+set delay_cell    BUFx4_ASAP7_75t_L
+set tree_cells    {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc microns { value } {
+  return [ord::microns_to_dbu $value]
+}
+
+proc add_clock_buffer { name cell x y input_net output_name } {
+  upvar #0 block block db db
+  set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# A delay stage goes between a buffer and the net that feeds it, beside it.
+set delay_count 0
+proc add_delay_stage { inst { pin A } } {
+  upvar #0 block block db db delay_cell delay_cell delay_count delay_count
+  set input_pin [$inst findITerm $pin]
+  set input_net [$input_pin getNet]
+  lassign [$inst getLocation] x y
+  $input_pin disconnect
+  incr delay_count
+  set stage_net [add_clock_buffer clk_delay_$delay_count $delay_cell \
+    [expr {$x - [microns 1.0]}] $y $input_net clk_delay_net_$delay_count]
+  $input_pin connect $stage_net
+}
+
+# ----------------------------------------------------------------------------
+# Spine trunk to the partitions
+# ----------------------------------------------------------------------------
+
+set clk_net   [[$block findBTerm clk] getNet]
+set partitions {}
+set top_sinks  {}
+foreach iterm [$clk_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partitions $iterm
+  } else {
+    lappend top_sinks $iterm
+  }
+}
+if {[llength $partitions] != 4} {
+  error "clk reaches [llength $partitions] partitions, not 4"
+}
+
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set spine_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_ys {}
+foreach iterm $partitions {
+  set box [$iterm getBBox]
+  lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set pin_ys  [lsort -integer $pin_ys]
+set split_y [expr {([lindex $pin_ys 0] + [lindex $pin_ys end]) / 2}]
+
+# The root sits at the foot of the spine. The trunk climbs to a split
+# buffer in the channel, halfway between the two pin rows, which feeds one
+# tap beside each partition's clk pin.
+foreach iterm [concat $partitions $top_sinks] {
+  $iterm disconnect
+}
+$clk_net setSigType CLOCK
+set trunk_net [add_clock_buffer clk_root $trunk_cell $spine_x [microns 2.0] $clk_net clk_trunk]
+set split_net [add_clock_buffer clk_split $trunk_cell $spine_x $split_y $trunk_net clk_split]
+set taps {}
+foreach iterm $partitions {
+  set inst_name [[$iterm getInst] getName]
+  set box [$iterm getBBox]
+  set tap_name [string map {u_part clk_tap} $inst_name]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set tap_x [expr {$pin_x < $spine_x ? $pin_x + [microns 1.5] : $pin_x - [microns 3.0]}]
+  set tap_net [add_clock_buffer $tap_name $tap_cell \
+    $tap_x [expr {([$box yMin] + [$box yMax]) / 2}] $split_net ${tap_name}_out]
+  $iterm connect $tap_net
+  lappend taps [$block findInst $tap_name]
+}
+
+# The top's own clk registers hang below a head buffer beside the root.
+set register_net [add_clock_buffer clk_register_head $head_cell $spine_x [microns 4.0] $trunk_net clk_registers]
+foreach iterm $top_sinks {
+  $iterm connect $register_net
+}
+
+# axi_clk gets a head buffer of its own at its pin.
+set axi_net   [[$block findBTerm axi_clk] getNet]
+set axi_sinks [$axi_net getITerms]
+foreach iterm $axi_sinks {
+  $iterm disconnect
+}
+$axi_net setSigType CLOCK
+set axi_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set axi_register_net [add_clock_buffer axi_clk_register_head $head_cell \
+  [expr {([$axi_box xMin] + [$axi_box xMax]) / 2}] [microns 4.0] $axi_net axi_clk_registers]
+foreach iterm $axi_sinks {
+  $iterm connect $axi_register_net
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# Only the listed nets get a tree, so gated branches are named too. The
+# trunk above the heads stays as built. The tree builder does not find
+# escaped bus names, so the gated nets are renamed first.
+set tree_nets [list clk_registers axi_clk_registers]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    $gated rename clk_gated_$gate_count
+    lappend tree_nets clk_gated_$gate_count
+    incr gate_count
+  }
+}
+
+clock_tree_synthesis \
+  -clk_nets $tree_nets \
+  -buf_list $tree_cells \
+  -root_buf $head_cell \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Insertion targets
+# ----------------------------------------------------------------------------
+
+# The partition's insertion at each corner is the mean of the early and
+# late clock tree paths of its own timing view. A view written with ideal
+# clocks (a placed partition) has an early path of 0 and carries no
+# insertion in its arcs, so the registers are then balanced to the pin.
+proc view_insertion { corner } {
+  set file [open $::env(PARTITION_VIEWS)/anther_partition_$corner.lib]
+  set text [read $file]
+  close $file
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
+    if {![regexp $pattern $text all value]} {
+      error "the $corner view of the partition has no $side clock tree path"
+    }
+    set path($side) $value
+  }
+  if {$path(min) == 0.0} {
+    puts "partition view $corner: ideal clocks, insertion taken as 0 (late path $path(max) ps)"
+    return 0.0
+  }
+  return [expr {($path(min) + $path(max)) / 2 * 1e-12}]
+}
+foreach corner $corners {
+  set partition_insertion($corner) [view_insertion $corner]
+}
+
+# Mean register arrival of each clock and the partitions' target, by
+# corner, in seconds, from one pass over the clock pins.
+proc measure_latencies { } {
+  upvar #0 corners corners partitions partitions partition_insertion partition_insertion
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means {}
+  foreach clock {clk axi_clk} {
+    foreach corner $corners {
+      set total 0.0
+      set count 0
+      dict for {pin pin_corners} [dict get $all $clock] {
+        set total [expr {$total + [dict get $pin_corners $corner]}]
+        incr count
+      }
+      dict set means $clock $corner [expr {$total / $count}]
+    }
+  }
+
+  foreach corner $corners {
+    set total 0.0
+    foreach iterm $partitions {
+      set pin [sta::find_pin [[$iterm getInst] getName]/clk]
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set total [expr {$total + [dict get $arrival clk $corner]}]
+    }
+    dict set means partitions $corner [expr {$total / [llength $partitions] + $partition_insertion($corner)}]
+  }
+  return $means
+}
+
+# How much later the reference is than the clock, by corner
+proc lateness { means clock } {
+  upvar #0 corners corners
+  set reference [expr {$clock == "clk" ? "partitions" : "clk"}]
+  set errors {}
+  foreach corner $corners {
+    dict set errors $corner [expr {[dict get $means $reference $corner] - [dict get $means $clock $corner]}]
+  }
+  return $errors
+}
+
+proc worst_error { errors } {
+  set worst 0.0
+  dict for {corner error} $errors {
+    set worst [expr {max($worst, abs($error))}]
+  }
+  return $worst
+}
+
+proc report_latencies { label means } {
+  upvar #0 corners corners
+  foreach corner $corners {
+    puts [format "%-8s %-3s  partitions %6.1f  clk registers %6.1f  axi_clk registers %6.1f ps" $label $corner \
+      [expr {[dict get $means partitions $corner] * 1e12}] \
+      [expr {[dict get $means clk $corner] * 1e12}] \
+      [expr {[dict get $means axi_clk $corner] * 1e12}]]
+  }
+}
+
+proc remove_delay_stage { inst { pin A } } {
+  upvar #0 block block delay_count delay_count
+  set stage_inst [$block findInst clk_delay_$delay_count]
+  if {$stage_inst == "NULL" || [[$stage_inst findITerm Y] getNet] != [[$inst findITerm $pin] getNet]} {
+    error "no delay stage in front of [$inst getName] to remove"
+  }
+  set stage_in   [[$stage_inst findITerm A] getNet]
+  set stage_out  [[$stage_inst findITerm Y] getNet]
+  [$inst findITerm $pin] disconnect
+  odb::dbInst_destroy $stage_inst
+  odb::dbNet_destroy $stage_out
+  [$inst findITerm $pin] connect $stage_in
+  incr delay_count -1
+}
+
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
+
+set means [measure_latencies]
+report_latencies built $means
+
+# The tree builder hangs each clock gate high in the tree, so the gated
+# registers arrive early. Each gate is delayed until its registers meet the
+# mean of the free ones at the slow corner.
+proc gate_lateness { gate } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set gated [gated_registers $gate]
+  set free_total  0.0
+  set free_count  0
+  set gated_total 0.0
+  set gated_count 0
+  dict for {pin pin_corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    set time [dict get $pin_corners ss]
+    if {[lsearch -exact $gated $name] >= 0} {
+      set gated_total [expr {$gated_total + $time}]
+      incr gated_count
+    } elseif {[lsearch -exact $::gated_names $name] < 0} {
+      set free_total [expr {$free_total + $time}]
+      incr free_count
+    }
+  }
+  return [expr {$free_total / $free_count - $gated_total / $gated_count}]
+}
+
+# Registers below a gate, through its gated tree
+proc gated_registers { gate } {
+  set names {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend names [$inst getName]
+        } elseif {[$inst findITerm Y] != "NULL" && [[$inst findITerm Y] getNet] != "NULL"} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $names
+}
+
+set ::gated_names {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $top_sinks [$inst findITerm CLK]] >= 0} {
+    lappend gates $inst
+    lappend ::gated_names {*}[gated_registers $inst]
+  }
+}
+foreach gate $gates {
+  set error [gate_lateness $gate]
+  set stages 0
+  while {$error > 0 && $stages < 20} {
+    add_delay_stage $gate CLK
+    incr stages
+    set previous $error
+    set error [gate_lateness $gate]
+    if {abs($error) >= abs($previous)} {
+      remove_delay_stage $gate CLK
+      incr stages -1
+      break
+    }
+  }
+  puts [format "clock gate %s: %d stages, gated registers %+.1f ps from the free ones" \
+    [$gate getName] $stages [expr {-[gate_lateness $gate] * 1e12}]]
+}
+
+# The clk registers are delayed to the partitions, or the partitions to the
+# registers when these are the later. axi_clk is then brought to the clk
+# registers. One stage gives the delay of a stage, the rest follow at once,
+# and single stages then trim toward the worse corner while it improves.
+set register_head [$block findInst clk_register_head]
+set split_buffer  [$block findInst clk_split]
+set axi_head      [$block findInst axi_clk_register_head]
+foreach clock {clk axi_clk} {
+  set errors [lateness $means $clock]
+  set late   [expr {[dict get $errors ss] > 0}]
+  if {$clock == "clk"} {
+    set target [expr {$late ? $register_head : $split_buffer}]
+  } elseif {$late} {
+    set target $axi_head
+  } else {
+    puts "axi_clk registers are later than the clk registers by [format %.1f [expr {-[dict get $errors ss] * 1e12}]] ps"
+    continue
+  }
+
+  add_delay_stage $target
+  set means [measure_latencies]
+  set after [lateness $means $clock]
+  set step  [expr {abs([dict get $errors ss] - [dict get $after ss])}]
+  set more  [expr {$step > 0 ? int(round(abs([dict get $after ss]) / $step)) - 1 : 0}]
+  for {set stage 0} {$stage < $more} {incr stage} {
+    add_delay_stage $target
+  }
+  set means  [measure_latencies]
+  set errors [lateness $means $clock]
+
+  for {set trim 0} {$trim < 20} {incr trim} {
+    set before [worst_error $errors]
+    set worst_corner ss
+    dict for {corner error} $errors {
+      if {abs($error) > abs([dict get $errors $worst_corner])} {
+        set worst_corner $corner
+      }
+    }
+    set more_late [expr {[dict get $errors $worst_corner] > 0}]
+    if {$more_late == $late} {
+      add_delay_stage $target
+      set means [measure_latencies]
+      set errors [lateness $means $clock]
+      if {[worst_error $errors] >= $before} {
+        remove_delay_stage $target
+        set means  [measure_latencies]
+        set errors [lateness $means $clock]
+        break
+      }
+    } else {
+      remove_delay_stage $target
+      set means [measure_latencies]
+      set errors [lateness $means $clock]
+      if {[worst_error $errors] >= $before} {
+        add_delay_stage $target
+        set means  [measure_latencies]
+        set errors [lateness $means $clock]
+        break
+      }
+    }
+  }
+}
+
+report_latencies balanced $means
+puts "delay stages: $delay_count"
+
+detailed_placement -max_displacement {600 200}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port delays now count from the mean register arrival at each corner.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+# A hold repair that runs out of buffers leaves its misses in the reports
+# below rather than stopping the stage.
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 50} message]} {
+  puts "hold repair stopped: $message"
+}
+
+detailed_placement -max_displacement {600 200}
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+source [file dirname [info script]]/top_checks.tcl
+check_supply_pins
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set means [measure_latencies]
+report_latencies final $means
+
+proc corner_slack { corner side } {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -scenes $corner -format slack_only
+  set text [sta::redirect_string_end]
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)$} $line all group slack]} {
+      set worst [expr {$worst == "" ? $slack : min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+set summary [open $reports/4_cts_summary.rpt w]
+foreach corner $corners {
+  puts $summary [format "%-3s  setup %8.1f ps  hold %8.1f ps  partitions %6.1f  clk registers %6.1f  axi_clk registers %6.1f ps" \
+    $corner [corner_slack $corner max] [corner_slack $corner min] \
+    [expr {[dict get $means partitions $corner] * 1e12}] \
+    [expr {[dict get $means clk $corner] * 1e12}] \
+    [expr {[dict get $means axi_clk $corner] * 1e12}]]
+}
+puts $summary "delay stages $delay_count"
+close $summary
+puts [exec cat $reports/4_cts_summary.rpt]
+
+report_tns -digits 1
+report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_drv.rpt
+
+write_db $::env(TOP_CTS_ODB)

@@ -1,0 +1,116 @@
+# ============================================================================
+# top_route.tcl
+# Global and detailed routing, antennas and fill
+# ============================================================================
+
+set_thread_count $::env(TOP_THREADS)
+
+set reports $::env(TOP_REPORTS)
+set corners {ss ff}
+
+read_db $::env(TOP_CTS_ODB)
+
+set block [ord::get_db_block]
+
+source [file dirname [info script]]/top_corners.tcl
+read_top_corners $corners
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_top_parasitics
+set_dont_use $top_dont_use
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Signals on M2 to M7, M1 for pin access only. Over the partitions only
+# the tracks that their abstract leaves open are used.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+pin_access
+global_route \
+  -congestion_report_file $reports/5_1_congestion.rpt \
+  -congestion_iterations 50 \
+  -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+repair_design
+
+global_route -start_incremental
+detailed_placement -max_displacement {600 200}
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 50} message]} {
+  puts "hold repair stopped: $message"
+}
+
+global_route -start_incremental
+detailed_placement -max_displacement {600 200}
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+
+check_placement -verbose
+global_connect
+source [file dirname [info script]]/top_checks.tcl
+check_supply_pins
+
+estimate_parasitics -global_routing
+puts "global route, slow corner setup and both corners hold"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_hold.rpt
+
+write_guides $reports/../5_1_route.guide
+write_db $::env(TOP_GRT_ODB)
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $reports/5_2_route_drc.rpt \
+  -output_maze $reports/5_2_maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit has no antenna rules, so the check is run for the record and a
+# repair round only follows a violation.
+if {[check_antennas -report_file $reports/5_2_antennas.rpt]} {
+  repair_antennas
+  detailed_route \
+    -output_drc $reports/5_2_route_drc.rpt \
+    -verbose 1
+  check_antennas -report_file $reports/5_2_antennas.rpt
+}
+
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires already there.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_db $::env(TOP_ROUTE_ODB)
