@@ -20,6 +20,8 @@ synth-partition-first  partition  synthesis   .        .         .       .      
 place-partition-l4     partition  placement   -47.5    -582      13.8    524 (1)   .      9,243 (2)
 place-top-first        top        placement   +77.6    0         -0.9    .         .      1,201 (3)
 place-partition-l2     partition  placement   +45.6    0         13.8    .         .      15,726 (4)
+cts-partition          partition  global rt   +5.4     0         +4.6    0         .      15,726 (4)
+route-top-first        top        global rt   +11.3    0         +13.1   219,945   .      74,000 (5)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -29,6 +31,11 @@ Notes to the table:
 3. The top's own standard-cell area after synthesis; the block is
    229.716 x 375.030 um.
 4. Die area, 91.584 x 171.720 um.
+5. Die area of the trial, 198.6 x 372.6 um; slack and hold after the
+   tree, since global route was stopped.
+
+Hold is the worse of SS and FF once a tree is built. The partition's
+detailed route stopped on SRAM pin access (record cts-partition).
 
 Bench and mutant runs are recorded in bench-core-reset, mutants-first and
 mutants-second.
