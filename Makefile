@@ -11,6 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/stamps.mk
 include flow/partition.mk
+include flow/partition_backend.mk
 include flow/top.mk
 include scripts/checks.mk
 
@@ -45,9 +46,26 @@ check-floorplan-selftest: $(PARTITION_BUILD)/placed.odb
 	  CHECK_CONFIG=tests/cases/floorplan_bad_settings.mk CHECK_STAGE=place \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
-early: $(PARTITION_BUILD)/placed.odb $(TOP_NETLIST) $(PARTITION_VIEWS)/anther_partition_tt.lib
+# CI places only the partition, so the top is synthesized and judged early
+# against views of the placed partition, in folders of their own.
+CI_VIEWS   := build/ci/views
+CI_TOP     := build/ci/anther_mmu
+CI_NETLIST := $(CI_TOP)/orfs/results/asap7/anther_mmu/base/1_2_yosys.v
+
+$(CI_VIEWS)/anther_partition_ss.lib $(CI_VIEWS)/anther_partition.lef &: $(PARTITION_BUILD)/placed.odb flow/top/top_abstract.tcl
+	mkdir -p $(CI_VIEWS) $(CI_TOP)/logs
+	for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner PARTITION_DB=$(PARTITION_BUILD)/placed.odb PARTITION_VIEWS=$(abspath $(CI_VIEWS)) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) -log $(CI_TOP)/logs/views_$$corner.log \
+	    flow/top/top_abstract.tcl || exit 1; \
+	done
+
+$(CI_NETLIST): $(CI_VIEWS)/anther_partition_ss.lib
+	$(MAKE) --no-print-directory top-synth PARTITION_VIEWS=$(CI_VIEWS) TOP_BUILD=$(CI_TOP) TOP_NETLIST=$(CI_NETLIST)
+
+early: $(PARTITION_BUILD)/placed.odb $(CI_NETLIST)
 	$(SIGNOFF) signoff/anther_partition.toml --early $(PARTITION_BUILD)/placed.odb --out build/signoff/early_partition
-	$(SIGNOFF) signoff/anther_mmu.toml --early $(TOP_NETLIST) --out build/signoff/early_mmu
+	$(SIGNOFF) signoff/anther_mmu.toml --early $(CI_NETLIST) -D partition_views=$(CI_VIEWS) --out build/signoff/early_mmu
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels, partition first

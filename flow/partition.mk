@@ -5,7 +5,7 @@
 
 PARTITION_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PARTITION_BUILD   ?= $(PARTITION_ROOT)/build/anther_partition
-PARTITION_THREADS ?= 4
+PARTITION_THREADS ?= 8
 PARTITION_RESULTS  = $(PARTITION_BUILD)/results
 PARTITION_SCRIPTS  = $(PARTITION_ROOT)/flow/scripts
 

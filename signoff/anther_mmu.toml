@@ -7,6 +7,10 @@ include = "signoff/anther_mmu.limits.toml"
 design = "designs/anther_mmu.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# CI points the partition's views at those of the placed partition
+[vars]
+partition_views = "build/anther_partition/views"
+
 [files]
 synth = "build/anther_mmu/orfs/results/asap7/anther_mmu/base/1_2_yosys.v"
 odb   = "build/anther_mmu/final/anther_mmu.odb"
@@ -38,9 +42,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "anther_partition"
-lef  = "build/anther_partition/views/anther_partition.lef"
+lef  = "$partition_views/anther_partition.lef"
 gds  = "build/anther_partition/final/anther_partition.gds"
-lib  = { slow = "build/anther_partition/views/anther_partition_ss.lib", typical = "build/anther_partition/views/anther_partition_tt.lib", fast = "build/anther_partition/views/anther_partition_ff.lib" }
+lib  = { slow = "$partition_views/anther_partition_ss.lib", typical = "$partition_views/anther_partition_tt.lib", fast = "$partition_views/anther_partition_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Structure

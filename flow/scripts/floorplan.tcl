@@ -154,7 +154,10 @@ proc snap_y_down {y} {
 proc snap_y_up {y} {
   return [expr {$::core_low + ceil(($y - $::core_low) / $::row_height - 1e-6) * $::row_height}]
 }
+# SRAM pins lie on the M4 pitch from the macro's origin, so the origin is
+# snapped to the M4 grid as well, or the router finds no access to them.
 proc place_sram {inst x y} {
+  set y [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
   $inst setOrient R0
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus FIRM
@@ -338,11 +341,14 @@ if {[lsort $listed] ne [lsort $signal_ports] || [llength [lsort -unique $listed]
   error "floorplan: pin groups do not list every port exactly once"
 }
 
-# Free M6 tracks lie outside the bands and outside the strap periods
+# Free M6 tracks lie outside the bands and outside the strap periods. The
+# router takes a band as wide metal, which needs more spacing than one
+# track, so the tracks beside a band carry no pin either.
 proc m6_pin_track {k} {
   set period [expr {$k / $::band_period}]
   set strap  [expr {$period % $::strap_periods}]
-  return [expr {![m6_track_withheld $k] && $strap > 1}]
+  set beside [expr {[m6_track_withheld [expr {$k - 1}]] || [m6_track_withheld [expr {$k + 1}]]}]
+  return [expr {![m6_track_withheld $k] && !$beside && $strap > 1}]
 }
 
 set m4 [$tech findLayer M4]
