@@ -401,15 +401,20 @@ chains.
 
 The chains are listed in the following table.
 
-=========  ===========================  =========  ===================================
-Chains     Level                        Clock      Flops per chain (planned)
-=========  ===========================  =========  ===================================
-0 to 15    partition p: 4p to 4p+3      clk        about 900
-16 to 18   top                          clk        about 950
-19         top                          axi_clk    about 250
-=========  ===========================  =========  ===================================
+===========  ===========================  =========  ===============  ===============
+Chains       Level                        Clock      Planned flops    Stitched flops
+===========  ===========================  =========  ===============  ===============
+0 to 15      partition p: 4p to 4p+3      clk        about 900        730 to 731
+16 to 18     top                          clk        about 950        601 to 602
+19           top                          axi_clk    about 250        88
+===========  ===========================  =========  ===============  ===============
 
-At 100 MHz the longest chain shifts in about 9.5 us.
+The stitched lengths are those of runs cts-partition and route-top-first.
+Chains are stitched by location. ``SDFH`` drives QN only, so a chain of
+odd length gives the shifted pattern inverted at ``scan_out``. The top
+gates each ``scan_out`` with ``scan_en``, so the outputs are low in
+``func`` as in the RTL. At 100 MHz the longest chain shifts in about
+7.3 us.
 
 Clock gates sit on register banks that change rarely (configuration and
 status) and on the record read registers. Each is an ``ICGx1_ASAP7_75t_R``
@@ -431,6 +436,12 @@ SS and FF.
 SRAM clock pins hang on the register tree, not on a separate macro tree.
 The flow disconnects them before clock tree synthesis and connects them
 to the nearest register branch after it.
+
+The partition's first tree (run cts-partition) gave a register clock
+latency of 206.5 to 231.9 ps at SS and 114.9 to 139.1 ps at FF, estimated
+with clock wires on M5. After routing and extraction the latest register
+reads 308 ps at SS, so the estimate is about 70 ps short and the budget of
+300 ps is missed at its worst register (record route-partition).
 
 The partition closes hold with 6 ps of margin above the uncertainty,
 because flat timing reads hold inside a partition a few picoseconds worse
