@@ -196,16 +196,16 @@ foreach clock_port {clk axi_clk} {
 }
 
 source [file dirname [info script]]/top_pins.tcl
-place_pins -hor_layers M4 -ver_layers M5 {*}$pin_excludes
-
-puts [format "%-6s %6s %8s %8s %8s" edge pins M3 M5 M7]
-foreach edge {north south} count [list $north_count $south_count] {
-  set tracks {}
-  foreach layer {M3 M5 M7} {
-    set track_grid [$block findTrackGrid [$tech findLayer $layer]]
-    lappend tracks [llength [$track_grid getGridX]]
+set placed [place_block_pins]
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
   }
-  puts [format "%-6s %6d %8d %8d %8d" $edge $count {*}$tracks]
 }
+if {[llength $unplaced] > 0} {
+  error "[llength $unplaced] block pins have no place: [lrange $unplaced 0 9]"
+}
+puts "block pins placed in the edge bands: $placed"
 
 write_db $::env(TOP_FLOORPLAN_ODB)

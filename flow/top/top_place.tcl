@@ -56,15 +56,14 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_b
 global_placement -skip_io -density 0.60
 
 source [file dirname [info script]]/top_pins.tcl
-place_pins -hor_layers M4 -ver_layers M5 {*}$pin_excludes
 
 # ----------------------------------------------------------------------------
-# Port registers under their pins
+# Port registers
 # ----------------------------------------------------------------------------
 
-# Every register whose D or Q is on a block pin is packed into the edge strip
-# next to its pin, in the first twelve rows, and held there while the rest of
-# the logic is placed around it.
+# Every register whose D or Q is on a block pin is fixed while the rest of the
+# logic is placed around it. Those that also face a partition pin go into the
+# spine beside that pin, the rest into the edge strip under their block pin.
 set core  [$block getCoreArea]
 set site  [[lindex [$block getRows] 0] getSite]
 set site_w [$site getWidth]
@@ -157,7 +156,159 @@ proc free_x { edge row x width } {
   return $x
 }
 set port_registers {}
-foreach entry [lsort -integer -index 0 $wanted] {
+# Partition pin on a register's D or Q, directly or through one buffer or
+# inverter.
+proc partition_pin_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if {[lsearch -exact {D Q QN} [[$iterm getMTerm] getName]] < 0 || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    set net  [$iterm getNet]
+    set hops {}
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$master getType] == "BLOCK"} {
+        return $other
+      }
+      if {[$other getInst] != $inst && ![$master isSequential] && [llength [$master getMTerms]] == 4} {
+        foreach far [[$other getInst] getITerms] {
+          if {[$far getSigType] == "SIGNAL" && [$far getNet] != "NULL" && [$far getNet] != $net} {
+            lappend hops [$far getNet]
+          }
+        }
+      }
+    }
+    foreach hop_net $hops {
+      foreach other [$hop_net getITerms] {
+        if {[[[$other getInst] getMaster] getType] == "BLOCK"} {
+          return $other
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
+# The spine's rows run between the partitions' halos. West partitions' port
+# registers fill the west half of each row from the partition edge, east
+# partitions' the east half, in the rows nearest their partition pin.
+set mid_x     [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < $mid_x} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
+  }
+}
+set spine_mid [expr {($west_edge + $east_edge) / 2}]
+set spine_half_rows 3
+
+set spine_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $spine_mid && [$box xMax] > $spine_mid} {
+    lappend spine_rows [list [$box yMin] [$box xMin] [$box xMax]]
+    set spine_used([$box yMin],west) 0
+    set spine_used([$box yMin],east) 0
+    set spine_busy([$box yMin]) {}
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "CORE_WELLTAP" || [$inst getPlacementStatus] == "FIRM"} {
+    set box [$inst getBBox]
+    if {[info exists spine_busy([$box yMin])]} {
+      lappend spine_busy([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+proc spine_slot { row side width } {
+  upvar spine_busy spine_busy spine_mid spine_mid site_w site_w core core
+  lassign $row y x1 x2
+  set origin [$core xMin]
+  if {$side == "west"} {
+    set x [expr {$origin + (($x1 - $origin + $site_w - 1) / $site_w) * $site_w}]
+    while {$x + $width <= $spine_mid} {
+      set clash 0
+      foreach busy $spine_busy($y) {
+        if {$x < [lindex $busy 1] && [lindex $busy 0] < $x + $width} {
+          set clash 1
+        }
+      }
+      if {!$clash} {
+        return $x
+      }
+      incr x $site_w
+    }
+  } else {
+    set x [expr {$origin + (($x2 - $width - $origin) / $site_w) * $site_w}]
+    while {$x >= $spine_mid} {
+      set clash 0
+      foreach busy $spine_busy($y) {
+        if {$x < [lindex $busy 1] && [lindex $busy 0] < $x + $width} {
+          set clash 1
+        }
+      }
+      if {!$clash} {
+        return $x
+      }
+      incr x -$site_w
+    }
+  }
+  return -1
+}
+
+set port_registers {}
+set strip_entries  {}
+set spine_count    0
+foreach entry $wanted {
+  lassign $entry pin_x edge inst
+  if {[lsearch -exact $port_registers $inst] >= 0} {
+    continue
+  }
+  set target [partition_pin_of $inst]
+  if {$target == "NULL"} {
+    lappend strip_entries $entry
+    continue
+  }
+  set pin_box [$target getBBox]
+  set target_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set side [expr {[[[$target getInst] getBBox] xMax] < $mid_x ? "west" : "east"}]
+  set width [[$inst getMaster] getWidth]
+  set done 0
+  foreach row [lsort -integer -index 0 [lmap row $spine_rows {list [expr {abs([lindex $row 0] + $row_h / 2 - $target_y)}] {*}$row}]] {
+    set row [lrange $row 1 end]
+    set y [lindex $row 0]
+    if {$spine_used($y,$side) >= $spine_half_rows} {
+      continue
+    }
+    set x [spine_slot $row $side $width]
+    if {$x < 0} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend spine_busy($y) [list $x [expr {$x + $width}]]
+    incr spine_used($y,$side)
+    set done 1
+    break
+  }
+  if {!$done} {
+    error "the spine has no room left for [$inst getName]"
+  }
+  lappend port_registers $inst
+  incr spine_count
+}
+puts "port registers beside their partition pins: $spine_count"
+
+# AXI, reset and scan registers, in the first twelve rows of the strip
+foreach entry [lsort -integer -index 0 $strip_entries] {
   lassign $entry pin_x edge inst
   if {[lsearch -exact $port_registers $inst] >= 0} {
     continue
@@ -188,7 +339,7 @@ foreach entry [lsort -integer -index 0 $wanted] {
   $inst setPlacementStatus FIRM
   lappend port_registers $inst
 }
-puts "port registers packed under their pins: [llength $port_registers]"
+puts "port registers packed under their pins: [expr {[llength $port_registers] - $spine_count}]"
 
 # Start from the first placement, which already keeps out of the partitions.
 # Timing-driven mode keeps the reset and PFC muxes next to their registers.
@@ -204,6 +355,10 @@ foreach inst $port_registers {
 
 estimate_parasitics -placement
 repair_design
+
+# The long port paths between the spine and the edge bands are repaired here,
+# so that placed timing shows the floorplan and not missing buffers.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 
 # Repeaters on the long spine nets land over the partitions, up to half a
 # partition from the nearest row, so legalization may move them that far.
