@@ -510,19 +510,20 @@ counted at the area of its scan twin. The plan estimated 3,600 scan flops
 at 0.3645 um\ :sup:`2` and 20,400 other cells at about 0.10 um\ :sup:`2`.
 
 The derivation is given in the following table. The measured column is
-the partition flow's floorplan at ``LOSSLESS_TAGS`` = 2 (run
-place-partition-l2 in the run records).
+the partition flow's floorplan at ``LOSSLESS_TAGS`` = 2 on the released
+RTL (run route-partition in the run records).
 
 =========================================  ======================  ==========================
 Item                                       Planned                 Measured
 =========================================  ======================  ==========================
-standard-cell area (scan flops)            3,400 um\ :sup:`2`      2,950 um\ :sup:`2`
+standard-cell area (scan flops)            3,400 um\ :sup:`2`      2,997 um\ :sup:`2`
 2 x fakeram_256x128 (16.72 x 84.0 um)      2,809 um\ :sup:`2`      same
 8 x fakeregfile_128x64 (8.36 x 33.6 um)    2,247 um\ :sup:`2`      same
-total at 53%                               15,955 um\ :sup:`2`     15,106 um\ :sup:`2`
+core at 53%                                15,955 um\ :sup:`2`     15,456 um\ :sup:`2`
 height                                     160 um                  171.720 um
-width                                      100 um                  91.584 um
-aspect                                     1.6                     1.88
+width                                      100 um                  93.312 um
+aspect                                     1.6                     1.84
+utilization                                53%                     52.1%
 =========================================  ======================  ==========================
 
 The outline never falls below what the macros need. The tallest stack is
@@ -531,10 +532,11 @@ record SRAMs, and the west column parts its record SRAMs by passages of
 4 um, so the core must be 165.2 um tall plus halos of 2 um. At
 ``LOSSLESS_TAGS`` = 2 the logic is smaller than planned, so that height
 sets the outline and the width follows from 53% utilization. The aspect
-is therefore 1.88 instead of about 1.6. Holding 1.6 would need a width of
+is therefore 1.84 instead of about 1.6. Holding 1.6 would need a width of
 107 um and a starting utilization of 45%, so the utilization target is
-kept and the aspect is listed as missed. The die is 91.584 x 171.720 um
-and the core is inset by 1.08 um on every side. Widths are multiples of
+kept and the aspect is listed as missed. The die is 93.312 x 171.720 um
+and the core is inset by 1.08 um on every side. The width is rounded up
+to the next step, which leaves the utilization at 52.1%. Widths are multiples of
 1.728 um, so that vertical tracks and sites line up in the mirrored
 instances, and heights are multiples of two rows.
 

@@ -16,7 +16,7 @@ backend_stage = PARTITION_BUILD=$(PARTITION_BUILD) \
 PARTITION_FINAL = $(PARTITION_BUILD)/final
 PARTITION_VIEWS = $(PARTITION_BUILD)/views
 
-.PHONY: partition-stitch partition-cts partition-route partition-final partition-views
+.PHONY: partition-stitch partition-cts partition-route partition-eco partition-final partition-views
 
 # ----------------------------------------------------------------------------
 # Scan chains and clock tree
@@ -49,13 +49,24 @@ $(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/grouted.odb \
 	ROUTE_STEP=detailed $(call backend_stage,route,$<,$@,detailed_route)
 
 # ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+
+partition-eco: $(PARTITION_BUILD)/eco.odb
+
+$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/routed.odb \
+                           $(PARTITION_SCRIPTS)/eco.tcl \
+                           $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
+	$(call backend_stage,eco,$<,$@,eco)
+
+# ----------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
 
 partition-final: $(PARTITION_FINAL)/anther_partition.gds
 
 $(PARTITION_FINAL)/anther_partition.odb $(PARTITION_FINAL)/anther_partition.gds &: \
-    $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/final.tcl
+    $(PARTITION_BUILD)/eco.odb $(PARTITION_SCRIPTS)/final.tcl
 	$(call backend_stage,final,$<,$(PARTITION_FINAL)/anther_partition.odb,final)
 
 # ----------------------------------------------------------------------------
@@ -68,12 +79,12 @@ partition-views: $(PARTITION_VIEWS)/anther_partition.lef \
                  $(PARTITION_VIEWS)/anther_partition_ff.lib
 
 $(PARTITION_VIEWS)/anther_partition_ss.lib $(PARTITION_VIEWS)/anther_partition.lef &: \
-    $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/views.tcl \
+    $(PARTITION_BUILD)/eco.odb $(PARTITION_SCRIPTS)/views.tcl \
     $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
 	VIEW_CORNER=ss $(call backend_stage,views,$<,$(PARTITION_VIEWS)/anther_partition_ss.lib,views_ss)
 
 $(PARTITION_VIEWS)/anther_partition_tt.lib $(PARTITION_VIEWS)/anther_partition_ff.lib: \
     $(PARTITION_VIEWS)/anther_partition_%.lib: \
-    $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/views.tcl \
+    $(PARTITION_BUILD)/eco.odb $(PARTITION_SCRIPTS)/views.tcl \
     $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
 	VIEW_CORNER=$* $(call backend_stage,views,$<,$@,views_$*)
