@@ -22,6 +22,9 @@ place-top-first        top        placement   +77.6    0         -0.9    .      
 place-partition-l2     partition  placement   +45.6    0         13.8    .         .      15,726 (4)
 cts-partition          partition  global rt   +5.4     0         +4.6    0         .      15,726 (4)
 route-top-first        top        global rt   +11.3    0         +13.1   219,945   .      74,000 (5)
+route-partition-first  partition  sign-off    -28.2    -38.2     -0.5    0         0      16,024 (4)
+route-top-pins         top        global rt   -64.1    .         .       224,429   .      .
+route-partition        partition  sign-off    -18.0    -21.1     +3.9    0         0      16,024 (4)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -30,7 +33,8 @@ Notes to the table:
 2. Standard-cell area after synthesis.
 3. The top's own standard-cell area after synthesis; the block is
    229.716 x 375.030 um.
-4. Die area, 91.584 x 171.720 um.
+4. Die area: 91.584 x 171.720 um at placement, 93.312 x 171.720 um once
+   the SRAMs were snapped to the M4 grid.
 5. Die area of the trial, 198.6 x 372.6 um; slack and hold after the
    tree, since global route was stopped.
 
