@@ -23,7 +23,7 @@ all: partition-place top-place
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-test: bench mutants partition-place check-floorplan check-floorplan-selftest early
+test: bench mutants coverage partition-place check-floorplan check-floorplan-selftest early
 
 bench:
 	$(SIGNOFF) signoff/anther_partition.toml --only lock,design,bench --out build/signoff/bench_partition
