@@ -52,6 +52,10 @@ $(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/grouted.odb \
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 
+# The ECO stage is run by hand for now: its full reroute left corner-spacing
+# faults that the router's own check did not report (record partition-eco),
+# so the final stage reads the routed database.
+
 partition-eco: $(PARTITION_BUILD)/eco.odb
 
 $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/routed.odb \
@@ -66,7 +70,7 @@ $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/routed.odb \
 partition-final: $(PARTITION_FINAL)/anther_partition.gds
 
 $(PARTITION_FINAL)/anther_partition.odb $(PARTITION_FINAL)/anther_partition.gds &: \
-    $(PARTITION_BUILD)/eco.odb $(PARTITION_SCRIPTS)/final.tcl
+    $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/final.tcl
 	$(call backend_stage,final,$<,$(PARTITION_FINAL)/anther_partition.odb,final)
 
 # ----------------------------------------------------------------------------
@@ -79,12 +83,12 @@ partition-views: $(PARTITION_VIEWS)/anther_partition.lef \
                  $(PARTITION_VIEWS)/anther_partition_ff.lib
 
 $(PARTITION_VIEWS)/anther_partition_ss.lib $(PARTITION_VIEWS)/anther_partition.lef &: \
-    $(PARTITION_BUILD)/eco.odb $(PARTITION_SCRIPTS)/views.tcl \
+    $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/views.tcl \
     $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
 	VIEW_CORNER=ss $(call backend_stage,views,$<,$(PARTITION_VIEWS)/anther_partition_ss.lib,views_ss)
 
 $(PARTITION_VIEWS)/anther_partition_tt.lib $(PARTITION_VIEWS)/anther_partition_ff.lib: \
     $(PARTITION_VIEWS)/anther_partition_%.lib: \
-    $(PARTITION_BUILD)/eco.odb $(PARTITION_SCRIPTS)/views.tcl \
+    $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/views.tcl \
     $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
 	VIEW_CORNER=$* $(call backend_stage,views,$<,$@,views_$*)

@@ -25,6 +25,7 @@ route-top-first        top        global rt   +11.3    0         +13.1   219,945
 route-partition-first  partition  sign-off    -28.2    -38.2     -0.5    0         0      16,024 (4)
 route-top-pins         top        global rt   -64.1    .         .       224,429   .      .
 route-partition        partition  sign-off    -18.0    -21.1     +3.9    0         0      16,024 (4)
+partition-eco          partition  sign-off    +4.8     0         +5.7    0         2,499  16,024 (4)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
