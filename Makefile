@@ -61,7 +61,8 @@ $(CI_VIEWS)/anther_partition_ss.lib $(CI_VIEWS)/anther_partition.lef &: $(PARTIT
 	done
 
 $(CI_NETLIST): $(CI_VIEWS)/anther_partition_ss.lib
-	$(MAKE) --no-print-directory top-synth PARTITION_VIEWS=$(CI_VIEWS) TOP_BUILD=$(CI_TOP) TOP_NETLIST=$(CI_NETLIST)
+	$(MAKE) --no-print-directory top-synth PARTITION_VIEWS=$(CI_VIEWS) TOP_BUILD=$(CI_TOP) TOP_NETLIST=$(CI_NETLIST) \
+	  $(foreach view,anther_partition.lef anther_partition_ss.lib anther_partition_tt.lib anther_partition_ff.lib,-o $(CI_VIEWS)/$(view))
 
 early: $(PARTITION_BUILD)/placed.odb $(CI_NETLIST)
 	$(SIGNOFF) signoff/anther_partition.toml --early $(PARTITION_BUILD)/placed.odb --out build/signoff/early_partition
