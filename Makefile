@@ -60,9 +60,13 @@ $(CI_VIEWS)/anther_partition_ss.lib $(CI_VIEWS)/anther_partition.lef &: $(PARTIT
 	    flow/top/top_abstract.tcl || exit 1; \
 	done
 
+# The inner make reaches this file again with TOP_NETLIST set to the same
+# path, so the rule is left out there and top.mk's synthesis rule serves.
+ifndef CI_INNER
 $(CI_NETLIST): $(CI_VIEWS)/anther_partition_ss.lib
-	$(MAKE) --no-print-directory top-synth PARTITION_VIEWS=$(CI_VIEWS) TOP_BUILD=$(CI_TOP) TOP_NETLIST=$(CI_NETLIST) \
+	$(MAKE) --no-print-directory top-synth CI_INNER=1 PARTITION_VIEWS=$(CI_VIEWS) TOP_BUILD=$(CI_TOP) TOP_NETLIST=$(CI_NETLIST) \
 	  $(foreach view,anther_partition.lef anther_partition_ss.lib anther_partition_tt.lib anther_partition_ff.lib,-o $(CI_VIEWS)/$(view))
+endif
 
 early: $(PARTITION_BUILD)/placed.odb $(CI_NETLIST)
 	$(SIGNOFF) signoff/anther_partition.toml --early $(PARTITION_BUILD)/placed.odb --out build/signoff/early_partition
