@@ -686,6 +686,14 @@ ingress and PFC buses cross a north partition on about 196 of them, and
 its enqueue and release buses cross a south partition on about 164. The
 withheld M6 tracks over one partition number 833.
 
+The global router blocks every gcell that one of the abstract's M6
+obstruction strips touches, on M6 and on M7 above it, so with the abstract
+as written it sees neither layer over the partitions. The top's global
+route therefore runs on a copy of the abstract without the M6 strips, and
+the real abstract is put back for repair and detailed routing (run
+route-top-model). Even in the copy the router keeps only about 35% of M6
+over the partitions, close to the third that the bands hold.
+
 6. Power
 ========
 
