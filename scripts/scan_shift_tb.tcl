@@ -70,6 +70,34 @@ proc output_net {inst} {
   return NULL
 }
 
+# The top gates each scan output with scan_en, so an AND whose other input
+# comes from scan_en through buffers passes the path like a buffer.
+proc from_scan_en {net depth} {
+  if {$net eq "NULL" || $depth > 16} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_en"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return [from_scan_en [[[$iterm getInst] findITerm A] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return 0
+}
+
+proc scan_en_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^AND2x} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+  return [from_scan_en [[$inst findITerm $other] getNet] 0]
+}
+
 # Ends of the scan path that leaves a net: {kind object inverted}
 proc path_ends {net inverted depth} {
   set ends {}
@@ -85,6 +113,9 @@ proc path_ends {net inverted depth} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set kind [cell_kind [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+    if {$kind eq "load" && [scan_en_gate $iterm]} {
+      set kind buffer
+    }
     switch $kind {
       scan_flop       { lappend ends [list flop $inst $inverted] }
       other_scan_flop { lappend ends [list other $inst $inverted] }
