@@ -10,6 +10,7 @@ related_clocks = [["clk", "axi_clk"]]
 # CI points the partition's views at those of the placed partition
 [vars]
 partition_views = "build/anther_partition/views"
+partition_gds   = "build/anther_partition/final/anther_partition.gds"
 
 [files]
 synth = "build/anther_mmu/orfs/results/asap7/anther_mmu/base/1_2_yosys.v"
@@ -43,7 +44,7 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "anther_partition"
 lef  = "$partition_views/anther_partition.lef"
-gds  = "build/anther_partition/final/anther_partition.gds"
+gds  = "$partition_gds"
 lib  = { slow = "$partition_views/anther_partition_ss.lib", typical = "$partition_views/anther_partition_tt.lib", fast = "$partition_views/anther_partition_ff.lib" }
 
 # ----------------------------------------------------------------------------

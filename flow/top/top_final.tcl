@@ -34,7 +34,15 @@ check_supply_pins
 # Written ahead of extraction, which drops the router's patches.
 write_db $::env(TOP_FINAL_ODB)
 write_def $final/$design.def
-write_verilog -remove_cells [find_physical_only_masters] $final/$design.v
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[lsearch -exact {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} [$master getType]] >= 0} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $final/$design.v
 write_verilog -include_pwr_gnd $final/${design}_power.v
 
 # ----------------------------------------------------------------------------
@@ -59,7 +67,7 @@ set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz \
   -rd design_name=$design \
   -rd in_def=$final/$design.def \
-  "-rd in_files=[join [concat $cell_gds [file normalize $::env(PARTITION_GDS)]] { }]" \
+  -rd "in_files=[join [concat $cell_gds [file normalize $::env(PARTITION_GDS)]] { }]" \
   -rd seal_file= \
   -rd out_file=$::env(TOP_FINAL_GDS) \
   -rd tech_file=$final/klayout.lyt \
@@ -160,16 +168,6 @@ foreach inst [$block getInsts] {
   regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] all flavor
   dict incr vt $flavor
 }
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] == "POWER" || [$net getSigType] == "GROUND"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    incr wire_length [$wire getLength]
-  }
-}
 set die [$block getDieArea]
 puts $summary ""
 puts $summary [format "%-24s %12.1f um2" "die area" [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]]
@@ -178,7 +176,6 @@ puts $summary [format "%-24s %12d" "standard cells" $cells]
 dict for {flavor count} $vt {
   puts $summary [format "%-24s %12d %5.1f%%" "Vt $flavor" $count [expr {100.0 * $count / $cells}]]
 }
-puts $summary [format "%-24s %12.1f um" "signal wire length" [ord::dbu_to_microns $wire_length]]
 close $summary
 
 # Router markers on the routed database

@@ -165,9 +165,16 @@ if {![design_is_routed]} {
 # Fill
 # ----------------------------------------------------------------------------
 
+# The routed database is kept before fill, so that a failed fill does not
+# cost the detailed route.
+write_db [file rootname $::env(TOP_ROUTE_ODB)]_unfilled.odb
+
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires already there.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# the wires already there. Each threshold voltage needs its own, since a
+# gap takes the implant of the cells beside it.
+filler_placement [lmap cell {FILLERxp5 FILLER FILLERxp5 FILLER FILLERxp5 FILLER} vt {R R L L SL SL} {
+  string cat $cell _ASAP7_75t_ $vt
+}]
 check_placement -verbose
 global_connect
 check_supply_pins
