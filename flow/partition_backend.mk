@@ -52,16 +52,27 @@ $(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/grouted.odb \
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 
-# The ECO stage is run by hand for now: its full reroute left corner-spacing
-# faults that the router's own check did not report (record partition-eco),
-# so the final stage reads the routed database.
-
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the database it reads. A repair session keeps every wire that
+# its changes leave alone, writes the parasitics of its result, and passes a
+# clean database on unchanged. The second round repairs what the first
+# one's clock buffers and reroute moved, on fresh parasitics.
 partition-eco: $(PARTITION_BUILD)/eco.odb
 
-$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/routed.odb \
-                           $(PARTITION_SCRIPTS)/eco.tcl \
-                           $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
-	$(call backend_stage,eco,$<,$@,eco)
+$(PARTITION_BUILD)/routed.spef: $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/eco.tcl
+	ECO_STEP=extract $(call backend_stage,eco,$<,$@,eco_extract)
+
+$(PARTITION_BUILD)/eco_first.odb $(PARTITION_BUILD)/eco_first.spef &: \
+    $(PARTITION_BUILD)/routed.odb $(PARTITION_BUILD)/routed.spef $(PARTITION_SCRIPTS)/eco.tcl \
+    $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
+	ECO_STEP=repair ECO_SPEF=$(PARTITION_BUILD)/routed.spef \
+	  $(call backend_stage,eco,$<,$(PARTITION_BUILD)/eco_first.odb,eco_first)
+
+$(PARTITION_BUILD)/eco.odb $(PARTITION_BUILD)/eco.spef &: \
+    $(PARTITION_BUILD)/eco_first.odb $(PARTITION_BUILD)/eco_first.spef $(PARTITION_SCRIPTS)/eco.tcl \
+    $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
+	ECO_STEP=repair ECO_SPEF=$(PARTITION_BUILD)/eco_first.spef \
+	  $(call backend_stage,eco,$<,$(PARTITION_BUILD)/eco.odb,eco)
 
 # ----------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS
@@ -70,7 +81,7 @@ $(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/routed.odb \
 partition-final: $(PARTITION_FINAL)/anther_partition.gds
 
 $(PARTITION_FINAL)/anther_partition.odb $(PARTITION_FINAL)/anther_partition.gds &: \
-    $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/final.tcl
+    $(PARTITION_BUILD)/eco.odb $(PARTITION_SCRIPTS)/final.tcl
 	$(call backend_stage,final,$<,$(PARTITION_FINAL)/anther_partition.odb,final)
 
 # ----------------------------------------------------------------------------
@@ -83,12 +94,12 @@ partition-views: $(PARTITION_VIEWS)/anther_partition.lef \
                  $(PARTITION_VIEWS)/anther_partition_ff.lib
 
 $(PARTITION_VIEWS)/anther_partition_ss.lib $(PARTITION_VIEWS)/anther_partition.lef &: \
-    $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/views.tcl \
+    $(PARTITION_FINAL)/anther_partition.odb $(PARTITION_SCRIPTS)/views.tcl \
     $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
 	VIEW_CORNER=ss $(call backend_stage,views,$<,$(PARTITION_VIEWS)/anther_partition_ss.lib,views_ss)
 
 $(PARTITION_VIEWS)/anther_partition_tt.lib $(PARTITION_VIEWS)/anther_partition_ff.lib: \
     $(PARTITION_VIEWS)/anther_partition_%.lib: \
-    $(PARTITION_BUILD)/routed.odb $(PARTITION_SCRIPTS)/views.tcl \
+    $(PARTITION_FINAL)/anther_partition.odb $(PARTITION_SCRIPTS)/views.tcl \
     $(PARTITION_ROOT)/flow/sdc/anther_partition.sdc
 	VIEW_CORNER=$* $(call backend_stage,views,$<,$@,views_$*)

@@ -26,7 +26,9 @@ route-partition-first  partition  sign-off    -28.2    -38.2     -0.5    0      
 route-top-pins         top        global rt   -64.1    .         .       224,429   .      .
 route-partition        partition  sign-off    -18.0    -21.1     +3.9    0         0      16,024 (4)
 partition-eco          partition  sign-off    +4.8     0         +5.7    0         2,499  16,024 (4)
+partition-grid-eco     partition  sign-off    +10.1    0         +5.9    0         0      16,024 (4)
 route-top-model        top        global rt   -32.2    -32.2     +10.0   0         .      74,003 (5)
+partition-close        partition  sign-off    +9.4     0         +5.9    0         0      16,024 (4)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:

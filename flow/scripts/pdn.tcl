@@ -42,10 +42,15 @@ while {[strap_centre $period] - $strap_width / 2 < $core_low} {
 }
 set strap_offset [expr {[strap_centre $period] - $core_low}]
 
+# M5 pairs stand 2.7 um apart. Rows stop at the SRAM halos, so a rail end
+# can lie one strap pitch past its last via, and at 5.4 um the clock buffers
+# there dropped 1.0% on VSS. Every record SRAM is also crossed by three pairs.
+set m5_pitch 2.7
+
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
@@ -119,6 +124,7 @@ foreach net {VDD VSS} {
 }
 
 puts $report "Power grid"
+puts $report [format "  %-32s %8.3f um" "M5 strap pitch" $m5_pitch]
 puts $report [format "  %-32s %8.3f um" "M6 strap pitch" $strap_pitch]
 puts $report [format "  %-32s %8.3f um" "M6 strap offset from core" $strap_offset]
 puts $report [format "  %-32s %8d" "M6 strap shapes" $m6_straps]

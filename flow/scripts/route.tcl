@@ -80,12 +80,18 @@ if {$step eq "global"} {
     return [expr {min([ps [sta::worst_slack_scene [sta::find_scene ss] min]], \
                       [ps [sta::worst_slack_scene [sta::find_scene ff] min]])}]
   }
+
+  # Extracted parasitics read slower than this estimate. Setup on the group
+  # count to PFC state paths lost 25 ps, and slew on long wires grew by a
+  # fifth (record route-partition), so repair here keeps that much in hand.
+  set setup_margin 30
+  set slew_margin  25
   for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     if {$round == 1} {
-      repair_design
+      repair_design -slew_margin $slew_margin
     }
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
     # One hold pass can stop early (RSZ-0064) with buffers still to place;
     # a second pass from the new state goes on.
