@@ -441,7 +441,10 @@ The partition's first tree (run cts-partition) gave a register clock
 latency of 206.5 to 231.9 ps at SS and 114.9 to 139.1 ps at FF, estimated
 with clock wires on M5. After routing and extraction the latest register
 reads 308 ps at SS, so the estimate is about 70 ps short and the budget of
-300 ps is missed at its worst register (record route-partition).
+300 ps is missed at its worst register (record route-partition). In run
+partition-close the registers read 219 to 320 ps at SS, with 101 ps of
+skew, because one leaf of the tree crosses the west SRAM column. Setup and
+hold close with it, and the miss of the budget is listed as open.
 
 The partition closes hold with 6 ps of margin above the uncertainty,
 because flat timing reads hold inside a partition a few picoseconds worse
@@ -701,7 +704,10 @@ over the partitions, close to the third that the bands hold.
 --------
 
 The partition grid runs M1 rails and M5 and M6 straps, with its supply
-pins on M6, and the straps avoid the withheld tracks. The top grid runs
+pins on M6, and the straps avoid the withheld tracks. The M5 pairs stand
+2.7 um apart, so that no rail that stops at an SRAM halo runs more than
+one pitch past its last via, and every record SRAM is crossed by three
+pairs (run partition-grid-eco). The top grid runs
 rails and straps in the spine, the channel and the strips, M7 straps down
 to the partitions' supply pins, and an M8 and M9 mesh fed at the chip's
 bump sites.
@@ -724,8 +730,11 @@ The SRAM powers are estimates, 3 mW for each ``fakeram_256x128`` and 1.5
 mW for each ``fakeregfile_128x64``, because the macros have abstract
 views only. A partition's SRAMs draw 18 mW and the block's 72 mW, which
 alone is about 1 W/mm\ :sup:`2` over the planned block outline. The logic
-power comes from the workload run's activity, which has not run yet.
-Every drop computed with these estimates is marked as an estimate.
+power comes from the workload run's activity. Every drop computed with
+these estimates is an estimate.
+
+The partition's sign-off run on the workload gave 74.85 mW and a static
+drop of 0.414% on VDD and 0.520% on VSS (run partition-close, estimates).
 
 7. Cell mix and sizing
 ======================

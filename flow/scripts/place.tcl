@@ -44,6 +44,33 @@ require_constrained "after synthesis"
 remove_buffers
 buffer_ports
 
+# Synthesis leaves the lossy PFC bits as one tied net on many output ports.
+# Each port gets a tie cell of its own, so that no two ports share a net and
+# the top reads every pin on a net of its own.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "OUTPUT" || $net == "NULL" || [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set tie_pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie_pin $iterm
+    }
+  }
+  if {$tie_pin == ""} {
+    error "place: output [$bterm getName] shares net [$net getName] with other ports but no tie cell drives it"
+  }
+  if {[$bterm getName] == [[lindex [$net getBTerms] 0] getName]} {
+    continue
+  }
+  set port_name [string map {[ _ ] {}} [$bterm getName]]
+  set port_net [odb::dbNet_create $block ${port_name}_tie]
+  set port_tie [odb::dbInst_create $block [[$tie_pin getInst] getMaster] ${port_name}_tie_cell]
+  [$port_tie findITerm [[$tie_pin getMTerm] getName]] connect $port_net
+  $bterm connect $port_net
+}
+
 set place_start [clock seconds]
 global_placement -timing_driven -routability_driven -density 0.60
 set place_seconds [expr {[clock seconds] - $place_start}]

@@ -99,7 +99,7 @@ foreach iterm [concat $partitions $top_sinks] {
 }
 $clk_net setSigType CLOCK
 set trunk_net [add_clock_buffer clk_root $trunk_cell $spine_x [microns 2.0] $clk_net clk_trunk]
-set split_net [add_clock_buffer clk_split $trunk_cell $spine_x $split_y $trunk_net clk_split]
+set split_net [add_clock_buffer clk_split $trunk_cell $spine_x $split_y $trunk_net clk_split_out]
 set taps {}
 foreach iterm $partitions {
   set inst_name [[$iterm getInst] getName]
