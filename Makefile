@@ -76,9 +76,14 @@ early: $(PARTITION_BUILD)/placed.odb $(CI_NETLIST)
 # Sign-off of both levels, partition first
 # ----------------------------------------------------------------------------
 
-signoff:
-	$(SIGNOFF) signoff/anther_partition.toml --out build/signoff/anther_partition
-	$(SIGNOFF) signoff/anther_mmu.toml --out build/signoff/anther_mmu
+# Both levels are built to GDS first. Every check runs even when an earlier
+# one fails, and the target fails if any did.
+signoff: partition-final partition-views top-final
+	@status=0; \
+	$(SIGNOFF) signoff/anther_partition.toml -j $(THREADS) --out build/signoff/anther_partition || status=1; \
+	$(SIGNOFF) signoff/anther_mmu.toml -j $(THREADS) --out build/signoff/anther_mmu || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

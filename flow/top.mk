@@ -3,7 +3,7 @@
 # Block top flow from partition views to the final database
 # ============================================================================
 
-TOP_THREADS          := 4
+TOP_THREADS          := 8
 TOP_BUILD            := build/anther_mmu
 TOP_SCRIPTS          := flow/top
 TOP_LOGS             := $(TOP_BUILD)/logs

@@ -103,10 +103,10 @@ check-flat-inputs:
 # Targets
 # ----------------------------------------------------------------------------
 
-TARGETS_PARTITION_DB    ?= build/anther_partition/cts.odb
+TARGETS_PARTITION_DB    ?= build/anther_partition/final/anther_partition.odb
 TARGETS_PARTITION_START ?= build/anther_partition/scan.odb
 TARGETS_PARTITION_CTS   ?= build/anther_partition/cts.odb
-TARGETS_TOP_DB          ?= build/anther_mmu/3_place.odb
+TARGETS_TOP_DB          ?= build/anther_mmu/final/anther_mmu.odb
 TARGETS_TOP_CTS         ?= $(or $(TOP_CTS_ODB),build/anther_mmu/4_cts.odb)
 TARGETS_VIEWS           ?= build/anther_partition/views
 

@@ -25,6 +25,17 @@ set unconnected [unconnected_supply_pins]
 if {[llength $unconnected]} {
   error "final: [llength $unconnected] supply pins off their nets, first: [lindex $unconnected 0]"
 }
+# A net that kept a port's name after the port left it would be written as
+# that port's bit and join it. The lossy PFC tie net is one such net, once
+# each constant output has its own tie cell.
+foreach net [$block getNets] {
+  set name  [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename [string map {[ _ ] {}} $name]_shared
+  }
+}
+
 write_db  $::env(STAGE_OUTPUT)
 write_def $final/$design.def
 write_verilog $final/$design.v
