@@ -443,8 +443,10 @@ with clock wires on M5. After routing and extraction the latest register
 reads 308 ps at SS, so the estimate is about 70 ps short and the budget of
 300 ps is missed at its worst register (record route-partition). In run
 partition-close the registers read 219 to 320 ps at SS, with 101 ps of
-skew, because one leaf of the tree crosses the west SRAM column. Setup and
-hold close with it, and the miss of the budget is listed as open.
+skew, because one leaf of the tree crosses the west SRAM column. After the
+partition was placed again (run partition-ties) the own target check read
+191 to 269 ps at SS and 114 to 178 ps at FF, within the budget, and
+sign-off read a register skew of 42 ps.
 
 The partition closes hold with 6 ps of margin above the uncertainty,
 because flat timing reads hold inside a partition a few picoseconds worse

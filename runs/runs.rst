@@ -29,6 +29,7 @@ partition-eco          partition  sign-off    +4.8     0         +5.7    0      
 partition-grid-eco     partition  sign-off    +10.1    0         +5.9    0         0      16,024 (4)
 route-top-model        top        global rt   -32.2    -32.2     +10.0   0         .      74,003 (5)
 partition-close        partition  sign-off    +9.4     0         +5.9    0         0      16,024 (4)
+partition-ties         partition  sign-off    +14.8    0         +2.1    0         0      16,024 (4)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
