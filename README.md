@@ -12,55 +12,60 @@ port registers, the AXI4-Lite slave, the pool totals and the PFC outputs.
 
 <img src="doc/images/partition_routed.png" width="200" alt="Routed partition"> <img src="doc/images/top_placed.png" width="200" alt="Placed block top">
 
-*Left: routed partition (run route-partition). Right: placed block top
+*Left: routed partition (run partition-ties). Right: placed block top
 with its four mirrored partitions (run route-top-pins). Standard cells
 grey, SRAMs and partitions blue, spare cells red, withheld M6 bands light
 blue.*
 
 ## Targets and results
 
-The design is **not signed off**. The partition's sign-off run fails on
-three checks and the top is placed but not routed. The table gives each
-target of the specification against the latest measured figure and the
-run that made it (records in `runs/`).
+The design is **not signed off**. The partition gives SIGNOFF PASS (run
+partition-ties). The top is routed to GDS with no router violation, but
+its last sign-off run failed on timing, electrical limits, LVS and the
+checks that read the final netlist (run route-top-rehearsal). The table
+gives each target of the specification against the latest measured
+figure and the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput per partition | 2.0 descriptors and 2.0 releases per cycle | 2.0 and 2.0 | bench (+test=workload) |
+| Throughput per partition | 2.0 descriptors and 2.0 releases per cycle | 2.0 and 2.0 | partition-ties (bench) |
 | Latency, north pin to south pin | at most 10 cycles | 8 cycles | bench |
 | Shared free-space lag | at most 6 cycles | 6 cycles | bench (+test=overshoot) |
 | Partition cells at first synthesis | nearest 24,000 (LOSSLESS_TAGS 2 to 6) | 21,468 at LOSSLESS_TAGS = 2 | synth-partition-first |
 | Partition starting utilization | 53% | 52.1% | route-partition |
 | Partition aspect | about 1.6 | 1.84 (missed, the SRAM columns set the height) | route-partition |
-| Partition setup at SS, with OCV and uncertainty | slack at least 0 | -18.0 ps on 4 endpoints (fail) | route-partition |
-| Partition hold at SS and FF | slack at least 0 | +13.7 and +3.9 ps | route-partition |
-| Partition clock insertion at SS | 300 ps budget | 212 to 256 ps, skew 43.8 ps | route-partition |
-| Partition static IR drop | 1.0% | VSS 1.010% (fail) | route-partition |
-| Partition DRC, LVS, routing, equivalence | clean | clean | route-partition |
-| Top placed WNS at SS | within about 5% of 1.0 ns | -64.1 ps | route-top-pins |
-| Top global route | no overflow | 224,429 (fail) | route-top-pins |
-| SLVT share | at most 28% of cells at each level | 11.4% partition, 7.5% top | route-partition, route-top-first |
-| Spine and channel width | at most 12 um | 11.988 and 11.904 um | place-top-first |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30, 19/20; partition 29/30, 20/20 | mutants-second |
-| Coverage | 90% of lines and branches | 99.7% and 98.9% | mutants-second |
-| Sign-off | SIGNOFF PASS at each level | partition FAIL (slack, electrical, ir); top not routed | route-partition |
+| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +14.8 ps | partition-ties |
+| Partition hold at SS and FF | slack at least 0 | +14.2 and +2.1 ps | partition-ties |
+| Partition clock insertion at SS | 300 ps budget | 191 to 269 ps, register skew 42 ps | partition-ties |
+| Partition static IR drop | 1.0% | 0.477% (estimate) | partition-ties |
+| Partition DRC, LVS, routing, equivalence | clean | clean | partition-ties |
+| Top global route | no overflow | 0 | route-top-model |
+| Top detailed route | no violation | 0 | route-top-rehearsal |
+| Top setup and hold at SS and FF | slack at least 0 | -111.2 and -38.2 ps (fail) | route-top-rehearsal |
+| SLVT share | at most 28% of cells at each level | 11.9% partition, 11.1% top | partition-ties, route-top-rehearsal |
+| Spine and channel width | at most 12 um | 11.988 and 11.832 um | route-top-rehearsal |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30, 19/20; partition 29/30, 20/20 | mutants-second, partition-ties |
+| Coverage | 90% of lines and branches | 99.6% and 98.6% | partition-ties |
+| Sign-off | SIGNOFF PASS at each level | partition PASS; top FAIL | partition-ties, route-top-rehearsal |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the full RTL of
 both levels; the testbench and reference model, passing all nine runs at
 both levels with the mutants and coverage bars met; constraints by mode
-and level; the partition from RTL to GDS with scan chains, clock tree and
-its views; the top through scan and clock tree; the own checks for scan
-shift, four-state reset, flat timing and the targets that sign-off does
-not measure.
+and level; the partition from RTL to GDS and views, signed off; the top
+through scan, clock tree, global and detailed routing, GDS and
+extraction; the own checks for scan shift (all 20 chains of the top),
+four-state reset (RTL and netlists), flat timing and the targets that
+sign-off does not measure.
 
-Open, each with its row in `signoff/pending`: the partition's last 18 ps
-of setup, two slews and 0.01% of VSS drop (a scripted ECO stage repairs
-the first two and is being proven); the top's global route, which needs
-the router to see M7 over the partitions and all four tracks of each
-withheld M6 band open in the partition's abstract; and with it the top's
-routing, GDS, sign-off and the flat timing across both levels.
+Open, each with its row in `signoff/pending`: the top's sign-off. Its
+first run found a netlist name clash, far-row port paths over budget,
+partition-to-top hold at FF and four LVS shorts between constant
+partition outputs. Each has a fix in the flow, and the top is being
+rebuilt on the signed-off partition with them (the records say which runs
+are still to come). Flat timing across both levels needs the top's
+sign-off outputs.
 
 ## RTL freeze
 
@@ -83,9 +88,9 @@ Verilog and KLayout. Nothing else is installed.
 | `make partition-place` | partition from RTL to a placed database in `build/anther_partition/` |
 | `make top-place` | top from the partition's views to a placed database in `build/anther_mmu/` |
 | `make partition-final partition-views` | partition from RTL to GDS, SPEF and views in `build/anther_partition/` |
-| `make top-cts` | top through scan and clock tree (route and final stages exist but do not complete yet) |
+| `make top-final` | top from the partition's views to the routed database, GDS, netlist and SPEF in `build/anther_mmu/final/` |
 | `make checks` | the own checks: scan shift, four-state reset, flat timing, targets (`make check-selftest` plants a fault in each) |
-| `make signoff` | the full sign-off of both levels, partition first |
+| `make signoff` | both levels built to GDS, the sign-off command on each, partition first, then the own checks |
 
 `build/` should be a link to a folder outside the checkout. Stages follow
 the content of their inputs, so a kept `build/` is reused by a fresh
