@@ -136,7 +136,7 @@ The faults found in the plan are listed in the following table.
        precomputed in the stage before. The loop compares a small forward
        delta with the margins and selects.
      - placed timing at SS, within 5% of the period, then sign-off timing
-     - placed WNS +45.6 ps at SS (place-partition-l2); sign-off timing not run yet
+     - sign-off setup +14.8 ps at SS with extracted parasitics (partition-ties)
    * - 10
      - A tuned ASAP7 tree of the partition's size has about 250 to 300 ps
        of insertion at SS. Top registers balanced to a budget of 200 ps

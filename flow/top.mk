@@ -3,7 +3,7 @@
 # Block top flow from partition views to the final database
 # ============================================================================
 
-TOP_THREADS          := 8
+TOP_THREADS          := 6
 TOP_BUILD            := build/anther_mmu
 TOP_SCRIPTS          := flow/top
 TOP_LOGS             := $(TOP_BUILD)/logs
@@ -28,6 +28,8 @@ TOP_SCAN_ODB         := $(TOP_BUILD)/3_scan.odb
 TOP_CTS_ODB          := $(TOP_BUILD)/4_cts.odb
 TOP_GRT_ODB          := $(TOP_BUILD)/5_1_grt.odb
 TOP_ROUTE_ODB        := $(TOP_BUILD)/5_route.odb
+TOP_ROUTE_SPEF       := $(TOP_BUILD)/5_route.spef
+TOP_ECO_ODB          := $(TOP_BUILD)/5_3_eco.odb
 TOP_FINAL            := $(TOP_BUILD)/final
 TOP_FINAL_ODB        := $(TOP_FINAL)/anther_mmu.odb
 TOP_FINAL_GDS        := $(TOP_FINAL)/anther_mmu.gds
@@ -43,9 +45,9 @@ TOP_TIME              = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 
 export FLOW_HOME TOP_THREADS PARTITION_DB PARTITION_SDC PARTITION_VIEWS PARTITION_MACRO_LIBS
 export TOP_NETLIST TOP_SDC TOP_SHIFT_SDC TOP_FLOORPLAN_ODB TOP_PDN_ODB TOP_PLACE_ODB TOP_REPORTS
-export PYTHON_EXE TOP_SCAN_ODB TOP_CTS_ODB TOP_GRT_ODB TOP_ROUTE_ODB TOP_FINAL TOP_FINAL_ODB TOP_FINAL_GDS PARTITION_GDS
+export PYTHON_EXE TOP_SCAN_ODB TOP_CTS_ODB TOP_GRT_ODB TOP_ROUTE_ODB TOP_ROUTE_SPEF TOP_ECO_ODB TOP_FINAL TOP_FINAL_ODB TOP_FINAL_GDS PARTITION_GDS
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-final top-clean
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-clean
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -115,11 +117,22 @@ top-route: $(TOP_ROUTE_ODB)
 $(TOP_ROUTE_ODB): $(TOP_CTS_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition.lef $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_corners.tcl
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_route.log $(TOP_SCRIPTS)/top_route.tcl
 
+# The last timing misses are repaired on the routed database, from its own
+# extraction, which runs in a session of its own.
+top-eco: $(TOP_ECO_ODB)
+
+$(TOP_ROUTE_SPEF): $(TOP_ROUTE_ODB) $(TOP_SCRIPTS)/top_eco.tcl
+	ECO_STEP=extract $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_extract.log $(TOP_SCRIPTS)/top_eco.tcl
+
+$(TOP_ECO_ODB): $(TOP_ROUTE_ODB) $(TOP_ROUTE_SPEF) $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_SCRIPTS)/top_eco.tcl \
+                $(TOP_SCRIPTS)/top_corners.tcl
+	ECO_STEP=repair $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco.log $(TOP_SCRIPTS)/top_eco.tcl
+
 top-final: $(TOP_FINAL_ODB) $(TOP_FINAL_GDS)
 
 # The final stage also merges the kit's cells and the partition's GDS into
 # the block's GDS, as ORFS does.
-$(TOP_FINAL_ODB) $(TOP_FINAL_GDS) &: $(TOP_ROUTE_ODB) $(TOP_SDC) $(TOP_VIEW_LIBS) $(PARTITION_GDS) \
+$(TOP_FINAL_ODB) $(TOP_FINAL_GDS) &: $(TOP_ECO_ODB) $(TOP_SDC) $(TOP_VIEW_LIBS) $(PARTITION_GDS) \
                                     $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_corners.tcl
 	mkdir -p $(TOP_FINAL)
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_final.log $(TOP_SCRIPTS)/top_final.tcl

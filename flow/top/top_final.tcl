@@ -13,7 +13,7 @@ set corners  {ss ff}
 
 file mkdir $final $reports
 
-read_db $::env(TOP_ROUTE_ODB)
+read_db $::env(TOP_ECO_ODB)
 
 set block [ord::get_db_block]
 

@@ -62,9 +62,8 @@ source [file dirname [info script]]/top_pins.tcl
 # ----------------------------------------------------------------------------
 
 # Every register whose D or Q is on a block pin is fixed while the rest of the
-# logic is placed around it. Those that also face a pin of the near row of
-# partitions go into the spine beside that pin, the rest into the edge strip
-# under their block pin.
+# logic is placed around it. Those that also face a partition pin go into the
+# spine beside that pin, the rest into the edge strip under their block pin.
 set core  [$block getCoreArea]
 set site  [[lindex [$block getRows] 0] getSite]
 set site_w [$site getWidth]
@@ -275,15 +274,6 @@ foreach entry $wanted {
   }
   set target [partition_pin_of $inst]
   if {$target == "NULL"} {
-    lappend strip_entries $entry
-    continue
-  }
-  # A register between a block pin and the partition of the other row
-  # stays in the strip under its pin, so that the long wire lies on the
-  # side with the partition's budget of 600 ps and not on the block pin's
-  # of 400 to 550 ps.
-  set partition_south [expr {[[[$target getInst] getBBox] yMax] < $mid_y}]
-  if {($edge == "north") == $partition_south} {
     lappend strip_entries $entry
     continue
   }
