@@ -18,7 +18,7 @@ the partition of record partition-ties, eight threads.
 =====================================  ==============  ==============
 Figure                                 spine (kept)    strips
 =====================================  ==============  ==============
-placed WNS at SS                       +52.0           +56.6
+placed WNS at SS                       -87.2           +54.8
 setup and hold after the tree, SS      +10.8, +38.7    +11.1, +29.4
 hold after the tree, FF                +10.1           +13.1
 global route iterations to no overflow 18              more than 31
