@@ -114,7 +114,8 @@ $(TOP_CTS_ODB): $(TOP_SCAN_ODB) $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_SCRIPTS)/top_c
 
 top-route: $(TOP_ROUTE_ODB)
 
-$(TOP_ROUTE_ODB): $(TOP_CTS_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition.lef $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_corners.tcl
+$(TOP_ROUTE_ODB): $(TOP_CTS_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition.lef $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_corners.tcl \
+                  $(TOP_SCRIPTS)/top_grt_model.tcl
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_route.log $(TOP_SCRIPTS)/top_route.tcl
 
 # The last timing misses are repaired on the routed database, from its own
@@ -125,7 +126,7 @@ $(TOP_ROUTE_SPEF): $(TOP_ROUTE_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 	ECO_STEP=extract $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_extract.log $(TOP_SCRIPTS)/top_eco.tcl
 
 $(TOP_ECO_ODB): $(TOP_ROUTE_ODB) $(TOP_ROUTE_SPEF) $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_SCRIPTS)/top_eco.tcl \
-                $(TOP_SCRIPTS)/top_corners.tcl
+                $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_grt_model.tcl
 	ECO_STEP=repair $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco.log $(TOP_SCRIPTS)/top_eco.tcl
 
 top-final: $(TOP_FINAL_ODB) $(TOP_FINAL_GDS)

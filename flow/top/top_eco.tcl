@@ -135,6 +135,11 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The incremental global route reads the partitions as the first global
+# route did, and the real abstract comes back before the detailed route.
+source [file dirname [info script]]/top_grt_model.tcl
+load_partition_model $reports/.. {ss ff}
+swap_partitions $::model_master
 global_route -start_incremental
 
 scan_mode free
@@ -235,6 +240,7 @@ foreach net $rerouted {
 global_connect
 check_supply_pins
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+swap_partitions $::partition_master
 
 # ----------------------------------------------------------------------------
 # Incremental detailed route and fill

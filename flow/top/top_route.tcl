@@ -27,71 +27,22 @@ set_dont_use $top_dont_use
 # the tracks that their abstract leaves open are used.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The global router blocks every gcell that a partition's M6 band
-# obstruction touches, on M6 and on M7 above it, so it saw no M6 and about
-# a sixth of M7 over the partitions (run route-top-model). Global route
-# therefore runs on a copy of the abstract without the M6 obstruction.
-# The router still loses about two thirds of M6 over the partitions to
-# their pins and supply straps in that copy, which is what the bands leave,
-# so M6 gets no further derate. The real abstract is put back before
-# anything else reads the partitions, and the detailed router keeps to the
-# bands.
-set model_lef $reports/../anther_partition_grt.lef
-set lef_file [open $::env(PARTITION_VIEWS)/anther_partition.lef]
-set lef [read $lef_file]
-close $lef_file
-regsub -all {MACRO anther_partition\n} $lef "MACRO anther_partition_grt\n" lef
-regsub -all {END anther_partition\n} $lef "END anther_partition_grt\n" lef
-if {[regsub {    LAYER M6 ;\n(     RECT[^\n]*\n)+} $lef {} lef] != 1} {
-  error "the partition abstract has no single M6 obstruction"
-}
-set lef_file [open $model_lef w]
-puts -nonewline $lef_file $lef
-close $lef_file
-read_lef $model_lef
-
-# The swap needs a timing view of the copy in each corner.
-foreach corner $corners {
-  set lib_file [open $::env(PARTITION_VIEWS)/anther_partition_$corner.lib]
-  set lib [read $lib_file]
-  close $lib_file
-  if {[regsub {library \(anther_partition_(\w+)\)} $lib {library (anther_partition_grt_\1)} lib] != 1
-      || [regsub {cell \("anther_partition"\)} $lib {cell ("anther_partition_grt")} lib] != 1} {
-    error "the partition's $corner view has no library or cell to rename"
-  }
-  set model_lib $reports/../anther_partition_grt_$corner.lib
-  set lib_file [open $model_lib w]
-  puts -nonewline $lib_file $lib
-  close $lib_file
-  read_liberty -corner $corner $model_lib
-}
-
-set partition_master [[ord::get_db] findMaster anther_partition]
-set model_master     [[ord::get_db] findMaster anther_partition_grt]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $partition_master} {
-    lappend partitions $inst
-  }
-}
-proc swap_partitions { master } {
-  foreach inst $::partitions {
-    if {![$inst swapMaster $master]} {
-      error "[$inst getName] could not take [$master getName]"
-    }
-  }
-}
+# Global route runs on a copy of the partition abstract without its M6
+# strips, and the real abstract is put back for repair and detailed
+# routing (top_grt_model.tcl).
+source [file dirname [info script]]/top_grt_model.tcl
+load_partition_model $reports/.. $corners
 
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 
-swap_partitions $model_master
+swap_partitions $::model_master
 pin_access
 global_route \
   -congestion_report_file $reports/5_1_congestion.rpt \
   -congestion_iterations 50 \
   -verbose
-swap_partitions $partition_master
+swap_partitions $::partition_master
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
