@@ -247,8 +247,6 @@ swap_partitions $::partition_master
 # ----------------------------------------------------------------------------
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/5_3_eco_drc.rpt \
   -verbose 1
 
