@@ -30,6 +30,9 @@ partition-grid-eco     partition  sign-off    +10.1    0         +5.9    0      
 route-top-model        top        global rt   -32.2    -32.2     +10.0   0         .      74,003 (5)
 partition-close        partition  sign-off    +9.4     0         +5.9    0         0      16,024 (4)
 partition-ties         partition  sign-off    +14.8    0         +2.1    0         0      16,024 (4)
+route-top-rehearsal    top        sign-off    -111.2   .         -38.2   0         0      74,003 (5)
+route-top-strips       top        global rt   +11.1    0         +13.1   2,478     .      74,003 (5)
+route-top-eco          top        routed      -198.1   -2,722.4  -11.7   0         0      74,003 (5)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:

@@ -20,9 +20,10 @@ blue.*
 ## Targets and results
 
 The design is **not signed off**. The partition gives SIGNOFF PASS (run
-partition-ties). The top is routed to GDS with no router violation, but
-its last sign-off run failed on timing, electrical limits, LVS and the
-checks that read the final netlist (run route-top-rehearsal). The table
+partition-ties). The top is routed to GDS on that partition with no
+global-route overflow and no router violation, but misses timing: its
+post-route ECO stage repairs setup and hold on the routed database, and
+has not yet run to the end (run route-top-eco). The table
 gives each target of the specification against the latest measured
 figure and the run that made it (records in `runs/`).
 
@@ -40,13 +41,14 @@ figure and the run that made it (records in `runs/`).
 | Partition static IR drop | 1.0% | 0.477% (estimate) | partition-ties |
 | Partition DRC, LVS, routing, equivalence | clean | clean | partition-ties |
 | Top global route | no overflow | 0 | route-top-model |
-| Top detailed route | no violation | 0 | route-top-rehearsal |
-| Top setup and hold at SS and FF | slack at least 0 | -111.2 and -38.2 ps (fail) | route-top-rehearsal |
+| Top detailed route | no violation | 0 | route-top-eco |
+| Top setup at SS and hold at FF | slack at least 0 | -198.1 and -11.7 ps routed (fail); +1.0 and +5.0 ps after the ECO's repair, before its reroute | route-top-eco |
 | SLVT share | at most 28% of cells at each level | 11.9% partition, 11.1% top | partition-ties, route-top-rehearsal |
 | Spine and channel width | at most 12 um | 11.988 and 11.832 um | route-top-rehearsal |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30, 19/20; partition 29/30, 20/20 | mutants-second, partition-ties |
 | Coverage | 90% of lines and branches | 99.6% and 98.6% | partition-ties |
-| Sign-off | SIGNOFF PASS at each level | partition PASS; top FAIL | partition-ties, route-top-rehearsal |
+| Sign-off | SIGNOFF PASS at each level | partition PASS; top FAIL (last run on the first routed top) | partition-ties, route-top-rehearsal |
+| CI time | about 20 minutes | 8 min 52 s from a fresh clone | .ci/run |
 
 ## What is closed and what is open
 
@@ -60,12 +62,14 @@ four-state reset (RTL and netlists), flat timing and the targets that
 sign-off does not measure.
 
 Open, each with its row in `signoff/pending`: the top's sign-off. Its
-first run found a netlist name clash, far-row port paths over budget,
-partition-to-top hold at FF and four LVS shorts between constant
-partition outputs. Each has a fix in the flow, and the top is being
-rebuilt on the signed-off partition with them (the records say which runs
-are still to come). Flat timing across both levels needs the top's
-sign-off outputs.
+first run (run route-top-rehearsal) found a netlist name clash, far-row
+port paths over budget, partition-to-top hold at FF and four LVS shorts
+between constant partition outputs. The name clash and the shorts are
+fixed in the flow but no sign-off run of the top has checked them since.
+The far-row timing is left to the top's ECO stage, whose repair closes
+setup and hold but whose incremental detailed route has not yet run to
+the end. Flat timing across both levels needs the top's sign-off outputs
+and has not run on routed databases.
 
 ## RTL freeze
 
