@@ -10,10 +10,10 @@ at 1.0 GHz: four `anther_partition` instances (each with 2 rule SRAMs and
 8 record SRAMs) west and east of the `anther_mmu` spine, which holds the
 port registers, the AXI4-Lite slave, the pool totals and the PFC outputs.
 
-<img src="doc/images/partition_routed.png" width="200" alt="Routed partition"> <img src="doc/images/top_placed.png" width="200" alt="Placed block top">
+<img src="doc/images/partition_routed.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed.png" width="200" alt="Routed block top">
 
-*Left: routed partition (run partition-ties). Right: placed block top
-with its four mirrored partitions (run route-top-pins). Standard cells
+*Left: routed partition (run partition-ties). Right: routed block top
+with its four mirrored partitions (run route-top-eco, before the ECO). Standard cells
 grey, SRAMs and partitions blue, spare cells red, withheld M6 bands light
 blue.*
 
