@@ -74,7 +74,8 @@
       "+test=overshoot",
       "+test=pfc",
       "+test=release",
-      "+test=registers"
+      "+test=registers",
+      "+test=rel_empty"
     ]
   },
   "spec": "doc/spec.rst",

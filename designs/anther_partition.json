@@ -63,7 +63,8 @@
       "+test=overshoot",
       "+test=pfc",
       "+test=release",
-      "+test=registers"
+      "+test=registers",
+      "+test=rel_empty"
     ]
   },
   "spec": "doc/spec.rst",

@@ -233,6 +233,7 @@ module anther_tb;
   int            word_count;
   int            handle_count;
   int            lossless_count;
+  int            pulse_count;
 
   // AXI master
   bit            axi_lock;
@@ -1511,10 +1512,12 @@ module anther_tb;
     WATCH_READ_AXI,
     WATCH_WRITE_AXI,
     WATCH_READY_AXI,
-    WATCH_ADDRESS_AXI
+    WATCH_ADDRESS_AXI,
+    WATCH_WRITE_PULSE
   } watch_t;
 
-  watch_t watch_kind = WATCH_NONE;
+  watch_t watch_kind  = WATCH_NONE;
+  int     watch_delay = 0;
 
   initial begin : reset_watcher
     forever begin
@@ -1541,6 +1544,13 @@ module anther_tb;
           while (!(s_axi_awvalid && s_axi_awready === 1'b1))
             @(negedge clk);
           axi_reset_pulse();
+        end
+        WATCH_WRITE_PULSE: begin
+          while (!(s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1))
+            @(negedge clk);
+          wait_cycles(watch_delay);
+          assert_core_reset();
+          release_core_reset();
         end
         WATCH_READY_AXI: begin
           // The master is reset with the slave, so its valids fall with the
@@ -2484,6 +2494,71 @@ module anther_tb;
   endtask
 
   // ==========================================================================
+  // Test: empty-release counts across core resets
+  // ==========================================================================
+  // Lane n releases base+n+1 handles, all of them empty since the reset
+  task automatic release_empty(input int base);
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int i = 0; i < base + lane + 1; i++)
+        release_handle(lane, 11'(i));
+  endtask
+
+  task automatic check_rel_empty(input bit cleared, input int base, input string name);
+    for (int p = 0; p < part_count; p++) begin
+      logic [31:0] expected;
+      expected = cleared ? 32'h0 : {16'(base + 2 * p + 2), 16'(base + 2 * p + 1)};
+      if ({16'(model.rel_empty[p][1]), 16'(model.rel_empty[p][0])} != expected)
+        fail($sformatf("bench: model REL_EMPTY of partition %0d is %0d and %0d", p, model.rel_empty[p][0], model.rel_empty[p][1]));
+      reg_check(part(p, REG_REL_EMPTY), expected, 32'hFFFF_FFFF, $sformatf("partition %0d REL_EMPTY %s", p, name));
+    end
+  endtask
+
+  task automatic test_rel_empty();
+    logic [1:0] response;
+    bit         done;
+
+    // Counts of every lane, then a core reset
+    release_empty(0);
+    wait_cycles(32);
+    check_rel_empty(0, 0, "after empty releases");
+    assert_core_reset();
+    wait_cycles(8);
+    release_core_reset();
+    wait_cycles(4);
+    wait_clear();
+    check_rel_empty(1, 0, "after a core reset");
+
+    // A one-cycle rst_n pulse meets a REL_EMPTY write of partition 0 while
+    // every lane streams empty releases. The pulse is swept over the write's
+    // path to the partition, so that one of them lands in the cycle after
+    // the write and with an empty release in flight.
+    for (int delay = 0; delay < pulse_count; delay++) begin
+      release_empty(60);
+      wait_cycles(8);
+      watch_delay = delay;
+      watch_kind  = WATCH_WRITE_PULSE;
+      axi_write(part(0, REG_REL_EMPTY), 32'h0, 4'hF, response, done);
+      wait (watch_kind == WATCH_NONE);
+      if (!done || (response !== OKAY && response !== SLVERR))
+        fail($sformatf("REL_EMPTY write met by a core reset %0d cycles after its handshake: done %b response %b", delay, done, response));
+
+      // Releases still offered are dropped, so that none follows the clear
+      wait_cycles(4);
+      for (int lane = 0; lane < lane_count; lane++) begin
+        forced[lane].delete();
+        release_offer_valid[lane] = 0;
+      end
+      wait_clear();
+      check_rel_empty(1, 0, $sformatf("after a one-cycle core reset %0d cycles after a REL_EMPTY write", delay));
+    end
+
+    // Counting resumes
+    release_empty(2);
+    wait_cycles(32);
+    check_rel_empty(0, 2, "after the reset pulses");
+  endtask
+
+  // ==========================================================================
   // Test: register reset values, access types and errors
   // ==========================================================================
   task automatic check_access(input int address, input logic [31:0] mask, input string name);
@@ -3026,6 +3101,12 @@ module anther_tb;
     test_done = 1;
   end
 
+  initial begin
+    wait (test_number == 10);
+    test_rel_empty();
+    test_done = 1;
+  end
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -3050,6 +3131,7 @@ module anther_tb;
     word_count   = WORDS;
     handle_count = HANDLES;
     lossless_count = L;
+    pulse_count    = 8;
     model = new();
     model_self_test();
     watchdog_cycles = 60000;
@@ -3066,6 +3148,7 @@ module anther_tb;
       "pfc":         test_number = 7;
       "release":     test_number = 8;
       "registers":   test_number = 9;
+      "rel_empty":   test_number = 10;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1;
