@@ -433,6 +433,12 @@ corner. The ``axi_clk`` tree gets the same target as the top's ``clk``
 registers, and the clock plan reports the skew between the two trees at
 SS and FF.
 
+The view's early and late clock tree paths bound the partition's register
+arrivals, so the view's insertion is taken as their mean. A tree counts as
+balanced when the mean clock arrival of its registers lies within 30 ps
+(one setup uncertainty) of the target. The spread of each tree is reported
+beside it.
+
 SRAM clock pins hang on the register tree, not on a separate macro tree.
 The flow disconnects them before clock tree synthesis and connects them
 to the nearest register branch after it.

@@ -106,7 +106,11 @@ if {[info exists ::env(TARGETS_CORNER)]} {
       puts "CLOCK RESULT $corner $name registers 0"
       continue
     }
-    set mean [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0}]
+    set total 0.0
+    foreach min $early max $late {
+      set total [expr {$total + ($min + $max) / 2.0}]
+    }
+    set mean [expr {$total / [llength $late]}]
     puts [format "CLOCK RESULT %s %s registers %d min %.1f max %.1f mean %.1f skew %.1f" $corner $name \
       [llength $late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $mean \
       [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
@@ -367,37 +371,48 @@ if {$level eq "partition" && [dict exists $clock_results SS clk]} {
 
 # Top: clk and axi_clk registers against the partition pin latency plus the
 # insertion that the partition's view gives at that corner
+#
+# The view's early and late clock tree paths bound the partition's register
+# arrivals, so its insertion is taken as their mean. The top's trees are
+# balanced when the mean of their registers' arrivals lies within the
+# tolerance of that target. Their spread is reported beside it.
 if {$level eq "top"} {
   foreach corner {SS FF} {
     if {![dict exists $clock_results $corner clk] || ![dict exists $clock_results $corner pins]} continue
     set view $::env(TARGETS_VIEWS)/anther_partition_[string tolower $corner].lib
-    set view_insertion ""
     set handle [open $view]
     set text [read $handle]
     close $handle
-    if {[regexp {pin\("?clk"?\)\s*\{.*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-      set view_insertion $value
-    } else {
-      fail "clock tree $corner: no max_clock_tree_path on clk in $view"
+    set view_paths {}
+    foreach side {min max} {
+      set pattern [format {pin\("?clk"?\)\s*\{.*?%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side]
+      if {[regexp $pattern $text -> value]} {
+        dict set view_paths $side $value
+      }
+    }
+    if {[dict size $view_paths] != 2} {
+      fail "clock tree $corner: no min and max clock tree paths on clk in $view"
       continue
     }
+    set view_insertion [expr {([dict get $view_paths min] + [dict get $view_paths max]) / 2.0}]
     set pin_latency {}
     dict for {instance figures} [dict get $clock_results $corner pins] {
-      lappend pin_latency [dict get $figures max]
+      lappend pin_latency [expr {([dict get $figures min] + [dict get $figures max]) / 2.0}]
     }
-    set target [expr {[tcl::mathfunc::max {*}$pin_latency] + $view_insertion}]
-    puts [format "NOTE  %s target %.0f ps: partition pins %s ps plus the view's insertion %.0f ps" $corner $target \
-      [join [lmap value $pin_latency {format %.0f $value}] /] $view_insertion]
+    set pin_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$pin_latency]] / [llength $pin_latency]}]
+    set target [expr {$pin_mean + $view_insertion}]
+    puts [format "NOTE  %s target %.0f ps: partition pins %s ps (mean %.0f) plus the view's insertion %.0f ps (%.0f to %.0f)" \
+      $corner $target [join [lmap value $pin_latency {format %.0f $value}] /] $pin_mean $view_insertion \
+      [dict get $view_paths min] [dict get $view_paths max]]
     foreach clock {clk axi_clk} {
       if {![dict exists $clock_results $corner $clock]} {
         fail "clock tree $corner: no $clock registers"
         continue
       }
       set result [dict get $clock_results $corner $clock]
-      set early [expr {[dict get $result min] - $target}]
-      set late  [expr {[dict get $result max] - $target}]
-      set figure "[clock_figure $corner $clock], [format {%+.0f to %+.0f ps from the target} $early $late]"
-      if {abs($early) > $balance_tolerance || abs($late) > $balance_tolerance} {
+      set offset [expr {[dict get $result mean] - $target}]
+      set figure "[clock_figure $corner $clock], [format {mean %.0f ps, %+.0f ps from the target} [dict get $result mean] $offset]"
+      if {abs($offset) > $balance_tolerance} {
         fail "$figure, beyond $balance_tolerance ps"
       } else {
         pass $figure

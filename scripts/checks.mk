@@ -240,4 +240,14 @@ check-selftest: $(FLAT_PREREQUISITES)
 	  TARGETS_START_DB=$(TARGETS_PARTITION_START) TARGETS_CTS_DB=$(TARGETS_PARTITION_CTS) \
 	  TARGETS_OUT=$(CHECKS_SELFTEST)/targets $(CHECKS_OPENROAD) scripts/check_targets.tcl; \
 	\
+	mkdir -p $(CHECKS_SELFTEST)/views_late; \
+	for corner in ss ff; do \
+	  perl -0pe 's/(_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(")([0-9.]+)/$$1 . ($$2 + 200)/ge' \
+	    $(TARGETS_VIEWS)/anther_partition_$$corner.lib > $(CHECKS_SELFTEST)/views_late/anther_partition_$$corner.lib; \
+	done; \
+	expect_failure targets_view_late 'FAIL  clk SS insertion .* from the target, beyond 30' \
+	  env TARGETS_LEVEL=top TARGETS_DB=$(TARGETS_TOP_DB) TARGETS_CTS_DB=$(TARGETS_TOP_CTS) \
+	  TARGETS_VIEWS=$(CHECKS_SELFTEST)/views_late TARGETS_OUT=$(CHECKS_SELFTEST)/targets_late \
+	  $(CHECKS_OPENROAD) scripts/check_targets.tcl; \
+	\
 	exit $$failed
