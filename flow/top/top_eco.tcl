@@ -41,8 +41,19 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_top_parasitics
 set_dont_use $top_dont_use
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
+
+# Nets that repair changes are estimated from placement. On the routed top
+# (run route-top-views) the extraction gave 1.18 to 1.27 times the
+# platform's capacitance for nets over 30 um, so the signal wire value is
+# raised by a quarter here. The global route's own estimate is not used: for
+# a new net from the spine into a partition it gave 1,000 ps of wire delay.
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.73323E-01 * 1.25}]
+
+# Repair has no global route to update. The nets that it changes get guides
+# of their own before the detailed route (below): the incremental global
+# route spent over 25 minutes in maze routing on this block without ending.
+remove_fillers
+estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -125,8 +136,6 @@ if {![timing_line $summary "routed, extracted"] && $route_markers == 0} {
 # Cells and connections before repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
-
 set held_cells [dict create]
 foreach inst [$block getInsts] {
   dict set held_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
@@ -153,22 +162,15 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The incremental global route reads the partitions as the first global
-# route did, and the real abstract comes back before the detailed route.
-source [file dirname [info script]]/top_grt_model.tcl
-load_partition_model $reports/.. {ss ff}
-swap_partitions $::model_master
-global_route -start_incremental
-
 scan_mode free
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 source [file dirname [info script]]/top_drivers.tcl
 strengthen_drivers ${round}_slew
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 timing_line $summary "after slew repair"
 
 scan_mode 0
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 timing_line $summary "after setup repair"
 
 # One hold pass can stop early (RSZ-0064), so a second follows from the new
@@ -182,15 +184,27 @@ foreach mode {0 1} {
 timing_line $summary "after hold repair"
 
 scan_mode 0
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 timing_line $summary "after setup touch-up"
+
+# Slews and loads that repair left, for the run record
+scan_mode free
+report_check_types -max_slew -max_capacitance -violators > $reports/${round}_electrical.rpt
 
 # ----------------------------------------------------------------------------
 # Legalisation with unchanged cells locked
 # ----------------------------------------------------------------------------
 
+# A swap between threshold flavours keeps the cell's outline and pins, so
+# such a cell stays where it is and keeps its wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
 set new_cells     {}
 set resized_cells {}
+set swapped_cells 0
 set locked_cells  {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -199,9 +213,13 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $held_cells $name] master status
-  if {[[$inst getMaster] getName] ne $master} {
+  set current [[$inst getMaster] getName]
+  if {$current ne $master && [footprint $current] ne [footprint $master]} {
     lappend resized_cells $inst
   } elseif {$status eq "PLACED"} {
+    if {$current ne $master} {
+      incr swapped_cells
+    }
     $inst setPlacementStatus LOCKED
     lappend locked_cells $inst
   }
@@ -271,16 +289,146 @@ foreach net $rerouted {
 
 global_connect
 check_supply_pins
-global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
-swap_partitions $::partition_master
 
 # ----------------------------------------------------------------------------
 # Incremental detailed route and fill
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $reports/${round}_drc.rpt \
-  -verbose 1
+# The detailed router routes every net that has guides, so the nets to
+# reroute get guides from a full global route on the partitions' routing
+# model, as in the routing stage, and every kept net loses its guides and
+# keeps its wire. The global router routes only the nets without a wire.
+# Two other ways failed on this block: the incremental global route spent
+# over 25 minutes in maze routing without ending, and boxes over each net's
+# pins as guides gave 59,000 router violations. The global route keeps
+# about 30 overflowing gcells at the partitions' east edges, where 50
+# congestion iterations ran for 33 minutes and gave up, so it is allowed
+# five and the detailed router settles the rest. The kept nets' guides are
+# held here in case the router has to reroute one of them.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
+source [file dirname [info script]]/top_grt_model.tcl
+load_partition_model $reports/.. {ss ff}
+swap_partitions $::model_master
+pin_access
+global_route -congestion_report_file $reports/${round}_congestion.rpt -congestion_iterations 5 -allow_congestion
+swap_partitions $::partition_master
+
+set held_guides [dict create]
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "top_eco: net [$net getName] has neither wire nor guides"
+    }
+    incr routed_nets
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  dict set held_guides [$net getName] $guides
+  $net clearGuides
+}
+puts $summary [format "  %-34s %10d" "nets given to the router" $routed_nets]
+
+# Hands a net back to the router: its wire goes and its guides return
+proc release_net {net} {
+  upvar #0 held_guides held_guides rerouted rerouted
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[dict exists $held_guides [$net getName]]} {
+    foreach guide [dict get $held_guides [$net getName]] {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+    dict unset held_guides [$net getName]
+  }
+  if {[lsearch -exact $rerouted $net] < 0} {
+    lappend rerouted $net
+  }
+}
+
+# Routed nets keep their new wires and hold their guides, so that the next
+# pass routes only the nets handed back
+proc hold_routed_guides {} {
+  upvar #0 held_guides held_guides block block
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getGuides]] == 0} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set held_guides [$net getName] $guides
+    $net clearGuides
+  }
+}
+
+proc find_pin_net {pin} {
+  upvar #0 block block
+  set slash     [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set term_name [string range $pin [expr {$slash + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "top_eco: pin $pin without access is not on a net of the database"
+  }
+  return [$iterm getNet]
+}
+
+# The router can stop on a kept net whose pin finds no access point next to
+# the new wires (DRT-1231), or end with violations against kept wires, which
+# it cannot move: a first pass without a limit fell from 17,765 violations to
+# 118 in 14 iterations and then by a few an iteration. Each pass therefore
+# ends after 15 iterations, and the nets in its violations, kept ones too,
+# are handed back to a further pass that routes them alone.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/${round}_drc.rpt \
+      -droute_end_iter 15 \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  set handed_back {}
+  if {$failed} {
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error "top_eco: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      lappend handed_back [find_pin_net $pin]
+    }
+  } else {
+    foreach name [route_marker_nets $reports/${round}_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        lappend handed_back $net
+      }
+    }
+  }
+  if {![llength $handed_back]} break
+  if {$attempt == 3} {
+    if {$failed} {
+      error "top_eco: detailed route failed: $message"
+    }
+    break
+  }
+  puts $summary [format "  %-34s %10d" "nets handed back after pass $attempt" [llength $handed_back]]
+  if {!$failed} {
+    hold_routed_guides
+  }
+  foreach net $handed_back {
+    release_net $net
+  }
+}
 
 set markers 0
 if {[file exists $reports/${round}_drc.rpt]} {
@@ -299,6 +447,7 @@ check_supply_pins
 puts $summary ""
 puts $summary [format "  %-34s %10d" "cells added" [llength $new_cells]]
 puts $summary [format "  %-34s %10d" "cells resized" [llength $resized_cells]]
+puts $summary [format "  %-34s %10d" "cells swapped in flavour" $swapped_cells]
 puts $summary [format "  %-34s %10d" "cells removed" $removed_cells]
 puts $summary [format "  %-34s %10d" "nets rerouted" [llength $rerouted]]
 puts $summary [format "  %-34s %10d" "router violations" $markers]
