@@ -59,13 +59,6 @@ if {[info exists ::env(FLAT_CORNER)]} {
   }
   read_sdc [dict get $sdc_files $mode]
 
-  # Sign-off times the functional mode with the scan chains held, and the
-  # scan flops' SI setup check has no condition on SE, so the scan inputs
-  # carry no functional path here. Shift mode times them.
-  if {$mode eq "func"} {
-    set_false_path -from [get_ports scan_in*]
-  }
-
   read_spef [corner_file $::env(FLAT_TOP_SPEF) $corner]
   foreach instance $partitions {
     read_spef -path $instance [corner_file $::env(FLAT_PARTITION_SPEF) $corner]

@@ -343,6 +343,23 @@ module anther_tb;
     end
   end
 
+  // ==========================================================================
+  // Scan inputs in the functional mode
+  // ==========================================================================
+  // scan_en stays low in every test, so the scan inputs must not reach any
+  // register. They take a new value from a 20-bit LFSR at every falling edge
+  // of clk, so that a netlist whose scan path leaks into the function fails
+  // the comparison with the model. The LFSR keeps the bench's random
+  // sequence as it was.
+  logic [19:0] scan_lfsr = 20'h5a3c1;
+
+  always @(negedge clk) begin
+    if (monitor_on && !scan_en) begin
+      scan_lfsr = {scan_lfsr[18:0], scan_lfsr[19] ^ scan_lfsr[16]};
+      scan_in   = scan_lfsr;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // AXI slave outputs while its registered reset acts
   // --------------------------------------------------------------------------

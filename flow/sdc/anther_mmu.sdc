@@ -95,3 +95,14 @@ set_input_delay  {*}$outside_axi -max 500 [get_ports {scan_in[19]}]
 set_input_delay  {*}$outside_axi -min 0   [get_ports {scan_in[19]}]
 set_output_delay {*}$outside_axi -max 500 [get_ports {scan_out[19]}]
 set_output_delay {*}$outside_axi -min 0   [get_ports {scan_out[19]}]
+
+# In this mode scan_en is held at 0, so every scan flop loads its D input and
+# no value on a scan input reaches a register. The kit's scan flops carry an
+# SI setup check with no condition on SE, so the path from each scan input to
+# its chain's first flop is timed anyway, up to 330 um from the south edge to
+# the north partitions' chain heads. Its setup is therefore not timed in this
+# mode; the shift mode times it against the scan budget of 2.5 ns, and its
+# hold stays timed here. The bench drives every scan input with a new
+# pseudo-random value on every clock cycle of every functional test, on the
+# RTL and on the netlists, and every output is compared with the model.
+set_false_path -setup -from [get_ports {scan_in[*]}]
