@@ -257,3 +257,10 @@ The SRAM macros have abstract views only, so their power and timing are
 estimates, and the GDS holds them as empty cells. Liberty views are
 written from an SDC without a driving cell on the clock port, so no arc
 counts the driver of the clock pin.
+
+The block's functional SDC leaves the setup of paths from ``scan_in``
+untimed, since ``scan_en`` is 0 in that mode and no scan input reaches a
+register, while the kit's scan flops carry an SI check with no condition
+on SE (Anther-MMU Specification, section 4.4). Chip-level timing of the
+functional mode should carry the same exception; the shift mode times
+these paths.

@@ -416,6 +416,17 @@ gates each ``scan_out`` with ``scan_en``, so the outputs are low in
 ``func`` as in the RTL. At 100 MHz the longest chain shifts in about
 7.3 us.
 
+In ``func`` the scan inputs keep their input delays and their hold is
+timed, but their setup is not. ``scan_en`` is 0 there, so every scan
+flop loads its D input, yet the kit's scan flops carry an SI setup check
+with no condition on SE, and the south-edge scan ports reach the north
+partitions' chain heads over up to 330 um. The top's functional SDC
+holds this one exception with its reason. The bench drives every scan
+input from a 20-bit LFSR on every clock cycle of every test, on the RTL
+and on the netlists, and compares every output with the model, so a scan
+path that reached a register in ``func`` would fail it. The shift mode
+times these paths against the 2.5 ns budget.
+
 Clock gates sit on register banks that change rarely (configuration and
 status) and on the record read registers. Each is an ``ICGx1_ASAP7_75t_R``
 behind the wrapper ``anther_clock_gate``, with ``scan_en`` on its test

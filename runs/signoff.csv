@@ -28,7 +28,7 @@ anther_partition,excepted_endpoints,0
 anther_partition,exceptions,2
 anther_partition,hold_slack_ns,0.002111
 anther_partition,period_ns,1
-anther_partition,power_mw,74.8416
+anther_partition,power_mw,74.8511
 anther_partition,setup_slack_ns,0.014753
 anther_partition,synth_cells,22195
 anther_partition,timed_endpoints,15026
