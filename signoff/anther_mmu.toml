@@ -106,3 +106,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and drives scan_out low"
+
+# The functional SDC leaves the setup of paths from the scan inputs untimed,
+# so they count as asynchronous inputs there. They reach only the partitions'
+# chain heads, through scan flops whose SI input scan_en = 0 deselects.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_part_ne.scan_in", "u_part_nw.scan_in", "u_part_se.scan_in", "u_part_sw.scan_in"]
+reason = "test-only input: scan_en is 0 in the functional mode, so no scan input reaches a register (SI setup untimed there, hold timed, shift mode times both); the bench drives every scan input from an LFSR on every cycle of every test and compares every output with the model"
