@@ -149,9 +149,9 @@ The faults found in the plan are listed in the following table.
      - fails first, passes at the boundary after a fix: the first views
        carried no wire delay and read 60 to 100 ps short of the
        partition's insertion, and flat timing read hold -69.5 ps at FF
-       into partition inputs; on views timed from the extraction the
-       worst flat hold into a partition is positive at SS and FF (run
-       route-top-views)
+       into partition inputs; on views timed from the extraction no
+       flat hold path into a partition misses at SS or FF (runs
+       route-top-views and route-top-eco-rounds)
    * - 11
      - ``axi_clk`` drives a few hundred flops, about 100 ps of insertion,
        while the top's ``clk`` registers sit near 300 ps. Aligned-edge
@@ -162,11 +162,15 @@ The faults found in the plan are listed in the following table.
        ``clk`` registers, and the skew between the trees is reported at
        SS and FF.
      - flat timing across both levels at SS and FF, in both modes
-     - fails before the ECO: the trees meet at SS (``axi_clk`` registers
-       419.7 ps, ``clk`` registers 406.6 ps) and part at FF (245.9 and
-       258.9 ps), and five paths from the slave to the bridge miss hold
-       by up to 24.3 ps at FF in flat timing and in sign-off (run
-       route-top-views); the ECO's hold repair is meant to close them
+     - fails before the ECO: the tree builder balanced the trees on
+       placement estimates (``axi_clk`` registers 430.9 and 252.7 ps,
+       ``clk`` registers 406.7 and 258.4 ps at SS and FF), but on the
+       routed top the own target check reads ``axi_clk`` 24 ps (SS) and
+       66 ps (FF) earlier than its target, and 13 paths from the slave
+       to the bridge miss hold by up to 7.3 ps at FF in flat timing and
+       in sign-off (run route-top-eco-rounds); the first ECO round's
+       hold repair closes them on its own figures, and its result has
+       not been signed off
 
 2. Admission and record rules
 =============================

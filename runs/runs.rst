@@ -34,6 +34,7 @@ route-top-rehearsal    top        sign-off    -111.2   .         -38.2   0      
 route-top-strips       top        global rt   +11.1    0         +13.1   2,478     .      74,003 (5)
 route-top-eco          top        routed      -198.1   -2,722.4  -11.7   0         0      74,003 (5)
 route-top-views        top        sign-off    -87.3    .         -24.3   0         0      74,003 (5)
+route-top-eco-rounds   top        sign-off    -155.1   .         -7.3    0         0      74,003 (5)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:

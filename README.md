@@ -13,23 +13,25 @@ port registers, the AXI4-Lite slave, the pool totals and the PFC outputs.
 <img src="doc/images/partition_routed.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed.png" width="200" alt="Routed block top">
 
 *Left: routed partition (run partition-ties). Right: routed block top
-with its four mirrored partitions (run route-top-views, before the ECO). Standard cells
+with its four mirrored partitions (run route-top-eco-rounds, before the ECO). Standard cells
 grey, SRAMs and partitions blue, spare cells red, withheld M6 bands light
 blue.*
 
 ## Targets and results
 
-The design is **not signed off**. The partition gives SIGNOFF PASS (run
-partition-ties). The top, rebuilt on corrected partition views (run
-route-top-views), is routed to GDS with no global-route overflow and no
-router violation, and its sign-off run on the routed database passes
-every check but slack and electrical: setup misses by
-87.3 ps at SS on far-row port paths, hold by 24.3 ps at FF, and 146 pins
-break the slew limit. The first round of the post-route ECO stage repairs
-most of that on its own figures, and its incremental detailed route
-reroutes the whole block; it did not end within the run. The
-table gives each target of the specification against the latest measured
-figure and the run that made it (records in `runs/`).
+The design is **not signed off**. Both levels were last rebuilt from an
+empty build folder (run route-top-eco-rounds). The partition gives
+SIGNOFF PASS with the figures of run partition-ties. The top is routed to
+GDS with no global-route overflow and no router violation, and its
+sign-off run on the routed database passes every check but slack and
+electrical: setup misses by 155.1 ps at SS on far-row port and
+register-bus paths, hold by 7.3 ps at FF, and 172 pins break the slew
+limit. The first round of the post-route ECO stage repairs all of that
+on its own figures (setup +5.2 ps, hold +10.2 ps, 2 slews), but its
+incremental detailed route did not converge within its passes, so no ECO
+result has been signed off. The table gives each target of the
+specification against the latest measured figure and the run that made
+it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,43 +46,49 @@ figure and the run that made it (records in `runs/`).
 | Partition clock insertion at SS | 300 ps budget | 191 to 269 ps, register skew 42 ps | partition-ties |
 | Partition static IR drop | 1.0% | 0.477% (estimate) | partition-ties |
 | Partition DRC, LVS, routing, equivalence | clean | clean | partition-ties |
-| Top global route | no overflow | 0 | route-top-views |
-| Top detailed route | no violation | 0 | route-top-views |
-| Top setup at SS and hold at FF | slack at least 0 | -87.3 and -24.3 ps routed (fail) | route-top-views |
-| Top slew | 320 ps at the slow corner | 146 pins over, worst 779 ps (fail) | route-top-views |
-| Top static IR drop | 2.0% | 1.42% VDD, 1.07% VSS (estimate) | route-top-views |
-| Top clock slew and port skew | 60 ps at TT, 50 ps | pass | route-top-views |
-| SLVT share | at most 28% of cells at each level | 11.9% partition, 10.4% top | partition-ties, route-top-views |
+| Top global route | no overflow | 0 | route-top-eco-rounds |
+| Top detailed route | no violation | 0 | route-top-eco-rounds |
+| Top setup at SS and hold at FF | slack at least 0 | -155.1 and -7.3 ps routed (fail) | route-top-eco-rounds |
+| Top slew | 320 ps at the slow corner | 172 pins over, worst 962 ps (fail) | route-top-eco-rounds |
+| Top static IR drop | 2.0% | 1.42% (estimate) | route-top-eco-rounds |
+| Top clock slew and port skew | 60 ps at TT, 50 ps | pass | route-top-eco-rounds |
+| SLVT share | at most 28% of cells at each level | 11.9% partition, 11.7% top | route-top-eco-rounds |
 | Spine and channel width | at most 12 um | 11.988 and 11.832 um | route-top-rehearsal |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30, 19/20; partition 29/30, 20/20 | mutants-second, partition-ties |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | route-top-eco-rounds |
 | Coverage | 90% of lines and branches | 99.6% and 98.6% | partition-ties |
-| Sign-off | SIGNOFF PASS at each level | partition PASS; top OPEN, 27 checks pass, slack and electrical open | partition-ties, route-top-views |
+| Sign-off | SIGNOFF PASS at each level | partition PASS; top OPEN, slack and electrical open | route-top-eco-rounds |
 | CI time | about 20 minutes | 10 min 57 s from a fresh clone (make test, with another run on the machine) | .ci/run |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the full RTL of
-both levels; the testbench and reference model, passing all nine runs at
-both levels with the mutants and coverage bars met; constraints by mode
-and level; the partition from RTL to GDS and views, signed off; the top
-through scan, clock tree, global and detailed routing, GDS and
-extraction, passing sign-off's structure, equivalence, crossings,
-clocks, grid, static drop, LVS, routing, power and function checks; the
-own checks for scan shift (all 20 chains of the top), four-state reset
-(RTL and netlists), flat timing and the targets that sign-off does not
-measure.
+both levels; the testbench and reference model, passing all ten runs at
+both levels with the mutants and coverage bars met (no surviving control
+mutant at either level); constraints by mode and level; the partition
+from RTL to GDS and views, signed off; the top through scan, clock tree,
+global and detailed routing, GDS and extraction, passing sign-off's
+structure, equivalence, crossings, exceptions, clocks, grid, static
+drop, LVS, DRC, routing, power and function checks; the own checks for
+scan shift (all 20 chains of the top) and four-state reset (RTL and
+netlists).
 
 Open, each with its row in `signoff/pending`: the top's slack and slews,
-which the post-route ECO stage is meant to close in two rounds, of which
-the first did not end within the run and the second has not run; flat
-timing across both levels, which reads the top's own misses (setup -95.1
-ps at SS on a far-row release input, hold -24.3 ps at FF from the
-AXI4-Lite slave to the bridge) and positive hold into every partition;
-and the own check of the top's insertion, which takes the view's late
-insertion as its target where the tree balances to the mean.
-One control mutant of the sign-off draw survives at the top (a stuck
-reset of `rel_empty_count` in `u_part_nw`), and the bench has no test yet
-that reads that count after a reset taken with it non-zero.
+which the post-route ECO stage is meant to close in two rounds: the first
+round's repair closes them on its own figures, but its incremental
+detailed route, in passes of 15 iterations that hand the nets of
+leftover markers back, fell from 19,304 violations to 193 in its first
+pass and did not converge in the passes after it; the second round has
+not run. Flat timing across both levels reads the top's own misses
+(setup -137.2 ps at SS on a far-row ingress port register, hold -7.3 ps
+at FF from the AXI4-Lite slave to the bridge). The own check of the
+top's insertion fails the `axi_clk` tree at FF, 66 ps earlier than its
+target, while the tree builder balanced it to the `clk` registers
+within 6 ps on placement estimates.
+
+In the functional mode the setup of paths from the scan inputs is not
+timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
+the bench drives the scan inputs with a pseudo-random pattern in every
+test. Sign-off lists these inputs as a test-only crossing.
 
 ## RTL freeze
 
