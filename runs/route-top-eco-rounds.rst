@@ -193,3 +193,21 @@ violations and end at 289, above where pass 1 had ended: the kept nets among the
 lose wires that fitted, and their guides from the routing stage no longer
 fit around the new wires. Handing kept nets back does not converge on
 this block.
+
+Pass 3 handed back the nets of pass 2's 289 markers and had 6,788
+violations at 30% of its first iteration. The round was stopped there,
+20 minutes into pass 3 and 2 hours 7 minutes after it started, so it
+wrote no database, and the second round, its final database and a
+sign-off on them were not reached. The top's final database, GDS and
+netlist are those of the routed database without the ECO, signed off
+above.
+
+Next
+----
+
+Pass 1 alone fell by about 5% an iteration at its end, and the routing
+stage's own detailed route took the whole block from 11,881 violations to
+none in 46 iterations (70 minutes). The next run of the first round
+reroutes every signal net of the repaired block from a fresh global route
+on the partition model, as the routing stage does, and keeps the
+incremental passes for the second round, whose repair changes few nets.
