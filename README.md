@@ -57,7 +57,7 @@ it (records in `runs/`).
 | Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | route-top-eco-rounds |
 | Coverage | 90% of lines and branches | 99.6% and 98.6% | partition-ties |
 | Sign-off | SIGNOFF PASS at each level | partition PASS; top OPEN, slack and electrical open | route-top-eco-rounds |
-| CI time | about 20 minutes | 10 min 57 s from a fresh clone (make test, with another run on the machine) | .ci/run |
+| CI time | about 20 minutes | 13 min 35 s from a fresh clone (make test, with another run on the machine) | .ci/run |
 
 ## What is closed and what is open
 
