@@ -124,7 +124,8 @@ $(TOP_ROUTE_ODB): $(TOP_CTS_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition.
 # The last timing misses are repaired on the routed database in two
 # rounds, each from its own extraction, which runs in a session of its own.
 # The repair's new and changed nets have no parasitics until they are
-# routed, so the second round sees what the first one left.
+# routed, so the second round sees what the first one left. The first
+# round reroutes the whole block, the second only the nets it changed.
 top-eco: $(TOP_ECO_ODB)
 
 TOP_ECO_DEPS = $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_drivers.tcl \
@@ -135,7 +136,7 @@ $(TOP_ROUTE_SPEF): $(TOP_ROUTE_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_extract.log $(TOP_SCRIPTS)/top_eco.tcl
 
 $(TOP_ECO1_ODB): $(TOP_ROUTE_ODB) $(TOP_ROUTE_SPEF) $(TOP_ECO_DEPS)
-	ECO_STEP=repair ECO_INPUT=$(TOP_ROUTE_ODB) ECO_SPEF=$(TOP_ROUTE_SPEF) ECO_OUTPUT=$@ \
+	ECO_STEP=repair ECO_REROUTE=full ECO_INPUT=$(TOP_ROUTE_ODB) ECO_SPEF=$(TOP_ROUTE_SPEF) ECO_OUTPUT=$@ \
 	  ECO_NAME=5_3_eco ECO_MARKERS=$(TOP_REPORTS)/5_2_route_drc.rpt \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco.log $(TOP_SCRIPTS)/top_eco.tcl
 
@@ -144,7 +145,7 @@ $(TOP_ECO1_SPEF): $(TOP_ECO1_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_4_extract.log $(TOP_SCRIPTS)/top_eco.tcl
 
 $(TOP_ECO_ODB): $(TOP_ECO1_ODB) $(TOP_ECO1_SPEF) $(TOP_ECO_DEPS)
-	ECO_STEP=repair ECO_INPUT=$(TOP_ECO1_ODB) ECO_SPEF=$(TOP_ECO1_SPEF) ECO_OUTPUT=$@ \
+	ECO_STEP=repair ECO_REROUTE=incremental ECO_INPUT=$(TOP_ECO1_ODB) ECO_SPEF=$(TOP_ECO1_SPEF) ECO_OUTPUT=$@ \
 	  ECO_NAME=5_4_eco ECO_MARKERS=$(TOP_REPORTS)/5_3_eco_drc.rpt \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_4_eco.log $(TOP_SCRIPTS)/top_eco.tcl
 

@@ -11,6 +11,12 @@ set step     $::env(ECO_STEP)
 if {$step ni {extract repair}} {
   error "top_eco: ECO_STEP must be extract or repair, not $step"
 }
+# A round reroutes either the whole block (full) or only the nets that
+# repair changed (incremental); see "Routing" below.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "incremental"}]
+if {$step eq "repair" && $reroute ni {full incremental}} {
+  error "top_eco: ECO_REROUTE must be full or incremental, not $reroute"
+}
 
 # Each round reads the database before it, with that database's extraction
 # and the router markers it was left with, and writes its own.
@@ -238,6 +244,63 @@ foreach inst $locked_cells {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Full reroute
+# ----------------------------------------------------------------------------
+
+# The first round's incremental route did not converge on this block (run
+# route-top-eco-rounds): a pass limited to 15 iterations fell from 19,304
+# violations to 193, and handing the nets in the markers back, kept nets
+# with them, left 289 after a second pass and over 6,788 at the start of a
+# third. The router cannot move a kept wire, so a round that changes
+# several hundred cells across the block reroutes every signal and clock
+# net as the routing stage does: a fresh global route on the partitions'
+# routing model and a detailed route without an iteration limit, which
+# ended with no violation there (run route-top-eco-rounds, 46 iterations).
+if {$reroute eq "full"} {
+  set rerouted_count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    incr rerouted_count
+  }
+  global_connect
+  check_supply_pins
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6-M7 0.0
+  source [file dirname [info script]]/top_grt_model.tcl
+  load_partition_model $reports/.. {ss ff}
+  swap_partitions $::model_master
+  pin_access
+  global_route \
+    -congestion_report_file $reports/${round}_congestion.rpt \
+    -congestion_iterations 50 \
+    -verbose
+  swap_partitions $::partition_master
+
+  detailed_route \
+    -output_drc $reports/${round}_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+  # The kit has no antenna rules; the check is run for the record and a
+  # repair round follows only a violation, as in the routing stage.
+  if {[check_antennas -report_file $reports/${round}_antennas.rpt]} {
+    repair_antennas
+    detailed_route -output_drc $reports/${round}_drc.rpt -verbose 1
+    check_antennas -report_file $reports/${round}_antennas.rpt
+  }
+  if {![design_is_routed]} {
+    error "top_eco: the design has unrouted nets after the full reroute"
+  }
+} else {
+# The incremental reroute runs to the end of this branch.
+
+# ----------------------------------------------------------------------------
 # Nets to reroute
 # ----------------------------------------------------------------------------
 
@@ -430,6 +493,10 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
+set rerouted_count [llength $rerouted]
+}
+# End of the incremental reroute
+
 set markers 0
 if {[file exists $reports/${round}_drc.rpt]} {
   set channel [open $reports/${round}_drc.rpt]
@@ -449,7 +516,7 @@ puts $summary [format "  %-34s %10d" "cells added" [llength $new_cells]]
 puts $summary [format "  %-34s %10d" "cells resized" [llength $resized_cells]]
 puts $summary [format "  %-34s %10d" "cells swapped in flavour" $swapped_cells]
 puts $summary [format "  %-34s %10d" "cells removed" $removed_cells]
-puts $summary [format "  %-34s %10d" "nets rerouted" [llength $rerouted]]
+puts $summary [format "  %-34s %10d" "nets rerouted" $rerouted_count]
 puts $summary [format "  %-34s %10d" "router violations" $markers]
 close $summary
 if {$markers} {
