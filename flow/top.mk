@@ -31,8 +31,9 @@ TOP_ROUTE_ODB        := $(TOP_BUILD)/5_route.odb
 TOP_ROUTE_SPEF       := $(TOP_BUILD)/5_route.spef
 TOP_ECO1_ODB         := $(TOP_BUILD)/5_3_eco.odb
 TOP_ECO1_SPEF        := $(TOP_BUILD)/5_3_eco.spef
-TOP_ECO_ODB          := $(TOP_BUILD)/5_4_eco.odb
-TOP_ECO_DRC          := $(TOP_REPORTS)/5_4_eco_drc.rpt
+TOP_ECO2_ODB         := $(TOP_BUILD)/5_4_eco.odb
+TOP_ECO_ODB          := $(TOP_ECO1_ODB)
+TOP_ECO_DRC          := $(TOP_REPORTS)/5_3_eco_drc.rpt
 TOP_FINAL            := $(TOP_BUILD)/final
 TOP_FINAL_ODB        := $(TOP_FINAL)/anther_mmu.odb
 TOP_FINAL_GDS        := $(TOP_FINAL)/anther_mmu.gds
@@ -50,7 +51,7 @@ export FLOW_HOME TOP_THREADS PARTITION_DB PARTITION_SDC PARTITION_VIEWS PARTITIO
 export TOP_NETLIST TOP_SDC TOP_SHIFT_SDC TOP_FLOORPLAN_ODB TOP_PDN_ODB TOP_PLACE_ODB TOP_REPORTS
 export PYTHON_EXE TOP_SCAN_ODB TOP_CTS_ODB TOP_GRT_ODB TOP_ROUTE_ODB TOP_ECO_ODB TOP_ECO_DRC TOP_FINAL TOP_FINAL_ODB TOP_FINAL_GDS PARTITION_GDS
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-clean
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-eco-second top-final top-clean
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -121,12 +122,14 @@ $(TOP_ROUTE_ODB): $(TOP_CTS_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition.
                   $(TOP_SCRIPTS)/top_grt_model.tcl
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_route.log $(TOP_SCRIPTS)/top_route.tcl
 
-# The last timing misses are repaired on the routed database in two
-# rounds, each from its own extraction, which runs in a session of its own.
-# The repair's new and changed nets have no parasitics until they are
-# routed, so the second round sees what the first one left. The first
-# round reroutes the whole block, the second only the nets it changed.
+# The last timing misses are repaired on the routed database from its
+# extraction, which runs in a session of its own, and the round reroutes the
+# whole block. The final stage reads this first round. A second round
+# (top-eco-second) repairs what the first left and reroutes only the nets
+# it changed; on this block its detailed route did not converge (run
+# route-top-eco-full), so the flow does not use it.
 top-eco: $(TOP_ECO_ODB)
+top-eco-second: $(TOP_ECO2_ODB)
 
 TOP_ECO_DEPS = $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_drivers.tcl \
                $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_grt_model.tcl
@@ -144,7 +147,7 @@ $(TOP_ECO1_SPEF): $(TOP_ECO1_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 	ECO_STEP=extract ECO_INPUT=$< ECO_SPEF=$@ \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_4_extract.log $(TOP_SCRIPTS)/top_eco.tcl
 
-$(TOP_ECO_ODB): $(TOP_ECO1_ODB) $(TOP_ECO1_SPEF) $(TOP_ECO_DEPS)
+$(TOP_ECO2_ODB): $(TOP_ECO1_ODB) $(TOP_ECO1_SPEF) $(TOP_ECO_DEPS)
 	ECO_STEP=repair ECO_REROUTE=incremental ECO_INPUT=$(TOP_ECO1_ODB) ECO_SPEF=$(TOP_ECO1_SPEF) ECO_OUTPUT=$@ \
 	  ECO_NAME=5_4_eco ECO_MARKERS=$(TOP_REPORTS)/5_3_eco_drc.rpt \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_4_eco.log $(TOP_SCRIPTS)/top_eco.tcl

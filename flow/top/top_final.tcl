@@ -17,6 +17,21 @@ read_db $::env(TOP_ECO_ODB)
 
 set block [ord::get_db_block]
 
+# A Verilog name cannot start with a digit, and the netlist writer does not
+# escape one: the ECO rounds named the driver buffers and nets that they
+# add after the round (5_3_eco_slew_*), which stopped the gate-level
+# simulation of sign-off at the netlist's parse (run route-top-eco-full).
+# Such cells and nets get a letter in front here.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {^[0-9]} $name]} {
+    $object rename eco_$name
+    incr renamed
+  }
+}
+puts "cells and nets renamed to legal Verilog names: $renamed"
+
 source [file dirname [info script]]/top_corners.tcl
 read_top_corners $corners
 set ::clock_tree_built 1
