@@ -151,7 +151,7 @@ The faults found in the plan are listed in the following table.
        partition's insertion, and flat timing read hold -69.5 ps at FF
        into partition inputs; on views timed from the extraction no
        flat hold path into a partition misses at SS or FF (runs
-       route-top-views and route-top-eco-rounds)
+       route-top-views, route-top-eco-rounds and route-top-eco-full)
    * - 11
      - ``axi_clk`` drives a few hundred flops, about 100 ps of insertion,
        while the top's ``clk`` registers sit near 300 ps. Aligned-edge
@@ -168,9 +168,12 @@ The faults found in the plan are listed in the following table.
        routed top the own target check reads ``axi_clk`` 24 ps (SS) and
        66 ps (FF) earlier than its target, and 13 paths from the slave
        to the bridge miss hold by up to 7.3 ps at FF in flat timing and
-       in sign-off (run route-top-eco-rounds); the first ECO round's
-       hold repair closes them on its own figures, and its result has
-       not been signed off
+       in sign-off (run route-top-eco-rounds); after the first ECO
+       round one path misses by 3.5 ps at FF in sign-off and flat
+       timing, and the target check still reads ``axi_clk`` 66 ps early
+       at FF, since the clocks were balanced on placement estimates
+       that read the ``clk`` side 42 to 58 ps short (run
+       route-top-eco-full)
 
 2. Admission and record rules
 =============================

@@ -35,6 +35,7 @@ route-top-strips       top        global rt   +11.1    0         +13.1   2,478  
 route-top-eco          top        routed      -198.1   -2,722.4  -11.7   0         0      74,003 (5)
 route-top-views        top        sign-off    -87.3    .         -24.3   0         0      74,003 (5)
 route-top-eco-rounds   top        sign-off    -155.1   .         -7.3    0         0      74,003 (5)
+route-top-eco-full     top        sign-off    -180.5   -3,675    -3.5    11 (6)    0      74,003 (5)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -47,6 +48,8 @@ Notes to the table:
    the SRAMs were snapped to the M4 grid.
 5. Die area of the trial, 198.6 x 372.6 um; slack and hold after the
    tree, since global route was stopped.
+6. Global route of the ECO's full reroute, overflow left to the detailed
+   router; the routing stage's own global route had none.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -13,25 +13,26 @@ port registers, the AXI4-Lite slave, the pool totals and the PFC outputs.
 <img src="doc/images/partition_routed.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed.png" width="200" alt="Routed block top">
 
 *Left: routed partition (run partition-ties). Right: routed block top
-with its four mirrored partitions (run route-top-eco-rounds, before the ECO). Standard cells
-grey, SRAMs and partitions blue, spare cells red, withheld M6 bands light
-blue.*
+with its four mirrored partitions after its first ECO round (run
+route-top-eco-full). Standard cells grey, SRAMs and partitions blue,
+spare cells red, withheld M6 bands light blue.*
 
 ## Targets and results
 
 The design is **not signed off**. Both levels were last rebuilt from an
-empty build folder (run route-top-eco-rounds). The partition gives
-SIGNOFF PASS with the figures of run partition-ties. The top is routed to
-GDS with no global-route overflow and no router violation, and its
-sign-off run on the routed database passes every check but slack and
-electrical: setup misses by 155.1 ps at SS on far-row port and
-register-bus paths, hold by 7.3 ps at FF, and 172 pins break the slew
-limit. The first round of the post-route ECO stage repairs all of that
-on its own figures (setup +5.2 ps, hold +10.2 ps, 2 slews), but its
-incremental detailed route did not converge within its passes, so no ECO
-result has been signed off. The table gives each target of the
-specification against the latest measured figure and the run that made
-it (records in `runs/`).
+empty build folder in run route-top-eco-rounds; the top's post-route ECO
+was run again in run route-top-eco-full. The partition gives SIGNOFF PASS
+with the figures of run partition-ties. The top is routed to GDS, with no
+router violation after its first ECO round, which reroutes the whole
+block, and its sign-off passes every check but slack and electrical:
+setup misses by 180.5 ps at SS on port paths that cross the block's
+height and on the register bus, enqueue outputs by 137.9 ps, hold by
+3.5 ps at FF on one path, and 101 pins break the slew limit. The round's
+repair met timing on its own estimates, but the rerouted port nets came
+out longer; the second round's incremental route did not converge and is
+kept outside the flow (`make top-eco-second`). The table gives each
+target of the specification against the latest measured figure and the
+run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,17 +47,17 @@ it (records in `runs/`).
 | Partition clock insertion at SS | 300 ps budget | 191 to 269 ps, register skew 42 ps | partition-ties |
 | Partition static IR drop | 1.0% | 0.477% (estimate) | partition-ties |
 | Partition DRC, LVS, routing, equivalence | clean | clean | partition-ties |
-| Top global route | no overflow | 0 | route-top-eco-rounds |
-| Top detailed route | no violation | 0 | route-top-eco-rounds |
-| Top setup at SS and hold at FF | slack at least 0 | -155.1 and -7.3 ps routed (fail) | route-top-eco-rounds |
-| Top slew | 320 ps at the slow corner | 172 pins over, worst 962 ps (fail) | route-top-eco-rounds |
-| Top static IR drop | 2.0% | 1.42% (estimate) | route-top-eco-rounds |
-| Top clock slew and port skew | 60 ps at TT, 50 ps | pass | route-top-eco-rounds |
-| SLVT share | at most 28% of cells at each level | 11.9% partition, 11.7% top | route-top-eco-rounds |
+| Top global route | no overflow | 0 in the routing stage (route-top-eco-rounds); 11 gcells on M6, one track over each, left to the detailed router in the ECO reroute | route-top-eco-full |
+| Top detailed route | no violation | 0 | route-top-eco-full |
+| Top setup at SS and hold at FF | slack at least 0 | -180.5 and -3.5 ps after the first ECO round (fail) | route-top-eco-full |
+| Top slew | 320 ps at the slow corner | 101 pins over, worst 768 ps (fail) | route-top-eco-full |
+| Top static IR drop | 2.0% | 1.42% (estimate) | route-top-eco-full |
+| Top clock slew and port skew | 60 ps at TT, 50 ps | pass | route-top-eco-full |
+| SLVT share | at most 28% of cells at each level | 11.9% partition, 12.0% top | route-top-eco-full |
 | Spine and channel width | at most 12 um | 11.988 and 11.832 um | route-top-rehearsal |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | route-top-eco-rounds |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20 (route-top-eco-full); partition 29/30, 20/20 (route-top-eco-rounds) | route-top-eco-full |
 | Coverage | 90% of lines and branches | 99.6% and 98.6% | partition-ties |
-| Sign-off | SIGNOFF PASS at each level | partition PASS; top OPEN, slack and electrical open | route-top-eco-rounds |
+| Sign-off | SIGNOFF PASS at each level | partition PASS; top OPEN, slack and electrical open | route-top-eco-full |
 | CI time | about 20 minutes | 13 min 35 s from a fresh clone (make test, with another run on the machine) | .ci/run |
 
 ## What is closed and what is open
@@ -72,18 +73,21 @@ drop, LVS, DRC, routing, power and function checks; the own checks for
 scan shift (all 20 chains of the top) and four-state reset (RTL and
 netlists).
 
-Open, each with its row in `signoff/pending`: the top's slack and slews,
-which the post-route ECO stage is meant to close in two rounds: the first
-round's repair closes them on its own figures, but its incremental
-detailed route, in passes of 15 iterations that hand the nets of
-leftover markers back, fell from 19,304 violations to 193 in its first
-pass and did not converge in the passes after it; the second round has
-not run. Flat timing across both levels reads the top's own misses
-(setup -137.2 ps at SS on a far-row ingress port register, hold -7.3 ps
-at FF from the AXI4-Lite slave to the bridge). The own check of the
-top's insertion fails the `axi_clk` tree at FF, 66 ps earlier than its
-target, while the tree builder balanced it to the `clk` registers
-within 6 ps on placement estimates.
+Open, each with its row in `signoff/pending`: the top's slack and slews.
+The post-route ECO stage repairs them on its own estimates and reroutes
+the whole block, which ends with no router violation, but the port nets
+that run the length of the block (a pin on the south edge, its register
+in the north strip beside the partition that it feeds) come out longer
+than estimated through the crowded spine, and a second, incremental
+round does not converge; these paths need repeater room or a pipeline
+stage at the pin, not another ECO round. Flat timing across both levels
+reads the top's own misses (setup -159.5 ps at SS on an enqueue output,
+hold -6.3 ps at SS and -4.7 ps at FF on release-port registers) and
+slews up to 1,062 ps at partition input buffers that the top's sign-off
+does not see through the partition views. The own check of the top's
+insertion fails the `axi_clk` tree at FF, 66 ps earlier than its target:
+the tree stage balanced the clocks on placement estimates, which read
+the `clk` side 58 ps (SS) and 42 ps (FF) short of the extraction.
 
 In the functional mode the setup of paths from the scan inputs is not
 timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
