@@ -58,7 +58,7 @@ run that made it (records in `runs/`).
 | Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20 (route-top-eco-full); partition 29/30, 20/20 (route-top-eco-rounds) | route-top-eco-full |
 | Coverage | 90% of lines and branches | 99.6% and 98.6% | partition-ties |
 | Sign-off | SIGNOFF PASS at each level | partition PASS; top OPEN, slack and electrical open | route-top-eco-full |
-| CI time | about 20 minutes | 13 min 35 s from a fresh clone (make test, with another run on the machine) | .ci/run |
+| CI time | about 20 minutes | 12 min 9 s from a fresh clone with an empty HOME (make test 730 s) | .ci/run |
 
 ## What is closed and what is open
 
