@@ -217,8 +217,14 @@ run and the partition's)::
   FLAT shift FF  setup   6977.1 ps  u_north_ports/part_ing_desc[322]$_DFF_P_/D          hold     -3.5 ps  u_reg_bridge/cfg_req_wdata[13]$_DFF_P_/D
 
 The five worst hold paths of each clock end at the top's own registers.
-Flat timing reads a hold miss at SS that sign-off does not; the cause of
-the difference was not traced in this run. Its slew report lists pins inside the partitions up to
+Flat timing reads a hold miss at SS that sign-off does not. The path
+from ``rel_handle[74]`` counts its input delay (0 ps for hold) from the
+reference register that the SDC picks at the mean clock arrival; in flat
+timing, which sees the partitions' registers, that is
+``u_part_ne/u_regs.g_threshold[0].xon_offset_value[0]`` at 407.7 ps,
+while the capturing port register in the south strip is clocked at
+500.1 ps. Sign-off reads the partitions through their views and takes
+a reference among the top's registers. Its slew report lists pins inside the partitions up to
 1,062 ps (``u_part_nw/hold6936/A``, a partition's hold buffer behind its
 input pin): the partition views give the top no transition limit at their
 inputs, so the top's sign-off does not see these. Whether the routed top
