@@ -223,8 +223,8 @@ reference register that the SDC picks at the mean clock arrival; in flat
 timing, which sees the partitions' registers, that is
 ``u_part_ne/u_regs.g_threshold[0].xon_offset_value[0]`` at 407.7 ps,
 while the capturing port register in the south strip is clocked at
-500.1 ps. Sign-off reads the partitions through their views and takes
-a reference among the top's registers. Its slew report lists pins inside the partitions up to
+500.1 ps. Sign-off reads the partitions through their views and reads
+no such miss; its reference register was not looked up in this run. Its slew report lists pins inside the partitions up to
 1,062 ps (``u_part_nw/hold6936/A``, a partition's hold buffer behind its
 input pin): the partition views give the top no transition limit at their
 inputs, so the top's sign-off does not see these. Whether the routed top
