@@ -36,15 +36,18 @@ of the repaired block ran for two hours and stopped::
 The routing stage had reached no overflow after 16 iterations on the
 database before repair. A second session, started beside it from the same
 repaired state with 20 iterations and overflow allowed, ended after
-16 min 18 s with 11 overflowing gcells (519,212 um), all on M6 at the
-spine's east edge (x = 104.9 um, y = 100 to 130 um), each one track over
-its capacity of 4::
+16 min 18 s with 11 overflowing gcells (519,212 um), all on M6, ten at
+the spine's east edge (x = 104.9 um, y = 97 to 130 um) and one at
+x = 91.2 um, each one track over its capacity (0 to 4)::
 
   M6              853616         96897           11.35%             1 /  0 / 11
   Total          3793502        837091           22.07%             1 /  0 / 11
 
-The stage now runs 20 iterations with overflow allowed, and its result is
-the one below; the committed stage gives the same database.
+The stage now runs 20 iterations with overflow allowed. The result below
+comes from that second session, whose script had the committed stage's
+commands; the later change for leftover router violations does not act
+on a route that ends clean. The stage was not run again from the commit.
+Where the first session's 6 overflowing gcells lay was not kept.
 
 Detailed route
 --------------
@@ -54,8 +57,8 @@ Violations at each iteration (``DRT-0199``)::
   12754 1251 752 182 162 138 119 119 115 108 91 62 62 45 13 13 6 6 6 5 5 5 5 5 16
   5 5 4 4 4 4 4 4 4 4 4 4 4 4 60 0
 
-The last four, from iteration 27 to 38, lay on M6 at the west edge of
-``u_part_sw`` (x = 93.30 um): three shorts and a spacing violation against
+The last four, from iteration 27 to 38, lay on M6 at the east edge of
+``u_part_sw`` (x = 93.30 um, read at iteration 30): three shorts and a spacing violation against
 the partition's M6 obstruction, on ``pool_free[15]`` and three repair
 nets. The route ended with none after 41 iterations and 1 h 58 min
 (7,505 MB, peak 13,051 MB), 477,166 um of wire against 477,992 um in the

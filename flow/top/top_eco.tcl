@@ -277,10 +277,11 @@ if {$reroute eq "full"} {
   swap_partitions $::model_master
   pin_access
   # With 50 congestion iterations the global route of the repaired block
-  # gave up after two hours with 6 overflowing gcells (GRT-0116, run
-  # route-top-eco-full), where the routing stage had reached none after 16.
-  # The overflow sits on M6 at the spine's east edge, mostly one track over
-  # in a gcell, so 20 iterations are run and the detailed router settles it.
+  # gave up after two hours with 6 overflowing gcells, 5 of them on M6
+  # (GRT-0116, run route-top-eco-full), where the routing stage had reached
+  # none after 16. With 20 iterations 11 were left, all on M6, ten at the
+  # spine's east edge, each one track over, and the detailed router
+  # settled them; so 20 iterations are run and overflow is allowed.
   global_route \
     -congestion_report_file $reports/${round}_congestion.rpt \
     -congestion_iterations 20 \
