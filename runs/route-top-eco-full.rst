@@ -92,18 +92,20 @@ north strip at (102.8, 334.5) um, beside the north partitions that it
 feeds, with 450 ps left after the 550 ps input budget. The repair's
 buffer ``u_south_ports/wire10647`` at (102.9, 45.9) drives the next
 buffer at (102.3, 172.8) through 74.7 fF, about three times what 127 um of
-wire gives, so the route runs far from the straight line up the spine.
-The other misses are of the same kind: ingress descriptors into north
+wire gives at the estimate's capacitance, which points to a route well
+off the straight line (the route itself was not drawn). The other misses
+are at the same places as before the ECO: ingress descriptors into north
 port registers, release handles, the bridge's response select and
-enqueue outputs, as before the ECO. Such a path is set by its length
-and the spine's room for repeaters, not by the ECO; see "Next".
+enqueue outputs. A port path of this length is set by the distance and
+the spine's room for repeaters more than by the ECO; see "Next".
 
 The ECO's estimate of each repaired net is its placement length with the
 wire capacitance raised by a quarter, and both the repair and the
-estimate assume a route near the straight line. In a spine of 12 um
-between partitions that the router can cross only on the withheld M6
-bands and on M7, the rerouted nets came out longer: 87 setup endpoints
-and 101 slews, against 0 and 2 on the repair's figures.
+estimate assume a route near the straight line. In a 12 um spine full
+of cells (layout picture), beside partitions that are open to the top
+only on M7 and the withheld M6 bands, the rerouted nets came out longer:
+87 setup endpoints and 101 slews, against 0 and 2 on the repair's
+figures.
 
 Clock insertion against the target
 ----------------------------------
