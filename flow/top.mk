@@ -98,7 +98,7 @@ $(TOP_PDN_ODB): $(TOP_FLOORPLAN_ODB) $(TOP_SCRIPTS)/top_pdn.tcl
 
 top-place: $(TOP_PLACE_ODB)
 
-$(TOP_PLACE_ODB): $(TOP_PDN_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition_ss.lib $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_drivers.tcl
+$(TOP_PLACE_ODB): $(TOP_PDN_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition_ss.lib $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_drivers.tcl $(TOP_SCRIPTS)/top_repeaters.tcl
 	mkdir -p $(TOP_REPORTS)
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/3_place.log $(TOP_SCRIPTS)/top_place.tcl
 

@@ -336,6 +336,7 @@ set port_registers {}
 set strip_entries  {}
 set spine_count    0
 set channel_count  0
+set far_registers  {}
 foreach entry $wanted {
   lassign $entry pin_x edge inst
   if {[lsearch -exact $port_registers $inst] >= 0} {
@@ -392,6 +393,9 @@ foreach entry $wanted {
     $inst setPlacementStatus FIRM
     lappend spine_busy($y) [list $x [expr {$x + $width}]]
     incr spine_used($y,$side)
+    if {$target_row ne $edge} {
+      lappend far_registers $inst
+    }
     set done 1
     break
   }
@@ -449,6 +453,15 @@ foreach inst $port_registers {
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+
+# The far row's port paths get one planned repeater each in the channel
+# (top_repeaters.tcl), and no repair buffers on them. Their nets stay
+# untouched by the repair of this and the later stages.
+source [file dirname [info script]]/top_repeaters.tcl
+set planned_nets [plan_channel_repeaters $far_registers $channel_low $channel_high]
+if {[llength $planned_nets] > 0} {
+  set_dont_touch [get_nets $planned_nets]
+}
 
 estimate_parasitics -placement
 repair_design

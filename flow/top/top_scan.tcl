@@ -9,6 +9,17 @@ set reports $::env(TOP_REPORTS)
 
 read_db $::env(TOP_PLACE_ODB)
 
+# The flop swap reconnects register pins on the planned repeater nets,
+# which odb refuses on a dont-touch net, so the mark is lifted until the
+# chains are stitched.
+set planned_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend planned_nets $net
+    $net setDoNotTouch 0
+  }
+}
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
@@ -303,5 +314,9 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+foreach net $planned_nets {
+  $net setDoNotTouch 1
+}
 
 write_db $::env(TOP_SCAN_ODB)

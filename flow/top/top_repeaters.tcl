@@ -1,0 +1,209 @@
+# ============================================================================
+# top_repeaters.tcl
+# Planned channel repeaters on the far row's port paths
+# ============================================================================
+
+# The far row's port paths run from a block pin on one edge to a port
+# register in the spine beside a partition pin of the other row, 180 to
+# 330 um. Placed repair buffers them at the same fraction of every wire, so
+# their repeaters stack in the spine level with the partitions' pin groups,
+# and every repeater there costs two horizontal jogs from M7 over the
+# partition into the 12 um spine (run route-top-aspect). The plan of the
+# specification (section 5.7) instead gives each such path one strong
+# repeater in the channel between the rows, at the block pin's x, so that
+# the wire runs straight on M7 from the block pin through the channel and
+# jogs into the spine once, at its own partition pin.
+
+set ::channel_repeater_cell BUFx16f_ASAP7_75t_R
+
+# Buffer with one signal input and one signal output
+proc repeater_like { inst } {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$master isSequential]} {
+    return 0
+  }
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] == "SIGNAL"} {
+      incr count
+    }
+  }
+  return [expr {$count == 2}]
+}
+
+proc net_has_bterm { net } {
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+
+proc signal_output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] == "SIGNAL" && [$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc signal_input_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] == "SIGNAL" && [$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The nets of a port path from a port register to its block pin, through
+# buffers and inverters that have one load each. Returns a list of
+# {net buffer} pairs from the register outwards, buffer being the
+# repeater that drives (input path) or loads (output path) the next net,
+# or NULL at the block pin's end.
+proc port_path_nets { register } {
+  set path {}
+  foreach iterm [$register getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net == "NULL" || [lsearch -exact {D Q QN} $pin] < 0} {
+      continue
+    }
+    set input [expr {$pin eq "D"}]
+    for {set hop 0} {$hop < 32 && $net != "NULL"} {incr hop} {
+      if {[net_has_bterm $net]} {
+        return [list $input [concat $path [list [list $net NULL]]]]
+      }
+      set next "NULL"
+      set step "NULL"
+      foreach other [$net getITerms] {
+        if {[$other getInst] == $register || [$other getSigType] != "SIGNAL"} {
+          continue
+        }
+        set inst [$other getInst]
+        set cell [[$inst getMaster] getName]
+        if {![string match BUF* $cell] && ![string match INV* $cell]} {
+          continue
+        }
+        if {$input && [$other isOutputSignal]} {
+          set step $inst
+          set next [signal_input_net $inst]
+        } elseif {!$input && [$other isInputSignal] && [llength [$net getITerms]] == 2} {
+          set step $inst
+          set next [signal_output_net $inst]
+        }
+      }
+      if {$step == "NULL"} {
+        break
+      }
+      lappend path [list $net $step]
+      set net $next
+    }
+    set path {}
+  }
+  return {}
+}
+
+# Removes the repair's buffers from each far path and inserts one channel
+# repeater on the net that crosses the channel. Returns the planned nets
+# (the two on either side of each repeater).
+proc plan_channel_repeaters { far_registers channel_low channel_high } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # Buffers on the far paths that are not port buffers (whose net has the
+  # block pin) are the repair's repeaters.
+  set doomed {}
+  foreach register $far_registers {
+    set found [port_path_nets $register]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found input path
+    foreach hop $path {
+      lassign $hop net step
+      if {$step == "NULL" || ![repeater_like $step]} {
+        continue
+      }
+      set far_net [expr {$input ? [signal_input_net $step] : [signal_output_net $step]}]
+      if {$far_net != "NULL" && ![net_has_bterm $far_net]} {
+        lappend doomed [$step getName]
+      }
+    }
+  }
+  set doomed [lsort -unique $doomed]
+  if {[llength $doomed] > 0} {
+    # remove_buffers with no argument, or with none that it can find, strips
+    # every buffer of the design, so the count is checked.
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$doomed
+    set removed [expr {$before - [llength [$block getInsts]]}]
+    if {$removed != [llength $doomed]} {
+      error "remove_buffers took $removed cells, not the [llength $doomed] repeaters of the far paths"
+    }
+  }
+
+  # One repeater on each path's net that crosses the channel, at the x of
+  # the path's end in the edge strip, on the channel's middle row.
+  set mid_y [expr {(($channel_low + $channel_high) / 2 / $row_h) * $row_h}]
+  set planned {}
+  set count 0
+  set skipped 0
+  foreach register $far_registers {
+    set found [port_path_nets $register]
+    if {$found eq ""} {
+      incr skipped
+      continue
+    }
+    lassign $found input path
+    set crossing "NULL"
+    set strip_x  ""
+    set centre   [expr {($channel_low + $channel_high) / 2}]
+    foreach hop $path {
+      set net [lindex $hop 0]
+      set low  1e18
+      set high -1e18
+      set reach -1
+      set points {}
+      foreach iterm [$net getITerms] {
+        lappend points [[$iterm getInst] getLocation]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend points [list [$box xMin] [$box yMin]]
+      }
+      foreach point $points {
+        lassign $point x y
+        set low  [expr {min($low, $y)}]
+        set high [expr {max($high, $y)}]
+        if {abs($y - $centre) > $reach} {
+          set reach [expr {abs($y - $centre)}]
+          set strip_x $x
+        }
+      }
+      if {$low < $channel_low && $high > $channel_high} {
+        set crossing $net
+        break
+      }
+    }
+    if {$crossing == "NULL" || $strip_x eq ""} {
+      incr skipped
+      continue
+    }
+    set name [format "channel_rep_%d" $count]
+    set net_pattern [string map {[ \\[ ] \\]} [$crossing getName]]
+    set buffer [insert_buffer -buffer_cell $::channel_repeater_cell -net $net_pattern \
+      -location [list [expr {$strip_x / double($dbu)}] [expr {$mid_y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set inst "NULL"
+    if {$buffer ne ""} {
+      set inst [$block findInst [get_full_name $buffer]]
+    }
+    if {$inst == "NULL"} {
+      error "channel repeater $name was not inserted on [$crossing getName]"
+    }
+    lappend planned [$crossing getName] [[signal_output_net $inst] getName]
+    incr count
+  }
+  puts [format "channel repeaters: %d far paths, %d repair buffers removed, %d repeaters, %d paths without a channel crossing" \
+    [llength $far_registers] [llength $doomed] $count $skipped]
+  return $planned
+}
