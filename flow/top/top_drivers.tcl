@@ -51,9 +51,15 @@ proc strengthen_drivers { prefix } {
   }
   set resized  0
   set inserted 0
+  set held     0
   foreach name [lsort -unique $nets] {
     set db_net [$block findNet $name]
     if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    # Planned repeater nets take no buffer
+    if {[$db_net isDoNotTouch]} {
+      incr held
       continue
     }
     set driver ""
@@ -104,7 +110,7 @@ proc strengthen_drivers { prefix } {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${prefix}_buffer -net_name ${prefix}_net
   }
-  puts "strengthened drivers: $resized resized to $::strong_buffer, $inserted buffers inserted"
+  puts "strengthened drivers: $resized resized to $::strong_buffer, $inserted buffers inserted, $held planned nets left alone"
   return [expr {$resized + $inserted}]
 }
 

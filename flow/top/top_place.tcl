@@ -455,13 +455,10 @@ foreach inst $port_registers {
 # ----------------------------------------------------------------------------
 
 # The far row's port paths get one planned repeater each in the channel
-# (top_repeaters.tcl), and no repair buffers on them. Their nets stay
-# untouched by the repair of this and the later stages.
+# (top_repeaters.tcl), and no repair buffers on them. Their nets are held
+# from repair in every later stage.
 source [file dirname [info script]]/top_repeaters.tcl
 set planned_nets [plan_channel_repeaters $far_registers $channel_low $channel_high]
-if {[llength $planned_nets] > 0} {
-  set_dont_touch [get_nets $planned_nets]
-}
 
 estimate_parasitics -placement
 repair_design

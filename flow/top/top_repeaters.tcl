@@ -102,8 +102,8 @@ proc port_path_nets { register } {
 }
 
 # Removes the repair's buffers from each far path and inserts one channel
-# repeater on the net that crosses the channel. Returns the planned nets
-# (the two on either side of each repeater).
+# repeater on the net that crosses the channel. The two nets on either
+# side of each repeater are marked dont-touch and returned.
 proc plan_channel_repeaters { far_registers channel_low channel_high } {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -142,10 +142,11 @@ proc plan_channel_repeaters { far_registers channel_low channel_high } {
   }
 
   # One repeater on each path's net that crosses the channel, at the x of
-  # the path's end in the edge strip, on the channel's middle row.
+  # its block pin, on the channel's middle row.
   set mid_y [expr {(($channel_low + $channel_high) / 2 / $row_h) * $row_h}]
   set planned {}
   set count 0
+  set moved 0
   set skipped 0
   foreach register $far_registers {
     set found [port_path_nets $register]
@@ -154,14 +155,31 @@ proc plan_channel_repeaters { far_registers channel_low channel_high } {
       continue
     }
     lassign $found input path
+
+    # The port buffer goes to the strip row beside its block pin, since the
+    # placer left some of them far along the wire.
+    set pin_net [lindex $path end 0]
+    set pin_box [[lindex [[lindex [$pin_net getBTerms] 0] getBPins] 0] getBBox]
+    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set core    [$block getCoreArea]
+    set pin_row [expr {[$pin_box yMin] > $channel_high ? [$core yMax] - 2 * $row_h : [$core yMin] + $row_h}]
+    foreach iterm [$pin_net getITerms] {
+      set port_buffer [$iterm getInst]
+      if {[repeater_like $port_buffer]} {
+        set width [[$port_buffer getMaster] getWidth]
+        set site  [[[lindex [$block getRows] 0] getSite] getWidth]
+        set x     [expr {(($pin_x - $width / 2 - [$core xMin]) / $site) * $site + [$core xMin]}]
+        $port_buffer setLocation $x $pin_row
+        incr moved
+      }
+    }
+
     set crossing "NULL"
-    set strip_x  ""
-    set centre   [expr {($channel_low + $channel_high) / 2}]
+    set strip_x  $pin_x
     foreach hop $path {
       set net [lindex $hop 0]
       set low  1e18
       set high -1e18
-      set reach -1
       set points {}
       foreach iterm [$net getITerms] {
         lappend points [[$iterm getInst] getLocation]
@@ -171,20 +189,16 @@ proc plan_channel_repeaters { far_registers channel_low channel_high } {
         lappend points [list [$box xMin] [$box yMin]]
       }
       foreach point $points {
-        lassign $point x y
+        set y [lindex $point 1]
         set low  [expr {min($low, $y)}]
         set high [expr {max($high, $y)}]
-        if {abs($y - $centre) > $reach} {
-          set reach [expr {abs($y - $centre)}]
-          set strip_x $x
-        }
       }
       if {$low < $channel_low && $high > $channel_high} {
         set crossing $net
         break
       }
     }
-    if {$crossing == "NULL" || $strip_x eq ""} {
+    if {$crossing == "NULL"} {
       incr skipped
       continue
     }
@@ -200,10 +214,15 @@ proc plan_channel_repeaters { far_registers channel_low channel_high } {
     if {$inst == "NULL"} {
       error "channel repeater $name was not inserted on [$crossing getName]"
     }
-    lappend planned [$crossing getName] [[signal_output_net $inst] getName]
+    # Both nets of the repeater are held, the one that it drives and the
+    # one that insert_buffer made between the path's driver and it.
+    foreach net [list [signal_input_net $inst] [signal_output_net $inst]] {
+      $net setDoNotTouch 1
+      lappend planned $net
+    }
     incr count
   }
-  puts [format "channel repeaters: %d far paths, %d repair buffers removed, %d repeaters, %d paths without a channel crossing" \
-    [llength $far_registers] [llength $doomed] $count $skipped]
+  puts [format "channel repeaters: %d far paths, %d repair buffers removed, %d port buffers moved to their pins, %d repeaters, %d paths without a channel crossing" \
+    [llength $far_registers] [llength $doomed] $moved $count $skipped]
   return $planned
 }

@@ -70,6 +70,18 @@ report_worst_slack -min -digits 1
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# The planned channel repeater nets stay held. Released here, repair
+# buffered about 30 of them at Steiner points over the partitions, and
+# legalization moved those buffers up to 52 um, which cost 134 ps of setup
+# on the pool totals (run route-top-repeaters).
+set held 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    incr held
+  }
+}
+puts "planned repeater nets held from repair: $held"
+
 # The routed nets come out longer than their global routes, so the slew and
 # capacitance limits are met here with a margin.
 repair_scan_enable -slew_margin 20 -cap_margin 20
