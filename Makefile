@@ -14,6 +14,7 @@ include flow/partition.mk
 include flow/partition_backend.mk
 include flow/top.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all test bench mutants coverage early check-floorplan check-floorplan-selftest signoff views clean
 

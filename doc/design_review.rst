@@ -369,3 +369,99 @@ and macro abstracts. The faults found are listed in the following table.
 A later change to the architecture, such as the spine repeater register
 held in reserve (Anther-MMU Specification, section 2.2), is worked
 through the same way before it is made.
+
+4. Late change: demotion at the last lossless tag
+=================================================
+
+The late change (Anther-MMU Specification, section 8, and Anther-MMU
+Interface, section 7) was worked through at L = 2 from the requirements
+and those sections alone, with concrete counts, limits and free space.
+The charge and release of a demoted packet as specified, a full last
+lossless pool, the overshoot bound of the lossy pool, the spare cell
+arithmetic, a rule entry changed mid-traffic, a bounce at tag 0 and a
+lossy packet held. The faults are listed in the following table. Only
+row 31 is corrected so far, and the ECO is not carried out until rows 25
+and 27 are settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 25
+     - A demoted packet (group 1, length 64) moves the pool select from
+       pool 1 (01) to pool 2 (10), two bits. The netlist mapping sets the
+       pool 2 bit with one OR gate and never clears the pool 1 bit, and
+       leaves the record's pool field untouched, so pool 1 and pool 2
+       are both charged, the record names pool 1, and every demoted
+       packet leaves its length in pool 2 for good.
+     - high
+     - Trace the charge select and the record's pool field in the routed
+       netlist, intercept every bit of both, and recount the cells and
+       nets.
+     - bench tests ``demotion`` and ``demotion_traffic`` on the ECO'd
+       netlist
+     - open: both pass on the patched RTL, the netlist ECO is not built
+   * - 26
+     - The equivalence proof covers a pool-select register that the
+       netlist does not have, and not the gates placed after the
+       registers or the polarity of each QN-only scan flop's D net.
+     - medium
+     - Prove the ECO'd netlist against the patched RTL before the ECO
+       is accepted.
+     - equivalence of the ECO'd partition
+     - open
+   * - 27
+     - The lossy pool is empty (F_2 = 0) and pool 1 has 100,000 free
+       cells. Demoted packets of group 1 are admitted up to 384 cells
+       and then dropped, while group 1's XOFF, taken from pool 1 alone,
+       never rises. A lossless sender loses packets without a pause.
+     - high
+     - Needs an architecture decision: XOFF of group L-1 from the
+       smaller of the two pools' free space, or demoted packets stated
+       as dropped without a pause.
+     - bench test ``demotion``, whose second phase checks the behaviour
+       as now specified (no pause)
+     - open
+   * - 28
+     - Continuing row 27, other ports fill pool 1 until the pause rises,
+       and four more demoted packets are admitted with F_2 = 0. Group 1
+       then holds 640 cells in pool 2 over its bound, against a stated
+       margin of 400.
+     - medium
+     - Leave headroom out of the demoted packet's check while unpaused,
+       or state the margin as the minimum guarantee plus twice the
+       headroom plus the PFC lag.
+     - directed test of row 27
+     - open
+   * - 29
+     - The change's tables assume L = 2, while the interface's
+       introduction and the specification's section 3.1 still give the
+       counts of L = 4. At L = 4 a demotion changes three tag bits, and
+       the decode and its proof no longer hold.
+     - medium
+     - Give one built value everywhere and correct the counts of
+       section 3.1.
+     - specification
+     - open
+   * - 30
+     - The pool select's gate touches at least four nets a lane, which
+       takes the rerouted nets to 180 against the bound of 176.
+     - low
+     - Recount the bounds after the fix of row 25.
+     - the ECO's own sign-off targets
+     - open
+   * - 31
+     - The change is said to replace a row of the tag table for tag L-1
+       with a bounce, but the frozen table has only a row for t < L with
+       a bounce.
+     - low
+     - Narrow that row to t < L-1 and add a row for t = L-1.
+     - interface document
+     - corrected
+

@@ -476,3 +476,175 @@ the pool in 10:8 and the length in 7:0. Length 0 means empty.
 * After a core reset each lane writes every entry empty in 128 cycles
   before ``rel_ready`` rises, so a release of a handle from before the
   reset finds an empty entry.
+
+7. Late change: demotion at the last lossless tag
+=================================================
+
+7.1 Scope
+---------
+
+This section applies to the ECO'd design only. Sections 1 to 6 describe
+the frozen design and stay as they are. In the ECO'd design the rules
+below narrow the row of section 5.1 for t < L with BOUNCE = 1 to
+t < L-1, add a row for t = L-1 with BOUNCE = 1, and add one case to the
+decision of section 5.3. Every other rule holds
+unchanged. Ports, registers, reset values and latencies are the same in
+both designs, and no register tells them apart.
+
+A descriptor that arrives on tag L-1 with BOUNCE = 1 in its rule entry is
+demoted. It stays in the priority group it arrived on and is charged to
+the shared lossy pool.
+
+7.2 Tag, priority, group and pool
+---------------------------------
+
+For arriving tag t and rule entry (BOUNCE, PRIORITY) the outcome is given
+in the following table. The shared term is the scaled free space used by
+the dynamic check of section 7.3, where ``F_g`` is the free space of group
+g as defined in section 5.2 (``F_L`` is that of pool L).
+
+=========================  ========  ==========  =====  =====  ======================
+Case                       New tag   Priority    Group  Pool   Shared term
+=========================  ========  ==========  =====  =====  ======================
+t < L-1, BOUNCE = 0        t         PRIORITY    t      t      ``F_t >> ALPHA_t``
+t < L-1, BOUNCE = 1        t + 1     t + 1       t      t + 1  ``F_t >> ALPHA_t``
+t = L-1, BOUNCE = 0        L-1       PRIORITY    L-1    L-1    ``F_L-1 >> ALPHA_L-1``
+t = L-1, BOUNCE = 1        L         L           L-1    L      ``F_L >> ALPHA_L``
+t >= L                     t         PRIORITY    L      L      ``F_L >> ALPHA_L``
+=========================  ========  ==========  =====  =====  ======================
+
+Only the fourth row differs from the frozen design, which gives new tag
+L-1, priority L-1, pool L-1 and the shared term of group L-1 there. The
+enqueue output carries new tag L in ``enq_desc[44:42]`` and priority L on
+``enq_priority``. The bounce rule gives every bounced packet the next tag
+and a priority equal to it, and L is the first lossy tag, so the packet
+leaves on a lossy tag and priority and the next hop accounts it as lossy.
+Every other field of the descriptor is passed through.
+
+At the built value L = 2 the cases are as given in the following table.
+
+=====  ======  =======  ========  =====  =====  ==========================
+Tag    BOUNCE  New tag  Priority  Group  Pool   Shared term
+=====  ======  =======  ========  =====  =====  ==========================
+0      0       0        PRIORITY  0      0      group 0, pools 0 and 1
+0      1       1        1         0      1      group 0, pools 0 and 1
+1      0       1        PRIORITY  1      1      group 1, pool 1
+1      1       2        2         1      2      lossy group, pool 2
+2-7    any     t        PRIORITY  2      2      lossy group, pool 2
+=====  ======  =======  ========  =====  =====  ==========================
+
+7.3 Decision and charges
+------------------------
+
+A demoted descriptor of length n from local port lp is decided at edge D
+on group L-1 of lp, from the count ``C``, PFC state ``P`` and ceiling
+``H`` of that group after edge D-1, as in section 5.3. It is admitted
+when any of the following holds:
+
+* ``C + n <= MIN_L-1``
+* ``P = 0`` and ``C + n <= MIN_L-1 + (F_L >> ALPHA_L) + HEADROOM_L-1``
+* ``P = 1`` and ``C + n <= H``
+
+The minimum guarantee, the headroom, the PFC state and the ceiling are
+those of group L-1, and only the shared term is taken from the pool that
+is charged. ``F_L`` comes from the pool counters after edge D-6, as for
+every other decision. An admitted demoted descriptor adds n to the count
+of group L-1 of port lp and to the partition's count of pool L at edge D.
+A dropped one changes no counter and is counted in DROP_COUNT of its
+lane.
+
+``LIMIT_L-1`` and ``XON_L-1`` are computed from pool L-1 alone, as in
+section 5.2, and the LIMIT register of every group reads as in the frozen
+design. Packets of group L-1 that are not demoted are decided exactly as
+before.
+
+7.4 PFC
+-------
+
+A demoted charge raises the count of group L-1 of its port like any other
+charge of that group, so it raises, holds and clears the PFC state of
+priority L-1 by the rules of section 5.4 (``pfc_xoff`` bit
+``8*lp + L-1``). The upstream port is therefore paused for demoted
+packets as for the rest of its priority L-1 traffic.
+
+While ``P = 0`` a demoted descriptor can be admitted with ``C + n`` above
+``LIMIT_L-1 + HEADROOM_L-1`` when ``F_L >> ALPHA_L`` exceeds
+``F_L-1 >> ALPHA_L-1``. PFC then rises at the next update, and the
+ceiling latched at that edge is the count then plus ``HEADROOM_L-1``, so
+the headroom above the count at XOFF is never reduced. While ``P = 1``
+demoted descriptors are admitted up to the ceiling whatever ``F_L`` is,
+and they share the headroom with the other packets of the group.
+
+7.5 Pools
+---------
+
+Pool L takes the charges of the lossy groups and of demoted descriptors.
+Pool L-1 takes no charge from a bounce. A pool still takes at most one
+charge from each lane at an edge (section 5.5).
+
+The outcome when a pool is at its size is given in the following table.
+
+=======================  ==================================================
+Pool with ``F = 0``      Outcome
+=======================  ==================================================
+pool L                   A demoted descriptor is admitted only while
+                         ``C + n <= MIN_L-1 + HEADROOM_L-1`` with ``P = 0``,
+                         or up to the ceiling with ``P = 1``. Packets of
+                         group L-1 that are not demoted are not affected.
+pool L-1                 XOFF of group L-1 falls to ``MIN_L-1`` and PFC of
+                         priority L-1 rises above it. Demoted descriptors
+                         are still judged on ``F_L`` until PFC rises.
+=======================  ==================================================
+
+The overshoot bound of section 5.6 holds for pool L, because a demoted
+admission beyond the minimum guarantee and the headroom of group L-1
+needs ``F_L > 0``. Cells admitted to group L-1 under its minimum
+guarantee or into its headroom come on top of the bound in pool L as well
+as in pool L-1. Pool L must therefore be programmed with the margin of
+section 5.6 for ``MIN_L-1 + HEADROOM_L-1`` of every port that can send
+demoted traffic.
+
+7.6 Records and releases
+------------------------
+
+The record entry of a demoted descriptor holds the local port
+``ingress[1:0]`` in bits 15:14, group L-1 in 13:11, pool L in 10:8 and,
+when admitted, the length in 7:0. A dropped demoted descriptor writes the
+same entry with length 0. At L = 2 an admitted demoted descriptor from
+``ingress[1:0]`` = 3 with length 0x40 writes ``0xCA40``.
+
+A release of that handle subtracts the length from the count of group L-1
+of the recorded port and from the partition's count of pool L at edge
+r+5, both at the same edge. A release of a demoted packet and a charge of
+group L-1 of the same port at one edge are both applied (section 6).
+Every other rule of section 6 holds.
+
+7.7 Rule table changed in traffic
+---------------------------------
+
+Each descriptor's case is chosen from the rule entry that its own lookup
+read. A command that changes BOUNCE of an entry for tag L-1 acts from the
+first lookup after the command's SRAM cycle (section 4.3). The resulting
+rules are listed below.
+
+* A descriptor whose lookup read BOUNCE = 0 is charged to pool L-1, and
+  one whose lookup read BOUNCE = 1 is charged to pool L. Both are charged
+  to group L-1 and judged with its minimum guarantee, headroom and PFC
+  state. Only the shared term differs.
+* A release is applied to the group and pool of the handle's record
+  entry, whatever the rule table holds at the release. No count moves
+  between pools when an entry changes.
+* Packets of one flow can be charged to pools L-1 and L at the same time,
+  and each is released from the pool it was charged to. The count of
+  group L-1 includes both.
+* PRIORITY of an entry for tag L-1 with BOUNCE = 1 has no effect, because
+  a demoted descriptor leaves with priority L.
+
+7.8 Timing
+----------
+
+The latencies of section 3.2 and the handshakes of sections 1.2 and 4.1
+are unchanged. A demoted descriptor is decided at a+5 and appears on the
+enqueue outputs at a+7 with tag and priority L, and its record entry is
+written as for any other descriptor. A demoted charge reaches the pool
+pins and the spine's free space with the lag of section 5.6.

@@ -810,9 +810,28 @@ meet the bound up to 130 um, which covers the channel and the strips.
 The global route weighs each layer's resistance for the tenth of the
 nets with the least slack, which moves the long port nets to M6 and M7.
 Ingress nets from the north strip to lane 1 of the south pair reach
-about 330 um and pass the bound even on M7. They need a repeater in the
-channel, which the flow leaves to the repair's own buffering; a
-repeater placed by this plan is not built yet.
+about 330 um and pass the bound even on M7.
+
+Every port path of the far row therefore gets exactly one BUFx16f
+repeater in the channel, at the x of its block pin, and no other
+repeater. The wire then runs straight on M7 from the block pin over the
+near partition to the channel, and on over the far partition to the
+port register beside its partition pin, where it turns into the spine
+once. The two segments are at most about 165 um and 190 um, within the
+bound. The block pins of each partition lie within 35 um of the spine
+(x = 72 to 144 um), so the 568 repeaters share about 70 um of the
+channel's length, 12 um tall, which they fill to about a fifth.
+
+Placed repair would instead buffer each of these wires at the same
+fraction of its length, so its repeaters stack in the spine level with
+the partitions' pin groups, and each costs two jogs on the withheld M6
+tracks between M7 over a partition and the spine. On the outline of
+section 5.2 that left 1,556 overflowing global-route edges after the
+clock tree, and 158 with the planned repeaters (run route-top-repeaters).
+The planned nets are held from repair on placement estimates, whose
+single wire value (32 ohm/um against 12.5 on M7) would read their wire
+resistance 2.6 times too high, and are released to repair once the routing stage's global route
+has given them layers.
 
 6. Power
 ========
@@ -906,3 +925,257 @@ as the estimate it was.
 Throughput does not depend on L. The value is set once,
 in ``anther_pkg``, and the partitions are instantiated without a
 parameter override.
+
+8. Late change: demotion at the last lossless tag
+=================================================
+
+8.1 Change
+----------
+
+This section applies to the ECO'd design only. The frozen design and the
+sections above stay as they are, and the ECO'd design differs from them
+only where this section says so. Its RTL is the frozen RTL with the
+patches of ``eco/rtl`` applied, which ``make eco-tree`` does in a copy
+of the tree (``build/eco_tree``).
+
+In the frozen design a bounce moves a lossless packet to the next lossless
+tag and saturates at L-1 (section 3.1). In the ECO'd design a packet that
+arrives on tag L-1 and bounces again is demoted. It leaves with tag and
+priority L, the first lossy tag, and is charged to the shared lossy pool.
+It stays in the priority group it arrived on, group L-1 of its ingress
+port, because that group drives PFC upstream. Bounces from the lower
+lossless tags, and every packet that does not bounce, keep the frozen
+rule. The exact outcomes are given in the Anther-MMU Interface, section 7.
+
+The change adds no state, register or port. The charge path already
+selects the pool from the rewritten tag whenever the group is lossless,
+and the record entry already holds the group and the pool apart, so a
+demoted packet is recorded with group L-1 and pool L and its release
+returns both charges to where they were made with no change to the
+release path. The pipeline, the latencies of section 2 and the pins of
+section 5.4 are unchanged.
+
+8.2 Checks of a demoted packet
+------------------------------
+
+The frozen decision has a group side and a pool side. The group side is
+the count, the minimum guarantee, the headroom, the PFC state and the
+ceiling of the group. The pool side is the scaled free space, which the
+lane selects with the group index and which the group limits derive from
+the pools that the group can charge. A demoted packet takes the group
+side of group L-1 unchanged and the pool side of the lossy pool, that is
+``F_L >> ALPHA_L``, the same term that the lossy groups use.
+
+The other ways of judging a demoted packet, and the case that each fails,
+are listed in the following table.
+
+================================================  ============================================================
+Pool side of a demoted packet                     Failing case
+================================================  ============================================================
+that of group L-1, pool L-1 alone (tag            With pool L at its size and pool L-1 empty, demoted packets
+rewrite changed alone)                            are admitted dynamically at every edge, so the bound of
+                                                  section 3.6 no longer holds for the lossy pool.
+the smaller of pools L-1 and L for group L-1      Lossy traffic that fills pool L lowers XOFF of group L-1 to
+(the frozen rule of section 3.2 without its       its minimum guarantee, and ports pause priority L-1 without
+saturation)                                       any bounce. It also adds a compare, a second shift and the
+                                                  limit and XON selects of group L-1 to the group limits.
+charged to the lossy group instead of             The packet is not charged to the group it arrived on, so its
+group L-1                                         upstream sender is never paused for it and the headroom of
+                                                  group L-1 does not cover it.
+================================================  ============================================================
+
+With the chosen rule, XOFF, XON and LIMIT of group L-1 are computed from
+pool L-1 alone as before, so traffic that does not bounce sees no change.
+A demoted admission while PFC is clear can take the group count above
+XOFF by one packet before PFC rises, as any packet of the group can, and
+the ceiling is latched from the count at that edge, so the headroom kept
+for packets in flight is never reduced. Pool L must be sized with the
+margin for the minimum guarantee and headroom of group L-1, since those
+cells can now land in it.
+
+8.3 ECO plan and logic cone
+---------------------------
+
+Two modules change. In ``anther_tag_rewrite`` the saturation at L-1 is
+removed, so every bounce gives ``tag + 1`` and a bounce at L-1 gives L.
+The group is computed from the arriving tag as before. In
+``anther_admission_lane`` the scaled free space is selected with
+``free_pool``, which is L whenever the lossy pool is charged and the group
+otherwise. The signals that see the change are listed in the following
+table.
+
+=========================  ==============================================  ===========================
+Module                     Signals that see the change                     RTL change
+=========================  ==============================================  ===========================
+anther_tag_rewrite         ``new_tag``, ``egress_priority``                patched
+anther_admission_lane      ``pool_select``, ``free_pool``,                 patched
+                           ``free_scaled``, ``s5_desc`` tag,
+                           ``s5_priority``, ``s5_pool_select``,
+                           ``s5_free_scaled``, ``charge_pool``,
+                           ``s6_pool``
+anther_pool_counters       charge of pool L instead of pool L-1            none
+anther_pg_counters,        none, because the group is unchanged            none
+anther_pfc_state,
+anther_group_limits,
+anther_record
+=========================  ==============================================  ===========================
+
+Every signal derived from the group keeps its frozen value, which covers
+the counter select, the release fold, the minimum and headroom selects,
+the ceiling select and ``s5_group``. The change therefore reaches the
+netlist only at the inputs of the stage-5 registers listed below, for each
+lane at L = 2::
+
+    demote         = BOUNCE & (tag == L-1)
+    s5_desc[42]    = frozen & ~demote          (tag bit 0)
+    s5_desc[43]    = frozen | demote           (tag bit 1)
+    s5_priority[0] = frozen & ~demote
+    s5_priority[1] = frozen | demote
+    pool select    = L for a demoted packet
+    s5_free_scaled = demote ? F_L >> ALPHA_L : frozen
+
+The patched lane was proven equivalent to the frozen lane with these
+intercepts written in RTL, by ``equiv_make``, ``equiv_simple -seq 2`` and
+``equiv_induct -seq 2`` in yosys 0.69 at L = 2. All 2,217 equivalence
+points, which pair every register and output of the lane, were proven.
+The same check of the frozen lane against the intercepts leaves 28
+unproven, the 26 intercepted register bits and two bits of
+``charge_pool``. The combinational signals ahead of the intercepts
+(``new_tag``, ``egress_priority``, ``pool_select``, ``free_scaled``) are
+left out of the pairing, because the patch changes them where the
+intercept changes their registers.
+
+The cone was sized by synthesizing the frozen and the patched RTL. Each
+was read with ``read_slang`` in yosys 0.69 at L = 2 and mapped with
+``synth -flatten``, ``dfflibmap`` and ``abc -D 1000`` onto the ASAP7 RVT
+libraries at SS with the flow's excluded cells. The intercepts of one lane
+were mapped alone as well, once onto the flow's cells and once onto the
+spare kinds only. The results are given in the following table.
+
+=====================================================  ==========  ==========  =========================
+Netlist                                                Frozen      Patched     Area, frozen to patched
+=====================================================  ==========  ==========  =========================
+tag rewrite, flow's cells                              8           11          0.642 to 0.977 um\ :sup:`2`
+admission lane with group counters and PFC state       4,444       4,511       664.0 to 673.3 um\ :sup:`2`
+intercepts of one lane, flow's cells                   .           54          5.0 um\ :sup:`2`
+intercepts of one lane, spare kinds only               .           78          6.6 um\ :sup:`2`
+=====================================================  ==========  ==========  =========================
+
+The free-space select is most of the cone. Its 20 bits each need a
+two-way select, against the four single gates and the decode of the tag
+and priority change. The mapper's 78 spare cells come from NAND2 and NOR2
+only, and the mapping of section 8.5 needs 31 cells for each lane.
+
+8.4 Spare cells
+---------------
+
+The placement stage places spare clusters in two sets. One cluster goes
+into every tile of a 6 x 10 grid over the core whose logic covers at least
+a tenth of the tile, at the tile's centre of logic area. Four more go
+beside each lane's tag rewrite, 4 um away in x and y on each side of the
+centre of the lane's ``s5_priority`` and ``s5_group`` registers. Each
+cluster holds 12 cells, and every logic input is tied low through the
+cluster's own tie cell.
+
+The spare cells of the routed partition, 432 in 36 clusters (28 in tiles,
+8 beside the tag rewrite), are counted by kind in the following table.
+
+=================  ===========  ========================  =========
+Kind               In cluster   Beside one tag rewrite    Partition
+=================  ===========  ========================  =========
+INVx2              2            8                         72
+BUFx2              1            4                         36
+NAND2x1            2            8                         72
+NOR2x1             2            8                         72
+AO22x1             1            4                         36
+OA22x2             1            4                         36
+XOR2x1             1            4                         36
+SDFHx1             1            4                         36
+TIELOx1            1            4                         36
+**total**          **12**       **48**                    **432**
+=================  ===========  ========================  =========
+
+The stage-5 tag, priority and group registers lie beside the rewrite
+clusters. The 20 ``s5_free_scaled`` registers do not. In lane 0 they lie
+at x = 8.0 to 15.1 um and y = 104.5 to 143.6 um, 17 to 25 um west of the
+rewrite clusters, and in lane 1 at x = 10.8 to 23.8 um and y = 5.7 to
+35.9 um. Within 6 um of them lie 8 spare AO22 and OA22 cells in lane 0
+and 12 in lane 1. Positions were read from the routed partition's DEF
+and netlist.
+
+8.5 Mapping onto the spare cells
+--------------------------------
+
+``SDFH`` drives QN only, so the decode takes the tag and BOUNCE in the
+registers' output polarity. Each intercept moves one register's D pin to
+the output of a new gate, whose other input is the old D net. An AO22 or
+OA22 that takes one signal on both inputs of each pair acts as a
+two-input AND or OR, and with a select and its inverse on the two pairs
+it acts as a two-way select. The mapping for one lane at L = 2 is given in
+the following table.
+
+===================  =====================  ==============================================  =========
+Signal               Cell                   Inputs                                          Cells
+===================  =====================  ==============================================  =========
+tag 1 and BOUNCE     NOR2x1                 QN of ``s4_desc[42]``, QN of ``s4_entry[0]``    1
+not demote           NAND2x1                above, frozen lossless net (``s4_desc`` bits    1
+                                            44 and 43 ANDed)
+demote               INVx2                  not demote                                      1
+select fanout        BUFx2                  demote, not demote (20 loads each)              2
+tag bit 0            AO22x1 as AND          old D net, not demote                           1
+tag bit 1            OA22x2 as OR           old D net, demote                               1
+priority bit 0       AO22x1 as AND          old D net, not demote                           1
+priority bit 1       OA22x2 as OR           old D net, demote                               1
+pool L select        NAND2x1 and INVx2      lossy-pool charge select, QN of                 2
+                                            ``s5_desc[43]``
+free space, 20 bits  AO22x1 or OA22x2       old D net, ``shifted_free`` of pool L,          20
+                                            demote, not demote
+===================  =====================  ==============================================  =========
+
+Tag bit 2 and priority bit 2 are 0 in both designs. The decode and the
+four tag and priority gates fit in the lane's rewrite clusters. The
+routed netlist holds no register named for the pool select, because
+synthesis merged it with registers of equal input (at L = 2 the bit of
+pool L has the same input as ``s5_group[1]``). Its gate is therefore
+placed on the charge select after the stage-5 registers, where the
+corrected tag bit 1 marks a demoted packet. Which frozen net carries the
+select of pool L there was not traced. The 20 free-space selects can take the 8 (lane 0) and 12
+(lane 1) spare cells beside the registers, and the rest (12 and 8) are new
+AO22x1 instances placed beside their registers.
+
+8.6 ECO bounds
+--------------
+
+The ECO is made on the routed partition. Its bounds are given in the
+following table, each with its reason.
+
+============================  ============  ===========================================================
+Item                          Bound         Reason
+============================  ============  ===========================================================
+spare cells put to use        42            11 for each lane in the rewrite clusters (decode, fanout,
+                                            four tag and priority gates, pool select) and 20 free-space
+                                            selects from the clusters beside the registers
+new cell instances            24            the 20 free-space selects that no nearby spare covers, and
+                                            one buffer on each lane's demote and not-demote nets if the
+                                            ECO misses timing at SS
+cells removed                 0             the frozen cone stays in use behind the intercepts
+cells moved                   48            two neighbours for each new instance, to legalize it
+nets rerouted                 176           for each lane 24 D-pin nets split into an old and a new net
+                                            (48), 20 free-space nets of pool L that gain a load, 8
+                                            decode and select nets that are new or gain a load, 2
+                                            pool-select nets and up to 10 tie nets of the spare cells
+                                            used
+partition pins, macros        0             pins and macro placement are frozen
+clock nets                    0             no spare flop is used
+============================  ============  ===========================================================
+
+The free-space select adds one gate and its wire to the path from the
+free-space input register through the shift and the group select to
+``s5_free_scaled``, which is the late input of the margin stage (section
+3.5). The pool select adds one gate to the charge select of the counter
+loop (section 2.4). The setup slack of both paths on the routed partition
+was not read for this plan, so the ECO's own timing at SS decides whether
+the buffers of the table are needed. If the free-space path fails, the
+select can instead be made on the lossless select of the frozen group
+multiplexer, which enters the 20 bits at different depths of the routed
+netlist. That form is not mapped here.
