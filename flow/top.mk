@@ -145,8 +145,14 @@ $(TOP_ROUTE_ODB): $(TOP_GRT_ODB) $(TOP_SCRIPTS)/top_route.tcl
 # that it changed, and on the routed top of run route-top-long its three
 # incremental passes ended with 33, 51 and 64 violations, so the flow
 # does not use it.
-TOP_ECO1_REPAIR  ?= vt
-TOP_ECO1_REROUTE ?= incremental
+# On the top of run route-top-repeaters, whose routing needs 4 minutes of
+# global and 17 of detailed route, the flavour swaps left 14 slews and 7
+# hold misses, and a whole round with an incremental reroute still had 69
+# violations in its third pass, so the round repairs everything and
+# reroutes the whole block.
+TOP_ECO1_REPAIR      ?= all
+TOP_ECO1_REROUTE     ?= full
+TOP_ECO1_SLEW_MARGIN ?= 5
 
 top-eco: $(TOP_ECO_ODB)
 top-eco-second: $(TOP_ECO2_ODB)
@@ -159,7 +165,7 @@ $(TOP_ROUTE_SPEF): $(TOP_ROUTE_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_extract.log $(TOP_SCRIPTS)/top_eco.tcl
 
 $(TOP_ECO1_ODB): $(TOP_ROUTE_ODB) $(TOP_ROUTE_SPEF) $(TOP_ECO_DEPS)
-	ECO_STEP=repair ECO_REROUTE=$(TOP_ECO1_REROUTE) ECO_REPAIR=$(TOP_ECO1_REPAIR) ECO_INPUT=$(TOP_ROUTE_ODB) ECO_SPEF=$(TOP_ROUTE_SPEF) ECO_OUTPUT=$@ \
+	ECO_STEP=repair ECO_REROUTE=$(TOP_ECO1_REROUTE) ECO_REPAIR=$(TOP_ECO1_REPAIR) ECO_SLEW_MARGIN=$(TOP_ECO1_SLEW_MARGIN) ECO_INPUT=$(TOP_ROUTE_ODB) ECO_SPEF=$(TOP_ROUTE_SPEF) ECO_OUTPUT=$@ \
 	  ECO_NAME=5_3_eco ECO_MARKERS=$(TOP_REPORTS)/5_2_route_drc.rpt \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco.log $(TOP_SCRIPTS)/top_eco.tcl
 

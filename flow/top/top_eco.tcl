@@ -308,11 +308,31 @@ proc swap_flavours_for_setup {margin share_cap} {
   return $total
 }
 source [file dirname [info script]]/top_drivers.tcl
+
+# The planned channel repeater nets are released here. A routed slew over
+# the limit on one of them is repaired like any other, and a buffer that
+# lands over a partition costs only this net's own path.
+if {$repair in {all slew}} {
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr released
+    }
+  }
+  puts "planned repeater nets released: $released"
+}
+
+# A round on the routed block repairs slews from its own extraction, so a
+# small margin serves; at 20% a whole round buffered 144 nets and its
+# incremental reroute stalled at 41 violations (run route-top-repeaters).
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
+
 if {$repair eq "all"} {
   scan_mode free
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   strengthen_drivers ${round}_slew
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   timing_line $summary "after slew repair"
 
   scan_mode 0
