@@ -40,6 +40,7 @@ route-top-channel      top        sign-off    -131.6   -2,810    -18.5   0      
 route-top-long         top        sign-off    +1.2     0         +4.6    0         0      74,003 (5)
 partition-aspect       partition  sign-off    +15.0    0         +6.0    0         0      15,857 (7)
 route-top-aspect       top        global rt   +19.6    0         +14.2   452       .      73,475 (8)
+route-top-repeaters    top        sign-off    +14.3    0         +3.1    0         0      73,475 (9)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -58,6 +59,8 @@ Notes to the table:
 8. Die area: 212.436 x 345.870 um. Slack and hold after the tree at a
    placement density of 0.45; the routing stage's global route stopped
    after 50 iterations with this overflow.
+9. Die area as in note 8. The partition of the same run gave SIGNOFF
+   PASS; the top fails on 6 slews and a static drop of 2.18%.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).
