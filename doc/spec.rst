@@ -827,11 +827,12 @@ fraction of its length, so its repeaters stack in the spine level with
 the partitions' pin groups, and each costs two jogs on the withheld M6
 tracks between M7 over a partition and the spine. On the outline of
 section 5.2 that left 1,556 overflowing global-route edges after the
-clock tree, and 158 with the planned repeaters (run route-top-repeaters).
+clock tree, and 10 with the planned repeaters (run route-top-repeaters).
 The planned nets are held from repair on placement estimates, whose
 single wire value (32 ohm/um against 12.5 on M7) would read their wire
-resistance 2.6 times too high, and are released to repair once the routing stage's global route
-has given them layers.
+resistance 2.6 times too high, and through routing, where repair placed
+their buffers over the partitions. The post-route ECO round releases
+them and repairs their slews from the extraction.
 
 6. Power
 ========
