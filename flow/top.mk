@@ -98,7 +98,7 @@ $(TOP_PDN_ODB): $(TOP_FLOORPLAN_ODB) $(TOP_SCRIPTS)/top_pdn.tcl
 
 top-place: $(TOP_PLACE_ODB)
 
-$(TOP_PLACE_ODB): $(TOP_PDN_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition_ss.lib $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_drivers.tcl $(TOP_SCRIPTS)/top_repeaters.tcl
+$(TOP_PLACE_ODB): $(TOP_PDN_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition_ss.lib $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_drivers.tcl $(TOP_SCRIPTS)/top_repeaters.tcl $(TOP_SCRIPTS)/top_rc.tcl
 	mkdir -p $(TOP_REPORTS)
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/3_place.log $(TOP_SCRIPTS)/top_place.tcl
 
@@ -108,17 +108,17 @@ $(TOP_PLACE_ODB): $(TOP_PDN_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition_
 
 top-scan: $(TOP_SCAN_ODB)
 
-$(TOP_SCAN_ODB): $(TOP_PLACE_ODB) $(TOP_SCRIPTS)/top_scan.tcl $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_scan_enable.tcl
+$(TOP_SCAN_ODB): $(TOP_PLACE_ODB) $(TOP_SCRIPTS)/top_scan.tcl $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_rc.tcl $(TOP_SCRIPTS)/top_scan_enable.tcl
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/3_scan.log $(TOP_SCRIPTS)/top_scan.tcl
 
 top-cts: $(TOP_CTS_ODB)
 
-$(TOP_CTS_ODB): $(TOP_SCAN_ODB) $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_scan_enable.tcl
+$(TOP_CTS_ODB): $(TOP_SCAN_ODB) $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_rc.tcl $(TOP_SCRIPTS)/top_scan_enable.tcl
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/4_cts.log $(TOP_SCRIPTS)/top_cts.tcl
 
 top-route: $(TOP_ROUTE_ODB)
 
-$(TOP_GRT_ODB): $(TOP_CTS_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition.lef $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_corners.tcl \
+$(TOP_GRT_ODB): $(TOP_CTS_ODB) $(TOP_SDC) $(PARTITION_VIEWS)/anther_partition.lef $(TOP_SCRIPTS)/top_route.tcl $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_rc.tcl \
                 $(TOP_SCRIPTS)/top_grt_model.tcl $(TOP_SCRIPTS)/top_drivers.tcl $(TOP_SCRIPTS)/top_scan_enable.tcl
 	ROUTE_STEP=global $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_1_grt.log $(TOP_SCRIPTS)/top_route.tcl
 
@@ -149,16 +149,19 @@ $(TOP_ROUTE_ODB): $(TOP_GRT_ODB) $(TOP_SCRIPTS)/top_route.tcl
 # global and 17 of detailed route, the flavour swaps left 14 slews and 7
 # hold misses, and a whole round with an incremental reroute still had 69
 # violations in its third pass, so the round repairs everything and
-# reroutes the whole block.
+# reroutes the whole block. The full reroute moved wires to other layers:
+# three nets that the round's repair read under 304 ps (a 5% margin) came
+# out at 351 to 361 ps, 16 to 19% more, so the round repairs slews with a
+# margin of 20% (run route-top-repeaters).
 TOP_ECO1_REPAIR      ?= all
 TOP_ECO1_REROUTE     ?= full
-TOP_ECO1_SLEW_MARGIN ?= 5
+TOP_ECO1_SLEW_MARGIN ?= 20
 
 top-eco: $(TOP_ECO_ODB)
 top-eco-second: $(TOP_ECO2_ODB)
 
 TOP_ECO_DEPS = $(TOP_SDC) $(TOP_VIEW_LIBS) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_drivers.tcl \
-               $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_grt_model.tcl
+               $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_rc.tcl $(TOP_SCRIPTS)/top_grt_model.tcl
 
 $(TOP_ROUTE_SPEF): $(TOP_ROUTE_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 	ECO_STEP=extract ECO_INPUT=$< ECO_SPEF=$@ \
@@ -183,7 +186,7 @@ top-final: $(TOP_FINAL_ODB) $(TOP_FINAL_GDS)
 # The final stage also merges the kit's cells and the partition's GDS into
 # the block's GDS, as ORFS does.
 $(TOP_FINAL_ODB) $(TOP_FINAL_GDS) &: $(TOP_ECO_ODB) $(TOP_SDC) $(TOP_VIEW_LIBS) $(PARTITION_GDS) \
-                                    $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_corners.tcl
+                                    $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_rc.tcl
 	mkdir -p $(TOP_FINAL)
 	$(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_final.log $(TOP_SCRIPTS)/top_final.tcl
 

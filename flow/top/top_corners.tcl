@@ -20,13 +20,11 @@ proc read_top_corners { corners } {
   }
 }
 
-# Platform wire values, with M8 and M9 given the extraction rules'
-# resistance so that grid analysis can run.
+# Wire values correlated with the routed extraction (top_rc.tcl)
 proc set_top_parasitics { } {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
+  source [file join $::top_scripts top_rc.tcl]
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
+set ::top_scripts [file dirname [file normalize [info script]]]
 
 set top_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}

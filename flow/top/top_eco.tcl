@@ -323,9 +323,10 @@ if {$repair in {all slew}} {
   puts "planned repeater nets released: $released"
 }
 
-# A round on the routed block repairs slews from its own extraction, so a
-# small margin serves; at 20% a whole round buffered 144 nets and its
-# incremental reroute stalled at 41 violations (run route-top-repeaters).
+# A round on the routed block repairs slews from its own extraction. With an
+# incremental reroute a margin of 20% buffered 144 nets and stalled at 41
+# violations; the full reroute moves wires to other layers, which added up
+# to 19% to a net's slew, so it takes 20% (top.mk, run route-top-repeaters).
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
 
 if {$repair eq "all"} {
@@ -357,14 +358,17 @@ if {$repair in {vt slew}} {
 }
 
 # One hold pass can stop early (RSZ-0064), so a second follows from the new
-# state. Shift hold is repaired in its own state. A flavour-swap round adds
+# state. The margin is 15 ps: the full reroute took the worst hold at FF
+# from the margin of 10 ps to +3.1 ps, and flat timing across both levels
+# read a path from a partition register 4 ps worse than the top's view of
+# it (-0.9 ps, run route-top-repeaters). Shift hold is repaired in its own state. A flavour-swap round adds
 # no buffer, so it leaves hold as it is; a slew round adds buffers only on
 # nets over a limit and leaves hold to the report.
 if {$repair ni {vt slew}} {
 foreach mode {0 1} {
   scan_mode $mode
-  for {set pass 0} {$pass < 2 && [worst_hold] < 10} {incr pass} {
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+  for {set pass 0} {$pass < 2 && [worst_hold] < 15} {incr pass} {
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 20
   }
 }
 timing_line $summary "after hold repair"

@@ -51,9 +51,20 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partition connections
 # ----------------------------------------------------------------------------
 
+# Over the partitions M7 stands at half the block's pitch, 5.4 um, in line
+# with the block's straps. Sign-off's drop analysis draws each partition's
+# current (75 mW) from its M6 pins, and nearly all of the drop lay along
+# those pins between two M7 straps: with M6 taken as ideal it fell from
+# 2.12% to 0.08%, with M7 ideal only to 1.95%. At 5.4 um the drop read 1.00%
+# on VDD and 0.77% on VSS (partition power alone, the routed top's grid
+# otherwise), against 2.12% and 2.18% at 10.8 um (run route-top-repeaters).
+# The spine and channel keep 10.8 um, since their M7 carries the long
+# buses between the rows.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells anther_partition \
   -orient {R0 MY} -grid_over_boundary
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.096 -pitch 5.400 -offset 2.000
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 

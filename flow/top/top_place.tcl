@@ -26,10 +26,8 @@ read_liberty $::env(PARTITION_VIEWS)/anther_partition_ss.lib
 
 read_sdc $::env(TOP_SDC)
 
-source $platform/setRC.tcl
-# The platform gives M8 and M9 no resistance, which stops grid analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Wire values correlated with the routed extraction
+source [file dirname [info script]]/top_rc.tcl
 # Signals stay on M1 to M7, with M1 for pin access only. M8 and M9 carry only
 # the supply mesh. The routing stage sets the same layers again.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -458,6 +456,7 @@ foreach inst $port_registers {
 # (top_repeaters.tcl), and no repair buffers on them. Their nets are held
 # from repair in every later stage.
 source [file dirname [info script]]/top_repeaters.tcl
+port_buffers_to_pins
 set planned_nets [plan_channel_repeaters $far_registers $channel_low $channel_high]
 
 estimate_parasitics -placement

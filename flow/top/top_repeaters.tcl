@@ -101,6 +101,53 @@ proc port_path_nets { register } {
   return {}
 }
 
+# Every port buffer goes to the first strip row beside its block pin. The
+# timing-driven placement left some far along their wires: one near-row
+# input buffer 139 um from its pin, so that the SDC's driving cell drove
+# that wire, which no repair can buffer (404.8 ps at SS, run
+# route-top-repeaters). Legalization then finds each a free site nearby.
+proc port_buffers_to_pins { } {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site  [[[lindex [$block getRows] 0] getSite] getWidth]
+  set mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+      error "port [$bterm getName] has no pin"
+    }
+    set box   [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {[$box yMin] > $mid_y ? [$core yMax] - 2 * $row_h : [$core yMin] + $row_h}]
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![repeater_like $buffer]} {
+        continue
+      }
+      set width [[$buffer getMaster] getWidth]
+      set x [expr {max([$core xMin], min([$core xMax] - $width, $pin_x - $width / 2))}]
+      set x [expr {(($x - [$core xMin]) / $site) * $site + [$core xMin]}]
+      $buffer setLocation $x $pin_y
+      $buffer setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "port buffers moved to their pins: $moved"
+  return $moved
+}
+
 # Removes the repair's buffers from each far path and inserts one channel
 # repeater on the net that crosses the channel. The two nets on either
 # side of each repeater are marked dont-touch and returned.
@@ -148,6 +195,7 @@ proc plan_channel_repeaters { far_registers channel_low channel_high } {
   set count 0
   set moved 0
   set skipped 0
+  set strengthened 0
   foreach register $far_registers {
     set found [port_path_nets $register]
     if {$found eq ""} {
@@ -214,6 +262,29 @@ proc plan_channel_repeaters { far_registers channel_low channel_high } {
     if {$inst == "NULL"} {
       error "channel repeater $name was not inserted on [$crossing getName]"
     }
+    # The net into the repeater is as long as the one out of it, 150 to
+    # 190 um, so its driver, a port buffer or a register's output inverter,
+    # takes the strongest cell of its kind; two of those nets read 321 ps
+    # at SS behind an INVx8 (run route-top-repeaters).
+    set driver_net [signal_input_net $inst]
+    foreach iterm [$driver_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set cell   [[$driver getMaster] getName]
+      if {[regexp {^(BUF|INV)x[0-9]+f?(_ASAP7_75t_[A-Z]+)$} $cell all kind flavour]} {
+        set strong [expr {$kind eq "BUF" ? "BUFx16f" : "INVx13"}]$flavour
+        set master [[ord::get_db] findMaster $strong]
+        if {$master == "NULL"} {
+          error "channel repeater $name: no cell $strong for driver [$driver getName]"
+        }
+        if {$strong ne $cell} {
+          $driver swapMaster $master
+          incr strengthened
+        }
+      }
+    }
     # Both nets of the repeater are held, the one that it drives and the
     # one that insert_buffer made between the path's driver and it.
     foreach net [list [signal_input_net $inst] [signal_output_net $inst]] {
@@ -222,7 +293,7 @@ proc plan_channel_repeaters { far_registers channel_low channel_high } {
     }
     incr count
   }
-  puts [format "channel repeaters: %d far paths, %d repair buffers removed, %d port buffers moved to their pins, %d repeaters, %d paths without a channel crossing" \
-    [llength $far_registers] [llength $doomed] $moved $count $skipped]
+  puts [format "channel repeaters: %d far paths, %d repair buffers removed, %d port buffers moved to their pins, %d repeaters, %d drivers strengthened, %d paths without a channel crossing" \
+    [llength $far_registers] [llength $doomed] $moved $count $strengthened $skipped]
   return $planned
 }
