@@ -273,3 +273,63 @@ register, while the kit's scan flops carry an SI check with no condition
 on SE (Anther-MMU Specification, section 4.4). Chip-level timing of the
 functional mode should carry the same exception; the shift mode times
 these paths.
+
+6.1 Hand-off view files
+-----------------------
+
+``make handoff`` builds both levels to their final databases and writes
+the views of each level into ``build/handoff/STAGE/DESIGN``, where the
+design is ``anther_partition`` or ``anther_mmu``. The stage ``frozen`` is
+read from the final database, GDS and netlist of the frozen partition and
+of the block built on it, and the block's timing views take the partition
+views that the top was built with. A stage ``eco`` is written by the same
+rules from the databases after the late change, once the block has been
+rebuilt on the ECO'd partition; it has no rule yet.
+
+The files of one design, and the manifest of the stage, are listed in the
+following table.
+
+=====================  ==========  ==============================================
+File                   Corner      How it is made
+                       or mode
+=====================  ==========  ==============================================
+DESIGN.gds             all         final GDS of the level; the block's contains
+                                   the partition GDS merged, SRAMs as empty cells
+DESIGN.lef             all         partition: the abstract that the top reads,
+                                   with the withheld M6 bands open; block:
+                                   ``write_abstract_lef`` with every occupied
+                                   layer obstructed
+DESIGN_CORNER.lib      SS, TT, FF  ``write_timing_model`` in a session of its
+                                   own for each corner, with the extraction read
+                                   back as SPEF and ``set_driving_cell`` ignored
+DESIGN.v               all         final netlist; the block's without
+                                   physical-only cells
+DESIGN_CORNER.spef     SS, TT, FF  ``extract_parasitics`` of the final database
+                                   with the platform's ``rcx_patterns.rules``;
+                                   one extraction, copied to every corner
+DESIGN_MODE.sdc        func,       ``write_sdc`` after the mode's SDC is read
+                       shift       with clocks propagated
+manifest.rst           all         generated list of the stage's files, one
+                                   for each stage folder
+=====================  ==========  ==============================================
+
+Each Liberty view is named ``DESIGN_CORNER`` and holds the one cell
+``DESIGN``, with the kit's nominal conditions of its corner (SS 0.63 V and
+100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C), and the block's views carry
+the same transition limit as the partition's.
+
+ASAP7 has one extraction rule set, with one density model and no corner
+scaling, so the three SPEF files of a level are copies of one extraction
+and are identical. The SDC files stand alone. They contain no variable and
+no sourced file, and every port delay names as its reference pin the
+register whose clock arrival is nearest the mean at SS, TT and FF on the
+extracted parasitics. The SRAM derates stay in the partition's files.
+Because ``write_sdc`` drops comments, the written reason above each timing
+exception of the mode's SDC is copied into the header of the written file,
+and a timing exception without one stops the target.
+
+The manifest lists every file with its size, corner or mode and origin,
+the rule set and scaling of each SPEF, and the inputs of the stage. The
+target ends with a check that every file of the table exists and is not
+empty, that each Liberty view names its library, cell and corner
+conditions, and that each SDC is resolved, and it fails otherwise.

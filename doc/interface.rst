@@ -13,8 +13,8 @@ This document gives what is seen at the ports and registers of the block
 top ``anther_mmu`` and of its hardened partition ``anther_partition``.
 ``L`` stands for the parameter ``LOSSLESS_TAGS`` and ``G`` for ``L + 1``,
 the number of priority groups of a port and of pools of a partition.
-Bit ranges that depend on them are given for the built value ``L = 4``
-where a figure is needed.
+The built value is ``L = 2`` (``G = 3``), and bit ranges and counts that
+depend on L are given for it where a figure is needed.
 
 1. Conventions
 ==============
@@ -567,6 +567,11 @@ priority L-1 by the rules of section 5.4 (``pfc_xoff`` bit
 ``8*lp + L-1``). The upstream port is therefore paused for demoted
 packets as for the rest of its priority L-1 traffic.
 
+PFC of priority L-1 follows ``LIMIT_L-1`` and ``XON_L-1``, which pool L-1
+alone sets, so a full lossy pool never raises it. A demoted descriptor
+has left the lossless class, and one that finds no room in the lossy
+pool is dropped without a pause (section 7.5).
+
 While ``P = 0`` a demoted descriptor can be admitted with ``C + n`` above
 ``LIMIT_L-1 + HEADROOM_L-1`` when ``F_L >> ALPHA_L`` exceeds
 ``F_L-1 >> ALPHA_L-1``. PFC then rises at the next update, and the
@@ -589,20 +594,30 @@ Pool with ``F = 0``      Outcome
 =======================  ==================================================
 pool L                   A demoted descriptor is admitted only while
                          ``C + n <= MIN_L-1 + HEADROOM_L-1`` with ``P = 0``,
-                         or up to the ceiling with ``P = 1``. Packets of
+                         or up to the ceiling with ``P = 1``, and is
+                         dropped otherwise without a pause. Packets of
                          group L-1 that are not demoted are not affected.
 pool L-1                 XOFF of group L-1 falls to ``MIN_L-1`` and PFC of
                          priority L-1 rises above it. Demoted descriptors
                          are still judged on ``F_L`` until PFC rises.
 =======================  ==================================================
 
-The overshoot bound of section 5.6 holds for pool L, because a demoted
-admission beyond the minimum guarantee and the headroom of group L-1
-needs ``F_L > 0``. Cells admitted to group L-1 under its minimum
-guarantee or into its headroom come on top of the bound in pool L as well
-as in pool L-1. Pool L must therefore be programmed with the margin of
-section 5.6 for ``MIN_L-1 + HEADROOM_L-1`` of every port that can send
-demoted traffic.
+The overshoot bound of section 5.6 holds for the dynamic admissions to
+pool L, because a demoted admission with ``P = 0`` beyond the minimum
+guarantee and the headroom of group L-1 needs ``F_L > 0``. Cells
+admitted to group L-1 under its minimum guarantee, into its headroom or
+under its ceiling come on top of the bound. With ``F_L = 0`` and
+``P = 0`` the count of group L-1 stays at or below
+``MIN_L-1 + HEADROOM_L-1``, and the ceiling latched when ``P`` rises is
+that count plus ``HEADROOM_L-1``. Pool L must therefore be programmed
+with the margin of section 5.6 plus ``MIN_L-1 + 2 * HEADROOM_L-1`` for
+every port that can send demoted traffic.
+
+The ceiling limits the count of group L-1 in pools L-1 and L together.
+While ``P = 1`` a demoted descriptor can therefore take the place of a
+released descriptor of pool L-1, and for a port whose group L-1 holds
+cells in pool L-1 when ``P`` rises, the cells of that group in pool L
+are bounded only by its ceiling.
 
 7.6 Records and releases
 ------------------------

@@ -43,3 +43,14 @@ $(ECO_TREE)/applied: $(ECO_INPUTS)
 eco-bench: $(ECO_TREE)/applied
 	cd $(ECO_TREE) && $(SIGNOFF) signoff/anther_partition.toml --only lock,design,bench --out $(ECO_ROOT)/build/signoff/eco_bench_partition
 	cd $(ECO_TREE) && $(SIGNOFF) signoff/anther_mmu.toml --only lock,design,bench --out $(ECO_ROOT)/build/signoff/eco_bench_mmu
+
+# Mutants and coverage on the patched copy. The partition's configuration
+# sets nothing for either, and its RTL is drawn from within the top's, so
+# only the top's configuration is run.
+.PHONY: eco-mutants eco-coverage
+
+eco-mutants: $(ECO_TREE)/applied
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/anther_mmu.toml --only mutants -j $(THREADS) --out $(ECO_ROOT)/build/signoff/eco_mutants_mmu
+
+eco-coverage: $(ECO_TREE)/applied
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/anther_mmu.toml --only coverage -j $(THREADS) --out $(ECO_ROOT)/build/signoff/eco_coverage_mmu

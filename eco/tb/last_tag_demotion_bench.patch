@@ -125,7 +125,74 @@
      for (int lane = 0; lane < 2; lane++) begin
        lane_ports[lane] = 4'b0010;
        lane_tags[lane]  = 8'h01 << (L - 1);
-@@ -2879,6 +2921,353 @@
+@@ -2247,6 +2289,66 @@
+     check_all();
+     pfc_ceiling_boundary();
+     large_minimum();
++    pfc_hold_every_group();
++  endtask
++
++  // Each lossless group of every port in turn, alone in a pool of 2,175
++  // cells with MIN 1,000, ALPHA 7 and an XON offset of 4, so that at 1,006
++  // cells XON is 1,005 and XOFF 1,009. PFC rises at 1,066 cells and latches
++  // 9,266, a 50-cell probe is admitted only through bit 13 of that ceiling,
++  // and PFC then holds at 1,006 cells, whose bit 3 the XON compare needs.
++  function automatic int hold_fill_length(int k);
++    if (k < 3)
++      return 255;
++    if (k == 3)
++      return 241;
++    return (k == 4) ? 60 : 50;
++  endfunction
++
++  task automatic pfc_hold_every_group();
++    logic [10:0] handle;
++
++    drain();
++    queue_manager(0, 0, 0);
++    for (int g = 0; g < lossless_count; g++)
++      set_pool_size(g, 2175);
++    for (int p = 0; p < part_count; p++)
++      for (int g = 0; g < lossless_count; g++)
++        set_group(p, g, 1000, 8200, 4, 7);
++
++    for (int lane = 0; lane < lane_count; lane++)
++      for (int port = 0; port < 4; port++)
++        for (int g = 0; g < lossless_count; g++) begin
++          int          p;
++          int          lp;
++          logic [29:0] base;
++          p    = lane / 2;
++          lp   = 4 * (lane % 2) + port;
++          base = 30'h0030_0000 | 30'(lane << 12) | 30'(port << 8) | 30'(g << 4);
++          for (int k = 0; k < 5; k++)
++            send(lane, port, g, hold_fill_length(k), lane_words[lane][port][0], base + 30'(k));
++          wait_scripts();
++          send(lane, port, g, hold_fill_length(5), lane_words[lane][port][0], base + 30'd5);
++          wait_scripts();
++          expect_admit(lane, base + 30'd5, 1, "probe of 50 cells under the ceiling of 9,266");
++          if (!model.pfc[p][lp][g] || model.ceiling[p][lp][g] != 9266)
++            fail($sformatf("bench: partition %0d port %0d group %0d PFC %0b ceiling %0d, 1 and 9,266 expected",
++                           p, lp, g, model.pfc[p][lp][g], model.ceiling[p][lp][g]));
++
++          for (int k = 4; k < 6; k++)
++            release_marked(lane, base + 30'(k), 1, handle);
++          wait_cycles(24);
++          if (!model.pfc[p][lp][g] || model.pg_count[p][lp][g] != 1006)
++            fail($sformatf("bench: partition %0d port %0d group %0d PFC %0b at %0d cells, set at 1,006 expected",
++                           p, lp, g, model.pfc[p][lp][g], model.pg_count[p][lp][g]));
++
++          for (int k = 0; k < 4; k++)
++            release_marked(lane, base + 30'(k), 1, handle);
++          wait_cycles(24);
++          if (model.pfc[p][lp][g])
++            fail($sformatf("bench: partition %0d port %0d group %0d PFC still set with the group empty", p, lp, g));
++        end
++    check_all();
+   endtask
+ 
+   // Every lane fills lossless groups of its ports one after another with no
+@@ -2879,6 +2981,441 @@
    endfunction
  
    // ==========================================================================
@@ -184,11 +251,26 @@
 +    end
 +  endtask
 +
++  // Five demoted packets from port 0 of lane 0 with the lossy pool full,
++  // of which the first four fit under the ceiling of group L-1
++  task automatic demote_to_ceiling(input int length, input logic [29:0] metadata, input int group_cells, input int pool_cells,
++                                   input string what);
++    for (int i = 0; i < 5; i++)
++      send(0, 0, L - 1, length, DEMOTE_WORD, metadata + 30'(i));
++    wait_scripts();
++    for (int i = 0; i < 5; i++)
++      expect_admit(0, metadata + 30'(i), i < 4, $sformatf("demoted packet %0d of %0d cells %s", i, length, what));
++    reg_check(part(0, REG_PG_COUNT + 4 * (L - 1)), 32'(group_cells), 32'hFFFF_FFFF, $sformatf("PG_COUNT of group L-1 %s", what));
++    reg_check(part(0, REG_POOL_COUNT + 4 * L), 32'(pool_cells), 32'hFFFF_FFFF, $sformatf("POOL_COUNT of the lossy pool %s", what));
++    reg_check(spine(REG_FREE + 4 * L), 32'd0, 32'hFFFF_FFFF, "POOL_FREE of the lossy pool");
++  endtask
++
 +  task automatic test_demotion();
 +    int          pool_expected [PARTS][G];
 +    int          group_expected[PARTS][PORTS][G];
 +    int          drops_before;
 +    int          admits_before;
++    int          demoted_before;
 +    logic [10:0] handle;
 +
 +    check_outcome_table();
@@ -250,6 +332,8 @@
 +    set_pool_size(L, 0);
 +    set_group(0, L - 1, 300, 700, 0, 0);
 +    set_group(0, L, 5000, 9000, 0, 0);
++    drops_before   = model.drop_count[0][0];
++    demoted_before = model.demoted_drops;
 +    for (int i = 0; i < 11; i++)
 +      send(0, 0, L - 1, 100, DEMOTE_WORD, 30'h0310_0000 + 30'(i));
 +    send(0, 0, L - 1, 200, PLAIN_WORD, 30'h0310_0100);
@@ -265,11 +349,82 @@
 +    reg_check(part(0, REG_POOL_COUNT + 4 * (L - 1)), 32'd200, 32'hFFFF_FFFF, "POOL_COUNT of pool L-1");
 +    reg_check(part(0, REG_LIMIT + 4 * (L - 1)), 32'(300 + 400000 - 200), 32'hFFFF_FFFF, "LIMIT of group L-1 from pool L-1 alone");
 +    reg_check(part(0, REG_PFC_STATE), 32'h0, 32'hFFFF_FFFF, "PFC_STATE with the lossy pool full");
++
++    // Both drops are demoted, and neither pauses priority L-1
++    if (model.demoted_drops - demoted_before != 2)
++      fail($sformatf("model: %0d demoted drops with the lossy pool full, 2 expected", model.demoted_drops - demoted_before));
++    reg_check(part(0, REG_DROP), 32'(drops_before + 2), 32'hFFFF_FFFF, "DROP_COUNT of lane 0 after two demoted drops");
++    if (first_pfc_edge[0][0][L - 1] >= 0)
++      fail($sformatf("pfc_xoff of port 0 priority L-1 rose after edge %0d while demoted packets were dropped",
++                     first_pfc_edge[0][0][L - 1]));
 +    check_pool_and_groups(0, L - 1);
 +    check_pool_and_groups(0, L);
 +    check_partition(0);
 +    drain();
 +    queue_manager(0, 0, 0);
++
++    // Lossy pool still at its size. Port 0 fills group L-1 with demoted
++    // packets up to 144 + 256 cells, partition 1 then fills pool L-1 under
++    // its own minimum, PFC of group L-1 rises and latches 384 + 256, and
++    // four more demoted packets reach the ceiling. The XON offset keeps
++    // PFC set while pool L-1 frees space later in the case.
++    set_pool_size(L - 1, 2000);
++    set_group(0, L - 1, 144, 256, 2000, 0);
++    set_group(1, L - 1, 5000, 0, 0, 0);
++    for (int i = 0; i < 7; i++)
++      send(0, 0, L - 1, 64, DEMOTE_WORD, 30'h0318_0000 + 30'(i));
++    wait_scripts();
++    for (int i = 0; i < 7; i++)
++      expect_admit(0, 30'h0318_0000 + 30'(i), i < 6, $sformatf("demoted packet %0d of 64 cells against 144 + 0 + 256", i));
++    if (model.pfc[0][0][L - 1] || first_pfc_edge[0][0][L - 1] >= 0)
++      fail("PFC of group L-1 set at 384 cells with pool L-1 free");
++
++    for (int i = 0; i < 8; i++)
++      send(2, 0, L - 1, 255, PLAIN_WORD, 30'h0318_0100 + 30'(i));
++    wait_scripts();
++    if (first_pfc_edge[0][0][L - 1] < 0)
++      fail("pfc_xoff of port 0 priority L-1 did not rise with pool L-1 full");
++    if (model.ceiling[0][0][L - 1] != 640)
++      fail($sformatf("model: ceiling of group L-1 is %0d, 384 + 256 expected", model.ceiling[0][0][L - 1]));
++    reg_check(part(0, REG_PFC_STATE), 32'h1 << (L - 1), 32'hFFFF_FFFF, "PFC_STATE with pool L-1 full");
++
++    demote_to_ceiling(64, 30'h0318_0010, 640, 640, "under the ceiling of 640");
++    if (model.total[L] > 144 + 2 * 256)
++      fail($sformatf("model: lossy pool holds %0d cells of demoted packets, beyond 144 + 2 x 256", model.total[L]));
++    note($sformatf("lossy pool of size 0 holds %0d cells of group L-1 after PFC rose", model.total[L]));
++    check_spine();
++    check_pool_and_groups(0, L - 1);
++    check_pool_and_groups(0, L);
++    check_pool_and_groups(1, L - 1);
++    drain();
++    queue_manager(0, 0, 0);
++
++    // Paused group L-1 with 1,000 cells in pool L-1. Three of its packets
++    // are released and demoted packets take their place in the lossy pool
++    // up to the ceiling of 1,256, so the lossy pool ends with 1,000 cells,
++    // more than the minimum and twice the headroom.
++    for (int i = 0; i < 4; i++)
++      send(0, 0, L - 1, 250, PLAIN_WORD, 30'h0318_0200 + 30'(i));
++    wait_scripts();
++    for (int i = 0; i < 4; i++)
++      send(2, 0, L - 1, 255, PLAIN_WORD, 30'h0318_0300 + 30'(i));
++    wait_scripts();
++    if (model.ceiling[0][0][L - 1] != 1256)
++      fail($sformatf("model: ceiling of group L-1 is %0d, 1,000 + 256 expected", model.ceiling[0][0][L - 1]));
++    for (int i = 0; i < 3; i++)
++      release_marked(0, 30'h0318_0200 + 30'(i), 1, handle);
++    wait_cycles(30);
++    if (!model.pfc[0][0][L - 1])
++      fail("bench: PFC of group L-1 fell at 250 cells with XON 144");
++    demote_to_ceiling(250, 30'h0318_0210, 1250, 1000, "under the ceiling of 1,256 after releases of pool L-1");
++    note($sformatf("lossy pool of size 0 holds %0d cells of group L-1 after its pool L-1 packets were released", model.total[L]));
++    check_spine();
++    check_pool_and_groups(0, L - 1);
++    check_pool_and_groups(0, L);
++    check_partition(0);
++    drain();
++    queue_manager(0, 0, 0);
++    first_pfc_edge[0][0][L - 1] = -1;
 +
 +    // Pool L-1 at its size, lossy pool free: XOFF of group L-1 is its
 +    // minimum, and a demoted packet passes XOFF plus headroom on the shared
@@ -479,7 +634,7 @@
    // Model self-test on hand-worked cases
    // ==========================================================================
    longint self_edge;
-@@ -2955,15 +3344,16 @@
+@@ -2955,15 +3492,16 @@
      self_step(m);
      self_expect(m.pfc[0][0][0] && m.ceiling[0][0][0] == 1500, $sformatf("PFC %0b ceiling %0d, 1 and 1500 expected", m.pfc[0][0][0], m.ceiling[0][0][0]));
  
@@ -499,7 +654,7 @@
        end else begin
          self_expect(int'(result.tag) == tag && result.pool == L && result.group == L && result.priority_value == 3'd5,
                      $sformatf("bounce of lossy tag %0d gives tag %0d pool %0d priority %0d", tag, result.tag, result.pool, result.priority_value));
-@@ -3004,6 +3394,44 @@
+@@ -3004,6 +3542,44 @@
      self_step(m);
      self_expect(m.pg_count[0][0][L] == 0 && m.error_bits[0] == 4'b0101, $sformatf("underflow: count %0d error %b", m.pg_count[0][0][L], m.error_bits[0]));
  
@@ -544,7 +699,7 @@
      // Latched ceiling: minimum 0, alpha 1/4, headroom 400, 4,000 free
      m = new();
      m.pool_size[0] = 4000;
-@@ -3124,6 +3552,18 @@
+@@ -3124,6 +3700,18 @@
      test_done = 1;
    end
  
@@ -563,7 +718,7 @@
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -3166,6 +3606,8 @@
+@@ -3166,6 +3754,8 @@
        "release":     test_number = 8;
        "registers":   test_number = 9;
        "rel_empty":   test_number = 10;
