@@ -15,6 +15,7 @@ include flow/partition_backend.mk
 include flow/top.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/partition_eco.mk
 include flow/handoff.mk
 
 .PHONY: all test bench mutants coverage early check-floorplan check-floorplan-selftest signoff views clean

@@ -405,8 +405,14 @@ and 27 are settled.
        netlist, intercept every bit of both, and recount the cells and
        nets.
      - bench tests ``demotion`` and ``demotion_traffic`` on the ECO'd
-       netlist
-     - open: both pass on the patched RTL, the netlist ECO is not built
+       netlist (gate simulation of ``signoff/anther_partition_eco.toml``,
+       run from ``build/eco_tree`` by ``make eco-partition-signoff``)
+     - passed (record late-change-eco): both pass in gate simulation on
+       the ECO'd netlist from four starts, and fail on the frozen one.
+       The pool select is the registers ``charge_pool[0..2]`` of each
+       lane; pools L-1 and L are intercepted at their D pins, pool 0 is
+       unchanged, and the record's pool field follows the intercepted tag
+       bits through ``s6_desc`` (specification, section 8.5)
    * - 26
      - The equivalence proof covers a pool-select register that the
        netlist does not have, and not the gates placed after the
@@ -414,48 +420,69 @@ and 27 are settled.
      - medium
      - Prove the ECO'd netlist against the patched RTL before the ECO
        is accepted.
-     - equivalence of the ECO'd partition
-     - open
+     - equivalence of the ECO'd partition: checks equiv (against the
+       patched RTL synthesised by the frozen flow's settings) and rtl
+       (against the patched RTL) of ``signoff/anther_partition_eco.toml``
+     - passed (record late-change-eco): equiv 6 of 6 and rtl 6 of 6 items
+       proved on the routed ECO'd netlist, with scan_en held at 0
    * - 27
      - The lossy pool is empty (F_2 = 0) and pool 1 has 100,000 free
        cells. Demoted packets of group 1 are admitted up to 384 cells
        and then dropped, while group 1's XOFF, taken from pool 1 alone,
        never rises. A lossless sender loses packets without a pause.
      - high
-     - Needs an architecture decision: XOFF of group L-1 from the
-       smaller of the two pools' free space, or demoted packets stated
-       as dropped without a pause.
-     - bench test ``demotion``, whose second phase checks the behaviour
-       as now specified (no pause)
-     - open
+     - Decided: a demoted packet has left the lossless class, so it is
+       admitted against the lossy pool as lossy traffic is and, once the
+       minimum guarantee and headroom of group L-1 are used, dropped
+       without a pause while the lossy pool is full. XOFF, XON and LIMIT
+       of group L-1 stay computed from pool L-1 alone, so lossy traffic
+       never pauses priority L-1. Only a packet that bounces on tag L-1
+       is demoted, and its loss rate is not bounded (Anther-MMU
+       Specification, section 8.2, and Anther-MMU Interface, sections
+       7.4 and 7.5).
+     - bench test ``demotion``, second phase: the eleventh demoted
+       packet and a 1-cell one are dropped, DROP_COUNT rises by 2, and
+       ``pfc_xoff`` and PFC_STATE of priority L-1 stay low
+     - decided, passes (run late-change-bench)
    * - 28
      - Continuing row 27, other ports fill pool 1 until the pause rises,
        and four more demoted packets are admitted with F_2 = 0. Group 1
        then holds 640 cells in pool 2 over its bound, against a stated
        margin of 400.
      - medium
-     - Leave headroom out of the demoted packet's check while unpaused,
-       or state the margin as the minimum guarantee plus twice the
-       headroom plus the PFC lag.
-     - directed test of row 27
-     - open
+     - The rules give a margin of MIN + 2 x HEADROOM of group L-1 per
+       port (656 in this case). The PFC lag adds nothing, because the
+       unpaused check and the ceiling both limit the count (Anther-MMU
+       Specification, sections 3.6 and 8.2). A paused group that holds
+       cells in pool L-1 can replace them with demoted cells in pool L
+       up to its ceiling, so its margin is the ceiling. The RTL follows
+       the rules and is unchanged.
+     - bench test ``demotion``, third phase: this case (640 cells), then
+       the replacement case (1,000 cells)
+     - corrected, passes (run late-change-bench); the replacement case
+       is open for an architecture decision
    * - 29
      - The change's tables assume L = 2, while the interface's
        introduction and the specification's section 3.1 still give the
        counts of L = 4. At L = 4 a demotion changes three tag bits, and
        the decode and its proof no longer hold.
      - medium
-     - Give one built value everywhere and correct the counts of
-       section 3.1.
+     - The interface's introduction and the specification's section 3.1
+       now give the built value L = 2 (G = 3) and its counts, which
+       match section 8.
      - specification
-     - open
+     - corrected
    * - 30
      - The pool select's gate touches at least four nets a lane, which
        takes the rerouted nets to 180 against the bound of 176.
      - low
      - Recount the bounds after the fix of row 25.
-     - the ECO's own sign-off targets
-     - open
+     - the ECO's own sign-off targets: goals cells_added, cells_removed,
+       cells_moved and nets_rerouted of
+       ``signoff/anther_partition_eco.toml`` (specification, section 8.6)
+     - passed (record late-change-eco): bounds recounted to 49 added, 0
+       removed, 0 moved and 230 rerouted (195 nets whose pins change and
+       the router's neighbours); the run measured 49, 0, 0 and 214
    * - 31
      - The change is said to replace a row of the tag table for tag L-1
        with a bounce, but the frozen table has only a row for t < L with

@@ -195,20 +195,23 @@ one shared lossy pool, and the spine sums each pool over the four
 partitions. An admitted descriptor is charged to the group it arrived on
 and to the pool of its rewritten tag. A bounce rewrites only a lossless
 tag, and the rewritten tag saturates at L-1 (Anther-MMU Interface, section
-5.1).
+5.1). In the ECO'd design a bounce at L-1 demotes the packet to tag L and
+the shared lossy pool instead (section 8).
 
-The state kept for the accounts at the built value L = 4 is listed in the
-following table.
+``LOSSLESS_TAGS`` is built at 2 (section 7.2), so a port has groups 0
+and 1 for tags 0 and 1 and group 2 for tags 2 to 7, and a partition has
+pools 0, 1 and 2. The state kept for the accounts at L = 2 is listed in
+the following table.
 
 ========================  =========================  =====================  ======
 Counter or state          Kept by                    Number                 Bits
 ========================  =========================  =====================  ======
-group count               lane, for its four ports   8 x G = 40, partition  18
-pool count                partition, both lanes      G = 5, partition       18
-PFC state                 lane                       8 x L = 32, partition  1
-headroom ceiling          lane                       8 x L = 32, partition  19
-pool total                spine                      G = 5, block           20
-free space                spine                      G = 5, block           20
+group count               lane, for its four ports   8 x G = 24, partition  18
+pool count                partition, both lanes      G = 3, partition       18
+PFC state                 lane                       8 x L = 16, partition  1
+headroom ceiling          lane                       8 x L = 16, partition  19
+pool total                spine                      G = 3, block           20
+free space                spine                      G = 3, block           20
 ========================  =========================  =====================  ======
 
 The widths hold every value without a wrap. Four 18-bit pool counts sum
@@ -319,11 +322,29 @@ t-6, so t-6 <= s. Dynamic charges after s can only fall at the six edges
 s+1 to s+6, eight lanes at each, and releases only lower the total.
 
 The bound counts the shared part of a pool. Admissions under the minimum
-guarantee and into lossless headroom do not depend on the free space, so
-their cells come on top of it. The free space is clamped at 0, so a total
-above the size, or a size lowered below the total, closes every dynamic
-limit and never wraps. The testbench measures the bound with all eight
-lanes on one pool near its size (``+test=overshoot``).
+guarantee, into lossless headroom and under a latched ceiling do not
+depend on the free space, so their cells come on top of it. The free
+space is clamped at 0, so a total above the size, or a size lowered below
+the total, closes every dynamic limit and never wraps. The testbench
+measures the bound with all eight lanes on one pool near its size
+(``+test=overshoot``).
+
+With the free space at 0 the rules of section 3.2 hold each group's
+count as follows. A lossy group stays at or below its minimum guarantee.
+A lossless group whose PFC is clear is admitted up to MIN + HEADROOM, and
+its XOFF is then MIN. PFC rises one edge after the count passes XOFF, so
+the count at the rise is at most MIN plus one packet, and the ceiling
+latched is at most MIN + HEADROOM + 255 cells. A pool therefore needs a
+margin of 12,240 cells plus these amounts for the groups that charge it.
+
+The ceiling breaks that margin in two cases, because it limits the
+group's count and not the free space. A ceiling latched while XOFF stood
+higher stays in force until the count falls to XON, so a paused group
+can be admitted up to it again after releases, whatever the free space.
+A group whose packets go to two pools (a bounced packet charges the next
+pool) is limited in both together, so while paused it can replace
+released cells of one pool with cells of the other. Section 8.2 works
+the second case for the lossy pool of the ECO'd design.
 
 4. Clocks, resets and test
 ==========================
@@ -782,27 +803,40 @@ are therefore driven by one strong buffer and routed on the upper
 layers, and repeaters are added only where the length bound below is
 passed.
 
-The layers' resistance and capacitance, as the flow estimates them, are
-given in the following table with the Elmore delay of the bare wire
-(0.5 r c L squared) over 170 um, the longest run over a partition.
+The layers' resistance and capacitance per micron were fitted to the
+routed top's extraction over 4,203 nets of 10 um and more (run
+route-top-repeaters). They are given in the following table beside the
+platform's values, with the Elmore delay of the bare wire (0.5 r c L
+squared) over 170 um, the longest run over a partition, from the fit.
 
-=====  ===========  ===========  ================
-Layer  r (ohm/um)   c (fF/um)    wire over 170 um
-=====  ===========  ===========  ================
-M2     46.2         0.185        123 ps
-M3     36.3         0.154        81 ps
-M4     20.3         0.189        55 ps
-M5     19.3         0.172        48 ps
-M6     11.9         0.176        30 ps
-M7     12.5         0.147        27 ps
-=====  ===========  ===========  ================
+=====  ==========  ===========  ==========  ===========  ================
+Layer  r (ohm/um)  platform r   c (fF/um)   platform c   wire over 170 um
+=====  ==========  ===========  ==========  ===========  ================
+M2     51.2        46.2         0.155       0.185        115 ps
+M3     35.3        36.3         0.181       0.154        92 ps
+M4     28.8        20.3         0.120       0.189        50 ps
+M5     21.0        19.3         0.212       0.172        64 ps
+M6     15.9        11.9         0.163       0.176        37 ps
+M7     13.3        12.5         0.210       0.147        40 ps
+=====  ==========  ===========  ==========  ===========  ================
+
+M7 carries 60% of the top's wire, and its capacitance is 1.43 times the
+platform's, because the long buses run side by side over the partitions
+and couple. The flow's estimates take the fitted values for M3, M5, M6
+and M7, which carry 94% of the wire, and the platform's for M2 and M4,
+where the fit rests on little wire. Placement estimates use one value for
+every net, the fit weighted by each layer's length (0.199 fF/um), with the
+platform's resistance of 32.3 ohm/um, so that repair does not count on a
+long net reaching M7. With the platform's values the tree stage read the
+clk registers about 40 ps earlier than sign-off did, and axi_clk, whose
+tree is short, was balanced to that early figure.
 
 The bound is set by the slew limit. A net of length L with a driver of
 output resistance Rd and a load CL has a time constant
 Rd (c L + CL) + r L (c L / 2 + CL), and its far-end slew is about 2.2
 times that. Routed capacitance on the long nets came out 1.39 times the
-global route's estimate (run route-top-long), so the bound is taken at a
-slew of 250 ps, a time constant of 114 ps. With a BUFx16f driver (Rd
+global route's platform estimate (run route-top-long), so the bound is
+taken at a slew of 250 ps, a time constant of 114 ps. With a BUFx16f driver (Rd
 about 0.25 kohm at SS) and 5 fF of pins, that gives about 300 um on M7
 and M6, 165 um on M3 and 130 um on M2. Every net longer than 60 um
 therefore gets a BUFx16f or INVx8 driver. Nets that stay on M2 and M3
@@ -829,10 +863,22 @@ tracks between M7 over a partition and the spine. On the outline of
 section 5.2 that left 1,556 overflowing global-route edges after the
 clock tree, and 10 with the planned repeaters (run route-top-repeaters).
 The planned nets are held from repair on placement estimates, whose
-single wire value (32 ohm/um against 12.5 on M7) would read their wire
-resistance 2.6 times too high, and through routing, where repair placed
-their buffers over the partitions. The post-route ECO round releases
-them and repairs their slews from the extraction.
+single wire value (32 ohm/um against 13.3 on M7) would read their wire
+resistance 2.4 times too high, and through routing, where repair placed
+their buffers over the partitions. The net into each repeater is as
+long as the net out of it, so its driver, a port buffer or a register's
+output inverter, is given the strongest cell of its kind (BUFx16f or
+INVx13) when the repeater is placed. Two such nets behind an INVx8 read
+321 ps at SS (run route-top-repeaters). The post-route ECO round releases
+the planned nets and repairs their slews from the extraction. Its full
+reroute moves some of them off M7, which added up to 19% to a net's slew
+in that run, so the round repairs with a slew margin of 20%.
+
+Every port buffer, on near and far paths alike, is moved to the first
+strip row beside its block pin before repair. Timing-driven placement had
+left one near-row input buffer 139 um from its pin, so the SDC's driving
+cell drove that wire, which no repair can buffer (404.8 ps at SS, run
+route-top-repeaters).
 
 6. Power
 ========
@@ -845,12 +891,21 @@ pins on M6, and the straps avoid the withheld tracks. The M5 pairs stand
 2.7 um apart, so that no rail that stops at an SRAM halo runs more than
 one pitch past its last via, and every record SRAM is crossed by three
 pairs (run partition-grid-eco). The top grid runs
-rails and straps in the spine, the channel and the strips, M7 straps at a
-10.8 um pitch down to the partitions' supply pins, and an M8 and M9 mesh
-of 1.6 um straps at a 5.4 um pitch fed at the chip's bump sites. The
-partitions draw nearly all of the block's current through the M7 straps
-over them, and with the mesh at 21.6 um the top's drop was 2.78% (run
-route-top-eco).
+rails and straps in the spine, the channel and the strips, M7 straps down
+to the partitions' supply pins, and an M8 and M9 mesh of 1.6 um straps at
+a 5.4 um pitch fed at the chip's bump sites. The M7 straps stand 10.8 um
+apart over the spine and the channel and 5.4 um apart over the
+partitions. The partitions draw nearly all of the block's current through
+the M7 straps over them, and with the mesh at 21.6 um the top's drop was
+2.78% (run route-top-eco).
+
+The sign-off's drop analysis feeds each partition's current into its M6
+supply pins, and at an M7 pitch of 10.8 um nearly all of the top's drop
+lay along those pins between two straps. With M6 taken as ideal the drop
+fell from 2.12% to 0.08%, and with M7 ideal only to 1.95% (grid and
+partition power alone, on the grid of run route-top-repeaters). At 5.4 um
+over the partitions the same analysis reads 1.00% on VDD and 0.77% on
+VSS.
 
 6.2 Static IR drop
 ------------------
@@ -986,13 +1041,59 @@ group L-1                                         upstream sender is never pause
 ================================================  ============================================================
 
 With the chosen rule, XOFF, XON and LIMIT of group L-1 are computed from
-pool L-1 alone as before, so traffic that does not bounce sees no change.
+pool L-1 alone as before, so traffic that does not bounce sees no change
+and lossy traffic never pauses priority L-1 (the second row of the
+table). A demoted packet has left the lossless class. It is admitted
+against the lossy pool as lossy traffic is, and when the lossy pool is
+full it is dropped once the minimum guarantee and headroom of group L-1
+are used, without a pause. A packet is demoted only when it bounces on
+tag L-1, which a packet sent on tag 0 reaches only by bouncing at every
+lower lossless tag, so it is demoted at its L-th bounce (at L = 2, a
+bounce at tag 0 and another at tag 1). Packets that bounce fewer times
+keep the lossless class. Demoted packets of priority L-1 are lost
+without a pause whenever they meet a full lossy pool, at a rate that the
+rule tables and the lossy load set and that the design does not bound.
+
 A demoted admission while PFC is clear can take the group count above
 XOFF by one packet before PFC rises, as any packet of the group can, and
 the ceiling is latched from the count at that edge, so the headroom kept
-for packets in flight is never reduced. Pool L must be sized with the
-margin for the minimum guarantee and headroom of group L-1, since those
-cells can now land in it.
+for packets in flight is never reduced.
+
+The cells that group L-1 admits to pool L with ``F_L = 0`` come on top of
+the bound of section 3.6. While PFC is clear a demoted packet then needs
+``C + n <= MIN + HEADROOM``, and PFC follows pool L-1 alone, so the count
+can stay at MIN + HEADROOM without a pause. When pool L-1 fills, PFC
+rises and latches that count plus HEADROOM as the ceiling, and demoted
+packets are admitted up to it. The lag of PFC adds nothing here, because
+both checks limit the count itself. Pool L therefore needs a margin of
+MIN + 2 x HEADROOM of group L-1 for every port that sends demoted
+packets. In the worked case of the following table the lossy pool has
+size 0, group L-1 has MIN 144 and HEADROOM 256, and every packet is 64
+cells. The outcomes are those of ``+test=demotion`` in run
+late-change-bench, where the reference model gave the same decisions.
+
+=======================================================  ==========  ===========  ===========
+Step                                                     Admitted    Group L-1    Pool L
+=======================================================  ==========  ===========  ===========
+seven demoted packets, pool L-1 free, PFC clear          6 of 7      384          384
+another partition fills pool L-1, PFC rises              .           384          384
+five demoted packets under the ceiling of 640            4 of 5      640          640
+=======================================================  ==========  ===========  ===========
+
+The lossy pool ends 640 cells above its size, within the margin of 656
+and beyond the 400 of MIN + HEADROOM.
+
+That margin holds while group L-1 has no cells in pool L-1 when its PFC
+rises. The ceiling limits the group's count in both pools together, so
+while PFC stays set, released cells of pool L-1 can be replaced by
+demoted cells in pool L up to the ceiling with ``F_L = 0``. With the
+settings above and an XON offset of 2,000, which keeps PFC set while
+pool L-1 frees space, a paused group that held 1,000 cells in pool L-1
+(ceiling 1,256) released 750 of them and then had four demoted packets
+of 250 cells admitted, so the lossy pool held 1,000 cells (run
+late-change-bench). For a port that sends both kinds of priority L-1
+traffic the margin in pool L is therefore its ceiling, which pool L-1's
+free space sets. The change does not correct this weakness.
 
 8.3 ECO plan and logic cone
 ---------------------------
@@ -1107,12 +1208,42 @@ and netlist.
 8.5 Mapping onto the spare cells
 --------------------------------
 
+The nets below were traced in the frozen routed netlist
+(``build/anther_partition/final/anther_partition.v``) by
+``eco/flow/trace_late_change.py``, which simulates the netlist on 4,096
+random register states with the kit's cell functions and takes a net to
+carry a signal when their values agree on all of them. The script writes
+the mapping as the ECO's plan, ``eco/flow/late_change_plan.tcl``, and the
+equivalence check of the ECO'd partition proves it (record
+late-change-eco).
+
+The pool select is held in three registers of each lane,
+``u_admission.g_lane[l].u_lane.charge_pool[0..2]``: synthesis named
+``s5_pool_select`` after the lane's output ``charge_pool`` and kept all
+three bits. Each bit p gates the lane's charge length into pool p in the
+pool counters. Their D inputs in the frozen netlist are
+``lossless & ~tag[0] & ~BOUNCE`` (pool 0), ``lossless & (tag[0] | BOUNCE)``
+(pool 1) and ``~lossless`` (pool 2). A demoted packet must set the bit of
+pool L and clear the bit of pool L-1; the bit of pool 0 is 0 for it in
+both designs.
+
+The record's pool field (entry bits 10:8) is written into
+``g_lane[l].u_record.write_data[8..10]`` from ``s6_desc[44:42]`` and
+``s6_group``: bit 0 is ``s6_desc[42]`` and bit 2 is ``s6_desc[44]``, each
+cleared for the lossy group, and bit 1 is ``s6_desc[43]`` set for it. The
+``s6_desc`` tag registers copy the ``s5_desc`` tag registers, so the
+intercepts of tag bits 0 and 1 write pool 10 (L) into the record of a
+demoted packet, and bit 2 is 0 for it in both designs. No gate is needed
+on the record path itself, and none of the three bits is left with its
+frozen value.
+
 ``SDFH`` drives QN only, so the decode takes the tag and BOUNCE in the
 registers' output polarity. Each intercept moves one register's D pin to
-the output of a new gate, whose other input is the old D net. An AO22 or
+the output of a gate, whose other input is the old D net. An AO22 with
+its second pair left on the cluster's tie acts as a two-input AND, an
 OA22 that takes one signal on both inputs of each pair acts as a
-two-input AND or OR, and with a select and its inverse on the two pairs
-it acts as a two-way select. The mapping for one lane at L = 2 is given in
+two-input OR, and either with a select and its inverse on the two pairs
+acts as a two-way select. The mapping for one lane at L = 2 is given in
 the following table.
 
 ===================  =====================  ==============================================  =========
@@ -1122,61 +1253,85 @@ tag 1 and BOUNCE     NOR2x1                 QN of ``s4_desc[42]``, QN of ``s4_en
 not demote           NAND2x1                above, frozen lossless net (``s4_desc`` bits    1
                                             44 and 43 ANDed)
 demote               INVx2                  not demote                                      1
-select fanout        BUFx2                  demote, not demote (20 loads each)              2
+select drivers       BUFx4f, new            demote, not demote                              2
+select fanout        BUFx2                  each polarity to the 20 free-space selects      4
+                                            and to the 2 pool selects
 tag bit 0            AO22x1 as AND          old D net, not demote                           1
 tag bit 1            OA22x2 as OR           old D net, demote                               1
 priority bit 0       AO22x1 as AND          old D net, not demote                           1
 priority bit 1       OA22x2 as OR           old D net, demote                               1
-pool L select        NAND2x1 and INVx2      lossy-pool charge select, QN of                 2
-                                            ``s5_desc[43]``
-free space, 20 bits  AO22x1 or OA22x2       old D net, ``shifted_free`` of pool L,          20
+pool L-1 select      AO22x1 as AND          old D net of ``charge_pool[1]``, not demote     1
+pool L select        OA22x2 as OR           old D net of ``charge_pool[2]``, demote         1
+free space, 20 bits  AO22x1 or OA22x2       old D net, scaled free space of pool L,         20
                                             demote, not demote
 ===================  =====================  ==============================================  =========
 
-Tag bit 2 and priority bit 2 are 0 in both designs. The decode and the
-four tag and priority gates fit in the lane's rewrite clusters. The
-routed netlist holds no register named for the pool select, because
-synthesis merged it with registers of equal input (at L = 2 the bit of
-pool L has the same input as ``s5_group[1]``). Its gate is therefore
-placed on the charge select after the stage-5 registers, where the
-corrected tag bit 1 marks a demoted packet. Which frozen net carries the
-select of pool L there was not traced. The 20 free-space selects can take the 8 (lane 0) and 12
-(lane 1) spare cells beside the registers, and the rest (12 and 8) are new
-AO22x1 instances placed beside their registers.
+Tag bit 2, priority bit 2 and the select of pool 0 are the same in both
+designs, so 26 registers of each lane are intercepted. The scaled free
+space of pool L is shared by both lanes. Sixteen of its bits are frozen
+nets of the shift logic of group L; bits 11, 13 and 15 exist only
+inverted and take a spare INVx2 each, and bit 4 exists only as the AND
+of two frozen nets and takes a spare NAND2x1 and INVx2. Each of the 20
+bits then gets a new BUFx4f at its source, because the two new branches
+run 30 to 70 um to the lanes and, on the frozen drivers, left the LIMIT
+sums of group L 38 ps short of setup at SS, with 30 pins over the slew
+limit (first build of record late-change-eco).
+
+The decode sits in the spare cluster nearest the frozen lossless net's
+driver (a tile cluster in each lane), since that net is on a timed path
+of the group counters: taken 50 um away to the rewrite clusters, it cost
+60 ps of setup in lane 0 in the first build. The tag and priority gates
+take the lane's rewrite clusters. A spare AO22 or OA22 within 12 um
+(Manhattan) of its register serves a free-space select, and 11 (lane 0)
+and 14 (lane 1) selects have none and are new AO22x1 instances placed at
+their registers. The partition uses 46 spare cells (2 NOR2x1, 3 NAND2x1,
+6 INVx2, 8 BUFx2, 13 AO22x1, 14 OA22x2) and 49 new cells (25 AO22x1, 24
+BUFx4f), no spare flop and no XOR.
 
 8.6 ECO bounds
 --------------
 
-The ECO is made on the routed partition. Its bounds are given in the
-following table, each with its reason.
+The ECO is made on a copy of the routed partition
+(``eco/partition_eco.mk``). Its bounds, recounted for the mapping of
+section 8.5 with both pool-select bits and the record's pool field
+intercepted (review rows 25 and 30), are given in the following table,
+each with its reason. The last four are goals of the ECO's sign-off
+configuration (``signoff/anther_partition_eco.toml``), counted by its
+frozen check against the frozen final database.
 
 ============================  ============  ===========================================================
 Item                          Bound         Reason
 ============================  ============  ===========================================================
-spare cells put to use        42            11 for each lane in the rewrite clusters (decode, fanout,
-                                            four tag and priority gates, pool select) and 20 free-space
-                                            selects from the clusters beside the registers
-new cell instances            24            the 20 free-space selects that no nearby spare covers, and
-                                            one buffer on each lane's demote and not-demote nets if the
-                                            ECO misses timing at SS
-cells removed                 0             the frozen cone stays in use behind the intercepts
-cells moved                   48            two neighbours for each new instance, to legalize it
-nets rerouted                 176           for each lane 24 D-pin nets split into an old and a new net
-                                            (48), 20 free-space nets of pool L that gain a load, 8
-                                            decode and select nets that are new or gain a load, 2
-                                            pool-select nets and up to 10 tie nets of the spare cells
-                                            used
-partition pins, macros        0             pins and macro placement are frozen
+registers intercepted         52            26 for each lane: tag bits 0 and 1, priority bits 0 and
+                                            1, the selects of pools L-1 and L and the 20 free-space
+                                            bits
+spare cells put to use        46            for each lane 3 decode gates, 4 select buffers, 4 tag and
+                                            priority gates and 2 pool-select gates (26), the 15
+                                            free-space selects with a spare AO22 or OA22 within 12 um,
+                                            and 5 gates for the free-space bits of pool L that exist
+                                            only inverted or as a product
+cells_added                   49            25 free-space selects with no spare in reach, 20 buffers
+                                            of the free space of pool L, and the demote and not-demote
+                                            drivers of each lane (4)
+cells_removed                 0             the frozen cone stays in use behind the intercepts
+cells_moved                   0             every frozen cell is locked while the new cells are
+                                            legalized, and the spares are rewired where they stand
+nets_rerouted                 230           195 nets whose pins change: 52 old D nets, 52 new D nets,
+                                            18 decode and select nets, 25 nets of the free space of
+                                            pool L, 6 frozen decode inputs and 21 frozen free-space
+                                            nets that gain a load, and 21 spare tie nets that lose
+                                            loads; and up to 35 neighbouring nets whose wires the
+                                            router moves to clear its violations (19 in record
+                                            late-change-eco)
+partition pins, macros        0             outline, pins, pin order and macro placement are frozen
 clock nets                    0             no spare flop is used
 ============================  ============  ===========================================================
 
 The free-space select adds one gate and its wire to the path from the
 free-space input register through the shift and the group select to
 ``s5_free_scaled``, which is the late input of the margin stage (section
-3.5). The pool select adds one gate to the charge select of the counter
-loop (section 2.4). The setup slack of both paths on the routed partition
-was not read for this plan, so the ECO's own timing at SS decides whether
-the buffers of the table are needed. If the free-space path fails, the
-select can instead be made on the lossless select of the frozen group
-multiplexer, which enters the 20 bits at different depths of the routed
-netlist. That form is not mapped here.
+3.5). Those registers had 105 ps of setup slack or more at SS on the
+routed partition, and the ECO'd partition has +14.4 ps at SS over all
+paths against +15.0 ps frozen (record late-change-eco). The pool select
+adds one gate ahead of the ``charge_pool`` registers, off the counter
+loop of section 2.4.

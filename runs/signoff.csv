@@ -33,3 +33,20 @@ anther_partition,setup_slack_ns,0.014991
 anther_partition,synth_cells,22195
 anther_partition,timed_endpoints,15026
 anther_partition,wire_length_um,226777
+anther_partition_eco,bench_cycles,11521
+anther_partition_eco,bench_descriptors_per_cycle_per_partition,2
+anther_partition_eco,bench_releases_per_cycle_per_partition,2
+anther_partition_eco,bench_workload_window_end_ns,9193
+anther_partition_eco,bench_workload_window_start_ns,7193
+anther_partition_eco,cell_area_um2,3287.18
+anther_partition_eco,core_area_um2,15303.9
+anther_partition_eco,die_area_um2,15857.4
+anther_partition_eco,excepted_endpoints,0
+anther_partition_eco,exceptions,2
+anther_partition_eco,hold_slack_ns,0.006031
+anther_partition_eco,period_ns,1
+anther_partition_eco,power_mw,74.7753
+anther_partition_eco,setup_slack_ns,0.014412
+anther_partition_eco,synth_cells,22020
+anther_partition_eco,timed_endpoints,15026
+anther_partition_eco,wire_length_um,231297
