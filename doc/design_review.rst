@@ -401,30 +401,29 @@ and 27 are settled.
        are both charged, the record names pool 1, and every demoted
        packet leaves its length in pool 2 for good.
      - high
-     - Trace the charge select and the record's pool field in the routed
-       netlist, intercept every bit of both, and recount the cells and
-       nets.
-     - bench tests ``demotion`` and ``demotion_traffic`` on the ECO'd
-       netlist (gate simulation of ``signoff/anther_partition_eco.toml``,
-       run from ``build/eco_tree`` by ``make eco-partition-signoff``)
-     - passed (record late-change-eco): both pass in gate simulation on
-       the ECO'd netlist from four starts, and fail on the frozen one.
-       The pool select is the registers ``charge_pool[0..2]`` of each
-       lane; pools L-1 and L are intercepted at their D pins, pool 0 is
-       unchanged, and the record's pool field follows the intercepted tag
-       bits through ``s6_desc`` (specification, section 8.5)
+     - The pool select was traced in the routed netlist to the registers
+       ``charge_pool[0..2]`` of each lane. The selects of pools L-1 and L
+       are intercepted at their D pins, and pool 0 is unchanged. The
+       record's pool field follows the intercepted tag bits through
+       ``s6_desc``. Cells and nets were recounted (Anther-MMU
+       Specification, sections 8.5 and 8.6).
+     - bench tests ``demotion`` and ``demotion_traffic`` in gate
+       simulation of the ECO'd netlist, run from ``build/eco_tree`` by
+       ``make eco-partition-signoff``
+     - both pass from four starts, and fail on the frozen netlist (run
+       late-change-eco)
    * - 26
      - The equivalence proof covers a pool-select register that the
        netlist does not have, and not the gates placed after the
        registers or the polarity of each QN-only scan flop's D net.
      - medium
-     - Prove the ECO'd netlist against the patched RTL before the ECO
-       is accepted.
-     - equivalence of the ECO'd partition: checks equiv (against the
-       patched RTL synthesised by the frozen flow's settings) and rtl
-       (against the patched RTL) of ``signoff/anther_partition_eco.toml``
-     - passed (record late-change-eco): equiv 6 of 6 and rtl 6 of 6 items
-       proved on the routed ECO'd netlist, with scan_en held at 0
+     - The routed ECO'd netlist is proven against the patched RTL before
+       the ECO is accepted.
+     - sign-off checks equiv (against the patched RTL synthesized with
+       the frozen flow's settings) and rtl (against the patched RTL) of
+       the ECO'd partition
+     - passes with ``scan_en`` held at 0 and ``scan_out`` not compared,
+       equiv 6 of 6 and rtl 6 of 6 items (run late-change-eco)
    * - 27
      - The lossy pool is empty (F_2 = 0) and pool 1 has 100,000 free
        cells. Demoted packets of group 1 are admitted up to 384 cells
@@ -476,13 +475,12 @@ and 27 are settled.
      - The pool select's gate touches at least four nets a lane, which
        takes the rerouted nets to 180 against the bound of 176.
      - low
-     - Recount the bounds after the fix of row 25.
-     - the ECO's own sign-off targets: goals cells_added, cells_removed,
-       cells_moved and nets_rerouted of
-       ``signoff/anther_partition_eco.toml`` (specification, section 8.6)
-     - passed (record late-change-eco): bounds recounted to 49 added, 0
-       removed, 0 moved and 230 rerouted (195 nets whose pins change and
-       the router's neighbours); the run measured 49, 0, 0 and 214
+     - The bounds were recounted after the fix of row 25, to 49 cells
+       added, none removed or moved, and 230 nets rerouted (Anther-MMU
+       Specification, section 8.6).
+     - goals ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``nets_rerouted`` of the ECO's sign-off
+     - passes at 49, 0, 0 and 214 (run late-change-eco)
    * - 31
      - The change is said to replace a row of the tag table for tag L-1
        with a bounce, but the frozen table has only a row for t < L with

@@ -1208,29 +1208,27 @@ and netlist.
 8.5 Mapping onto the spare cells
 --------------------------------
 
-The nets below were traced in the frozen routed netlist
-(``build/anther_partition/final/anther_partition.v``) by
-``eco/flow/trace_late_change.py``, which simulates the netlist on 4,096
-random register states with the kit's cell functions and takes a net to
-carry a signal when their values agree on all of them. The script writes
-the mapping as the ECO's plan, ``eco/flow/late_change_plan.tcl``, and the
-equivalence check of the ECO'd partition proves it (record
-late-change-eco).
+The nets below were traced in the frozen routed netlist by the tracer
+``eco/flow/trace_late_change.py``. It simulates the netlist on 4,096
+random register states with the kit's cell functions, and takes a net to
+carry a signal when their values agree on all of them. The tracer writes
+the mapping as the ECO's plan (``eco/flow/late_change_plan.tcl``), and the
+equivalence checks of the ECO'd partition prove it (run late-change-eco).
 
 The pool select is held in three registers of each lane,
-``u_admission.g_lane[l].u_lane.charge_pool[0..2]``: synthesis named
+``u_admission.g_lane[l].u_lane.charge_pool[0..2]``. Synthesis named
 ``s5_pool_select`` after the lane's output ``charge_pool`` and kept all
 three bits. Each bit p gates the lane's charge length into pool p in the
 pool counters. Their D inputs in the frozen netlist are
 ``lossless & ~tag[0] & ~BOUNCE`` (pool 0), ``lossless & (tag[0] | BOUNCE)``
 (pool 1) and ``~lossless`` (pool 2). A demoted packet must set the bit of
-pool L and clear the bit of pool L-1; the bit of pool 0 is 0 for it in
+pool L and clear the bit of pool L-1. The bit of pool 0 is 0 for it in
 both designs.
 
 The record's pool field (entry bits 10:8) is written into
 ``g_lane[l].u_record.write_data[8..10]`` from ``s6_desc[44:42]`` and
-``s6_group``: bit 0 is ``s6_desc[42]`` and bit 2 is ``s6_desc[44]``, each
-cleared for the lossy group, and bit 1 is ``s6_desc[43]`` set for it. The
+``s6_group``. Bit 0 is ``s6_desc[42]`` and bit 2 is ``s6_desc[44]``, each
+cleared for the lossy group, and bit 1 is ``s6_desc[43]``, set for it. The
 ``s6_desc`` tag registers copy the ``s5_desc`` tag registers, so the
 intercepts of tag bits 0 and 1 write pool 10 (L) into the record of a
 demoted packet, and bit 2 is 0 for it in both designs. No gate is needed
@@ -1269,17 +1267,17 @@ free space, 20 bits  AO22x1 or OA22x2       old D net, scaled free space of pool
 Tag bit 2, priority bit 2 and the select of pool 0 are the same in both
 designs, so 26 registers of each lane are intercepted. The scaled free
 space of pool L is shared by both lanes. Sixteen of its bits are frozen
-nets of the shift logic of group L; bits 11, 13 and 15 exist only
+nets of the shift logic of group L. Bits 11, 13 and 15 exist only
 inverted and take a spare INVx2 each, and bit 4 exists only as the AND
 of two frozen nets and takes a spare NAND2x1 and INVx2. Each of the 20
-bits then gets a new BUFx4f at its source, because the two new branches
-run 30 to 70 um to the lanes and, on the frozen drivers, left the LIMIT
+bits then gets a new BUFx4f at its source. The two new branches run 30
+to 70 um to the lanes, and on the frozen drivers they left the LIMIT
 sums of group L 38 ps short of setup at SS, with 30 pins over the slew
-limit (first build of record late-change-eco).
+limit (first build of run late-change-eco).
 
 The decode sits in the spare cluster nearest the frozen lossless net's
-driver (a tile cluster in each lane), since that net is on a timed path
-of the group counters: taken 50 um away to the rewrite clusters, it cost
+driver (a tile cluster in each lane), because that net is on a timed path
+of the group counters. Taken 50 um away to the rewrite clusters, it cost
 60 ps of setup in lane 0 in the first build. The tag and priority gates
 take the lane's rewrite clusters. A spare AO22 or OA22 within 12 um
 (Manhattan) of its register serves a free-space select, and 11 (lane 0)
@@ -1291,20 +1289,21 @@ BUFx4f), no spare flop and no XOR.
 8.6 ECO bounds
 --------------
 
-The ECO is made on a copy of the routed partition
-(``eco/partition_eco.mk``). Its bounds, recounted for the mapping of
-section 8.5 with both pool-select bits and the record's pool field
-intercepted (review rows 25 and 30), are given in the following table,
-each with its reason. The last four are goals of the ECO's sign-off
-configuration (``signoff/anther_partition_eco.toml``), counted by its
-frozen check against the frozen final database.
+The ECO is made on a copy of the routed partition (``make
+eco-partition``). Its bounds were recounted for the mapping of section
+8.5, with both pool-select bits and the record's pool field intercepted
+(Anther-MMU Design Review, rows 25 and 30). They are given in the
+following table, each with its reason. The four bounds named by a figure
+(``cells_added``, ``cells_removed``, ``cells_moved`` and
+``nets_rerouted``) are goals of the ECO's sign-off configuration, and its
+frozen check counts them against the frozen final database.
 
 ============================  ============  ===========================================================
 Item                          Bound         Reason
 ============================  ============  ===========================================================
-registers intercepted         52            26 for each lane: tag bits 0 and 1, priority bits 0 and
+registers intercepted         52            26 for each lane (tag bits 0 and 1, priority bits 0 and
                                             1, the selects of pools L-1 and L and the 20 free-space
-                                            bits
+                                            bits)
 spare cells put to use        46            for each lane 3 decode gates, 4 select buffers, 4 tag and
                                             priority gates and 2 pool-select gates (26), the 15
                                             free-space selects with a spare AO22 or OA22 within 12 um,
@@ -1316,12 +1315,12 @@ cells_added                   49            25 free-space selects with no spare 
 cells_removed                 0             the frozen cone stays in use behind the intercepts
 cells_moved                   0             every frozen cell is locked while the new cells are
                                             legalized, and the spares are rewired where they stand
-nets_rerouted                 230           195 nets whose pins change: 52 old D nets, 52 new D nets,
+nets_rerouted                 230           195 nets whose pins change (52 old and 52 new D nets,
                                             18 decode and select nets, 25 nets of the free space of
                                             pool L, 6 frozen decode inputs and 21 frozen free-space
-                                            nets that gain a load, and 21 spare tie nets that lose
-                                            loads; and up to 35 neighbouring nets whose wires the
-                                            router moves to clear its violations (19 in record
+                                            nets that gain a load, 21 spare tie nets that lose
+                                            loads), and up to 35 neighbouring nets whose wires the
+                                            router moves to clear its violations (19 in run
                                             late-change-eco)
 partition pins, macros        0             outline, pins, pin order and macro placement are frozen
 clock nets                    0             no spare flop is used
@@ -1331,7 +1330,7 @@ The free-space select adds one gate and its wire to the path from the
 free-space input register through the shift and the group select to
 ``s5_free_scaled``, which is the late input of the margin stage (section
 3.5). Those registers had 105 ps of setup slack or more at SS on the
-routed partition, and the ECO'd partition has +14.4 ps at SS over all
-paths against +15.0 ps frozen (record late-change-eco). The pool select
+frozen routed partition, and the ECO'd partition has +14.4 ps at SS over
+all paths against +15.0 ps frozen (run late-change-eco). The pool select
 adds one gate ahead of the ``charge_pool`` registers, off the counter
 loop of section 2.4.

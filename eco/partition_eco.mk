@@ -1,13 +1,11 @@
 # ============================================================================
 # partition_eco.mk
-# Late change as a scripted ECO on the frozen routed partition
+# Late change ECO on the frozen routed partition
 # ============================================================================
 
-# Included after flow/partition.mk, flow/partition_backend.mk and
-# eco/eco.mk, whose variables it reads (PARTITION_ROOT, PARTITION_BUILD,
-# PARTITION_DONT_USE, ECO_TREE). The frozen partition is never written: the
-# ECO starts from a copy of its final database, and every product lands in
-# build/eco_partition.
+# Must be included after flow/partition.mk, flow/partition_backend.mk and
+# eco/eco.mk, because it reads PARTITION_ROOT, PARTITION_BUILD,
+# PARTITION_DONT_USE and ECO_TREE.
 ECO_PART_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ECO_PART_BUILD   := $(ECO_PART_ROOT)/build/eco_partition
 ECO_PART_SCRIPTS := $(ECO_PART_ROOT)/eco/flow
@@ -21,20 +19,20 @@ ECO_PART_START    = $(PARTITION_BUILD)/final/anther_partition.odb
 .PHONY: eco-partition-plan eco-partition-synth eco-partition eco-partition-views eco-partition-signoff
 
 # ----------------------------------------------------------------------------
-# The patched RTL, synthesised as the frozen flow does
+# Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
-# The patched copy is rebuilt whenever any frozen source changes, documents
-# too, so synthesis follows a stamp of the content it reads instead. The
-# stamp's date moves only when that content changes.
+# The patched copy is rebuilt whenever any frozen file changes, documents
+# included. Synthesis therefore follows a stamp of the content that it
+# reads, whose date moves only when that content changes.
 $(ECO_PART_SRC)/content.sha1: $(ECO_TREE)/applied
 	mkdir -p $(ECO_PART_SRC)
 	cd $(ECO_TREE) && ls rtl/*.sv | LC_ALL=C sort | xargs cat flow/partition/config.mk \
 	  flow/sdc/anther_partition.sdc | sha1sum > $@.new
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-# Synthesis reads a snapshot of the copy, since the copy is shared and
-# rebuilt by others. files.synth of the ECO's sign-off is this netlist.
+# Synthesis reads a snapshot of the copy, because other targets rebuild the
+# copy. The netlist is files.synth of the ECO's sign-off.
 eco-partition-synth: $(ECO_PART_SYNTH)/results/1_synth.v
 
 $(ECO_PART_SYNTH)/results/1_synth.v: $(ECO_PART_SRC)/content.sha1
@@ -52,12 +50,11 @@ $(ECO_PART_SYNTH)/results/1_synth.v: $(ECO_PART_SRC)/content.sha1
 	cp $(ECO_PART_SYNTH)/results/1_2_yosys.v $@
 
 # ----------------------------------------------------------------------------
-# The plan
+# Plan check
 # ----------------------------------------------------------------------------
 
-# The committed plan (eco/flow/late_change_plan.tcl) is what the ECO stage
-# reads. This target traces the frozen netlist again and fails if the plan
-# it writes differs from the committed one.
+# The ECO stage reads the committed plan. This target traces the frozen
+# netlist again and fails when its plan differs from the committed one.
 eco-partition-plan: $(PARTITION_BUILD)/final/anther_partition.v
 	mkdir -p $(ECO_PART_BUILD)
 	python3 $(ECO_PART_SCRIPTS)/trace_late_change.py $< $(PARTITION_BUILD)/final/anther_partition.def \
@@ -68,9 +65,8 @@ eco-partition-plan: $(PARTITION_BUILD)/final/anther_partition.v
 # ECO stage, final database and views
 # ----------------------------------------------------------------------------
 
-# One OpenROAD session of the ECO, run by the flow's make with the
-# platform's settings and the frozen flow's helpers: script, input, output,
-# log name. Logs, reports and objects go to the ECO's own folder.
+# OpenROAD session with the frozen flow's settings, arguments script, input,
+# output and log name
 ECO_PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(PARTITION_ROOT)/flow/partition/config.mk \
                   WORK_HOME=$(ECO_PART_BUILD) \
@@ -109,7 +105,7 @@ $(ECO_PART_FINAL)/anther_partition.odb $(ECO_PART_FINAL)/anther_partition.gds &:
     $(ECO_PART_BUILD)/eco.odb $(PARTITION_SCRIPTS)/final.tcl
 	$(call eco_part_stage,$(PARTITION_SCRIPTS)/final.tcl,$<,$(ECO_PART_FINAL)/anther_partition.odb,final)
 
-# One corner a session, as the frozen flow writes them
+# One corner per session, as in the frozen flow
 eco-partition-views: $(ECO_PART_VIEWS)/anther_partition.lef \
                      $(ECO_PART_VIEWS)/anther_partition_ss.lib \
                      $(ECO_PART_VIEWS)/anther_partition_tt.lib \
@@ -130,11 +126,11 @@ $(ECO_PART_VIEWS)/anther_partition_tt.lib $(ECO_PART_VIEWS)/anther_partition_ff.
 # Sign-off of the ECO'd partition
 # ----------------------------------------------------------------------------
 
-# The whole configuration runs from the project's root. The bench's test
-# demotion reads its case table (tests/cases/demotion_outcomes.memh) from
-# the working folder, which only the patched copy holds, so the bench and
-# gate simulation of all twelve runs also run from build/eco_tree, with the
-# patched copy's own design file and the same netlists.
+# The bench test demotion reads its case table
+# (tests/cases/demotion_outcomes.memh) from the working folder, and only the
+# patched copy holds it. Bench and gate simulation therefore run a second
+# time from build/eco_tree, with the copy's own design file, all twelve
+# tests and the same netlists.
 ECO_PART_SIGNOFF = build/signoff/eco_partition
 
 eco-partition-signoff: $(ECO_TREE)/applied \

@@ -1,60 +1,72 @@
 .. ==========================================================================
 .. late-change-eco.rst
-.. Late change (demotion at the last lossless tag) as an ECO on the routed
-.. partition, and its sign-off
+.. Late change as an ECO on the routed partition
 .. ==========================================================================
 
 late-change-eco
 ===============
 
-Cause and plan
---------------
+1. Cause and fix
+----------------
 
-The late change (Anther-MMU Specification, section 8; Interface, section
-7) demotes a packet that arrives on tag L-1 and bounces: it leaves on tag
-and priority L, stays in group L-1 and is charged to the shared lossy
-pool. Its RTL is the patch ``eco/rtl/last_tag_demotion.patch``, applied
-with the bench patches to a copy of the sources by ``make eco-tree``.
-The partition was routed and signed off before the change, so the change
-is made as an ECO on a copy of the frozen final database
-(``build/anther_partition/final/anther_partition.odb``), and the frozen
-flow and sources are left as they are.
+The late change demotes a packet that arrives on tag L-1 and bounces
+again (Anther-MMU Specification, section 8, and Anther-MMU Interface,
+section 7). The packet leaves on tag and priority L, stays in group L-1
+and is charged to the shared lossy pool. Its RTL is the patch
+``eco/rtl/last_tag_demotion.patch``, which ``make eco-tree`` applies with
+the bench patches to a copy of the sources. The partition had been routed
+and signed off before the change, so the change is made as an ECO on a
+copy of the frozen final database
+(``build/anther_partition/final/anther_partition.odb``). The frozen flow
+and sources are left as they are.
 
-The review of the first mapping (Anther-MMU Design Review, rows 25, 26
-and 30) found that it set the select of pool L with one OR gate behind
-the stage-5 registers and never cleared the select of pool L-1, left the
-record's pool field alone, was proven only in RTL, and undercounted the
-rerouted nets. The netlist was therefore traced first. The pool select
-is held in three registers of each lane, ``u_lane.charge_pool[0..2]``
-(``s5_pool_select`` named after the lane's output), and not merged away
-as section 8.5 had assumed; the record's pool field is written from
+The first mapping failed the cases of rows 25, 26 and 30 of the
+Anther-MMU Design Review. It set the select of pool L with one OR gate
+behind the stage-5 registers and never cleared the select of pool L-1. It
+left the record's pool field alone, was proven only in RTL, and
+undercounted the rerouted nets. The netlist was therefore traced first.
+The pool select is held in three registers of each lane,
+``u_lane.charge_pool[0..2]``, which synthesis named after the lane's
+output rather than ``s5_pool_select``, and these were not merged away as
+the first mapping had assumed. The record's pool field is written from
 ``s6_desc[44:42]`` and ``s6_group``, whose tag bits copy the stage-5 tag
-registers. Every change is therefore an intercept at a register's D pin:
-tag bits 0 and 1, priority bits 0 and 1, the selects of pools L-1 (AND
-with not demote) and L (OR with demote), and the 20 free-space bits
-(select of the scaled free space of pool L). The record's pool field
-follows from the tag intercepts through ``s6_desc``. The tracer
-(``eco/flow/trace_late_change.py``) finds the frozen nets by random
-simulation of the netlist and writes the plan
-``eco/flow/late_change_plan.tcl``; the proof is sign-off's own
-equivalence check against the patched RTL, resynthesised by the frozen
-flow's settings (``make eco-partition-synth``, 58 s).
+registers. Every change is therefore an intercept at a register's D pin,
+on the following bits:
 
-The ECO stage (``eco/flow/late_change_eco.tcl``, ``make eco-partition``)
-removes fill, rewires the spare cells where they stand and adds new cells
-where no spare serves, legalizes with every frozen cell LOCKED (PLACED
-again after), destroys the wires of the nets whose pins changed, puts
-fill back, and routes between ``global_route -start_incremental`` and
-``-end_incremental`` with ``detailed_route``, four threads. The frozen
-``final.tcl`` and ``views.tcl`` then write the database, DEF, netlist,
-GDS, SPEF and the LEF and three Liberty views, one corner a session,
-into ``build/eco_partition``. The sign-off configuration
+- tag bits 0 and 1 and priority bits 0 and 1,
+- the select of pool L-1 (AND with not demote) and of pool L (OR with
+  demote),
+- the 20 bits of the scaled free space, selected from pool L for a
+  demoted packet.
+
+The record's pool field follows from the tag intercepts through
+``s6_desc``. The tracer (``eco/flow/trace_late_change.py``) finds the
+frozen nets by random simulation of the netlist and writes the plan
+(``eco/flow/late_change_plan.tcl``). The mapping is proven by the
+sign-off's equivalence checks, against the patched RTL and against its
+resynthesis with the frozen flow's settings (``make eco-partition-synth``,
+58 s). A timing session on the frozen database with its extracted
+parasitics read at least 105.5 ps of setup slack at SS on the 40
+``s5_free_scaled`` registers, whose paths the free-space select lengthens
+by one gate.
+
+The ECO stage (``eco/flow/late_change_eco.tcl``, run by ``make
+eco-partition`` on four threads) removes fill, rewires the spare cells
+where they stand and adds new cells where no spare is in reach. It
+legalizes with every frozen cell LOCKED and sets them PLACED again after.
+It then destroys the wires of the nets whose pins changed, puts fill back
+and routes between ``global_route -start_incremental`` and
+``-end_incremental`` with ``detailed_route``. The frozen ``final.tcl`` and
+``views.tcl`` then write the database, DEF, netlist, GDS and SPEF, the LEF
+and three Liberty views (one corner per session) into
+``build/eco_partition``. The sign-off configuration
 ``signoff/anther_partition_eco.toml`` includes the locked limits of the
 partition, freezes outline, pins, pin order and placement against the
-frozen database, and bounds the ECO's cells and nets (section 8.6).
+frozen database, and bounds the ECO's cells and nets (Anther-MMU
+Specification, section 8.6).
 
-Runs
-----
+2. Builds
+---------
 
 The first build put the 20 new branches of the scaled free space of pool
 L straight on their frozen drivers and took the decode's lossless input
@@ -65,14 +77,16 @@ L straight on their frozen drivers and took the decode's lossless input
     slew violations                            30
 
 The frozen drivers (AO21x1, AND3x1 and the like) then drove both lanes,
-30 to 70 um each way, at up to 666 ps of slew, which slowed the LIMIT
-sums of group L that share them (``limit_value[19]``, -38.0 ps), and the
+30 to 70 um each way, at up to 666 ps of slew. That slowed the LIMIT sums
+of group L that share them (``limit_value[19]``, -38.0 ps), and the
 longer lossless net cost the group counters of lane 0 60 ps
-(``charge_count[17]``, -17.2 ps). The second build buffers each of the
-20 bits at its source (new BUFx4f), moves the decode into the spare
-cluster nearest the lossless driver, drives demote and not demote with a
-new BUFx4f each, and splits the fanout into spare BUFx2 for the free-space
-and the pool selects. Its stage printed::
+(``charge_count[17]``, -17.2 ps).
+
+The second build buffers each of the 20 bits at its source with a new
+BUFx4f and moves the decode into the spare cluster nearest the lossless
+driver. It drives demote and not demote with a new BUFx4f each, and
+splits their fanout into spare BUFx2 cells for the free-space selects and
+the pool selects. Its stage printed::
 
     registers intercepted                      52
     spare cells used                           46
@@ -84,14 +98,19 @@ and the pool selects. Its stage printed::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
-The stage took 524 s, of which detailed routing 6 min 13 s; no pin lost
-its access (DRT-1231 did not occur). The final stage read setup +14.4 ps
-at SS, hold +26.3 ps at SS and +6.4 ps at FF, no slew or capacitance
-violation.
+The stage took 524 s, of which detailed routing took 6 min 13 s. No pin
+lost its access point (DRT-1231 did not occur). The final stage read
+setup +14.4 ps at SS, hold +26.3 ps at SS and +6.4 ps at FF, and no slew
+or capacitance violation.
+
+3. Sign-off
+-----------
 
 The first ``signoff run signoff/anther_partition_eco.toml -j 4 --out
-build/signoff/eco_partition`` on the second build, whose folder the last
-run below has since replaced, printed::
+build/signoff/eco_partition`` on the second build printed the following
+lines. Its folder has since been replaced by the last run below.
+
+::
 
     PASS  frozen       4 of 4 items passed, 95 s
     PASS  equiv        6 of 6 items passed, 257 s
@@ -102,14 +121,15 @@ run below has since replaced, printed::
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL anther_partition_eco (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
 
-The goal of 25 was the first build's count; it was raised to 49 with the
-second build's buffers, and section 8.6 gives the reason. The record
-check needs rows for the new configuration in ``runs/signoff.csv``: a run
-with ``--record`` (``--out build/signoff/eco_partition_record``) gave
-SIGNOFF PASS and wrote 17 rows named ``anther_partition_eco``, and no
-other row changed. ``make -f Makefile -f eco/partition_eco.mk
-eco-partition-signoff`` then found every stage up to date and ran the
-configuration from the project's root and from ``build/eco_tree``::
+The goal of 25 was the first build's count. It was raised to 49 for the
+second build's buffers, for the reason given in the Anther-MMU
+Specification, section 8.6. The record check needs rows for the new
+configuration in ``runs/signoff.csv``. A run with ``--record`` (``--out
+build/signoff/eco_partition_record``) gave SIGNOFF PASS and wrote 17 rows
+named ``anther_partition_eco``, and no other row changed. ``make -f
+Makefile -f eco/partition_eco.mk eco-partition-signoff`` then found every
+stage up to date and ran the configuration from the project's root and
+from ``build/eco_tree``::
 
     PASS  goals        5 of 5 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
@@ -118,32 +138,37 @@ configuration from the project's root and from ``build/eco_tree``::
     PASS  gatesim      24 of 24 items passed, 183 s
     SIGNOFF PARTIAL anther_partition_eco (not signed off): 2 passed; not run: lock, design, ...
 
-The bench's test ``demotion`` reads its case table
+The bench test ``demotion`` reads its case table
 (``tests/cases/demotion_outcomes.memh``) from the working folder, and only
-the patched copy holds that file, so the configuration's design file
-(``eco/flow/anther_partition_eco.json``, the patched copy's with its paths
-under ``build/eco_tree``) runs the other eleven tests from the project's
-root. The same configuration was run from ``build/eco_tree`` with the
-copy's own design file, which has all twelve, on the same netlists::
+the patched copy holds that file. The configuration's design file
+(``eco/flow/anther_partition_eco.json``, the patched copy's design file
+with its paths under ``build/eco_tree``) therefore runs the other eleven
+tests from the project's root. The same configuration was run from
+``build/eco_tree`` with the copy's own design file, which has all twelve,
+on the same netlists::
 
     cd build/eco_tree && signoff run /work/main/signoff/anther_partition_eco.toml -D root=/work/main -D design=designs/anther_partition.json --only bench,gatesim -j 4
     PASS  bench        15 of 15 items passed, 80 s
     PASS  gatesim      24 of 24 items passed, 208 s
 
-``demotion`` and ``demotion_traffic`` pass on the resynthesised and on
+``demotion`` and ``demotion_traffic`` pass on the resynthesized and on
 the ECO'd netlist from three random starts and from all ones. As a
-control, the same two runs on the frozen netlists fail in gate
-simulation (``lane 0 descriptor 0062668803000011: enqueue tag 1, model
+control, the same two tests fail in gate simulation on the frozen
+netlists (``lane 0 descriptor 0062668803000011: enqueue tag 1, model
 2``), so they tell the two designs apart at gate level.
 
-Cells and nets changed
-----------------------
+4. Cells and nets changed
+-------------------------
+
+The cells and nets that the ECO changed are counted in the following
+table.
 
 =====================================  ======  ===========================================
 Kind                                   Count   Use
 =====================================  ======  ===========================================
-registers intercepted (D pin moved)    52      26 a lane: tag 0 and 1, priority 0 and 1,
-                                               ``charge_pool[1]`` and ``[2]``, 20 free-space
+registers intercepted (D pin moved)    52      26 in each lane: tag 0 and 1, priority 0
+                                               and 1, ``charge_pool[1]`` and ``[2]``, 20
+                                               free-space bits
 spare NOR2x1                           2       tag 1 and BOUNCE
 spare NAND2x1                          3       not demote (2), bit 4 of pool L's free space
 spare INVx2                            6       demote (2), pool L bits 4, 11, 13, 15
@@ -165,11 +190,12 @@ nets rerouted (sign-off's count)       214     the 195 and 19 neighbours that th
                                                moved
 =====================================  ======  ===========================================
 
-Before and after
-----------------
+5. Before and after
+-------------------
 
-The figures are sign-off's, from the frozen partition's run (record
-route-top-repeaters) and the ECO'd partition's run above.
+The sign-off figures of the frozen partition (run route-top-repeaters)
+and of the ECO'd partition (the sign-off runs above) are compared in the
+following table.
 
 =====================================  ==================  ==================
 Figure                                 Frozen              ECO'd
@@ -180,7 +206,7 @@ hold WNS at FF (func and shift)        +6.0 ps             +6.0 ps
 setup WNS at FF                        +222.7 ps           +221.4 ps
 cell area                              3,281.1 um2         3,287.2 um2
 placed cells                           24,745              24,794
-synthesised cells (files.synth)        22,195              22,020
+synthesized cells (files.synth)        22,195              22,020
 registers                              2,922               2,922
 wire length                            226,777 um          231,297 um
 power on the workload                  74.77 mW            74.78 mW
@@ -190,32 +216,39 @@ mutants caught (all, control)          29/30, 20/20        28/30, 20/20
 =====================================  ==================  ==================
 
 The LEF abstract is identical to the frozen one. The Liberty views differ
-by up to 25 ps at SS on ``scan_out[2]`` (a shift-mode path) and 11 ps on
-``enq_desc[104]`` clock to output, and the hold constraints of the
-``pool_free`` inputs grew by up to 1.35 ps at FF, from the rerouted
-neighbours and their coupling. The top was not rebuilt or timed on these
-views.
+by up to 25 ps at SS on ``scan_out[2]`` (a shift-mode path) and by 11 ps
+on the clock-to-output delay of ``enq_desc[104]``. The hold constraints
+of the ``pool_free`` inputs grew by up to 1.35 ps at FF, from the
+rerouted neighbours and their coupling. The top was not rebuilt or timed
+on these views.
 
-What failed or went unchecked
------------------------------
+6. Failed or unchecked
+----------------------
 
-- The first build missed setup by 38 ps and the slew limit on 30 pins, as
-  described above; the second build is the one signed off.
+The following items failed or were not checked:
+
+- The first build missed setup by 38 ps and the slew limit on 30 pins,
+  as described in section 2. The second build is the one signed off.
 - ``demotion`` runs only from ``build/eco_tree``, in a second invocation
   of the configuration (``make eco-partition-signoff`` runs both). Adding
   the case table under ``tests/cases`` of the checkout would make the
   eco-tree patch, which creates that file, prepend a second copy to it.
 - The record check passes only with the configuration's 17 rows in
-  ``runs/signoff.csv``, which the ``--record`` run added there. The file
-  is not the ECO's own, so keeping or dropping the rows is for the lead;
-  without them the check fails for want of a row.
+  ``runs/signoff.csv``, which the ``--record`` run wrote. Without them
+  the check fails for want of a row.
+- ``make signoff`` does not build or sign off the ECO'd partition. Only
+  ``make eco-partition-signoff`` does.
 - The top was not rebuilt on the ECO'd partition's views, so flat timing
   and the top's own sign-off with the change are not measured.
-- ``make eco-partition-signoff`` was not run from a fresh clone; its
-  stages were built in this checkout and the target found them up to
-  date. In a fresh clone the
-  frozen backend stages follow their scripts' dates, so make may rebuild
-  the frozen partition before the ECO starts from it.
-- The random-simulation tracer only proposes nets; the proof of the
-  mapping is the sign-off's equiv (against the resynthesised patched RTL)
-  and rtl (against the patched RTL) checks.
+- ``make eco-partition-signoff`` was not run from a fresh clone. Its
+  stages were built in this checkout, and the target found them up to
+  date. In a fresh clone the frozen backend stages follow their scripts'
+  dates, so make may rebuild the frozen partition before the ECO starts
+  from it.
+- The random-simulation tracer only proposes nets. The mapping is proven
+  by the sign-off's equiv check (against the resynthesized patched RTL)
+  and rtl check (against the patched RTL). Both compare with
+  ``scan_en`` at 0 and leave ``scan_out[0]`` to ``scan_out[3]`` out.
+- Mutant 3 of the sign-off, an inverted bit of ``shifted_free`` ahead of
+  the lane's free-space select, survives on the patched RTL. The frozen
+  run had survivor 8 alone.

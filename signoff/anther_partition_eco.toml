@@ -1,41 +1,34 @@
 # ============================================================================
 # anther_partition_eco.toml
-# Sign-off configuration of the partition after the late change's ECO
+# Sign-off configuration of the ECO'd partition
 # ============================================================================
 
-# The limits are the frozen partition's own, locked and unchanged. The
-# design is the patched copy of the sources in build/eco_tree (make
-# eco-tree), and the layout is the ECO'd copy of the frozen routed database
-# (make eco-partition). The configuration runs from the project's root; the
-# entries of [vars] let the same file run from build/eco_tree, where the
-# bench finds the demotion test's case table (see the design file).
-
+# The frozen partition's own limits, unchanged
 include = "signoff/anther_partition.limits.toml"
 design = "$design"
 
+# Defaults for a run from the project's root. make eco-partition-signoff
+# overrides both for a second run from build/eco_tree, the only folder that
+# holds the case table of the bench test demotion.
 [vars]
 root   = "."
 design = "eco/flow/anther_partition_eco.json"
 
-# files.synth is the patched RTL synthesised by the frozen flow's settings
-# (make eco-partition-synth): equiv proves the ECO'd netlist against it, and
-# rtl proves the ECO'd netlist against the patched RTL itself.
+# Patched RTL synthesized with the frozen flow's settings, and the ECO'd
+# layout
 [files]
 synth = "$root/build/eco_partition/synth/results/1_synth.v"
 odb   = "$root/build/eco_partition/final/anther_partition.odb"
 gds   = "$root/build/eco_partition/final/anther_partition.gds"
 
 # ----------------------------------------------------------------------------
-# What the ECO keeps from the frozen partition
+# Frozen outline, pins and placement
 # ----------------------------------------------------------------------------
 
-# The outline, the pins and their order, and the place of every frozen cell
-# (the SRAMs among them) are those of the frozen final database, so that the
-# same database serves all four instances and the top's views and
-# floorplan stand. The ECO locks every frozen cell around legalization and
-# removes none: spare cells are rewired where they stand, and only new cells
-# are placed. Fill cells, which it removes and puts back, have no signal pin
-# and are not compared.
+# One database serves all four instances, so the top's views and floorplan
+# stand only while outline, pins, pin order and the place of every frozen
+# cell (the SRAMs among them) are unchanged. Fill cells, which the ECO
+# removes and puts back, have no signal pin and are not compared.
 [frozen]
 start = "$root/build/anther_partition/final/anther_partition.odb"
 keep  = ["outline", "pins", "pin_order", "placement"]
@@ -53,7 +46,7 @@ name = "shift"
 sdc  = ["flow/sdc/anther_partition_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Port budgets, derived from the top's timing (as the frozen partition's)
+# Port budgets, as for the frozen partition
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
@@ -130,24 +123,29 @@ stage  = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and drives scan_out low"
 
 # ----------------------------------------------------------------------------
-# The ECO's own bounds (specification, section 8.6)
+# ECO bounds
 # ----------------------------------------------------------------------------
 
-# Cells and nets against the frozen database, as the frozen check counts
-# them (fill and tap cells aside). Each bound and its reason stand in the
-# specification, section 8.6.
+# Counted by the frozen check against the start database, fill and tap
+# cells aside
+
+# 25 free-space selects with no spare in reach, 20 buffers of the free
+# space of pool L, and the demote and not-demote drivers of both lanes
 [[goal]]
 figure = "cells_added"
 max    = 49
 
+# The frozen cone stays in use behind the intercepts
 [[goal]]
 figure = "cells_removed"
 max    = 0
 
+# Frozen cells are locked while the new cells are legalized
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
+# 195 nets whose pins change, and up to 35 neighbours that the router moves
 [[goal]]
 figure = "nets_rerouted"
 max    = 230

@@ -1,22 +1,13 @@
 # ============================================================================
 # late_change_eco.tcl
-# Late change (demotion at the last lossless tag) mapped onto the spare cells
-# of the frozen routed partition, with an incremental reroute
+# Late change ECO on the frozen routed partition
 # ============================================================================
-
-# Reads a copy of the frozen final database (STAGE_INPUT), applies the plan
-# (ECO_PLAN, written by trace_late_change.py from the frozen netlist and
-# committed), legalizes only the new cells, reroutes only the nets whose pins
-# changed, and writes the routed database (STAGE_OUTPUT). The frozen flow's
-# final.tcl and views.tcl take it from there.
 
 source $::env(PARTITION_SCRIPTS)/partition_setup.tcl
 
 read_db $::env(STAGE_INPUT)
 
-set db      [ord::get_db]
 set block   [ord::get_db_block]
-set dbu     [$block getDbUnitsPerMicron]
 set reports $::env(PARTITION_BUILD)/reports
 set stem    [file rootname [file tail $::env(STAGE_OUTPUT)]]
 file mkdir $reports
@@ -57,8 +48,8 @@ foreach net [$block getNets] {
 # Edits of the plan
 # ----------------------------------------------------------------------------
 
-# Names in the plan are those of the written netlist; the database escapes
-# the brackets of flattened names.
+# The plan names instances as the written netlist does. The database
+# escapes the brackets of flattened names, so both forms are tried.
 proc find_inst {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -71,7 +62,7 @@ proc find_inst {name} {
   return $inst
 }
 
-# A net of the frozen design must exist; a net named eco_* is made here
+# Nets named eco_* are created, and every other net must exist
 proc find_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
@@ -87,6 +78,8 @@ proc find_net {name} {
   return $net
 }
 
+# odb refuses to reconnect a pin of a dont-touch net, so the mark is lifted
+# for the disconnect and set again after it.
 proc attach {inst pin net_name} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -119,12 +112,12 @@ proc output_pin {inst} {
   return [lindex $found 0]
 }
 
-set ::used_spares {}
-set ::new_cells   {}
-set ::split_regs  {}
+set ::used_spares     {}
+set ::new_cells       {}
+set ::split_registers {}
 
-# The register's D pin leaves its net for a new one, which the intercept
-# gate drives; the old net becomes one of the gate's inputs.
+# The register's D pin moves to a new net driven by the intercept gate, and
+# the old D net becomes one of the gate's inputs.
 proc split_d {register net_name} {
   set inst  [find_inst $register]
   set iterm [$inst findITerm D]
@@ -132,11 +125,10 @@ proc split_d {register net_name} {
     error "eco: $register/D is on no net"
   }
   attach $inst D $net_name
-  lappend ::split_regs $register
+  lappend ::split_registers $register
 }
 
-# A spare cell's inputs leave its cluster's tie net; inputs not named stay
-# tied low. Its output, unconnected in the frozen design, drives a new net.
+# Inputs that the plan does not name stay on the cluster's tie net
 proc use_spare {name pins output_net} {
   set inst [find_inst $name]
   if {![string match spare_* $name]} {
@@ -145,7 +137,6 @@ proc use_spare {name pins output_net} {
   if {$name in $::used_spares} {
     error "eco: spare $name is used twice"
   }
-  # Spares are placed dont_touch; one put to use becomes ordinary logic
   $inst setDoNotTouch 0
   set output [output_pin $inst]
   if {[[$inst findITerm $output] getNet] ne "NULL"} {
@@ -158,8 +149,7 @@ proc use_spare {name pins output_net} {
   lappend ::used_spares $name
 }
 
-# A new instance where no spare serves, placed at the given point and
-# legalized below with every other cell locked.
+# New cell where no spare is in reach
 proc new_cell {name master_name x y pins output_net} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -181,13 +171,14 @@ global_route -start_incremental
 
 source $::env(ECO_PLAN)
 
+# Supplies of the new cells
 global_connect
 set unconnected [unconnected_supply_pins]
 if {[llength $unconnected]} {
   error "eco: [llength $unconnected] supply pins off their nets, first: [lindex $unconnected 0]"
 }
 
-# Every new net has one driver and at least one load
+# One driver and at least one load on every new net
 foreach net [$block getNets] {
   if {![string match eco_* [$net getName]]} continue
   set drivers 0
@@ -224,8 +215,7 @@ if {[catch {check_placement -verbose} message]} {
 # Nets to reroute
 # ----------------------------------------------------------------------------
 
-# A net is rerouted when its pins changed or one of its cells is new or
-# moved. Every other net keeps its wire.
+# Nets whose pins changed or whose cells are new or moved
 set moved [dict create]
 foreach inst $::new_cells {
   dict set moved [$inst getName] 1
@@ -261,7 +251,7 @@ foreach net $rerouted {
   }
 }
 
-# Fill goes back before the router, as in the frozen routing stage
+# Fill before the router, as in the frozen routing stage
 filler_placement $::env(FILL_CELLS)
 if {[catch {check_placement -verbose} message]} {
   error "eco: placement is not legal after fill: $message"
@@ -274,9 +264,9 @@ global_connect
 
 global_route -end_incremental -congestion_report_file $reports/${stem}_congestion.rpt
 
-# The router can stop on a kept net whose pin finds no access point next to
-# the new wires (DRT-1231). That net's wire goes too, and the route runs
-# again.
+# The router can stop on a kept net whose pin finds no access point next
+# to the new wires (DRT-1231). That net's wire is destroyed as well, and the
+# route is tried at most three times.
 set access_nets {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -308,6 +298,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
+# Router violations and antennas
 set markers 0
 if {[file exists $reports/${stem}_route_drc.rpt]} {
   set channel [open $reports/${stem}_route_drc.rpt]
@@ -335,7 +326,7 @@ foreach inst $::new_cells {
 
 set summary [open $reports/$stem.rpt w]
 puts $summary "Late change ECO on the frozen routed partition"
-puts $summary [format "  %-34s %10d" "registers intercepted" [llength $::split_regs]]
+puts $summary [format "  %-34s %10d" "registers intercepted" [llength $::split_registers]]
 puts $summary [format "  %-34s %10d" "spare cells used" [llength $::used_spares]]
 puts $summary [format "  %-34s %10d" "cells added" [llength $::new_cells]]
 puts $summary [format "  %-34s %10d" "cells removed" $removed_cells]

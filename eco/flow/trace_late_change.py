@@ -1,106 +1,105 @@
 #!/usr/bin/env python3
 # ============================================================================
 # trace_late_change.py
-# Traces the late change's nets in the frozen routed partition and writes
-# the ECO's mapping onto its spare cells as a Tcl plan
+# Late change's spare-cell plan from the frozen netlist
 # ============================================================================
 #
-# Usage: trace_late_change.py FROZEN.v FROZEN.def PLAN.tcl
-#
-# The frozen netlist is read with the kit's Liberty functions and simulated
-# on 4,096 random states of its registers. A net is taken to carry a signal
-# when its values equal the signal's on all of them; the ECO's equivalence
-# check then proves the mapping. The plan is committed as
-# eco/flow/late_change_plan.tcl, and the ECO stage reads only that file.
-import glob, gzip, os, re, sys
+# python3 trace_late_change.py FROZEN.v FROZEN.def PLAN.tcl
+
+import glob
+import gzip
+import os
+import re
+import sys
+
 import numpy as np
 
 FLOW = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LANES = (0, 1)
 BITS = 20
-# Clusters from this index on are the eight beside the tag rewrites (spec 8.4)
+# Spare clusters from this index on stand beside the tag rewrites
 REWRITE_FIRST = 28
-# Manhattan distances in um: a spare further from its register is not used
+# Manhattan reach from a register, in um
 POOL_REACH = 15
 FREE_REACH = 12
 
 
-def load_lib():
+def load_library():
     cells = {}
     for path in glob.glob(FLOW + "/platforms/asap7/lib/NLDM/*_TT_*.lib*"):
         text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
-        for m in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
-            i, depth = m.end(), 1
+        for cell_match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
+            i, depth = cell_match.end(), 1
             while depth:
                 depth += {"{": 1, "}": -1}.get(text[i], 0)
                 i += 1
-            body, pins = text[m.end():i], {}
-            for pm in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
-                k, d = pm.end(), 1
-                while d:
-                    d += {"{": 1, "}": -1}.get(body[k], 0)
+            body, pins = text[cell_match.end():i], {}
+            for pin_match in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+                k, pin_depth = pin_match.end(), 1
+                while pin_depth:
+                    pin_depth += {"{": 1, "}": -1}.get(body[k], 0)
                     k += 1
-                pb = body[pm.end():k]
-                dm = re.search(r'direction\s*:\s*"?(\w+)', pb)
-                fm = re.search(r'\bfunction\s*:\s*"([^"]*)"', pb)
-                pins[pm.group(1)] = (dm.group(1) if dm else None, fm.group(1) if fm else None)
-            cells[m.group(1)] = pins
+                pin_body = body[pin_match.end():k]
+                direction_match = re.search(r'direction\s*:\s*"?(\w+)', pin_body)
+                function_match = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
+                pins[pin_match.group(1)] = (direction_match.group(1) if direction_match else None,
+                                            function_match.group(1) if function_match else None)
+            cells[cell_match.group(1)] = pins
     return cells
 
 
 def load_netlist(path):
-    text, insts = open(path).read(), {}
-    for m in re.finditer(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', text, re.M | re.S):
-        cell, name, body = m.groups()
+    text, instances = open(path).read(), {}
+    for statement in re.finditer(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', text, re.M | re.S):
+        cell, name, body = statement.groups()
         if cell in ("module", "input", "output", "wire", "assign"):
             continue
-        conns = {pm.group(1): pm.group(2).strip().lstrip("\\")
-                 for pm in re.finditer(r'\.(\w+)\s*\(\s*(\\\S+\s|[^)\s]*)\s*\)', body)}
-        insts[name.lstrip("\\")] = (cell, conns)
-    return insts
+        connections = {pin_match.group(1): pin_match.group(2).strip().lstrip("\\")
+                       for pin_match in re.finditer(r'\.(\w+)\s*\(\s*(\\\S+\s|[^)\s]*)\s*\)', body)}
+        instances[name.lstrip("\\")] = (cell, connections)
+    return instances
 
 
 def load_positions(path):
     text = open(path).read()
-    part = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
-    return {m.group(1).replace("\\", ""): (m.group(2), int(m.group(3)) / 1000, int(m.group(4)) / 1000)
-            for m in re.finditer(r'-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', part)}
+    components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    return {component.group(1).replace("\\", ""): (component.group(2), int(component.group(3)) / 1000, int(component.group(4)) / 1000)
+            for component in re.finditer(r'-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', components)}
 
 
 def python_of(function):
     function = function.replace("!", "~ ").replace("*", "&").replace("+", "|")
-    tokens, out = re.findall(r"\w+|[~&|^()]", function), []
+    tokens, expression = re.findall(r"\w+|[~&|^()]", function), []
     for token in tokens:
-        if out and (re.match(r"\w", out[-1]) or out[-1] == ")") and (re.match(r"\w", token) or token in "(~"):
-            out.append("&")
-        out.append(token)
-    return compile(" ".join(out), "function", "eval")
+        # Liberty writes AND as juxtaposition
+        if expression and (re.match(r"\w", expression[-1]) or expression[-1] == ")") and (re.match(r"\w", token) or token in "(~"):
+            expression.append("&")
+        expression.append(token)
+    return compile(" ".join(expression), "function", "eval")
 
 
 def main(netlist_path, def_path, plan_path):
-    lib, insts, pos = load_lib(), load_netlist(netlist_path), load_positions(def_path)
-    direction = lambda cell, pin: lib.get(cell, {}).get(pin, (None,))[0]
-    register = lambda cell: cell.startswith(("SDFH", "DFF", "fake", "ICG"))
-    driver, loads = {}, {}
-    for name, (cell, conns) in insts.items():
-        for pin, net in conns.items():
+    library, instances, positions = load_library(), load_netlist(netlist_path), load_positions(def_path)
+    direction = lambda cell, pin: library.get(cell, {}).get(pin, (None,))[0]
+    is_register = lambda cell: cell.startswith(("SDFH", "DFF", "fake", "ICG"))
+    driver = {}
+    for name, (cell, connections) in instances.items():
+        for pin, net in connections.items():
             if direction(cell, pin) == "output":
                 driver[net] = (name, pin)
-            elif direction(cell, pin) == "input":
-                loads.setdefault(net, []).append((name, pin))
 
-    # Random simulation: registers and inputs random, ties constant
+    # Random simulation, 64 words of 64 states
     rng, words = np.random.default_rng(1), 64
     value, compiled = {}, {}
     random = lambda: rng.integers(0, 2**63, size=words, dtype=np.uint64) * np.uint64(2) + rng.integers(0, 2, size=words, dtype=np.uint64)
     combinational = []
-    for name, (cell, conns) in insts.items():
-        outputs = [pin for pin in conns if direction(cell, pin) == "output"]
+    for name, (cell, connections) in instances.items():
+        outputs = [pin for pin in connections if direction(cell, pin) == "output"]
         if cell.startswith("TIELO"):
-            value[conns["L"]] = np.zeros(words, np.uint64)
-        elif register(cell) or not outputs:
+            value[connections["L"]] = np.zeros(words, np.uint64)
+        elif is_register(cell) or not outputs:
             for pin in outputs:
-                value[conns[pin]] = random()
+                value[connections[pin]] = random()
         else:
             combinational.append(name)
     done = set()
@@ -111,40 +110,44 @@ def main(netlist_path, def_path, plan_path):
             if name in done:
                 stack.pop()
                 continue
-            cell, conns = insts[name]
-            inputs = [conns[p] for p in conns if direction(cell, p) == "input"]
-            waiting = [driver[n][0] for n in inputs if n not in value and n in driver and driver[n][0] not in done]
+            cell, connections = instances[name]
+            inputs = [connections[pin] for pin in connections if direction(cell, pin) == "input"]
+            waiting = [driver[net][0] for net in inputs if net not in value and net in driver and driver[net][0] not in done]
             if waiting:
                 stack.extend(waiting)
                 continue
             scope = {}
-            for pin in conns:
+            for pin in connections:
                 if direction(cell, pin) == "input":
-                    scope[pin] = value.setdefault(conns[pin], random())
-            for pin in conns:
+                    scope[pin] = value.setdefault(connections[pin], random())
+            for pin in connections:
                 if direction(cell, pin) == "output":
                     key = (cell, pin)
                     if key not in compiled:
-                        compiled[key] = python_of(lib[cell][pin][1])
-                    value[conns[pin]] = eval(compiled[key], {}, scope)
+                        compiled[key] = python_of(library[cell][pin][1])
+                    value[connections[pin]] = eval(compiled[key], {}, scope)
             done.add(name)
             stack.pop()
+
+    # A net is taken to carry a signal when it matches on all 4,096 states.
+    # That is no proof, so the plan stands only once the ECO'd netlist has
+    # passed its equivalence checks.
     index = {}
     for net, bits in value.items():
         index.setdefault(bits.tobytes(), []).append(net)
 
-    def reg(prefix):
-        found = [name for name in insts if name.startswith(prefix + "$")]
+    def register_name(prefix):
+        found = [name for name in instances if name.startswith(prefix + "$")]
         assert len(found) == 1, prefix
         return found[0]
 
-    qn = lambda prefix: insts[reg(prefix)][1]["QN"]
+    qn = lambda prefix: instances[register_name(prefix)][1]["QN"]
     q = lambda prefix: ~value[qn(prefix)]
     zero = np.zeros(words, np.uint64)
-    mux = lambda s, a, b: (s & a) | (~s & b)
+    mux = lambda select, a, b: (select & a) | (~select & b)
 
-    # Scaled free space of pool L (= 2): free_q[40..59] shifted right by alpha of group 2
-    free = [q(f"u_admission.u_group_limits.free_q[{40 + k}]") for k in range(BITS)]
+    # Scaled free space of pool L, free_q[40..59] shifted by the alpha of group 2
+    free = [q(f"u_admission.u_group_limits.free_q[{40 + bit}]") for bit in range(BITS)]
     alpha = [q(f"u_regs.g_threshold[2].alpha_value[{j}]") for j in range(3)]
     step = free
     for j, amount in enumerate((1, 2, 4)):
@@ -152,17 +155,16 @@ def main(netlist_path, def_path, plan_path):
     scaled = step
 
     lines, used = [], set()
-    spares = {name: (cell, x, y) for name, (cell, x, y) in pos.items() if re.fullmatch(r"spare_\d+_\d+", name)}
-    tie_of = lambda spare: spare.rsplit("_", 1)[0] + "_low"
+    spares = {name: (cell, x, y) for name, (cell, x, y) in positions.items() if re.fullmatch(r"spare_\d+_\d+", name)}
 
     def nearest(kinds, x, y, clusters=None, within=None):
         best = None
-        for name, (cell, sx, sy) in spares.items():
+        for name, (cell, spare_x, spare_y) in spares.items():
             if name in used or not cell.startswith(kinds):
                 continue
             if clusters is not None and int(name.split("_")[1]) not in clusters:
                 continue
-            distance = abs(sx - x) + abs(sy - y)
+            distance = abs(spare_x - x) + abs(spare_y - y)
             if within is not None and distance > within:
                 continue
             if best is None or distance < best[0]:
@@ -179,16 +181,20 @@ def main(netlist_path, def_path, plan_path):
             lines.append(f"use_spare {spare} {{{pin_text}}} {{{output}}}  ;# {spares[spare][0]} at ({spares[spare][1]:.1f}, {spares[spare][2]:.1f}) {why}")
             return "spare", spares[spare][0]
         assert new_master, (kinds, x, y)
-        lines.append(f"new_cell eco_cell_{len([l for l in lines if l.startswith('new_cell')])} {new_master} {x:.3f} {y:.3f} {{{pin_text}}} {{{output}}}  ;# {why}")
+        lines.append(f"new_cell eco_cell_{len([line for line in lines if line.startswith('new_cell')])} {new_master} {x:.3f} {y:.3f} {{{pin_text}}} {{{output}}}  ;# {why}")
         return "new", new_master
 
     def intercept(register_prefix, new_net):
-        name = reg(register_prefix)
+        name = register_name(register_prefix)
         lines.append(f"split_d {{{name}}} {{{new_net}}}")
-        return insts[name][1]["D"], pos[name][1], pos[name][2]
+        return instances[name][1]["D"], positions[name][1], positions[name][2]
 
+    lines.append("# " + "=" * 76)
+    lines.append("# late_change_plan.tcl")
     lines.append("# Generated by eco/flow/trace_late_change.py from the frozen routed partition")
-    lines.append("# Shared terms: the scaled free space of pool L, one net for each bit")
+    lines.append("# " + "=" * 76)
+    lines.append("")
+    lines.append("# Scaled free space of pool L, shared by both lanes")
     shared = {}
     for i in range(BITS):
         positive = index.get(scaled[i].tobytes(), [])
@@ -197,40 +203,40 @@ def main(netlist_path, def_path, plan_path):
             shared[i] = positive[0]
             lines.append(f"# free space of pool L bit {i}: frozen net {positive[0]}")
         elif negative:
-            x, y = pos[driver[negative[0]][0]][1:]
+            x, y = positions[driver[negative[0]][0]][1:]
             shared[i] = f"eco_pool_l_free[{i}]"
             gate(("INVx2",), x, y, [("A", negative[0])], shared[i], new_master="INVx2_ASAP7_75t_R",
                  why=f"free space of pool L bit {i}, only its inverse {negative[0]} is a frozen net")
         else:
-            # A product of two frozen nets, found among the terms of the lane's select
-            cone, waiting = set(), [insts[reg(f"u_admission.g_lane[0].u_lane.s5_free_scaled[{i}]")][1]["D"]]
+            # AND of two frozen nets in the cone of the lane 0 select
+            cone, waiting = set(), [instances[register_name(f"u_admission.g_lane[0].u_lane.s5_free_scaled[{i}]")][1]["D"]]
             while waiting:
                 net = waiting.pop()
                 if net in cone or net not in driver:
                     continue
                 cone.add(net)
-                cell, conns = insts[driver[net][0]]
-                if not register(cell):
-                    waiting += [n for p, n in conns.items() if direction(cell, p) == "input"]
+                cell, connections = instances[driver[net][0]]
+                if not is_register(cell):
+                    waiting += [input_net for pin, input_net in connections.items() if direction(cell, pin) == "input"]
             candidates = sorted(net for net in cone if not (scaled[i] & ~value[net]).any())
             found = next(((a, b) for a in candidates for b in candidates
                           if a < b and ((value[a] & value[b]) == scaled[i]).all()), None)
             assert found, f"no frozen terms for bit {i}"
-            x, y = pos[driver[found[0]][0]][1:]
+            x, y = positions[driver[found[0]][0]][1:]
             nand = f"eco_pool_l_free_n[{i}]"
             shared[i] = f"eco_pool_l_free[{i}]"
             gate(("NAND2x1",), x, y, [("A", found[0]), ("B", found[1])], nand, new_master="NAND2x1_ASAP7_75t_R",
                  why=f"free space of pool L bit {i} is {found[0]} AND {found[1]}")
             gate(("INVx2",), x, y, [("A", nand)], shared[i], new_master="INVx2_ASAP7_75t_R", why=f"free space of pool L bit {i}")
 
-    # Each term drives one selects of each lane, 30 to 70 um away on both
-    # sides. A buffer at its source keeps that wire off the frozen driver,
-    # whose other loads (the LIMIT sums) are timed paths; no spare buffer
-    # near the sources is strong enough for the two long branches.
+    # Each bit drives one select in each lane, 30 to 70 um away on either
+    # side. A new buffer at its source keeps those wires off the frozen
+    # driver, whose other loads (the LIMIT sums of group L) are timed paths.
+    # No spare buffer near the sources is strong enough for both branches.
     for i in range(BITS):
         source = shared[i]
         if source in driver:
-            x, y = pos[driver[source][0]][1:]
+            x, y = positions[driver[source][0]][1:]
         else:
             spare = [line for line in lines if line.rstrip().split("  ;#")[0].endswith("{" + source + "}")][0].split()[1]
             x, y = spares[spare][1:]
@@ -241,75 +247,74 @@ def main(netlist_path, def_path, plan_path):
     for lane in LANES:
         lookup, lane_name = f"g_lane[{lane}].u_lookup.", f"u_admission.g_lane[{lane}].u_lane."
         lines.append(f"# Lane {lane}")
-        tag0_n, bounce_n = qn(lookup + "s4_desc[42]"), qn(lookup + "s4_entry[0]")
+        tag0_qn, bounce_qn = qn(lookup + "s4_desc[42]"), qn(lookup + "s4_entry[0]")
         lossless_value = value[qn(lookup + "s4_desc[44]")] & value[qn(lookup + "s4_desc[43]")]
-        lossless = [n for n in index[lossless_value.tobytes()] if n in driver and insts[driver[n][0]][0].startswith("AND")][0]
-        # The rewrite clusters are the four nearest the lane's stage-5 tag registers
-        tag_x, tag_y = pos[reg(lane_name + "s5_desc[42]")][1:]
-        clusters = sorted({int(n.split("_")[1]) for n in spares if int(n.split("_")[1]) >= REWRITE_FIRST},
+        lossless = [net for net in index[lossless_value.tobytes()] if net in driver and instances[driver[net][0]][0].startswith("AND")][0]
+        # Rewrite clusters, the four nearest the stage-5 tag registers
+        tag_x, tag_y = positions[register_name(lane_name + "s5_desc[42]")][1:]
+        clusters = sorted({int(name.split("_")[1]) for name in spares if int(name.split("_")[1]) >= REWRITE_FIRST},
                           key=lambda c: abs(spares[f"spare_{c}_0"][1] - tag_x) + abs(spares[f"spare_{c}_0"][2] - tag_y))[:4]
-        lines.append(f"# rewrite clusters {clusters}; QN of s4_desc[42] {tag0_n}, QN of s4_entry[0] {bounce_n}, lossless {lossless}")
-        t = f"eco_l{lane}_"
-        # The decode sits in the cluster nearest the lossless net's driver,
-        # which is on a timed path of the group counters: a long wire there
-        # cost the first build 60 ps of setup in lane 0.
-        near_x, near_y = pos[driver[lossless][0]][1:]
-        decode = sorted({int(n.split("_")[1]) for n in spares},
+        lines.append(f"# rewrite clusters {clusters}; QN of s4_desc[42] {tag0_qn}, QN of s4_entry[0] {bounce_qn}, lossless {lossless}")
+        net_prefix = f"eco_l{lane}_"
+        # The decode goes in the cluster nearest the lossless net's driver,
+        # because that net is on a timed path of the group counters. Taken
+        # 50 um to the rewrite clusters, it cost 60 ps of setup in lane 0.
+        near_x, near_y = positions[driver[lossless][0]][1:]
+        decode = sorted({int(name.split("_")[1]) for name in spares},
                         key=lambda c: abs(spares[f"spare_{c}_0"][1] - near_x) + abs(spares[f"spare_{c}_0"][2] - near_y))
         decode = [c for c in decode if all(f"spare_{c}_{k}" not in used for k in (0, 3, 5))][:1]
         lines.append(f"# decode cluster {decode}")
-        gate(("NOR2x1",), near_x, near_y, [("A", tag0_n), ("B", bounce_n)], t + "tag1_bounce", decode, why="tag 1 and BOUNCE (QN inputs)")
-        gate(("NAND2x1",), near_x, near_y, [("A", t + "tag1_bounce"), ("B", lossless)], t + "not_demote_n", decode, why="not demote")
-        gate(("INVx2",), near_x, near_y, [("A", t + "not_demote_n")], t + "demote_n", decode, why="demote")
-        # The select nets run 40 to 60 um from the decode to the tag
-        # registers, the free-space registers and the pool registers: a
-        # strong buffer of each polarity drives them, since no spare buffer
-        # is stronger than x2.
-        gate(("none",), near_x, near_y, [("A", t + "demote_n")], t + "demote", new_master="BUFx4f_ASAP7_75t_R", why="demote, distributed")
-        gate(("none",), near_x, near_y, [("A", t + "not_demote_n")], t + "not_demote", new_master="BUFx4f_ASAP7_75t_R", why="not demote, distributed")
-        # One buffer of each polarity for the free-space selects and one for
-        # the pool selects, each at the centroid of its registers
-        free_regs = [pos[reg(lane_name + f"s5_free_scaled[{i}]")][1:] for i in range(BITS)]
-        pool_regs = [pos[reg(lane_name + f"charge_pool[{b}]")][1:] for b in (1, 2)]
-        for group, regs in (("free", free_regs), ("pool", pool_regs)):
-            cx, cy = sum(x for x, _ in regs) / len(regs), sum(y for _, y in regs) / len(regs)
-            gate(("BUFx2",), cx, cy, [("A", t + "demote")], t + "demote_" + group, why=f"demote to the {group} selects")
-            gate(("BUFx2",), cx, cy, [("A", t + "not_demote")], t + "not_demote_" + group, why=f"not demote to the {group} selects")
-        # Tag and priority bits: AND with not demote, OR with demote
+        gate(("NOR2x1",), near_x, near_y, [("A", tag0_qn), ("B", bounce_qn)], net_prefix + "tag1_bounce", decode, why="tag 1 and BOUNCE (QN inputs)")
+        gate(("NAND2x1",), near_x, near_y, [("A", net_prefix + "tag1_bounce"), ("B", lossless)], net_prefix + "not_demote_n", decode, why="not demote")
+        gate(("INVx2",), near_x, near_y, [("A", net_prefix + "not_demote_n")], net_prefix + "demote_n", decode, why="demote")
+        # The select nets run 40 to 60 um to the tag, free-space and pool
+        # registers. A new BUFx4f drives each polarity, because no spare
+        # buffer is stronger than x2.
+        gate(("none",), near_x, near_y, [("A", net_prefix + "demote_n")], net_prefix + "demote", new_master="BUFx4f_ASAP7_75t_R", why="demote, distributed")
+        gate(("none",), near_x, near_y, [("A", net_prefix + "not_demote_n")], net_prefix + "not_demote", new_master="BUFx4f_ASAP7_75t_R", why="not demote, distributed")
+        # Fanout buffers at the centroid of their registers
+        free_registers = [positions[register_name(lane_name + f"s5_free_scaled[{i}]")][1:] for i in range(BITS)]
+        pool_registers = [positions[register_name(lane_name + f"charge_pool[{b}]")][1:] for b in (1, 2)]
+        for group, registers in (("free", free_registers), ("pool", pool_registers)):
+            centre_x, centre_y = sum(x for x, _ in registers) / len(registers), sum(y for _, y in registers) / len(registers)
+            gate(("BUFx2",), centre_x, centre_y, [("A", net_prefix + "demote")], net_prefix + "demote_" + group, why=f"demote to the {group} selects")
+            gate(("BUFx2",), centre_x, centre_y, [("A", net_prefix + "not_demote")], net_prefix + "not_demote_" + group, why=f"not demote to the {group} selects")
+        # Tag and priority bits
         for signal, kind in (("s5_desc[42]", "and"), ("s5_desc[43]", "or"), ("s5_priority[0]", "and"), ("s5_priority[1]", "or")):
-            new = f"{t}{re.sub(r'[^0-9a-z]+', '_', signal).strip('_')}_d"
+            new = f"{net_prefix}{re.sub(r'[^0-9a-z]+', '_', signal).strip('_')}_d"
             old, x, y = intercept(lane_name + signal, new)
             if kind == "and":
-                gate(("AO22x1",), x, y, [("A1", old), ("A2", t + "not_demote")], new, clusters, why=f"{signal}: old D AND not demote, B pair on the tie")
+                gate(("AO22x1",), x, y, [("A1", old), ("A2", net_prefix + "not_demote")], new, clusters, why=f"{signal}: old D AND not demote, B pair on the tie")
             else:
-                gate(("OA22x2",), x, y, [("A1", old), ("A2", t + "demote"), ("B1", old), ("B2", t + "demote")], new, clusters, why=f"{signal}: old D OR demote")
-        # Pool select: pool L-1 cleared, pool L set; pool 0 is unchanged
+                gate(("OA22x2",), x, y, [("A1", old), ("A2", net_prefix + "demote"), ("B1", old), ("B2", net_prefix + "demote")], new, clusters, why=f"{signal}: old D OR demote")
+        # Pool selects of pools L-1 and L
         for bit, kind in ((1, "and"), (2, "or")):
-            new = f"{t}charge_pool_{bit}_d"
+            new = f"{net_prefix}charge_pool_{bit}_d"
             old, x, y = intercept(lane_name + f"charge_pool[{bit}]", new)
             if kind == "and":
-                gate(("AO22x1",), x, y, [("A1", old), ("A2", t + "not_demote_pool")], new, within=POOL_REACH, new_master="AO22x1_ASAP7_75t_R",
+                gate(("AO22x1",), x, y, [("A1", old), ("A2", net_prefix + "not_demote_pool")], new, within=POOL_REACH, new_master="AO22x1_ASAP7_75t_R",
                      why=f"charge_pool[{bit}] (pool L-1): old D AND not demote")
             else:
-                gate(("OA22x2",), x, y, [("A1", old), ("A2", t + "demote_pool"), ("B1", old), ("B2", t + "demote_pool")], new, within=POOL_REACH,
+                gate(("OA22x2",), x, y, [("A1", old), ("A2", net_prefix + "demote_pool"), ("B1", old), ("B2", net_prefix + "demote_pool")], new, within=POOL_REACH,
                      new_master="OA22x2_ASAP7_75t_R", why=f"charge_pool[{bit}] (pool L): old D OR demote")
-        # Free space: demote ? pool L : frozen select
+        # Free-space selects. A spare OA22 in reach takes the select with
+        # its polarities swapped, and otherwise an AO22 serves, spare or new.
         for i in range(BITS):
-            new = f"{t}free_scaled_{i}_d"
+            new = f"{net_prefix}free_scaled_{i}_d"
             old, x, y = intercept(lane_name + f"s5_free_scaled[{i}]", new)
             spare = nearest(("AO22x1", "OA22x2"), x, y, within=FREE_REACH)
             if spare and spares[spare][0].startswith("OA22"):
                 used.discard(spare)
-                gate(("OA22x2",), x, y, [("A1", old), ("A2", t + "demote_free"), ("B1", shared[i]), ("B2", t + "not_demote_free")], new, within=FREE_REACH,
+                gate(("OA22x2",), x, y, [("A1", old), ("A2", net_prefix + "demote_free"), ("B1", shared[i]), ("B2", net_prefix + "not_demote_free")], new, within=FREE_REACH,
                      why=f"free space bit {i}: (old | demote) & (pool L | not demote)")
             else:
                 if spare:
                     used.discard(spare)
-                gate(("AO22x1",), x, y, [("A1", old), ("A2", t + "not_demote_free"), ("B1", shared[i]), ("B2", t + "demote_free")], new, within=FREE_REACH,
+                gate(("AO22x1",), x, y, [("A1", old), ("A2", net_prefix + "not_demote_free"), ("B1", shared[i]), ("B2", net_prefix + "demote_free")], new, within=FREE_REACH,
                      new_master="AO22x1_ASAP7_75t_R", why=f"free space bit {i}: old & not demote | pool L & demote")
     open(plan_path, "w").write("\n".join(lines) + "\n")
-    print(f"trace: {sum(l.startswith('use_spare') for l in lines)} spares, {sum(l.startswith('new_cell') for l in lines)} new cells, "
-          f"{sum(l.startswith('split_d') for l in lines)} intercepted registers")
+    print(f"trace: {sum(line.startswith('use_spare') for line in lines)} spares, {sum(line.startswith('new_cell') for line in lines)} new cells, "
+          f"{sum(line.startswith('split_d') for line in lines)} intercepted registers")
 
 
 if __name__ == "__main__":
