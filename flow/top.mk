@@ -32,8 +32,8 @@ TOP_ROUTE_SPEF       := $(TOP_BUILD)/5_route.spef
 TOP_ECO1_ODB         := $(TOP_BUILD)/5_3_eco.odb
 TOP_ECO1_SPEF        := $(TOP_BUILD)/5_3_eco.spef
 TOP_ECO2_ODB         := $(TOP_BUILD)/5_4_eco.odb
-TOP_ECO_ODB          := $(TOP_ECO1_ODB)
-TOP_ECO_DRC          := $(TOP_REPORTS)/5_3_eco_drc.rpt
+TOP_ECO_ODB          := $(TOP_ECO2_ODB)
+TOP_ECO_DRC          := $(TOP_REPORTS)/5_4_eco_drc.rpt
 TOP_FINAL            := $(TOP_BUILD)/final
 TOP_FINAL_ODB        := $(TOP_FINAL)/anther_mmu.odb
 TOP_FINAL_GDS        := $(TOP_FINAL)/anther_mmu.gds
@@ -133,7 +133,7 @@ $(TOP_ROUTE_ODB): $(TOP_GRT_ODB) $(TOP_SCRIPTS)/top_route.tcl
 # (TOP_ECO1_REROUTE=incremental; none keeps them). On the routed database of
 # run route-top-channel it took setup from -141.1 to -69.9 ps and its
 # reroute of the two nets of the router's last short ended clean in six
-# iterations (run route-top-long). The final stage reads this first round.
+# iterations (run route-top-long). The final stage reads the second round.
 # Rounds that add or resize cells need a reroute: TOP_ECO1_REPAIR=all
 # (slew, setup and hold repair) or hold, with TOP_ECO1_REROUTE=full (the
 # whole block, 2 h 20 min in run route-top-eco-full) or incremental (only
@@ -176,8 +176,18 @@ $(TOP_ECO1_SPEF): $(TOP_ECO1_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 	ECO_STEP=extract ECO_INPUT=$< ECO_SPEF=$@ \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_4_extract.log $(TOP_SCRIPTS)/top_eco.tcl
 
+# The full reroute lengthens some long nets (planned channel nets of 160 to
+# 190 um came out at 205 to 262 um), and six read 323 to 367 ps at SS after
+# the first round (run route-top-rc). The second round repairs slews alone
+# on the first round's own extraction and reroutes only the nets it
+# changed. A second round that also repaired hold (44 endpoints, 50 cells)
+# ended its incremental reroute with a short in the south strip, where the
+# port buffers stand at their pins.
+TOP_ECO2_REPAIR      ?= slew
+TOP_ECO2_SLEW_MARGIN ?= 5
+
 $(TOP_ECO2_ODB): $(TOP_ECO1_ODB) $(TOP_ECO1_SPEF) $(TOP_ECO_DEPS)
-	ECO_STEP=repair ECO_REROUTE=incremental ECO_INPUT=$(TOP_ECO1_ODB) ECO_SPEF=$(TOP_ECO1_SPEF) ECO_OUTPUT=$@ \
+	ECO_STEP=repair ECO_REROUTE=incremental ECO_REPAIR=$(TOP_ECO2_REPAIR) ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) ECO_INPUT=$(TOP_ECO1_ODB) ECO_SPEF=$(TOP_ECO1_SPEF) ECO_OUTPUT=$@ \
 	  ECO_NAME=5_4_eco ECO_MARKERS=$(TOP_REPORTS)/5_3_eco_drc.rpt \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_4_eco.log $(TOP_SCRIPTS)/top_eco.tcl
 

@@ -473,7 +473,16 @@ foreach gate $gates {
 set register_head [$block findInst clk_register_head]
 set split_buffer  [$block findInst clk_split]
 set axi_head      [$block findInst axi_clk_register_head]
+# The axi_clk registers are reached almost only through delay stages, while
+# the partitions' latency is a third wire, which is as slow at FF as at SS.
+# With BUFx4 stages in L the axi_clk registers read 19 ps late at SS and
+# 35 ps early at FF against their target (run route-top-rc). An SL stage
+# keeps 56% of its SS delay at FF against 51% for L, so axi_clk takes SL
+# stages, which move FF about 18 ps later for the same delay at SS.
+set clk_delay_cell $delay_cell
+set axi_delay_cell [regsub {_ASAP7_75t_[A-Z]+$} $delay_cell _ASAP7_75t_SL]
 foreach clock {clk axi_clk} {
+  set delay_cell [expr {$clock eq "axi_clk" ? $axi_delay_cell : $clk_delay_cell}]
   set errors [lateness $means $clock]
   set late   [expr {[dict get $errors ss] > 0}]
   if {$clock == "clk"} {

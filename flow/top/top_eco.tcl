@@ -343,7 +343,7 @@ if {$repair eq "all"} {
 
 if {$repair eq "slew"} {
   scan_mode free
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   strengthen_drivers ${round}_slew
   timing_line $summary "after slew repair"
 }
