@@ -96,7 +96,6 @@ the pool selects. Its stage printed::
     nets rerouted                             195
     router violations                           0
     [INFO DRT-0199]   Number of violations = 0.
-    [INFO ANT-0002] Found 0 net violations.
 
 The stage took 524 s, of which detailed routing took 6 min 13 s. No pin
 lost its access point (DRT-1231 did not occur). The final stage read
@@ -222,10 +221,129 @@ of the ``pool_free`` inputs grew by up to 1.35 ps at FF, from the
 rerouted neighbours and their coupling. The top was not rebuilt or timed
 on these views.
 
-6. Failed or unchecked
+6. Checks of the ECO
+--------------------
+
+The ECO stage, its plan and the tracer check their own inputs and
+results, and stop with a message when a check fails. A missing report, a
+line or statement that is not read, or a count that cannot be taken is an
+error and never reads as 0. The stage sources its plan commands and checks
+from ``eco/flow/late_change_checks.tcl``, so that a small session can run
+each check alone. The checks are listed in the following table.
+
+=====================  ============================  ================================================
+Check                  Where                         Fails when
+=====================  ============================  ================================================
+frozen cells           ``check_frozen_cells``        a frozen cell's location differs from the
+                                                     frozen database's
+router violations      ``check_route_violations``    the DRC report is missing or holds a line in no
+                                                     form that the router writes, or the router's
+                                                     own count (``detailed_route_num_drvs``), the
+                                                     block's DRC markers and the report's entries
+                                                     differ, or the count is not 0
+new nets               ``check_new_nets``            an ``eco_*`` net has other than one driver or
+                                                     no load
+unknown nets           ``find_net``                  the plan names a net, other than ``eco_*``,
+                                                     that the frozen database lacks
+spare cells            ``use_spare``                 a spare is used twice or already drives a net
+plan                   ``eco-partition-plan``        the traced plan differs from the committed one
+netlist statements     tracer                        a statement is not a module header,
+                                                     declaration, ``assign``, ``endmodule`` or an
+                                                     instance with named connections
+DEF components         tracer                        a component is not placed or fixed, the units
+                                                     are not 1/1000 um, or the count differs from
+                                                     the header
+cells                  tracer                        a cell that no library describes has
+                                                     connections and is no SRAM macro, or a pin is
+                                                     neither input nor output
+registers and terms    tracer                        a register prefix names other than one
+                                                     register, or no spare, frozen term or lossless
+                                                     AND is found (formerly asserts)
+=====================  ============================  ================================================
+
+The stage runs no antenna check. The PDK's LEF carries no antenna rules,
+so ``check_antennas`` found 0 violations by construction, and sign-off
+lists its antenna check as not applicable for the same reason.
+
+The strict tracer read two things that the former one passed over. The
+SRAM macros' bus pins (``addr_in``, ``rd_out`` and others) are
+concatenations, which are now read, and the components placed with
+``+ SOURCE DIST`` or ``+ SOURCE TIMING`` (fill, taps and repair buffers)
+now have locations. Neither reaches the plan, because macros are read as
+sources and every spare is placed without a source. The tracer prints the
+cells that it reads as sources::
+
+    trace: read as sources: 21863 DECAP, 14144 FILLER, 4216 TAPCELL, 2 fakeram_256x128, 8 fakeregfile_128x64
+    trace: 46 spares, 49 new cells, 52 intercepted registers
+
+``make -f Makefile eco-partition-plan`` then found no difference from the
+committed plan. The ECO stage was rebuilt once with the checks in their
+own file (``make -f Makefile eco-partition``, 562 s). Its summary matched
+the earlier build's line for line except the stage time, and the final
+netlist and DEF were identical to the earlier ones. The views and the
+sign-off were not rerun on it.
+
+``make -f Makefile eco-partition-selftest`` runs every check on one bad
+input from ``tests/cases`` and fails when a check passes or fails with
+another message. The tracer runs under ``python3 -O``, where asserts would
+be gone. The database checks run in ``eco/flow/late_change_selftest.tcl``
+on ``build/eco_partition/start.odb`` (the plan) or ``eco.odb`` (placement
+and routing), which the target loads but never builds. Only a session that
+routed can give the router's own count, so the block's DRC markers stand
+in for it there. Each check was seen to fail as listed in the following
+table.
+
+========================  ===================================  ==================================================
+Case                      Bad input                            Message
+========================  ===================================  ==================================================
+``trace_statement``       ``eco_trace_unparsed.v``             line 12: statement not read:
+                                                               ``SDFHx1_ASAP7_75t_R \u_x.q$_DFF_P_ (.CLK(clk),``
+``trace_component``       ``eco_trace_unplaced.def``           component not read: ``- _001_ INVx1_ASAP7_75t_R
+                                                               + UNPLACED``
+``trace_register``        ``eco_trace_small.v`` and ``.def``   0 registers named
+                                                               ``u_admission.u_group_limits.free_q[40]$*``,
+                                                               where exactly one was expected
+``plan_diff``             ``eco_plan_swapped_spare.sed``       ``< use_spare spare_4_3 {A {_06253_} ...``
+``reused_spare``          ``eco_plan_reused_spare.tcl``        eco: spare spare_4_4 is used twice
+``unknown_net``           ``eco_plan_unknown_net.tcl``         eco: the plan names net _99999_, which the
+                                                               frozen database does not hold
+``new_net_drivers``       ``eco_plan_two_drivers.tcl``         eco: net eco_pool_l_free[11] has 2 drivers and 0
+                                                               loads
+``moved_cell``            ``eco_moved_cell.tcl``               eco: 1 frozen cells moved:
+                                                               ``u_admission.g_lane[0].u_lane.s5_desc[42]$_DFF_P_``
+``route_report_missing``  no report                            eco: the router wrote no DRC report
+``route_report_format``   ``eco_route_drc_unparsed.rpt``       eco: line 1 of ... is in no form that the router
+                                                               writes: Violation type: Short
+``route_report_count``    ``eco_route_drc_violations.rpt``     eco: the router counts 0 violations, its report 2
+                                                               and the block 0 markers
+``route_violations``      the same, its markers in the block   eco: detailed route left 2 violations
+========================  ===================================  ==================================================
+
+The whole target took 2 min 9 s, most of it in the two traces. The
+report of ``route_report_format`` differs from the router's only in the
+capital V, and the former count would have read it as 0 violations. As a
+control, the router's own clean report of the rebuilt stage passed
+``check_route_violations``, so the target stops with ``passed its bad
+input`` when it is given as a bad input, and the committed plan passed
+the plan commands and ``check_new_nets`` on ``start.odb``.
+
+7. Failed or unchecked
 ----------------------
 
 The following items failed or were not checked:
+
+- The ECO stage was rebuilt after the checks moved into their own file,
+  so the final database, GDS and SPEF are newer than the views and the
+  sign-off folders. ``make eco-partition-views`` and
+  ``make eco-partition-signoff`` would run again, and neither was rerun.
+  The netlist and DEF are identical to the signed-off ones.
+- The rebuild read ``late_change_checks.tcl`` before the wording of the
+  report-format error was changed. No command differs.
+- ``eco-partition-selftest`` does not rebuild ``start.odb`` or
+  ``eco.odb``. It fails when they are missing and tests the copies that
+  are there, which may be older than the scripts.
+- The router's own count is taken in the stage only. The self-test uses
+  the block's DRC markers in its place.
 
 - The first build missed setup by 38 ps and the slew limit on 30 pins,
   as described in section 2. The second build is the one signed off.

@@ -45,30 +45,97 @@ def load_library():
                 pins[pin_match.group(1)] = (direction_match.group(1) if direction_match else None,
                                             function_match.group(1) if function_match else None)
             cells[cell_match.group(1)] = pins
+    if not cells:
+        fail(f"no Liberty cells under {FLOW}/platforms/asap7/lib/NLDM")
     return cells
 
 
+def fail(message):
+    sys.exit("trace: " + message)
+
+
+# Statements of a flat netlist as OpenROAD writes it. Anything else stops
+# the trace, because a statement read past could hide a driver or a load.
+IDENTIFIER = r"(?:\\\S+\s|[A-Za-z_][\w$]*)"
+SIGNAL = r"(?:\\\S+\s|[A-Za-z_][\w$.]*(?:\[\d+\])?)"
+BUS = rf"\{{\s*{SIGNAL}(?:\s*,\s*{SIGNAL})*\s*\}}"
+CONNECTION = rf"\.(\w+)\s*\(\s*({SIGNAL}|{BUS})?\s*\)"
+STATEMENT = re.compile(rf"""(?:
+      (?P<module>module)\s+\w+\s*\(\s*\w+(?:\s*,\s*\w+)*\s*\)\s*;
+    | (?:input|output|inout|wire)\s+(?:\[\d+:\d+\]\s*)?{IDENTIFIER}\s*;
+    | assign\s+{SIGNAL}\s*=\s*{SIGNAL}\s*;
+    | endmodule\b
+    | (?P<cell>\w+)\s+(?P<name>{IDENTIFIER})\s*\((?P<body>\s*(?:{CONNECTION}(?:\s*,\s*{CONNECTION})*)?\s*)\)\s*;
+    )""", re.X)
+GAP = re.compile(r"(?:\s+|//[^\n]*)*")
+KEYWORDS = ("module", "endmodule", "input", "output", "inout", "wire", "assign")
+
+
+# A bus pin (of an SRAM macro) keeps its nets as a tuple, most significant
+# bit first.
+def net_of(text):
+    if text.startswith("{"):
+        return tuple(net_of(part) for part in re.findall(SIGNAL, text[1:-1]))
+    return text.strip().lstrip("\\")
+
+
 def load_netlist(path):
-    text, instances = open(path).read(), {}
-    for statement in re.finditer(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', text, re.M | re.S):
-        cell, name, body = statement.groups()
-        if cell in ("module", "input", "output", "wire", "assign"):
+    text, instances, modules = open(path).read(), {}, 0
+    position = GAP.match(text).end()
+    while position < len(text):
+        statement = STATEMENT.match(text, position)
+        if not statement or statement.group("cell") in KEYWORDS:
+            fail(f"{path}, line {text.count(chr(10), 0, position) + 1}: statement not read: {text[position:position + 80].splitlines()[0]}")
+        position = GAP.match(text, statement.end()).end()
+        modules += bool(statement.group("module"))
+        if not statement.group("cell"):
             continue
-        connections = {pin_match.group(1): pin_match.group(2).strip().lstrip("\\")
-                       for pin_match in re.finditer(r'\.(\w+)\s*\(\s*(\\\S+\s|[^)\s]*)\s*\)', body)}
-        instances[name.lstrip("\\")] = (cell, connections)
+        name = statement.group("name").strip().lstrip("\\")
+        if name in instances:
+            fail(f"{path}: instance {name} appears twice")
+        connections = {pin_match.group(1): net_of(pin_match.group(2) or "")
+                       for pin_match in re.finditer(CONNECTION, statement.group("body"))}
+        instances[name] = (statement.group("cell"), connections)
+    if modules != 1:
+        fail(f"{path} holds {modules} modules, and the tracer reads one flat module")
     return instances
+
+
+# Every component must be placed or fixed, because the plan measures reach
+# from the frozen locations.
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+(?:DIST|NETLIST|TIMING|USER))?"
+                       r"\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+[FNSEW]{1,2}")
 
 
 def load_positions(path):
     text = open(path).read()
-    components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
-    return {component.group(1).replace("\\", ""): (component.group(2), int(component.group(3)) / 1000, int(component.group(4)) / 1000)
-            for component in re.finditer(r'-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', components)}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", text, re.M)
+    header = re.search(r"^COMPONENTS (\d+) ;$", text, re.M)
+    end = text.find("\nEND COMPONENTS")
+    if not units or units.group(1) != "1000":
+        fail(f"{path} is not in units of 1/1000 um")
+    if not header or end < header.end():
+        fail(f"{path} has no COMPONENTS section")
+    positions = {}
+    statements = text[header.end():end].split(";")
+    if statements[-1].strip():
+        fail(f"{path}: component not closed: {statements[-1].strip()[:80]}")
+    for statement in statements[:-1]:
+        component = COMPONENT.fullmatch(statement.strip())
+        if not component:
+            fail(f"{path}: component not read: {statement.strip()[:80]}")
+        positions[component.group(1).replace("\\", "")] = (component.group(2), int(component.group(3)) / 1000, int(component.group(4)) / 1000)
+    if len(positions) != int(header.group(1)):
+        fail(f"{path} declares {header.group(1)} components and holds {len(positions)}")
+    return positions
 
 
-def python_of(function):
+def python_of(cell, pin, function):
+    if function is None:
+        fail(f"output {pin} of {cell} has no function in the library")
     function = function.replace("!", "~ ").replace("*", "&").replace("+", "|")
+    if re.sub(r"\w+|[~&|^()\s]", "", function):
+        fail(f"function of {cell}/{pin} not read: {function}")
     tokens, expression = re.findall(r"\w+|[~&|^()]", function), []
     for token in tokens:
         # Liberty writes AND as juxtaposition
@@ -78,8 +145,28 @@ def python_of(function):
     return compile(" ".join(expression), "function", "eval")
 
 
+# Cells that no library of the kit describes are read as sources: the SRAM
+# macros, whose outputs are random like a register's, and the physical
+# cells, which have no pins.
+def check_cells(instances, library):
+    sources = {}
+    for name, (cell, connections) in instances.items():
+        if cell not in library:
+            if connections and not cell.startswith(("fakeram", "fakeregfile")):
+                fail(f"instance {name} of {cell} has connections, and no library describes {cell}")
+            kind = re.sub(r"(x\w*)?_ASAP7_75t_\w+$", "", cell)
+            sources[kind] = sources.get(kind, 0) + 1
+            continue
+        for pin in connections:
+            if library[cell].get(pin, (None,))[0] not in ("input", "output"):
+                fail(f"pin {pin} of {name} ({cell}) is neither input nor output in the library")
+    print("trace: read as sources: " + ", ".join(f"{count} {kind}" for kind, count in sorted(sources.items())))
+
+
 def main(netlist_path, def_path, plan_path):
-    library, instances, positions = load_library(), load_netlist(netlist_path), load_positions(def_path)
+    instances, positions = load_netlist(netlist_path), load_positions(def_path)
+    library = load_library()
+    check_cells(instances, library)
     direction = lambda cell, pin: library.get(cell, {}).get(pin, (None,))[0]
     is_register = lambda cell: cell.startswith(("SDFH", "DFF", "fake", "ICG"))
     driver = {}
@@ -124,7 +211,7 @@ def main(netlist_path, def_path, plan_path):
                 if direction(cell, pin) == "output":
                     key = (cell, pin)
                     if key not in compiled:
-                        compiled[key] = python_of(library[cell][pin][1])
+                        compiled[key] = python_of(cell, pin, library[cell][pin][1])
                     value[connections[pin]] = eval(compiled[key], {}, scope)
             done.add(name)
             stack.pop()
@@ -138,7 +225,8 @@ def main(netlist_path, def_path, plan_path):
 
     def register_name(prefix):
         found = [name for name in instances if name.startswith(prefix + "$")]
-        assert len(found) == 1, prefix
+        if len(found) != 1:
+            fail(f"{len(found)} registers named {prefix}$*, where exactly one was expected")
         return found[0]
 
     qn = lambda prefix: instances[register_name(prefix)][1]["QN"]
@@ -180,7 +268,8 @@ def main(netlist_path, def_path, plan_path):
         if spare:
             lines.append(f"use_spare {spare} {{{pin_text}}} {{{output}}}  ;# {spares[spare][0]} at ({spares[spare][1]:.1f}, {spares[spare][2]:.1f}) {why}")
             return "spare", spares[spare][0]
-        assert new_master, (kinds, x, y)
+        if not new_master:
+            fail(f"no spare {' or '.join(kinds)} left in reach of ({x:.1f}, {y:.1f}) for {why}")
         lines.append(f"new_cell eco_cell_{len([line for line in lines if line.startswith('new_cell')])} {new_master} {x:.3f} {y:.3f} {{{pin_text}}} {{{output}}}  ;# {why}")
         return "new", new_master
 
@@ -221,7 +310,8 @@ def main(netlist_path, def_path, plan_path):
             candidates = sorted(net for net in cone if not (scaled[i] & ~value[net]).any())
             found = next(((a, b) for a in candidates for b in candidates
                           if a < b and ((value[a] & value[b]) == scaled[i]).all()), None)
-            assert found, f"no frozen terms for bit {i}"
+            if not found:
+                fail(f"no two frozen nets give bit {i} of the free space of pool L")
             x, y = positions[driver[found[0]][0]][1:]
             nand = f"eco_pool_l_free_n[{i}]"
             shared[i] = f"eco_pool_l_free[{i}]"
@@ -249,7 +339,10 @@ def main(netlist_path, def_path, plan_path):
         lines.append(f"# Lane {lane}")
         tag0_qn, bounce_qn = qn(lookup + "s4_desc[42]"), qn(lookup + "s4_entry[0]")
         lossless_value = value[qn(lookup + "s4_desc[44]")] & value[qn(lookup + "s4_desc[43]")]
-        lossless = [net for net in index[lossless_value.tobytes()] if net in driver and instances[driver[net][0]][0].startswith("AND")][0]
+        lossless = [net for net in index.get(lossless_value.tobytes(), []) if net in driver and instances[driver[net][0]][0].startswith("AND")]
+        if not lossless:
+            fail(f"no AND gate of lane {lane} drives the lossless decode")
+        lossless = lossless[0]
         # Rewrite clusters, the four nearest the stage-5 tag registers
         tag_x, tag_y = positions[register_name(lane_name + "s5_desc[42]")][1:]
         clusters = sorted({int(name.split("_")[1]) for name in spares if int(name.split("_")[1]) >= REWRITE_FIRST},
@@ -318,4 +411,6 @@ def main(netlist_path, def_path, plan_path):
 
 
 if __name__ == "__main__":
+    if len(sys.argv) != 4:
+        sys.exit("usage: trace_late_change.py FROZEN.v FROZEN.def PLAN.tcl")
     main(*sys.argv[1:4])
