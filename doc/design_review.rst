@@ -379,9 +379,10 @@ and those sections alone, with concrete counts, limits and free space.
 The charge and release of a demoted packet as specified, a full last
 lossless pool, the overshoot bound of the lossy pool, the spare cell
 arithmetic, a rule entry changed mid-traffic, a bounce at tag 0 and a
-lossy packet held. The faults are listed in the following table. Only
-row 31 is corrected so far, and the ECO is not carried out until rows 25
-and 27 are settled.
+lossy packet held. The faults are listed in the following table, each
+with the test or run that covers it. Row 28 leaves one case open: while
+PFC of group L-1 is set, released cells of pool L-1 can be replaced by
+demoted cells in a full lossy pool up to the group's ceiling.
 
 .. list-table::
    :header-rows: 1

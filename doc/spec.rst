@@ -493,6 +493,14 @@ balanced when the mean clock arrival of its registers lies within 30 ps
 (one setup uncertainty) of the target. The spread of each tree is reported
 beside it.
 
+Both trees are brought to the target with chains of BUFx4 delay stages.
+The ``axi_clk`` registers are reached almost only through such stages,
+while about a third of the partitions' latency is wire, which is as slow
+at FF as at SS. A BUFx4 stage in SL keeps 56% of its SS delay at FF,
+against 51% in L, so the ``axi_clk`` chain is built in SL and the ``clk``
+chain in L. With L stages on both, the ``axi_clk`` registers read 19 ps
+late at SS and 35 ps early at FF (run route-top-rc).
+
 SRAM clock pins hang on the register tree, not on a separate macro tree.
 The flow disconnects them before clock tree synthesis and connects them
 to the nearest register branch after it.
