@@ -41,6 +41,8 @@ route-top-long         top        sign-off    +1.2     0         +4.6    0      
 partition-aspect       partition  sign-off    +15.0    0         +6.0    0         0      15,857 (7)
 route-top-aspect       top        global rt   +19.6    0         +14.2   452       .      73,475 (8)
 route-top-repeaters    top        sign-off    +14.3    0         +3.1    0         0      73,475 (9)
+route-top-rc           top        sign-off    +13.7    0         +3.4    0         0      73,475 (10)
+late-change-eco        partition  sign-off    +14.4    0         +6.0    0         0      15,857 (11)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -61,9 +63,14 @@ Notes to the table:
    after 50 iterations with this overflow.
 9. Die area as in note 8. The partition of the same run gave SIGNOFF
    PASS; the top fails on 6 slews and a static drop of 2.18%.
+10. Die area as in note 8. The first build with the slew-only second ECO
+    round, before the ``axi_clk`` delay stages were made SL; SIGNOFF
+    PASS for the top.
+11. The late change on the frozen partition of record partition-aspect;
+    SIGNOFF PASS of its own configuration.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).
 
-Bench and mutant runs are recorded in bench-core-reset, mutants-first and
-mutants-second.
+Bench and mutant runs are recorded in bench-core-reset, mutants-first,
+mutants-second and late-change-bench, and the hand-off views in handoff.
