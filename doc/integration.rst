@@ -40,15 +40,14 @@ and the uncertainty of 30 ps for setup and 8 ps for hold covers jitter
 only. Any skew between the two pins adds directly to the crossing paths
 (from the AXI4-Lite slave to the register bus and back). The skew that
 the chip may leave between the pins is the least hold slack of those
-paths in the block's flat timing across both levels at SS and FF. On the
-routed top after its ECO (run route-top-long), timed at the top with the
+paths. On the top of run signoff-clean, timed at the top with the
 partition views and the flow's extraction, the least hold slack from
-``axi_clk`` to ``clk`` is +12.7 ps at FF (``u_reg_bridge/cfg_req_wdata``)
-and +103.6 ps at SS, and from ``clk`` to ``axi_clk`` +93.2 ps at FF, so
-the chip may let ``axi_clk`` arrive at most 12.7 ps after ``clk`` and
-``clk`` at most 93.2 ps after ``axi_clk``; flat timing of these paths was
-not read separately. Before that run the least slack was -18.5 ps at FF
-(run route-top-channel). In shift mode both pins carry the scan shift clock at 100 MHz.
+``axi_clk`` to ``clk`` is +37.3 ps at FF (``u_reg_bridge/cfg_req_wdata``)
+and +90.4 ps at SS, and from ``clk`` to ``axi_clk`` +46.2 ps at FF
+(``u_axi_slave/s_axi_rdata``) and +107.1 ps at SS. The chip may therefore
+let ``axi_clk`` arrive at most 37 ps after ``clk``, and ``clk`` at most
+46 ps after ``axi_clk``. Flat timing of these paths was not read
+separately. In shift mode both pins carry the scan shift clock at 100 MHz.
 
 Both clock pins sit at the south end of the spine, where the block's own
 trunks start.

@@ -43,6 +43,7 @@ route-top-aspect       top        global rt   +19.6    0         +14.2   452    
 route-top-repeaters    top        sign-off    +14.3    0         +3.1    0         0      73,475 (9)
 route-top-rc           top        sign-off    +13.7    0         +3.4    0         0      73,475 (10)
 late-change-eco        partition  sign-off    +14.4    0         +6.0    0         0      15,857 (11)
+signoff-clean          top        sign-off    +8.9     0         -0.5    0         0      73,475 (12)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -68,6 +69,9 @@ Notes to the table:
     PASS for the top.
 11. The late change on the frozen partition of record partition-aspect;
     SIGNOFF PASS of its own configuration.
+12. Die area as in note 8. ``make signoff`` in a fresh clone; the
+    partition gave SIGNOFF PASS, the top misses hold by 0.45 ps at one
+    endpoint.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

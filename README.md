@@ -14,23 +14,24 @@ port registers, the AXI4-Lite slave, the pool totals and the PFC outputs.
 
 *Left: routed partition (run partition-aspect). Right: routed block top
 with its four mirrored partitions and the planned repeaters in the
-channel (run route-top-repeaters). Standard cells grey, SRAMs and
-partitions blue, clock cells green, spare cells red, withheld M6 bands
-light blue, pins orange.*
+channel (run signoff-clean). Standard cells grey, SRAMs and partitions
+blue, clock cells green, spare cells red, withheld M6 bands light blue,
+pins orange.*
 
 ## Targets and results
 
-The design is **not signed off**. One `make signoff` in a fresh clone
-(run route-top-repeaters) built both levels to GDS. The partition gives
-SIGNOFF PASS with 29 checks. The top fails two checks: six pins over the
-320 ps slew limit at SS and a static drop of 2.12% (VDD) and 2.18% (VSS)
-against its 2.0% share. Every other check of the top passes, among them
-setup, hold, routing, LVS and DRC. The top now routes on the partition of
-aspect 1.58 because every port path of the far row has one planned
-repeater in the channel, at its block pin's x, in place of the repair's
-buffers that stacked in the spine (record route-top-repeaters). The table
-gives each target of the specification against the latest measured
-figure and the run that made it (records in `runs/`).
+The design is **not signed off** and **not frozen**. One `make signoff`
+in a fresh clone (run signoff-clean, continued once after the top's
+clock tree and ECO scripts changed) built both levels to GDS. The
+partition gives SIGNOFF PASS with 29 checks. The top passes 29 checks
+and fails one: hold at SS misses by 0.45 ps at one of 4,867 endpoints,
+an input port path (`rel_handle[45]`) whose only cell is its port
+buffer. Slews, static drop, DRC, LVS, routing and every other check of
+the top pass. Flat timing across both levels misses hold at SS by 0.5 ps
+at the same endpoint and passes everything else. The clock targets,
+scan shift and four-state reset checks pass. The table gives each target
+of the specification against the latest measured figure and the run
+that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,59 +39,61 @@ figure and the run that made it (records in `runs/`).
 | Latency, north pin to south pin | at most 10 cycles | 8 cycles | bench |
 | Shared free-space lag | at most 6 cycles | 6 cycles | bench (+test=overshoot) |
 | Partition cells at first synthesis | nearest 24,000 (LOSSLESS_TAGS 2 to 6) | 21,468 at LOSSLESS_TAGS = 2 | synth-partition-first |
-| Partition starting utilization | 53% | 52.6% | partition-aspect |
+| Partition starting utilization | 53% | 52.6% | signoff-clean |
 | Partition aspect | about 1.6 | 1.58 (100.224 x 158.220 um, 15,857 um2 against 16,100) | partition-aspect |
-| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +15.0 ps | partition-aspect, route-top-repeaters |
-| Partition hold at SS and FF | slack at least 0 | +20.6 and +6.0 ps | partition-aspect |
-| Partition clock insertion at SS | 300 ps budget | 192 to 227 ps, register skew 35 ps | partition-aspect |
-| Partition static IR drop | 1.0% | 0.380% (estimate) | partition-aspect |
-| Partition DRC, LVS, routing, equivalence | clean | clean | route-top-repeaters |
-| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | route-top-repeaters |
-| Top global route | no overflow | 0 after 21 iterations (3 min 52 s) | route-top-repeaters |
-| Top detailed route | no violation | none (ECO round's full reroute) | route-top-repeaters |
-| Top setup at SS and hold at FF | slack at least 0 | +14.3 and +3.1 ps | route-top-repeaters |
-| Top slew | 320 ps at the slow corner | 6 pins over, worst 404.8 ps (fail) | route-top-repeaters |
-| Top static IR drop | 2.0% | 2.12% VDD, 2.18% VSS (estimate, fail) | route-top-repeaters |
-| Top clock slew and port skew | 60 ps at TT, 50 ps | pass | route-top-repeaters |
-| SLVT share | at most 28% of cells at each level | 11.6% partition, 10.3% top | partition-aspect, route-top-repeaters |
-| Spine and channel width | at most 12 um | 11.988 and 11.892 um | route-top-repeaters |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | route-top-repeaters (top), partition-ties (partition) |
-| Coverage | 90% of lines and branches | 99.6% and 98.6% | partition-ties |
-| Sign-off | SIGNOFF PASS at each level | partition PASS; top fails electrical (slews) and ir | route-top-repeaters |
+| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +15.0 ps | signoff-clean |
+| Partition hold at SS and FF | slack at least 0 | +20.6 and +6.0 ps | signoff-clean |
+| Partition clock insertion at SS | 300 ps budget | 173 to 242 ps, skew 68 ps | signoff-clean (target check) |
+| Partition static IR drop | 1.0% | 0.380% (estimate) | signoff-clean |
+| Partition DRC, LVS, routing, equivalence | clean | clean | signoff-clean |
+| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | signoff-clean |
+| Top global route | no overflow | 0 (3 min 4 s) | route-top-rc |
+| Top detailed route | no violation | none (first ECO round's full reroute, second round's incremental reroute) | signoff-clean |
+| Top setup at SS | slack at least 0 | +8.9 ps | signoff-clean |
+| Top hold at SS and FF | slack at least 0 | -0.45 ps at one endpoint (fail) and +3.5 ps | signoff-clean |
+| Top slew | 320 ps at the slow corner | none over | signoff-clean |
+| Top static IR drop | 2.0% | 0.996% VDD, 0.768% VSS (estimate) | signoff-clean |
+| Top clock slew and port skew | 60 ps at TT, 50 ps | pass | signoff-clean |
+| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk +3 and -4 ps, axi_clk +9 and -21 ps | signoff-clean |
+| Flat timing across both levels | slack at least 0 | setup +8.9 ps (SS), hold -0.5 ps (SS, fail) and +3.5 ps (FF) | signoff-clean |
+| SLVT share | at most 28% of cells at each level | 11.7% partition, 10.4% top | signoff-clean |
+| Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-clean |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-clean |
+| Coverage | 90% of lines and branches | 99.7% and 99.0% | signoff-clean |
+| Sign-off | SIGNOFF PASS at each level | partition PASS; top fails slack (hold, 0.45 ps) | signoff-clean |
+| Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks; 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco |
 | CI time | about 20 minutes | 12 min 9 s from a fresh clone with an empty HOME (make test 730 s) | .ci/run |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the full RTL of
-both levels; the testbench and reference model, passing all ten runs at
-both levels with the mutants and coverage bars met (no surviving control
-mutant at either level); constraints by mode and level; the partition
-from RTL to GDS and views, signed off; the top through scan, clock tree,
-global and detailed routing, post-route ECO, GDS and extraction, passing
-sign-off's slack, routing, LVS, DRC, structure, equivalence, crossings,
-exceptions, clocks, grid, levels, power and function checks; the own
-checks for scan shift (4 partition chains and all 20 chains of the top)
-and four-state reset (RTL and netlists).
+both levels; the testbench and reference model with the mutants and
+coverage bars met; constraints by mode and level; the partition from RTL
+to GDS and views, signed off; the top from its netlist to GDS, passing
+every sign-off check but one; the own checks for scan shift, four-state
+reset and clock targets. The top's grid now has M7 straps 5.4 um apart
+over the partitions, its estimates use wire RC fitted to the routed
+extraction (`scripts/rc_correlation.py`, record route-top-rc), and a
+second ECO round repairs the slews that the first round's full reroute
+leaves.
 
 Open, each with its row in `signoff/pending`:
 
-- Top slews. Six pins at SS: a port net of 139 um that placement left
-  between the block pin and its port buffer (404.8 ps), and planned
-  repeater nets of 170 to 190 um that the ECO round's full reroute moved
-  off M7 after its repair had read them under the limit (up to 360.6
-  ps).
-- Top static drop, 2.12% (VDD) and 2.18% (VSS) against the 2.0% share,
-  at the middle of the partitions, with their signed-off power.
-- Flat timing across both levels meets setup (+14.3 ps at SS) and misses
-  hold at FF by 0.9 ps at one endpoint (a partition's `enq_desc`
-  register into the south port register).
-- The own insertion check fails `axi_clk` at FF (57 ps before its
-  target); `clk` at both corners and `axi_clk` at SS pass.
+- Top hold at SS, -0.45 ps at `u_south_ports/part_rel_handle[45]`. The
+  first ECO round's full reroute moved the register's clock arrival
+  after its hold repair. A second round that repaired hold ended its
+  incremental reroute with a short in the south strip's pin rows, so the
+  fix needs a further build (record signoff-clean).
+- Flat timing, the same endpoint, -0.5 ps at SS.
 
-The block is therefore not frozen, and the late change is specified and
-written as patches in `eco/` (bench passing on the patched copy), but not
-yet applied to a routed partition. Its review left rows 25 to 30 of
-`doc/design_review.rst` open.
+The block is therefore not frozen. The late change is applied beside the
+frozen flow: the RTL and bench patches in `eco/` pass the bench, mutants
+and coverage on a patched copy (record late-change-bench), and a scripted
+ECO on the routed partition signs off with its own configuration, with
+a `[frozen]` table against the routed partition (record late-change-eco).
+The block has not been rebuilt on the ECO'd partition, and `make signoff`
+does not yet build the ECO. `make handoff` writes the hand-off views of
+both levels (record handoff).
 
 In the functional mode the setup of paths from the scan inputs is not
 timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
@@ -123,6 +126,11 @@ Verilog and KLayout. Nothing else is installed.
 | `make signoff` | both levels built to GDS, the sign-off command on each, partition first, then the own checks |
 | `make eco-tree` | a copy of the frozen sources with the late change's patches in `eco/` applied, in `build/eco_tree/` |
 | `make eco-bench` | the bench of both levels on that copy |
+| `make eco-mutants eco-coverage` | mutants and coverage of the top's configuration on that copy |
+| `make eco-partition` | the late change as a scripted ECO on a copy of the routed partition, in `build/eco_partition/` |
+| `make eco-partition-signoff` | the ECO'd partition's views and `signoff/anther_partition_eco.toml`, with the bench and gate simulation on the patched copy |
+| `make eco-partition-selftest` | each of the ECO's own checks fed a bad input, which it must fail |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, in `build/handoff/` |
 
 `build/` should be a link to a folder outside the checkout. Stages follow
 the content of their inputs, so a kept `build/` is reused by a fresh
