@@ -185,9 +185,21 @@ $(TOP_ECO1_SPEF): $(TOP_ECO1_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 # port buffers stand at their pins.
 TOP_ECO2_REPAIR      ?= slew
 TOP_ECO2_SLEW_MARGIN ?= 5
+# The full reroute of the first round moved the clock arrival at
+# u_south_ports/part_rel_handle[45] so that its hold, +15 ps in that round,
+# read -0.45 ps at sign-off (run signoff-clean). The second round gives
+# each register data pin under 10 ps at SS or FF, on the first round's
+# extraction, one BUFx2 in R placed beside the register in the spine, away
+# from the port buffers in the strips (top_hold_beside.tcl); an endpoint
+# with under 30 ps of setup is left to the report. At SS a BUFx2 adds
+# about 15 ps to each side.
+TOP_ECO2_HOLD_BESIDE      ?= 10
+TOP_ECO2_HOLD_CELL        ?= BUFx2_ASAP7_75t_R
+TOP_ECO2_HOLD_SETUP_FLOOR ?= 30
 
-$(TOP_ECO2_ODB): $(TOP_ECO1_ODB) $(TOP_ECO1_SPEF) $(TOP_ECO_DEPS)
+$(TOP_ECO2_ODB): $(TOP_ECO1_ODB) $(TOP_ECO1_SPEF) $(TOP_ECO_DEPS) $(TOP_SCRIPTS)/top_hold_beside.tcl
 	ECO_STEP=repair ECO_REROUTE=incremental ECO_REPAIR=$(TOP_ECO2_REPAIR) ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) ECO_INPUT=$(TOP_ECO1_ODB) ECO_SPEF=$(TOP_ECO1_SPEF) ECO_OUTPUT=$@ \
+	  ECO_HOLD_BESIDE=$(TOP_ECO2_HOLD_BESIDE) ECO_HOLD_CELL=$(TOP_ECO2_HOLD_CELL) ECO_HOLD_SETUP_FLOOR=$(TOP_ECO2_HOLD_SETUP_FLOOR) \
 	  ECO_NAME=5_4_eco ECO_MARKERS=$(TOP_REPORTS)/5_3_eco_drc.rpt \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_4_eco.log $(TOP_SCRIPTS)/top_eco.tcl
 

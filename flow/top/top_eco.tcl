@@ -130,8 +130,19 @@ proc route_marker_nets {report} {
 }
 
 # A clean database is passed on as it is
+# A round that puts hold cells beside registers (below) has work while any
+# endpoint reads under its margin.
 set route_markers [llength [route_marker_nets $::env(ECO_MARKERS)]]
-if {![timing_line $summary "routed, extracted"] && $route_markers == 0} {
+set hold_beside_work 0
+if {[info exists ::env(ECO_HOLD_BESIDE)] && $::env(ECO_HOLD_BESIDE) > 0} {
+  foreach mode {0 1} {
+    scan_mode $mode
+    if {[worst_hold] < $::env(ECO_HOLD_BESIDE)} {
+      set hold_beside_work 1
+    }
+  }
+}
+if {![timing_line $summary "routed, extracted"] && $route_markers == 0 && !$hold_beside_work} {
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   close [open $reports/${round}_drc.rpt w]
   file mtime $::env(ECO_OUTPUT) [clock seconds]
@@ -372,6 +383,14 @@ foreach mode {0 1} {
   }
 }
 timing_line $summary "after hold repair"
+}
+
+# A round that names a margin (ECO_HOLD_BESIDE, in ps) puts one delay cell
+# beside each register whose data pin reads under it (top_hold_beside.tcl).
+if {[info exists ::env(ECO_HOLD_BESIDE)] && $::env(ECO_HOLD_BESIDE) > 0} {
+  source [file dirname [info script]]/top_hold_beside.tcl
+  hold_beside_registers $::env(ECO_HOLD_BESIDE) $::env(ECO_HOLD_CELL) $::env(ECO_HOLD_SETUP_FLOOR) $summary
+  timing_line $summary "after hold cells beside registers"
 }
 
 if {$repair eq "all"} {
