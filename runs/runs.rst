@@ -44,6 +44,7 @@ route-top-repeaters    top        sign-off    +14.3    0         +3.1    0      
 route-top-rc           top        sign-off    +13.7    0         +3.4    0         0      73,475 (10)
 late-change-eco        partition  sign-off    +14.4    0         +6.0    0         0      15,857 (11)
 signoff-clean          top        sign-off    +8.9     0         -0.5    0         0      73,475 (12)
+route-top-hold         top        routed      +9.1     0         +13.1   0         .      73,475 (13)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -72,6 +73,9 @@ Notes to the table:
 12. Die area as in note 8. ``make signoff`` in a fresh clone; the
     partition gave SIGNOFF PASS, the top misses hold by 0.45 ps at one
     endpoint.
+13. Die area as in note 8. The second ECO round and the final stage
+    rebuilt with hold cells beside the registers; sign-off's slack and
+    routing checks only.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).
