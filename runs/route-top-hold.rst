@@ -76,7 +76,8 @@ following table, in ps.
 Figure                      signoff-clean   this run
 ==========================  ==============  ==========
 setup at SS (sign-off)      +8.9            +9.1
-hold at SS (sign-off)       -0.45           +13.1
+hold at SS (sign-off)       -0.45           +16.5
+hold at FF (sign-off)       +3.5            +13.1
 flat setup at SS            +8.9            +9.1
 flat hold at SS             -0.5            +16.5
 flat hold at FF             +3.5            +6.0

@@ -8,7 +8,7 @@ CHECKS_SCRATCH  := build/checks_scratch
 CHECKS_THREADS  ?= 4
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: checks check-scan check-reset check-flat-timing check-targets \
+.PHONY: checks check-scan check-reset check-flat-timing check-flat-timing-eco check-targets \
         check-flat-inputs check-selftest
 
 checks: check-scan check-reset check-flat-timing check-targets
@@ -51,6 +51,7 @@ FLAT_SIGNOFF_PART    ?= build/signoff/anther_partition
 FLAT_PLACED_TOP      ?= build/anther_mmu/3_place.odb
 FLAT_PLACED_PART     ?= build/anther_partition/placed.odb
 FLAT_PLACED_DIR      := $(CHECKS_BUILD)/flat_inputs
+FLAT_CONFIG_PART     ?= signoff/anther_partition.toml
 
 ifeq ($(FLAT_INPUTS),placed)
 FLAT_ENV = FLAT_INPUTS="placed databases, estimated parasitics, ideal clocks" \
@@ -58,7 +59,8 @@ FLAT_ENV = FLAT_INPUTS="placed databases, estimated parasitics, ideal clocks" \
            FLAT_PARTITION_NETLIST=$(FLAT_PLACED_DIR)/anther_partition.v \
            FLAT_TOP_SPEF=$(FLAT_PLACED_DIR)/anther_mmu.spef \
            FLAT_PARTITION_SPEF=$(FLAT_PLACED_DIR)/anther_partition.spef \
-           FLAT_PROPAGATED=0
+           FLAT_PROPAGATED=0 \
+           FLAT_PARTITION_CONFIG=$(FLAT_CONFIG_PART)
 FLAT_PREREQUISITES = check-flat-inputs
 else
 FLAT_ENV = FLAT_INPUTS="routed netlists and extracted parasitics" \
@@ -66,12 +68,25 @@ FLAT_ENV = FLAT_INPUTS="routed netlists and extracted parasitics" \
            FLAT_PARTITION_NETLIST=$(FLAT_SIGNOFF_PART)/layout/final.v \
            FLAT_TOP_SPEF=$(FLAT_SIGNOFF_TOP)/parasitics/CORNER.spef \
            FLAT_PARTITION_SPEF=$(FLAT_SIGNOFF_PART)/parasitics/CORNER.spef \
-           FLAT_PROPAGATED=1
+           FLAT_PROPAGATED=1 \
+           FLAT_PARTITION_CONFIG=$(FLAT_CONFIG_PART)
 FLAT_PREREQUISITES =
 endif
 
 check-flat-timing: $(FLAT_PREREQUISITES)
 	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat_timing THREADS=$(CHECKS_THREADS) \
+	  sta -no_splash -exit scripts/flat_timing.tcl
+
+# The late change touches the partition alone, so the top's outputs stay.
+# Only sign-off writes the ECO'd partition's netlist and parasitics, hence
+# the guard against placed inputs.
+check-flat-timing-eco: FLAT_SIGNOFF_PART = build/signoff/eco_partition
+check-flat-timing-eco: FLAT_CONFIG_PART = signoff/anther_partition_eco.toml
+check-flat-timing-eco:
+	@if [ "$(FLAT_INPUTS)" != final ]; then \
+	  echo "FLAT TIMING FAIL: the ECO'd partition has routed inputs only, not FLAT_INPUTS=$(FLAT_INPUTS)"; exit 1; \
+	fi
+	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat_timing_eco THREADS=$(CHECKS_THREADS) \
 	  sta -no_splash -exit scripts/flat_timing.tcl
 
 # Placement estimates hold no corner, so one file serves SS and FF.

@@ -11,6 +11,7 @@
 #   FLAT_TOP_SPEF          top parasitics, CORNER replaced by SS or FF
 #   FLAT_PARTITION_SPEF    partition parasitics, CORNER replaced likewise
 #   FLAT_PROPAGATED        1 when both levels have a built clock tree
+#   FLAT_PARTITION_CONFIG  partition sign-off configuration, for port budgets
 # Without FLAT_CORNER the script runs itself for each corner and mode, each
 # in sessions of its own, and judges the results. The first session picks the
 # reference registers, and the second times with them (FLAT_REFERENCES).
@@ -203,6 +204,59 @@ if {[info exists ::env(FLAT_CORNER)]} {
   }
   sta::redirect_file_end
 
+  # A hierarchical pin has no timing vertex, so whether it carries a clock is
+  # read from the leaf pins on its net.
+  proc on_clock_network {pin} {
+    set clock 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+      if {[sta::is_clock [$pins next]]} {
+        set clock 1
+      }
+    }
+    $pins finish
+    return $clock
+  }
+
+  # Partition port groups
+  # Each port joins the first budget entry of the mode whose name matches, as
+  # in the sign-off configuration. Clock ports take no budget and are left out.
+  set groups  $::env(FLAT_PORT_GROUPS)
+  set members {}
+  set ports   {}
+  foreach instance $partitions {
+    foreach direction {input output} {
+      foreach pin [get_pins $instance/* -filter "direction == $direction"] {
+        if {[on_clock_network $pin]} {
+          continue
+        }
+        set port [$pin port_name]
+        foreach group $groups {
+          if {[string match [string map {[ {\[} ] {\]}} $group] $port]} {
+            dict lappend members [list $group $direction] $pin
+            dict set ports [list $group $direction] $port 1
+            break
+          }
+        }
+      }
+    }
+  }
+
+  sta::redirect_file_begin $prefix.ports.rpt
+  foreach group $groups {
+    foreach direction {input output} {
+      set key [list $group $direction]
+      set count [expr {[dict exists $ports $key] ? [dict size [dict get $ports $key]] : 0}]
+      foreach delay {max min} {
+        sta::report_line "GROUP $group $direction $delay ports $count"
+        if {$count > 0} {
+          report_checks -path_delay $delay -format summary -through [dict get $members $key]
+        }
+      }
+    }
+  }
+  sta::redirect_file_end
+
   # Worst endpoint over all path groups, from the end form of the report
   proc worst_endpoint {delay} {
     sta::with_output_to_variable text "report_checks -path_delay $delay -format end -group_path_count 1"
@@ -278,7 +332,8 @@ if {[info exists ::env(FLAT_CORNER)]} {
 
 set inputs [dict create \
   top_netlist       $::env(FLAT_TOP_NETLIST) \
-  partition_netlist $::env(FLAT_PARTITION_NETLIST)]
+  partition_netlist $::env(FLAT_PARTITION_NETLIST) \
+  partition_config  $::env(FLAT_PARTITION_CONFIG)]
 foreach corner {SS FF} {
   dict set inputs top_spef_$corner       [corner_file $::env(FLAT_TOP_SPEF) $corner]
   dict set inputs partition_spef_$corner [corner_file $::env(FLAT_PARTITION_SPEF) $corner]
@@ -295,6 +350,56 @@ if {[llength $missing] > 0} {
   exit 1
 }
 file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# python3 reads the TOML and only lists the entries, and every value is
+# checked here. Port entries in an included file would bind in an order
+# this check can't know, so they stop it.
+set reader {
+import json
+import os
+import sys
+import tomllib
+
+def load(path):
+    with open(path, "rb") as handle:
+        return tomllib.load(handle)
+
+config = load(sys.argv[1])
+includes = config.get("include", [])
+for include in [includes] if isinstance(includes, str) else includes:
+    if "port" in load(os.path.join(sys.argv[2], include)).get("timing", {}):
+        sys.exit(include + " holds port budgets too")
+modes = [mode["name"] for mode in config.get("mode", [])]
+for entry in config.get("timing", {}).get("port", []):
+    for mode in entry.get("modes", modes):
+        print(*map(json.dumps, [mode, entry["name"], *entry["input_ns"], *entry["output_ns"]]))
+}
+
+set config $::env(FLAT_PARTITION_CONFIG)
+if {[catch {exec python3 -c $reader [file normalize $config] $root} text]} {
+  puts "FLAT TIMING FAIL: port budgets of $config not read: $text ($label)"
+  exit 1
+}
+set budgets {}
+set number {-?[0-9]+(?:\.[0-9]+)?}
+foreach line [split $text "\n"] {
+  if {![regexp "^\"(\\S+)\" \"(\\S+)\" ($number) ($number) ($number) ($number)\$" $line -> mode group \
+          input_min input_max output_min output_max]} {
+    puts "FLAT TIMING FAIL: unparsed port budget in $config: '$line' ($label)"
+    exit 1
+  }
+  if {[dict exists $budgets $mode $group]} {
+    puts "FLAT TIMING FAIL: port budget $group listed twice for $mode in $config ($label)"
+    exit 1
+  }
+  dict set budgets $mode $group [dict create \
+    input  [list $input_min $input_max] \
+    output [list $output_min $output_max]]
+}
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set failures {}
@@ -319,6 +424,39 @@ proc run_session {label log} {
     }
   }
   return $lines
+}
+
+# Reads a session's port group report into a dict keyed by group, direction
+# and delay, with the port count and the worst path of each section.
+proc read_port_report {label file} {
+  global failures
+  if {![file exists $file]} {
+    lappend failures "$label: no port report $file"
+    return {}
+  }
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set sections {}
+  set key ""
+  foreach line $lines {
+    if {[regexp {^GROUP (\S+) (input|output) (max|min) ports (\d+)$} $line -> group direction delay count]} {
+      set key [list $group $direction $delay]
+      dict set sections $key [dict create ports $count slack "" start "" end ""]
+    } elseif {[regexp {^(|Startpoint\s+Endpoint\s+Slack|-+|No paths found\.)$} $line]} {
+      continue
+    } elseif {$key ne "" && [regexp {^(\S+) \(\S+\)\s+(\S+) \(\S+\)\s+(-?[0-9]+\.[0-9]+)$} $line -> start end slack]} {
+      set worst [dict get $sections $key slack]
+      if {$worst eq "" || $slack < $worst} {
+        dict set sections $key slack $slack
+        dict set sections $key start $start
+        dict set sections $key end $end
+      }
+    } else {
+      lappend failures "$label: unparsed line in $file: $line"
+    }
+  }
+  return $sections
 }
 
 foreach corner {SS FF} {
@@ -352,6 +490,13 @@ foreach corner {SS FF} {
 
     # Timing with those references
     set ::env(FLAT_REFERENCES) [dict filter $references value ?*]
+    set prefix $out_dir/${mode}_$corner
+    set mode_budgets [expr {[dict exists $budgets $mode] ? [dict get $budgets $mode] : {}}]
+    if {[dict size $mode_budgets] == 0} {
+      lappend failures "$mode $corner: no port budget for $mode in $config"
+    }
+    set ::env(FLAT_PORT_GROUPS) [dict keys $mode_budgets]
+    file delete $prefix.ports.rpt
     set log $out_dir/${mode}_$corner.log
     set result ""
     foreach line [run_session "$mode $corner" $log] {
@@ -386,6 +531,57 @@ foreach corner {SS FF} {
       lappend figures [format "%s setup %.1f" $mode $setup]
     }
     lappend figures [format "%s %s hold %.1f" $mode $corner $hold]
+
+    # Port budgets against flat timing
+    set sections [read_port_report "$mode $corner" $prefix.ports.rpt]
+    set table [list \
+      "Port budgets of $config, $mode $corner, against flat slack through the pins of [join $partitions {, }]" "" \
+      [format "%-10s %-9s %5s  %-5s %9s %9s  %s" group direction ports check "budget ps" "slack ps" "startpoint  endpoint"]]
+    dict for {group budget} $mode_budgets {
+      set matched 0
+      set complete 1
+      foreach direction {input output} {
+        set slacks {}
+        foreach delay {max min} check {setup hold} side {1 0} {
+          set key [list $group $direction $delay]
+          if {![dict exists $sections $key]} {
+            lappend failures "$mode $corner: no section '$key' in $prefix.ports.rpt"
+            set complete 0
+            continue
+          }
+          set ports [dict get $sections $key ports]
+          set limit [expr {1000.0 * [lindex [dict get $budget $direction] $side]}]
+          if {$ports == 0} {
+            lappend table [format "%-10s %-9s %5d  %-5s %9.0f %9s" $group $direction 0 $check $limit -]
+            continue
+          }
+          set matched 1
+
+          # A constant or an exception can leave ports with no timed path,
+          # which is reported and is no failure.
+          set slack [dict get $sections $key slack]
+          if {$slack eq ""} {
+            dict set slacks $check "no path"
+            lappend table [format "%-10s %-9s %5d  %-5s %9.0f %9s" $group $direction $ports $check $limit "no path"]
+            continue
+          }
+          dict set slacks $check [format "%.1f ps" $slack]
+          lappend table [format "%-10s %-9s %5d  %-5s %9.0f %9.1f  %s  %s" $group $direction $ports $check $limit \
+            $slack [dict get $sections $key start] [dict get $sections $key end]]
+        }
+        if {[dict size $slacks] == 2} {
+          puts [format "FLAT %-5s %s  %-7s %-6s %4d ports  budget %4.0f ps  setup %10s  hold %10s" \
+            $mode $corner $group $direction $ports [expr {1000.0 * [lindex [dict get $budget $direction] 1]}] \
+            [dict get $slacks setup] [dict get $slacks hold]]
+        }
+      }
+      if {$complete && !$matched} {
+        lappend failures "$mode $corner: port budget $group matches no port of the partition"
+      }
+    }
+    set handle [open $prefix.budgets.rpt w]
+    puts $handle [join $table "\n"]
+    close $handle
   }
 }
 
