@@ -10,70 +10,175 @@ Anther-MMU Integration Notes
 Anther-MMU is the admission and buffer-accounting block of one 32-port
 pipe, and the chip holds four of them. Each block is delivered as one
 hard macro, ``anther_mmu``, that contains four instances of the hardened
-partition ``anther_partition``. Ports, registers and behaviour are given in
-the Anther-MMU Interface, and sizes, latencies and budgets in the
-Anther-MMU Specification. Figures marked *planned* are estimates made
-before the first synthesis.
+partition ``anther_partition`` west and east of a north-south spine.
+Ports, registers and behaviour are given in the Anther-MMU Interface, and
+sizes, latencies and budgets in the Anther-MMU Specification.
+
+Measured figures are those of run signoff-clean unless another run is
+named. In that run the partition gives SIGNOFF PASS. The top passes every
+sign-off check but one, hold at SS, which misses by 0.45 ps at one of
+4,867 endpoints, the input path from ``rel_handle[45]`` through its port
+buffer to ``u_south_ports/part_rel_handle[45]``. Flat timing across both
+levels misses hold at SS by 0.5 ps at the same endpoint and meets every
+other check. The block is therefore not signed off and not frozen, and
+the top's figures will be read again on the build that closes it.
+Section 10 lists the figures that rest on estimates.
 
 1. Clocks
 =========
+
+1.1 Clock pins
+--------------
 
 The block takes two functional clocks, which the chip derives from one
 source. ``axi_clk`` is divided synchronously from ``clk`` outside the
 block, and its rising edges must be aligned with every other rising edge
 of ``clk`` at the block's pins. The block has no clock divider, no
 synchronizer and no asynchronous crossing, and every path between the two
-domains is timed.
+domains is timed. In shift mode both pins carry the scan shift clock at
+100 MHz from one origin.
 
-The clocks are listed in the following table.
+The clock pins are listed in the following table. Both are on M5 at the
+south end of the spine, where the block's own trees start, and x is the
+pin centre from the block's west edge.
 
-=========  =========  ==========  ===========  ======================================
-Pin        Edge       func        shift        Requirement at the pin
-=========  =========  ==========  ===========  ======================================
-clk        south      1.0 ns      10 ns        core clock
-axi_clk    south      2.0 ns      10 ns        rises with every other rising edge
-                                               of ``clk``
-=========  =========  ==========  ===========  ======================================
+=========  ==========  ==========  ============  ======================================
+Pin        x           func        shift         Domain
+=========  ==========  ==========  ============  ======================================
+clk        105.852 um  1.0 ns      10 ns         partitions, spine data path, register
+                                                 bus
+axi_clk    106.620 um  2.0 ns      10 ns         AXI4-Lite slave
+=========  ==========  ==========  ============  ======================================
 
 The block's timing takes both pins as ideal sources with a common origin,
-and the uncertainty of 30 ps for setup and 8 ps for hold covers jitter
-only. Any skew between the two pins adds directly to the crossing paths
-(from the AXI4-Lite slave to the register bus and back). The skew that
-the chip may leave between the pins is the least hold slack of those
-paths. On the top of run signoff-clean, timed at the top with the
-partition views and the flow's extraction, the least hold slack from
-``axi_clk`` to ``clk`` is +37.3 ps at FF (``u_reg_bridge/cfg_req_wdata``)
-and +90.4 ps at SS, and from ``clk`` to ``axi_clk`` +46.2 ps at FF
-(``u_axi_slave/s_axi_rdata``) and +107.1 ps at SS. The chip may therefore
-let ``axi_clk`` arrive at most 37 ps after ``clk``, and ``clk`` at most
-46 ps after ``axi_clk``. Flat timing of these paths was not read
-separately. In shift mode both pins carry the scan shift clock at 100 MHz.
+each driven like every other input by a ``BUFx4_ASAP7_75t_R``. The clock
+uncertainty of 30 ps for setup and 8 ps for hold covers jitter only, so
+the skew between the two pins is left to the chip (section 1.4).
 
-Both clock pins sit at the south end of the spine, where the block's own
-trunks start.
+1.2 Insertion delay
+-------------------
+
+Each pin drives its own tree in the spine. The ``clk`` tree reaches the
+top's 1,810 registers and the ``clk`` pins of the four partitions, and
+each partition carries it on to its own 2,958 registers and 10 SRAMs. The
+``axi_clk`` tree reaches 88 registers. Both trees are brought to their
+target with chains of BUFx4 delay stages (Anther-MMU Specification,
+section 4.5).
+
+The insertion delays from the block's clock pins are given in the
+following table, in ps, with the mean in parentheses. Each figure is the
+mean of the early and late arrival of the rising edge at a register clock
+pin, with the 5% derates of the functional constraints. They were read
+with OpenSTA on the final netlists and extraction of both levels of run
+signoff-clean, with the partitions' 11,832 registers timed flat. The
+means of the top's registers equal those of the sign-off's own clock
+check at every corner.
+
+======  ===================  ===================  ===============  ===================
+Corner  clk, top registers   axi_clk registers    Partition clk    Partition registers
+                                                  pins
+======  ===================  ===================  ===============  ===================
+SS      327 to 435 (385)     383 to 460 (415)     166 to 192       322 to 411 (359)
+TT      250 to 331 (293)     294 to 350 (317)     134 to 154       250 to 324 (280)
+FF      207 to 273 (241)     243 to 289 (263)     115 to 134       210 to 275 (235)
+======  ===================  ===================  ===============  ===================
+
+Inside a partition, from its own ``clk`` pin driven by a BUFx4, the
+registers read 177 to 243 ps at SS (mean 204), 129 to 183 ps at TT (149)
+and 103 to 149 ps at FF (119), within the partition's insertion budget of
+300 ps at SS. The top's ``clk`` registers read later than the partitions'
+registers by 25 ps at SS, 13 ps at TT and 6 ps at FF on average, and the
+``axi_clk`` registers later than the top's ``clk`` registers by 31, 25 and
+22 ps. These offsets lie inside the block, where sign-off and flat timing
+cover them.
+
+1.3 Balance targets
+-------------------
+
+At SS and at FF the tree stage balances the top's ``clk`` and ``axi_clk``
+registers to one target. The target is the mean latency at the four
+partitions' ``clk`` pins plus the partition's insertion, taken as the mean
+of the early and late clock tree paths of the partition's timing view at
+that corner. A tree counts as balanced when the mean arrival of its
+registers lies within 30 ps of the target. At SS the target is 408 ps,
+217 ps at the partition pins plus 191 ps from the view (clock tree paths
+of 157 and 225 ps), and at FF it is 287 ps, 168 ps plus 118 ps (97 and
+140 ps). The target check reads the tree-stage database with placement
+estimates, and its figures for run signoff-clean are given in the
+following table, in ps.
+
+======  ========  ======  ==================  ======  ======
+Corner  Tree      Target  Registers           Mean    Offset
+======  ========  ======  ==================  ======  ======
+SS      clk       408     346 to 468          411     +3
+SS      axi_clk   408     385 to 461          417     +9
+FF      clk       287     242 to 326          283     -4
+FF      axi_clk   287     245 to 294          266     -21
+======  ========  ======  ==================  ======  ======
+
+No target is set or checked at TT. The routed partition pins read 166 to
+192 ps at SS, against the 217 ps of the placement estimate, so chip-level
+clock planning should use the routed figures of section 1.2.
+
+1.4 Skew between the clock pins
+-------------------------------
+
+Skew between the two pins adds directly to the paths between the
+domains, from the AXI4-Lite slave to the register bridge and back. The
+least slacks of those paths are given in the following table, in ps.
+They were timed at the top with the partition views and the flow's
+extraction of run signoff-clean, and again flat across both levels, with
+the same result. Shift mode gives the same hold slacks.
+
+==============  =====================================  ======  ======  ======  ========
+Paths           Worst hold endpoint                    Hold    Hold    Hold    Setup
+                                                       SS      TT      FF      SS
+==============  =====================================  ======  ======  ======  ========
+axi_clk to clk  ``u_reg_bridge/cfg_req_wdata``         +90.4   +56.4   +37.3   +224.2
+clk to axi_clk  ``u_axi_slave/s_axi_rdata``            +107.1  +71.3   +46.2   +432.6
+==============  =====================================  ======  ======  ======  ========
+
+A later ``clk`` at its pin takes from the hold slack of the paths from
+``axi_clk`` to ``clk``, and a later ``axi_clk`` from that of the paths
+from ``clk`` to ``axi_clk``. Moving ``clk`` 30 ps later at its pin
+lowered the first slack at FF from +37.3 to +7.3 ps. The chip may
+therefore let ``clk`` arrive at most 37 ps after ``axi_clk``, and
+``axi_clk`` at most 46 ps after ``clk``, at the block's pins at every
+corner. The hold uncertainty of 8 ps is already deducted, and the setup
+slacks set no tighter limit.
 
 2. Resets
 =========
 
 The block takes one reset for each clock. Both are synchronous and
-active low, and each is registered at entry on its own clock, so the chip
-drives them from its own reset synchronizers with the input budget of 500
-ps.
+active low. The block has no reset synchronizer of its own. Each pin is
+captured by one entry register on its own clock and timed as data, with
+an input budget of 500 ps from the mean clock arrival of the top's
+registers, so the chip must drive each pin from a reset synchronizer of
+its own on the same clock.
 
-The resets are listed in the following table.
+The resets are listed in the following table. Both pins are on M5 on the
+south edge.
 
-=============  ========  =====================================================
-Pin            Clock     Effect
-=============  ========  =====================================================
-rst_n          clk       core: counters, thresholds, pool sizes, enable bits
-axi_rst_n      axi_clk   register slave only, traffic continues
-=============  ========  =====================================================
+=========  ==========  ========  ======================================  ===================================
+Pin        x           Clock     Registered in the block                 Logic reset
+=========  ==========  ========  ======================================  ===================================
+rst_n      140.460 um  clk       entry register in ``u_reset_dist``,     counters, thresholds, PFC state,
+                                 then one register for each partition    pool sizes and enable bits of the
+                                 beside its pin and one for each spine   partitions and the spine, port
+                                 group, then the partition's own entry   registers, pool totals, core side
+                                 register                                of the register bridge
+axi_rst_n  72.012 um   axi_clk   entry register in ``u_reset_dist``      AXI4-Lite slave and the bridge's
+                                                                         ``axi_clk`` side, traffic continues
+=========  ==========  ========  ======================================  ===================================
 
 A reset is taken when it is low at one edge of its clock, and it may be
-held low for longer. Either reset may be asserted alone at any time. The
-effects of each, on the ports and on accesses in flight, are given in the
-Anther-MMU Interface, section 3.3. After ``rst_n`` returns high, each lane
-clears its records in 128 cycles before its release port opens.
+held low for longer. Either reset may be asserted alone at any time. If
+``rst_n`` is low at edge e, the core is in reset after edge e+2 at the
+latest. After ``rst_n`` returns high, each lane clears its 2,048 record
+entries in 128 cycles before its release port opens. The effects of each
+reset, on the ports and on accesses in flight, are given in the
+Anther-MMU Interface, section 3.3.
 
 3. Physical integration
 =======================
@@ -81,9 +186,9 @@ clears its records in 128 cycles before its release port opens.
 3.1 Outline and pins
 --------------------
 
-The planned outline is 212 x 344 um, set from the first synthesis. The
-block's pins are on its north and south edges on M5, and its east and
-west edges have no pins.
+The block's outline is 212.436 x 345.870 um (73,475 um\ :sup:`2`). Its
+pins are on its north and south edges on M5, at least two pitches apart,
+and its east and west edges have no pins.
 
 The pin edges are listed in the following table.
 
@@ -104,52 +209,184 @@ to the south edge.
 ----------
 
 The block uses M1 to M7 for signals over its whole outline, and M8 and M9
-for power only. No signal layer is free for the chip over the block, so
-chip-level buses route around it.
+for power only. Its abstract obstructs M1 to M9 over the whole outline
+(record handoff), so chip-level signals route around the block.
 
-Inside the block every third M6 track over each partition is withheld
-from the partition and used by the block's own top level. These tracks
-carry the east-west legs of the buses that cross a near partition to
-reach the far one. They are part of the block's routing and are not
-offered to the chip.
+3.3 Withheld M6 tracks
+----------------------
 
-3.3 Power
----------
+Every third M6 track over each partition is withheld from the partition
+and routed by the block's top level. The buses for the far pair of
+partitions run north-south over the near pair on M7, and these tracks
+carry their east-west legs to the spine beside the far partition's pins
+(Anther-MMU Specification, sections 5.1 and 5.4). They are part of the
+block's routing and are not offered to the chip.
 
-The block's M8 and M9 mesh is fed at the chip's bump sites over the
-block. The static IR drop of each rail is budgeted at 3% of the supply,
-1.0% inside a partition and 2.0% in the block's top level from the bump
-sites down. The chip's own drop ahead of the bumps is outside that
-budget. The SRAM powers of 3 mW for each ``fakeram_256x128`` and 1.5 mW
-for each ``fakeregfile_128x64`` are estimates, 72 mW for the block's 40
-SRAMs.
+The track plan is given in the following table, in the partition's own
+coordinates. The M6 pitch is that of the ASAP7 technology LEF.
+
+==================================  ==============================================
+Item                                Value
+==================================  ==============================================
+M6 track k                          y = 0.016 + 0.064 k um (horizontal)
+withheld band                       4 adjacent tracks in every 12, tracks 12n+8
+                                    to 12n+11
+band period                         0.768 um
+band position                       y = 0.512 + 0.768 n to 0.736 + 0.768 n um,
+                                    n = 0 to 205
+withheld tracks in one partition    824, in 206 bands
+open in the partition's abstract    y = 0.416 + 0.768 n to 0.832 + 0.768 n um,
+                                    the band and the track on each side of it
+==================================  ==============================================
+
+The partition places no pin or supply strap on a withheld track or on the
+track beside a band. MY mirrors x only, so the bands keep their height in
+all four instances, and the partition origins lie at y = 8.640 um (south
+row) and y = 178.752 um (north row), multiples of 0.192 um, so every band
+falls on the top's M6 tracks.
 
 3.4 Partitions and mirroring
 ----------------------------
 
-The four partitions are instances of one master and share one outline,
-one pin placement and one macro placement. The master has its pins on
-its west edge, and each instance is oriented so that its pins face the
-spine.
+The four partitions are instances of one master and share one outline
+(100.224 x 158.220 um), one pin placement and one macro placement. The
+master has its pins on its west edge, and each instance is oriented so
+that its pins face the spine.
 
-The instances are listed in the following table.
+The instances are listed in the following table, with the lower left
+corner of each in the block.
 
-===========  =========  ================  ===============================
-Instance     Number     Orientation       Lanes of the block
-===========  =========  ================  ===============================
-u_part_nw    0          MY                0, 1 (pipe ports 0 to 7)
-u_part_ne    1          R0                2, 3 (pipe ports 8 to 15)
-u_part_sw    2          MY                4, 5 (pipe ports 16 to 23)
-u_part_se    3          R0                6, 7 (pipe ports 24 to 31)
-===========  =========  ================  ===============================
+===========  ======  ===========  ==================  ===============================
+Instance     Number  Orientation  Origin (um)         Lanes of the block
+===========  ======  ===========  ==================  ===============================
+u_part_nw    0       MY           0, 178.752          0, 1 (pipe ports 0 to 7)
+u_part_ne    1       R0           112.212, 178.752    2, 3 (pipe ports 8 to 15)
+u_part_sw    2       MY           0, 8.640            4, 5 (pipe ports 16 to 23)
+u_part_se    3       R0           112.212, 8.640      6, 7 (pipe ports 24 to 31)
+===========  ======  ===========  ==================  ===============================
 
-MY mirrors x only, so every horizontal track, pin and withheld band keeps
-its height in all four instances, and the partition origins lie on
-multiples of 0.192 um in y. The late change to the partition is made as
-an ECO on the frozen partition, and outline, pins and macro placement
-stay identical in all four instances after it.
+The late change to the partition is made as an ECO on the frozen
+partition, and outline, pins and macro placement stay identical in all
+four instances after it.
 
-4. Queue manager
+4. Power
+========
+
+4.1 Supply pins and grid
+------------------------
+
+The block has one supply, ``VDD``, and its ground, ``VSS``. Its supply
+pins are its M9 straps, 39 for each net, 1.6 um wide at a pitch of
+5.4 um, over the whole height of the block (y = 0.531 to 345.339 um).
+``VSS`` straps are centred at x = 4.0 + 5.4 k um and ``VDD`` straps at
+x = 6.0 + 5.4 k um, for k = 0 to 38. The chip must connect both nets to
+every M9 strap from above, because the block's drop analysis holds each
+strap at the supply over its whole length. The chip's own grid and bumps
+ahead of the straps are not part of the block's analysis.
+
+The grids of both levels are listed in the following table. The pitch is
+that of one strap pair of ``VDD`` and ``VSS``.
+
+=========  ======  ==========  ========  =========  ===================================
+Level      Layer   Direction   Width     Pitch      Where
+=========  ======  ==========  ========  =========  ===================================
+top        M1, M2  horizontal  0.018 um  every row  spine, channel and port strips
+top        M5      vertical    0.120 um  5.4 um     spine, channel and port strips
+top        M6      horizontal  0.288 um  5.4 um     spine, channel and port strips
+top        M7      vertical    0.544 um  10.8 um    spine and channel
+top        M7      vertical    0.544 um  5.4 um     over the partitions, onto their M6
+                                                    pins
+top        M8      horizontal  1.6 um    5.4 um     whole block
+top        M9      vertical    1.6 um    5.4 um     whole block, supply pins
+partition  M1, M2  horizontal  0.018 um  every row  whole core
+partition  M5      vertical    0.120 um  2.7 um     whole core, onto the SRAMs' M4
+                                                    supply bars
+partition  M6      horizontal  0.288 um  5.376 um   between the withheld bands, supply
+                                                    pins
+=========  ======  ==========  ========  =========  ===================================
+
+The partition's supply pins are its M6 straps, 29 for each net, from x =
+1.08 to 99.144 um, with ``VDD`` at y = 5.472 + 5.376 k um and ``VSS`` at
+y = 6.240 + 5.376 k um (k = 0 to 28) in its own coordinates. The top
+meets them with its M7 straps, and no supply pin of a partition faces the
+chip.
+
+4.2 Static IR drop
+------------------
+
+The static drop of each rail may be 3% of the supply. The drops of the
+two levels add, so the limit is shared as 1.0% for a partition, from its
+M6 pins down, and 2.0% for the top, from its M9 pins to the partitions'
+M6 pins (Anther-MMU Specification, section 6.2). The sign-off figures are
+given in the following table, at the nominal 0.7 V and on the workload's
+activity at TT, where the block draws 305.8 mW and each partition
+74.8 mW.
+
+===================  ======  ==================  ==================
+Level                Share   VDD                 VSS
+===================  ======  ==================  ==================
+anther_partition     1.0%    0.380% (2.66 mV)    0.368% (2.58 mV)
+anther_mmu top       2.0%    0.996% (6.97 mV)    0.768% (5.37 mV)
+both levels added    3.0%    1.376% (9.63 mV)    1.136% (7.95 mV)
+===================  ======  ==================  ==================
+
+The worst points of the two levels lie apart (the top's ``VDD`` drop in
+``u_part_sw``, the partition's beside a record SRAM of lane 0), so their
+sum is an upper bound. The budget gives the whole 3% to the block from
+its M9 pins down. At the measured figures the block leaves 1.624% (11.4
+mV) on ``VDD`` and 1.864% (13.0 mV) on ``VSS`` of it unused. Every drop
+rests on the estimated SRAM powers and is itself an estimate (section
+10).
+
+5. Scan and test
+================
+
+The block has full scan with mux-scan flops (``SDFH``) and two modes,
+``func`` and ``shift``. It has no ``test_mode`` pin. ``scan_en`` selects
+shift in every scan flop and opens every clock gate through its test
+enable, and the chip must hold it at 0 in functional operation. In shift
+mode both clock pins carry 100 MHz from one origin.
+
+The scan ports are listed in the following table. They lie on M5 on the
+south edge between x = 64.5 and 147.8 um.
+
+================  =====  ===========  ==========  ========  ========================================
+Port              Dir    Clock        func        shift     Use
+================  =====  ===========  ==========  ========  ========================================
+scan_en           in     clk          500 ps      2.5 ns    shift enable, about 1,900 loads through a
+                                                            three-level buffer tree
+scan_in[19:0]     in     clk, bit 19  500 ps,     2.5 ns    chain inputs
+                         on axi_clk   hold only
+scan_out[19:0]    out    clk, bit 19  500 ps      2.5 ns    chain outputs, held low by ``scan_en``
+                         on axi_clk                         in ``func``
+================  =====  ===========  ==========  ========  ========================================
+
+The chains are listed in the following table with their stitched lengths.
+The scan shift check of run signoff-clean shifted 64 bits through each of
+the 20 chains, 13,586 flops in all, on the netlist with ``scan_en`` high.
+
+===========  ===============================  =========  ==========
+Chains       Level                            Clock      Flops
+===========  ===============================  =========  ==========
+0 to 15      partition p holds 4p to 4p+3     clk        730 to 731
+16 to 18     top                              clk        603 to 604
+19           top                              axi_clk    88
+===========  ===============================  =========  ==========
+
+The partition's own scan ports are ``scan_en``, ``scan_in[3:0]`` and
+``scan_out[3:0]``, and its four chains hold 730 and 731 flops (2,922 in
+all). ``SDFH`` drives QN only, so a chain of odd length gives the shifted
+pattern inverted at ``scan_out`` (Anther-MMU Specification, section 4.4).
+At 100 MHz the longest chain shifts in 7.3 us.
+
+The block's functional constraints leave the setup of paths from
+``scan_in`` untimed and keep their hold, because ``scan_en`` is 0 in that
+mode and no scan input reaches a register, while the kit's scan flops
+carry an SI check with no condition on SE. Chip-level timing of the
+functional mode should carry the same exception, and the shift mode
+times these paths.
+
+6. Queue manager
 ================
 
 The block keeps no state of its own about which handles are live. It
@@ -172,10 +409,10 @@ relies on the queue manager for the following rules.
   issued before the reset. A release of such a handle finds an empty
   entry, changes no counter and is counted in ``REL_EMPTY``.
 
-5. Software
+7. Software
 ===========
 
-5.1 Start and core reset
+7.1 Start and core reset
 ------------------------
 
 A partition holds its ingress closed and asserts PFC on every lossless
@@ -195,7 +432,7 @@ admit a full pool on top of them. An access made while the core is in
 reset completes with SLVERR. A register reset alone does not disturb the
 traffic, and the access after it completes normally.
 
-5.2 Pool sizes and headroom
+7.2 Pool sizes and headroom
 ---------------------------
 
 The shared free space lags the pool counters by six cycles, so all eight
@@ -219,7 +456,7 @@ Lowering a pool size below its use closes the dynamic limits of its
 groups and never wraps the free space. ``OVERCOMMIT`` flags every pool
 whose total has exceeded its size.
 
-5.3 Rule tables
+7.3 Rule tables
 ---------------
 
 Rule-table words are written whole, 128 bits through the four
@@ -228,7 +465,7 @@ command takes the lane's SRAM port for one cycle and costs the lane one
 transfer slot, so table updates during traffic lower the lane's rate by
 one descriptor per command.
 
-5.4 Monitoring
+7.4 Monitoring
 --------------
 
 ``ERROR`` holds the saturation bits of the counters, ``REL_EMPTY`` the
@@ -237,7 +474,7 @@ lane. Apart from the releases of old handles after a core reset, a
 non-zero ``ERROR`` or ``REL_EMPTY`` points to a fault of the queue manager
 or of the programmed sizes.
 
-6. Hand-off views
+8. Hand-off views
 =================
 
 The block and the partition are handed over before and after the ECO,
@@ -249,31 +486,28 @@ View           Levels                       Notes
 =============  ===========================  =====================================
 GDS            partition, block             SRAMs as abstract placeholders
 LEF abstract   partition, block             pins, blockages, supply pins
-Liberty        partition, block             SS and FF, one corner per session
+Liberty        partition, block             SS, TT and FF, one corner per session
 netlist        partition, block             Verilog, with scan stitched
 SPEF           partition, block             extracted parasitics
 SDC            partition, block             modes ``func`` and ``shift``
 budgets        each partition               port budgets derived from the top
+                                            (section 9)
 flat timing    block with its partitions    SS and FF, extracted parasitics
 =============  ===========================  =====================================
 
-The SRAM macros have abstract views only, so their power and timing are
-estimates, and the GDS holds them as empty cells. Liberty views are
-written from an SDC without a driving cell on the clock port, so no arc
-counts the driver of the clock pin. The timing model that OpenROAD writes
-has no transition limit, so each partition view takes the kit's default
-of 320 ps for its corner (``default_max_transition``, the limit of the
-cells behind the partition's pins); the top's repair and sign-off then
-hold the slew at every partition pin to it.
+Liberty views are written from an SDC without a driving cell on the
+clock port, so no arc counts the driver of the clock pin. The timing
+model that OpenROAD writes has no transition limit, so each partition
+view takes the kit's default of 320 ps for its corner
+(``default_max_transition``, the limit of the cells behind the
+partition's pins), and the top's repair and sign-off hold the slew at
+every partition pin to it.
 
-The block's functional SDC leaves the setup of paths from ``scan_in``
-untimed, since ``scan_en`` is 0 in that mode and no scan input reaches a
-register, while the kit's scan flops carry an SI check with no condition
-on SE (Anther-MMU Specification, section 4.4). Chip-level timing of the
-functional mode should carry the same exception; the shift mode times
-these paths.
+The stage ``frozen`` of record handoff was written from a top built
+before run signoff-clean, so its block views must be written again from
+the top that signs off.
 
-6.1 Hand-off view files
+8.1 Hand-off view files
 -----------------------
 
 ``make handoff`` builds both levels to their final databases and writes
@@ -283,7 +517,7 @@ read from the final database, GDS and netlist of the frozen partition and
 of the block built on it, and the block's timing views take the partition
 views that the top was built with. A stage ``eco`` is written by the same
 rules from the databases after the late change, once the block has been
-rebuilt on the ECO'd partition; it has no rule yet.
+rebuilt on the ECO'd partition, and it has no rule yet.
 
 The files of one design, and the manifest of the stage, are listed in the
 following table.
@@ -292,20 +526,20 @@ following table.
 File                   Corner      How it is made
                        or mode
 =====================  ==========  ==============================================
-DESIGN.gds             all         final GDS of the level; the block's contains
-                                   the partition GDS merged, SRAMs as empty cells
-DESIGN.lef             all         partition: the abstract that the top reads,
-                                   with the withheld M6 bands open; block:
-                                   ``write_abstract_lef`` with every occupied
-                                   layer obstructed
+DESIGN.gds             all         final GDS of the level, the block's with the
+                                   partition GDS merged and SRAMs as empty cells
+DESIGN.lef             all         for the partition the abstract that the top
+                                   reads, with the withheld M6 bands open, and
+                                   for the block ``write_abstract_lef`` with
+                                   every occupied layer obstructed
 DESIGN_CORNER.lib      SS, TT, FF  ``write_timing_model`` in a session of its
                                    own for each corner, with the extraction read
                                    back as SPEF and ``set_driving_cell`` ignored
-DESIGN.v               all         final netlist; the block's without
+DESIGN.v               all         final netlist, the block's without
                                    physical-only cells
 DESIGN_CORNER.spef     SS, TT, FF  ``extract_parasitics`` of the final database
-                                   with the platform's ``rcx_patterns.rules``;
-                                   one extraction, copied to every corner
+                                   with the platform's ``rcx_patterns.rules``,
+                                   one extraction copied to every corner
 DESIGN_MODE.sdc        func,       ``write_sdc`` after the mode's SDC is read
                        shift       with clocks propagated
 manifest.rst           all         generated list of the stage's files, one
@@ -317,18 +551,89 @@ Each Liberty view is named ``DESIGN_CORNER`` and holds the one cell
 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C), and the block's views carry
 the same transition limit as the partition's.
 
-ASAP7 has one extraction rule set, with one density model and no corner
-scaling, so the three SPEF files of a level are copies of one extraction
-and are identical. The SDC files stand alone. They contain no variable and
-no sourced file, and every port delay names as its reference pin the
-register whose clock arrival is nearest the mean at SS, TT and FF on the
-extracted parasitics. The SRAM derates stay in the partition's files.
-Because ``write_sdc`` drops comments, the written reason above each timing
-exception of the mode's SDC is copied into the header of the written file,
-and a timing exception without one stops the target.
+The SDC files stand alone. They contain no variable and no sourced file,
+and every port delay names as its reference pin the register whose clock
+arrival is nearest the mean at SS, TT and FF on the extracted parasitics.
+The SRAM derates stay in the partition's files. Because ``write_sdc``
+drops comments, the written reason above each timing exception of the
+mode's SDC is copied into the header of the written file, and a timing
+exception without one stops the target.
 
 The manifest lists every file with its size, corner or mode and origin,
 the rule set and scaling of each SPEF, and the inputs of the stage. The
 target ends with a check that every file of the table exists and is not
 empty, that each Liberty view names its library, cell and corner
 conditions, and that each SDC is resolved, and it fails otherwise.
+
+9. Partition port budgets
+=========================
+
+The partition's port budgets are derived from the top's timing and kept
+in the partition's sign-off configuration, and each group is read against
+flat timing across both levels. Each budget is the top's share of the
+cycle, counted from the mean clock arrival at the partition's registers,
+with a minimum delay of 0, every input driven by a ``BUFx4_ASAP7_75t_R``
+and every output loaded with 5 fF. The partition keeps the rest of the
+period, less uncertainty.
+
+The budgets are listed in the following table. The group of every other
+port holds ``ing_*``, ``enq_*``, ``rel_*``, ``pfc_xoff``, ``cfg_req_*``,
+``cfg_rsp_*`` and ``rst_n``.
+
+======================  =====  ===========  =========
+Ports                   Mode   Top's share  Partition
+======================  =====  ===========  =========
+``pool_*``              func   500 ps       500 ps
+``scan_*``              func   500 ps       500 ps
+every other port        func   600 ps       400 ps
+every port              shift  2.5 ns       7.5 ns
+======================  =====  ===========  =========
+
+Flat timing reads every group against its budget with the worst slack of
+the paths through that group's pins of the four instances. The slacks of
+run flat-timing-eco, on the top of run route-top-hold with the frozen
+partition, are given in the following table in ps. The ``scan_*`` group
+carries no setup path in func, because ``scan_en`` is held at 0 there.
+With the partition of the late change no figure moves by more than
+2.4 ps (same run).
+
+======================  =====  =========  =====  ==========  =======  =======
+Ports                   Mode   Direction  Ports  Setup, SS   Hold,    Hold,
+                                                             SS       FF
+======================  =====  =========  =====  ==========  =======  =======
+``pool_*``              func   input      60     +419.2      +191.1   +74.9
+``pool_*``              func   output     54     +560.3      +48.1    +18.4
+``scan_*``              func   input      5      no path     +137.6   +70.4
+every other port        func   input      203    +239.4      +123.4   +46.4
+every other port        func   output     244    +341.7      +29.3    +13.4
+every port              shift  input      268    +7,009.7    +123.4   +46.4
+every port              shift  output     302    +6,948.5    +29.3    +13.4
+======================  =====  =========  =====  ==========  =======  =======
+
+10. Estimates
+=============
+
+The following figures of these notes rest on estimates or on models that
+stand in for a measured view.
+
+* The SRAMs (``fakeram_256x128`` and ``fakeregfile_128x64``) have abstract
+  views only: a LEF, one typical Liberty view and an empty GDS cell.
+  Sign-off and flat timing read the typical view at SS, TT and FF alike,
+  and the partition's constraints derate the SRAMs' cell delays by 10%
+  early and late in place of the 5% of every other cell. Every timing
+  figure through an SRAM is therefore an estimate.
+* The SRAM powers of 3 mW for each ``fakeram_256x128`` and 1.5 mW for
+  each ``fakeregfile_128x64`` are estimates, 72 mW for the block's 40
+  SRAMs. The power and every static drop are estimates, and the workload's
+  activity comes from a simulation without cell delays, so glitch power is
+  left out.
+* The top's own timing sees each partition through its Liberty timing
+  model, written from the routed partition's extraction one corner per
+  session. Only flat timing reads the partitions' netlists and
+  parasitics.
+* ASAP7 has one extraction rule set, with one density model and no corner
+  scaling, so the SS, TT and FF parasitics of a level are one extraction
+  (the top's wire capacitance reads 76.25 pF at every corner), and the
+  corners differ by their cells only.
+* The clock targets and offsets of section 1.3 are read on placement
+  estimates of the tree-stage database, not on the routed block.
