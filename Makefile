@@ -6,6 +6,7 @@
 SHELL   := /bin/bash
 THREADS ?= 4
 SIGNOFF := signoff run
+RELEASE := --release
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -16,6 +17,7 @@ include flow/top.mk
 include scripts/checks.mk
 include eco/eco.mk
 include eco/partition_eco.mk
+include eco/block_eco.mk
 include flow/handoff.mk
 
 .PHONY: all test bench mutants coverage early check-floorplan check-floorplan-selftest signoff views clean
@@ -79,13 +81,17 @@ early: $(PARTITION_BUILD)/placed.odb $(CI_NETLIST)
 # Sign-off of both levels, partition first
 # ----------------------------------------------------------------------------
 
-# Both levels are built to GDS first. Every check runs even when an earlier
-# one fails, and the target fails if any did.
-signoff: partition-final partition-views top-final
+# Both levels are built to GDS first, frozen and after the late change.
+# Every check runs even when an earlier one fails, and the target fails if
+# any did. Each ECO'd level reads the sign-off of the level below it.
+signoff: partition-final partition-views top-final eco-tree eco-partition-views eco-block
 	@status=0; \
-	$(SIGNOFF) signoff/anther_partition.toml -j $(THREADS) --out build/signoff/anther_partition || status=1; \
-	$(SIGNOFF) signoff/anther_mmu.toml -j $(THREADS) --out build/signoff/anther_mmu || status=1; \
+	$(SIGNOFF) signoff/anther_partition.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_partition || status=1; \
+	$(SIGNOFF) signoff/anther_mmu.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_mmu || status=1; \
+	$(MAKE) --no-print-directory eco-partition-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-block-signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing-eco || status=1; \
 	exit $$status
 
 clean:

@@ -146,7 +146,7 @@ eco-partition-signoff: $(ECO_TREE)/applied \
                        $(ECO_PART_SYNTH)/results/1_synth.v \
                        $(ECO_PART_FINAL)/anther_partition.gds \
                        eco-partition-views
-	cd $(ECO_PART_ROOT) && $(SIGNOFF) signoff/anther_partition_eco.toml -j $(ECO_PART_THREADS) --out $(ECO_PART_SIGNOFF)
+	cd $(ECO_PART_ROOT) && $(SIGNOFF) signoff/anther_partition_eco.toml $(RELEASE) -j $(ECO_PART_THREADS) --out $(ECO_PART_SIGNOFF)
 	cd $(ECO_TREE) && $(SIGNOFF) $(ECO_PART_ROOT)/signoff/anther_partition_eco.toml \
 	  -D root=$(ECO_PART_ROOT) -D design=designs/anther_partition.json \
 	  --only bench,gatesim -j $(ECO_PART_THREADS) --out $(ECO_PART_ROOT)/$(ECO_PART_SIGNOFF)_tree

@@ -3,12 +3,12 @@
 # Hand-off views of the partition and the block
 # ============================================================================
 
-# Included after flow/partition.mk, flow/partition_backend.mk and
-# flow/top.mk, whose variables and rules it uses. Every product lands in
+# Included after flow/partition.mk, flow/partition_backend.mk, flow/top.mk
+# and eco/block_eco.mk, whose variables and rules it uses. Every product lands in
 # build/handoff/STAGE/DESIGN, and logs and scratch views in
 # build/handoff/work/STAGE/DESIGN.
-ifeq ($(and $(TOP_BUILD),$(PARTITION_VIEWS)),)
-$(error flow/handoff.mk must be included after flow/partition_backend.mk and flow/top.mk)
+ifeq ($(and $(TOP_BUILD),$(PARTITION_VIEWS),$(ECO_BLOCK_FINAL)),)
+$(error flow/handoff.mk must be included after flow/partition_backend.mk, flow/top.mk and eco/block_eco.mk)
 endif
 
 HANDOFF           := build/handoff
@@ -32,10 +32,13 @@ HANDOFF_PARTITION_SHIFT_SDC := $(PARTITION_ROOT)/flow/sdc/anther_partition_shift
 HANDOFF_FROZEN_PARTITION := $(PARTITION_BUILD)/final
 HANDOFF_FROZEN_VIEWS     := $(PARTITION_VIEWS)
 HANDOFF_FROZEN_BLOCK     := $(TOP_BUILD)/final
+HANDOFF_ECO_PARTITION    := $(ECO_PART_FINAL)
+HANDOFF_ECO_VIEWS        := $(ECO_PART_VIEWS)
+HANDOFF_ECO_BLOCK        := $(ECO_BLOCK_FINAL)
 
 .PHONY: handoff
 
-handoff: partition-final partition-views top-final handoff-frozen
+handoff: partition-final partition-views top-final handoff-frozen eco-partition-views eco-block handoff-eco
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -182,3 +185,4 @@ handoff-$(1): $(HANDOFF)/$(1)/manifest.rst $(HANDOFF_SCRIPTS)/check.tcl
 endef
 
 $(eval $(call handoff_stage,frozen,$(HANDOFF_FROZEN_PARTITION),$(HANDOFF_FROZEN_VIEWS),$(HANDOFF_FROZEN_BLOCK)))
+$(eval $(call handoff_stage,eco,$(HANDOFF_ECO_PARTITION),$(HANDOFF_ECO_VIEWS),$(HANDOFF_ECO_BLOCK)))

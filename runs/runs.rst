@@ -45,6 +45,7 @@ route-top-rc           top        sign-off    +13.7    0         +3.4    0      
 late-change-eco        partition  sign-off    +14.4    0         +6.0    0         0      15,857 (11)
 signoff-clean          top        sign-off    +8.9     0         -0.5    0         0      73,475 (12)
 route-top-hold         top        routed      +9.1     0         +13.1   0         .      73,475 (13)
+late-change-block      top        sign-off    +9.1     0         +13.1   0         0      73,475 (14)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -76,6 +77,8 @@ Notes to the table:
 13. Die area as in note 8. The second ECO round and the final stage
     rebuilt with hold cells beside the registers; sign-off's slack and
     routing checks only.
+14. Die area as in note 8. The top of run route-top-hold on the ECO'd
+    partition's views; SIGNOFF PASS of its own configuration.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

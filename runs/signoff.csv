@@ -16,6 +16,23 @@ anther_mmu,setup_slack_ns,0.022178
 anther_mmu,synth_cells,6484
 anther_mmu,timed_endpoints,11076
 anther_mmu,wire_length_um,385096
+anther_mmu_eco,bench_cycles,11521
+anther_mmu_eco,bench_descriptors_per_cycle_per_partition,2
+anther_mmu_eco,bench_releases_per_cycle_per_partition,2
+anther_mmu_eco,bench_workload_window_end_ns,9193
+anther_mmu_eco,bench_workload_window_start_ns,7193
+anther_mmu_eco,cell_area_um2,2175.13
+anther_mmu_eco,core_area_um2,73245.8
+anther_mmu_eco,die_area_um2,73475.2
+anther_mmu_eco,excepted_endpoints,20
+anther_mmu_eco,exceptions,3
+anther_mmu_eco,hold_slack_ns,0.013133
+anther_mmu_eco,period_ns,1
+anther_mmu_eco,power_mw,305.804
+anther_mmu_eco,setup_slack_ns,0.009118
+anther_mmu_eco,synth_cells,6484
+anther_mmu_eco,timed_endpoints,11076
+anther_mmu_eco,wire_length_um,383848
 anther_partition,bench_cycles,11521
 anther_partition,bench_descriptors_per_cycle_per_partition,2
 anther_partition,bench_releases_per_cycle_per_partition,2

@@ -123,14 +123,17 @@ Verilog and KLayout. Nothing else is installed.
 | `make partition-final partition-views` | partition from RTL to GDS, SPEF and views in `build/anther_partition/` |
 | `make top-final` | top from the partition's views to the routed database, GDS, netlist and SPEF in `build/anther_mmu/final/` |
 | `make checks` | the own checks: scan shift, four-state reset, flat timing, targets (`make check-selftest` plants a fault in each) |
-| `make signoff` | both levels built to GDS, the sign-off command on each, partition first, then the own checks |
+| `make signoff` | both levels built to GDS, frozen and after the late change; the sign-off command with `--release` on all four configurations (partition, block, ECO'd partition, ECO'd block), then the own checks and flat timing with the ECO'd partition |
 | `make eco-tree` | a copy of the frozen sources with the late change's patches in `eco/` applied, in `build/eco_tree/` |
 | `make eco-bench` | the bench of both levels on that copy |
 | `make eco-mutants eco-coverage` | mutants and coverage of the top's configuration on that copy |
 | `make eco-partition` | the late change as a scripted ECO on a copy of the routed partition, in `build/eco_partition/` |
 | `make eco-partition-signoff` | the ECO'd partition's views and `signoff/anther_partition_eco.toml`, with the bench and gate simulation on the patched copy |
 | `make eco-partition-selftest` | each of the ECO's own checks fed a bad input, which it must fail |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, in `build/handoff/` |
+| `make eco-block` | the frozen block's routed database with the ECO'd partition's views and GDS, in `build/eco_mmu/` |
+| `make eco-block-signoff` | `signoff/anther_mmu_eco.toml`, with a `[frozen]` table against the frozen block, and the bench and gate simulation on the patched copy |
+| `make check-flat-timing-eco` | flat timing of the block with the ECO'd partition, with the port budget table |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, frozen and after the late change, in `build/handoff/frozen/` and `build/handoff/eco/` |
 
 `build/` should be a link to a folder outside the checkout. Stages follow
 the content of their inputs, so a kept `build/` is reused by a fresh
