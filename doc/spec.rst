@@ -520,6 +520,18 @@ The partition closes hold with 6 ps of margin above the uncertainty,
 because flat timing reads hold inside a partition a few picoseconds worse
 than the partition's own timing does.
 
+At the top, the first post-route ECO round repairs hold with 15 ps of
+margin and then reroutes the whole block, which moves clock arrivals by
+more than that margin at a few registers (``rel_handle[45]`` read +15 ps
+in the round and -0.45 ps at sign-off, run signoff-clean). The second
+round therefore puts one BUFx2 beside each register whose data pin reads
+under 10 ps of hold on the first round's extraction, and reroutes only
+those nets. The input paths that need it run from a port buffer at its
+pin in the south strip to a register in the spine, and a hold buffer at
+the driver end would stand in the strip's crowded pin rows. A BUFx2 adds
+about 15 ps at SS, against at least 245 ps of setup on these paths (run
+route-top-hold).
+
 4.6 Timing views
 ----------------
 
