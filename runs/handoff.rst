@@ -131,3 +131,24 @@ Not run or not checked
   across both levels.
 - The copied GDS files were not checked again for DRC or LVS. They are
   the final stages' files, byte for byte.
+
+Both stages
+-----------
+
+``make handoff`` was then run with the stage ``eco`` added, on the top
+of run route-top-hold and on the ECO'd partition and block of records
+late-change-eco and late-change-block. The first ECO round of that top
+and its extraction were marked as old (``-o``), since the flow scripts
+had changed after the round was built and the dates alone would have
+rebuilt it. Both stages were written at two threads in about 7 minutes
+(06:32 to 06:39), and the check passed on each::
+
+    hand-off check: pass, 23 files in build/handoff/frozen
+    hand-off check: pass, 23 files in build/handoff/eco
+
+The stage ``frozen`` now holds the top with the four hold cells of run
+route-top-hold. The stage ``eco`` holds the ECO'd partition
+(``build/eco_partition``) and the frozen top written again with its views
+(``build/eco_mmu``), each with the same 23 files as the frozen stage. The
+partition's LEF of the stage ``eco`` equals the one the block read. The
+views of either stage were not read by a chip-level flow.
