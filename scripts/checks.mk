@@ -250,6 +250,9 @@ check-selftest: $(FLAT_PREREQUISITES)
 	expect_failure flat_no_reference 'FLAT TIMING FAIL: .*no register of the top is clocked by axi_clk' \
 	  env $(FLAT_ENV) FLAT_TOP_NETLIST=$(CHECKS_SELFTEST)/top_axi_clk_open.v FLAT_OUT=$(CHECKS_SELFTEST)/flat_no_reference \
 	  sta -no_splash -exit scripts/flat_timing.tcl; \
+	expect_failure flat_unmatched_budget 'FLAT TIMING FAIL: .*port budget credit_\* matches no port' \
+	  env $(FLAT_ENV) FLAT_PARTITION_CONFIG=tests/cases/flat_budget_unmatched.toml FLAT_OUT=$(CHECKS_SELFTEST)/flat_unmatched \
+	  sta -no_splash -exit scripts/flat_timing.tcl; \
 	\
 	printf '%s\n' "$$CHECKS_SLVT_PLANT_TCL" > $(CHECKS_SELFTEST)/slvt_plant.tcl; \
 	PLANT_DB=$(TARGETS_PARTITION_DB) PLANT_OUTPUT=$(CHECKS_SELFTEST)/partition_slvt.odb \
