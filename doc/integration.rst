@@ -15,13 +15,13 @@ Ports, registers and behaviour are given in the Anther-MMU Interface, and
 sizes, latencies and budgets in the Anther-MMU Specification.
 
 Measured figures are those of run signoff-clean unless another run is
-named. In that run the partition gives SIGNOFF PASS. The top passes every
-sign-off check but one, hold at SS, which misses by 0.45 ps at one of
-4,867 endpoints, the input path from ``rel_handle[45]`` through its port
-buffer to ``u_south_ports/part_rel_handle[45]``. Flat timing across both
-levels misses hold at SS by 0.5 ps at the same endpoint and meets every
-other check. The block is therefore not signed off and not frozen, and
-the top's figures will be read again on the build that closes it.
+named. The block was frozen after run signoff-frozen, in which both
+levels give SIGNOFF PASS and flat timing across both levels passes. That
+top differs from the one of run signoff-clean by four hold cells placed
+beside spine registers (run route-top-hold), so its clock insertion,
+grid and drop equal the figures given here, and its worst hold at SS is
++16.5 ps where run signoff-clean read -0.45 ps.
+
 Section 10 lists the figures that rest on estimates.
 
 1. Clocks
@@ -503,9 +503,8 @@ view takes the kit's default of 320 ps for its corner
 partition's pins), and the top's repair and sign-off hold the slew at
 every partition pin to it.
 
-The stage ``frozen`` of record handoff was written from a top built
-before run signoff-clean, so its block views must be written again from
-the top that signs off.
+Both stages of record handoff were written again from the top of run
+route-top-hold, the frozen top.
 
 8.1 Hand-off view files
 -----------------------
@@ -515,9 +514,9 @@ the views of each level into ``build/handoff/STAGE/DESIGN``, where the
 design is ``anther_partition`` or ``anther_mmu``. The stage ``frozen`` is
 read from the final database, GDS and netlist of the frozen partition and
 of the block built on it, and the block's timing views take the partition
-views that the top was built with. A stage ``eco`` is written by the same
-rules from the databases after the late change, once the block has been
-rebuilt on the ECO'd partition, and it has no rule yet.
+views that the top was built with. The stage ``eco`` is written by the same
+rules from the ECO'd partition and from the frozen top written again with
+that partition's views (``build/eco_mmu``).
 
 The files of one design, and the manifest of the stage, are listed in the
 following table.

@@ -46,6 +46,7 @@ late-change-eco        partition  sign-off    +14.4    0         +6.0    0      
 signoff-clean          top        sign-off    +8.9     0         -0.5    0         0      73,475 (12)
 route-top-hold         top        routed      +9.1     0         +13.1   0         .      73,475 (13)
 late-change-block      top        sign-off    +9.1     0         +13.1   0         0      73,475 (14)
+signoff-frozen         both       sign-off    +9.1     0         +13.1   0         0      73,475 (15)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -79,6 +80,9 @@ Notes to the table:
     routing checks only.
 14. Die area as in note 8. The top of run route-top-hold on the ECO'd
     partition's views; SIGNOFF PASS of its own configuration.
+15. Die area as in note 8. ``make signoff`` from an empty build folder
+    at the frozen commit; SIGNOFF PASS at both levels and every own check
+    passed. Slack is the top's; the partition's is in the record.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -14,24 +14,22 @@ port registers, the AXI4-Lite slave, the pool totals and the PFC outputs.
 
 *Left: routed partition (run partition-aspect). Right: routed block top
 with its four mirrored partitions and the planned repeaters in the
-channel (run signoff-clean). Standard cells grey, SRAMs and partitions
+channel (run signoff-frozen). Standard cells grey, SRAMs and partitions
 blue, clock cells green, spare cells red, withheld M6 bands light blue,
 pins orange.*
 
 ## Targets and results
 
-The design is **not signed off** and **not frozen**. One `make signoff`
-in a fresh clone (run signoff-clean, continued once after the top's
-clock tree and ECO scripts changed) built both levels to GDS. The
-partition gives SIGNOFF PASS with 29 checks. The top passes 29 checks
-and fails one: hold at SS misses by 0.45 ps at one of 4,867 endpoints,
-an input port path (`rel_handle[45]`) whose only cell is its port
-buffer. Slews, static drop, DRC, LVS, routing and every other check of
-the top pass. Flat timing across both levels misses hold at SS by 0.5 ps
-at the same endpoint and passes everything else. The clock targets,
-scan shift and four-state reset checks pass. The table gives each target
-of the specification against the latest measured figure and the run
-that made it (records in `runs/`).
+Both levels are **signed off** and the block is **frozen at commit
+`f6b671b`**. One `make signoff` from an empty build folder in a fresh
+clone of that commit (run signoff-frozen, 2 h 0 min) built both levels to
+GDS and gave SIGNOFF PASS for the partition (29 checks) and for the top
+(30 checks). The own checks passed in the same run: scan shift through
+every chain, four-state reset, flat timing across both levels, and the
+utilization, SLVT, pin-side and clock targets. `make` at that commit
+rebuilds the frozen databases, which are the start of the late change.
+The table gives each target of the specification against the latest
+measured figure and the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,61 +37,60 @@ that made it (records in `runs/`).
 | Latency, north pin to south pin | at most 10 cycles | 8 cycles | bench |
 | Shared free-space lag | at most 6 cycles | 6 cycles | bench (+test=overshoot) |
 | Partition cells at first synthesis | nearest 24,000 (LOSSLESS_TAGS 2 to 6) | 21,468 at LOSSLESS_TAGS = 2 | synth-partition-first |
-| Partition starting utilization | 53% | 52.6% | signoff-clean |
+| Partition starting utilization | 53% | 52.6% | signoff-frozen |
 | Partition aspect | about 1.6 | 1.58 (100.224 x 158.220 um, 15,857 um2 against 16,100) | partition-aspect |
-| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +15.0 ps | signoff-clean |
-| Partition hold at SS and FF | slack at least 0 | +20.6 and +6.0 ps | signoff-clean |
-| Partition clock insertion at SS | 300 ps budget | 173 to 242 ps, skew 68 ps | signoff-clean (target check) |
-| Partition static IR drop | 1.0% | 0.380% (estimate) | signoff-clean |
-| Partition DRC, LVS, routing, equivalence | clean | clean | signoff-clean |
-| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | signoff-clean |
+| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +15.0 ps | signoff-frozen |
+| Partition hold at SS and FF | slack at least 0 | +20.6 and +6.0 ps | signoff-frozen |
+| Partition clock insertion at SS | 300 ps budget | 173 to 242 ps, skew 68 ps | signoff-frozen (target check) |
+| Partition static IR drop | 1.0% | 0.380% (estimate) | signoff-frozen |
+| Partition DRC, LVS, routing, equivalence | clean | clean | signoff-frozen |
+| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | signoff-frozen |
 | Top global route | no overflow | 0 (3 min 4 s) | route-top-rc |
-| Top detailed route | no violation | none (first ECO round's full reroute, second round's incremental reroute) | signoff-clean |
-| Top setup at SS | slack at least 0 | +8.9 ps | signoff-clean |
-| Top hold at SS and FF | slack at least 0 | -0.45 ps at one endpoint (fail) and +3.5 ps | signoff-clean |
-| Top slew | 320 ps at the slow corner | none over | signoff-clean |
-| Top static IR drop | 2.0% | 0.996% VDD, 0.768% VSS (estimate) | signoff-clean |
-| Top clock slew and port skew | 60 ps at TT, 50 ps | pass | signoff-clean |
-| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk +3 and -4 ps, axi_clk +9 and -21 ps | signoff-clean |
-| Flat timing across both levels | slack at least 0 | setup +8.9 ps (SS), hold -0.5 ps (SS, fail) and +3.5 ps (FF) | signoff-clean |
-| SLVT share | at most 28% of cells at each level | 11.7% partition, 10.4% top | signoff-clean |
-| Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-clean |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-clean |
-| Coverage | 90% of lines and branches | 99.7% and 99.0% | signoff-clean |
-| Sign-off | SIGNOFF PASS at each level | partition PASS; top fails slack (hold, 0.45 ps) | signoff-clean |
+| Top detailed route | no violation | none (first ECO round's full reroute, second round's incremental reroute) | signoff-frozen |
+| Top setup at SS | slack at least 0 | +9.1 ps | signoff-frozen |
+| Top hold at SS and FF | slack at least 0 | +16.5 and +13.1 ps | signoff-frozen |
+| Top slew | 320 ps at the slow corner | none over (worst 314.8 ps) | signoff-frozen |
+| Top static IR drop | 2.0% | 0.996% VDD, 0.768% VSS (estimate) | signoff-frozen |
+| Top clock slew and port skew | 60 ps at TT, 50 ps | pass | signoff-frozen |
+| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk +3 and -4 ps, axi_clk +9 and -21 ps | signoff-frozen |
+| Flat timing across both levels | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.0 ps (FF) | signoff-frozen |
+| SLVT share | at most 28% of cells at each level | 11.7% partition, 10.4% top | signoff-frozen |
+| Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-frozen |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-frozen |
+| Coverage | 90% of lines and branches | 99.7% and 99.0% | signoff-frozen |
+| Sign-off | SIGNOFF PASS at each level | PASS at both levels | signoff-frozen |
 | Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks; 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco |
-| CI time | about 20 minutes | 12 min 9 s from a fresh clone with an empty HOME (make test 730 s) | .ci/run |
+| Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 30 checks; `[frozen]` 0 cells and 0 nets changed | late-change-block |
+| Flat timing after the late change | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.4 ps (FF) | flat-timing-eco |
+| CI time | about 20 minutes | make test 600 s in a fresh clone with an empty HOME | .ci/run |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the full RTL of
 both levels; the testbench and reference model with the mutants and
-coverage bars met; constraints by mode and level; the partition from RTL
-to GDS and views, signed off; the top from its netlist to GDS, passing
-every sign-off check but one; the own checks for scan shift, four-state
-reset and clock targets. The top's grid now has M7 straps 5.4 um apart
-over the partitions, its estimates use wire RC fitted to the routed
-extraction (`scripts/rc_correlation.py`, record route-top-rc), and a
-second ECO round repairs the slews that the first round's full reroute
-leaves.
+coverage bars met; constraints by mode and level; both levels from RTL
+to GDS, signed off in one `make signoff` from a clean checkout, and the
+own checks. The top's second ECO round places one hold cell beside each
+register whose data pin reads under 10 ps of hold after the first
+round's full reroute (record route-top-hold). `signoff/pending` is empty.
 
-Open, each with its row in `signoff/pending`:
+The late change is applied beside the frozen flow. The RTL and bench
+patches in `eco/` pass the bench, mutants and coverage on a patched copy
+(record late-change-bench). A scripted ECO on the routed partition
+signs off with its own configuration and a `[frozen]` table against the
+frozen partition (record late-change-eco). The frozen top written again
+with the ECO'd partition's views signs off with its own configuration
+and a `[frozen]` table against the frozen block, which reads no change
+(record late-change-block). Flat timing passes before and after the ECO
+(record flat-timing-eco), and `make handoff` writes the views of both
+stages (record handoff).
 
-- Top hold at SS, -0.45 ps at `u_south_ports/part_rel_handle[45]`. The
-  first ECO round's full reroute moved the register's clock arrival
-  after its hold repair. A second round that repaired hold ended its
-  incremental reroute with a short in the south strip's pin rows, so the
-  fix needs a further build (record signoff-clean).
-- Flat timing, the same endpoint, -0.5 ps at SS.
-
-The block is therefore not frozen. The late change is applied beside the
-frozen flow: the RTL and bench patches in `eco/` pass the bench, mutants
-and coverage on a patched copy (record late-change-bench), and a scripted
-ECO on the routed partition signs off with its own configuration, with
-a `[frozen]` table against the routed partition (record late-change-eco).
-The block has not been rebuilt on the ECO'd partition, and `make signoff`
-does not yet build the ECO. `make handoff` writes the hand-off views of
-both levels (record handoff).
+Open: the replacement case of review row 28 (a paused group can refill a
+full lossy pool up to its ceiling) waits for an architecture decision,
+as the review table says. A `make signoff` from a clean checkout that
+also builds and signs off the late change is running for release 1.0;
+until its record lands, the ECO'd configurations' verdicts are those of
+their own records, made on builds in the working checkout.
 
 In the functional mode the setup of paths from the scan inputs is not
 timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
