@@ -47,6 +47,7 @@ signoff-clean          top        sign-off    +8.9     0         -0.5    0      
 route-top-hold         top        routed      +9.1     0         +13.1   0         .      73,475 (13)
 late-change-block      top        sign-off    +9.1     0         +13.1   0         0      73,475 (14)
 signoff-frozen         both       sign-off    +9.1     0         +13.1   0         0      73,475 (15)
+signoff-release        both       sign-off    +9.1     0         +13.1   0         0      73,475 (16)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -83,6 +84,9 @@ Notes to the table:
 15. Die area as in note 8. ``make signoff`` from an empty build folder
     at the frozen commit; SIGNOFF PASS at both levels and every own check
     passed. Slack is the top's; the partition's is in the record.
+16. Die area as in note 8. ``make signoff`` from an empty build folder
+    at the release commit, the late change included; SIGNOFF PASS with
+    ``--release`` for all four configurations. Slack is the top's.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -28,8 +28,14 @@ GDS and gave SIGNOFF PASS for the partition (29 checks) and for the top
 every chain, four-state reset, flat timing across both levels, and the
 utilization, SLVT, pin-side and clock targets. `make` at that commit
 rebuilds the frozen databases, which are the start of the late change.
-The table gives each target of the specification against the latest
-measured figure and the run that made it (records in `runs/`).
+Release 1.0 is tagged `v1.0` on commit `c948d04`. One `make signoff`
+from an empty build folder in a fresh clone of that commit (run
+signoff-release, 2 h 40 min) built the frozen levels and the late change
+to GDS, gave SIGNOFF PASS with `--release` for all four configurations
+(partition, block, ECO'd partition, ECO'd block), and passed every own
+check, flat timing before and after the ECO included. The table gives
+each target of the specification against the latest measured figure and
+the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,8 +66,9 @@ measured figure and the run that made it (records in `runs/`).
 | Coverage | 90% of lines and branches | 99.7% and 99.0% | signoff-frozen |
 | Sign-off | SIGNOFF PASS at each level | PASS at both levels | signoff-frozen |
 | Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks; 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco |
+| Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` | signoff-release |
 | Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 30 checks; `[frozen]` 0 cells and 0 nets changed | late-change-block |
-| Flat timing after the late change | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.4 ps (FF) | flat-timing-eco |
+| Flat timing after the late change | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.4 ps (FF) | signoff-release |
 | CI time | about 20 minutes | make test 600 s in a fresh clone with an empty HOME | .ci/run |
 
 ## What is closed and what is open
@@ -87,10 +94,9 @@ stages (record handoff).
 
 Open: the replacement case of review row 28 (a paused group can refill a
 full lossy pool up to its ceiling) waits for an architecture decision,
-as the review table says. A `make signoff` from a clean checkout that
-also builds and signs off the late change is running for release 1.0;
-until its record lands, the ECO'd configurations' verdicts are those of
-their own records, made on builds in the working checkout.
+as the review table says. `make handoff` is not part of the release run;
+its two stages were written and checked in the working checkout (record
+handoff).
 
 In the functional mode the setup of paths from the scan inputs is not
 timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
