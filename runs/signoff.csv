@@ -4,18 +4,18 @@ anther_mmu,bench_descriptors_per_cycle_per_partition,2
 anther_mmu,bench_releases_per_cycle_per_partition,2
 anther_mmu,bench_workload_window_end_ns,9193
 anther_mmu,bench_workload_window_start_ns,7193
-anther_mmu,cell_area_um2,2204.22
+anther_mmu,cell_area_um2,2175.13
 anther_mmu,core_area_um2,73245.8
 anther_mmu,die_area_um2,73475.2
 anther_mmu,excepted_endpoints,20
 anther_mmu,exceptions,3
-anther_mmu,hold_slack_ns,0.004517
+anther_mmu,hold_slack_ns,0.013133
 anther_mmu,period_ns,1
-anther_mmu,power_mw,305.809
-anther_mmu,setup_slack_ns,0.022178
+anther_mmu,power_mw,305.792
+anther_mmu,setup_slack_ns,0.009118
 anther_mmu,synth_cells,6484
 anther_mmu,timed_endpoints,11076
-anther_mmu,wire_length_um,385096
+anther_mmu,wire_length_um,383848
 anther_mmu_eco,bench_cycles,11521
 anther_mmu_eco,bench_descriptors_per_cycle_per_partition,2
 anther_mmu_eco,bench_releases_per_cycle_per_partition,2
