@@ -1354,3 +1354,149 @@ frozen routed partition, and the ECO'd partition has +14.4 ps at SS over
 all paths against +15.0 ps frozen (run late-change-eco). The pool select
 adds one gate ahead of the ``charge_pool`` registers, off the counter
 loop of section 2.4.
+
+8.7 Metal-only form
+-------------------
+
+A partition whose base layers are already in the fab at the freeze takes
+the change as a metal-only ECO. Every cell of the frozen routed partition,
+fill and taps included, keeps its master, place and orientation, and only
+spare cells and the input pins of frozen cells are rewired
+(``make eco-metal``, plan ``eco/flow/metal_only_plan.tcl``, written by
+``eco/flow/trace_metal_only.py``). The all-layer form of sections 8.5 and
+8.6 stays as it is, and both forms take the same patched RTL.
+
+The all-layer mapping does not carry over. Its 25 free-space selects with
+no spare AO22 or OA22 within 12 um (section 8.5) and its 24 BUFx4f have
+spare stand-ins in count, but not in reach or drive. The 20 bits of the
+free space of pool L would each need a tree of spare BUFx2 cells, because
+on their frozen drivers the LIMIT sums of group L were 38 ps short of
+setup at SS.
+
+The metal-only form therefore moves the lane's choice of pool instead of
+selecting each bit. The frozen free-space select is a region of gates
+that feeds only the 20 ``s5_free_scaled`` registers of the lane (77 gates
+in lane 0 and 84 in lane 1). The lossless decode reaches it through 40
+input pins on the nets of its repair-buffer tree, 24 that read lossless
+and 16 that read its inverse. With lossless low the region gives the free
+space of pool L whatever the tag. Each of those 40 pins moves to a new net
+that carries ``select = lossless & ~(tag == 1 & BOUNCE)``, or its inverse,
+so a demoted packet takes the free space of pool L and every other packet
+keeps the frozen choice. The other loads of the decode stay on their
+frozen nets. The tracer checks the region's 20 outputs against
+``demote ? F_L >> ALPHA_L : frozen`` on 4,096 random register states, and
+the equivalence check of the sign-off proves the result. The tag, priority
+and pool-select intercepts are those of section 8.5, on spare AO22 and
+OA22 cells. No BUFx4f, no free-space buffer of pool L and no new select is
+needed.
+
+The cells of one lane at L = 2 are given in the following table.
+
+===================  ==============  ===========================================  ============  =========
+Signal               Spare cell      Inputs                                       Cluster       Cells
+===================  ==============  ===========================================  ============  =========
+tag 1 and BOUNCE     NOR2x1          QN of ``s4_desc[42]``, QN of ``s4_entry[0]``  decode        1
+select, root         OA22x2          the same two QN (A pair), a lossless buffer   decode        1
+                                     (B1), B2 on the tie
+not demote           NAND2x1         tag 1 and BOUNCE, the lossless buffer         decode        1
+demote               INVx2           not demote                                    decode        1
+not demote, driven   BUFx2           not demote                                    decode        1
+select               BUFx2           select root, to 24 pins                       near pins     1
+select inverse       INVx2           select, to 16 pins                            near pins     1
+tag bit 0            AO22x1 as AND   old D net, not demote                         rewrite       1
+tag bit 1            OA22x2 as OR    old D net, demote                             rewrite       1
+priority bit 0       AO22x1 as AND   old D net, not demote                         rewrite       1
+priority bit 1       OA22x2 as OR    old D net, demote                             rewrite       1
+pool L-1 select      AO22x1 as AND   old D net of ``charge_pool[1]``, not demote   within 15 um  1
+pool L select        OA22x2 as OR    old D net of ``charge_pool[2]``, demote       within 15 um  1
+===================  ==============  ===========================================  ============  =========
+
+The decode reads lossless from the buffer of the decode tree that loses
+the most pins to the select (``net3897`` in lane 0, ``net3902`` in lane
+1), and sits in the spare cluster nearest it. The AND gate that makes
+lossless and its inverter lie on the group counters' path to
+``charge_count`` (43 ps of setup at SS on the frozen partition). In the
+first build the select took the inverter's net as an input from 57 um
+away, which cost that path 32 ps (run late-change-metal).
+
+8.7.1 Spares and reach
+^^^^^^^^^^^^^^^^^^^^^^
+
+The form uses 26 of the 432 spare cells, 13 in each lane, and no spare
+flop or XOR. The spares needed are given against those free within 15 um
+(Manhattan) of each intercepted register, or of the centre of the pins
+that a select driver serves, in the following table. The tracer took
+each count from the frozen routed partition's DEF just before it chose
+that cell, so the cells already chosen are not counted as free.
+
+==========================  ===========  ============================  ============================
+Use                         Kind         Free within 15 um, lane 0     Free within 15 um, lane 1
+==========================  ===========  ============================  ============================
+tag bit 0                   AO22x1       6 (nearest 4.9 um)            6 (nearest 0.5 um)
+tag bit 1                   OA22x2       6 (nearest 3.2 um)            6 (nearest 3.9 um)
+priority bit 0              AO22x1       4 (nearest 3.1 um)            5 (nearest 2.3 um)
+priority bit 1              OA22x2       4 (nearest 1.7 um)            5 (nearest 4.1 um)
+pool L-1 select             AO22x1       2 (nearest 6.5 um)            2 (nearest 12.9 um)
+pool L select               OA22x2       2 (nearest 3.9 um)            1 (nearest 7.8 um)
+select driver               BUFx2        2 (nearest 8.2 um)            1 (nearest 11.0 um)
+select inverse              INVx2        4 (nearest 8.7 um)            2 (nearest 11.0 um)
+decode                      NOR2x1,      one cluster holds all five    one cluster holds all five
+                            OA22x2,
+                            NAND2x1,
+                            INVx2, BUFx2
+==========================  ===========  ============================  ============================
+
+The spares used by kind are 2 NOR2x1, 2 NAND2x1, 4 INVx2, 4 BUFx2, 6 AO22x1
+and 8 OA22x2.
+
+8.7.2 Wires and timing
+^^^^^^^^^^^^^^^^^^^^^^
+
+The routed length of each new net was read from the metal-only partition's
+DEF (``build/metal_partition/reports/eco_wire_lengths.rpt``, run
+late-change-metal). The longest are the demote and not-demote nets that
+run from the decode to the tag, priority and pool selects, and the select
+nets, as given in the following table with the setup slack at SS of the
+worst path through each.
+
+===========================  ===========  ===========  ===============================
+Net                          Lane 0, um   Lane 1, um   Worst setup through it at SS
+===========================  ===========  ===========  ===============================
+not demote, driven           102.1        93.7         +410.5 ps, +389.3 ps
+demote                       101.7        95.3         +429.1 ps, +435.3 ps
+select root                  34.4         18.8         +192.1 ps, +211.0 ps
+select                       31.8         43.5         +192.1 ps, +211.0 ps
+select inverse               24.7         28.0         +192.1 ps, +211.0 ps
+===========================  ===========  ===========  ===============================
+
+On the frozen partition the select paths from the stage-4 tag registers
+to ``s5_free_scaled`` had 297 to 429 ps of setup slack at SS, and the tag,
+priority and pool-select registers 466 to 684 ps. The data paths into
+``s5_free_scaled`` are unchanged (105.0 ps or more). Every intercept only
+adds delay ahead of a register, so hold at those registers can only grow.
+
+8.7.3 Bounds
+^^^^^^^^^^^^
+
+The bounds of the metal-only form are given in the following table, each
+with its reason. ``cells_added``, ``cells_removed``, ``cells_resized``,
+``cells_moved`` and ``nets_rerouted`` are goals of its sign-off
+configuration, whose frozen check also keeps the base layers.
+
+============================  ============  ===========================================================
+Item                          Bound         Reason
+============================  ============  ===========================================================
+registers intercepted         12            6 for each lane (tag bits 0 and 1, priority bits 0 and 1,
+                                            the selects of pools L-1 and L)
+frozen pins moved             80            40 for each lane, the free-space select's pins on the
+                                            lossless decode
+spare cells put to use        26            13 for each lane
+cells added, removed,         0             spare cells are rewired where they stand, and frozen cells
+resized, moved                              only have input pins moved
+nets rerouted                 80            62 nets whose pins change (12 old and 12 new D nets, 14
+                                            decode and select nets, 6 frozen decode inputs, 7 frozen
+                                            decode-tree nets that lose pins, 11 spare tie nets that
+                                            lose loads), and up to 18 neighbouring nets whose wires
+                                            the router moves to clear its violations
+base layers                   unchanged     every cell, fill and tap in its frozen place
+============================  ============  ===========================================================

@@ -33,17 +33,21 @@ ECO_BLOCK_LIBS     := $(foreach corner,ss tt ff,$(ECO_PART_VIEWS)/anther_partiti
 # and the router markers are those of the frozen round.
 eco-block: $(ECO_BLOCK_ODB) $(ECO_BLOCK_GDS)
 
+# Partition views, partition GDS, reports, final folder, logs
+eco_block_final = \
+	mkdir -p $(4) $(3) $(5); \
+	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) TOP_THREADS=$(ECO_BLOCK_THREADS) \
+	  TOP_ECO_ODB=$(TOP_ECO_ODB) TOP_ECO_DRC=$(TOP_ECO_DRC) TOP_SDC=$(TOP_SDC) \
+	  PARTITION_VIEWS=$(1) PARTITION_GDS=$(2) \
+	  TOP_REPORTS=$(3) TOP_FINAL=$(4) TOP_FINAL_ODB=$(4)/anther_mmu.odb TOP_FINAL_GDS=$(4)/anther_mmu.gds \
+	  /usr/bin/time -f 'elapsed %e s, peak %M kB' \
+	  openroad -exit -no_init -no_splash -threads $(ECO_BLOCK_THREADS) -log $(5)/6_final.log $(TOP_SCRIPTS)/top_final.tcl
+
 $(ECO_BLOCK_ODB) $(ECO_BLOCK_GDS) &: $(TOP_ECO_ODB) $(TOP_SDC) $(ECO_BLOCK_LIBS) $(ECO_PART_VIEWS)/anther_partition.lef \
                                     $(ECO_PART_FINAL)/anther_partition.gds \
                                     $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_rc.tcl \
                                     $(TOP_SCRIPTS)/top_checks.tcl $(TOP_SCRIPTS)/partition_gds.py
-	mkdir -p $(ECO_BLOCK_FINAL) $(ECO_BLOCK_REPORTS) $(ECO_BLOCK_LOGS)
-	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) TOP_THREADS=$(ECO_BLOCK_THREADS) \
-	  TOP_ECO_ODB=$(TOP_ECO_ODB) TOP_ECO_DRC=$(TOP_ECO_DRC) TOP_SDC=$(TOP_SDC) \
-	  PARTITION_VIEWS=$(ECO_PART_VIEWS) PARTITION_GDS=$(ECO_PART_FINAL)/anther_partition.gds \
-	  TOP_REPORTS=$(ECO_BLOCK_REPORTS) TOP_FINAL=$(ECO_BLOCK_FINAL) TOP_FINAL_ODB=$(ECO_BLOCK_ODB) TOP_FINAL_GDS=$(ECO_BLOCK_GDS) \
-	  /usr/bin/time -f 'elapsed %e s, peak %M kB' \
-	  openroad -exit -no_init -no_splash -threads $(ECO_BLOCK_THREADS) -log $(ECO_BLOCK_LOGS)/6_final.log $(TOP_SCRIPTS)/top_final.tcl
+	$(call eco_block_final,$(ECO_PART_VIEWS),$(ECO_PART_FINAL)/anther_partition.gds,$(ECO_BLOCK_REPORTS),$(ECO_BLOCK_FINAL),$(ECO_BLOCK_LOGS))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -64,10 +68,14 @@ $(ECO_BLOCK_DESIGN): $(ECO_TREE)/applied
 # passed on its current GDS and RTL first, because the check levels reads
 # its report. The second run goes on when the first fails, and the target
 # fails if either did.
-eco-block-signoff: $(ECO_BLOCK_ODB) $(ECO_BLOCK_GDS) $(ECO_BLOCK_DESIGN)
+# Configuration, output folder, output folder of the run from the copy
+eco_block_signoff = \
 	@status=0; \
-	$(SIGNOFF) signoff/anther_mmu_eco.toml $(RELEASE) -j $(ECO_BLOCK_THREADS) --out $(ECO_BLOCK_SIGNOFF) || status=1; \
-	( cd $(ECO_TREE) && $(SIGNOFF) $(ECO_BLOCK_ROOT)/signoff/anther_mmu_eco.toml \
+	$(SIGNOFF) $(1) $(RELEASE) -j $(ECO_BLOCK_THREADS) --out $(2) || status=1; \
+	( cd $(ECO_TREE) && $(SIGNOFF) $(ECO_BLOCK_ROOT)/$(1) \
 	    -D root=$(ECO_BLOCK_ROOT) -D design=designs/anther_mmu.json \
-	    --only bench,gatesim -j $(ECO_BLOCK_THREADS) --out $(ECO_BLOCK_ROOT)/$(ECO_BLOCK_BUILD)/signoff_tree ) || status=1; \
+	    --only bench,gatesim -j $(ECO_BLOCK_THREADS) --out $(ECO_BLOCK_ROOT)/$(3) ) || status=1; \
 	exit $$status
+
+eco-block-signoff: $(ECO_BLOCK_ODB) $(ECO_BLOCK_GDS) $(ECO_BLOCK_DESIGN)
+	$(call eco_block_signoff,signoff/anther_mmu_eco.toml,$(ECO_BLOCK_SIGNOFF),$(ECO_BLOCK_BUILD)/signoff_tree)

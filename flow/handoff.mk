@@ -4,11 +4,11 @@
 # ============================================================================
 
 # Included after flow/partition.mk, flow/partition_backend.mk, flow/top.mk
-# and eco/block_eco.mk, whose variables and rules it uses. Every product lands in
+# eco/block_eco.mk and eco/metal_eco.mk, whose variables and rules it uses. Every product lands in
 # build/handoff/STAGE/DESIGN, and logs and scratch views in
 # build/handoff/work/STAGE/DESIGN.
-ifeq ($(and $(TOP_BUILD),$(PARTITION_VIEWS),$(ECO_BLOCK_FINAL)),)
-$(error flow/handoff.mk must be included after flow/partition_backend.mk, flow/top.mk and eco/block_eco.mk)
+ifeq ($(and $(TOP_BUILD),$(PARTITION_VIEWS),$(ECO_BLOCK_FINAL),$(METAL_BLOCK_FINAL)),)
+$(error flow/handoff.mk must be included after flow/partition_backend.mk, flow/top.mk, eco/block_eco.mk and eco/metal_eco.mk)
 endif
 
 HANDOFF           := build/handoff
@@ -35,10 +35,14 @@ HANDOFF_FROZEN_BLOCK     := $(TOP_BUILD)/final
 HANDOFF_ECO_PARTITION    := $(ECO_PART_FINAL)
 HANDOFF_ECO_VIEWS        := $(ECO_PART_VIEWS)
 HANDOFF_ECO_BLOCK        := $(ECO_BLOCK_FINAL)
+HANDOFF_METAL_PARTITION  := $(METAL_FINAL)
+HANDOFF_METAL_VIEWS      := $(METAL_VIEWS)
+HANDOFF_METAL_BLOCK      := $(METAL_BLOCK_FINAL)
 
 .PHONY: handoff
 
-handoff: partition-final partition-views top-final handoff-frozen eco-partition-views eco-block handoff-eco
+handoff: partition-final partition-views top-final handoff-frozen eco-partition-views eco-block handoff-eco \
+         eco-metal-views eco-metal-block handoff-metal
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -186,3 +190,4 @@ endef
 
 $(eval $(call handoff_stage,frozen,$(HANDOFF_FROZEN_PARTITION),$(HANDOFF_FROZEN_VIEWS),$(HANDOFF_FROZEN_BLOCK)))
 $(eval $(call handoff_stage,eco,$(HANDOFF_ECO_PARTITION),$(HANDOFF_ECO_VIEWS),$(HANDOFF_ECO_BLOCK)))
+$(eval $(call handoff_stage,metal,$(HANDOFF_METAL_PARTITION),$(HANDOFF_METAL_VIEWS),$(HANDOFF_METAL_BLOCK)))

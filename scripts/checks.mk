@@ -8,7 +8,7 @@ CHECKS_SCRATCH  := build/checks_scratch
 CHECKS_THREADS  ?= 4
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: checks check-scan check-reset check-flat-timing check-flat-timing-eco check-targets \
+.PHONY: checks check-scan check-reset check-flat-timing check-flat-timing-eco check-flat-timing-metal check-targets \
         check-flat-inputs check-selftest
 
 checks: check-scan check-reset check-flat-timing check-targets
@@ -87,6 +87,16 @@ check-flat-timing-eco:
 	  echo "FLAT TIMING FAIL: the ECO'd partition has routed inputs only, not FLAT_INPUTS=$(FLAT_INPUTS)"; exit 1; \
 	fi
 	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat_timing_eco THREADS=$(CHECKS_THREADS) \
+	  sta -no_splash -exit scripts/flat_timing.tcl
+
+# The same with the metal-only partition
+check-flat-timing-metal: FLAT_SIGNOFF_PART = build/signoff/anther_partition_metal
+check-flat-timing-metal: FLAT_CONFIG_PART = signoff/anther_partition_metal.toml
+check-flat-timing-metal:
+	@if [ "$(FLAT_INPUTS)" != final ]; then \
+	  echo "FLAT TIMING FAIL: the metal-only partition has routed inputs only, not FLAT_INPUTS=$(FLAT_INPUTS)"; exit 1; \
+	fi
+	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat_timing_metal THREADS=$(CHECKS_THREADS) \
 	  sta -no_splash -exit scripts/flat_timing.tcl
 
 # Placement estimates hold no corner, so one file serves SS and FF.

@@ -25,22 +25,7 @@ remove_fillers
 
 set held_cells [held_cell_table $block]
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set net_signature [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set net_signature [$net getName] [net_pins $net]
-}
+set net_signature [net_signature_table $block]
 
 # ----------------------------------------------------------------------------
 # Edits of the plan
@@ -92,23 +77,7 @@ set moved_frozen [moved_frozen_cells $block $held_cells]
 foreach name $moved_frozen {
   dict set moved $name 1
 }
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $net_signature $name] || [dict get $net_signature $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    lappend rerouted $net
-  }
-}
+set rerouted [changed_nets $block $net_signature $moved]
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -128,38 +97,9 @@ global_connect
 
 global_route -end_incremental -congestion_report_file $reports/${stem}_congestion.rpt
 
-# The router can stop on a kept net whose pin finds no access point next
-# to the new wires (DRT-1231). That net's wire is destroyed as well, and the
-# route is tried at most three times.
-set access_nets {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/${stem}_route_drc.rpt \
-      -save_guide_updates \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt == 3} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set inst  [find_inst [string range $pin 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: pin $pin without access is not on a net of the database"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $net
-    lappend access_nets [$net getName]
-  }
+set access_nets [lmap net [route_with_access_retry $reports/${stem}_route_drc.rpt] {$net getName}]
+foreach name $access_nets {
+  lappend rerouted [$block findNet $name]
 }
 
 # The PDK's LEF carries no antenna rules, so check_antennas has nothing to

@@ -19,6 +19,14 @@ switch $::env(SELFTEST_CHECK) {
     source $input
     check_new_nets $block
   }
+  metal_plan {
+    set net_signature [net_signature_table $block]
+    refuse_new_cells
+    source $input
+    check_new_nets $block
+    check_frozen_nets $block $net_signature
+    check_base_cells $block $held_cells
+  }
   frozen_cells {
     source $input
     check_frozen_cells $block $held_cells

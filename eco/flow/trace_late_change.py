@@ -163,92 +163,108 @@ def check_cells(instances, library):
     print("trace: read as sources: " + ", ".join(f"{count} {kind}" for kind, count in sorted(sources.items())))
 
 
-def main(netlist_path, def_path, plan_path):
-    instances, positions = load_netlist(netlist_path), load_positions(def_path)
-    library = load_library()
-    check_cells(instances, library)
-    direction = lambda cell, pin: library.get(cell, {}).get(pin, (None,))[0]
-    is_register = lambda cell: cell.startswith(("SDFH", "DFF", "fake", "ICG"))
-    driver = {}
-    for name, (cell, connections) in instances.items():
-        for pin, net in connections.items():
-            if direction(cell, pin) == "output":
-                driver[net] = (name, pin)
+class Trace:
+    """The frozen netlist simulated on random register states, its placed
+    spare cells, and the plan being written. The late change's tracers
+    (all-layer and metal-only) share it."""
 
-    # Random simulation, 64 words of 64 states
-    rng, words = np.random.default_rng(1), 64
-    value, compiled = {}, {}
-    random = lambda: rng.integers(0, 2**63, size=words, dtype=np.uint64) * np.uint64(2) + rng.integers(0, 2, size=words, dtype=np.uint64)
-    combinational = []
-    for name, (cell, connections) in instances.items():
-        outputs = [pin for pin in connections if direction(cell, pin) == "output"]
-        if cell.startswith("TIELO"):
-            value[connections["L"]] = np.zeros(words, np.uint64)
-        elif is_register(cell) or not outputs:
-            for pin in outputs:
-                value[connections[pin]] = random()
-        else:
-            combinational.append(name)
-    done = set()
-    for start in combinational:
-        stack = [start]
-        while stack:
-            name = stack[-1]
-            if name in done:
-                stack.pop()
-                continue
-            cell, connections = instances[name]
-            inputs = [connections[pin] for pin in connections if direction(cell, pin) == "input"]
-            waiting = [driver[net][0] for net in inputs if net not in value and net in driver and driver[net][0] not in done]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            scope = {}
-            for pin in connections:
-                if direction(cell, pin) == "input":
-                    scope[pin] = value.setdefault(connections[pin], random())
-            for pin in connections:
+    def __init__(self, netlist_path, def_path):
+        instances, positions = load_netlist(netlist_path), load_positions(def_path)
+        library = load_library()
+        check_cells(instances, library)
+        self.instances, self.positions, self.library = instances, positions, library
+        self.direction = lambda cell, pin: library.get(cell, {}).get(pin, (None,))[0]
+        self.is_register = lambda cell: cell.startswith(("SDFH", "DFF", "fake", "ICG"))
+        direction, is_register = self.direction, self.is_register
+        driver = {}
+        for name, (cell, connections) in instances.items():
+            for pin, net in connections.items():
                 if direction(cell, pin) == "output":
-                    key = (cell, pin)
-                    if key not in compiled:
-                        compiled[key] = python_of(cell, pin, library[cell][pin][1])
-                    value[connections[pin]] = eval(compiled[key], {}, scope)
-            done.add(name)
-            stack.pop()
+                    driver[net] = (name, pin)
+        self.driver = driver
 
-    # A net is taken to carry a signal when it matches on all 4,096 states.
-    # That is no proof, so the plan stands only once the ECO'd netlist has
-    # passed its equivalence checks.
-    index = {}
-    for net, bits in value.items():
-        index.setdefault(bits.tobytes(), []).append(net)
+        # Random simulation, 64 words of 64 states
+        rng, words = np.random.default_rng(1), 64
+        value, compiled = {}, {}
+        random = lambda: rng.integers(0, 2**63, size=words, dtype=np.uint64) * np.uint64(2) + rng.integers(0, 2, size=words, dtype=np.uint64)
+        combinational = []
+        for name, (cell, connections) in instances.items():
+            outputs = [pin for pin in connections if direction(cell, pin) == "output"]
+            if cell.startswith("TIELO"):
+                value[connections["L"]] = np.zeros(words, np.uint64)
+            elif is_register(cell) or not outputs:
+                for pin in outputs:
+                    value[connections[pin]] = random()
+            else:
+                combinational.append(name)
+        done = set()
+        for start in combinational:
+            stack = [start]
+            while stack:
+                name = stack[-1]
+                if name in done:
+                    stack.pop()
+                    continue
+                cell, connections = instances[name]
+                inputs = [connections[pin] for pin in connections if direction(cell, pin) == "input"]
+                waiting = [driver[net][0] for net in inputs if net not in value and net in driver and driver[net][0] not in done]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                scope = {}
+                for pin in connections:
+                    if direction(cell, pin) == "input":
+                        scope[pin] = value.setdefault(connections[pin], random())
+                for pin in connections:
+                    if direction(cell, pin) == "output":
+                        key = (cell, pin)
+                        if key not in compiled:
+                            compiled[key] = python_of(cell, pin, library[cell][pin][1])
+                        value[connections[pin]] = eval(compiled[key], {}, scope)
+                done.add(name)
+                stack.pop()
+        self.value, self.compiled, self.words = value, compiled, words
 
-    def register_name(prefix):
-        found = [name for name in instances if name.startswith(prefix + "$")]
+        # A net is taken to carry a signal when it matches on all 4,096 states.
+        # That is no proof, so the plan stands only once the ECO'd netlist has
+        # passed its equivalence checks.
+        self.index = {}
+        for net, bits in value.items():
+            self.index.setdefault(bits.tobytes(), []).append(net)
+
+        self.zero = np.zeros(words, np.uint64)
+        self.lines, self.used = [], set()
+        self.spares = {name: (cell, x, y) for name, (cell, x, y) in positions.items() if re.fullmatch(r"spare_\d+_\d+", name)}
+
+    def register_name(self, prefix):
+        found = [name for name in self.instances if name.startswith(prefix + "$")]
         if len(found) != 1:
             fail(f"{len(found)} registers named {prefix}$*, where exactly one was expected")
         return found[0]
 
-    qn = lambda prefix: instances[register_name(prefix)][1]["QN"]
-    q = lambda prefix: ~value[qn(prefix)]
-    zero = np.zeros(words, np.uint64)
-    mux = lambda select, a, b: (select & a) | (~select & b)
+    def qn(self, prefix):
+        return self.instances[self.register_name(prefix)][1]["QN"]
 
-    # Scaled free space of pool L, free_q[40..59] shifted by the alpha of group 2
-    free = [q(f"u_admission.u_group_limits.free_q[{40 + bit}]") for bit in range(BITS)]
-    alpha = [q(f"u_regs.g_threshold[2].alpha_value[{j}]") for j in range(3)]
-    step = free
-    for j, amount in enumerate((1, 2, 4)):
-        step = [mux(alpha[j], step[i + amount] if i + amount < BITS else zero, step[i]) for i in range(BITS)]
-    scaled = step
+    def q(self, prefix):
+        return ~self.value[self.qn(prefix)]
 
-    lines, used = [], set()
-    spares = {name: (cell, x, y) for name, (cell, x, y) in positions.items() if re.fullmatch(r"spare_\d+_\d+", name)}
+    @staticmethod
+    def mux(select, a, b):
+        return (select & a) | (~select & b)
 
-    def nearest(kinds, x, y, clusters=None, within=None):
+    def scaled_free_of_pool_l(self):
+        """Scaled free space of pool L, free_q[40..59] shifted by the alpha of group 2"""
+        free = [self.q(f"u_admission.u_group_limits.free_q[{40 + bit}]") for bit in range(BITS)]
+        alpha = [self.q(f"u_regs.g_threshold[2].alpha_value[{j}]") for j in range(3)]
+        step = free
+        for j, amount in enumerate((1, 2, 4)):
+            step = [self.mux(alpha[j], step[i + amount] if i + amount < BITS else self.zero, step[i]) for i in range(BITS)]
+        return step
+
+    def nearest(self, kinds, x, y, clusters=None, within=None):
         best = None
-        for name, (cell, spare_x, spare_y) in spares.items():
-            if name in used or not cell.startswith(kinds):
+        for name, (cell, spare_x, spare_y) in self.spares.items():
+            if name in self.used or not cell.startswith(kinds):
                 continue
             if clusters is not None and int(name.split("_")[1]) not in clusters:
                 continue
@@ -259,11 +275,12 @@ def main(netlist_path, def_path, plan_path):
                 best = (distance, name)
         if best is None:
             return None
-        used.add(best[1])
+        self.used.add(best[1])
         return best[1]
 
-    def gate(kinds, x, y, pins, output, clusters=None, within=None, new_master=None, why=""):
-        spare = nearest(kinds, x, y, clusters, within)
+    def gate(self, kinds, x, y, pins, output, clusters=None, within=None, new_master=None, why=""):
+        spares, lines = self.spares, self.lines
+        spare = self.nearest(kinds, x, y, clusters, within)
         pin_text = " ".join(f"{pin} {{{net}}}" for pin, net in pins)
         if spare:
             lines.append(f"use_spare {spare} {{{pin_text}}} {{{output}}}  ;# {spares[spare][0]} at ({spares[spare][1]:.1f}, {spares[spare][2]:.1f}) {why}")
@@ -273,10 +290,19 @@ def main(netlist_path, def_path, plan_path):
         lines.append(f"new_cell eco_cell_{len([line for line in lines if line.startswith('new_cell')])} {new_master} {x:.3f} {y:.3f} {{{pin_text}}} {{{output}}}  ;# {why}")
         return "new", new_master
 
-    def intercept(register_prefix, new_net):
-        name = register_name(register_prefix)
-        lines.append(f"split_d {{{name}}} {{{new_net}}}")
-        return instances[name][1]["D"], positions[name][1], positions[name][2]
+    def intercept(self, register_prefix, new_net):
+        name = self.register_name(register_prefix)
+        self.lines.append(f"split_d {{{name}}} {{{new_net}}}")
+        return self.instances[name][1]["D"], self.positions[name][1], self.positions[name][2]
+
+
+def main(netlist_path, def_path, plan_path):
+    trace = Trace(netlist_path, def_path)
+    instances, positions, value, index, driver = trace.instances, trace.positions, trace.value, trace.index, trace.driver
+    direction, is_register, zero = trace.direction, trace.is_register, trace.zero
+    lines, used, spares = trace.lines, trace.used, trace.spares
+    register_name, qn, nearest, gate, intercept = trace.register_name, trace.qn, trace.nearest, trace.gate, trace.intercept
+    scaled = trace.scaled_free_of_pool_l()
 
     lines.append("# " + "=" * 76)
     lines.append("# late_change_plan.tcl")
