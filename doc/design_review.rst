@@ -491,3 +491,46 @@ demoted cells in a full lossy pool up to the group's ceiling.
      - interface document
      - corrected
 
+   * - 32
+     - In the metal-only form of the late change, one spare BUFx2 of lane
+       1 drives 24 select pins and an inverter over 43.5 um, with the
+       farthest pin 19.3 um away. In the all-layer form a BUFx2 with about
+       11 such loads failed the slew limit on 30 pins, and the plan gave
+       setup only.
+     - medium
+     - The load, transition and setup of every select and demote net
+       were measured after routing and added to the specification. The
+       worst transition is 180.6 ps against 320 ps, and the farthest pin
+       is named (Anther-MMU Specification, section 8.7.2).
+     - ``make eco-metal-timing``, and the electrical check of the
+       metal-only partition's sign-off
+     - corrected, passes (run late-change-metal)
+   * - 33
+     - The metal-only decode adds pins to the QN net of tag bit 0 and to
+       a buffer of the lossless decode, which feed the group counters'
+       path to ``charge_count`` with 43 ps of setup at SS. A first build
+       that took the decode's inverter as an input lost 32 ps there, and
+       the plan gave no figure for the final build.
+     - medium
+     - The decode reads lossless from the buffer that loses the most pins
+       to the select, 7 um from the decode cluster. The pins, load and
+       worst setup of each net of that path were measured frozen and
+       after the ECO. ``charge_count`` moves from +43.1 to +56.8 ps in
+       lane 0 and stays at +55.8 ps in lane 1 (Anther-MMU Specification,
+       section 8.7.2).
+     - ``make eco-metal-timing``
+     - corrected, passes (run late-change-metal)
+   * - 34
+     - The metal-only plan's hold argument covered only the intercepted
+       registers. New paths from the QN of tag bit 0 and BOUNCE reach
+       every ``s5_free_scaled`` register through the select root, and
+       the frozen loads of the lossless tree see earlier arrivals as it
+       sheds pins.
+     - low
+     - The worst hold at FF of ``charge_count``, ``s5_free_scaled``, the
+       intercepted registers and every net that the plan touches was
+       measured frozen and after the ECO. None fell, and the least is
+       +35.8 ps (Anther-MMU Specification, section 8.7.2).
+     - ``make eco-metal-timing``, and the slack check of the metal-only
+       partition's sign-off
+     - corrected, passes (run late-change-metal)

@@ -1453,27 +1453,74 @@ and 8 OA22x2.
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The routed length of each new net was read from the metal-only partition's
-DEF (``build/metal_partition/reports/eco_wire_lengths.rpt``, run
-late-change-metal). The longest are the demote and not-demote nets that
-run from the decode to the tag, priority and pool selects, and the select
-nets, as given in the following table with the setup slack at SS of the
-worst path through each.
+DEF (``build/metal_partition/reports/eco_wire_lengths.rpt``), and its load,
+worst transition and the setup slack of the worst path through it at SS
+from the sign-off parasitics (``make eco-metal-timing``), both in run
+late-change-metal. The nets of lane 0 are given in the following table,
+with lane 1 in parentheses.
 
-===========================  ===========  ===========  ===============================
-Net                          Lane 0, um   Lane 1, um   Worst setup through it at SS
-===========================  ===========  ===========  ===============================
-not demote, driven           102.1        93.7         +410.5 ps, +389.3 ps
-demote                       101.7        95.3         +429.1 ps, +435.3 ps
-select root                  34.4         18.8         +192.1 ps, +211.0 ps
-select                       31.8         43.5         +192.1 ps, +211.0 ps
-select inverse               24.7         28.0         +192.1 ps, +211.0 ps
-===========================  ===========  ===========  ===============================
+=====================  ============  ==============  ===============  ===============  ===================
+Net                    Pins          Length, um      Load, fF         Transition, ps   Setup at SS, ps
+=====================  ============  ==============  ===============  ===============  ===================
+not demote, driven     4 (4)         102.1 (93.7)    20.7 (17.1)      166.3 (155.4)    +410.5 (+389.3)
+demote                 7 (7)         101.7 (95.3)    22.7 (19.3)      180.6 (177.4)    +429.1 (+435.3)
+select root            2 (2)         34.4 (18.8)     7.4 (4.0)        66.6 (45.2)      +192.1 (+211.0)
+select                 26 (26)       31.8 (43.5)     17.9 (20.1)      148.7 (160.6)    +192.1 (+211.0)
+select inverse         17 (17)       24.7 (28.0)     15.8 (16.0)      139.9 (144.7)    +192.1 (+211.0)
+=====================  ============  ==============  ===============  ===============  ===================
 
-On the frozen partition the select paths from the stage-4 tag registers
-to ``s5_free_scaled`` had 297 to 429 ps of setup slack at SS, and the tag,
-priority and pool-select registers 466 to 684 ps. The data paths into
-``s5_free_scaled`` are unchanged (105.0 ps or more). Every intercept only
-adds delay ahead of a register, so hold at those registers can only grow.
+Every transition is well inside the limit of 320 ps. The farthest select
+pin, ``_27743_/A1`` in lane 1, stands 19.3 um from its BUFx2, beyond the
+15 um reach that section 8.7.1 counts from the pins' centre. On the frozen
+partition the select paths from the stage-4 tag registers to
+``s5_free_scaled`` had 297 to 429 ps of setup slack at SS.
+
+The decode changes the load of the group counters' path to
+``charge_count``, which starts at ``s4_desc[44]`` and ``s4_desc[43]``,
+runs through the AND gate that makes lossless and its inverter, and has
+the least setup slack of the nets that the plan touches. The nets of that
+path and of the decode inputs are given, frozen and metal-only, in the
+following table. The lossless buffer that the decode reads stands at
+(26.3, 95.3) um in lane 0 (``place3897``), 7 um from the decode cluster.
+
+=====================================  ==============  ================  ================================
+Net, lane 0 (lane 1)                   Pins            Load, fF          Worst setup through it, ps
+=====================================  ==============  ================  ================================
+lossless (``_18801_``, ``_18196_``)    9 to 6          16.9 to 16.0      +43.1 to +53.8
+                                       (14 to 7)       (24.8 to 19.4)    (+48.6 to +71.0)
+inverse (``_18802_``, ``_18197_``)     19 to 12        15.2 to 11.5      +43.1 to +60.1
+                                       (14 to 9)       (9.5 to 6.8)      (+48.6 to +89.2)
+lossless buffer read by the decode     27 to 15        20.2 to 14.1      +58.2 to +93.7
+(``net3897``, ``net3902``)             (32 to 17)      (24.9 to 15.7)    (+54.6 to +106.7)
+QN of tag bit 0 (``_02679_``,          26 to 28        27.2 to 27.9      +78.8 to +81.8
+``_00352_``)                           (34 to 36)      (36.2 to 39.6)    (+85.0 to +76.5)
+QN of BOUNCE (``_02724_``,             3 to 5          1.4 to 8.5        +624.6 to +305.7
+``_00397_``)                           (4 to 6)        (3.9 to 19.2)     (+696.0 to +211.0)
+=====================================  ==============  ================  ================================
+
+The worst setup at ``charge_count`` moves from +43.1 to +56.8 ps in lane
+0 and stays at +55.8 ps in lane 1, because the lossless tree sheds the
+select's pins. The data paths into ``s5_free_scaled`` keep +122.3 ps
+(lane 0) and +105.0 ps (lane 1) against +123.7 and +105.5 ps frozen.
+
+Hold at FF was measured at the same endpoints. New paths from the QN of
+tag bit 0 and BOUNCE reach every ``s5_free_scaled`` register through the
+select root, and the frozen loads of the lossless tree see earlier
+arrivals as the tree sheds pins. The worst hold at FF of each group of
+endpoints is given, frozen and metal-only, in the following table.
+
+==========================================  ================  ================
+Endpoints, lane 0 (lane 1)                  Frozen, ps        Metal-only, ps
+==========================================  ================  ================
+``charge_count``                            +54.8 (+79.3)     +54.8 (+79.3)
+``s5_free_scaled``                          +98.4 (+109.3)    +98.6 (+109.4)
+tag and priority bits 0 and 1               +49.5 (+32.2)     +66.5 (+49.0)
+``charge_pool[1]`` and ``charge_pool[2]``   +84.8 (+65.0)     +96.8 (+100.2)
+==========================================  ================  ================
+
+The worst hold at FF through any net that the plan touches is +35.8 ps
+(the QN of tag bit 0 in lane 1, +34.9 ps frozen), so no hold repair is
+needed. A repair would have to use a spare BUFx2 or INVx2 pair in reach.
 
 8.7.3 Bounds
 ^^^^^^^^^^^^
@@ -1497,6 +1544,7 @@ nets rerouted                 80            62 nets whose pins change (12 old an
                                             decode and select nets, 6 frozen decode inputs, 7 frozen
                                             decode-tree nets that lose pins, 11 spare tie nets that
                                             lose loads), and up to 18 neighbouring nets whose wires
-                                            the router moves to clear its violations
+                                            the router moves to clear its violations (9 in run
+                                            late-change-metal)
 base layers                   unchanged     every cell, fill and tap in its frozen place
 ============================  ============  ===========================================================

@@ -169,3 +169,29 @@ eco-metal-selftest: $(METAL_BUILD)/start.odb $(METAL_TRACE)
 	  echo "selftest: metal_$$name failed: $$(grep -F -m 1 -e "$$message" $(ECO_SELFTEST)/$$name.log)"; \
 	done
 	@echo "selftest: every metal-only check failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# Timing of the touched nets, frozen and metal-only
+# ----------------------------------------------------------------------------
+
+# Reads each partition's sign-off parasitics, so both sign-offs must have
+# run. One corner a session.
+METAL_TIMING = $(METAL_BUILD)/timing
+
+.PHONY: eco-metal-timing
+
+eco-metal-timing: $(foreach design,frozen metal,$(foreach corner,ss ff,$(METAL_TIMING)/$(design)_$(corner).rpt))
+
+metal_timing_db_frozen   = $(PARTITION_BUILD)/final/anther_partition.odb
+metal_timing_db_metal    = $(METAL_FINAL)/anther_partition.odb
+metal_timing_spef_frozen = $(ECO_PART_ROOT)/build/signoff/anther_partition/parasitics
+metal_timing_spef_metal  = $(ECO_PART_ROOT)/$(METAL_SIGNOFF)/parasitics
+
+$(METAL_TIMING)/%.rpt: $(ECO_PART_SCRIPTS)/metal_only_timing.tcl $(METAL_PLAN)
+	mkdir -p $(METAL_TIMING)
+	design=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	TIMING_CORNER=$$corner TIMING_REPORT=$@.new \
+	TIMING_DB=$(if $(filter frozen_%,$*),$(metal_timing_db_frozen),$(metal_timing_db_metal)) \
+	TIMING_SPEF=$(if $(filter frozen_%,$*),$(metal_timing_spef_frozen),$(metal_timing_spef_metal))/$$(echo $$corner | tr a-z A-Z).spef \
+	  $(call metal_stage,$(ECO_PART_SCRIPTS)/metal_only_timing.tcl,,,timing_$*)
+	mv $@.new $@

@@ -67,3 +67,20 @@ anther_partition_eco,setup_slack_ns,0.014412
 anther_partition_eco,synth_cells,22020
 anther_partition_eco,timed_endpoints,15026
 anther_partition_eco,wire_length_um,231297
+anther_partition_metal,bench_cycles,11521
+anther_partition_metal,bench_descriptors_per_cycle_per_partition,2
+anther_partition_metal,bench_releases_per_cycle_per_partition,2
+anther_partition_metal,bench_workload_window_end_ns,9193
+anther_partition_metal,bench_workload_window_start_ns,7193
+anther_partition_metal,cell_area_um2,3281.1
+anther_partition_metal,core_area_um2,15303.9
+anther_partition_metal,die_area_um2,15857.4
+anther_partition_metal,excepted_endpoints,0
+anther_partition_metal,exceptions,2
+anther_partition_metal,hold_slack_ns,0.006047
+anther_partition_metal,period_ns,1
+anther_partition_metal,power_mw,74.7589
+anther_partition_metal,setup_slack_ns,0.014783
+anther_partition_metal,synth_cells,22020
+anther_partition_metal,timed_endpoints,15026
+anther_partition_metal,wire_length_um,227496
