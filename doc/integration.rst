@@ -266,8 +266,9 @@ u_part_se    3       R0           112.212, 8.640      6, 7 (pipe ports 24 to 31)
 ===========  ======  ===========  ==================  ===============================
 
 The late change to the partition is made as an ECO on the frozen
-partition, and outline, pins and macro placement stay identical in all
-four instances after it.
+partition, in two forms: an all-layer ECO and a metal-only one that keeps
+every cell and the base layers. Outline, pins and macro placement stay
+identical in all four instances after either.
 
 4. Power
 ========
@@ -477,8 +478,9 @@ or of the programmed sizes.
 8. Hand-off views
 =================
 
-The block and the partition are handed over before and after the ECO,
-each with the views listed in the following table. The Makefile builds
+The block and the partition are handed over frozen, after the all-layer
+ECO and after the metal-only ECO, each with the views listed in the
+following table. The Makefile builds
 them from a clean checkout.
 
 =============  ===========================  =====================================
@@ -516,7 +518,9 @@ read from the final database, GDS and netlist of the frozen partition and
 of the block built on it, and the block's timing views take the partition
 views that the top was built with. The stage ``eco`` is written by the same
 rules from the ECO'd partition and from the frozen top written again with
-that partition's views (``build/eco_mmu``).
+that partition's views (``build/eco_mmu``), and the stage ``metal`` from
+the metal-only partition and the frozen top written again with its views
+(``build/metal_mmu``).
 
 The files of one design, and the manifest of the stage, are listed in the
 following table.
@@ -594,7 +598,8 @@ run flat-timing-eco, on the top of run route-top-hold with the frozen
 partition, are given in the following table in ps. The ``scan_*`` group
 carries no setup path in func, because ``scan_en`` is held at 0 there.
 With the partition of the late change no figure moves by more than
-2.4 ps (same run).
+2.4 ps (same run). With the metal-only partition the worst paths into and
+out of each instance are those of run flat-timing-metal.
 
 ======================  =====  =========  =====  ==========  =======  =======
 Ports                   Mode   Direction  Ports  Setup, SS   Hold,    Hold,

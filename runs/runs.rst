@@ -48,6 +48,7 @@ route-top-hold         top        routed      +9.1     0         +13.1   0      
 late-change-block      top        sign-off    +9.1     0         +13.1   0         0      73,475 (14)
 signoff-frozen         both       sign-off    +9.1     0         +13.1   0         0      73,475 (15)
 signoff-release        both       sign-off    +9.1     0         +13.1   0         0      73,475 (16)
+late-change-metal      partition  sign-off    +14.8    0         +6.0    0         0      15,857 (17)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -87,6 +88,9 @@ Notes to the table:
 16. Die area as in note 8. ``make signoff`` from an empty build folder
     at the release commit, the late change included; SIGNOFF PASS with
     ``--release`` for all four configurations. Slack is the top's.
+17. The late change on metal only, on the frozen partition of record
+    partition-aspect; SIGNOFF PASS of its own configuration, base layers
+    unchanged.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -33,6 +33,23 @@ anther_mmu_eco,setup_slack_ns,0.009118
 anther_mmu_eco,synth_cells,6484
 anther_mmu_eco,timed_endpoints,11076
 anther_mmu_eco,wire_length_um,383848
+anther_mmu_metal,bench_cycles,11521
+anther_mmu_metal,bench_descriptors_per_cycle_per_partition,2
+anther_mmu_metal,bench_releases_per_cycle_per_partition,2
+anther_mmu_metal,bench_workload_window_end_ns,9193
+anther_mmu_metal,bench_workload_window_start_ns,7193
+anther_mmu_metal,cell_area_um2,2175.13
+anther_mmu_metal,core_area_um2,73245.8
+anther_mmu_metal,die_area_um2,73475.2
+anther_mmu_metal,excepted_endpoints,20
+anther_mmu_metal,exceptions,3
+anther_mmu_metal,hold_slack_ns,0.013133
+anther_mmu_metal,period_ns,1
+anther_mmu_metal,power_mw,305.738
+anther_mmu_metal,setup_slack_ns,0.009118
+anther_mmu_metal,synth_cells,6484
+anther_mmu_metal,timed_endpoints,11076
+anther_mmu_metal,wire_length_um,383848
 anther_partition,bench_cycles,11521
 anther_partition,bench_descriptors_per_cycle_per_partition,2
 anther_partition,bench_releases_per_cycle_per_partition,2

@@ -126,7 +126,7 @@ Verilog and KLayout. Nothing else is installed.
 | `make partition-final partition-views` | partition from RTL to GDS, SPEF and views in `build/anther_partition/` |
 | `make top-final` | top from the partition's views to the routed database, GDS, netlist and SPEF in `build/anther_mmu/final/` |
 | `make checks` | the own checks: scan shift, four-state reset, flat timing, targets (`make check-selftest` plants a fault in each) |
-| `make signoff` | both levels built to GDS, frozen and after the late change; the sign-off command with `--release` on all four configurations (partition, block, ECO'd partition, ECO'd block), then the own checks and flat timing with the ECO'd partition |
+| `make signoff` | both levels built to GDS, frozen, after the all-layer late change and after the metal-only one; the sign-off command with `--release` on all six configurations (partition, block, ECO'd partition and block, metal-only partition and block), then the own checks and flat timing with each ECO'd partition |
 | `make eco-tree` | a copy of the frozen sources with the late change's patches in `eco/` applied, in `build/eco_tree/` |
 | `make eco-bench` | the bench of both levels on that copy |
 | `make eco-mutants eco-coverage` | mutants and coverage of the top's configuration on that copy |
@@ -136,7 +136,13 @@ Verilog and KLayout. Nothing else is installed.
 | `make eco-block` | the frozen block's routed database with the ECO'd partition's views and GDS, in `build/eco_mmu/` |
 | `make eco-block-signoff` | `signoff/anther_mmu_eco.toml`, with a `[frozen]` table against the frozen block, and the bench and gate simulation on the patched copy |
 | `make check-flat-timing-eco` | flat timing of the block with the ECO'd partition, with the port budget table |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, frozen and after the late change, in `build/handoff/frozen/` and `build/handoff/eco/` |
+| `make eco-metal` | the late change on metal only: spare cells rewired on a copy of the routed partition, no cell added, removed, resized or moved, in `build/metal_partition/` |
+| `make eco-metal-signoff` | the metal-only partition's views and `signoff/anther_partition_metal.toml` (base layers frozen), with the bench and gate simulation on the patched copy |
+| `make eco-metal-plan eco-metal-selftest` | the metal-only plan traced again and compared with the committed one; each of its own checks fed a bad input |
+| `make eco-metal-timing` | load, transition and slack of every net that the metal-only plan touches, frozen and after, at SS and FF |
+| `make eco-metal-block eco-metal-block-signoff` | the frozen block's routed database with the metal-only partition's views and GDS, in `build/metal_mmu/`, and `signoff/anther_mmu_metal.toml` |
+| `make check-flat-timing-metal` | flat timing of the block with the metal-only partition |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, frozen, after the all-layer late change and after the metal-only one, in `build/handoff/frozen/`, `build/handoff/eco/` and `build/handoff/metal/` |
 
 `build/` should be a link to a folder outside the checkout. Stages follow
 the content of their inputs, so a kept `build/` is reused by a fresh
