@@ -69,6 +69,9 @@ the run that made it (records in `runs/`).
 | Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` | signoff-release |
 | Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 30 checks; `[frozen]` 0 cells and 0 nets changed | late-change-block |
 | Flat timing after the late change | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.4 ps (FF) | signoff-release |
+| Late change on metal only | SIGNOFF PASS of its own configuration, base layers frozen | PASS, 29 checks; 26 spares, 0 cells added, removed, resized or moved, 71 nets rerouted; setup +14.8 ps (SS), hold +6.0 ps (FF) | late-change-metal |
+| Block on the metal-only partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 30 checks; `[frozen]` 0 changes on outline, pins, placement and M1 to M9 | late-change-metal |
+| Flat timing with the metal-only partition | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.0 ps (FF) | flat-timing-metal |
 | CI time | about 20 minutes | make test 600 s in a fresh clone with an empty HOME | .ci/run |
 
 ## What is closed and what is open
@@ -91,6 +94,26 @@ and a `[frozen]` table against the frozen block, which reads no change
 (record late-change-block). Flat timing passes before and after the ECO
 (record flat-timing-eco), and `make handoff` writes the views of both
 stages (record handoff).
+
+The same change is also made on metal only, for a partition whose base
+layers are already in the fab (Anther-MMU Specification, section 8.7).
+It rewires 26 spare cells and moves 80 input pins of frozen cells, with
+no cell added, removed, resized or moved and fill untouched. Its
+configuration freezes the base layers and signs off, and so does the
+frozen block written again on its views; flat timing with it passes
+(records late-change-metal and flat-timing-metal). The table compares
+the two forms with the frozen partition, slack in ps.
+
+| Figure | Frozen partition | All-layer ECO (1.0) | Metal-only ECO |
+|---|---|---|---|
+| setup at SS | +15.0 | +14.4 | +14.8 |
+| hold at FF | +6.0 | +6.0 | +6.0 |
+| spare cells used | . | 46 | 26 |
+| cells added, removed, resized, moved | . | 49, 0, 0, 0 | 0, 0, 0, 0 |
+| nets rerouted | . | 214 (bound 230) | 71 (bound 80) |
+| base layers | . | changed (new cells, fill replaced) | unchanged |
+| block on its views, setup and hold | +9.1, +13.1 | +9.1, +13.1 | +9.1, +13.1 |
+| flat timing, hold at FF | +6.0 | +6.4 | +6.0 |
 
 Open: the replacement case of review row 28 (a paused group can refill a
 full lossy pool up to its ceiling) waits for an architecture decision,
