@@ -1392,24 +1392,24 @@ needed.
 
 The cells of one lane at L = 2 are given in the following table.
 
-===================  ==============  ===========================================  ============  =========
-Signal               Spare cell      Inputs                                       Cluster       Cells
-===================  ==============  ===========================================  ============  =========
-tag 1 and BOUNCE     NOR2x1          QN of ``s4_desc[42]``, QN of ``s4_entry[0]``  decode        1
-select, root         OA22x2          the same two QN (A pair), a lossless buffer   decode        1
+===================  ==============  ===============================================  ============  =========
+Signal               Spare cell      Inputs                                           Cluster       Cells
+===================  ==============  ===============================================  ============  =========
+tag 1 and BOUNCE     NOR2x1          QN of ``s4_desc[42]``, QN of ``s4_entry[0]``     decode        1
+select, root         OA22x2          the same two QN (A pair), a lossless buffer      decode        1
                                      (B1), B2 on the tie
-not demote           NAND2x1         tag 1 and BOUNCE, the lossless buffer         decode        1
-demote               INVx2           not demote                                    decode        1
-not demote, driven   BUFx2           not demote                                    decode        1
-select               BUFx2           select root, to 24 pins                       near pins     1
-select inverse       INVx2           select, to 16 pins                            near pins     1
-tag bit 0            AO22x1 as AND   old D net, not demote                         rewrite       1
-tag bit 1            OA22x2 as OR    old D net, demote                             rewrite       1
-priority bit 0       AO22x1 as AND   old D net, not demote                         rewrite       1
-priority bit 1       OA22x2 as OR    old D net, demote                             rewrite       1
-pool L-1 select      AO22x1 as AND   old D net of ``charge_pool[1]``, not demote   within 15 um  1
-pool L select        OA22x2 as OR    old D net of ``charge_pool[2]``, demote       within 15 um  1
-===================  ==============  ===========================================  ============  =========
+not demote           NAND2x1         tag 1 and BOUNCE, the lossless buffer            decode        1
+demote               INVx2           not demote                                       decode        1
+not demote, driven   BUFx2           not demote                                       decode        1
+select               BUFx2           select root, to 24 pins                          near pins     1
+select inverse       INVx2           select, to 16 pins                               near pins     1
+tag bit 0            AO22x1 as AND   old D net, not demote                            rewrite       1
+tag bit 1            OA22x2 as OR    old D net, demote                                rewrite       1
+priority bit 0       AO22x1 as AND   old D net, not demote                            rewrite       1
+priority bit 1       OA22x2 as OR    old D net, demote                                rewrite       1
+pool L-1 select      AO22x1 as AND   old D net of ``charge_pool[1]``, not demote      within 15 um  1
+pool L select        OA22x2 as OR    old D net of ``charge_pool[2]``, demote          within 15 um  1
+===================  ==============  ===============================================  ============  =========
 
 The decode reads lossless from the buffer of the decode tree that loses
 the most pins to the select (``net3897`` in lane 0, ``net3902`` in lane
@@ -1443,7 +1443,8 @@ select inverse              INVx2        4 (nearest 8.7 um)            2 (neares
 decode                      NOR2x1,      one cluster holds all five    one cluster holds all five
                             OA22x2,
                             NAND2x1,
-                            INVx2, BUFx2
+                            INVx2,
+                            BUFx2
 ==========================  ===========  ============================  ============================
 
 The spares used by kind are 2 NOR2x1, 2 NAND2x1, 4 INVx2, 4 BUFx2, 6 AO22x1
