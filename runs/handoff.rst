@@ -152,3 +152,10 @@ route-top-hold. The stage ``eco`` holds the ECO'd partition
 (``build/eco_mmu``), each with the same 23 files as the frozen stage. The
 partition's LEF of the stage ``eco`` equals the one the block read. The
 views of either stage were not read by a chip-level flow.
+
+For release 1.1 the target writes a third stage, ``metal``, from the
+metal-only partition and the frozen top written again with its views
+(``build/metal_mmu``). In the clean clone of record signoff-release-1.1
+``make -j3 handoff`` wrote all three stages in 303 s after ``make
+signoff``, and the check passed on each (23 files a stage).
+

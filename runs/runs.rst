@@ -49,6 +49,7 @@ late-change-block      top        sign-off    +9.1     0         +13.1   0      
 signoff-frozen         both       sign-off    +9.1     0         +13.1   0         0      73,475 (15)
 signoff-release        both       sign-off    +9.1     0         +13.1   0         0      73,475 (16)
 late-change-metal      partition  sign-off    +14.8    0         +6.0    0         0      15,857 (17)
+signoff-release-1.1    both       sign-off    +9.1     0         +13.1   0         0      73,475 (18)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -91,6 +92,10 @@ Notes to the table:
 17. The late change on metal only, on the frozen partition of record
     partition-aspect; SIGNOFF PASS of its own configuration, base layers
     unchanged.
+18. Die area as in note 8. ``make signoff`` and ``make handoff`` from an
+    empty build folder at the release 1.1 commit, both forms of the late
+    change included; SIGNOFF PASS with ``--release`` for all six
+    configurations. Slack is the top's.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

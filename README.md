@@ -33,7 +33,15 @@ from an empty build folder in a fresh clone of that commit (run
 signoff-release, 2 h 40 min) built the frozen levels and the late change
 to GDS, gave SIGNOFF PASS with `--release` for all four configurations
 (partition, block, ECO'd partition, ECO'd block), and passed every own
-check, flat timing before and after the ECO included. The table gives
+check, flat timing before and after the ECO included. Release 1.1 is
+tagged `v1.1` on commit `417dbc6`, with the late change also made on
+metal only. One `make signoff` from an empty build folder in a fresh
+clone of that commit (run signoff-release-1.1, 3 h 17 min with two jobs)
+built the frozen levels and both forms of the late change to GDS, gave
+SIGNOFF PASS with `--release` for all six configurations and passed every
+own check, flat timing with each ECO'd partition included. `make handoff`
+in the same clone wrote and checked the views of all three stages.
+Both tags are annotated tags in the repository. The table gives
 each target of the specification against the latest measured figure and
 the run that made it (records in `runs/`).
 
@@ -66,7 +74,7 @@ the run that made it (records in `runs/`).
 | Coverage | 90% of lines and branches | 99.7% and 99.0% | signoff-frozen |
 | Sign-off | SIGNOFF PASS at each level | PASS at both levels | signoff-frozen |
 | Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks; 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco |
-| Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` | signoff-release |
+| Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` (1.0), six PASS with `--release` (1.1) | signoff-release, signoff-release-1.1 |
 | Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 30 checks; `[frozen]` 0 cells and 0 nets changed | late-change-block |
 | Flat timing after the late change | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.4 ps (FF) | signoff-release |
 | Late change on metal only | SIGNOFF PASS of its own configuration, base layers frozen | PASS, 29 checks; 26 spares, 0 cells added, removed, resized or moved, 71 nets rerouted; setup +14.8 ps (SS), hold +6.0 ps (FF) | late-change-metal |
@@ -117,9 +125,9 @@ the two forms with the frozen partition, slack in ps.
 
 Open: the replacement case of review row 28 (a paused group can refill a
 full lossy pool up to its ceiling) waits for an architecture decision,
-as the review table says. `make handoff` is not part of the release run;
-its two stages were written and checked in the working checkout (record
-handoff).
+as the review table says. `make handoff` is a target of its own, not part
+of `make signoff`; for release 1.1 it ran after `make signoff` in the same
+clean clone (record signoff-release-1.1).
 
 In the functional mode the setup of paths from the scan inputs is not
 timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
