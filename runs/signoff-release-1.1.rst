@@ -15,7 +15,7 @@ with ``--release`` on all six configurations, the own checks, and flat
 timing with each ECO'd partition. The two jobs let the ECO'd partitions
 build beside the top. ``make signoff`` took 3 h 17 min (11,812 s) and
 ``make handoff`` 5 min 3 s (303 s), and both ended with exit status 0. Release
-1.1 is tagged ``v1.1`` on this commit.
+1.1 is this commit (``417dbc6``).
 
 1. Verdicts
 -----------

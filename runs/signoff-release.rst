@@ -12,7 +12,7 @@ the frozen partition and top, the patched copy of the sources, the ECO'd
 partition and the ECO'd block. It then runs the sign-off command with
 ``--release`` on all four configurations, the own checks, and flat timing
 with the ECO'd partition. The run took 2 h 40 min (9,578 s) and ended
-with exit status 0. Release 1.0 is tagged ``v1.0`` on this commit.
+with exit status 0. Release 1.0 is this commit (``c948d04``).
 
 1. Verdicts
 -----------

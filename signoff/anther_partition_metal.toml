@@ -83,7 +83,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 # ----------------------------------------------------------------------------
-# ECO bounds (Anther-MMU Specification, section 8.8)
+# ECO bounds (Anther-MMU Specification, section 8.7.3)
 # ----------------------------------------------------------------------------
 
 # Counted by the frozen check against the start database. Spare cells are

@@ -28,20 +28,22 @@ GDS and gave SIGNOFF PASS for the partition (29 checks) and for the top
 every chain, four-state reset, flat timing across both levels, and the
 utilization, SLVT, pin-side and clock targets. `make` at that commit
 rebuilds the frozen databases, which are the start of the late change.
-Release 1.0 is tagged `v1.0` on commit `c948d04`. One `make signoff`
-from an empty build folder in a fresh clone of that commit (run
-signoff-release, 2 h 40 min) built the frozen levels and the late change
-to GDS, gave SIGNOFF PASS with `--release` for all four configurations
-(partition, block, ECO'd partition, ECO'd block), and passed every own
-check, flat timing before and after the ECO included. Release 1.1 is
-tagged `v1.1` on commit `417dbc6`, with the late change also made on
-metal only. One `make signoff` from an empty build folder in a fresh
-clone of that commit (run signoff-release-1.1, 3 h 17 min with two jobs)
-built the frozen levels and both forms of the late change to GDS, gave
-SIGNOFF PASS with `--release` for all six configurations and passed every
-own check, flat timing with each ECO'd partition included. `make handoff`
-in the same clone wrote and checked the views of all three stages.
-Both tags are annotated tags in the repository. The table gives
+Release 1.0 (commit `c948d04`) adds the late change on all layers, and
+release 1.1 (commit `417dbc6`) adds it on metal only as well. Each was
+built by one `make signoff` from an empty build folder in a fresh clone
+of its commit, which gave SIGNOFF PASS with `--release` for each of its
+configurations and passed every own check, flat timing with each ECO'd
+partition included; `make handoff` in the 1.1 clone wrote and checked
+the views of all three stages. Releases are named by commit; the
+repository holds no tag.
+
+| Release | Commit | Run | What it holds |
+|---|---|---|---|
+| frozen | `f6b671b` | signoff-frozen (2 h 0 min) | partition and block at 1000 MHz, two configurations |
+| 1.0 | `c948d04` | signoff-release (2 h 40 min) | frozen levels and the all-layer late change: four configurations |
+| 1.1 | `417dbc6` | signoff-release-1.1 (3 h 17 min, two jobs) | 1.0 and the metal-only late change: six configurations |
+
+The table gives
 each target of the specification against the latest measured figure and
 the run that made it (records in `runs/`).
 
@@ -73,12 +75,12 @@ the run that made it (records in `runs/`).
 | Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-frozen |
 | Coverage | 90% of lines and branches | 99.7% and 99.0% | signoff-frozen |
 | Sign-off | SIGNOFF PASS at each level | PASS at both levels | signoff-frozen |
-| Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks; 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco |
+| Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks (signoff-release-1.1); 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco, signoff-release-1.1 |
 | Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` (1.0), six PASS with `--release` (1.1) | signoff-release, signoff-release-1.1 |
-| Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 30 checks; `[frozen]` 0 cells and 0 nets changed | late-change-block |
+| Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 cells and 0 nets changed | late-change-block, signoff-release-1.1 |
 | Flat timing after the late change | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.4 ps (FF) | signoff-release |
-| Late change on metal only | SIGNOFF PASS of its own configuration, base layers frozen | PASS, 29 checks; 26 spares, 0 cells added, removed, resized or moved, 71 nets rerouted; setup +14.8 ps (SS), hold +6.0 ps (FF) | late-change-metal |
-| Block on the metal-only partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 30 checks; `[frozen]` 0 changes on outline, pins, placement and M1 to M9 | late-change-metal |
+| Late change on metal only | SIGNOFF PASS of its own configuration, base layers frozen | PASS, 30 checks (signoff-release-1.1); 26 spares, 0 cells added, removed, resized or moved, 71 nets rerouted; setup +14.8 ps (SS), hold +6.0 ps (FF) | late-change-metal, signoff-release-1.1 |
+| Block on the metal-only partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 changes on outline, pins, placement and M1 to M9 | late-change-metal, signoff-release-1.1 |
 | Flat timing with the metal-only partition | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.0 ps (FF) | flat-timing-metal |
 | CI time | about 20 minutes | make test 600 s in a fresh clone with an empty HOME | .ci/run |
 
