@@ -19,6 +19,7 @@ include eco/eco.mk
 include eco/partition_eco.mk
 include eco/block_eco.mk
 include eco/metal_eco.mk
+include grade_1100/grade.mk
 include flow/handoff.mk
 
 .PHONY: all test bench mutants coverage early check-floorplan check-floorplan-selftest signoff views clean

@@ -1549,3 +1549,101 @@ nets rerouted                 80            62 nets whose pins change (12 old an
                                             late-change-metal)
 base layers                   unchanged     every cell, fill and tap in its frozen place
 ============================  ============  ===========================================================
+
+9. Speed grade 1100 MHz
+=======================
+
+9.1 Grade
+---------
+
+The chip's faster grade runs the core clock at 1.1 GHz (period 0.909 ns)
+and the AXI4-Lite clock at 550 MHz, still divided by two from it and
+synchronous. The block drops into the same slot of the chip's floorplan,
+so the block and the partition keep the outline, pins and pin order of
+the frozen design. The grade is its own pair of levels,
+``anther_partition_1100`` and ``anther_mmu_1100``, beside the released
+ones, which stay as they are.
+
+The function is that of the late change (section 8): the RTL with the
+late change applied, at ``LOSSLESS_TAGS`` = 2, with all 40 SRAMs, four
+mirrored partitions and every unit at its released size. It is a new
+implementation from synthesis on, not an ECO. The grade's own changes are
+applied after the late change to a copy of the sources, the grade tree
+(``grade_1100/``): the grade's constraints, the frozen partition outline
+in place of the one that the starting utilization gives, and the periods
+in the design descriptions, so that the bench and gate simulation run at
+0.909 ns. No RTL change was needed (section 9.3).
+
+The grade's limits are those of section 4 at the new period, with each
+top port budget at the share of the period that it has at 1000 MHz, as
+given in the following table. Uncertainty (30 ps setup, 8 ps hold), OCV,
+corners, scan shift at 100 MHz, the SLVT share of at most 28% at each
+level, the static drop shares of section 6.2, the routing layers, the
+channel width, full scan and clock gating, throughput, latency and
+free-space lag are as at 1000 MHz. The SRAM powers are the 1000 MHz
+estimates scaled with the clock, 3.3 mW for each ``fakeram_256x128`` and
+1.65 mW for each ``fakeregfile_128x64``.
+
+==========  =====================  ========  =========
+Group       Clock                  1000 MHz  1100 MHz
+==========  =====================  ========  =========
+ingress     clk                    400 ps    364 ps
+PFC         clk                    500 ps    455 ps
+enqueue     clk                    450 ps    409 ps
+release     clk                    550 ps    500 ps
+AXI4-Lite   axi_clk (1.818 ns)     800 ps    727 ps
+reset       own                    500 ps    455 ps
+scan        clk in func mode       500 ps    455 ps
+==========  =====================  ========  =========
+
+9.2 Gap at 0.909 ns
+-------------------
+
+Before any build, the released layouts were timed at 0.909 ns with the
+grade's constraints on the parasitics that their sign-off extracted
+(``make grade-gap``, run gap-1100): the routed metal-only partition alone
+(partition budgets of 545 ps, 455 ps on the pool and scan ports), and
+both levels flat, the frozen top with four copies of that partition. Each
+setup endpoint at SS is given one class by its start and end. The table
+gives, for each class, the failing endpoints, the worst slack and the
+total negative slack in ps. In the flat columns each partition class
+counts all four copies.
+
+==================  ====================================  =======  ======  ========  =======  ======  =========
+Class               Paths                                 Part.    worst   TNS       Flat     worst   TNS
+                                                          failing                    failing
+==================  ====================================  =======  ======  ========  =======  ======  =========
+statistics          drop counters, 25-bit increment       14       -76.2   -471.5    56       -76.2   -1,886.0
+group limits        threshold registers to PFC limits,    82       -67.0   -2,478.8  328      -67.0   -9,575.4
+                    dynamic base and ceilings
+pool totals         top: sum of the partitions' pool      .        .       .         42       -54.9   -874.6
+                    counts, free space
+counter loop        section 2.4, with its forward and     264      -53.2   -5,551.0  1,056    -53.2   -22,195.8
+                    the pool counters
+ports               partition pins; top: block pins       0        +16.0   0         23       -50.2   -341.1
+spine registers     top: pool total to the overcommit     .        .       .         1        -32.2   -32.2
+                    flag
+register bus        partition register requests           1        -4.4    -4.4      4        -4.4    -17.6
+AXI4-Lite           top: slave and bridge (axi_clk)       .        .       .         0        +30.6   0
+channel             top registers to and from the         .        .       .         0        +148.4  0
+                    partitions
+SRAM reads          SRAM output to a register             0        +195.5  0         0        +208.4  0
+SRAM writes         register to an SRAM input             0        +346.2  0         0        +346.2  0
+other               every other register path             0        +20.1   0         0        +22.1   0
+**all**                                                   **361**  -76.2   -8,505.7  1,510    -76.2   -34,922.7
+==================  ====================================  =======  ======  ========  =======  ======  =========
+
+Every failing class lies in logic whose released layout had some slack
+at 1000 MHz and so was never repaired. The worst statistics path starts
+at an ``SDFHx1`` scan flop whose output has a 142 ps slew and runs
+through a chain of ``OR5x1`` and ``OR4x1`` cells, mostly R (909 ps of
+path against 834 ps). The worst group-limit path runs from a threshold
+register through one buffer with 91 loads. The counter loop's worst
+paths run from ``s5_release_same`` and ``charge_count`` into
+``pg_count``, and from ``s5_free_scaled`` into the error pulse. The
+pool totals run a 20-bit carry chain of ``MAJx2`` cells, and the spine
+register's path follows it. The failing port paths are the far row's
+enqueue outputs, whose register stands in the spine beside its partition
+pin (section 5.7), so that the 409 ps budget holds clock to output and
+about 335 um of wire to the south edge. SRAM reads, SRAM writes and the
+channel keep at least 148 ps.

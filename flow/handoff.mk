@@ -3,8 +3,9 @@
 # Hand-off views of the partition and the block
 # ============================================================================
 
-# Included after flow/partition.mk, flow/partition_backend.mk, flow/top.mk
-# eco/block_eco.mk and eco/metal_eco.mk, whose variables and rules it uses. Every product lands in
+# Included after flow/partition.mk, flow/partition_backend.mk, flow/top.mk,
+# eco/block_eco.mk, eco/metal_eco.mk and grade_1100/grade.mk, whose
+# variables and rules it uses. Every product lands in
 # build/handoff/STAGE/DESIGN, and logs and scratch views in
 # build/handoff/work/STAGE/DESIGN.
 ifeq ($(and $(TOP_BUILD),$(PARTITION_VIEWS),$(ECO_BLOCK_FINAL),$(METAL_BLOCK_FINAL)),)
@@ -42,7 +43,7 @@ HANDOFF_METAL_BLOCK      := $(METAL_BLOCK_FINAL)
 .PHONY: handoff
 
 handoff: partition-final partition-views top-final handoff-frozen eco-partition-views eco-block handoff-eco \
-         eco-metal-views eco-metal-block handoff-metal
+         eco-metal-views eco-metal-block handoff-metal grade-top handoff-1100
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -191,3 +192,19 @@ endef
 $(eval $(call handoff_stage,frozen,$(HANDOFF_FROZEN_PARTITION),$(HANDOFF_FROZEN_VIEWS),$(HANDOFF_FROZEN_BLOCK)))
 $(eval $(call handoff_stage,eco,$(HANDOFF_ECO_PARTITION),$(HANDOFF_ECO_VIEWS),$(HANDOFF_ECO_BLOCK)))
 $(eval $(call handoff_stage,metal,$(HANDOFF_METAL_PARTITION),$(HANDOFF_METAL_VIEWS),$(HANDOFF_METAL_BLOCK)))
+
+# Speed grade 1100 MHz
+# The stage is written with the grade tree's partition flow, scripts and
+# constraints, which take the place of the frozen ones while it is expanded.
+HANDOFF_SAVED := $(PARTITION_ROOT)|$(PARTITION_SCRIPTS)|$(HANDOFF_PARTITION_SDC)|$(TOP_SDC)|$(TOP_SCRIPTS)
+PARTITION_ROOT        := $(GRADE_TREE)
+PARTITION_SCRIPTS     := $(GRADE_TREE)/flow/scripts
+HANDOFF_PARTITION_SDC := $(GRADE_TREE)/flow/sdc/anther_partition.sdc
+TOP_SDC               := $(GRADE_TREE)/flow/sdc/anther_mmu.sdc
+TOP_SCRIPTS           := $(GRADE_TREE)/flow/top
+$(eval $(call handoff_stage,1100,$(GRADE_PART)/final,$(GRADE_PART)/views,$(GRADE_TOP)/final))
+PARTITION_ROOT        := $(word 1,$(subst |, ,$(HANDOFF_SAVED)))
+PARTITION_SCRIPTS     := $(word 2,$(subst |, ,$(HANDOFF_SAVED)))
+HANDOFF_PARTITION_SDC := $(word 3,$(subst |, ,$(HANDOFF_SAVED)))
+TOP_SDC               := $(word 4,$(subst |, ,$(HANDOFF_SAVED)))
+TOP_SCRIPTS           := $(word 5,$(subst |, ,$(HANDOFF_SAVED)))

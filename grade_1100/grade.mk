@@ -1,0 +1,206 @@
+# ============================================================================
+# grade.mk
+# Speed grade 1100 MHz on the frozen outline
+# ============================================================================
+
+# Included after eco/eco.mk, whose patched copy of the sources it starts
+# from. The grade's own changes (grade_1100/patches) are applied to a copy
+# of that copy, the grade tree, and the grade's constraints replace the
+# functional ones there. The frozen flow then runs on the tree: the
+# partition flow with PARTITION_ROOT set to the tree, and the top flow with
+# its scripts and constraints taken from the tree. Released sources and
+# builds are never touched.
+
+GRADE_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+GRADE          := $(GRADE_ROOT)/build/grade_1100
+GRADE_TREE     := $(GRADE)/tree
+GRADE_STAGING  := $(GRADE)/staging
+GRADE_PATCHES  := $(sort $(wildcard $(GRADE_ROOT)/grade_1100/patches/*.patch))
+GRADE_SOURCES  := $(shell find $(GRADE_ROOT)/grade_1100 $(GRADE_ROOT)/scripts) $(GRADE_ROOT)/Makefile
+GRADE_PART     := $(GRADE_ROOT)/build/anther_partition_1100
+GRADE_TOP      := build/anther_mmu_1100
+GRADE_SIGNOFF  := build/signoff
+GRADE_THREADS  ?= 8
+GRADE_TOP_THREADS ?= 6
+
+.PHONY: grade-tree grade-partition-place grade-partition grade-top-place grade-top grade-gap \
+        grade-signoff-partition grade-signoff-top grade-checks grade-flat-timing signoff-1100
+
+# ----------------------------------------------------------------------------
+# Grade tree
+# ----------------------------------------------------------------------------
+
+# The copy is written in a staging folder and synchronised by content, so
+# that a file whose content is unchanged keeps its date and the stages that
+# read it stand. The list of applied patches is written last.
+grade-tree: $(GRADE_TREE)/applied
+
+$(GRADE_TREE)/applied: $(ECO_TREE)/applied $(GRADE_SOURCES) $(GRADE_PATCHES)
+	rm -rf $(GRADE_STAGING)
+	mkdir -p $(GRADE_STAGING) $(GRADE_TREE)
+	cp -R $(ECO_TREE)/. $(GRADE_STAGING)/
+	rm -f $(GRADE_STAGING)/applied
+	cp -R $(GRADE_ROOT)/scripts $(GRADE_STAGING)/
+	cp $(GRADE_ROOT)/grade_1100/sdc/*.sdc $(GRADE_STAGING)/flow/sdc/
+	@for patch_file in $(GRADE_PATCHES); do \
+	  echo "grade-tree: applying $${patch_file#$(GRADE_ROOT)/}"; \
+	  if ! patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(GRADE_STAGING) < $$patch_file; then \
+	    echo "grade-tree: $${patch_file#$(GRADE_ROOT)/} does not apply cleanly"; \
+	    exit 1; \
+	  fi; \
+	done
+	rsync -rlc --delete --exclude applied $(GRADE_STAGING)/ $(GRADE_TREE)/
+	cat $(ECO_TREE)/applied > $@.new
+	printf '%s\n' $(patsubst $(GRADE_ROOT)/%,%,$(GRADE_PATCHES)) >> $@.new
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+# The frozen partition flow, with its root at the tree: RTL, flow settings,
+# stage scripts and constraints all come from there. Stamps are kept beside
+# the tree, so that a tree written again with the same content rebuilds
+# nothing.
+GRADE_PART_MAKE = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/Makefile \
+                    PARTITION_ROOT=$(GRADE_TREE) PARTITION_BUILD=$(GRADE_PART) \
+                    STAMP_DIR=$(GRADE)/stamps PARTITION_THREADS=$(GRADE_THREADS)
+
+grade-partition-place: $(GRADE_TREE)/applied
+	$(GRADE_PART_MAKE) partition-place
+
+grade-partition: $(GRADE_TREE)/applied
+	$(GRADE_PART_MAKE) partition-final partition-views
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+GRADE_TOP_MAKE = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/Makefile \
+                   PARTITION_ROOT=$(GRADE_TREE) PARTITION_BUILD=$(GRADE_PART) \
+                   STAMP_DIR=$(GRADE)/stamps PARTITION_THREADS=$(GRADE_THREADS) \
+                   TOP_BUILD=$(GRADE_TOP) TOP_THREADS=$(GRADE_TOP_THREADS) \
+                   TOP_SCRIPTS=$(GRADE_TREE)/flow/top \
+                   TOP_SDC=$(GRADE_TREE)/flow/sdc/anther_mmu.sdc \
+                   TOP_SHIFT_SDC=$(GRADE_TREE)/flow/sdc/anther_mmu_shift.sdc \
+                   PARTITION_SDC=$(GRADE_TREE)/flow/sdc/anther_partition.sdc
+
+grade-top-place: grade-partition
+	$(GRADE_TOP_MAKE) top-place
+
+grade-top: grade-partition
+	$(GRADE_TOP_MAKE) top-final
+
+# ----------------------------------------------------------------------------
+# Gap at 0.909 ns on the released layouts
+# ----------------------------------------------------------------------------
+
+# Times the routed metal-only partition alone, and flat with the frozen top,
+# on the parasitics that their sign-off extracted, with the grade's
+# constraints. Needs the sign-off folders of release 1.1's metal-only
+# partition and frozen top.
+GRADE_GAP         := $(GRADE)/gap
+GRADE_GAP_PART    ?= $(GRADE_SIGNOFF)/anther_partition_metal
+GRADE_GAP_TOP     ?= $(GRADE_SIGNOFF)/anther_mmu
+
+grade-gap:
+	mkdir -p $(GRADE_GAP)
+	GAP_SLACK_PS=2000 GAP_OUT=$(GRADE_GAP)/partition_SS.tsv GAP_CORNER=SS GAP_LEVEL=partition \
+	  GAP_SDC=grade_1100/sdc/anther_partition.sdc \
+	  GAP_NETLIST=$(GRADE_GAP_PART)/layout/final.v GAP_SPEF=$(GRADE_GAP_PART)/parasitics/SS.spef \
+	  sta -no_splash -exit -threads 4 grade_1100/flow/gap_timing.tcl > $(GRADE_GAP)/partition_SS.log 2>&1
+	GAP_SLACK_PS=2000 GAP_OUT=$(GRADE_GAP)/flat_SS.tsv GAP_CORNER=SS GAP_LEVEL=flat \
+	  GAP_SDC=grade_1100/sdc/anther_mmu.sdc \
+	  GAP_TOP_NETLIST=$(GRADE_GAP_TOP)/layout/final.v GAP_PARTITION_NETLIST=$(GRADE_GAP_PART)/layout/final.v \
+	  GAP_TOP_SPEF=$(GRADE_GAP_TOP)/parasitics/SS.spef GAP_PARTITION_SPEF=$(GRADE_GAP_PART)/parasitics/SS.spef \
+	  sta -no_splash -exit -threads 4 grade_1100/flow/gap_timing.tcl > $(GRADE_GAP)/flat_SS.log 2>&1
+	python3 grade_1100/flow/gap_classes.py $(GRADE_GAP)/partition_SS.tsv $(GRADE_GAP)/flat_SS.tsv | tee $(GRADE_GAP)/classes.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Design files of the grade, from the tree's, with their paths under the
+# tree. The bench test demotion reads its case table from the working
+# folder, which only the tree holds, so it is left out here and run from the
+# tree below, as for the late change.
+GRADE_DESIGNS := $(GRADE)/anther_partition_1100.json $(GRADE)/anther_mmu_1100.json
+
+$(GRADE)/anther_%_1100.json: $(GRADE_TREE)/applied
+	mkdir -p $(@D)
+	sed -e 's#"flow/sdc/\(anther_[a-z]*\)\.sdc"#"grade_1100/sdc/\1.sdc"#' \
+	    -e 's#"\(rtl\|tb\|models\|tests\|flow\)/#"build/grade_1100/tree/\1/#' -e '/"+test=demotion",$$/d' \
+	  $(GRADE_TREE)/designs/anther_$*.json > $@.new
+	python3 -m json.tool $@.new > /dev/null
+	mv $@.new $@
+
+# Configuration, output name. The run from the root is the sign-off; the
+# run from the tree adds bench and gate simulation with the demotion test.
+# The second run goes on when the first fails, and the target fails if
+# either did.
+grade_signoff = \
+	@status=0; \
+	$(SIGNOFF) signoff/$(1).toml $(RELEASE) -j $(GRADE_SIGNOFF_THREADS) --out $(GRADE_SIGNOFF)/$(1) || status=1; \
+	( cd $(GRADE_TREE) && $(SIGNOFF) $(GRADE_ROOT)/signoff/$(1).toml \
+	    -D root=$(GRADE_ROOT) -D design=designs/$(2).json -D sdc=flow/sdc \
+	    --only bench,gatesim -j $(GRADE_SIGNOFF_THREADS) --out $(GRADE_ROOT)/$(GRADE_SIGNOFF)/$(1)_tree ) || status=1; \
+	exit $$status
+
+GRADE_SIGNOFF_THREADS ?= $(THREADS)
+
+grade-signoff-partition: $(GRADE_DESIGNS) grade-partition
+	$(call grade_signoff,anther_partition_1100,anther_partition)
+
+grade-signoff-top: $(GRADE_DESIGNS) grade-top
+	$(call grade_signoff,anther_mmu_1100,anther_mmu)
+
+# ----------------------------------------------------------------------------
+# Own checks and flat timing
+# ----------------------------------------------------------------------------
+
+# The frozen checks, run from the tree so that their scripts read the
+# grade's constraints and the late change's RTL, on the grade's databases,
+# netlists and sign-off outputs: scan shift through every chain, four-state
+# reset, targets (SLVT share, utilization, pin sides, channel widths, clock
+# trees at SS and FF) and flat timing across both levels at 0.909 ns (func
+# and shift, SS and FF).
+GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f $(GRADE_TREE)/scripts/checks.mk \
+  CHECKS_BUILD=$(GRADE)/checks CHECKS_THREADS=$(THREADS) \
+  SCAN_PARTITION_INPUT=$(GRADE_PART)/stitched.odb \
+  SCAN_TOP_INPUT=$(GRADE_ROOT)/$(GRADE_TOP)/3_scan.odb \
+  RESET_TOP_NETLIST=$(GRADE_ROOT)/$(GRADE_TOP)/orfs/results/asap7/anther_mmu/base/1_2_yosys.v \
+  RESET_PARTITION_NETLIST=$(GRADE_PART)/results/1_synth.v \
+  FLAT_SIGNOFF_TOP=$(GRADE_ROOT)/$(GRADE_SIGNOFF)/anther_mmu_1100 \
+  FLAT_SIGNOFF_PART=$(GRADE_ROOT)/$(GRADE_SIGNOFF)/anther_partition_1100 \
+  FLAT_CONFIG_PART=$(GRADE_ROOT)/signoff/anther_partition_1100.toml \
+  TARGETS_PARTITION_DB=$(GRADE_PART)/final/anther_partition.odb \
+  TARGETS_PARTITION_START=$(GRADE_PART)/scan.odb \
+  TARGETS_PARTITION_CTS=$(GRADE_PART)/cts.odb \
+  TARGETS_TOP_DB=$(GRADE_ROOT)/$(GRADE_TOP)/final/anther_mmu.odb \
+  TARGETS_TOP_CTS=$(GRADE_ROOT)/$(GRADE_TOP)/4_cts.odb \
+  TARGETS_VIEWS=$(GRADE_PART)/views
+
+# Flat timing reads the sign-off's netlists and parasitics, so it follows
+# both sign-off runs.
+grade-checks: $(GRADE_TREE)/applied
+	$(GRADE_CHECKS_MAKE) checks
+
+grade-flat-timing: $(GRADE_TREE)/applied
+	$(GRADE_CHECKS_MAKE) check-flat-timing
+
+# ----------------------------------------------------------------------------
+# Release of the grade
+# ----------------------------------------------------------------------------
+
+# From an empty build folder: the frozen partition and block (the start of
+# each configuration's frozen check) and both levels of the grade to GDS,
+# then the sign-off command with --release on both configurations, the
+# partition first because the block reads its report, and the own checks
+# with flat timing. Every step runs even when an earlier one fails, and the
+# target fails if any did.
+signoff-1100: partition-final top-final grade-top
+	@status=0; \
+	$(MAKE) --no-print-directory grade-signoff-partition || status=1; \
+	$(MAKE) --no-print-directory grade-signoff-top || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
