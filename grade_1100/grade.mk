@@ -23,8 +23,9 @@ GRADE_SIGNOFF  := build/signoff
 GRADE_THREADS  ?= 8
 GRADE_TOP_THREADS ?= 6
 
-.PHONY: grade-tree grade-partition-place grade-partition grade-top-place grade-top grade-gap \
-        grade-signoff-partition grade-signoff-top grade-checks grade-flat-timing signoff-1100
+.PHONY: grade-tree grade-partition-place grade-partition grade-top-place grade-top grade-gap grade-classes \
+        grade-signoff-partition grade-signoff-top grade-checks grade-flat-timing signoff-1100 \
+        grade-signoff-partition-status
 
 # ----------------------------------------------------------------------------
 # Grade tree
@@ -85,6 +86,29 @@ GRADE_TOP_MAKE = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/Makefile \
                    TOP_SHIFT_SDC=$(GRADE_TREE)/flow/sdc/anther_mmu_shift.sdc \
                    PARTITION_SDC=$(GRADE_TREE)/flow/sdc/anther_partition.sdc
 
+# A third round on the routed top (5_5_eco) swaps flavours alone and keeps
+# every wire, and the final stage reads it. On each path under the margin
+# the launching register takes its L twin and the capturing register's
+# clock buffers their R twins, each kept only where setup improves and
+# hold does not fall. At 0.909 ns the first round's full reroute left the
+# pool totals' free space at -1.5 ps, on a 20-bit carry chain that is SL
+# throughout, and the resizer's own setup repair stopped with a
+# segmentation fault on the routed database (run top-1100).
+GRADE_TOP_ECO3         := $(GRADE_TOP)/5_5_eco.odb
+GRADE_TOP_SETUP_MARGIN ?= 10
+GRADE_TOP_MAKE += TOP_ECO_ODB=$(GRADE_TOP_ECO3) TOP_ECO_DRC=$(GRADE_TOP)/reports/5_5_eco_drc.rpt
+
+$(GRADE_TOP)/5_4_eco.spef: $(GRADE_TOP)/5_4_eco.odb $(GRADE_TREE)/flow/top/top_eco.tcl
+	ECO_STEP=extract ECO_INPUT=$< ECO_SPEF=$@ \
+	  $(TOP_TIME) $(TOP_OPENROAD) -log $(GRADE_TOP)/logs/5_5_extract.log $(GRADE_TREE)/flow/top/top_eco.tcl
+
+$(GRADE_TOP_ECO3): $(GRADE_TOP)/5_4_eco.odb $(GRADE_TOP)/5_4_eco.spef $(GRADE_TREE)/flow/top/top_eco.tcl \
+                   $(GRADE_TREE)/flow/sdc/anther_mmu.sdc
+	ECO_STEP=repair ECO_REROUTE=none ECO_REPAIR=skew ECO_SETUP_MARGIN=$(GRADE_TOP_SETUP_MARGIN) \
+	  ECO_INPUT=$(GRADE_TOP)/5_4_eco.odb ECO_SPEF=$(GRADE_TOP)/5_4_eco.spef ECO_OUTPUT=$@ \
+	  ECO_NAME=5_5_eco ECO_MARKERS=$(GRADE_TOP)/reports/5_4_eco_drc.rpt \
+	  $(TOP_TIME) $(TOP_OPENROAD) -log $(GRADE_TOP)/logs/5_5_eco.log $(GRADE_TREE)/flow/top/top_eco.tcl
+
 grade-top-place: grade-partition
 	$(GRADE_TOP_MAKE) top-place
 
@@ -99,7 +123,7 @@ grade-top: grade-partition
 # on the parasitics that their sign-off extracted, with the grade's
 # constraints. Needs the sign-off folders of release 1.1's metal-only
 # partition and frozen top.
-GRADE_GAP         := $(GRADE)/gap
+GRADE_GAP         ?= $(GRADE)/gap
 GRADE_GAP_PART    ?= $(GRADE_SIGNOFF)/anther_partition_metal
 GRADE_GAP_TOP     ?= $(GRADE_SIGNOFF)/anther_mmu
 
@@ -115,6 +139,11 @@ grade-gap:
 	  GAP_TOP_SPEF=$(GRADE_GAP_TOP)/parasitics/SS.spef GAP_PARTITION_SPEF=$(GRADE_GAP_PART)/parasitics/SS.spef \
 	  sta -no_splash -exit -threads 4 grade_1100/flow/gap_timing.tcl > $(GRADE_GAP)/flat_SS.log 2>&1
 	python3 grade_1100/flow/gap_classes.py $(GRADE_GAP)/partition_SS.tsv $(GRADE_GAP)/flat_SS.tsv | tee $(GRADE_GAP)/classes.txt
+
+# The same classes on the grade's own sign-off outputs
+grade-classes:
+	$(MAKE) --no-print-directory grade-gap GRADE_GAP=$(GRADE)/closed \
+	  GRADE_GAP_PART=$(GRADE_SIGNOFF)/anther_partition_1100 GRADE_GAP_TOP=$(GRADE_SIGNOFF)/anther_mmu_1100
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -194,13 +223,20 @@ grade-flat-timing: $(GRADE_TREE)/applied
 
 # From an empty build folder: the frozen partition and block (the start of
 # each configuration's frozen check) and both levels of the grade to GDS,
-# then the sign-off command with --release on both configurations, the
-# partition first because the block reads its report, and the own checks
-# with flat timing. Every step runs even when an earlier one fails, and the
-# target fails if any did.
-signoff-1100: partition-final top-final grade-top
+# then the sign-off command with --release on both configurations and the
+# own checks with flat timing. The partition's sign-off runs beside the
+# top's build, and the block's follows, because it reads the partition's
+# report. Every step runs even when an earlier one fails, and the target
+# fails if any did.
+GRADE_PART_STATUS := $(GRADE)/signoff_partition.status
+
+grade-signoff-partition-status: partition-final grade-partition $(GRADE_DESIGNS)
+	rm -f $(GRADE_PART_STATUS)
+	-$(MAKE) --no-print-directory grade-signoff-partition; echo $$? > $(GRADE_PART_STATUS)
+
+signoff-1100: partition-final top-final grade-top grade-signoff-partition-status
 	@status=0; \
-	$(MAKE) --no-print-directory grade-signoff-partition || status=1; \
+	test "$$(cat $(GRADE_PART_STATUS))" = 0 || { echo "signoff-1100: the partition's sign-off failed"; status=1; }; \
 	$(MAKE) --no-print-directory grade-signoff-top || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
