@@ -193,7 +193,7 @@ grade-signoff-top: $(GRADE_DESIGNS) grade-top
 # reset, targets (SLVT share, utilization, pin sides, channel widths, clock
 # trees at SS and FF) and flat timing across both levels at 0.909 ns (func
 # and shift, SS and FF).
-GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f $(GRADE_TREE)/scripts/checks.mk \
+GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f $(GRADE_TREE)/scripts/checks.mk SHELL=/bin/bash \
   CHECKS_BUILD=$(GRADE)/checks CHECKS_THREADS=$(THREADS) \
   SCAN_PARTITION_INPUT=$(GRADE_PART)/stitched.odb \
   SCAN_TOP_INPUT=$(GRADE_ROOT)/$(GRADE_TOP)/3_scan.odb \
