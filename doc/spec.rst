@@ -1602,36 +1602,43 @@ scan        clk in func mode       500 ps    455 ps
 Before any build, the released layouts were timed at 0.909 ns with the
 grade's constraints on the parasitics that their sign-off extracted
 (``make grade-gap``, run gap-1100): the routed metal-only partition alone
-(partition budgets of 545 ps, 455 ps on the pool and scan ports), and
-both levels flat, the frozen top with four copies of that partition. Each
-setup endpoint at SS is given one class by its start and end. The table
-gives, for each class, the failing endpoints, the worst slack and the
-total negative slack in ps. In the flat columns each partition class
-counts all four copies.
+(partition budgets of 545 ps, 455 ps on the pool and scan ports), the
+frozen top alone on the partition's timing view, as sign-off times it,
+and both levels flat, the frozen top with four copies of that partition.
+Each setup endpoint at SS is given one class by its start and end. The
+table gives, for each class, the failing endpoints and the worst slack in
+ps, and for the partition the total negative slack. In the flat columns
+each partition class counts all four copies.
 
-==================  ====================================  =======  ======  ========  =======  ======  =========
-Class               Paths                                 Part.    worst   TNS       Flat     worst   TNS
-                                                          failing                    failing
-==================  ====================================  =======  ======  ========  =======  ======  =========
-statistics          drop counters, 25-bit increment       14       -76.2   -471.5    56       -76.2   -1,886.0
-group limits        threshold registers to PFC limits,    82       -67.0   -2,478.8  328      -67.0   -9,575.4
+==================  ====================================  =======  ======  ========  =====  ======  =======  ======
+Class               Paths                                 Part.    worst   TNS       Top    worst   Flat     worst
+                                                          failing                    fail.          failing
+==================  ====================================  =======  ======  ========  =====  ======  =======  ======
+statistics          drop counters, 25-bit increment       14       -76.2   -471.5    .      .       56       -76.2
+group limits        threshold registers to PFC limits,    82       -67.0   -2,478.8  .      .       328      -67.0
                     dynamic base and ceilings
-pool totals         top: sum of the partitions' pool      .        .       .         42       -54.9   -874.6
+pool totals         top: sum of the partitions' pool      .        .       .         42     -54.9   42       -54.9
                     counts, free space
-counter loop        section 2.4, with its forward and     264      -53.2   -5,551.0  1,056    -53.2   -22,195.8
+counter loop        section 2.4, with its forward and     264      -53.2   -5,551.0  .      .       1,056    -53.2
                     the pool counters
-ports               partition pins; top: block pins       0        +16.0   0         23       -50.2   -341.1
-spine registers     top: pool total to the overcommit     .        .       .         1        -32.2   -32.2
+ports               partition pins; top: block pins       0        +16.0   0         9      -31.5   23       -50.2
+spine registers     top: pool total to the overcommit     .        .       .         1      -32.2   1        -32.2
                     flag
-register bus        partition register requests           1        -4.4    -4.4      4        -4.4    -17.6
-AXI4-Lite           top: slave and bridge (axi_clk)       .        .       .         0        +30.6   0
-channel             top registers to and from the         .        .       .         0        +148.4  0
+register bus        partition register requests           1        -4.4    -4.4      .      .       4        -4.4
+AXI4-Lite           top: slave and bridge (axi_clk)       .        .       .         0      +30.6   0        +30.6
+channel             top registers to and from the         .        .       .         0      +174.2  0        +148.4
                     partitions
-SRAM reads          SRAM output to a register             0        +195.5  0         0        +208.4  0
-SRAM writes         register to an SRAM input             0        +346.2  0         0        +346.2  0
-other               every other register path             0        +20.1   0         0        +22.1   0
-**all**                                                   **361**  -76.2   -8,505.7  1,510    -76.2   -34,922.7
-==================  ====================================  =======  ======  ========  =======  ======  =========
+SRAM reads          SRAM output to a register             0        +195.5  0         .      .       0        +208.4
+SRAM writes         register to an SRAM input             0        +346.2  0         .      .       0        +346.2
+other               every other register path             0        +20.1   0         0      +200.1  0        +22.1
+**all**                                                   **361**  -76.2   -8,505.7  52     -54.9   1,510    -76.2
+==================  ====================================  =======  ======  ========  =====  ======  =======  ======
+
+The flat run counts the top's port budgets from the mean clock arrival of
+every register of both levels, and sign-off from the top's own registers,
+so the flat port figures differ from the top's by a few tens of ps. The
+top column is the one that sign-off judges. The flat total negative slack
+is -34,922.7 ps.
 
 Every failing class lies in logic whose released layout had some slack
 at 1000 MHz and so was never repaired. The worst statistics path starts
@@ -1642,8 +1649,175 @@ register through one buffer with 91 loads. The counter loop's worst
 paths run from ``s5_release_same`` and ``charge_count`` into
 ``pg_count``, and from ``s5_free_scaled`` into the error pulse. The
 pool totals run a 20-bit carry chain of ``MAJx2`` cells, and the spine
-register's path follows it. The failing port paths are the far row's
-enqueue outputs, whose register stands in the spine beside its partition
-pin (section 5.7), so that the 409 ps budget holds clock to output and
-about 335 um of wire to the south edge. SRAM reads, SRAM writes and the
-channel keep at least 148 ps.
+register's path follows it. The failing block ports are the far row's
+enqueue outputs (-28.3 ps) and release inputs (-31.5 ps), whose
+registers stand in the spine beside their partition pins (section 5.7),
+so that the budget holds clock to output, or input to register, and up
+to 335 um of wire. SRAM reads, SRAM writes and the channel keep at least
+148 ps.
+
+9.3 Fixes by class
+------------------
+
+Each class is fixed at its cause. Threshold and size are chosen together
+first, then restructuring, register and macro placement and the clock
+tree, and the RTL only where a placed-timing report shows a miss that
+none of these answers.
+
+Synthesis gives the same netlist at 0.909 ns as at 1.0 ns. ABC's delay
+script maps for the least delay whatever the target, so the partition
+comes out at 22,020 cells and the top at 6,484, cell for cell as in
+release 1.1. Restructuring in synthesis therefore gains nothing, and the
+gap is closed after it.
+
+The flow's repair picks threshold and size together, as section 7.1
+asks. Timing-driven placement, the tree stage's timing repair, the
+global-route repair and the top's first post-route round try, on the
+failing endpoints only, removing a buffer, a faster threshold, a larger
+size, a new buffer, a cloned driver and a split load. At 0.909 ns they
+reach the statistics counters, the group limits and the counter loop,
+which had slack at 1.0 ns and were left alone. Since only failing cones
+are touched, most cells keep R or L.
+
+The fixes and their effect are given in the following table, slack at SS
+in ps. Before is the gap of section 9.2, after is the grade's sign-off
+netlist and parasitics timed the same way, the partition and the top
+each alone (``make grade-classes``).
+
+==================  ======================================  ========  ========
+Class               Fix                                     Before    After
+==================  ======================================  ========  ========
+statistics          size and threshold, placed repair       -76.2     +28.7
+group limits        size and threshold, placed repair       -67.0     +10.9
+counter loop        size and threshold, placed repair       -53.2     +29.1
+register bus        size and threshold, placed repair       -4.4      +36.3
+pool totals         placed and post-route repair, then      -54.9     +9.3
+                    the third round's flavour swaps
+spine registers     as pool totals                          -32.2     +19.3
+ports (top)         size and threshold on the far row's     -31.5     +20.0
+                    enqueue outputs and release inputs
+==================  ======================================  ========  ========
+
+The partition placed at -26.5 ps with 5 failing endpoints (TNS
+-61.5 ps), within 5% of the period before its clock tree. It read +7.8 ps
+after the tree stage's repair and +17.5 ps after global-route repair
+with no overflow, and signed off at +10.9 ps (run partition-1100). The
+top placed at -37.1 ps with 15 failing endpoints (TNS -196.0 ps), also
+within 5%: two partition scan outputs through the top in the functional
+mode and the far row's enqueue outputs. It read +11.6 ps after the tree
+and -13.3 ps after global route with no overflow (run top-1100).
+
+The top's first post-route round repaired to +6.7 ps and rerouted the
+whole block, which left two free-space bits of the pool totals at -1.5
+and -0.3 ps. Their path is a 20-bit carry chain that is SL throughout,
+launched by a pool size register behind a clock gate that reaches it
+20 ps after the mean. The second round's flavour swaps could not move it,
+and the resizer's own sizing and pin swaps stopped with a segmentation
+fault on the routed database. A third round therefore swaps flavours
+alone and keeps every wire: the launching register takes its L twin, and
+the clock buffers of the capturing registers their R twins, each kept
+only where setup improves and hold in both modes does not fall. One
+register and four clock buffers changed (one leaf and three buffers a
+level up), and the top signed off at +9.3 ps. These four buffers are R,
+against the L that section 7.1 gives clock buffers, as useful skew for
+the free-space registers behind them.
+
+Register and macro placement stay as in the frozen design (sections 5.3
+and 5.7). The far row's port registers stay beside their partition pins.
+Moving them into the channel would split their wire between the two
+budgets, but it overflowed the top's global route in run
+route-top-channel, and the enqueue outputs closed by repair.
+
+The clock trees are built as at 1.0 GHz (section 4.5). The partition's
+register latency at SS is 174 to 228 ps with 54 ps of skew, inside the
+300 ps budget. The top's ``clk`` registers are 2 ps from their target at
+SS and 10 ps at FF, and the ``axi_clk`` registers 6 and 26 ps.
+
+No RTL change was made. Placed timing at both levels was within 5% of
+the period, and every remaining miss closed by size, threshold or clock
+flavour, so no placed-timing report gave a reason for one.
+
+9.4 Partition port budgets
+--------------------------
+
+The partition's budgets are derived again from the top's timing at
+0.909 ns. Each top share is that of 1.0 GHz scaled with the period, so
+the top keeps 545 ps for its port registers and the spine wires on every
+group except the pool and scan ports, which keep 455 ps. The partition
+keeps the rest, less uncertainty. Flat timing across both levels at
+0.909 ns gives the slack through each group's partition pins at SS:
++165.0 ps into a partition and +224.3 ps out of one on the 545 ps groups,
+and +336.1 ps and +451.8 ps on the pool ports.
+
+The budgets are given in the following table.
+
+==========  ===============================  ========  =========  ==========
+Group       Partition ports                  Top       Partition  At 1.0 GHz
+==========  ===============================  ========  =========  ==========
+pool        ``pool_free``, ``pool_count``    455 ps    454 ps     500 ps
+scan        ``scan_*`` (func mode)           455 ps    454 ps     500 ps
+all others  ingress, release, enqueue, PFC,  545 ps    364 ps     600 ps
+            register bus, reset
+shift mode  every port                       2.5 ns    .          2.5 ns
+==========  ===============================  ========  =========  ==========
+
+9.5 Power and static drop
+-------------------------
+
+Power is the sign-off's figure on the workload run at TT, with the SRAM
+estimates of section 9.1. Leakage is that of the level's own cells. The
+figures of both grades are given in the following table.
+
+==================  =========  =========  ===========  ===========  ======  ======
+Level               Total,     Total,     Leakage,     Leakage,     SLVT    SLVT
+                    1000 MHz   1100 MHz   1000 MHz     1100 MHz     1000    1100
+==================  =========  =========  ===========  ===========  ======  ======
+anther_partition    74.76 mW   82.09 mW   1.335 mW     1.336 mW     11.7%   10.5%
+anther_mmu (block)  305.79 mW  335.83 mW  0.032 mW     0.045 mW     10.4%   12.9%
+==================  =========  =========  ===========  ===========  ======  ======
+
+Power rises about 10% with the clock, since switching and the SRAM
+estimates scale with it. The partition uses fewer SLVT cells than the
+frozen one and leaks the same. The top's SLVT share rises by 2.5 points,
+which adds 0.013 mW of leakage, under 0.01% of the block's power. The
+static drop follows the current. It reads 0.417% in the partition
+(limit 1.0%) and 1.093% at the top (limit 2.0%), 1.51% together against
+3.0%.
+
+9.6 Margins of the review cases
+-------------------------------
+
+The margins that the cases of the grade's review rest on are given in the
+following table, from the grade's sign-off and flat timing, slack in ps.
+
+=====================================  =========  ===========================================
+Case                                   Slack      Path or figure
+=====================================  =========  ===========================================
+counter loop with the forward, SS      +29.1      ``s4_desc[43]`` to ``charge_count[14]``, lane 1
+counter to PFC state, SS               +10.9      ``pg_count[18]`` to ``u_pfc_state.pfc[1]``, lane 1
+record SRAM read, SS                   +109.2     read data to ``release_entry[2]``, lane 0
+rule SRAM read, SS                     +267.4     read data to ``s4_entry[1]``, lane 1
+far pair's channel path, SS (flat)     +165.0     ``u_south_ports/part_rel_valid[2]`` to
+                                                  ``u_part_ne`` record read enable
+hold at FF, partition                  +6.0       SLVT 10.5%
+hold at FF, top                        +8.6       SLVT 12.9%
+hold at FF, flat                       +5.4       func and shift modes
+static drop                            1.51%      0.417% partition plus 1.093% top
+scan shift                             pass       4 chains in the partition, 20 in the block,
+                                                  64 bits through each; shift setup +6,965,
+                                                  shift hold +5.4 at FF (flat)
+=====================================  =========  ===========================================
+
+9.7 Checks
+----------
+
+The grade is judged by its own sign-off configurations,
+``signoff/anther_partition_1100.toml`` and
+``signoff/anther_mmu_1100.toml``. Each includes the grade's limits and
+has a frozen table that keeps the outline, pins and pin order of the
+frozen partition and the frozen block. The bench, with every test of the
+patched design and the demotion test, and gate simulation run at
+0.909 ns. The own checks run on the grade: scan shift through every
+chain, four-state reset, targets (SLVT share, pin sides, clock targets at
+SS and FF, channel widths) and flat timing across both levels at
+0.909 ns, in the functional and shift modes at SS and FF.

@@ -119,13 +119,14 @@ grade-top: grade-partition
 # Gap at 0.909 ns on the released layouts
 # ----------------------------------------------------------------------------
 
-# Times the routed metal-only partition alone, and flat with the frozen top,
-# on the parasitics that their sign-off extracted, with the grade's
-# constraints. Needs the sign-off folders of release 1.1's metal-only
+# Times the routed metal-only partition alone, the frozen top alone on the
+# partition's view, as sign-off times it, and both flat, on the parasitics
+# that their sign-off extracted, with the grade's constraints. Needs the sign-off folders of release 1.1's metal-only
 # partition and frozen top.
 GRADE_GAP         ?= $(GRADE)/gap
 GRADE_GAP_PART    ?= $(GRADE_SIGNOFF)/anther_partition_metal
 GRADE_GAP_TOP     ?= $(GRADE_SIGNOFF)/anther_mmu
+GRADE_GAP_VIEW    ?= build/anther_partition/views/anther_partition_ss.lib
 
 grade-gap:
 	mkdir -p $(GRADE_GAP)
@@ -133,17 +134,23 @@ grade-gap:
 	  GAP_SDC=grade_1100/sdc/anther_partition.sdc \
 	  GAP_NETLIST=$(GRADE_GAP_PART)/layout/final.v GAP_SPEF=$(GRADE_GAP_PART)/parasitics/SS.spef \
 	  sta -no_splash -exit -threads 4 grade_1100/flow/gap_timing.tcl > $(GRADE_GAP)/partition_SS.log 2>&1
+	GAP_SLACK_PS=2000 GAP_OUT=$(GRADE_GAP)/top_SS.tsv GAP_CORNER=SS GAP_LEVEL=top \
+	  GAP_SDC=grade_1100/sdc/anther_mmu.sdc GAP_VIEW=$(GRADE_GAP_VIEW) \
+	  GAP_TOP_NETLIST=$(GRADE_GAP_TOP)/layout/final.v GAP_TOP_SPEF=$(GRADE_GAP_TOP)/parasitics/SS.spef \
+	  sta -no_splash -exit -threads 4 grade_1100/flow/gap_timing.tcl > $(GRADE_GAP)/top_SS.log 2>&1
 	GAP_SLACK_PS=2000 GAP_OUT=$(GRADE_GAP)/flat_SS.tsv GAP_CORNER=SS GAP_LEVEL=flat \
 	  GAP_SDC=grade_1100/sdc/anther_mmu.sdc \
 	  GAP_TOP_NETLIST=$(GRADE_GAP_TOP)/layout/final.v GAP_PARTITION_NETLIST=$(GRADE_GAP_PART)/layout/final.v \
 	  GAP_TOP_SPEF=$(GRADE_GAP_TOP)/parasitics/SS.spef GAP_PARTITION_SPEF=$(GRADE_GAP_PART)/parasitics/SS.spef \
 	  sta -no_splash -exit -threads 4 grade_1100/flow/gap_timing.tcl > $(GRADE_GAP)/flat_SS.log 2>&1
-	python3 grade_1100/flow/gap_classes.py $(GRADE_GAP)/partition_SS.tsv $(GRADE_GAP)/flat_SS.tsv | tee $(GRADE_GAP)/classes.txt
+	python3 grade_1100/flow/gap_classes.py $(GRADE_GAP)/partition_SS.tsv $(GRADE_GAP)/top_SS.tsv $(GRADE_GAP)/flat_SS.tsv \
+	  | tee $(GRADE_GAP)/classes.txt
 
 # The same classes on the grade's own sign-off outputs
 grade-classes:
 	$(MAKE) --no-print-directory grade-gap GRADE_GAP=$(GRADE)/closed \
-	  GRADE_GAP_PART=$(GRADE_SIGNOFF)/anther_partition_1100 GRADE_GAP_TOP=$(GRADE_SIGNOFF)/anther_mmu_1100
+	  GRADE_GAP_PART=$(GRADE_SIGNOFF)/anther_partition_1100 GRADE_GAP_TOP=$(GRADE_SIGNOFF)/anther_mmu_1100 \
+	  GRADE_GAP_VIEW=$(GRADE_PART)/views/anther_partition_ss.lib
 
 # ----------------------------------------------------------------------------
 # Sign-off

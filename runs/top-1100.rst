@@ -29,7 +29,7 @@ on the global route. Each ECO round's first line is the extraction of the
 database it starts from, and the table gives the figures after its
 repairs.
 
-Placement left 16 failing endpoints: two partition scan outputs through
+Placement left 15 failing endpoints: two partition scan outputs through
 the top in the functional mode (-37.1 and -36.7 ps) and the far row's
 enqueue outputs (-23.6 ps), within 5% of the period. After the tree and
 global route only the pool totals' free space failed. The first round

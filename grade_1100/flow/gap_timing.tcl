@@ -7,8 +7,10 @@
 #   GAP_OUT        output table (TSV: endpoint, startpoint, slack in ps)
 #   GAP_CORNER     SS or FF
 #   GAP_SDC        constraints
-#   GAP_LEVEL      partition (GAP_ODB, GAP_SPEF) or flat (GAP_TOP_NETLIST,
-#                  GAP_PARTITION_NETLIST, GAP_TOP_SPEF, GAP_PARTITION_SPEF)
+#   GAP_LEVEL      partition (GAP_NETLIST, GAP_SPEF), top as sign-off times
+#                  it (GAP_TOP_NETLIST, GAP_TOP_SPEF, GAP_VIEW, the partition's
+#                  Liberty view) or flat (GAP_TOP_NETLIST, GAP_PARTITION_NETLIST,
+#                  GAP_TOP_SPEF, GAP_PARTITION_SPEF)
 #   GAP_SLACK_PS   endpoints at or below this slack are written (default 0)
 # gap_classes.py sorts the table into classes. The clock gate condition is
 # taken out of a copy of the SEQ libraries, as in scripts/flat_timing.tcl.
@@ -45,6 +47,12 @@ switch $::env(GAP_LEVEL) {
     link_design anther_partition
     read_spef $::env(GAP_SPEF)
   }
+  top {
+    read_liberty $::env(GAP_VIEW)
+    read_verilog $::env(GAP_TOP_NETLIST)
+    link_design anther_mmu
+    read_spef $::env(GAP_TOP_SPEF)
+  }
   flat {
     read_verilog $::env(GAP_PARTITION_NETLIST)
     read_verilog $::env(GAP_TOP_NETLIST)
@@ -55,7 +63,7 @@ switch $::env(GAP_LEVEL) {
     }
   }
   default {
-    error "gap: GAP_LEVEL must be partition or flat"
+    error "gap: GAP_LEVEL must be partition, top or flat"
   }
 }
 
