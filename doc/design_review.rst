@@ -534,3 +534,127 @@ demoted cells in a full lossy pool up to the group's ceiling.
      - ``make eco-metal-timing``, and the slack check of the metal-only
        partition's sign-off
      - corrected, passes (run late-change-metal)
+
+5. Speed grade 1100 MHz
+=======================
+
+The speed grade (Anther-MMU Specification, section 9) was worked through
+from the requirements and that section alone, with the section's own
+figures: the counter loop with its forward at SS, an SRAM read into the
+group limits, the far pair's channel path at the top, hold at FF with
+more SLVT, the static drop at the higher power and scan shift with the
+changed clock tree. The channel path (+165.0 ps into a partition), hold
+at FF (+6.0, +8.6 and +5.4 ps, SLVT 10.5% and 12.9%), the static drop
+(1.51% against 3.0%), the gap table's sums, the scaled budgets and the
+placed timing within 5% of the period held. The faults are listed in the
+following table, each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 35
+     - The section gave flat timing only for the channel and for hold.
+       Its gap run read the block ports 18.7 ps worse flat than on the
+       top alone, so a top port at +20.0 ps could read about +1 ps flat,
+       and no figure showed it.
+     - high
+     - Flat setup, hold and shift figures of the own flat check are
+       given. That check counts port budgets from the top's own
+       registers, as sign-off does, and reads +9.3 ps of setup at SS.
+       The gap run's flat columns are marked as counted from every
+       register of both levels (section 9.2 and 9.3).
+     - ``make grade-flat-timing``, which fails on any negative slack
+     - corrected, passes (run top-1100)
+   * - 36
+     - The counter loop's figure (+29.1 ps) was a path into
+       ``charge_count``, one stage before the loop. The loop's own paths
+       into ``pg_count`` and the pool counters, and the group counter
+       into the PFC state (+10.9 ps), were not named as such.
+     - high
+     - The margins of section 9.6 give the forward into the group
+       counters (+36.8 ps), into the pool counters (+34.2 ps), the stage
+       before (+29.1 ps) and the group counter into the PFC state
+       (+10.9 ps), which counts with the group limits.
+     - ``make grade-classes``, and the slack check of the partition's
+       sign-off
+     - corrected, passes (run partition-1100)
+   * - 37
+     - The record SRAM read fell from +195.5 to +109.2 ps with the same
+       netlist and macro placement, without a cause. No figure covered
+       the rule SRAM's read, and the SRAM views' derates and minimum
+       period at 0.909 ns were not stated.
+     - medium
+     - The rule SRAM's read margins are given (+229.5 and +267.4 ps),
+       with the registers that the reads end at, the 10% derates of the
+       typical-only views, and the sign-off's pulse-width and period
+       checks. The record read's loss is listed as not traced.
+     - the slack check of the partition's sign-off
+     - partly corrected; the cause of the 86 ps is not traced
+   * - 38
+     - The three clock buffers a level up that the third round makes R
+       delay every register behind them, and the section did not say
+       which registers those are, whether a partition clock pin is among
+       them, or at which corners and modes hold was judged.
+     - medium
+     - The register counts (9, 126, 119 and 117 of 1,901, no partition
+       clock pin), the hold judgement at SS and FF in both modes, the
+       target check on the final database (2 ps at SS, 10 ps at FF) and
+       the least port slack (+20.0 ps) are given.
+     - the third round's log, ``make grade-checks`` (targets), and the
+       clock and slack checks of the top's sign-off
+     - corrected, passes (run top-1100)
+   * - 39
+     - Scan shift was given as 64 bits a chain, with no chain lengths,
+       so it did not show that whole chains shift, nor which netlist
+       was simulated.
+     - medium
+     - The chain lengths, the cycle count (longest chain plus 64), the
+       stitched databases and the reason that the flavour swaps leave
+       them standing are given.
+     - ``make grade-checks`` (scan shift); the same script fails on a
+       cut chain in ``make check-selftest``
+     - corrected, passes (own check on the grade's databases)
+   * - 40
+     - The static drop was given per level, not per rail, without the
+       1000 MHz figures, the top's treatment of the partitions' current
+       or a mark that it rests on estimates.
+     - low
+     - A table per rail at both clocks, with the partitions' current fed
+       at their supply pins and every figure marked as an estimate.
+     - the ir check of both sign-offs
+     - corrected, passes
+   * - 41
+     - The budget text said that the partition keeps the rest less
+       uncertainty, while its table gave 364 = 909 - 545 ps.
+     - low
+     - The text says that the partition keeps the rest of the period
+       and that its own paths also lose the 30 ps of uncertainty.
+     - the partition's constraints and its sign-off's sdc check
+     - corrected
+   * - 42
+     - Restructuring was dismissed because synthesis did not change with
+       the target, the partition's leakage stayed equal with fewer SLVT
+       cells without a reason, and the statistics path's figures did not
+       add up to its slack.
+     - low
+     - Restructuring other than synthesis is stated as not tried. The
+       leakage is explained by 455 more cells and 2% more area, and the
+       path is given by its arrival and required times.
+     - none; text
+     - corrected
+   * - 43
+     - The resizer's segmentation faults on the routed top had no run,
+       and the grade's port budgets and SRAM powers could read as the
+       section's own assumptions.
+     - low
+     - The faults are in run top-1100. The budgets and SRAM powers are
+       the grade's limits, and the SRAM powers are marked as estimates.
+     - none; text
+     - corrected

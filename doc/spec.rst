@@ -1643,8 +1643,8 @@ is -34,922.7 ps.
 Every failing class lies in logic whose released layout had some slack
 at 1000 MHz and so was never repaired. The worst statistics path starts
 at an ``SDFHx1`` scan flop whose output has a 142 ps slew and runs
-through a chain of ``OR5x1`` and ``OR4x1`` cells, mostly R (909 ps of
-path against 834 ps). The worst group-limit path runs from a threshold
+through a chain of ``OR5x1`` and ``OR4x1`` cells, mostly R (arriving at 1,120.2 ps against 1,043.9 ps required). The worst
+group-limit path runs from a threshold
 register through one buffer with 91 loads. The counter loop's worst
 paths run from ``s5_release_same`` and ``charge_count`` into
 ``pg_count``, and from ``s5_free_scaled`` into the error pulse. The
@@ -1667,8 +1667,10 @@ none of these answers.
 Synthesis gives the same netlist at 0.909 ns as at 1.0 ns. ABC's delay
 script maps for the least delay whatever the target, so the partition
 comes out at 22,020 cells and the top at 6,484, cell for cell as in
-release 1.1. Restructuring in synthesis therefore gains nothing, and the
-gap is closed after it.
+release 1.1. The synthesis target therefore restructures nothing.
+Restructuring by other means, such as a parallel-prefix carry for the
+pool totals' 20-bit chain, was not tried, because size, threshold and
+clock flavour closed every class.
 
 The flow's repair picks threshold and size together, as section 7.1
 asks. Timing-driven placement, the tree stage's timing repair, the
@@ -1688,7 +1690,7 @@ each alone (``make grade-classes``).
 Class               Fix                                     Before    After
 ==================  ======================================  ========  ========
 statistics          size and threshold, placed repair       -76.2     +28.7
-group limits        size and threshold, placed repair       -67.0     +10.9
+group limits (1)    size and threshold, placed repair       -67.0     +10.9
 counter loop        size and threshold, placed repair       -53.2     +29.1
 register bus        size and threshold, placed repair       -4.4      +36.3
 pool totals         placed and post-route repair, then      -54.9     +9.3
@@ -1697,6 +1699,14 @@ spine registers     as pool totals                          -32.2     +19.3
 ports (top)         size and threshold on the far row's     -31.5     +20.0
                     enqueue outputs and release inputs
 ==================  ======================================  ========  ========
+
+(1) The PFC state registers count with the group limits. Their worst path
+starts at a group counter (``pg_count[18]`` to ``u_pfc_state.pfc[1]``).
+
+Flat timing across both levels (``make grade-flat-timing``), which counts
+the top's port budgets from the top's own registers as sign-off does,
+reads +9.3 ps of setup at SS (the pool totals' free space), +11.0 ps of
+hold at SS and +5.4 ps at FF in both modes, and +6,965 ps of shift setup.
 
 The partition placed at -26.5 ps with 5 failing endpoints (TNS
 -61.5 ps), within 5% of the period before its clock tree. It read +7.8 ps
@@ -1718,9 +1728,16 @@ alone and keeps every wire: the launching register takes its L twin, and
 the clock buffers of the capturing registers their R twins, each kept
 only where setup improves and hold in both modes does not fall. One
 register and four clock buffers changed (one leaf and three buffers a
-level up), and the top signed off at +9.3 ps. These four buffers are R,
-against the L that section 7.1 gives clock buffers, as useful skew for
-the free-space registers behind them.
+level up), and the top signed off at +9.3 ps (run top-1100). Each swap
+was judged on the worst hold at SS and FF in the functional and shift
+modes. These four buffers are R, against the L that section 7.1 gives
+clock buffers, as useful skew for the registers behind them: the leaf
+drives 9 registers, and the three buffers a level up 126, 119 and 117 of
+the top's 1,901, among them pool-total, enqueue, ingress and release port
+registers and no partition clock pin. The own target check runs on the
+final database, swaps included, and puts the ``clk`` registers' mean
+2 ps from its target at SS and 10 ps at FF. Every port path of the top
+keeps at least +20.0 ps.
 
 Register and macro placement stay as in the frozen design (sections 5.3
 and 5.7). The far row's port registers stay beside their partition pins.
@@ -1744,7 +1761,8 @@ The partition's budgets are derived again from the top's timing at
 0.909 ns. Each top share is that of 1.0 GHz scaled with the period, so
 the top keeps 545 ps for its port registers and the spine wires on every
 group except the pool and scan ports, which keep 455 ps. The partition
-keeps the rest, less uncertainty. Flat timing across both levels at
+keeps the rest of the period, from which its own paths also lose the
+30 ps of uncertainty. Flat timing across both levels at
 0.909 ns gives the slack through each group's partition pins at SS:
 +165.0 ps into a partition and +224.3 ps out of one on the 545 ps groups,
 and +336.1 ps and +451.8 ps on the pool ports.
@@ -1778,11 +1796,25 @@ anther_mmu (block)  305.79 mW  335.83 mW  0.032 mW     0.045 mW     10.4%   12.9
 
 Power rises about 10% with the clock, since switching and the SRAM
 estimates scale with it. The partition uses fewer SLVT cells than the
-frozen one and leaks the same. The top's SLVT share rises by 2.5 points,
-which adds 0.013 mW of leakage, under 0.01% of the block's power. The
-static drop follows the current. It reads 0.417% in the partition
-(limit 1.0%) and 1.093% at the top (limit 2.0%), 1.51% together against
-3.0%.
+frozen one but has 455 more cells (25,200 against 24,745) and 2% more
+cell area, so it leaks the same. The top's SLVT share rises by 2.5
+points, which adds 0.013 mW of leakage, under 0.01% of the block's
+power. The block's figure holds the four partitions (4 x 82.09 mW) and
+7.47 mW of the top's own.
+
+The static drop of each rail is given in the following table. The top's
+analysis feeds each partition's current into its supply pins, as in
+section 6.1. Every figure rests on the SRAM power estimates and is an
+estimate.
+
+================  ==========  ==========  ==========  ==========  =========
+Level             VDD, 1000   VSS, 1000   VDD, 1100   VSS, 1100   Limit
+================  ==========  ==========  ==========  ==========  =========
+anther_partition  0.380%      0.368%      0.417%      0.404%      1.0%
+anther_mmu        0.996%      0.768%      1.093%      0.843%      2.0%
+================  ==========  ==========  ==========  ==========  =========
+
+The worst rails add up to 1.51% against the 3.0% of section 6.2.
 
 9.6 Margins of the review cases
 -------------------------------
@@ -1793,20 +1825,46 @@ following table, from the grade's sign-off and flat timing, slack in ps.
 =====================================  =========  ===========================================
 Case                                   Slack      Path or figure
 =====================================  =========  ===========================================
-counter loop with the forward, SS      +29.1      ``s4_desc[43]`` to ``charge_count[14]``, lane 1
-counter to PFC state, SS               +10.9      ``pg_count[18]`` to ``u_pfc_state.pfc[1]``, lane 1
+counter loop, forward into the         +36.8      ``charge_count[8]`` to ``pg_count[80]``, lane 1
+group counters, SS
+counter loop into the pool counters    +34.2      ``s5_ceiling[4]`` to ``g_pool[2].count[6]``
+stage before the loop, SS              +29.1      ``s4_desc[43]`` to ``charge_count[14]``, lane 1
+group counter to PFC state, SS         +10.9      ``pg_count[18]`` to ``u_pfc_state.pfc[1]``, lane 1
 record SRAM read, SS                   +109.2     read data to ``release_entry[2]``, lane 0
-rule SRAM read, SS                     +267.4     read data to ``s4_entry[1]``, lane 1
+rule SRAM read, SS                     +229.5     read data to the register bus readback
+                                                  (``g_rule_data[3].data_value[29]``)
+rule SRAM read into the lookup, SS     +267.4     read data to ``s4_entry[1]``, lane 1
+flat setup, SS                         +9.3       pool totals' free space
 far pair's channel path, SS (flat)     +165.0     ``u_south_ports/part_rel_valid[2]`` to
                                                   ``u_part_ne`` record read enable
 hold at FF, partition                  +6.0       SLVT 10.5%
 hold at FF, top                        +8.6       SLVT 12.9%
 hold at FF, flat                       +5.4       func and shift modes
 static drop                            1.51%      0.417% partition plus 1.093% top
-scan shift                             pass       4 chains in the partition, 20 in the block,
-                                                  64 bits through each; shift setup +6,965,
-                                                  shift hold +5.4 at FF (flat)
+scan shift                             pass       4 chains of 730 to 731 flops in the partition
+                                                  (2,922), 20 chains of 88 to 731 at the block
+                                                  (13,586); shift setup +6,965, shift hold
+                                                  +11.0 at SS and +5.4 at FF (flat)
 =====================================  =========  ===========================================
+
+Of the endpoints whose worst path starts at an SRAM's read data, the rule
+SRAMs' end at ``s4_entry`` and at the register bus readback
+(``g_rule_data``), and the record SRAMs' at ``release_entry``. The group
+limits and the counter loop start from those registers and count in
+their own classes above. The record read lost 86 ps of margin against
+release 1.1 (+195.5 ps), with the same netlist and macro placement, and
+keeps +109.2 ps. Its cause was not traced. The SRAMs are timed on their
+typical-only views with derates of 10% instead of 5%, and their
+minimum period and pulse width are judged by the sign-off's slack check
+at 0.909 ns.
+
+The scan shift check traces every chain from its scan input to its scan
+output on the stitched databases, then shifts random patterns through
+each chain for the longest chain's length plus 64 cycles and compares 64
+bits at each scan output after that chain's own length. The third
+round's flavour swaps change no connection, so the stitched netlists
+stand for the final ones. Shift timing is judged by the sign-off's shift
+mode and by flat timing.
 
 9.7 Checks
 ----------

@@ -50,6 +50,10 @@ signoff-frozen         both       sign-off    +9.1     0         +13.1   0      
 signoff-release        both       sign-off    +9.1     0         +13.1   0         0      73,475 (16)
 late-change-metal      partition  sign-off    +14.8    0         +6.0    0         0      15,857 (17)
 signoff-release-1.1    both       sign-off    +9.1     0         +13.1   0         0      73,475 (18)
+signoff-rerun-1.1      both       sign-off    +9.1     0         +13.1   0         0      73,475 (19)
+gap-1100               both       timing      -76.2    -34,923   .       .         .      . (20)
+partition-1100         partition  sign-off    +10.9    0         +6.0    0         0      15,857 (21)
+top-1100               top        sign-off    +9.3     0         +8.6    0         0      73,475 (22)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -96,6 +100,14 @@ Notes to the table:
     empty build folder at the release 1.1 commit, both forms of the late
     change included; SIGNOFF PASS with ``--release`` for all six
     configurations. Slack is the top's.
+19. As note 18, again at the commit that changed one comment of the
+    metal-only configuration; every figure as in run 18.
+20. Release 1.1's layouts timed flat at 0.909 ns with the speed grade's
+    constraints; no build.
+21. Speed grade 1100 MHz, at 0.909 ns, on the frozen outline; SIGNOFF
+    PASS of its own configuration.
+22. Speed grade 1100 MHz, at 0.909 ns, on the frozen outline and on the
+    views of run 21; SIGNOFF PASS of its own configuration.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).
