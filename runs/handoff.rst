@@ -159,3 +159,15 @@ metal-only partition and the frozen top written again with its views
 ``make -j3 handoff`` wrote all three stages in 303 s after ``make
 signoff``, and the check passed on each (23 files a stage).
 
+
+For the 1100 MHz grade the target writes a fourth stage, ``1100``, from
+the grade's partition and top (``build/anther_partition_1100`` and
+``build/anther_mmu_1100``), with the grade tree's view script and
+constraints. ``make -j2 handoff-1100`` on the development build of
+records partition-1100 and top-1100 wrote the stage in 167 s, and the
+check printed::
+
+    hand-off check: pass, 23 files in build/handoff/1100
+
+The stage was not yet written in a clean clone; ``make handoff`` there
+writes all four stages.

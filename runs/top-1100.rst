@@ -64,3 +64,65 @@ Five cells changed flavour, and no cell, net or wire changed otherwise.
 Four clock buffers are now R, against the L that section 7.1 gives
 clock buffers. The final stage read +9.3 ps of setup at SS and +8.6 ps
 of hold at FF.
+
+The sign-off command ran on this top with ``--record`` (the partition's
+report from its own ``--record`` run, run partition-1100) and printed::
+
+    SIGNOFF PASS anther_mmu_1100: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its frozen check found the block's outline, pins and pin order equal to
+the frozen block's. Setup is +9.3 ps at SS and hold +11.0 ps at SS and
++8.6 ps at FF. Power on the workload is 335.83 mW (305.79 mW at 1.0 GHz),
+and the static drop 1.093% on VDD and 0.843% on VSS. The run from the
+grade tree passed the bench (16 runs, with the demotion test) and gate
+simulation (24 runs) at 0.909 ns. The own checks on the development build
+printed::
+
+    FLAT TIMING PASS: worst slack in ps func setup 9.3, func SS hold 11.0, shift setup 6965.0,
+      shift SS hold 11.0, func FF hold 5.4, shift FF hold 5.4 (inputs routed netlists and extracted parasitics)
+    TARGETS PASS partition: SLVT 10.5%, pin sides, clock trees at SS and FF
+    TARGETS PASS top: SLVT 12.9%, pin sides, clock trees at SS and FF
+    SCAN SHIFT PASS partition: 4 chains of 730 to 731 flops (2922 flops) shift 64 bits each, with scan_en high
+    SCAN SHIFT PASS top: 20 chains of 88 to 731 flops (13586 flops) shift 64 bits each, with scan_en high
+    RESET X PASS: rtl: 0 outputs unknown, 314 cycles watched, 12 controls; netlist: 0 outputs unknown, ...
+
+The worst paths into and out of each instance, from flat timing's
+boundary reports at SS, are given in the following table, setup slack in
+ps.
+
+==========  =========================================================  =========
+Instance    Worst path into, and out of, the instance                  Slack
+==========  =========================================================  =========
+u_part_nw   ``u_reg_bridge/cfg_req_addr[1]`` to ``request_address``    +257.5
+            ``cfg_rsp_tag[0]`` to ``u_reg_bridge/ack_toggle``          +272.8
+u_part_ne   ``u_south_ports/part_rel_valid[2]`` to ``read_enable``     +165.0
+            ``cfg_rsp_tag[0]`` to ``u_reg_bridge/ack_rdata[31]``       +294.2
+u_part_sw   ``u_south_ports/part_rel_valid[5]`` to ``read_enable``     +390.1
+            ``pfc_xoff[41]`` to the ``u_north_ports`` PFC register     +267.7
+u_part_se   ``u_south_ports/part_rel_valid[7]`` to ``read_enable``     +348.1
+            ``pfc_xoff[41]`` to the ``u_north_ports`` PFC register     +224.3
+==========  =========================================================  =========
+
+Setup at SS and hold at SS and FF into and out of each instance, in both
+modes, are given in the following table, slack in ps.
+
+=====  ==========  ===========  =========  =========  ===========  =========  =========
+Mode   Instance    Into, setup  Into,      Into,      Out of,      Out of,    Out of,
+                   at SS        hold SS    hold FF    setup at SS  hold SS    hold FF
+=====  ==========  ===========  =========  =========  ===========  =========  =========
+func   u_part_nw   +257.4       +136.4     +50.7      +272.8       +24.8      +9.8
+func   u_part_ne   +165.0       +134.6     +48.6      +294.2       +32.4      +15.1
+func   u_part_sw   +390.1       +131.5     +51.4      +267.7       +24.2      +12.8
+func   u_part_se   +348.1       +136.8     +50.3      +224.3       +28.5      +15.1
+shift  u_part_nw   +6,991.2     +136.4     +50.7      +6,965.0     +24.8      +9.8
+shift  u_part_ne   +6,976.0     +134.6     +48.6      +6,980.7     +32.4      +15.1
+shift  u_part_sw   +7,119.8     +131.5     +51.4      +7,082.0     +24.2      +12.8
+shift  u_part_se   +7,130.1     +136.8     +50.3      +7,090.1     +28.5      +15.1
+=====  ==========  ===========  =========  =========  ===========  =========  =========
+
+The least margin out of a partition is hold at FF out of ``u_part_nw``
+(+9.8 ps). The worst flat hold (+5.4 ps at FF) is the write data of a
+rule SRAM inside ``u_part_sw``, from the register bus's rule data.
+
+These figures are the development build's. The grade's release run is
+recorded apart.

@@ -18,6 +18,11 @@ channel (run signoff-frozen). Standard cells grey, SRAMs and partitions
 blue, clock cells green, spare cells red, withheld M6 bands light blue,
 pins orange.*
 
+A faster speed grade, 1100 MHz (core clock 0.909 ns, AXI4-Lite clock
+1.818 ns), is built beside the released design on the same outline and
+pins, as its own pair of levels `anther_partition_1100` and
+`anther_mmu_1100` (section "Speed grade 1100 MHz" below).
+
 ## Targets and results
 
 Both levels are **signed off** and the block is **frozen at commit
@@ -42,6 +47,7 @@ repository holds no tag.
 | frozen | `f6b671b` | signoff-frozen (2 h 0 min) | partition and block at 1000 MHz, two configurations |
 | 1.0 | `c948d04` | signoff-release (2 h 40 min) | frozen levels and the all-layer late change: four configurations |
 | 1.1 | `417dbc6` | signoff-release-1.1 (3 h 17 min, two jobs) | 1.0 and the metal-only late change: six configurations |
+| 1.1, again | `771b998` | signoff-rerun-1.1 (2 h 55 min, two jobs) | the same six configurations after a comment of one of them changed; every figure as in 1.1 |
 
 The table gives
 each target of the specification against the latest measured figure and
@@ -83,6 +89,45 @@ the run that made it (records in `runs/`).
 | Block on the metal-only partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 changes on outline, pins, placement and M1 to M9 | late-change-metal, signoff-release-1.1 |
 | Flat timing with the metal-only partition | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.0 ps (FF) | flat-timing-metal |
 | CI time | about 20 minutes | make test 600 s in a fresh clone with an empty HOME | .ci/run |
+
+## Speed grade 1100 MHz
+
+The grade implements release 1.0's late change from synthesis on, at
+0.909 ns, on the frozen partition and block outlines, pins and pin order
+(Anther-MMU Specification, section 9). Its sources are the patched copy
+of the late change plus the patches and constraints in `grade_1100/`,
+applied in `build/grade_1100/tree`; the released sources are untouched.
+No RTL change was needed: synthesis gives the same netlists as at
+1000 MHz, placed timing was within 5% of the period at both levels, and
+size and threshold repair closed both. The top needed a third routed
+round that swaps flavours alone (launching register to L, four clock
+buffers of the capturing registers to R), for a 20-bit carry chain of
+the pool totals that is SL throughout. The table gives the grade's
+figures beside release 1.1's, slack in ps.
+
+| Figure | 1000 MHz (release 1.1) | 1100 MHz | Run |
+|---|---|---|---|
+| Partition setup at SS | +15.0 | +10.9 | partition-1100 |
+| Partition hold at SS and FF | +20.6 and +6.0 | +19.2 and +6.0 | partition-1100 |
+| Top setup at SS | +9.1 | +9.3 | top-1100 |
+| Top hold at SS and FF | +16.5 and +13.1 | +11.0 and +8.6 | top-1100 |
+| Flat setup at SS, hold at SS and FF | +9.1, +16.5, +6.0 | +9.3, +11.0, +5.4 | top-1100 (flat timing check) |
+| SLVT share, partition and top | 11.7%, 10.4% | 10.5%, 12.9% | top-1100 (target check) |
+| Cells placed, partition and top | 24,745 and 10,894 | 25,200 and 10,955 | partition-1100, top-1100 |
+| Cell area, partition and top | 3,281.1 and 2,175.1 um2 | 3,347.7 and 2,183.0 um2 | partition-1100, top-1100 |
+| Power, partition and block (workload, TT, SRAM estimates) | 74.76 and 305.79 mW | 82.09 and 335.83 mW | partition-1100, top-1100 |
+| Static drop VDD, partition and top (estimates) | 0.380%, 0.996% | 0.417%, 1.093% | partition-1100, top-1100 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (29 and 30 checks, `--record` runs of the development build) | partition-1100, top-1100 |
+
+Before the grade was built, release 1.1's layouts were timed at 0.909 ns
+by class (record gap-1100): the partition read -76.2 ps over 361
+endpoints, the top -54.9 ps over 52, mostly statistics counters, group
+limits, the counter loop, the pool totals and the far row's port paths.
+The review of the grade's section found nine faults, which are design
+review rows 35 to 43.
+
+Release 1.2 is the grade's release run, `make signoff-1100` from an
+empty build folder in a fresh clone (record signoff-release-1.2).
 
 ## What is closed and what is open
 
@@ -175,7 +220,12 @@ Verilog and KLayout. Nothing else is installed.
 | `make eco-metal-timing` | load, transition and slack of every net that the metal-only plan touches, frozen and after, at SS and FF |
 | `make eco-metal-block eco-metal-block-signoff` | the frozen block's routed database with the metal-only partition's views and GDS, in `build/metal_mmu/`, and `signoff/anther_mmu_metal.toml` |
 | `make check-flat-timing-metal` | flat timing of the block with the metal-only partition |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, frozen, after the all-layer late change and after the metal-only one, in `build/handoff/frozen/`, `build/handoff/eco/` and `build/handoff/metal/` |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, frozen, after the all-layer late change, after the metal-only one and of the 1100 MHz grade, in `build/handoff/frozen/`, `build/handoff/eco/`, `build/handoff/metal/` and `build/handoff/1100/` |
+| `make grade-gap` | release 1.1's layouts timed at 0.909 ns by class: partition alone, top alone on the partition's view, both flat |
+| `make grade-partition grade-top` | the 1100 MHz grade's partition and top from synthesis to GDS and views, in `build/anther_partition_1100/` and `build/anther_mmu_1100/` |
+| `make grade-signoff-partition grade-signoff-top` | `signoff/anther_partition_1100.toml` and `signoff/anther_mmu_1100.toml` with `--release`, and the bench and gate simulation at 0.909 ns on the grade tree |
+| `make grade-checks grade-classes` | the own checks on the grade (scan shift, four-state reset, targets, flat timing at 0.909 ns), and the gap's classes on the grade's sign-off |
+| `make signoff-1100` | release 1.2: the frozen levels and the grade to GDS from an empty build folder, both grade configurations with `--release`, the own checks and flat timing |
 
 `build/` should be a link to a folder outside the checkout. Stages follow
 the content of their inputs, so a kept `build/` is reused by a fresh
