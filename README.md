@@ -105,6 +105,11 @@ buffers of the capturing registers to R), for a 20-bit carry chain of
 the pool totals that is SL throughout. The table gives the grade's
 figures beside release 1.1's, slack in ps.
 
+<img src="doc/images/partition_1100_routed.png" width="200" alt="Routed partition, 1100 MHz"> <img src="doc/images/top_1100_routed.png" width="200" alt="Routed block top, 1100 MHz">
+
+*Left: routed partition of the grade (run partition-1100). Right: routed
+block top of the grade (run top-1100). Colours as above.*
+
 | Figure | 1000 MHz (release 1.1) | 1100 MHz | Run |
 |---|---|---|---|
 | Partition setup at SS | +15.0 | +10.9 | partition-1100 |
