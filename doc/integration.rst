@@ -270,6 +270,14 @@ partition, in two forms: an all-layer ECO and a metal-only one that keeps
 every cell and the base layers. Outline, pins and macro placement stay
 identical in all four instances after either.
 
+The 1100 MHz speed grade (``anther_mmu_1100`` on ``anther_partition_1100``,
+Anther-MMU Specification, section 9) keeps the frozen outlines, pins and
+pin order of both levels, so it drops into the same slot, with the same
+instance origins and orientations. Everything inside the outlines is
+built again, the partition's macro placement included, so the grade's
+own views must be used with it. Its core clock has a period of 0.909 ns
+and its AXI4-Lite clock 1.818 ns, still divided by two and synchronous.
+
 4. Power
 ========
 
@@ -479,7 +487,8 @@ or of the programmed sizes.
 =================
 
 The block and the partition are handed over frozen, after the all-layer
-ECO and after the metal-only ECO, each with the views listed in the
+ECO, after the metal-only ECO and as the 1100 MHz grade, each with the
+views listed in the
 following table. The Makefile builds
 them from a clean checkout.
 
@@ -520,7 +529,9 @@ views that the top was built with. The stage ``eco`` is written by the same
 rules from the ECO'd partition and from the frozen top written again with
 that partition's views (``build/eco_mmu``), and the stage ``metal`` from
 the metal-only partition and the frozen top written again with its views
-(``build/metal_mmu``).
+(``build/metal_mmu``). The stage ``1100`` is written from the speed
+grade's partition and top (``build/anther_partition_1100`` and
+``build/anther_mmu_1100``) with the grade's constraints.
 
 The files of one design, and the manifest of the stage, are listed in the
 following table.

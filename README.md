@@ -175,6 +175,16 @@ the two forms with the frozen partition, slack in ps.
 | block on its views, setup and hold | +9.1, +13.1 | +9.1, +13.1 | +9.1, +13.1 |
 | flat timing, hold at FF | +6.0 | +6.4 | +6.0 |
 
+The 1100 MHz grade is closed at both levels on its development build:
+both configurations give SIGNOFF PASS (runs with `--record`, which add
+their rows to `runs/signoff.csv`), the bench and gate simulation pass at
+0.909 ns, and scan shift, four-state reset, targets and flat timing pass
+(records partition-1100 and top-1100). Left open in it: the record
+SRAMs' read lost 86 ps of margin against release 1.1 without a traced
+cause (it keeps +109.2 ps, review row 37); four of the top's clock
+buffers are R, against the L that the specification gives clock
+buffers, as useful skew for the pool totals (section 9.3).
+
 Open: the replacement case of review row 28 (a paused group can refill a
 full lossy pool up to its ceiling) waits for an architecture decision,
 as the review table says. `make handoff` is a target of its own, not part
