@@ -131,8 +131,12 @@ limits, the counter loop, the pool totals and the far row's port paths.
 The review of the grade's section found nine faults, which are design
 review rows 35 to 43.
 
-Release 1.2 is the grade's release run, `make signoff-1100` from an
-empty build folder in a fresh clone (record signoff-release-1.2).
+Release 1.2 is to be the grade's release run, `make -j3 signoff-1100
+THREADS=6` from an empty build folder in a fresh clone of commit
+`08fb4a8`, which builds the frozen levels (the start of each frozen
+check) and the grade, signs off both grade configurations with
+`--release` and runs the own checks. It was still running when this
+README was written, and no verdict of it is claimed here.
 
 ## What is closed and what is open
 
