@@ -77,6 +77,9 @@ grade-partition: $(GRADE_TREE)/applied
 # Top
 # ----------------------------------------------------------------------------
 
+# The top flow takes the partition's GDS and placed database from the
+# environment, where the calling make exports the frozen partition's, so
+# both are named here.
 GRADE_TOP_MAKE = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/Makefile \
                    PARTITION_ROOT=$(GRADE_TREE) PARTITION_BUILD=$(GRADE_PART) \
                    STAMP_DIR=$(GRADE)/stamps PARTITION_THREADS=$(GRADE_THREADS) \
@@ -84,7 +87,9 @@ GRADE_TOP_MAKE = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/Makefile \
                    TOP_SCRIPTS=$(GRADE_TREE)/flow/top \
                    TOP_SDC=$(GRADE_TREE)/flow/sdc/anther_mmu.sdc \
                    TOP_SHIFT_SDC=$(GRADE_TREE)/flow/sdc/anther_mmu_shift.sdc \
-                   PARTITION_SDC=$(GRADE_TREE)/flow/sdc/anther_partition.sdc
+                   PARTITION_SDC=$(GRADE_TREE)/flow/sdc/anther_partition.sdc \
+                   PARTITION_GDS=$(GRADE_PART)/final/anther_partition.gds \
+                   PARTITION_DB=$(GRADE_PART)/placed.odb
 
 # A third round on the routed top (5_5_eco) swaps flavours alone and keeps
 # every wire, and the final stage reads it. On each path under the margin
