@@ -54,6 +54,7 @@ signoff-rerun-1.1      both       sign-off    +9.1     0         +13.1   0      
 gap-1100               both       timing      -76.2    -34,923   .       .         .      . (20)
 partition-1100         partition  sign-off    +10.9    0         +6.0    0         0      15,857 (21)
 top-1100               top        sign-off    +9.3     0         +8.6    0         0      73,475 (22)
+signoff-release-1.2    both       sign-off    +9.3     0         +8.6    0         0      73,475 (23)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -108,6 +109,9 @@ Notes to the table:
     PASS of its own configuration.
 22. Speed grade 1100 MHz, at 0.909 ns, on the frozen outline and on the
     views of run 21; SIGNOFF PASS of its own configuration.
+23. ``make signoff-1100`` from an empty build folder, finished by a
+    second run after the partition GDS fix; SIGNOFF PASS with
+    ``--release`` for both grade configurations. Slack is the top's.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -48,6 +48,7 @@ repository holds no tag.
 | 1.0 | `c948d04` | signoff-release (2 h 40 min) | frozen levels and the all-layer late change: four configurations |
 | 1.1 | `417dbc6` | signoff-release-1.1 (3 h 17 min, two jobs) | 1.0 and the metal-only late change: six configurations |
 | 1.1, again | `771b998` | signoff-rerun-1.1 (2 h 55 min, two jobs) | the same six configurations after a comment of one of them changed; every figure as in 1.1 |
+| 1.2 | `125ceef` | signoff-release-1.2 (2 h 28 min from empty at `08fb4a8`, then 29 min 45 s at `125ceef`, three jobs) | the 1100 MHz grade: two configurations, both SIGNOFF PASS with `--release` in the second run |
 
 The table gives
 each target of the specification against the latest measured figure and
@@ -122,7 +123,7 @@ block top of the grade (run top-1100). Colours as above.*
 | Cell area, partition and top | 3,281.1 and 2,175.1 um2 | 3,347.7 and 2,183.0 um2 | partition-1100, top-1100 |
 | Power, partition and block (workload, TT, SRAM estimates) | 74.76 and 305.79 mW | 82.09 and 335.83 mW | partition-1100, top-1100 |
 | Static drop VDD, partition and top (estimates) | 0.380%, 0.996% | 0.417%, 1.093% | partition-1100, top-1100 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (29 and 30 checks, `--record` runs of the development build) | partition-1100, top-1100 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS with `--release` at both levels (30 and 31 checks) | signoff-release-1.2 |
 
 Before the grade was built, release 1.1's layouts were timed at 0.909 ns
 by class (record gap-1100): the partition read -76.2 ps over 361
@@ -131,12 +132,17 @@ limits, the counter loop, the pool totals and the far row's port paths.
 The review of the grade's section found nine faults, which are design
 review rows 35 to 43.
 
-Release 1.2 is to be the grade's release run, `make -j3 signoff-1100
-THREADS=6` from an empty build folder in a fresh clone of commit
-`08fb4a8`, which builds the frozen levels (the start of each frozen
-check) and the grade, signs off both grade configurations with
-`--release` and runs the own checks. It was still running when this
-README was written, and no verdict of it is claimed here.
+Release 1.2 is the grade at commit `125ceef` (record
+signoff-release-1.2). `make -j3 signoff-1100 THREADS=6` from an empty
+build folder in a fresh clone of `08fb4a8` built the frozen levels and
+the grade (2 h 28 min), gave SIGNOFF PASS for the partition and passed
+every own check, but the top failed drc and lvs because its final stage
+had merged the frozen partition's GDS. After the fix the clone was
+fast-forwarded to `125ceef` and the same command, run again, rebuilt
+only the top's final stage and gave SIGNOFF PASS with `--release` for
+both configurations (30 and 31 checks) and passed every own check and
+flat timing (29 min 45 s). A single run from an empty build folder at
+`125ceef` was not made.
 
 ## What is closed and what is open
 
@@ -179,11 +185,11 @@ the two forms with the frozen partition, slack in ps.
 | block on its views, setup and hold | +9.1, +13.1 | +9.1, +13.1 | +9.1, +13.1 |
 | flat timing, hold at FF | +6.0 | +6.4 | +6.0 |
 
-The 1100 MHz grade is closed at both levels on its development build:
-both configurations give SIGNOFF PASS (runs with `--record`, which add
-their rows to `runs/signoff.csv`), the bench and gate simulation pass at
+The 1100 MHz grade is closed at both levels: both configurations give
+SIGNOFF PASS with `--release`, the bench and gate simulation pass at
 0.909 ns, and scan shift, four-state reset, targets and flat timing pass
-(records partition-1100 and top-1100). Left open in it: the record
+(record signoff-release-1.2, with the caveat given there). Left open in
+it: the record
 SRAMs' read lost 86 ps of margin against release 1.1 without a traced
 cause (it keeps +109.2 ps, review row 37); four of the top's clock
 buffers are R, against the L that the specification gives clock
