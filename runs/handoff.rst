@@ -169,5 +169,6 @@ check printed::
 
     hand-off check: pass, 23 files in build/handoff/1100
 
-The stage was not yet written in a clean clone; ``make handoff`` there
-writes all four stages.
+In the clone of record signoff-release-1.2, ``make -j2 handoff-1100``
+wrote the stage in 161 s and the check passed (23 files). ``make
+handoff`` with all four stages was not run in a clean clone.

@@ -81,3 +81,11 @@ static drop, worst rail    0.417%              1.093%
 The release of the grade is therefore the state of commit ``125ceef``,
 built by the first run and finished by the second, 2 h 58 min in all. A
 single run from an empty build folder at that commit was not made.
+
+``make -j2 handoff-1100`` then wrote the grade's hand-off stage in the
+same clone in 161 s, and the check printed::
+
+    hand-off check: pass, 23 files in build/handoff/1100
+
+The other three stages of ``make handoff`` were not written in this
+clone.
