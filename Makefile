@@ -15,10 +15,6 @@ include flow/partition.mk
 include flow/partition_backend.mk
 include flow/top.mk
 include scripts/checks.mk
-include eco/eco.mk
-include eco/partition_eco.mk
-include eco/block_eco.mk
-include eco/metal_eco.mk
 include grade_1100/grade.mk
 include flow/handoff.mk
 
@@ -83,21 +79,14 @@ early: $(PARTITION_BUILD)/placed.odb $(CI_NETLIST)
 # Sign-off of both levels, partition first
 # ----------------------------------------------------------------------------
 
-# Both levels are built to GDS first: frozen, after the all-layer late change
-# and after the metal-only one. Every check runs even when an earlier one
-# fails, and the target fails if any did. Each ECO'd level reads the sign-off
-# of the level below it.
-signoff: partition-final partition-views top-final eco-tree eco-partition-views eco-block eco-metal-views eco-metal-block
+# Both levels are built to GDS first. Every check runs even when an earlier
+# one fails, and the target fails if any did. The top's sign-off reads the
+# partition's.
+signoff: partition-final partition-views top-final
 	@status=0; \
 	$(SIGNOFF) signoff/anther_partition.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_partition || status=1; \
 	$(SIGNOFF) signoff/anther_mmu.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_mmu || status=1; \
-	$(MAKE) --no-print-directory eco-partition-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-block-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-metal-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-metal-block-signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing-eco || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing-metal || status=1; \
 	exit $$status
 
 clean:

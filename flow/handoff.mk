@@ -3,13 +3,12 @@
 # Hand-off views of the partition and the block
 # ============================================================================
 
-# Included after flow/partition.mk, flow/partition_backend.mk, flow/top.mk,
-# eco/block_eco.mk, eco/metal_eco.mk and grade_1100/grade.mk, whose
-# variables and rules it uses. Every product lands in
+# Included after flow/partition.mk, flow/partition_backend.mk, flow/top.mk
+# and grade_1100/grade.mk, whose variables and rules it uses. Every product lands in
 # build/handoff/STAGE/DESIGN, and logs and scratch views in
 # build/handoff/work/STAGE/DESIGN.
-ifeq ($(and $(TOP_BUILD),$(PARTITION_VIEWS),$(ECO_BLOCK_FINAL),$(METAL_BLOCK_FINAL)),)
-$(error flow/handoff.mk must be included after flow/partition_backend.mk, flow/top.mk, eco/block_eco.mk and eco/metal_eco.mk)
+ifeq ($(and $(TOP_BUILD),$(PARTITION_VIEWS),$(GRADE_TREE)),)
+$(error flow/handoff.mk must be included after flow/partition_backend.mk, flow/top.mk and grade_1100/grade.mk)
 endif
 
 HANDOFF           := build/handoff
@@ -30,20 +29,13 @@ HANDOFF_PARTITION_SHIFT_SDC := $(PARTITION_ROOT)/flow/sdc/anther_partition_shift
 # Each stage takes the folder of the partition's final database, GDS and
 # netlist, the folder of the partition views that its block read, and the
 # folder of the block's final database, GDS and netlist.
-HANDOFF_FROZEN_PARTITION := $(PARTITION_BUILD)/final
-HANDOFF_FROZEN_VIEWS     := $(PARTITION_VIEWS)
-HANDOFF_FROZEN_BLOCK     := $(TOP_BUILD)/final
-HANDOFF_ECO_PARTITION    := $(ECO_PART_FINAL)
-HANDOFF_ECO_VIEWS        := $(ECO_PART_VIEWS)
-HANDOFF_ECO_BLOCK        := $(ECO_BLOCK_FINAL)
-HANDOFF_METAL_PARTITION  := $(METAL_FINAL)
-HANDOFF_METAL_VIEWS      := $(METAL_VIEWS)
-HANDOFF_METAL_BLOCK      := $(METAL_BLOCK_FINAL)
+HANDOFF_1000_PARTITION := $(PARTITION_BUILD)/final
+HANDOFF_1000_VIEWS     := $(PARTITION_VIEWS)
+HANDOFF_1000_BLOCK     := $(TOP_BUILD)/final
 
 .PHONY: handoff
 
-handoff: partition-final partition-views top-final handoff-frozen eco-partition-views eco-block handoff-eco \
-         eco-metal-views eco-metal-block handoff-metal grade-top handoff-1100
+handoff: partition-final partition-views top-final handoff-1000 grade-top handoff-1100
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -189,9 +181,7 @@ handoff-$(1): $(HANDOFF)/$(1)/manifest.rst $(HANDOFF_SCRIPTS)/check.tcl
 
 endef
 
-$(eval $(call handoff_stage,frozen,$(HANDOFF_FROZEN_PARTITION),$(HANDOFF_FROZEN_VIEWS),$(HANDOFF_FROZEN_BLOCK)))
-$(eval $(call handoff_stage,eco,$(HANDOFF_ECO_PARTITION),$(HANDOFF_ECO_VIEWS),$(HANDOFF_ECO_BLOCK)))
-$(eval $(call handoff_stage,metal,$(HANDOFF_METAL_PARTITION),$(HANDOFF_METAL_VIEWS),$(HANDOFF_METAL_BLOCK)))
+$(eval $(call handoff_stage,1000,$(HANDOFF_1000_PARTITION),$(HANDOFF_1000_VIEWS),$(HANDOFF_1000_BLOCK)))
 
 # Speed grade 1100 MHz
 # The stage is written with the grade tree's partition flow, scripts and

@@ -3,9 +3,8 @@
 # Speed grade 1100 MHz on the frozen outline
 # ============================================================================
 
-# Included after eco/eco.mk, whose patched copy of the sources it starts
-# from. The grade's own changes (grade_1100/patches) are applied to a copy
-# of that copy, the grade tree, and the grade's constraints replace the
+# The grade's own changes (grade_1100/patches) are applied to a copy of
+# the sources, the grade tree, and the grade's constraints replace the
 # functional ones there. The frozen flow then runs on the tree: the
 # partition flow with PARTITION_ROOT set to the tree, and the top flow with
 # its scripts and constraints taken from the tree. Released sources and
@@ -16,7 +15,9 @@ GRADE          := $(GRADE_ROOT)/build/grade_1100
 GRADE_TREE     := $(GRADE)/tree
 GRADE_STAGING  := $(GRADE)/staging
 GRADE_PATCHES  := $(sort $(wildcard $(GRADE_ROOT)/grade_1100/patches/*.patch))
-GRADE_SOURCES  := $(shell find $(GRADE_ROOT)/grade_1100 $(GRADE_ROOT)/scripts) $(GRADE_ROOT)/Makefile
+GRADE_BASE     := rtl tb tests signoff designs models doc flow
+GRADE_SOURCES  := $(shell find $(addprefix $(GRADE_ROOT)/,$(GRADE_BASE)) $(GRADE_ROOT)/grade_1100 $(GRADE_ROOT)/scripts) \
+                  $(GRADE_ROOT)/Makefile
 GRADE_PART     := $(GRADE_ROOT)/build/anther_partition_1100
 GRADE_TOP      := build/anther_mmu_1100
 GRADE_SIGNOFF  := build/signoff
@@ -36,11 +37,10 @@ GRADE_TOP_THREADS ?= 6
 # read it stand. The list of applied patches is written last.
 grade-tree: $(GRADE_TREE)/applied
 
-$(GRADE_TREE)/applied: $(ECO_TREE)/applied $(GRADE_SOURCES) $(GRADE_PATCHES)
+$(GRADE_TREE)/applied: $(GRADE_SOURCES) $(GRADE_PATCHES)
 	rm -rf $(GRADE_STAGING)
 	mkdir -p $(GRADE_STAGING) $(GRADE_TREE)
-	cp -R $(ECO_TREE)/. $(GRADE_STAGING)/
-	rm -f $(GRADE_STAGING)/applied
+	cd $(GRADE_ROOT) && cp -R $(GRADE_BASE) $(GRADE_STAGING)/
 	cp -R $(GRADE_ROOT)/scripts $(GRADE_STAGING)/
 	cp $(GRADE_ROOT)/grade_1100/sdc/*.sdc $(GRADE_STAGING)/flow/sdc/
 	@for patch_file in $(GRADE_PATCHES); do \
@@ -51,8 +51,7 @@ $(GRADE_TREE)/applied: $(ECO_TREE)/applied $(GRADE_SOURCES) $(GRADE_PATCHES)
 	  fi; \
 	done
 	rsync -rlc --delete --exclude applied $(GRADE_STAGING)/ $(GRADE_TREE)/
-	cat $(ECO_TREE)/applied > $@.new
-	printf '%s\n' $(patsubst $(GRADE_ROOT)/%,%,$(GRADE_PATCHES)) >> $@.new
+	printf '%s\n' $(patsubst $(GRADE_ROOT)/%,%,$(GRADE_PATCHES)) > $@.new
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
@@ -207,8 +206,8 @@ grade-signoff-top: $(GRADE_DESIGNS) grade-top
 # and shift, SS and FF).
 GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f $(GRADE_TREE)/scripts/checks.mk SHELL=/bin/bash \
   CHECKS_BUILD=$(GRADE)/checks CHECKS_THREADS=$(THREADS) \
-  SCAN_PARTITION_INPUT=$(GRADE_PART)/stitched.odb \
-  SCAN_TOP_INPUT=$(GRADE_ROOT)/$(GRADE_TOP)/3_scan.odb \
+  SCAN_PARTITION_INPUT=$(GRADE_ROOT)/$(GRADE_SIGNOFF)/anther_partition_1100/layout/final.v \
+  SCAN_TOP_INPUT=$(GRADE_ROOT)/$(GRADE_SIGNOFF)/anther_mmu_1100/layout/final.v \
   RESET_TOP_NETLIST=$(GRADE_ROOT)/$(GRADE_TOP)/orfs/results/asap7/anther_mmu/base/1_2_yosys.v \
   RESET_PARTITION_NETLIST=$(GRADE_PART)/results/1_synth.v \
   FLAT_SIGNOFF_TOP=$(GRADE_ROOT)/$(GRADE_SIGNOFF)/anther_mmu_1100 \

@@ -38,7 +38,7 @@ module anther_admission_lane
   localparam int COUNTERS     = LANE_PORTS * GROUPS;
   localparam int STATES       = LANE_PORTS * LOSSLESS_TAGS;
   localparam int BASE_BITS    = COUNT_BITS + 2;
-  localparam int DYNAMIC_BITS = LIMIT_BITS + 1;
+  localparam int DYNAMIC_BITS = BASE_BITS + 1;
 
   localparam logic [GROUP_BITS-1:0] LOSSY_GROUP = GROUP_BITS'(LOSSLESS_TAGS);
 
@@ -115,9 +115,15 @@ module anther_admission_lane
   logic [COUNT_BITS:0]   minimum_margin;
   logic [BASE_BITS-1:0]  dynamic_base;
 
+  // A demoted descriptor stays in group L-1 but charges the lossy pool, so
+  // its shared term comes from the lossy pool's scaled free space.
+  logic [GROUP_BITS-1:0] free_pool;
+
+  assign free_pool = pool_select[LOSSLESS_TAGS] ? LOSSY_GROUP : group;
+
   assign minimum     = cfg_min[group*COUNT_BITS +: COUNT_BITS];
   assign headroom    = cfg_headroom[group*COUNT_BITS +: COUNT_BITS];
-  assign free_scaled = shifted_free[group*TOTAL_BITS +: TOTAL_BITS];
+  assign free_scaled = shifted_free[free_pool*TOTAL_BITS +: TOTAL_BITS];
 
   // The minimum margin is complete here. The dynamic limit is kept as the
   // scaled free space and the rest of LIMIT plus headroom less the length,
@@ -138,6 +144,7 @@ module anther_admission_lane
   logic                    s5_release_same;
   logic [9:0]              s5_admit_delta;
   logic                    s5_minimum_negative;
+  logic                    s5_headroom_fits;
   logic [COUNT_BITS-1:0]   s5_minimum_margin;
   logic [TOTAL_BITS-1:0]   s5_free_scaled;
   logic [BASE_BITS-1:0]    s5_dynamic_base;
@@ -163,6 +170,7 @@ module anther_admission_lane
     s5_admit_delta                     <= admit_delta;
     s5_minimum_negative                <= minimum_margin[COUNT_BITS];
     s5_minimum_margin                  <= minimum_margin[COUNT_BITS-1:0];
+    s5_headroom_fits                   <= COUNT_BITS'(length) <= headroom;
     s5_free_scaled                     <= free_scaled;
     s5_dynamic_base                    <= dynamic_base;
     s5_ceiling                         <= ceiling;
@@ -175,15 +183,22 @@ module anther_admission_lane
   logic [COUNT_BITS-1:0]     count;
   logic [7:0]                charge_length_q;
   logic                      paused;
+  logic                      held;
   logic                      minimum_fits;
   logic                      dynamic_fits;
   logic                      ceiling_fits;
 
+  // The decision at edge D takes the PFC state and ceiling after D: paused
+  // is the state that D sets, and held tells whether it was set before D.
+  // Where the state rises at D, the ceiling that D latches is C + HEADROOM,
+  // so C + n <= ceiling is n <= HEADROOM, known a stage earlier.
   always_comb begin
     paused = 1'b0;
+    held   = 1'b0;
     for (int p = 0; p < LANE_PORTS; p++) begin
       for (int g = 0; g < LOSSLESS_TAGS; g++) begin
-        paused = paused | (pfc[p*LOSSLESS_TAGS+g] & s5_select[p*GROUPS+g]);
+        paused = paused | (pfc_next[p*LOSSLESS_TAGS+g] & s5_select[p*GROUPS+g]);
+        held   = held | (pfc[p*LOSSLESS_TAGS+g] & s5_select[p*GROUPS+g]);
       end
     end
   end
@@ -216,7 +231,8 @@ module anther_admission_lane
 
   assign minimum_fits = ~s5_minimum_negative & (count <= s5_minimum_margin);
 
-  assign admit = s5_valid & (minimum_fits | (~paused & dynamic_fits) | (paused & ceiling_fits));
+  assign admit = s5_valid & (minimum_fits | (~paused & dynamic_fits)
+                           | (paused & (held ? ceiling_fits : s5_headroom_fits)));
 
   assign charge_pool   = s5_pool_select;
   assign charge_length = charge_length_q;

@@ -6,6 +6,7 @@
 module anther_axi_slave (
   input  logic        axi_clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -65,9 +66,17 @@ module anther_axi_slave (
   assign take       = write_take | read_take;
   assign response   = outstanding_q & (req_toggle == ack_toggle);
 
+  // The handshake state takes the reset at the edge at which the pin is low
+  // as well as from the entry register, so that no ready or valid output is
+  // high after an edge at which the reset is sampled, and no response of an
+  // access abandoned by the reset is ever shown.
+  logic handshake_rst_n;
+
+  assign handshake_rst_n = rst_n & rst_pin_n;
+
   // A write waiting with both channels wins over a waiting read.
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       write_ready_q <= 1'b0;
       read_ready_q  <= 1'b0;
       outstanding_q <= 1'b0;
@@ -113,7 +122,7 @@ module anther_axi_slave (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       response_err_q <= 1'b0;
     end else if (response) begin
       response_err_q <= ack_err;

@@ -81,15 +81,21 @@ module anther_group_limits
     // PFC exists for lossless groups only.
     if (g < LOSSLESS_TAGS) begin : g_pfc
       logic [COUNT_BITS-1:0] offset;
+      logic [COUNT_BITS-1:0] offset_q;
+      logic [COUNT_BITS-1:0] minimum_q;
       logic [COUNT_BITS:0]   lowered_minimum;
       logic [BRANCHES-1:0][LIMIT_BITS-1:0] branch_xon;
 
       assign offset = cfg_xon_offset[g*COUNT_BITS +: COUNT_BITS];
 
       // MIN less the XON offset is registered so that XON is a two-operand
-      // sum behind the shift. A threshold write reaches XON one edge later.
+      // sum behind the shift. MIN and the offset are registered beside it,
+      // so that every term of XON comes from the same thresholds; a
+      // threshold write reaches XON one edge later.
       always_ff @(posedge clk) begin
         lowered_minimum <= (COUNT_BITS+1)'(minimum) - (COUNT_BITS+1)'(offset);
+        offset_q        <= offset;
+        minimum_q       <= minimum;
       end
 
       for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
@@ -98,9 +104,9 @@ module anther_group_limits
 
         // XON = max(MIN, LIMIT - offset), and LIMIT - offset >= MIN exactly
         // when the scaled free space covers the offset.
-        assign lowered       = {{(LIMIT_BITS-COUNT_BITS-1){lowered_minimum[COUNT_BITS]}}, lowered_minimum} + LIMIT_BITS'(scaled[b]);
-        assign covers_offset = LIMIT_BITS'(scaled[b]) >= LIMIT_BITS'(offset);
-        assign branch_xon[b] = covers_offset ? lowered : LIMIT_BITS'(minimum);
+        assign lowered       = LIMIT_BITS'($signed(lowered_minimum)) + LIMIT_BITS'(scaled[b]);
+        assign covers_offset = LIMIT_BITS'(scaled[b]) >= LIMIT_BITS'(offset_q);
+        assign branch_xon[b] = covers_offset ? lowered : LIMIT_BITS'(minimum_q);
       end
 
       always_ff @(posedge clk) begin

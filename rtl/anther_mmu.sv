@@ -68,6 +68,7 @@ module anther_mmu
   logic [PARTITIONS-1:0] partition_rst_n;
   logic                  north_rst_n;
   logic                  south_rst_n;
+  logic                  ready_rst_n;
   logic                  spine_rst_n;
   logic                  totals_rst_n;
   logic                  bridge_rst_n;
@@ -81,6 +82,7 @@ module anther_mmu
     .partition_rst_n (partition_rst_n),
     .north_rst_n     (north_rst_n),
     .south_rst_n     (south_rst_n),
+    .ready_rst_n     (ready_rst_n),
     .spine_rst_n     (spine_rst_n),
     .totals_rst_n    (totals_rst_n),
     .bridge_rst_n    (bridge_rst_n),
@@ -102,7 +104,7 @@ module anther_mmu
   logic [LANE_COUNT-1:0]                  part_rel_valid;
   logic [LANE_COUNT*HANDLE_BITS-1:0]      part_rel_handle;
   logic [LANE_COUNT-1:0]                  part_rel_ready;
-  logic [PARTITIONS*GROUPS*COUNT_BITS-1:0] part_pool_count;
+  logic [PARTITIONS*GROUPS*POOL_PORT_BITS-1:0] part_pool_count;
   logic [GROUPS*TOTAL_BITS-1:0]           pool_free;
 
   logic [PARTITIONS-1:0]                  cfg_req_valid;
@@ -122,6 +124,7 @@ module anther_mmu
   anther_north_ports u_north_ports (
     .clk            (clk),
     .rst_n          (north_rst_n),
+    .ready_rst_n    (ready_rst_n),
     .ing_valid      (ing_valid),
     .ing_desc       (ing_desc),
     .ing_ready      (ing_ready),
@@ -135,6 +138,7 @@ module anther_mmu
   anther_south_ports u_south_ports (
     .clk               (clk),
     .rst_n             (south_rst_n),
+    .ready_rst_n       (ready_rst_n),
     .enq_valid         (enq_valid),
     .enq_admit         (enq_admit),
     .enq_priority      (enq_priority),
@@ -170,6 +174,7 @@ module anther_mmu
   anther_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .rst_n           (axi_entry_rst_n),
+    .rst_pin_n       (axi_rst_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
@@ -227,9 +232,9 @@ module anther_mmu
   // Spine registers and pool totals
   // ==========================================================================
 
-  logic [GROUPS*TOTAL_BITS-1:0] pool_size;
-  logic [GROUPS*TOTAL_BITS-1:0] pool_total;
-  logic [GROUPS-1:0]            pool_exceeded;
+  logic [GROUPS*TOTAL_BITS-1:0]     pool_size;
+  logic [GROUPS*POOL_SUM_BITS-1:0] pool_total;
+  logic [GROUPS-1:0]                pool_exceeded;
 
   anther_spine_regs u_spine_regs (
     .clk           (clk),
@@ -250,6 +255,7 @@ module anther_mmu
 
   anther_pool_totals u_pool_totals (
     .clk           (clk),
+    .rst_n         (totals_rst_n),
     .pool_count    (part_pool_count),
     .pool_size     (pool_size),
     .pool_total    (pool_total),
@@ -275,7 +281,7 @@ module anther_mmu
     .rel_handle    (part_rel_handle[0*LANES*HANDLE_BITS +: LANES*HANDLE_BITS]),
     .rel_ready     (part_rel_ready[0*LANES +: LANES]),
     .pfc_xoff      (part_pfc_xoff[0*LOCAL_PORTS*8 +: LOCAL_PORTS*8]),
-    .pool_count    (part_pool_count[0*GROUPS*COUNT_BITS +: GROUPS*COUNT_BITS]),
+    .pool_count    (part_pool_count[0*GROUPS*POOL_PORT_BITS +: GROUPS*POOL_PORT_BITS]),
     .pool_free     (pool_free),
     .cfg_req_valid (cfg_req_valid[0]),
     .cfg_req_write (cfg_req_write),
@@ -305,7 +311,7 @@ module anther_mmu
     .rel_handle    (part_rel_handle[1*LANES*HANDLE_BITS +: LANES*HANDLE_BITS]),
     .rel_ready     (part_rel_ready[1*LANES +: LANES]),
     .pfc_xoff      (part_pfc_xoff[1*LOCAL_PORTS*8 +: LOCAL_PORTS*8]),
-    .pool_count    (part_pool_count[1*GROUPS*COUNT_BITS +: GROUPS*COUNT_BITS]),
+    .pool_count    (part_pool_count[1*GROUPS*POOL_PORT_BITS +: GROUPS*POOL_PORT_BITS]),
     .pool_free     (pool_free),
     .cfg_req_valid (cfg_req_valid[1]),
     .cfg_req_write (cfg_req_write),
@@ -335,7 +341,7 @@ module anther_mmu
     .rel_handle    (part_rel_handle[2*LANES*HANDLE_BITS +: LANES*HANDLE_BITS]),
     .rel_ready     (part_rel_ready[2*LANES +: LANES]),
     .pfc_xoff      (part_pfc_xoff[2*LOCAL_PORTS*8 +: LOCAL_PORTS*8]),
-    .pool_count    (part_pool_count[2*GROUPS*COUNT_BITS +: GROUPS*COUNT_BITS]),
+    .pool_count    (part_pool_count[2*GROUPS*POOL_PORT_BITS +: GROUPS*POOL_PORT_BITS]),
     .pool_free     (pool_free),
     .cfg_req_valid (cfg_req_valid[2]),
     .cfg_req_write (cfg_req_write),
@@ -365,7 +371,7 @@ module anther_mmu
     .rel_handle    (part_rel_handle[3*LANES*HANDLE_BITS +: LANES*HANDLE_BITS]),
     .rel_ready     (part_rel_ready[3*LANES +: LANES]),
     .pfc_xoff      (part_pfc_xoff[3*LOCAL_PORTS*8 +: LOCAL_PORTS*8]),
-    .pool_count    (part_pool_count[3*GROUPS*COUNT_BITS +: GROUPS*COUNT_BITS]),
+    .pool_count    (part_pool_count[3*GROUPS*POOL_PORT_BITS +: GROUPS*POOL_PORT_BITS]),
     .pool_free     (pool_free),
     .cfg_req_valid (cfg_req_valid[3]),
     .cfg_req_write (cfg_req_write),

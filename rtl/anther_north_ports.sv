@@ -8,6 +8,7 @@ module anther_north_ports
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   ready_rst_n,
 
   // Block pins
   input  logic [PARTITIONS*LANES-1:0]            ing_valid,
@@ -32,11 +33,19 @@ module anther_north_ports
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ing_ready      <= '0;
       part_ing_valid <= '0;
     end else begin
-      ing_ready      <= part_ing_ready;
       part_ing_valid <= ing_valid & ing_ready;
+    end
+  end
+
+  // The ready is low from the edge after the reset is registered at entry,
+  // one edge before the registers behind it take the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready_rst_n) begin
+      ing_ready <= '0;
+    end else begin
+      ing_ready <= part_ing_ready;
     end
   end
 

@@ -27,7 +27,7 @@ module anther_partition
 
   // PFC and pools
   output logic [LOCAL_PORTS*8-1:0]         pfc_xoff,
-  output logic [GROUPS*COUNT_BITS-1:0]     pool_count,
+  output logic [GROUPS*POOL_PORT_BITS-1:0] pool_count,
   input  logic [GROUPS*TOTAL_BITS-1:0]     pool_free,
 
   // Register bus
@@ -84,7 +84,13 @@ module anther_partition
   logic [LANES*8-1:0]                       release_length;
   logic [3:0]                               error_pulse;
   logic [LOCAL_PORTS*GROUPS*COUNT_BITS-1:0] pg_count;
+  logic [GROUPS*COUNT_BITS-1:0]             pool_count_full;
   logic [GROUPS*LIMIT_BITS-1:0]             limit;
+
+  // Pool counts to the spine, low bits of each
+  for (genvar g = 0; g < GROUPS; g++) begin : g_pool_port
+    assign pool_count[g*POOL_PORT_BITS +: POOL_PORT_BITS] = pool_count_full[g*COUNT_BITS +: POOL_PORT_BITS];
+  end
 
   anther_part_regs u_regs (
     .clk            (clk),
@@ -117,7 +123,7 @@ module anther_partition
     .error_pulse    (error_pulse),
     .pfc_xoff       (pfc_xoff),
     .pg_count       (pg_count),
-    .pool_count     (pool_count),
+    .pool_count     (pool_count_full),
     .limit          (limit)
   );
 
@@ -205,7 +211,7 @@ module anther_partition
     .s6_priority    (s6_priority),
     .s6_record      (s6_record),
     .pool_free      (pool_free),
-    .pool_count     (pool_count),
+    .pool_count     (pool_count_full),
     .enable         (enable),
     .cfg_min        (cfg_min),
     .cfg_headroom   (cfg_headroom),

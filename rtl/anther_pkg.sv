@@ -12,10 +12,15 @@ package anther_pkg;
   localparam int GROUPS        = LOSSLESS_TAGS + 1;
 
   // Counter and limit widths
-  localparam int COUNT_BITS    = 18;
+  localparam int COUNT_BITS    = 20;
   localparam int TOTAL_BITS    = 20;
   localparam int LIMIT_BITS    = 21;
   localparam int GROUP_BITS    = 3;
+
+  // A partition's pool count leaves on 18 pins and the spine rebuilds the
+  // upper bits, so the spine's sums hold four full counts.
+  localparam int POOL_PORT_BITS = 18;
+  localparam int POOL_SUM_BITS  = COUNT_BITS + 2;
 
   // Partition sizes
   localparam int DESC_BITS     = 64;

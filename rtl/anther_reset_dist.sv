@@ -13,6 +13,7 @@ module anther_reset_dist
   output logic [PARTITIONS-1:0] partition_rst_n,
   output logic                  north_rst_n,
   output logic                  south_rst_n,
+  output logic                  ready_rst_n,
   output logic                  spine_rst_n,
   output logic                  totals_rst_n,
   output logic                  bridge_rst_n,
@@ -53,6 +54,11 @@ module anther_reset_dist
   // ==========================================================================
   // Spine resets
   // ==========================================================================
+
+  // The port readies take the reset from the entry register, one edge ahead
+  // of the port registers, so that no transfer is made at the pins while
+  // the registers behind them are in reset.
+  assign ready_rst_n = core_entry_n;
 
   // Port registers and spine registers stay in reset one cycle longer than
   // the partition pins, so that they never sample a partition output from

@@ -8,6 +8,7 @@ module anther_south_ports
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   ready_rst_n,
 
   // Block pins
   output logic [PARTITIONS*LANES-1:0]            enq_valid,
@@ -55,11 +56,19 @@ module anther_south_ports
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_ready      <= '0;
       part_rel_valid <= '0;
     end else begin
-      rel_ready      <= part_rel_ready;
       part_rel_valid <= rel_valid & rel_ready;
+    end
+  end
+
+  // The ready is low from the edge after the reset is registered at entry,
+  // one edge before the registers behind it take the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready_rst_n) begin
+      rel_ready <= '0;
+    end else begin
+      rel_ready <= part_rel_ready;
     end
   end
 

@@ -23,7 +23,7 @@ module anther_spine_regs
 
   // Pool totals
   output logic [GROUPS*TOTAL_BITS-1:0]    pool_size,
-  input  logic [GROUPS*TOTAL_BITS-1:0]    pool_total,
+  input  logic [GROUPS*POOL_SUM_BITS-1:0] pool_total,
   input  logic [GROUPS*TOTAL_BITS-1:0]    pool_free,
   input  logic [GROUPS-1:0]               pool_exceeded
 );
@@ -106,13 +106,13 @@ module anther_spine_regs
     end
   end
 
-  logic [GROUPS*TOTAL_BITS-1:0] pool_peak;
+  logic [GROUPS*POOL_SUM_BITS-1:0] pool_peak;
 
   for (genvar pool = 0; pool < GROUPS; pool++) begin : g_peak
-    logic [TOTAL_BITS-1:0] total;
-    logic [TOTAL_BITS-1:0] peak_q;
+    logic [POOL_SUM_BITS-1:0] total;
+    logic [POOL_SUM_BITS-1:0] peak_q;
 
-    assign total = pool_total[pool*TOTAL_BITS +: TOTAL_BITS];
+    assign total = pool_total[pool*POOL_SUM_BITS +: POOL_SUM_BITS];
 
     always_ff @(posedge clk) begin
       if (!totals_rst_n || (write && select_peak[pool])) begin
@@ -122,7 +122,7 @@ module anther_spine_regs
       end
     end
 
-    assign pool_peak[pool*TOTAL_BITS +: TOTAL_BITS] = peak_q;
+    assign pool_peak[pool*POOL_SUM_BITS +: POOL_SUM_BITS] = peak_q;
   end
 
   // ==========================================================================
@@ -135,9 +135,9 @@ module anther_spine_regs
     rsp_rdata = rsp_rdata | ({32{select_overcommit}} & 32'(overcommit_q));
     for (int pool = 0; pool < GROUPS; pool++) begin
       rsp_rdata = rsp_rdata | ({32{select_size[pool]}} & 32'(pool_size[pool*TOTAL_BITS +: TOTAL_BITS]));
-      rsp_rdata = rsp_rdata | ({32{select_total[pool]}} & 32'(pool_total[pool*TOTAL_BITS +: TOTAL_BITS]));
+      rsp_rdata = rsp_rdata | ({32{select_total[pool]}} & 32'(pool_total[pool*POOL_SUM_BITS +: POOL_SUM_BITS]));
       rsp_rdata = rsp_rdata | ({32{select_free[pool]}} & 32'(pool_free[pool*TOTAL_BITS +: TOTAL_BITS]));
-      rsp_rdata = rsp_rdata | ({32{select_peak[pool]}} & 32'(pool_peak[pool*TOTAL_BITS +: TOTAL_BITS]));
+      rsp_rdata = rsp_rdata | ({32{select_peak[pool]}} & 32'(pool_peak[pool*POOL_SUM_BITS +: POOL_SUM_BITS]));
     end
   end
 

@@ -14,8 +14,7 @@ module anther_tag_rewrite
   output logic [GROUP_BITS-1:0] group
 );
 
-  localparam logic [2:0] LAST_LOSSLESS = 3'(LOSSLESS_TAGS - 1);
-  localparam logic [2:0] LOSSY_GROUP   = 3'(LOSSLESS_TAGS);
+  localparam logic [2:0] LOSSY_GROUP = 3'(LOSSLESS_TAGS);
 
   logic lossless;
   logic rewrite;
@@ -27,7 +26,7 @@ module anther_tag_rewrite
     new_tag         = tag;
     egress_priority = rule_priority;
     if (rewrite) begin
-      new_tag         = (tag == LAST_LOSSLESS) ? LAST_LOSSLESS : tag + 3'd1;
+      new_tag         = tag + 3'd1;
       egress_priority = new_tag;
     end
   end

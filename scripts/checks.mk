@@ -8,7 +8,7 @@ CHECKS_SCRATCH  := build/checks_scratch
 CHECKS_THREADS  ?= 4
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: checks check-scan check-reset check-flat-timing check-flat-timing-eco check-flat-timing-metal check-targets \
+.PHONY: checks check-scan check-reset check-flat-timing check-targets \
         check-flat-inputs check-selftest
 
 checks: check-scan check-reset check-flat-timing check-targets
@@ -17,8 +17,10 @@ checks: check-scan check-reset check-flat-timing check-targets
 # Scan shift
 # ----------------------------------------------------------------------------
 
-SCAN_PARTITION_INPUT ?= build/anther_partition/stitched.odb
-SCAN_TOP_INPUT       ?= $(or $(TOP_SCAN_ODB),build/anther_mmu/3_scan.odb)
+# The netlists that sign-off writes from the final databases, so the check
+# follows both sign-off runs.
+SCAN_PARTITION_INPUT ?= build/signoff/anther_partition/layout/final.v
+SCAN_TOP_INPUT       ?= build/signoff/anther_mmu/layout/final.v
 
 check-scan:
 	@status=0; \
@@ -75,28 +77,6 @@ endif
 
 check-flat-timing: $(FLAT_PREREQUISITES)
 	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat_timing THREADS=$(CHECKS_THREADS) \
-	  sta -no_splash -exit scripts/flat_timing.tcl
-
-# The late change touches the partition alone, so the top's outputs stay.
-# Only sign-off writes the ECO'd partition's netlist and parasitics, hence
-# the guard against placed inputs.
-check-flat-timing-eco: FLAT_SIGNOFF_PART = build/signoff/eco_partition
-check-flat-timing-eco: FLAT_CONFIG_PART = signoff/anther_partition_eco.toml
-check-flat-timing-eco:
-	@if [ "$(FLAT_INPUTS)" != final ]; then \
-	  echo "FLAT TIMING FAIL: the ECO'd partition has routed inputs only, not FLAT_INPUTS=$(FLAT_INPUTS)"; exit 1; \
-	fi
-	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat_timing_eco THREADS=$(CHECKS_THREADS) \
-	  sta -no_splash -exit scripts/flat_timing.tcl
-
-# The same with the metal-only partition
-check-flat-timing-metal: FLAT_SIGNOFF_PART = build/signoff/anther_partition_metal
-check-flat-timing-metal: FLAT_CONFIG_PART = signoff/anther_partition_metal.toml
-check-flat-timing-metal:
-	@if [ "$(FLAT_INPUTS)" != final ]; then \
-	  echo "FLAT TIMING FAIL: the metal-only partition has routed inputs only, not FLAT_INPUTS=$(FLAT_INPUTS)"; exit 1; \
-	fi
-	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat_timing_metal THREADS=$(CHECKS_THREADS) \
 	  sta -no_splash -exit scripts/flat_timing.tcl
 
 # Placement estimates hold no corner, so one file serves SS and FF.
@@ -245,7 +225,7 @@ check-selftest: $(FLAT_PREREQUISITES)
 	fi; \
 	\
 	cp -r rtl $(CHECKS_SELFTEST)/rtl_x; \
-	sed -i "s/ing_ready      <= '0;/ing_ready      <= 'x;/" $(CHECKS_SELFTEST)/rtl_x/anther_north_ports.sv; \
+	sed -i "s/ing_ready <= '0;/ing_ready <= 'x;/" $(CHECKS_SELFTEST)/rtl_x/anther_north_ports.sv; \
 	expect_failure reset_forced_x 'RESET X FAIL: rtl unknown: [a-z_, ]*ing_ready' \
 	  scripts/reset_x_sim.sh $(CHECKS_SELFTEST)/reset_x $(CHECKS_SELFTEST)/rtl_x none none; \
 	\
