@@ -182,26 +182,49 @@ module anther_admission_lane
 
   logic [COUNT_BITS-1:0]     count;
   logic [7:0]                charge_length_q;
-  logic                      paused;
   logic                      held;
+  logic                      lossless_charge;
+  logic [LIMIT_BITS-1:0]     charge_limit;
+  logic [LIMIT_BITS-1:0]     charge_xon;
+  logic                      above_xoff;
+  logic                      at_or_below_xon;
+  logic                      paused;
   logic                      minimum_fits;
   logic                      dynamic_fits;
   logic                      ceiling_fits;
 
-  // The decision at edge D takes the PFC state and ceiling after D: paused
-  // is the state that D sets, and held tells whether it was set before D.
-  // Where the state rises at D, the ceiling that D latches is C + HEADROOM,
-  // so C + n <= ceiling is n <= HEADROOM, known a stage earlier.
+  // The decision at edge D takes the PFC state and ceiling after D. The
+  // state that D sets is worked out here for the charged group alone, from
+  // the forwarded count and the group's registered XOFF and XON, which are
+  // the operands of the PFC state update, so that no comparator of the
+  // eight group counts lies ahead of the admit bit. Where the state rises
+  // at D, the ceiling that D latches is C + HEADROOM, so C + n <= ceiling
+  // is n <= HEADROOM, known a stage earlier.
   always_comb begin
-    paused = 1'b0;
-    held   = 1'b0;
+    held = 1'b0;
     for (int p = 0; p < LANE_PORTS; p++) begin
       for (int g = 0; g < LOSSLESS_TAGS; g++) begin
-        paused = paused | (pfc_next[p*LOSSLESS_TAGS+g] & s5_select[p*GROUPS+g]);
-        held   = held | (pfc[p*LOSSLESS_TAGS+g] & s5_select[p*GROUPS+g]);
+        held = held | (pfc[p*LOSSLESS_TAGS+g] & s5_select[p*GROUPS+g]);
       end
     end
   end
+
+  always_comb begin
+    lossless_charge = 1'b0;
+    charge_limit    = '0;
+    charge_xon      = '0;
+    for (int g = 0; g < LOSSLESS_TAGS; g++) begin
+      if (s5_group == GROUP_BITS'(g)) begin
+        lossless_charge = 1'b1;
+        charge_limit    = pfc_limit[g*LIMIT_BITS +: LIMIT_BITS];
+        charge_xon      = pfc_xon[g*LIMIT_BITS +: LIMIT_BITS];
+      end
+    end
+  end
+
+  assign above_xoff      = LIMIT_BITS'(count) > charge_limit;
+  assign at_or_below_xon = LIMIT_BITS'(count) <= charge_xon;
+  assign paused          = lossless_charge & (above_xoff | (held & ~at_or_below_xon));
 
   assign charge_length_q = s5_desc[DESC_LENGTH_MSB:DESC_LENGTH_LSB];
 
