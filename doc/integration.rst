@@ -14,13 +14,20 @@ partition ``anther_partition`` west and east of a north-south spine.
 Ports, registers and behaviour are given in the Anther-MMU Interface, and
 sizes, latencies and budgets in the Anther-MMU Specification.
 
-Measured figures are those of run signoff-clean unless another run is
-named. The block was frozen after run signoff-frozen, in which both
-levels give SIGNOFF PASS and flat timing across both levels passes. That
-top differs from the one of run signoff-clean by four hold cells placed
-beside spine registers (run route-top-hold), so its clock insertion,
-grid and drop equal the figures given here, and its worst hold at SS is
-+16.5 ps where run signoff-clean read -0.45 ps.
+The design carries the demotion at the last lossless tag in its own RTL
+(Anther-MMU Interface, section 7). It is laid out from synthesis at two
+speeds, 1000 MHz (``anther_partition`` and ``anther_mmu``) and the
+1100 MHz grade (``anther_partition_1100`` and ``anther_mmu_1100``), on
+the outlines, pins and pin order of the layouts of releases 1.0 to 1.2.
+
+Measured figures are those of the 1000 MHz layouts of releases 1.0 to
+1.2, from run signoff-clean unless another run is named. No figure of the
+layouts built from the current RTL is given here. In run signoff-frozen
+both levels gave SIGNOFF PASS and flat timing across both levels passed.
+That top differs from the one of run signoff-clean by four hold cells
+placed beside spine registers (run route-top-hold), so its clock
+insertion, grid and drop equal the figures given here, and its worst
+hold at SS is +16.5 ps where run signoff-clean read -0.45 ps.
 
 Section 10 lists the figures that rest on estimates.
 
@@ -164,12 +171,14 @@ south edge.
 Pin        x           Clock     Registered in the block                 Logic reset
 =========  ==========  ========  ======================================  ===================================
 rst_n      140.460 um  clk       entry register in ``u_reset_dist``,     counters, thresholds, PFC state,
-                                 then one register for each partition    pool sizes and enable bits of the
-                                 beside its pin and one for each spine   partitions and the spine, port
-                                 group, then the partition's own entry   registers, pool totals, core side
-                                 register                                of the register bridge
-axi_rst_n  72.012 um   axi_clk   entry register in ``u_reset_dist``      AXI4-Lite slave and the bridge's
-                                                                         ``axi_clk`` side, traffic continues
+                                 which also resets the port readies,     pool sizes and enable bits of the
+                                 then one register for each partition    partitions and the spine, port
+                                 beside its pin and one for each spine   registers, pool totals, core side
+                                 group, then the partition's own entry   of the register bridge
+                                 register
+axi_rst_n  72.012 um   axi_clk   entry register in ``u_reset_dist``,     AXI4-Lite slave and the bridge's
+                                 and the pin itself at the slave's       ``axi_clk`` side, traffic continues
+                                 handshake registers
 =========  ==========  ========  ======================================  ===================================
 
 A reset is taken when it is low at one edge of its clock, and it may be
@@ -265,15 +274,10 @@ u_part_sw    2       MY           0, 8.640            4, 5 (pipe ports 16 to 23)
 u_part_se    3       R0           112.212, 8.640      6, 7 (pipe ports 24 to 31)
 ===========  ======  ===========  ==================  ===============================
 
-The late change to the partition is made as an ECO on the frozen
-partition, in two forms: an all-layer ECO and a metal-only one that keeps
-every cell and the base layers. Outline, pins and macro placement stay
-identical in all four instances after either.
-
 The 1100 MHz speed grade (``anther_mmu_1100`` on ``anther_partition_1100``,
-Anther-MMU Specification, section 9) keeps the frozen outlines, pins and
-pin order of both levels, so it drops into the same slot, with the same
-instance origins and orientations. Everything inside the outlines is
+Anther-MMU Specification, section 9) keeps the outlines, pins and pin
+order of the 1000 MHz levels, so it drops into the same slot, with the
+same instance origins and orientations. Everything inside the outlines is
 built again, the partition's macro placement included, so the grade's
 own views must be used with it. Its core clock has a period of 0.909 ns
 and its AXI4-Lite clock 1.818 ns, still divided by two and synchronous.
@@ -454,12 +458,19 @@ space behind pool p must therefore hold at least::
 
 where the last two terms are summed over every group of every port that
 can charge pool p. A lossless pool g is charged by group g and, through a
-bounce, by group g-1. The lossy pool is charged by the lossy groups.
+bounce, by group g-1. The lossy pool is charged by the lossy groups and,
+through a demotion, by group L-1 (Anther-MMU Interface, section 7.5). For
+a port that sends priority L-1 traffic of both kinds, demoted and not,
+the lossy pool's term for group L-1 is that group's ceiling, which the
+free space of pool L-1 sets (Anther-MMU Specification, section 8.2).
 
 A lossless group's headroom term is twice its ``HEADROOM`` in the worst
 case. Its ceiling is latched at its count plus ``HEADROOM`` when PFC
 rises, and when the limit falls quickly that count can itself lie up to
-``HEADROOM`` above the new XOFF.
+``HEADROOM`` above the new XOFF. The descriptor decided at the edge at
+which PFC rises is judged against that ceiling, so it is admitted when
+its length is at most ``HEADROOM``, and a fall of XOFF in one edge never
+drops a descriptor that fits in the headroom.
 
 Lowering a pool size below its use closes the dynamic limits of its
 groups and never wraps the free space. ``OVERCOMMIT`` flags every pool
@@ -479,18 +490,19 @@ one descriptor per command.
 
 ``ERROR`` holds the saturation bits of the counters, ``REL_EMPTY`` the
 releases that found an empty entry and ``DROP_COUNT`` the drops of each
-lane. Apart from the releases of old handles after a core reset, a
-non-zero ``ERROR`` or ``REL_EMPTY`` points to a fault of the queue manager
-or of the programmed sizes.
+lane. ``REL_EMPTY`` also counts the releases of dropped and zero-length
+descriptors, and those of old handles after a core reset, so it grows
+with every drop in normal operation. Only a non-zero ``ERROR`` points to
+a fault. Legal traffic never takes a count below 0 or to saturation
+(Anther-MMU Interface, section 5.5), so the fault lies with the queue
+manager.
 
 8. Hand-off views
 =================
 
-The block and the partition are handed over frozen, after the all-layer
-ECO, after the metal-only ECO and as the 1100 MHz grade, each with the
-views listed in the
-following table. The Makefile builds
-them from a clean checkout.
+The block and the partition are handed over at 1000 MHz and as the
+1100 MHz grade, each with the views listed in the following table. The
+Makefile builds them from a clean checkout.
 
 =============  ===========================  =====================================
 View           Levels                       Notes
@@ -514,24 +526,22 @@ view takes the kit's default of 320 ps for its corner
 partition's pins), and the top's repair and sign-off hold the slew at
 every partition pin to it.
 
-Both stages of record handoff were written again from the top of run
-route-top-hold, the frozen top.
+Record handoff gives the views written from the layouts of releases 1.0
+to 1.2, under the former stage names ``frozen``, ``eco`` and ``metal`` and
+the stage ``1100``.
 
 8.1 Hand-off view files
 -----------------------
 
 ``make handoff`` builds both levels to their final databases and writes
 the views of each level into ``build/handoff/STAGE/DESIGN``, where the
-design is ``anther_partition`` or ``anther_mmu``. The stage ``frozen`` is
-read from the final database, GDS and netlist of the frozen partition and
-of the block built on it, and the block's timing views take the partition
-views that the top was built with. The stage ``eco`` is written by the same
-rules from the ECO'd partition and from the frozen top written again with
-that partition's views (``build/eco_mmu``), and the stage ``metal`` from
-the metal-only partition and the frozen top written again with its views
-(``build/metal_mmu``). The stage ``1100`` is written from the speed
-grade's partition and top (``build/anther_partition_1100`` and
-``build/anther_mmu_1100``) with the grade's constraints.
+design is ``anther_partition`` or ``anther_mmu``. The stage ``1000`` is
+read from the final database, GDS and netlist of the partition and of the
+block built on it, and the block's timing views take the partition views
+that the top was built with. The stage ``1100`` is written by the same
+rules from the speed grade's partition and top
+(``build/anther_partition_1100`` and ``build/anther_mmu_1100``) with the
+grade's constraints.
 
 The files of one design, and the manifest of the stage, are listed in the
 following table.
@@ -605,12 +615,13 @@ every port              shift  2.5 ns       7.5 ns
 
 Flat timing reads every group against its budget with the worst slack of
 the paths through that group's pins of the four instances. The slacks of
-run flat-timing-eco, on the top of run route-top-hold with the frozen
-partition, are given in the following table in ps. The ``scan_*`` group
-carries no setup path in func, because ``scan_en`` is held at 0 there.
-With the partition of the late change no figure moves by more than
-2.4 ps (same run). With the metal-only partition the worst paths into and
-out of each instance are those of run flat-timing-metal.
+run flat-timing-eco, on the layouts of release 1.0 (the top of run
+route-top-hold with the frozen partition), are given in the following
+table in ps. The ``scan_*`` group carries no setup path in func, because
+``scan_en`` is held at 0 there. With the all-layer ECO'd partition of
+release 1.0 no figure moves by more than 2.4 ps (same run), and with the
+metal-only partition of release 1.1 the worst paths into and out of each
+instance are those of run flat-timing-metal.
 
 ======================  =====  =========  =====  ==========  =======  =======
 Ports                   Mode   Direction  Ports  Setup, SS   Hold,    Hold,

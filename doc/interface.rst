@@ -33,8 +33,10 @@ holds from edge E until edge E+1.
 
 At the block's pins every valid/ready pair transfers at an edge where
 valid and ready are both high. Ready is driven from a register and never
-depends on valid in the same cycle. A source may raise, hold or drop
-valid and change data freely while ready is low.
+depends on valid in the same cycle. At the ``clk`` ports a source may
+raise, hold or drop valid and change data freely while ready is low. The
+AXI4-Lite ports follow AXI4: a valid stays high, with its payload
+unchanged, until its transfer.
 
 At a partition's pins the top's port register stands between the block
 pin and the partition, so the partition's ready reaches the block pin one
@@ -163,16 +165,18 @@ Core reset (``rst_n`` low, ``axi_rst_n`` high):
 * Every counter, PFC state, threshold, pool size and control register of
   the spine and the partitions returns to its reset value. Each partition's
   enable bit returns to 0.
-* If ``rst_n`` is low at edge e, the core is in reset after edge e+2 at
-  the latest, and every ready output of the ``clk`` domain is low by then.
-  A transfer at edge e+2 or later is not taken.
+* The rule tables keep their words.
+* If ``rst_n`` is low at edge e, ``ing_ready`` and ``rel_ready`` are low
+  after edge e+1, so no transfer is made at edge e+2 or later until they
+  rise again. The core is in reset after edge e+2 at the latest.
 * ``pfc_xoff`` is high on every lossless priority (bits 8*port + t, t < L)
   and low on every lossy priority from then until software sets the
   partition's enable bit.
 * After ``rst_n`` returns high, each lane clears its 2,048 record entries
   in 128 cycles. ``ing_ready`` stays low until the clear is done and the
   enable bit is set. ``rel_ready`` rises when the clear is done, without
-  waiting for the enable bit.
+  waiting for the enable bit, and is high after edge h+132, where h is the
+  first edge at which ``rst_n`` is high again.
 * The AXI4-Lite slave keeps running. Every access made while the core is
   in reset completes with SLVERR, and a read returns 0. An access already
   issued to the register bus when the registered core reset asserts
@@ -186,8 +190,13 @@ Core reset (``rst_n`` low, ``axi_rst_n`` high):
 
 Register reset (``axi_rst_n`` low, ``rst_n`` high):
 
-* The slave's ready and valid outputs go low and any access in progress is
-  abandoned. The core, its registers and the traffic are not affected.
+* The slave's handshake state takes the reset at every ``axi_clk`` edge at
+  which ``axi_rst_n`` is low and, from the entry register, at the next
+  ``axi_clk`` edge. After any edge at which ``axi_rst_n`` is sampled low,
+  every ready and valid output of the slave is therefore low.
+* Any access in progress is abandoned, and no response of an access taken
+  before the reset is shown. The core, its registers and the traffic are
+  not affected.
 * A register bus response that arrives for an abandoned access is
   discarded, because it does not carry the tag of an access being waited
   on.
@@ -198,8 +207,9 @@ Register reset (``axi_rst_n`` low, ``rst_n`` high):
 
 AXI4-Lite addresses are byte addresses. Accesses are 32 bits wide, and
 ``awaddr[1:0]`` and ``araddr[1:0]`` are ignored. A write whose ``wstrb`` is
-not ``4'b1111`` changes nothing and completes with SLVERR. An access to an
-address that is not mapped completes with SLVERR, and a read returns 0.
+not ``4'b1111`` changes nothing and completes with SLVERR. An offset of a
+window that names no register is not mapped. An access to an address that
+is not mapped completes with SLVERR, and a read returns 0.
 
 The windows are listed in the following table.
 
@@ -217,13 +227,14 @@ The slave serves one access at a time. When a write (address and data
 both valid) and a read are both waiting at one ``axi_clk`` edge, the write
 is taken first, so a read of the same register returns the written value.
 ``awready`` and ``wready`` rise together, only when ``awvalid`` and
-``wvalid`` are both high.
+``wvalid`` are both high. A read returns the register as it stood at one
+edge between its address transfer and its response.
 
 3.5 Spine registers
 -------------------
 
 Pool p is one of 0 to L-1 (lossless) or L (the shared lossy pool). Pool
-sizes, totals and free space are 20 bits in cells.
+sizes and free space are 20 bits in cells, and totals 22 bits.
 
 The spine registers are listed in the following table.
 
@@ -231,17 +242,27 @@ The spine registers are listed in the following table.
 Offset                   Type  Reset    Description
 =======================  ====  =======  ======================================
 0x000 ID                 RO    const    [31:16] 0x414D, [3:0] L
-0x008 OVERCOMMIT         W1C   0        [p] pool total exceeded its size
+0x008 OVERCOMMIT         W1C   0        [p] set at every edge at which the
+                                        total of pool p is above its size
 0x010 + 4p POOL_SIZE     RW    0        [19:0] size of pool p in cells
-0x040 + 4p POOL_TOTAL    RO    0        [19:0] sum of the four counters
+0x040 + 4p POOL_TOTAL    RO    0        [21:0] sum of the four counters
 0x060 + 4p POOL_FREE     RO    0        [19:0] shared free space
-0x080 + 4p POOL_PEAK     RO    0        [19:0] highest total; a write clears
+0x080 + 4p POOL_PEAK     RO    0        [21:0] highest total; a write clears
 =======================  ====  =======  ======================================
 
 The spine computes, at every edge, each pool's total as the sum of the
-four partitions' pool counters and its free space as ``POOL_SIZE`` minus
-the total, clamped at 0. The free space of every pool is returned to all
-four partitions.
+four partitions' full pool counts and its free space as ``POOL_SIZE``
+minus the total, clamped at 0. The free space of every pool is returned
+to all four partitions. A partition sends only the low 18 bits of each
+pool count, and the spine rebuilds the two upper bits from the wraps of
+the low bits. This is exact because a pool count moves by at most 510
+cells an edge (two charges or two releases of 255).
+
+A write to a read-only register that a write does not clear completes
+with OKAY and changes nothing. Bits outside the listed fields read as 0
+and ignore writes. An event at the edge of a clear is kept: it sets its
+``OVERCOMMIT`` bit again after the clear. ``POOL_PEAK`` holds the highest
+total after the clearing edge.
 
 4. Partition ``anther_partition``
 =================================
@@ -271,7 +292,7 @@ rel_valid[1:0]           in     release valid
 rel_handle[21:0]         in     handles
 rel_ready[1:0]           out    registered
 pfc_xoff[63:0]           out    bit 8*lp + priority, registered
-pool_count[18*G-1:0]     out    pool counters, 18 bits each, registered
+pool_count[18*G-1:0]     out    low 18 bits of each pool count, registered
 pool_free[20*G-1:0]      in     shared free space, 20 bits each
 cfg_req_valid            in     register request, one cycle
 cfg_req_write            in     1 write, 0 read
@@ -296,7 +317,7 @@ drops requests and sends no response.
 -----------------------
 
 Offsets are byte offsets in the partition's window. Group g is 0 to L-1
-for the lossless tags and L for all lossy tags. Thresholds are 18 bits in
+for the lossless tags and L for all lossy tags. Thresholds are 20 bits in
 cells and apply to group g of all eight local ports.
 
 The partition registers are listed in the following table.
@@ -304,24 +325,30 @@ The partition registers are listed in the following table.
 =========================  ====  =====  ======================================
 Offset                     Type  Reset  Description
 =========================  ====  =====  ======================================
-0x000 CTRL                 RW    0      [0] ENABLE
+0x000 CTRL                 RW    0      [0] ENABLE. Clearing it closes
+                                        ingress and sets PFC on every
+                                        lossless priority, as before the
+                                        bring-up. Descriptors already
+                                        taken are decided and put out, and
+                                        releases go on.
 0x004 STATUS               RO    0      [0] CLEAR_DONE
 0x008 ERROR                W1C   0      [0] PG underflow, [1] PG overflow,
                                         [2] pool underflow, [3] pool overflow
 0x00C REL_EMPTY            RO    0      [15:0] lane 0, [31:16] lane 1; a
                                         write clears both
-0x010 + 4l DROP_COUNT      RO    0      drops of lane l; a write clears
+0x010 + 4l DROP_COUNT      RO    0      [31:0] drops of lane l; a write
+                                        clears
 0x020 + 4l PFC_STATE       RO    .      pfc_xoff bits [32l+31:32l]
-0x040 + 16g MIN            RW    0      [17:0] minimum guarantee of group g
-0x044 + 16g HEADROOM       RW    0      [17:0] headroom above XOFF
-0x048 + 16g XON_OFFSET     RW    0      [17:0] XON below XOFF
+0x040 + 16g MIN            RW    0      [19:0] minimum guarantee of group g
+0x044 + 16g HEADROOM       RW    0      [19:0] headroom above XOFF
+0x048 + 16g XON_OFFSET     RW    0      [19:0] XON below XOFF
 0x04C + 16g ALPHA          RW    0      [2:0] shift, alpha = 2^-ALPHA
 0x100 RULE_INDEX           RW    0      [8] lane, [7:0] word
 0x104 RULE_CMD             WO    .      1 reads the word into RULE_DATA,
                                         2 writes RULE_DATA into the word
 0x110 + 4k RULE_DATA       RW    0      bits [32k+31:32k] of the word
-0x200 + 4(8lp+g) PG_COUNT  RO    0      [17:0] count of group g of port lp
-0x300 + 4p POOL_COUNT      RO    0      [17:0] partition's count of pool p
+0x200 + 4(8lp+g) PG_COUNT  RO    0      [19:0] count of group g of port lp
+0x300 + 4p POOL_COUNT      RO    0      [19:0] partition's count of pool p
 0x320 + 4g LIMIT           RO    .      [20:0] current XOFF of group g
 =========================  ====  =====  ======================================
 
@@ -329,7 +356,18 @@ The counts of REL_EMPTY and DROP_COUNT saturate at full scale. HEADROOM
 and XON_OFFSET of the lossy group are stored but have no effect. A
 RULE_CMD write completes after the SRAM access, so RULE_DATA holds the
 word when the response of a read command arrives. A RULE_CMD value other
-than 1 or 2 does nothing. Reads of a write-only register return 0.
+than 1 or 2 does nothing. Reads of a write-only register return 0. A
+write to a read-only register that a write does not clear completes with
+OKAY and changes nothing. Bits outside the listed fields read as 0 and
+ignore writes.
+
+An event at the edge of a clear is kept: it sets its ``ERROR`` bit again,
+or counts one in ``REL_EMPTY`` or ``DROP_COUNT`` after the clear.
+
+A written threshold, ``POOL_SIZE`` or ``ENABLE`` acts from an edge between
+the write's address transfer and six ``clk`` edges after its response is
+first valid, and each of its uses (``LIMIT``, XON, the decision, the
+ceiling) may switch at its own edge in that window.
 
 4.3 Rule table
 --------------
@@ -364,52 +402,74 @@ word.
 5.1 Tag, priority, group and pool
 ---------------------------------
 
-For arriving tag t and rule entry (BOUNCE, PRIORITY):
+For arriving tag t and rule entry (BOUNCE, PRIORITY) the outcome is given
+in the following table. A descriptor that arrives on tag L-1 with
+BOUNCE = 1 is demoted, and its outcome is given in section 7.
 
 =====================  ================  ============  =========  ==========
 Case                   New tag           Priority      Group      Pool
 =====================  ================  ============  =========  ==========
-t < L, BOUNCE = 0      t                 PRIORITY      t          t
-t < L, BOUNCE = 1      min(t + 1, L-1)   new tag       t          new tag
+t < L-1, BOUNCE = 0    t                 PRIORITY      t          t
+t < L-1, BOUNCE = 1    t + 1             t + 1         t          t + 1
+t = L-1, BOUNCE = 0    L-1               PRIORITY      L-1        L-1
 t >= L                 t                 PRIORITY      L          L
 =====================  ================  ============  =========  ==========
 
 The enqueue output carries the new tag in ``enq_desc[44:42]`` and the
-priority on ``enq_priority``.
+priority on ``enq_priority``. Every other field of the descriptor is
+passed through.
+
+At the built value L = 2 the cases are as given in the following table.
+The row of tag 1 with BOUNCE = 1 is the demotion.
+
+=====  ======  =======  ========  =====  =====
+Tag    BOUNCE  New tag  Priority  Group  Pool
+=====  ======  =======  ========  =====  =====
+0      0       0        PRIORITY  0      0
+0      1       1        1         0      1
+1      0       1        PRIORITY  1      1
+1      1       2        2         1      2
+2-7    any     t        PRIORITY  2      2
+=====  ======  =======  ========  =====  =====
 
 5.2 Limits
 ----------
 
 The free space ``F_g`` of group g is the free space of pool L for the
-lossy group, and the smaller of the free space of pools g and
-``min(g + 1, L-1)`` for a lossless group, since a bounce can charge
-either. The limit, which is also XOFF for a lossless group, and XON are::
+lossy group and of pool L-1 for group L-1. For a lossless group g below
+L-1 it is the smaller of the free space of pools g and g + 1, since a
+bounce charges pool g + 1. The limit, which is also XOFF for a lossless
+group, and XON are::
 
     LIMIT_g = MIN_g + (F_g >> ALPHA_g)
     XON_g   = max(MIN_g, LIMIT_g - XON_OFFSET_g)
 
 ``LIMIT_g`` is 21 bits and the subtraction is signed, so XON never lies
-below the minimum guarantee.
+below the minimum guarantee. Every term of XON (``MIN``, ``XON_OFFSET``
+and ``MIN`` less ``XON_OFFSET``) is registered together, so XON always
+comes from one set of thresholds.
 
 5.3 Decision
 ------------
 
 The decision of a descriptor of length n for group g of local port lp is
 made at edge D from ``C``, the group's count after edge D-1, the PFC state
-``P`` and ceiling ``H`` of the group after edge D-1, and ``LIMIT_g``
-computed from the free space of the pool counters after edge D-6. The
-descriptor is admitted when any of the following holds:
+``P(D)`` and ceiling ``H(D)`` of the group after edge D (section 5.4), and
+``LIMIT_g`` computed from the free space of the pool counters after edge
+D-6. The descriptor is admitted when any of the following holds:
 
 * ``C + n <= MIN_g``
 * group g is lossy and ``C + n <= LIMIT_g``
-* group g is lossless, ``P = 0`` and ``C + n <= LIMIT_g + HEADROOM_g``
-* group g is lossless, ``P = 1`` and ``C + n <= H``
+* group g is lossless, ``P(D) = 0`` and ``C + n <= LIMIT_g + HEADROOM_g``
+* group g is lossless, ``P(D) = 1`` and ``C + n <= H(D)``
 
-Otherwise it is dropped. An admitted descriptor adds n to the group's
-count and to the partition's count of its pool at edge D. A dropped one
-changes no counter. Both lanes decide at the same edge independently,
-since their groups differ, and both may charge the same pool in that
-cycle.
+Otherwise it is dropped. When ``P`` rises at D, ``H(D)`` is
+``C + HEADROOM_g``, so the descriptor decided at the rise is admitted when
+``n <= HEADROOM_g``. An admitted descriptor adds n to the group's count
+and to the partition's count of its pool at edge D. A dropped one changes
+no counter. Both lanes decide at the same edge independently, since their
+groups differ, and both may charge the same pool in that cycle. A demoted
+descriptor is decided by the rules of section 7.3 instead.
 
 5.4 PFC
 -------
@@ -430,11 +490,14 @@ priority with the inverse of the enable bit. Bits of lossy priorities are
 5.5 Counters
 ------------
 
-Counters are 18 bits. At each edge every counter takes the sum of its
+Counters are 20 bits. At each edge every counter takes the sum of its
 charges minus the sum of its releases of that cycle. A group count sees at
 most one charge and one release an edge, and a pool count at most two of
 each. A result below 0 is set to 0 and sets the underflow bit, and a result
-above 262,143 is set to 262,143 and sets the overflow bit, in ERROR.
+above 1,048,575 is set to 1,048,575 and sets the overflow bit, in ERROR.
+The handles bound a port's group count to 2,048 x 255 = 522,240 and a
+partition's pool count to 4,096 x 255 = 1,044,480, so the counts never
+saturate under legal traffic.
 
 5.6 Shared free space lag and overshoot
 ---------------------------------------
@@ -477,73 +540,45 @@ the pool in 10:8 and the length in 7:0. Length 0 means empty.
   before ``rel_ready`` rises, so a release of a handle from before the
   reset finds an empty entry.
 
-7. Late change: demotion at the last lossless tag
-=================================================
+7. Demotion at the last lossless tag
+====================================
 
-7.1 Scope
----------
-
-This section applies to the ECO'd design only. Sections 1 to 6 describe
-the frozen design and stay as they are. In the ECO'd design the rules
-below narrow the row of section 5.1 for t < L with BOUNCE = 1 to
-t < L-1, add a row for t = L-1 with BOUNCE = 1, and add one case to the
-decision of section 5.3. Every other rule holds
-unchanged. Ports, registers, reset values and latencies are the same in
-both designs, and no register tells them apart.
+7.1 Demotion
+------------
 
 A descriptor that arrives on tag L-1 with BOUNCE = 1 in its rule entry is
-demoted. It stays in the priority group it arrived on and is charged to
-the shared lossy pool.
+demoted. It leaves the lossless class and is charged to the shared lossy
+pool, but it stays in the priority group it arrived on, because that
+group drives PFC upstream. Every rule of sections 1 to 6 that this
+section does not replace holds for a demoted descriptor.
 
 7.2 Tag, priority, group and pool
 ---------------------------------
 
-For arriving tag t and rule entry (BOUNCE, PRIORITY) the outcome is given
-in the following table. The shared term is the scaled free space used by
-the dynamic check of section 7.3, where ``F_g`` is the free space of group
-g as defined in section 5.2 (``F_L`` is that of pool L).
+The outcome of a demoted descriptor, in the terms of section 5.1, is
+given in the following table.
 
-=========================  ========  ==========  =====  =====  ======================
-Case                       New tag   Priority    Group  Pool   Shared term
-=========================  ========  ==========  =====  =====  ======================
-t < L-1, BOUNCE = 0        t         PRIORITY    t      t      ``F_t >> ALPHA_t``
-t < L-1, BOUNCE = 1        t + 1     t + 1       t      t + 1  ``F_t >> ALPHA_t``
-t = L-1, BOUNCE = 0        L-1       PRIORITY    L-1    L-1    ``F_L-1 >> ALPHA_L-1``
-t = L-1, BOUNCE = 1        L         L           L-1    L      ``F_L >> ALPHA_L``
-t >= L                     t         PRIORITY    L      L      ``F_L >> ALPHA_L``
-=========================  ========  ==========  =====  =====  ======================
+=====================  ================  ============  =========  ==========
+Case                   New tag           Priority      Group      Pool
+=====================  ================  ============  =========  ==========
+t = L-1, BOUNCE = 1    L                 L             L-1        L
+=====================  ================  ============  =========  ==========
 
-Only the fourth row differs from the frozen design, which gives new tag
-L-1, priority L-1, pool L-1 and the shared term of group L-1 there. The
-enqueue output carries new tag L in ``enq_desc[44:42]`` and priority L on
-``enq_priority``. The bounce rule gives every bounced packet the next tag
-and a priority equal to it, and L is the first lossy tag, so the packet
-leaves on a lossy tag and priority and the next hop accounts it as lossy.
-Every other field of the descriptor is passed through.
-
-At the built value L = 2 the cases are as given in the following table.
-
-=====  ======  =======  ========  =====  =====  ==========================
-Tag    BOUNCE  New tag  Priority  Group  Pool   Shared term
-=====  ======  =======  ========  =====  =====  ==========================
-0      0       0        PRIORITY  0      0      group 0, pools 0 and 1
-0      1       1        1         0      1      group 0, pools 0 and 1
-1      0       1        PRIORITY  1      1      group 1, pool 1
-1      1       2        2         1      2      lossy group, pool 2
-2-7    any     t        PRIORITY  2      2      lossy group, pool 2
-=====  ======  =======  ========  =====  =====  ==========================
+The bounce rule gives every bounced packet the next tag and a priority
+equal to it, and L is the first lossy tag, so a demoted packet leaves on
+a lossy tag and priority and the next hop accounts it as lossy.
 
 7.3 Decision and charges
 ------------------------
 
 A demoted descriptor of length n from local port lp is decided at edge D
-on group L-1 of lp, from the count ``C``, PFC state ``P`` and ceiling
-``H`` of that group after edge D-1, as in section 5.3. It is admitted
-when any of the following holds:
+on group L-1 of lp, from the count ``C`` of that group after edge D-1 and
+its PFC state ``P(D)`` and ceiling ``H(D)`` after edge D, as in section
+5.3. It is admitted when any of the following holds:
 
 * ``C + n <= MIN_L-1``
-* ``P = 0`` and ``C + n <= MIN_L-1 + (F_L >> ALPHA_L) + HEADROOM_L-1``
-* ``P = 1`` and ``C + n <= H``
+* ``P(D) = 0`` and ``C + n <= MIN_L-1 + (F_L >> ALPHA_L) + HEADROOM_L-1``
+* ``P(D) = 1`` and ``C + n <= H(D)``
 
 The minimum guarantee, the headroom, the PFC state and the ceiling are
 those of group L-1, and only the shared term is taken from the pool that
@@ -553,10 +588,9 @@ of group L-1 of port lp and to the partition's count of pool L at edge D.
 A dropped one changes no counter and is counted in DROP_COUNT of its
 lane.
 
-``LIMIT_L-1`` and ``XON_L-1`` are computed from pool L-1 alone, as in
-section 5.2, and the LIMIT register of every group reads as in the frozen
-design. Packets of group L-1 that are not demoted are decided exactly as
-before.
+``LIMIT_L-1`` and ``XON_L-1`` are computed from pool L-1 alone (section
+5.2), so the LIMIT register of group L-1 does not depend on pool L.
+Descriptors of group L-1 that are not demoted are decided by section 5.3.
 
 7.4 PFC
 -------
@@ -584,7 +618,7 @@ and they share the headroom with the other packets of the group.
 ---------
 
 Pool L takes the charges of the lossy groups and of demoted descriptors.
-Pool L-1 takes no charge from a bounce. A pool still takes at most one
+Pool L-1 takes no charge from a bounce at tag L-1. A pool still takes at most one
 charge from each lane at an edge (section 5.5).
 
 The outcome when a pool is at its size is given in the following table.
@@ -658,8 +692,8 @@ rules are listed below.
 7.8 Timing
 ----------
 
-The latencies of section 3.2 and the handshakes of sections 1.2 and 4.1
-are unchanged. A demoted descriptor is decided at a+5 and appears on the
-enqueue outputs at a+7 with tag and priority L, and its record entry is
-written as for any other descriptor. A demoted charge reaches the pool
+A demoted descriptor follows the latencies of section 3.2 and the
+handshakes of sections 1.2 and 4.1. It is decided at a+5 and appears on
+the enqueue outputs at a+7 with tag and priority L, and its record entry
+is written as for any other descriptor. A demoted charge reaches the pool
 pins and the spine's free space with the lag of section 5.6.

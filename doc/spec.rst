@@ -175,8 +175,10 @@ is therefore split across two stages.
   length) and the updated counts for each pair of admit bits of the two
   lanes.
 * The stage ending at D applies the previous cycle's charges and releases
-  to the margins as a small forward delta, compares, decides and selects
-  the precomputed update.
+  to the margins as a small forward delta, compares, decides with the PFC
+  state that the same edge sets, and selects the precomputed update. Where
+  PFC rises at D the ceiling check reduces to the length against the
+  headroom, which the stage ending at D-1 compares.
 
 Both lanes of one cycle see the pool counts as they stood at the start of
 that cycle. The counter array sits between the two lanes' record SRAMs,
@@ -194,9 +196,9 @@ for all lossy tags. A partition has one pool for each lossless tag and
 one shared lossy pool, and the spine sums each pool over the four
 partitions. An admitted descriptor is charged to the group it arrived on
 and to the pool of its rewritten tag. A bounce rewrites only a lossless
-tag, and the rewritten tag saturates at L-1 (Anther-MMU Interface, section
-5.1). In the ECO'd design a bounce at L-1 demotes the packet to tag L and
-the shared lossy pool instead (section 8).
+tag and moves it to the next tag. A bounce at L-1 demotes the packet to
+tag L and the shared lossy pool, while it stays in group L-1 (section 8,
+and Anther-MMU Interface, sections 5.1 and 7).
 
 ``LOSSLESS_TAGS`` is built at 2 (section 7.2), so a port has groups 0
 and 1 for tags 0 and 1 and group 2 for tags 2 to 7, and a partition has
@@ -206,38 +208,47 @@ the following table.
 ========================  =========================  =====================  ======
 Counter or state          Kept by                    Number                 Bits
 ========================  =========================  =====================  ======
-group count               lane, for its four ports   8 x G = 24, partition  18
-pool count                partition, both lanes      G = 3, partition       18
+group count               lane, for its four ports   8 x G = 24, partition  20
+pool count                partition, both lanes      G = 3, partition       20
 PFC state                 lane                       8 x L = 16, partition  1
-headroom ceiling          lane                       8 x L = 16, partition  19
-pool total                spine                      G = 3, block           20
+headroom ceiling          lane                       8 x L = 16, partition  21
+pool total                spine                      G = 3, block           22
 free space                spine                      G = 3, block           20
 ========================  =========================  =====================  ======
 
-The widths hold every value without a wrap. Four 18-bit pool counts sum
-to at most 1,048,572, within 20 bits. A limit is at most 262,143 plus
-1,048,575, and with a headroom of at most 262,143 added it stays below
-2,097,152, within the 21 bits of ``LIMIT``.
+The widths hold every value without a wrap. A port's group count is
+bounded by its lane's 2,048 handles at 2,048 x 255 = 522,240 cells and a
+partition's pool count by its 4,096 handles at 1,044,480 cells, both
+within 20 bits, and a count saturates at 1,048,575 whatever the traffic.
+Four pool counts sum to at most 4,194,300 (4,177,920 under legal
+traffic), within the 22 bits of the pool total. The thresholds are 20
+bits, so a limit is at most 1,048,575 plus 1,048,575, within the 21 bits
+of ``LIMIT``, and so is a ceiling, a count plus a headroom. A limit plus a
+headroom, at most 3,145,725, is formed only inside the admission check,
+as a 23-bit signed sum.
 
 3.2 Limits, headroom and PFC
 ----------------------------
 
 Each group has one limit, computed from the minimum guarantee and a
 power-of-two share of the free space. For a lossless group the limit is
-also its XOFF level, and its free space is the smaller of the two pools
-that its tag can charge, since a bounce charges the next pool. The same
-limit serves admission and PFC, so a lossless group asserts PFC at the
-level where its shared space runs out, and its headroom takes the packets
-still in flight.
+also its XOFF level, and its free space is the smaller of its own pool
+and the next, since a bounce charges the next pool. Group L-1 takes pool
+L-1 alone, and a demoted packet is judged on the lossy pool (section
+8.2). The same limit serves admission and PFC, so a lossless group
+asserts PFC at the level where its shared space runs out, and its
+headroom takes the packets still in flight.
 
 Above XOFF a lossless group is admitted into its headroom only. When its
 PFC state rises, its count plus its headroom is latched as its ceiling,
 and while PFC stays set its packets are admitted up to that ceiling
-whatever the free space does. PFC clears when the count falls to XON,
-which is a programmed offset below XOFF and never lies below the minimum
-guarantee. A lossy group is admitted up to its limit and dropped above
-it. The exact rules are given in the Anther-MMU Interface, sections 5.2
-to 5.4.
+whatever the free space does. A decision takes the PFC state and ceiling
+that its own edge sets, so the descriptor decided at the edge at which
+PFC rises is admitted when it fits in the headroom. PFC clears when the
+count falls to XON, which is a programmed offset below XOFF and never
+lies below the minimum guarantee. A lossy group is admitted up to its
+limit and dropped above it. The exact rules are given in the Anther-MMU
+Interface, sections 5.2 to 5.4.
 
 A change of a count at edge E reaches the ``pfc_xoff`` pins after edge
 E+2. The PFC state register updates at E+1 and the spine's PFC output
@@ -248,7 +259,7 @@ register at E+2.
 
 Every counter takes the sum of its charges minus the sum of its releases
 at each edge, and a charge and a release of one counter in one cycle are
-both applied. A result below 0 or above 262,143 is saturated and sets an
+both applied. A result below 0 or above 1,048,575 is saturated and sets an
 error bit, so no error of the queue manager or of software makes a count
 wrap (Anther-MMU Interface, section 5.5).
 
@@ -290,13 +301,20 @@ The path is traced register by register in the following table.
 Edge     Level       Register and what it holds
 =======  ==========  ===========================================================
 D-6      partition   pool counter, with the charges of D-6, drives ``pool_count``
-D-5      spine       pool input register, one set for each partition
+D-5      spine       pool input register and rebuilt upper bits, one set for
+                     each partition
 D-4      spine       pool total, the sum of the four partitions' counts
 D-3      spine       free space, size minus total clamped at 0, drives ``pool_free``
 D-2      partition   free-space input register
 D-1      partition   margin register: limit from the free space, and margins
 D        partition   decision, counters updated
 =======  ==========  ===========================================================
+
+A partition sends the low 18 bits of each pool count. The spine rebuilds
+the two upper bits from the wraps of the low bits, in registers that load
+at the same edge as the pool input register, so the rebuild adds no lag.
+It is exact because a pool count moves by at most 510 cells an edge (two
+charges or two releases of 255).
 
 Charges made at the six edges D-5 to D are not seen by a decision at D.
 The lag has no spare cycle, so no repeater register may be added on this
@@ -344,7 +362,8 @@ can be admitted up to it again after releases, whatever the free space.
 A group whose packets go to two pools (a bounced packet charges the next
 pool) is limited in both together, so while paused it can replace
 released cells of one pool with cells of the other. Section 8.2 works
-the second case for the lossy pool of the ECO'd design.
+the second case for the lossy pool, which demoted packets of group L-1
+charge.
 
 4. Clocks, resets and test
 ==========================
@@ -405,9 +424,13 @@ scan        south  ``scan_en``, ``scan_in``, ``scan_out``                shift  
 
 ``rst_n`` and ``axi_rst_n`` are synchronous and active low. ASAP7 scan
 flops have no asynchronous reset, so every register resets through its
-data input. ``rst_n`` is registered at entry in the spine and again at
-each partition's entry, and ``axi_rst_n`` is registered at entry in the
-AXI4-Lite slave. The reset nets are timed as data. What a reset of one
+data input. ``rst_n`` and ``axi_rst_n`` are registered at entry in
+``u_reset_dist``, and ``rst_n`` passes from there through one register
+for each partition and for each spine group, and again through each
+partition's entry register. ``ing_ready`` and ``rel_ready`` take the core
+reset from its entry register, one edge ahead of the port registers. The
+AXI4-Lite slave's handshake registers see the ``axi_rst_n`` pin directly
+as well as its registered copy. The reset nets are timed as data. What a reset of one
 domain alone does is given in the Anther-MMU Interface, section 3.3.
 
 4.4 Modes and scan
@@ -599,8 +622,8 @@ counted at the area of its scan twin. The plan estimated 3,600 scan flops
 at 0.3645 um\ :sup:`2` and 20,400 other cells at about 0.10 um\ :sup:`2`.
 
 The derivation is given in the following table. The measured column is
-the partition flow's floorplan at ``LOSSLESS_TAGS`` = 2 on the released
-RTL (run partition-aspect in the run records).
+the partition flow's floorplan at ``LOSSLESS_TAGS`` = 2 in run
+partition-aspect, made before the counters were widened to 20 bits.
 
 =========================================  ======================  ==========================
 Item                                       Planned                 Measured
@@ -677,8 +700,8 @@ of the columns is 26.3 um wide, and the placer uses the channels as well,
 so placement reaches 54.0% over the whole core (run partition-aspect).
 Input and output registers sit along the west edge.
 
-Spare cells for the late change are spread over the logic, denser near
-the tag rewrite.
+Spare cells are spread over the logic, denser near the tag rewrite
+(section 8.4).
 
 5.4 Partition pins
 ------------------
@@ -1008,33 +1031,39 @@ parameter override.
 8.1 Change
 ----------
 
-This section applies to the ECO'd design only. The frozen design and the
-sections above stay as they are, and the ECO'd design differs from them
-only where this section says so. Its RTL is the frozen RTL with the
-patches of ``eco/rtl`` applied, which ``make eco-tree`` does in a copy
-of the tree (``build/eco_tree``).
+After the block was frozen at commit ``f6b671b``, architecture sent one
+late change to the bounce rule. A packet that arrives on tag L-1 and
+bounces again is demoted instead of saturating at L-1. It leaves with tag
+and priority L, the first lossy tag, and is charged to the shared lossy
+pool. It stays in the priority group it arrived on, group L-1 of its
+ingress port, because that group drives PFC upstream. Bounces from the
+lower lossless tags, and every packet that does not bounce, follow
+section 3.1. The exact outcomes are given in the Anther-MMU Interface,
+section 7.
 
-In the frozen design a bounce moves a lossless packet to the next lossless
-tag and saturates at L-1 (section 3.1). In the ECO'd design a packet that
-arrives on tag L-1 and bounces again is demoted. It leaves with tag and
-priority L, the first lossy tag, and is charged to the shared lossy pool.
-It stays in the priority group it arrived on, group L-1 of its ingress
-port, because that group drives PFC upstream. Bounces from the lower
-lossless tags, and every packet that does not bounce, keep the frozen
-rule. The exact outcomes are given in the Anther-MMU Interface, section 7.
+The change is part of the design's RTL (``anther_tag_rewrite`` and
+``anther_admission_lane``), so both speeds, the 1000 MHz levels and the
+1100 MHz grade of section 9, take it from synthesis. It adds no state,
+register or port. The charge path already selects the pool from the
+rewritten tag whenever the group is lossless, and the record entry
+already holds the group and the pool apart, so a demoted packet is
+recorded with group L-1 and pool L and its release returns both charges
+to where they were made with no change to the release path. The change
+leaves the pipeline, the latencies of section 2 and the pins of section
+5.4 as they are, and both levels keep the outline, pins and pin order of
+the layouts of releases 1.0 to 1.2.
 
-The change adds no state, register or port. The charge path already
-selects the pool from the rewritten tag whenever the group is lossless,
-and the record entry already holds the group and the pool apart, so a
-demoted packet is recorded with group L-1 and pool L and its release
-returns both charges to where they were made with no change to the
-release path. The pipeline, the latencies of section 2 and the pins of
-section 5.4 are unchanged.
+Releases 1.0 and 1.1 delivered the change as ECOs on the routed frozen
+partition, one on all layers and one on metal only, which sections 8.3
+to 8.7 describe. Their scripts, plans, patches and sign-off
+configurations stay in ``eco/`` and ``signoff/`` outside the build, and
+they run at commit ``771b998``, where the make targets and build folders
+named in those sections exist. The current layouts do not need them.
 
 8.2 Checks of a demoted packet
 ------------------------------
 
-The frozen decision has a group side and a pool side. The group side is
+The decision has a group side and a pool side. The group side is
 the count, the minimum guarantee, the headroom, the PFC state and the
 ceiling of the group. The pool side is the scaled free space, which the
 lane selects with the group index and which the group limits derive from
@@ -1052,8 +1081,8 @@ that of group L-1, pool L-1 alone (tag            With pool L at its size and po
 rewrite changed alone)                            are admitted dynamically at every edge, so the bound of
                                                   section 3.6 no longer holds for the lossy pool.
 the smaller of pools L-1 and L for group L-1      Lossy traffic that fills pool L lowers XOFF of group L-1 to
-(the frozen rule of section 3.2 without its       its minimum guarantee, and ports pause priority L-1 without
-saturation)                                       any bounce. It also adds a compare, a second shift and the
+(the rule of section 3.2 for the lower groups)    its minimum guarantee, and ports pause priority L-1 without
+                                                  any bounce. It also adds a compare, a second shift and the
                                                   limit and XON selects of group L-1 to the group limits.
 charged to the lossy group instead of             The packet is not charged to the group it arrived on, so its
 group L-1                                         upstream sender is never paused for it and the headroom of
@@ -1061,9 +1090,9 @@ group L-1                                         upstream sender is never pause
 ================================================  ============================================================
 
 With the chosen rule, XOFF, XON and LIMIT of group L-1 are computed from
-pool L-1 alone as before, so traffic that does not bounce sees no change
-and lossy traffic never pauses priority L-1 (the second row of the
-table). A demoted packet has left the lossless class. It is admitted
+pool L-1 alone, so demoted packets do not change how traffic that does
+not bounce is judged, and lossy traffic never pauses priority L-1 (the
+second row of the table). A demoted packet has left the lossless class. It is admitted
 against the lossy pool as lossy traffic is, and when the lossy pool is
 full it is dropped once the minimum guarantee and headroom of group L-1
 are used, without a pause. A packet is demoted only when it bounces on
@@ -1129,8 +1158,8 @@ table.
 =========================  ==============================================  ===========================
 Module                     Signals that see the change                     RTL change
 =========================  ==============================================  ===========================
-anther_tag_rewrite         ``new_tag``, ``egress_priority``                patched
-anther_admission_lane      ``pool_select``, ``free_pool``,                 patched
+anther_tag_rewrite         ``new_tag``, ``egress_priority``                changed
+anther_admission_lane      ``pool_select``, ``free_pool``,                 changed
                            ``free_scaled``, ``s5_desc`` tag,
                            ``s5_priority``, ``s5_pool_select``,
                            ``s5_free_scaled``, ``charge_pool``,
@@ -1145,8 +1174,8 @@ anther_record
 Every signal derived from the group keeps its frozen value, which covers
 the counter select, the release fold, the minimum and headroom selects,
 the ceiling select and ``s5_group``. The change therefore reaches the
-netlist only at the inputs of the stage-5 registers listed below, for each
-lane at L = 2::
+frozen netlist only at the inputs of the stage-5 registers listed below,
+for each lane at L = 2::
 
     demote         = BOUNCE & (tag == L-1)
     s5_desc[42]    = frozen & ~demote          (tag bit 0)
@@ -1156,7 +1185,8 @@ lane at L = 2::
     pool select    = L for a demoted packet
     s5_free_scaled = demote ? F_L >> ALPHA_L : frozen
 
-The patched lane was proven equivalent to the frozen lane with these
+The lane with the RTL patch (``eco/rtl``) was proven equivalent to the
+frozen lane with these
 intercepts written in RTL, by ``equiv_make``, ``equiv_simple -seq 2`` and
 ``equiv_induct -seq 2`` in yosys 0.69 at L = 2. All 2,217 equivalence
 points, which pair every register and output of the lane, were proven.
@@ -1199,8 +1229,9 @@ centre of the lane's ``s5_priority`` and ``s5_group`` registers. Each
 cluster holds 12 cells, and every logic input is tied low through the
 cluster's own tie cell.
 
-The spare cells of the routed partition, 432 in 36 clusters (28 in tiles,
-8 beside the tag rewrite), are counted by kind in the following table.
+The spare cells of the routed frozen partition, 432 in 36 clusters (28 in
+tiles, 8 beside the tag rewrite), are counted by kind in the following
+table.
 
 =================  ===========  ========================  =========
 Kind               In cluster   Beside one tag rewrite    Partition
@@ -1222,8 +1253,8 @@ clusters. The 20 ``s5_free_scaled`` registers do not. In lane 0 they lie
 at x = 8.0 to 15.1 um and y = 104.5 to 143.6 um, 17 to 25 um west of the
 rewrite clusters, and in lane 1 at x = 10.8 to 23.8 um and y = 5.7 to
 35.9 um. Within 6 um of them lie 8 spare AO22 and OA22 cells in lane 0
-and 12 in lane 1. Positions were read from the routed partition's DEF
-and netlist.
+and 12 in lane 1. Positions were read from the routed frozen partition's
+DEF and netlist.
 
 8.5 Mapping onto the spare cells
 --------------------------------
@@ -1233,7 +1264,7 @@ The nets below were traced in the frozen routed netlist by the tracer
 random register states with the kit's cell functions, and takes a net to
 carry a signal when their values agree on all of them. The tracer writes
 the mapping as the ECO's plan (``eco/flow/late_change_plan.tcl``), and the
-equivalence checks of the ECO'd partition prove it (run late-change-eco).
+equivalence checks of the ECO'd partition proved it (run late-change-eco).
 
 The pool select is held in three registers of each lane,
 ``u_admission.g_lane[l].u_lane.charge_pool[0..2]``. Synthesis named
@@ -1309,12 +1340,12 @@ BUFx4f), no spare flop and no XOR.
 8.6 ECO bounds
 --------------
 
-The ECO is made on a copy of the routed partition (``make
-eco-partition``). Its bounds were recounted for the mapping of section
-8.5, with both pool-select bits and the record's pool field intercepted
-(Anther-MMU Design Review, rows 25 and 30). They are given in the
-following table, each with its reason. The four bounds named by a figure
-(``cells_added``, ``cells_removed``, ``cells_moved`` and
+The all-layer ECO was made on a copy of the routed frozen partition
+(``make eco-partition``). Its bounds were recounted for the mapping of
+section 8.5, with both pool-select bits and the record's pool field
+intercepted (Anther-MMU Design Review, rows 25 and 30). They are given in
+the following table, each with its reason. The four bounds named by a
+figure (``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``nets_rerouted``) are goals of the ECO's sign-off configuration, and its
 frozen check counts them against the frozen final database.
 
@@ -1350,7 +1381,7 @@ The free-space select adds one gate and its wire to the path from the
 free-space input register through the shift and the group select to
 ``s5_free_scaled``, which is the late input of the margin stage (section
 3.5). Those registers had 105 ps of setup slack or more at SS on the
-frozen routed partition, and the ECO'd partition has +14.4 ps at SS over
+frozen routed partition, and the ECO'd partition had +14.4 ps at SS over
 all paths against +15.0 ps frozen (run late-change-eco). The pool select
 adds one gate ahead of the ``charge_pool`` registers, off the counter
 loop of section 2.4.
@@ -1358,13 +1389,14 @@ loop of section 2.4.
 8.7 Metal-only form
 -------------------
 
-A partition whose base layers are already in the fab at the freeze takes
-the change as a metal-only ECO. Every cell of the frozen routed partition,
-fill and taps included, keeps its master, place and orientation, and only
-spare cells and the input pins of frozen cells are rewired
-(``make eco-metal``, plan ``eco/flow/metal_only_plan.tcl``, written by
-``eco/flow/trace_metal_only.py``). The all-layer form of sections 8.5 and
-8.6 stays as it is, and both forms take the same patched RTL.
+Release 1.1 also delivered the change as a metal-only ECO, for a
+partition whose base layers are already in the fab at the freeze. Every
+cell of the frozen routed partition, fill and taps included, keeps its
+master, place and orientation, and only spare cells and the input pins of
+frozen cells are rewired (``make eco-metal``, plan
+``eco/flow/metal_only_plan.tcl``, written by
+``eco/flow/trace_metal_only.py``). Both forms take the same RTL patch on
+the frozen RTL.
 
 The all-layer mapping does not carry over. Its 25 free-space selects with
 no spare AO22 or OA22 within 12 um (section 8.5) and its 24 BUFx4f have
@@ -1560,19 +1592,31 @@ The chip's faster grade runs the core clock at 1.1 GHz (period 0.909 ns)
 and the AXI4-Lite clock at 550 MHz, still divided by two from it and
 synchronous. The block drops into the same slot of the chip's floorplan,
 so the block and the partition keep the outline, pins and pin order of
-the frozen design. The grade is its own pair of levels,
-``anther_partition_1100`` and ``anther_mmu_1100``, beside the released
-ones, which stay as they are.
+the 1000 MHz levels. The grade is its own pair of levels,
+``anther_partition_1100`` and ``anther_mmu_1100``, beside
+``anther_partition`` and ``anther_mmu``.
 
-The function is that of the late change (section 8): the RTL with the
-late change applied, at ``LOSSLESS_TAGS`` = 2, with all 40 SRAMs, four
-mirrored partitions and every unit at its released size. It is a new
-implementation from synthesis on, not an ECO. The grade's own changes are
-applied after the late change to a copy of the sources, the grade tree
-(``grade_1100/``): the grade's constraints, the frozen partition outline
-in place of the one that the starting utilization gives, and the periods
-in the design descriptions, so that the bench and gate simulation run at
-0.909 ns. No RTL change was needed (section 9.3).
+The function is the design's own RTL, demotion included (section 8), at
+``LOSSLESS_TAGS`` = 2, with all 40 SRAMs, four mirrored partitions and
+every unit at its 1000 MHz size, laid out from synthesis on. The grade
+tree (``build/grade_1100/tree``) is a copy of the sources with the
+grade's patches and constraints from ``grade_1100/`` applied. They
+set the following:
+
+* the grade's constraints in place of the functional ones
+* the partition outline of 100.224 x 158.220 um (section 5.2) in place
+  of the one that the starting utilization gives
+* the periods in the design descriptions, so that the bench and gate
+  simulation run at 0.909 ns
+* a synthesis target of 909 ps for the top, and the top's flavour-swap
+  round of section 9.3
+
+The figures of sections 9.2 to 9.6 are records of runs gap-1100,
+partition-1100 and top-1100 and of releases 1.1 and 1.2. They were
+measured on the RTL of those releases, which took the demotion as a patch
+and came before the repairs of the count widths, XON, the decision at a
+PFC rise and the readies at reset (Anther-MMU Interface, sections 3.3,
+3.5 and 5.2 to 5.5).
 
 The grade's limits are those of section 4 at the new period, with each
 top port budget at the share of the period that it has at 1000 MHz, as
@@ -1599,12 +1643,13 @@ scan        clk in func mode       500 ps    455 ps
 9.2 Gap at 0.909 ns
 -------------------
 
-Before any build, the released layouts were timed at 0.909 ns with the
-grade's constraints on the parasitics that their sign-off extracted
-(``make grade-gap``, run gap-1100): the routed metal-only partition alone
-(partition budgets of 545 ps, 455 ps on the pool and scan ports), the
-frozen top alone on the partition's timing view, as sign-off times it,
-and both levels flat, the frozen top with four copies of that partition.
+Before any build of the grade, the layouts of release 1.1 were timed at
+0.909 ns with the grade's constraints on the parasitics that their
+sign-off extracted (``make grade-gap``, run gap-1100). The routed
+metal-only partition was timed alone (partition budgets of 545 ps, 455 ps
+on the pool and scan ports), the top alone on the partition's timing
+view, as sign-off times it, and both levels flat, the top with four
+copies of that partition.
 Each setup endpoint at SS is given one class by its start and end. The
 table gives, for each class, the failing endpoints and the worst slack in
 ps, and for the partition the total negative slack. In the flat columns
@@ -1640,8 +1685,8 @@ so the flat port figures differ from the top's by a few tens of ps. The
 top column is the one that sign-off judges. The flat total negative slack
 is -34,922.7 ps.
 
-Every failing class lies in logic whose released layout had some slack
-at 1000 MHz and so was never repaired. The worst statistics path starts
+Every failing class lies in logic whose layout in release 1.1 had some
+slack at 1000 MHz and so was never repaired. The worst statistics path starts
 at an ``SDFHx1`` scan flop whose output has a 142 ps slew and runs
 through a chain of ``OR5x1`` and ``OR4x1`` cells, mostly R (arriving at 1,120.2 ps against 1,043.9 ps required). The worst
 group-limit path runs from a threshold
@@ -1739,8 +1784,8 @@ final database, swaps included, and puts the ``clk`` registers' mean
 2 ps from its target at SS and 10 ps at FF. Every port path of the top
 keeps at least +20.0 ps.
 
-Register and macro placement stay as in the frozen design (sections 5.3
-and 5.7). The far row's port registers stay beside their partition pins.
+Register and macro placement stay as at 1000 MHz (sections 5.3 and
+5.7). The far row's port registers stay beside their partition pins.
 Moving them into the channel would split their wire between the two
 budgets, but it overflowed the top's global route in run
 route-top-channel, and the enqueue outputs closed by repair.
@@ -1784,7 +1829,8 @@ shift mode  every port                       2.5 ns    .          2.5 ns
 
 Power is the sign-off's figure on the workload run at TT, with the SRAM
 estimates of section 9.1. Leakage is that of the level's own cells. The
-figures of both grades are given in the following table.
+figures of release 1.1 at 1000 MHz and of the grade are given in the
+following table.
 
 ==================  =========  =========  ===========  ===========  ======  ======
 Level               Total,     Total,     Leakage,     Leakage,     SLVT    SLVT
@@ -1795,8 +1841,8 @@ anther_mmu (block)  305.79 mW  335.83 mW  0.032 mW     0.045 mW     10.4%   12.9
 ==================  =========  =========  ===========  ===========  ======  ======
 
 Power rises about 10% with the clock, since switching and the SRAM
-estimates scale with it. The partition uses fewer SLVT cells than the
-frozen one but has 455 more cells (25,200 against 24,745) and 2% more
+estimates scale with it. The partition uses fewer SLVT cells than that
+of release 1.1 but has 455 more cells (25,200 against 24,745) and 2% more
 cell area, so it leaks the same. The top's SLVT share rises by 2.5
 points, which adds 0.013 mW of leakage, under 0.01% of the block's
 power. The block's figure holds the four partitions (4 x 82.09 mW) and
@@ -1872,10 +1918,9 @@ mode and by flat timing.
 The grade is judged by its own sign-off configurations,
 ``signoff/anther_partition_1100.toml`` and
 ``signoff/anther_mmu_1100.toml``. Each includes the grade's limits and
-has a frozen table that keeps the outline, pins and pin order of the
-frozen partition and the frozen block. The bench, with every test of the
-patched design and the demotion test, and gate simulation run at
-0.909 ns. The own checks run on the grade: scan shift through every
+has a ``[frozen]`` table that holds the outline, pins and pin order to
+those of the 1000 MHz partition and block. The bench, with every test,
+and gate simulation run at 0.909 ns. The own checks run on the grade: scan shift through every
 chain, four-state reset, targets (SLVT share, pin sides, clock targets at
 SS and FF, channel widths) and flat timing across both levels at
 0.909 ns, in the functional and shift modes at SS and FF.
