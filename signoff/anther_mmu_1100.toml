@@ -4,17 +4,17 @@
 # ============================================================================
 
 # The grade's limits. Macros, structure, scan and crossings are those of the
-# block after the late change (signoff/late_change/anther_mmu.toml), written
-# out here because the functional mode reads the grade's constraints.
+# 1000 MHz block (signoff/late_change/anther_mmu.toml), written out here
+# because the functional mode reads the grade's constraints.
 include = "signoff/anther_mmu_1100.limits.toml"
 design = "$design"
 related_clocks = [["clk", "axi_clk"]]
 
 # Defaults for a run from the project's root. make grade-signoff-top
 # overrides root, design and constraints for a second run from the grade
-# tree (build/grade_1100/tree), the only folder that holds the case table of
-# the bench test demotion. The default design file is the tree's, with its
-# paths under build/grade_1100/tree and without demotion (written by
+# tree (build/grade_1100/tree), which runs the bench and gate simulation
+# with the test demotion. The default design file is the tree's, with its
+# paths under build/grade_1100/tree and without that test (written by
 # grade_1100/grade.mk).
 [vars]
 root             = "."
@@ -35,12 +35,12 @@ gds   = "$root/build/anther_mmu_1100/final/anther_mmu.gds"
 # ----------------------------------------------------------------------------
 
 # The grade drops into the same slot of the chip's floorplan, so the block
-# keeps the frozen block's outline, pins and pin order. Everything inside is
-# built again.
+# keeps the 1000 MHz block's outline, pins and pin order. Everything inside
+# is built again.
 [frozen]
 start  = "$root/build/anther_mmu/final/anther_mmu.odb"
 keep   = ["outline", "pins", "pin_order"]
-reason = "speed grade 1100 MHz in the frozen block's slot (Anther-MMU Specification, section 9)"
+reason = "speed grade 1100 MHz in the 1000 MHz block's slot (Anther-MMU Specification, section 9)"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -81,7 +81,7 @@ report = "$partition_report"
 
 # Bits 2 to 7 of each port's PFC byte belong to lossy priorities, which
 # never pause while LOSSLESS_TAGS is 2. A demoted packet charges group L-1,
-# so the late change adds no pausing priority.
+# so demotion adds no pausing priority.
 [[allow]]
 what   = "constant_output"
 names  = [

@@ -3,16 +3,16 @@
 # Sign-off configuration of the partition, speed grade 1100 MHz
 # ============================================================================
 
-# The grade's limits, and the macros, structure and scan of the partition
-# after the late change, whose function the grade implements
+# The grade's limits, and the macros, structure and scan that it shares
+# with the 1000 MHz partition
 include = ["signoff/anther_partition_1100.limits.toml", "signoff/late_change/anther_partition.toml"]
 design = "$design"
 
 # Defaults for a run from the project's root. make grade-signoff-partition
 # overrides root, design and constraints for a second run from the grade
-# tree (build/grade_1100/tree), the only folder that holds the case table of
-# the bench test demotion. The default design file is the tree's, with its
-# paths under build/grade_1100/tree and without demotion (written by
+# tree (build/grade_1100/tree), which runs the bench and gate simulation
+# with the test demotion. The default design file is the tree's, with its
+# paths under build/grade_1100/tree and without that test (written by
 # grade_1100/grade.mk).
 [vars]
 root   = "."
@@ -29,13 +29,13 @@ gds   = "$root/build/anther_partition_1100/final/anther_partition.gds"
 # Frozen outline and pins
 # ----------------------------------------------------------------------------
 
-# The grade drops into the frozen block's floorplan, so the partition keeps
-# the frozen partition's outline, pins and pin order. Everything inside is
+# The grade drops into the block's floorplan, so the partition keeps the
+# 1000 MHz partition's outline, pins and pin order. Everything inside is
 # built again.
 [frozen]
 start  = "$root/build/anther_partition/final/anther_partition.odb"
 keep   = ["outline", "pins", "pin_order"]
-reason = "speed grade 1100 MHz on the frozen outline and pins (Anther-MMU Specification, section 9)"
+reason = "speed grade 1100 MHz on the outline and pins of the 1000 MHz partition (Anther-MMU Specification, section 9)"
 
 # ----------------------------------------------------------------------------
 # Modes

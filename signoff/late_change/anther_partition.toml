@@ -1,7 +1,7 @@
 # ============================================================================
 # late_change/anther_partition.toml
-# Macros, structure and scan of the partition after the late change, shared
-# by the all-layer and the metal-only configurations
+# Macros, structure and scan of the partition with the late change, shared
+# by the grade and the ECO configurations of releases 1.0 and 1.1
 # ============================================================================
 
 # ----------------------------------------------------------------------------
