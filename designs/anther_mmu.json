@@ -63,19 +63,23 @@
       "tb/anther_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/demotion_outcomes.memh"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=core_reset,core_reset_ready",
+      "+test=axi_reset,axi_reset_response",
       "+test=rule_access",
-      "+test=boundary",
-      "+test=overshoot",
-      "+test=pfc",
+      "+test=boundary,wide_counts",
+      "+test=overshoot,xoff_fall",
+      "+test=pfc,xon_offset_write",
       "+test=release",
       "+test=registers",
-      "+test=rel_empty"
+      "+test=rel_empty",
+      "+test=demotion",
+      "+test=demotion_traffic"
     ]
   },
   "spec": "doc/spec.rst",

@@ -51,7 +51,9 @@
       "tb/anther_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/demotion_outcomes.memh"
+    ],
     "seconds": 40,
     "instance": "dut.u_part_nw",
     "plusargs": [
@@ -59,12 +61,14 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=rule_access",
-      "+test=boundary",
-      "+test=overshoot",
-      "+test=pfc",
+      "+test=boundary,wide_counts",
+      "+test=overshoot,xoff_fall",
+      "+test=pfc,xon_offset_write",
       "+test=release",
       "+test=registers",
-      "+test=rel_empty"
+      "+test=rel_empty",
+      "+test=demotion",
+      "+test=demotion_traffic"
     ]
   },
   "spec": "doc/spec.rst",

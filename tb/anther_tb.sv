@@ -148,6 +148,7 @@ module anther_tb;
   anther_model   model;
   longint        cycle;
   int            failures;
+  int            failures_before;
   int            seed;
   string         test_name;
   longint        watchdog_cycles;
@@ -208,6 +209,14 @@ module anther_tb;
   longint        config_until     [PARTS];
   int            config_open      [PARTS];
 
+  // Decisions taken from the design while a write in traffic switches
+  int            follow_open      [PARTS];
+  longint        follow_until     [PARTS];
+
+  // Senders that obey PFC, and a queue manager that reuses handles
+  int            lane_pause_bit   [LANES];
+  bit            reuse_handles    [LANES];
+
   // Throughput window
   longint        window_first;
   longint        window_last;
@@ -217,10 +226,18 @@ module anther_tb;
   // Scenario records
   longint        first_pfc_edge   [PARTS][PORTS][G];
   longint        first_drop_edge  [PARTS][PORTS][G];
+  int            rise_decisions   [LANES];
+  int            fall_decisions   [LANES];
   int            priority_checks;
   int            ambiguous_lookups;
-  int            bounce_saturations;
+  int            bounce_demotions;
   int            lossy_bounces;
+
+  // Rule words whose bounce flags change in traffic
+  bit            bounce_changes;
+  int            resolved_old;
+  int            resolved_new;
+  bit            read_new_seen    [LANES][WORDS];
 
   // Loop bounds inside tasks are variables, so that Verilator does not
   // unroll loops around register accesses into thousands of call sites
@@ -243,9 +260,10 @@ module anther_tb;
   // ==========================================================================
   // Failure report
   // ==========================================================================
+  // At most 60 failures are printed for each test of a run
   function automatic void fail(string message);
     failures++;
-    if (failures <= 60)
+    if (failures - failures_before <= 60)
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
   endfunction
 
@@ -363,14 +381,14 @@ module anther_tb;
   // --------------------------------------------------------------------------
   // AXI slave outputs while its registered reset acts
   // --------------------------------------------------------------------------
-  // axi_rst_n is registered at entry, so the slave is in reset at every
-  // axi_clk edge that follows an edge with the pin low, the first edge with
-  // the pin high again included.
+  // The slave's handshake state takes the reset at every axi_clk edge with
+  // the pin low and at the next edge, from the entry register, so its ready
+  // and valid outputs are low after both.
   bit axi_reset_sampled;
   bit axi_slave_in_reset;
 
   always @(posedge axi_clk) begin
-    axi_slave_in_reset <= !axi_reset_sampled;
+    axi_slave_in_reset <= !axi_rst_n || !axi_reset_sampled;
     axi_reset_sampled  <= axi_rst_n;
   end
 
@@ -386,6 +404,13 @@ module anther_tb;
     return (reset_low_edge >= 0) && (cycle >= reset_low_edge + 2) && (reset_high_edge < reset_low_edge);
   endfunction
 
+  // ing_ready and rel_ready are low after edge e+1, and a reset of one edge
+  // keeps them low after e+2 as well
+  function automatic bit in_ready_reset();
+    return (reset_low_edge >= 0) && (cycle >= reset_low_edge + 1) &&
+           (reset_high_edge < reset_low_edge || cycle <= reset_low_edge + 2);
+  endfunction
+
   // Nothing is judged before the first reset has acted
   function automatic bit judged();
     return cycle >= 4;
@@ -399,7 +424,7 @@ module anther_tb;
       return;
     if ($isunknown(ing_ready) || $isunknown(rel_ready) || $isunknown(enq_valid) || $isunknown(pfc_xoff))
       fail($sformatf("unknown control output ing_ready=%b rel_ready=%b enq_valid=%b", ing_ready, rel_ready, enq_valid));
-    if (reset_low_edge >= 0 && cycle == reset_low_edge + 2) begin
+    if (reset_low_edge >= 0 && cycle == reset_low_edge + 1) begin
       for (int lane = 0; lane < lane_count; lane++) begin
         clear_seen[lane]       = 0;
         expect_ing_ready[lane] = 0;
@@ -411,6 +436,12 @@ module anther_tb;
     if (in_reset_window()) begin
       if (ing_ready != 0 || rel_ready != 0 || enq_valid != 0)
         fail($sformatf("core in reset since edge %0d: ing_ready=%b rel_ready=%b enq_valid=%b", reset_low_edge, ing_ready, rel_ready, enq_valid));
+      return;
+    end
+    if (in_ready_reset()) begin
+      if (ing_ready != 0 || rel_ready != 0)
+        fail($sformatf("rst_n low at edge %0d: after edge %0d ing_ready=%b rel_ready=%b, both must be low", reset_low_edge, cycle,
+                       ing_ready, rel_ready));
       return;
     end
     for (int lane = 0; lane < lane_count; lane++) begin
@@ -484,11 +515,17 @@ module anther_tb;
           if (delay < 0 || delay > latency_slack[lane])
             fail($sformatf("lane %0d descriptor taken at edge %0d reached the enqueue outputs at edge %0d (latency %0d, expected %0d)",
                            lane, entry.arrival, cycle, cycle - entry.arrival, LATENCY));
-          if (config_open[p] != 0 || (decision_edge >= config_from[p] - 2 && decision_edge <= config_until[p]))
+          if (follow_open[p] != 0 || decision_edge <= follow_until[p]) begin
+            model.follow_valid[lane] = 1;
+            model.follow_admit[lane] = enq_admit[lane];
+          end else if (config_open[p] != 0 || (decision_edge >= config_from[p] - 2 && decision_edge <= config_until[p])) begin
             fail($sformatf("bench: lane %0d decision at edge %0d during a threshold or pool-size write", lane, decision_edge));
+          end
           model.decide_valid[lane]   = 1;
           model.decide_desc[lane]    = entry.desc;
           model.decide_arrival[lane] = entry.arrival;
+          model.resolve_valid[lane]  = bounce_changes;
+          model.resolve_tag[lane]    = seen[44:42];
         end
       end
       while (pending[lane].size() != 0 && pending[lane][0].arrival + LATENCY + latency_slack[lane] < cycle) begin
@@ -529,8 +566,12 @@ module anther_tb;
         p             = lane / 2;
         lp            = 4 * (lane % 2) + int'(seen[31:30]);
         g             = result.group;
-        if (result.bounce_conflict)
+        if (result.bounce_conflict && !bounce_changes)
           fail($sformatf("bench: lane %0d descriptor %h judged on a rule entry whose bounce flag was being rewritten", lane, seen));
+        if (result.bounce_conflict && bounce_changes && !result.resolved)
+          fail($sformatf("lane %0d descriptor %h: enqueue tag %0d fits neither the old nor the new rule entry", lane, seen, seen[44:42]));
+        if (result.bounce_conflict && result.resolved)
+          check_read_order(lane, model.decide_desc[lane], result.read_new);
         if (enq_admit[lane] !== model.out_admit[lane])
           fail($sformatf("lane %0d descriptor %h decided at edge %0d: admit=%b, model %b (group %0d count %0d limit %0d pfc %0b ceiling %0d)",
                          lane, seen, decision_edge, enq_admit[lane], model.out_admit[lane], g,
@@ -542,18 +583,36 @@ module anther_tb;
         priority_checks++;
         if (result.ambiguous)
           ambiguous_lookups++;
-        if (model.decide_desc[lane][44:42] == 3'(L - 1) && result.tag == 3'(L - 1) && result.pool == L - 1 && model.last_bounce[lane])
-          bounce_saturations++;
+        if (model.decide_desc[lane][44:42] == 3'(L - 1) && result.demoted && model.last_bounce[lane])
+          bounce_demotions++;
         if (int'(model.decide_desc[lane][44:42]) >= L && model.last_bounce[lane])
           lossy_bounces++;
         if (!enq_admit[lane] && first_drop_edge[p][lp][g] < 0)
           first_drop_edge[p][lp][g] = decision_edge;
+        if (model.last_pfc[lane] && !model.last_held[lane])
+          rise_decisions[lane]++;
+        if (!model.last_pfc[lane] && model.last_held[lane])
+          fall_decisions[lane]++;
         item.desc     = seen;
         item.admitted = enq_admit[lane];
         item.eligible = cycle + 1;
         item.old      = 0;
         held[lane].push_back(item);
       end
+    end
+  endfunction
+
+  // Once a lookup has read the new word, no later lookup may read the old one
+  function automatic void check_read_order(int lane, logic [63:0] desc, bit read_new);
+    int word;
+    word = {desc[31:30], desc[41:36]};
+    if (read_new) begin
+      resolved_new++;
+      read_new_seen[lane][word] = 1;
+    end else begin
+      resolved_old++;
+      if (read_new_seen[lane][word])
+        fail($sformatf("lane %0d descriptor %h read the old rule word %0d after an earlier descriptor read the new one", lane, desc, word));
     end
   endfunction
 
@@ -592,6 +651,11 @@ module anther_tb;
     int choices;
     int handle;
     scripted = 0;
+    if (free_handles[lane].size() == 0 && reuse_handles[lane] && held[lane].size() != 0) begin
+      held_t oldest;
+      oldest = held[lane].pop_front();
+      free_handles[lane].push_back(int'(oldest.desc[63:53]));
+    end
     if (free_handles[lane].size() == 0)
       return 0;
     if (script[lane].size() != 0) begin
@@ -602,10 +666,16 @@ module anther_tb;
       handle_used[lane][handle] = 1;
       return 1;
     end
+    if (lane_paused(lane))
+      return 0;
     if (!lane_active[lane] || int'($urandom % 100) >= lane_rate[lane])
       return 0;
     for (int tries = 0; tries < 16; tries++) begin
-      port = int'($urandom % 4);
+      // A sender that obeys PFC offers on every edge from its one port
+      if (lane_pause_bit[lane] >= 0)
+        port = (lane_pause_bit[lane] / 8) % 4;
+      else
+        port = int'($urandom % 4);
       if (!lane_ports[lane][port])
         continue;
       choices = lane_words[lane][port].size();
@@ -627,10 +697,15 @@ module anther_tb;
     return 0;
   endfunction
 
+  // A sender that obeys PFC offers nothing while its pfc_xoff bit is high
+  function automatic bit lane_paused(int lane);
+    return lane_pause_bit[lane] >= 0 && pfc_xoff[lane_pause_bit[lane]] === 1'b1;
+  endfunction
+
   function automatic void drive_ingress();
     for (int lane = 0; lane < lane_count; lane++) begin
       bit take;
-      if (offer_valid[lane] && !offer_scripted[lane] && !lane_active[lane]) begin
+      if (offer_valid[lane] && !offer_scripted[lane] && (!lane_active[lane] || lane_paused(lane))) begin
         free_handles[lane].push_front(int'(offer_desc[lane][63:53]));
         offer_valid[lane] = 0;
       end
@@ -646,8 +721,6 @@ module anther_tb;
       ing_valid[lane]           = offer_valid[lane];
       ing_desc[64*lane +: 64]   = offer_valid[lane] ? offer_desc[lane] : 64'h0;
       take = offer_valid[lane] && ing_ready[lane] === 1'b1;
-      if (reset_low_edge >= 0 && reset_high_edge < reset_low_edge && cycle + 1 >= reset_low_edge + 2)
-        take = 0;
       if (take) begin
         pending_t entry;
         entry.desc    = offer_desc[lane];
@@ -702,8 +775,6 @@ module anther_tb;
       rel_valid[lane]              = release_offer_valid[lane];
       rel_handle[11*lane +: 11]    = release_offer_valid[lane] ? release_offer_handle[lane] : 11'h0;
       take = release_offer_valid[lane] && rel_ready[lane] === 1'b1;
-      if (reset_low_edge >= 0 && reset_high_edge < reset_low_edge && cycle + 1 >= reset_low_edge + 2)
-        take = 0;
       if (take) begin
         int slot;
         slot = int'((cycle + 1) % 32);
@@ -1096,6 +1167,7 @@ module anther_tb;
       direct_write(part(p, REG_RULE_DATA + 4 * k), data[32*k +: 32]);
     direct_write(part(p, REG_RULE_INDEX), {23'h0, 1'(lane % 2), 8'(word)});
     first = cycle;
+    read_new_seen[lane][word] = 0;
     model.write_rule(lane, word, data, first - 8, 64'h7FFF_FFFF_FFFF_FFFF);
     direct_write(part(p, REG_RULE_CMD), 32'd2);
     rule_commands[lane]++;
@@ -1332,7 +1404,8 @@ module anther_tb;
     end while (!all);
   endtask
 
-  task automatic start_bench();
+  // Bench state that every test starts from
+  function automatic void init_bench_state();
     for (int p = 0; p < part_count; p++) begin
       enable_issued[p]  = 0;
       pfc_mask_until[p] = -1;
@@ -1340,6 +1413,8 @@ module anther_tb;
       config_from[p]    = -100;
       config_until[p]   = -100;
       config_open[p]    = 0;
+      follow_open[p]    = 0;
+      follow_until[p]   = -100;
       window_desc[p]    = 0;
       window_rel[p]     = 0;
       for (int lp = 0; lp < port_count; lp++)
@@ -1367,6 +1442,14 @@ module anther_tb;
       release_offer_handle[lane]= '0;
       release_offer_free[lane]  = 0;
       release_offer_old[lane]   = 0;
+      lane_pause_bit[lane]      = -1;
+      reuse_handles[lane]       = 0;
+      rise_decisions[lane]      = 0;
+      fall_decisions[lane]      = 0;
+      held[lane].delete();
+      forced[lane].delete();
+      pending[lane].delete();
+      script[lane].delete();
       for (int h = 0; h < handle_count; h++)
         handle_used[lane][h] = 0;
       expect_ing_ready[lane]    = 0;
@@ -1389,11 +1472,18 @@ module anther_tb;
     releases_after_enqueue = 0;
     priority_checks        = 0;
     ambiguous_lookups      = 0;
-    bounce_saturations     = 0;
+    bounce_demotions       = 0;
     lossy_bounces          = 0;
+    bounce_changes         = 0;
+    resolved_old           = 0;
+    resolved_new           = 0;
     axi_lock               = 0;
     axi_abandon            = 0;
     axi_immediate          = 0;
+  endfunction
+
+  task automatic start_bench();
+    init_bench_state();
     ing_valid      = '0;
     ing_desc       = '0;
     rel_valid      = '0;
@@ -1423,6 +1513,21 @@ module anther_tb;
     reset_low_edge = 1;
     monitor_on = 1;
     wait_cycles(10);
+    axi_rst_n = 1'b1;
+    release_core_reset();
+    wait_clear();
+  endtask
+
+  // The next test of a run starts from both resets, as at time zero. The
+  // rule tables keep their words through the core reset.
+  task automatic restart_bench();
+    drain();
+    queue_manager(0, 0, 0);
+    axi_rst_n = 1'b0;
+    assert_core_reset();
+    wait_cycles(10);
+    init_bench_state();
+    model.clear_scenario();
     axi_rst_n = 1'b1;
     release_core_reset();
     wait_clear();
@@ -1952,8 +2057,8 @@ module anther_tb;
       end
     queue_manager(1, 100, 0);
     wait_scripts();
-    if (bounce_saturations < LANES * 3)
-      fail($sformatf("bench: %0d saturating bounces of the last lossless tag seen", bounce_saturations));
+    if (bounce_demotions < LANES * 3)
+      fail($sformatf("bench: %0d demoted bounces of the last lossless tag seen", bounce_demotions));
     if (lossy_bounces < LANES * 3 * (8 - L))
       fail($sformatf("bench: %0d bounced lossy descriptors seen", lossy_bounces));
     if (model.zero_length < LANES * 8)
@@ -1967,67 +2072,98 @@ module anther_tb;
     wait_cycles(300);
     drain();
 
-    // Counters to saturation: lossy pool of partition 0 from both lanes,
-    // then the groups of local ports 0 and 4 each through its own lane, so
-    // the saturated pool also takes charges of one lane alone
+    // Counters to saturation. Legal traffic stays below full scale, so the
+    // queue manager offers its oldest handles again without releasing them,
+    // as a faulty one would. The lossy pool of partition 0 fills from local
+    // ports 0 and 4 under a full-scale minimum guarantee, then each lane
+    // alone charges the saturated pool.
     queue_manager(0, 0, 0);
+    set_min(0, L, 1048575);
     for (int lane = 0; lane < 2; lane++) begin
-      lane_active[lane] = 1;
-      lane_rate[lane]   = 100;
-      lane_ports[lane]  = 4'b0001;
-      lane_tags[lane]   = 8'hFF << L;
-      length_min[lane]  = 255;
-      length_max[lane]  = 255;
+      lane_active[lane]   = 1;
+      lane_rate[lane]     = 100;
+      lane_ports[lane]    = 4'b0001;
+      lane_tags[lane]     = 8'hFF << L;
+      length_min[lane]    = 255;
+      length_max[lane]    = 255;
+      reuse_handles[lane] = 1;
     end
-    wait_cycles(560);
+    wait_saturation(0, 0, L, 1);
+    wait_cycles(16);
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_active[1 - lane] = 0;
+      wait_cycles(16);
+      lane_active[1 - lane] = 1;
+    end
     stop_traffic();
     reg_check(part(0, REG_ERROR), 32'h8, 32'hFFFF_FFFF, "ERROR after the pool count saturated");
     check_pool_and_groups(0, L);
+
+    // Group L-1 of local ports 0 and 4 to saturation. Pool L-1 has no free
+    // space, so PFC rises at the second packet and latches a ceiling beyond
+    // full scale, and every packet is admitted. The tag L-1 entries of port
+    // 0 are cleared of BOUNCE first, because a bounce there charges the
+    // lossy pool.
+    ready_drops_allowed = 1;
     for (int lane = 0; lane < 2; lane++) begin
-      lane_active[lane] = 1;
-      wait_cycles(500);
-      stop_traffic();
-      if (model.pg_count[0][4 * lane][L] != COUNT_MAX)
-        fail($sformatf("bench: group count of local port %0d at %0d, not saturated", 4 * lane, model.pg_count[0][4 * lane][L]));
+      int word;
+      word      = {2'd0, 6'(lane_words[lane][0][0])};
+      word_data = model.rule[lane][word];
+      word_data[8 * (L - 1)]     = 1'b0;
+      word_data[8 * (L - 1 + 8)] = 1'b0;
+      write_rule(lane, word, word_data);
     end
-    reg_check(part(0, REG_ERROR), 32'hA, 32'hFFFF_FFFF, "ERROR after the group count saturated");
+    wait_cycles(8);
+    ready_drops_allowed = 0;
+    set_pool_size(L - 1, 0);
+    set_group(0, L - 1, 0, 1048575, 0, 0);
+    for (int lane = 0; lane < 2; lane++)
+      lane_tags[lane] = 8'h01 << (L - 1);
+    for (int lane = 0; lane < 2; lane++)
+      lane_active[lane] = 1;
+    wait_saturation(0, 0, L - 1, 0);
+    wait_saturation(0, 4, L - 1, 0);
+    wait_cycles(16);
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_active[1 - lane] = 0;
+      wait_cycles(16);
+      lane_active[1 - lane] = 1;
+    end
+    stop_traffic();
+    for (int lane = 0; lane < 2; lane++)
+      reuse_handles[lane] = 0;
+    if (model.pool_count[0][L - 1] != COUNT_MAX)
+      fail($sformatf("bench: pool %0d count of partition 0 at %0d, not saturated", L - 1, model.pool_count[0][L - 1]));
+    reg_check(part(0, REG_ERROR), 32'hA, 32'hFFFF_FFFF, "ERROR after the group counts saturated");
     check_partition(0);
     reg_write(part(0, REG_ERROR), 32'h8);
     model.error_bits[0] &= ~4'h8;
     reg_check(part(0, REG_ERROR), 32'h2, 32'hFFFF_FFFF, "ERROR after clearing bit 3");
     reg_write(part(0, REG_ERROR), 32'hF);
     model.error_bits[0] = '0;
-
-    // Last lossless pool of partition 0 to saturation from both lanes, then
-    // from each lane alone
-    for (int lane = 0; lane < 2; lane++) begin
-      lane_ports[lane] = 4'b0010;
-      lane_tags[lane]  = 8'h01 << (L - 1);
-      lane_active[lane] = 1;
-    end
-    wait_cycles(530);
-    stop_traffic();
-    if (model.pool_count[0][L - 1] != COUNT_MAX)
-      fail($sformatf("bench: pool %0d count of partition 0 at %0d, not saturated", L - 1, model.pool_count[0][L - 1]));
-    for (int lane = 0; lane < 2; lane++) begin
-      lane_active[lane] = 1;
-      wait_cycles(16);
-      stop_traffic();
-    end
-    reg_check(part(0, REG_ERROR), 32'h8, 32'hFFFF_FFFF, "ERROR after the lossless pool count saturated");
-    check_partition(0);
-    reg_write(part(0, REG_ERROR), 32'h8);
-    model.error_bits[0] = '0;
     if (model.saturations == 0)
       fail("bench: no counter saturated");
 
-    // Releasing everything takes the clamped counts below zero
+    // The handles still held are released from the saturated counts
     drain();
-    reg_check(part(0, REG_ERROR), 32'h5, 32'hFFFF_FFFF, "ERROR after the counts fell below zero");
+    reg_check(part(0, REG_ERROR), 32'h0, 32'hFFFF_FFFF, "ERROR after releases from saturated counts");
     check_all();
-    reg_write(part(0, REG_ERROR), 32'h5);
-    model.error_bits[0] = '0;
-    reg_check(part(0, REG_ERROR), 32'h0, 32'hFFFF_FFFF, "ERROR after write-one-to-clear");
+  endtask
+
+  // Waits for the model's pool count of partition p, or the group count of
+  // one port, to reach full scale
+  task automatic wait_saturation(input int p, input int port, input int g, input bit pool);
+    longint start;
+    string  kind;
+    start = cycle;
+    kind  = pool ? "pool" : $sformatf("port %0d group", port);
+    while ((pool ? model.pool_count[p][g] : model.pg_count[p][port][g]) != COUNT_MAX) begin
+      @(negedge clk);
+      if (cycle - start > 6000) begin
+        fail($sformatf("bench: partition %0d %s %0d count not saturated after %0d cycles", p, kind, g, cycle - start));
+        break;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2195,7 +2331,7 @@ module anther_tb;
     reg_check(part(0, REG_PFC_STATE), model.pfc_pins(0), 32'hFFFF_FFFF, "PFC_STATE of partition 0");
 
     // XON clamped at the minimum: release the victim slowly until empty
-    set_group(0, 0, 100, 3000, 262143, 1);
+    set_group(0, 0, 100, 3000, 1048575, 1);
     lane_active[0] = 0;
     qm_active[0]     = 1;
     qm_rate[0]       = 10;
@@ -2209,7 +2345,7 @@ module anther_tb;
     reg_check(part(0, REG_PFC_STATE), model.pfc_pins(0), 32'hFFFF_FFFF, "PFC_STATE with the victim empty");
 
     // Minimum 0: an empty group clears PFC with XON at 0
-    set_group(0, 0, 0, 600, 262143, 1);
+    set_group(0, 0, 0, 600, 1048575, 1);
     lane_active[0] = 1;
     lane_rate[0]   = 100;
     wait_cycles(30);
@@ -2247,6 +2383,66 @@ module anther_tb;
     check_all();
     pfc_ceiling_boundary();
     large_minimum();
+    pfc_hold_every_group();
+  endtask
+
+  // Each lossless group of every port in turn, alone in a pool of 2,175
+  // cells with MIN 1,000, ALPHA 7 and an XON offset of 4, so that at 1,006
+  // cells XON is 1,005 and XOFF 1,009. PFC rises at 1,066 cells and latches
+  // 9,266, a 50-cell probe is admitted only through bit 13 of that ceiling,
+  // and PFC then holds at 1,006 cells, whose bit 3 the XON compare needs.
+  function automatic int hold_fill_length(int k);
+    if (k < 3)
+      return 255;
+    if (k == 3)
+      return 241;
+    return (k == 4) ? 60 : 50;
+  endfunction
+
+  task automatic pfc_hold_every_group();
+    logic [10:0] handle;
+
+    drain();
+    queue_manager(0, 0, 0);
+    for (int g = 0; g < lossless_count; g++)
+      set_pool_size(g, 2175);
+    for (int p = 0; p < part_count; p++)
+      for (int g = 0; g < lossless_count; g++)
+        set_group(p, g, 1000, 8200, 4, 7);
+
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int port = 0; port < 4; port++)
+        for (int g = 0; g < lossless_count; g++) begin
+          int          p;
+          int          lp;
+          logic [29:0] base;
+          p    = lane / 2;
+          lp   = 4 * (lane % 2) + port;
+          base = 30'h0030_0000 | 30'(lane << 12) | 30'(port << 8) | 30'(g << 4);
+          for (int k = 0; k < 5; k++)
+            send(lane, port, g, hold_fill_length(k), lane_words[lane][port][0], base + 30'(k));
+          wait_scripts();
+          send(lane, port, g, hold_fill_length(5), lane_words[lane][port][0], base + 30'd5);
+          wait_scripts();
+          expect_admit(lane, base + 30'd5, 1, "probe of 50 cells under the ceiling of 9,266");
+          if (!model.pfc[p][lp][g] || model.ceiling[p][lp][g] != 9266)
+            fail($sformatf("bench: partition %0d port %0d group %0d PFC %0b ceiling %0d, 1 and 9,266 expected",
+                           p, lp, g, model.pfc[p][lp][g], model.ceiling[p][lp][g]));
+
+          for (int k = 4; k < 6; k++)
+            release_marked(lane, base + 30'(k), 1, handle);
+          wait_cycles(24);
+          if (!model.pfc[p][lp][g] || model.pg_count[p][lp][g] != 1006)
+            fail($sformatf("bench: partition %0d port %0d group %0d PFC %0b at %0d cells, set at 1,006 expected",
+                           p, lp, g, model.pfc[p][lp][g], model.pg_count[p][lp][g]));
+
+          for (int k = 0; k < 4; k++)
+            release_marked(lane, base + 30'(k), 1, handle);
+          wait_cycles(24);
+          if (model.pfc[p][lp][g])
+            fail($sformatf("bench: partition %0d port %0d group %0d PFC still set with the group empty", p, lp, g));
+        end
+    check_all();
   endtask
 
   // Every lane fills lossless groups of its ports one after another with no
@@ -2360,11 +2556,11 @@ module anther_tb;
     check_all();
   endtask
 
-  // Minimum guarantees with bit 17 set while the lossless pools have no free
+  // Minimum guarantees with bit 19 set while the lossless pools have no free
   // space, so every admission rests on the minimum alone
   task automatic large_minimum();
     int minimum;
-    minimum = 131072 + 2000;
+    minimum = 524288 + 2000;
     queue_manager(0, 0, 0);
     for (int p = 0; p < part_count; p++)
       for (int g = 0; g < group_count; g++)
@@ -2651,9 +2847,9 @@ module anther_tb;
       check_access(spine(REG_POOL_SIZE + 4 * g), 32'h000F_FFFF, $sformatf("POOL_SIZE %0d", g));
     for (int p = 0; p < part_count; p++) begin
       for (int g = 0; g < group_count; g++) begin
-        check_access(part(p, REG_MIN + 16 * g), 32'h0003_FFFF, "MIN");
-        check_access(part(p, REG_HEADROOM + 16 * g), 32'h0003_FFFF, "HEADROOM");
-        check_access(part(p, REG_XON + 16 * g), 32'h0003_FFFF, "XON_OFFSET");
+        check_access(part(p, REG_MIN + 16 * g), 32'h000F_FFFF, "MIN");
+        check_access(part(p, REG_HEADROOM + 16 * g), 32'h000F_FFFF, "HEADROOM");
+        check_access(part(p, REG_XON + 16 * g), 32'h000F_FFFF, "XON_OFFSET");
         check_access(part(p, REG_ALPHA + 16 * g), 32'h0000_0007, "ALPHA");
       end
       check_access(part(p, REG_RULE_INDEX), 32'h0000_01FF, "RULE_INDEX");
@@ -2671,11 +2867,11 @@ module anther_tb;
     for (int p = 0; p < part_count; p++) begin
       for (int g = 0; g < group_count; g++) begin
         rw_addresses.push_back(part(p, REG_MIN + 16 * g));
-        rw_masks.push_back(32'h0003_FFFF);
+        rw_masks.push_back(32'h000F_FFFF);
         rw_addresses.push_back(part(p, REG_HEADROOM + 16 * g));
-        rw_masks.push_back(32'h0003_FFFF);
+        rw_masks.push_back(32'h000F_FFFF);
         rw_addresses.push_back(part(p, REG_XON + 16 * g));
-        rw_masks.push_back(32'h0003_FFFF);
+        rw_masks.push_back(32'h000F_FFFF);
         rw_addresses.push_back(part(p, REG_ALPHA + 16 * g));
         rw_masks.push_back(32'h0000_0007);
       end
@@ -2730,7 +2926,7 @@ module anther_tb;
     config_begin(-1);
     reg_write(part(1, REG_MIN), 32'h0001_2345);
     for (int s = 0; s < 15; s++) begin
-      axi_write(part(1, REG_MIN), 32'h0003_FFFF, 4'(s), response, done);
+      axi_write(part(1, REG_MIN), 32'h000F_FFFF, 4'(s), response, done);
       if (response !== SLVERR)
         fail($sformatf("write with wstrb %b: response %b, expected SLVERR", 4'(s), response));
     end
@@ -2879,6 +3075,1055 @@ module anther_tb;
   endfunction
 
   // ==========================================================================
+  // Test: demotion at the last lossless tag, directed cases
+  // ==========================================================================
+  localparam int DEMOTE_WORD = 40;
+  localparam int PLAIN_WORD  = 44;
+
+  logic [19:0] outcome_table [16];
+
+  // PRIORITY of each entry differs from the tag that a bounce gives, so an
+  // entry whose priority should be ignored shows at the enqueue output
+  function automatic logic [127:0] tag_rule_word(input logic [7:0] bounce_tags, input int priority_base);
+    logic [127:0] word;
+    for (int k = 0; k < 16; k++)
+      word[8*k +: 8] = {4'(k), 3'(priority_base + k), bounce_tags[k % 8]};
+    return word;
+  endfunction
+
+  task automatic send_odd(input int lane, input int port, input int tag, input int length, input int word, input bit odd,
+                          input logic [29:0] metadata);
+    script[lane].push_back(make_desc(0, length, tag, {word[5:0], odd}, ingress_of(lane, port), metadata));
+  endtask
+
+  task automatic expect_admit(input int lane, input logic [29:0] metadata, input bit admitted, input string what);
+    int index;
+    index = find_held(lane, metadata);
+    if (index < 0)
+      fail($sformatf("bench: lane %0d has no outstanding descriptor for %s", lane, what));
+    else if (held[lane][index].admitted != admitted)
+      fail($sformatf("lane %0d %s: admit=%b, expected %b", lane, what, held[lane][index].admitted, admitted));
+  endtask
+
+  // Case table of the interface against the model's rewrite
+  task automatic check_outcome_table();
+    $readmemh("tests/cases/demotion_outcomes.memh", outcome_table);
+    if (L != 2)
+      fail($sformatf("bench: tests/cases/demotion_outcomes.memh holds the cases for L = 2, the design has L = %0d", L));
+    for (int row = 0; row < 16; row++) begin
+      lookup_t     result;
+      logic [7:0]  entry;
+      logic [19:0] expected;
+      entry    = {4'h0, 3'd5, 1'(row >> 3)};
+      result   = model.rewrite(3'(row % 8), entry);
+      expected = outcome_table[row];
+      if ($isunknown(expected)) begin
+        fail($sformatf("case table row %0d unreadable", row));
+        continue;
+      end
+      if (int'(expected[15:12]) != int'(result.tag) ||
+          (expected[11:8] == 4'h8 ? result.priority_value != 3'd5 : int'(expected[11:8]) != int'(result.priority_value)) ||
+          int'(expected[7:4]) != result.group || int'(expected[3:0]) != result.pool ||
+          int'(expected[19:16]) != (result.demoted ? L : result.group))
+        fail($sformatf("model: tag %0d BOUNCE %0d gives tag %0d priority %0d group %0d pool %0d demoted %0b, case table %h",
+                       row % 8, row / 8, result.tag, result.priority_value, result.group, result.pool, result.demoted, expected));
+    end
+  endtask
+
+  // Five demoted packets from port 0 of lane 0 with the lossy pool full,
+  // of which the first four fit under the ceiling of group L-1
+  task automatic demote_to_ceiling(input int length, input logic [29:0] metadata, input int group_cells, input int pool_cells,
+                                   input string what);
+    for (int i = 0; i < 5; i++)
+      send(0, 0, L - 1, length, DEMOTE_WORD, metadata + 30'(i));
+    wait_scripts();
+    for (int i = 0; i < 5; i++)
+      expect_admit(0, metadata + 30'(i), i < 4, $sformatf("demoted packet %0d of %0d cells %s", i, length, what));
+    reg_check(part(0, REG_PG_COUNT + 4 * (L - 1)), 32'(group_cells), 32'hFFFF_FFFF, $sformatf("PG_COUNT of group L-1 %s", what));
+    reg_check(part(0, REG_POOL_COUNT + 4 * L), 32'(pool_cells), 32'hFFFF_FFFF, $sformatf("POOL_COUNT of the lossy pool %s", what));
+    reg_check(spine(REG_FREE + 4 * L), 32'd0, 32'hFFFF_FFFF, "POOL_FREE of the lossy pool");
+  endtask
+
+  task automatic test_demotion();
+    int          pool_expected [PARTS][G];
+    int          group_expected[PARTS][PORTS][G];
+    int          drops_before;
+    int          admits_before;
+    int          demoted_before;
+    logic [10:0] handle;
+
+    check_outcome_table();
+
+    // Every tag with and without a bounce, on both bytes of a word
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, 400000);
+    set_all_groups(100000, 0, 0, 0);
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int port = 0; port < 4; port++) begin
+        lane_words[lane][port].delete();
+        lane_words[lane][port].push_back(PLAIN_WORD + port);
+        write_rule(lane, {port[1:0], 6'(DEMOTE_WORD + port)}, tag_rule_word(8'hFF, 5));
+        write_rule(lane, {port[1:0], 6'(PLAIN_WORD + port)}, tag_rule_word(8'h00, 3));
+      end
+    enable_all();
+    random_upper_ingress = 1;
+
+    for (int p = 0; p < part_count; p++)
+      for (int g = 0; g < group_count; g++) begin
+        pool_expected[p][g] = 0;
+        for (int lp = 0; lp < port_count; lp++)
+          group_expected[p][lp][g] = 0;
+      end
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int port = 0; port < 4; port++)
+        for (int tag = 0; tag < 8; tag++)
+          for (int bounce = 0; bounce < 2; bounce++) begin
+            int          length;
+            logic [19:0] row;
+            length = 1 + 16 * tag + 4 * port + 2 * bounce + lane % 2;
+            row    = outcome_table[8 * bounce + tag];
+            send_odd(lane, port, tag, length, bounce ? DEMOTE_WORD + port : PLAIN_WORD + port, 1'((tag + port) % 2),
+                     30'h0300_0000 | 30'(lane << 12) | 30'(port << 8) | 30'(tag << 4) | 30'(bounce));
+            pool_expected[lane / 2][int'(row[3:0])] += length;
+            group_expected[lane / 2][4 * (lane % 2) + port][int'(row[7:4])] += length;
+          end
+    wait_scripts();
+    if (bounce_demotions != LANES * 4)
+      fail($sformatf("bench: %0d demotions seen at the enqueue outputs, %0d sent", bounce_demotions, LANES * 4));
+    for (int p = 0; p < part_count; p++)
+      for (int g = 0; g < group_count; g++) begin
+        reg_check(part(p, REG_POOL_COUNT + 4 * g), 32'(pool_expected[p][g]), 32'hFFFF_FFFF,
+                  $sformatf("partition %0d POOL_COUNT %0d by the case table", p, g));
+        for (int lp = 0; lp < port_count; lp++)
+          if (model.pg_count[p][lp][g] != group_expected[p][lp][g])
+            fail($sformatf("model: partition %0d port %0d group %0d count %0d, case table %0d", p, lp, g,
+                           model.pg_count[p][lp][g], group_expected[p][lp][g]));
+      end
+    check_all();
+    drain();
+    check_all();
+    random_upper_ingress = 0;
+
+    // Lossy pool at its size: a demoted packet is admitted only up to the
+    // minimum guarantee and headroom of group L-1. The lossy group's own
+    // minimum and headroom are set high to show that they are not used.
+    queue_manager(0, 0, 0);
+    set_pool_size(L, 0);
+    set_group(0, L - 1, 300, 700, 0, 0);
+    set_group(0, L, 5000, 9000, 0, 0);
+    drops_before   = model.drop_count[0][0];
+    demoted_before = model.demoted_drops;
+    for (int i = 0; i < 11; i++)
+      send(0, 0, L - 1, 100, DEMOTE_WORD, 30'h0310_0000 + 30'(i));
+    send(0, 0, L - 1, 200, PLAIN_WORD, 30'h0310_0100);
+    send(0, 0, L - 1, 1, DEMOTE_WORD, 30'h0310_0101);
+    wait_scripts();
+    for (int i = 0; i < 11; i++)
+      expect_admit(0, 30'h0310_0000 + 30'(i), i < 10, $sformatf("demoted packet %0d of 100 cells against 300 + 0 + 700", i));
+    expect_admit(0, 30'h0310_0100, 1, "packet of group L-1 on its own pool with the lossy pool full");
+    expect_admit(0, 30'h0310_0101, 0, "demoted packet of 1 cell above 1,000 cells");
+    reg_check(part(0, REG_PG_COUNT + 4 * (L - 1)), 32'd1200, 32'hFFFF_FFFF, "PG_COUNT of group L-1 with demoted packets");
+    reg_check(part(0, REG_PG_COUNT + 4 * L), 32'd0, 32'hFFFF_FFFF, "PG_COUNT of the lossy group of port 0");
+    reg_check(part(0, REG_POOL_COUNT + 4 * L), 32'd1000, 32'hFFFF_FFFF, "POOL_COUNT of the lossy pool");
+    reg_check(part(0, REG_POOL_COUNT + 4 * (L - 1)), 32'd200, 32'hFFFF_FFFF, "POOL_COUNT of pool L-1");
+    reg_check(part(0, REG_LIMIT + 4 * (L - 1)), 32'(300 + 400000 - 200), 32'hFFFF_FFFF, "LIMIT of group L-1 from pool L-1 alone");
+    reg_check(part(0, REG_PFC_STATE), 32'h0, 32'hFFFF_FFFF, "PFC_STATE with the lossy pool full");
+
+    // Both drops are demoted, and neither pauses priority L-1
+    if (model.demoted_drops - demoted_before != 2)
+      fail($sformatf("model: %0d demoted drops with the lossy pool full, 2 expected", model.demoted_drops - demoted_before));
+    reg_check(part(0, REG_DROP), 32'(drops_before + 2), 32'hFFFF_FFFF, "DROP_COUNT of lane 0 after two demoted drops");
+    if (first_pfc_edge[0][0][L - 1] >= 0)
+      fail($sformatf("pfc_xoff of port 0 priority L-1 rose after edge %0d while demoted packets were dropped",
+                     first_pfc_edge[0][0][L - 1]));
+    check_pool_and_groups(0, L - 1);
+    check_pool_and_groups(0, L);
+    check_partition(0);
+    drain();
+    queue_manager(0, 0, 0);
+
+    // Lossy pool still at its size. Port 0 fills group L-1 with demoted
+    // packets up to 144 + 256 cells, partition 1 then fills pool L-1 under
+    // its own minimum, PFC of group L-1 rises and latches 384 + 256, and
+    // four more demoted packets reach the ceiling. The XON offset keeps
+    // PFC set while pool L-1 frees space later in the case.
+    set_pool_size(L - 1, 2000);
+    set_group(0, L - 1, 144, 256, 2000, 0);
+    set_group(1, L - 1, 5000, 0, 0, 0);
+    for (int i = 0; i < 7; i++)
+      send(0, 0, L - 1, 64, DEMOTE_WORD, 30'h0318_0000 + 30'(i));
+    wait_scripts();
+    for (int i = 0; i < 7; i++)
+      expect_admit(0, 30'h0318_0000 + 30'(i), i < 6, $sformatf("demoted packet %0d of 64 cells against 144 + 0 + 256", i));
+    if (model.pfc[0][0][L - 1] || first_pfc_edge[0][0][L - 1] >= 0)
+      fail("PFC of group L-1 set at 384 cells with pool L-1 free");
+
+    for (int i = 0; i < 8; i++)
+      send(2, 0, L - 1, 255, PLAIN_WORD, 30'h0318_0100 + 30'(i));
+    wait_scripts();
+    if (first_pfc_edge[0][0][L - 1] < 0)
+      fail("pfc_xoff of port 0 priority L-1 did not rise with pool L-1 full");
+    if (model.ceiling[0][0][L - 1] != 640)
+      fail($sformatf("model: ceiling of group L-1 is %0d, 384 + 256 expected", model.ceiling[0][0][L - 1]));
+    reg_check(part(0, REG_PFC_STATE), 32'h1 << (L - 1), 32'hFFFF_FFFF, "PFC_STATE with pool L-1 full");
+
+    demote_to_ceiling(64, 30'h0318_0010, 640, 640, "under the ceiling of 640");
+    if (model.total[L] > 144 + 2 * 256)
+      fail($sformatf("model: lossy pool holds %0d cells of demoted packets, beyond 144 + 2 x 256", model.total[L]));
+    note($sformatf("lossy pool of size 0 holds %0d cells of group L-1 after PFC rose", model.total[L]));
+    check_spine();
+    check_pool_and_groups(0, L - 1);
+    check_pool_and_groups(0, L);
+    check_pool_and_groups(1, L - 1);
+    drain();
+    queue_manager(0, 0, 0);
+
+    // Paused group L-1 with 1,000 cells in pool L-1. Three of its packets
+    // are released and demoted packets take their place in the lossy pool
+    // up to the ceiling of 1,256, so the lossy pool ends with 1,000 cells,
+    // more than the minimum and twice the headroom.
+    for (int i = 0; i < 4; i++)
+      send(0, 0, L - 1, 250, PLAIN_WORD, 30'h0318_0200 + 30'(i));
+    wait_scripts();
+    for (int i = 0; i < 4; i++)
+      send(2, 0, L - 1, 255, PLAIN_WORD, 30'h0318_0300 + 30'(i));
+    wait_scripts();
+    if (model.ceiling[0][0][L - 1] != 1256)
+      fail($sformatf("model: ceiling of group L-1 is %0d, 1,000 + 256 expected", model.ceiling[0][0][L - 1]));
+    for (int i = 0; i < 3; i++)
+      release_marked(0, 30'h0318_0200 + 30'(i), 1, handle);
+    wait_cycles(30);
+    if (!model.pfc[0][0][L - 1])
+      fail("bench: PFC of group L-1 fell at 250 cells with XON 144");
+    demote_to_ceiling(250, 30'h0318_0210, 1250, 1000, "under the ceiling of 1,256 after releases of pool L-1");
+    note($sformatf("lossy pool of size 0 holds %0d cells of group L-1 after its pool L-1 packets were released", model.total[L]));
+    check_spine();
+    check_pool_and_groups(0, L - 1);
+    check_pool_and_groups(0, L);
+    check_partition(0);
+    drain();
+    queue_manager(0, 0, 0);
+    first_pfc_edge[0][0][L - 1] = -1;
+
+    // Pool L-1 at its size, lossy pool free: XOFF of group L-1 is its
+    // minimum, and a demoted packet passes XOFF plus headroom on the shared
+    // term of the lossy pool (300 + (40,000 >> 2) + 50)
+    set_pool_size(L - 1, 0);
+    set_pool_size(L, 40000);
+    set_group(0, L - 1, 300, 50, 0, 0);
+    set_group(0, L, 0, 0, 0, 2);
+    send(0, 0, L - 1, 255, DEMOTE_WORD, 30'h0320_0000);
+    wait_scripts();
+    if (model.pfc[0][0][L - 1])
+      fail("bench: PFC of group L-1 set at 255 cells with XOFF 300");
+    send(0, 0, L - 1, 255, DEMOTE_WORD, 30'h0320_0001);
+    wait_scripts();
+    expect_admit(0, 30'h0320_0000, 1, "demoted packet under the minimum guarantee");
+    expect_admit(0, 30'h0320_0001, 1, "demoted packet to 510 cells on the lossy pool's free space");
+    if (model.demoted_above_group == 0)
+      fail("bench: no demoted admission above XOFF plus headroom of group L-1");
+    if (first_pfc_edge[0][0][L - 1] < 0)
+      fail("PFC of priority L-1 never rose for demoted packets");
+    reg_check(part(0, REG_PFC_STATE), 32'h1 << (L - 1), 32'hFFFF_FFFF, "PFC_STATE after demoted packets passed XOFF");
+    if (model.ceiling[0][0][L - 1] != 560)
+      fail($sformatf("model: ceiling of group L-1 is %0d, 510 + 50 expected", model.ceiling[0][0][L - 1]));
+
+    // Ceiling 560 is shared by demoted and other packets of the group
+    send(0, 0, L - 1, 51, PLAIN_WORD, 30'h0320_0002);
+    send(0, 0, L - 1, 51, DEMOTE_WORD, 30'h0320_0003);
+    send(0, 0, L - 1, 50, DEMOTE_WORD, 30'h0320_0004);
+    send(0, 0, L - 1, 1, PLAIN_WORD, 30'h0320_0005);
+    send(0, 0, L - 1, 1, DEMOTE_WORD, 30'h0320_0006);
+    wait_scripts();
+    expect_admit(0, 30'h0320_0002, 0, "packet of group L-1 one cell above the ceiling");
+    expect_admit(0, 30'h0320_0003, 0, "demoted packet one cell above the ceiling");
+    expect_admit(0, 30'h0320_0004, 1, "demoted packet up to the ceiling");
+    expect_admit(0, 30'h0320_0005, 0, "packet of group L-1 at a full ceiling");
+    expect_admit(0, 30'h0320_0006, 0, "demoted packet at a full ceiling");
+    reg_check(part(0, REG_PG_COUNT + 4 * (L - 1)), 32'd560, 32'hFFFF_FFFF, "PG_COUNT of group L-1 at the ceiling");
+    reg_check(part(0, REG_POOL_COUNT + 4 * L), 32'd560, 32'hFFFF_FFFF, "POOL_COUNT of the lossy pool at the ceiling");
+    reg_check(part(0, REG_POOL_COUNT + 4 * (L - 1)), 32'd0, 32'hFFFF_FFFF, "POOL_COUNT of pool L-1 after demoted packets");
+    check_partition(0);
+
+    // Releases of demoted packets while lossy probes of port 4 wait on the
+    // 40 free cells of the lossy pool. The first probe admitted after each
+    // release and the PFC fall at XON 300 show the edge of both returns.
+    set_pool_size(L, 600);
+    set_group(0, L, 0, 0, 0, 0);
+    lane_words[1][0].delete();
+    lane_words[1][0].push_back(PLAIN_WORD);
+    lane_active[1] = 1;
+    lane_rate[1]   = 100;
+    lane_ports[1]  = 4'b0001;
+    lane_tags[1]   = 8'h01 << L;
+    length_min[1]  = 30;
+    length_max[1]  = 30;
+    wait_cycles(40);
+    drops_before  = model.drops_lossy;
+    admits_before = model.admits_by_limit;
+    release_marked(0, 30'h0320_0001, 1, handle);
+    wait_cycles(40);
+    if (!model.pfc[0][0][L - 1])
+      fail("bench: PFC of group L-1 fell at 305 cells with XON 300");
+    release_marked(0, 30'h0320_0004, 1, handle);
+    wait_cycles(40);
+    if (model.pfc[0][0][L - 1])
+      fail("bench: PFC of group L-1 still set at 255 cells with XON 300");
+    stop_traffic();
+    if (model.drops_lossy == drops_before || model.admits_by_limit == admits_before)
+      fail($sformatf("bench: lossy probes saw %0d drops and %0d admissions around the releases",
+                     model.drops_lossy - drops_before, model.admits_by_limit - admits_before));
+    reg_check(part(0, REG_PG_COUNT + 4 * (L - 1)), 32'd255, 32'hFFFF_FFFF, "PG_COUNT of group L-1 after two demoted releases");
+    reg_check(part(0, REG_PFC_STATE), 32'h0, 32'hFFFF_FFFF, "PFC_STATE after demoted releases");
+    check_pool_and_groups(0, L - 1);
+    check_pool_and_groups(0, L);
+    check_partition(0);
+    drain();
+    check_all();
+    if (model.demoted_releases < LANES * 4 + 13)
+      fail($sformatf("bench: %0d releases of demoted packets", model.demoted_releases));
+  endtask
+
+  // ==========================================================================
+  // Test: demotion in traffic
+  // ==========================================================================
+  task automatic test_demotion_traffic();
+    logic [127:0] word_data;
+    int           size;
+    int           total_l1;
+    int           total_l;
+
+    open_config(200000);
+    set_all_groups(2000, 2000, 300, 2);
+    program_rules(1, 30);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      write_rule(lane, {2'd0, 6'(DEMOTE_WORD)}, tag_rule_word(8'hFF, 5));
+      write_rule(lane, {2'd0, 6'(PLAIN_WORD)}, tag_rule_word(8'h00, 3));
+    end
+    enable_all();
+
+    // Bounce flags of tag L-1 toggled while lanes 0 to 3 send only that
+    // tag; descriptors in a command's window are resolved by their tag
+    ready_drops_allowed = 1;
+    for (int lane = 0; lane < lane_count; lane++)
+      expect_ing_ready[lane] = 1;
+    bounce_changes = 1;
+    traffic(1, 100, 1, 255, 8'hFF);
+    for (int lane = 0; lane < 4; lane++)
+      lane_tags[lane] = 8'h01 << (L - 1);
+    queue_manager(1, 100, 16);
+    for (int lane = 0; lane < lane_count; lane++)
+      qm_oldest_first[lane] = 1;
+    wait_cycles(100);
+    for (int i = 0; i < 24; i++) begin
+      int lane;
+      int port;
+      int word;
+      lane = i % 4;
+      port = int'($urandom % 4);
+      word = {port[1:0], 6'(lane_words[lane][port][0])};
+      word_data = model.rule[lane][word];
+      word_data[8 * (L - 1)]     = ~word_data[8 * (L - 1)];
+      word_data[8 * (L - 1 + 8)] = ~word_data[8 * (L - 1 + 8)];
+      write_rule(lane, word, word_data);
+      wait_cycles(random_range(4, 30));
+      if (i == 11) begin
+        queue_manager(0, 0, 0);
+        wait_cycles(60);
+        stop_traffic();
+        total_l1 = 0;
+        total_l  = 0;
+        for (int p = 0; p < 2; p++) begin
+          total_l1 += model.pool_count[p][L - 1];
+          total_l  += model.pool_count[p][L];
+        end
+        if (total_l1 == 0 || total_l == 0)
+          fail($sformatf("bench: pools L-1 and L of partitions 0 and 1 hold %0d and %0d cells", total_l1, total_l));
+        check_all();
+        traffic(1, 100, 1, 255, 8'hFF);
+        for (int lane = 0; lane < 4; lane++)
+          lane_tags[lane] = 8'h01 << (L - 1);
+        queue_manager(1, 100, 16);
+      end
+    end
+    wait_cycles(100);
+    note($sformatf("%0d descriptors read the old and %0d the new word of a changing bounce flag", resolved_old, resolved_new));
+    if (resolved_old == 0 || resolved_new == 0)
+      fail("bench: no descriptor met a bounce flag of tag L-1 while it changed");
+    if (model.demoted_release_with_charge == 0)
+      fail("bench: no demoted release and charge of group L-1 of one port at one edge");
+    drain();
+    check_all();
+    bounce_changes = 0;
+
+    // Lossy pool of 10,000 cells filled by demoted packets from every lane.
+    // Group L-1 has no minimum or headroom, so the overshoot bound holds.
+    size = 10000;
+    set_pool_size(L, size);
+    reg_write(spine(REG_PEAK + 4 * L), 32'h0);
+    model.clear_peak(L);
+    for (int p = 0; p < part_count; p++) begin
+      set_group(p, L - 1, 0, 0, 0, 0);
+      set_group(p, L, 0, 0, 0, 0);
+    end
+    queue_manager(0, 0, 0);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_words[lane][0].delete();
+      lane_words[lane][0].push_back(DEMOTE_WORD);
+      lane_active[lane] = 1;
+      lane_rate[lane]   = 100;
+      lane_ports[lane]  = 4'b0001;
+      lane_tags[lane]   = 8'h01 << (L - 1);
+      length_min[lane]  = 255;
+      length_max[lane]  = 255;
+    end
+    wait_cycles(60);
+    stop_traffic();
+    if (model.demoted_drops == 0)
+      fail("bench: no demoted packet dropped with the lossy pool full");
+    if (model.peak[L] > size + OVERSHOOT)
+      fail($sformatf("model: lossy pool peak %0d beyond the size plus %0d", model.peak[L], OVERSHOOT));
+    begin
+      logic [31:0] peak;
+      reg_read(spine(REG_PEAK + 4 * L), peak);
+      if (peak > size + OVERSHOOT)
+        fail($sformatf("POOL_PEAK %0d of the lossy pool beyond the size plus %0d", peak, OVERSHOOT));
+      note($sformatf("lossy pool of size %0d peaked at %0d cells under demoted traffic", size, peak));
+    end
+    check_spine();
+    for (int p = 0; p < part_count; p++) begin
+      check_pool_and_groups(p, L - 1);
+      check_pool_and_groups(p, L);
+    end
+
+    // With the lossy pool full, group L-1 still admits on its own pool
+    if (model.free_space[L] != 0)
+      fail($sformatf("bench: lossy pool has %0d free cells after the burst", model.free_space[L]));
+    send(0, 0, L - 1, 200, PLAIN_WORD, 30'h0330_0000);
+    send(0, 0, L - 1, 200, DEMOTE_WORD, 30'h0330_0001);
+    wait_scripts();
+    expect_admit(0, 30'h0330_0000, 1, "packet of group L-1 with the lossy pool full");
+    expect_admit(0, 30'h0330_0001, 0, "demoted packet with the lossy pool full and no headroom");
+    check_all();
+    drain();
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: register reset at the edge of a register answer
+  // ==========================================================================
+  // axi_rst_n is low at one axi_clk edge, swept over the edges after an
+  // access's address transfer, so that one step of the sweep meets the edge
+  // at which the partition's answer reaches the slave. The master drives the
+  // pins here, because the first read after the reset is raised in the
+  // cycle after that edge.
+  localparam int SWEEP_EDGES = 16;
+  localparam int MIN_WRITTEN = 'h100;
+
+  task automatic abandoned_access(input bit write, input int delay, output bit answered);
+    bit          taken;
+    bit          address_taken;
+    int          responses;
+    int          quiet;
+    longint      reset_edge;
+    string       kind;
+
+    if (write)
+      kind = "write of MIN";
+    else
+      kind = "read of ALPHA";
+    axi_acquire();
+    axi_edge();
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = 16'(part(0, REG_MIN));
+      s_axi_wvalid  = 1'b1;
+      s_axi_wdata   = 32'(MIN_WRITTEN);
+      s_axi_wstrb   = 4'hF;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr  = 16'(part(0, REG_ALPHA + 16 * 2));
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+
+    // Address transfer
+    taken = 0;
+    for (int i = 0; i < 200 && !taken; i++) begin
+      taken = write ? (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) : (s_axi_arready === 1'b1);
+      axi_edge();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (!taken)
+      fail($sformatf("AXI %s never taken before the reset sweep step %0d", kind, delay));
+
+    // The answer may complete the access before the reset
+    answered = 0;
+    for (int i = 0; i < delay; i++) begin
+      answered |= (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1);
+      axi_edge();
+    end
+    answered |= (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1);
+
+    // Reset at one edge
+    axi_rst_n = 1'b0;
+    axi_edge();
+    reset_edge = cycle;
+    if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1 || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
+      fail($sformatf("%s reset %0d axi_clk edges after its address transfer: after the edge with axi_rst_n low, awready=%b wready=%b arready=%b bvalid=%b rvalid=%b, all must be low",
+                     kind, delay + 1, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+
+    // First read after the reset, raised in the next cycle
+    axi_rst_n     = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = 16'(part(0, REG_MIN));
+    address_taken = 0;
+    responses     = 0;
+    quiet         = 0;
+    for (int i = 0; i < 400 && quiet < 16; i++) begin
+      bit address_now;
+      address_now = s_axi_arvalid && s_axi_arready === 1'b1;
+      if (s_axi_bvalid === 1'b1)
+        fail($sformatf("%s abandoned at the reset edge %0d: write response shown %0d cycles later", kind, reset_edge, cycle - reset_edge));
+      if (s_axi_rvalid === 1'b1) begin
+        responses++;
+        if (!address_taken)
+          fail($sformatf("%s abandoned at the reset edge %0d: read response (data %h) shown %0d cycles later, before the next read's address transfer",
+                         kind, reset_edge, s_axi_rdata, cycle - reset_edge));
+        else if (s_axi_rresp !== OKAY || s_axi_rdata !== 32'(MIN_WRITTEN))
+          fail($sformatf("first read of MIN after the reset: response %b data %h, expected OKAY and %h", s_axi_rresp, s_axi_rdata, MIN_WRITTEN));
+      end
+      axi_edge();
+      if (address_now) begin
+        address_taken = 1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (responses != 0)
+        quiet++;
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_rready  = 1'b0;
+    axi_lock      = 0;
+    if (responses != 1)
+      fail($sformatf("first read after a reset that abandoned a %s: %0d responses, exactly 1 expected", kind, responses));
+  endtask
+
+  task automatic test_axi_reset_response();
+    bit answered;
+    int swept;
+
+    open_config(80000);
+    set_min(0, 0, MIN_WRITTEN);
+    program_rules(2, 40);
+    enable_all();
+
+    // Lossy traffic runs throughout, untouched by the resets
+    traffic(1, 100, 1, 255, 8'hFF << L);
+    queue_manager(1, 100, 30);
+    wait_cycles(100);
+
+    for (int write = 0; write < 2; write++) begin
+      string kind;
+      if (write != 0)
+        kind = "write";
+      else
+        kind = "read";
+      swept = 0;
+      for (int delay = 0; delay < SWEEP_EDGES; delay++) begin
+        abandoned_access(write != 0, delay, answered);
+        wait_cycles(8);
+        if (answered)
+          break;
+        swept++;
+      end
+      note($sformatf("%s: reset at %0d successive edges after the address transfer before the answer completed the access",
+                     kind, swept));
+      if (swept == 0 || swept == SWEEP_EDGES)
+        fail($sformatf("bench: the %s sweep did not reach the edge of the answer", kind));
+    end
+
+    reg_check(part(0, REG_MIN), 32'(MIN_WRITTEN), 32'hFFFF_FFFF, "MIN after the register resets");
+    drain();
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: port readies at a core reset with every source valid
+  // ==========================================================================
+  // Transfers are counted at the rising edge itself, where valid and ready
+  // hold the values that the edge takes.
+  bit     port_watch_on;
+  longint port_watch_first;
+  longint rel_watch_last;
+  int     ing_transfers;
+  int     rel_transfers;
+  int     valid_gaps;
+
+  always @(posedge clk) begin
+    longint edge_now;
+    edge_now = cycle + 1;
+    if (port_watch_on && edge_now >= port_watch_first) begin
+      if (edge_now <= port_watch_first + 1 && (ing_valid !== 8'hFF || rel_valid !== 8'hFF))
+        valid_gaps++;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (ing_valid[lane] === 1'b1 && ing_ready[lane] === 1'b1) begin
+          ing_transfers++;
+          fail($sformatf("lane %0d descriptor transferred at edge %0d, rst_n low from edge %0d", lane, edge_now, reset_low_edge));
+        end
+        if (edge_now <= rel_watch_last && rel_valid[lane] === 1'b1 && rel_ready[lane] === 1'b1) begin
+          rel_transfers++;
+          fail($sformatf("lane %0d release transferred at edge %0d, rst_n low from edge %0d", lane, edge_now, reset_low_edge));
+        end
+      end
+    end
+  end
+
+  task automatic test_core_reset_ready();
+    int lengths [3] = '{1, 1, 5};
+
+    open_config(400000);
+    program_rules(2, 40);
+    enable_all();
+    traffic(1, 100, 1, 255, 8'hFF);
+    queue_manager(1, 100, 40);
+    wait_cycles(200);
+
+    for (int i = 0; i < 3; i++) begin
+      // The two one-edge resets fall on the two phases of axi_clk
+      while (cycle % 2 != i % 2)
+        @(negedge clk);
+      valid_gaps    = 0;
+      ing_transfers = 0;
+      rel_transfers = 0;
+      assert_core_reset();
+      port_watch_first = reset_low_edge + 2;
+      rel_watch_last   = 64'h7FFF_FFFF_FFFF_FFFF;
+      port_watch_on    = 1;
+      if (lengths[i] > 1)
+        wait_cycles(lengths[i] - 1);
+      release_core_reset();
+      rel_watch_last = reset_high_edge + CLEAR_CYCLES;
+      wait_cycles(4);
+      if (valid_gaps != 0)
+        fail($sformatf("bench: not every lane offered a descriptor and a release at edges %0d and %0d", port_watch_first,
+                       port_watch_first + 1));
+
+      // Old handles come back, then software opens the lanes again
+      wait_clear();
+      while (old_handles() != 0)
+        @(negedge clk);
+      wait_cycles(8);
+      port_watch_on = 0;
+      note($sformatf("core reset of %0d edges from edge %0d: %0d descriptors and %0d releases transferred after edge %0d",
+                     lengths[i], reset_low_edge, ing_transfers, rel_transfers, reset_low_edge + 1));
+      open_config(400000);
+      enable_all();
+      wait_cycles(200);
+    end
+    drain();
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: XON_OFFSET written while PFC is set
+  // ==========================================================================
+  // Tag t uses pool t with no bounce anywhere
+  task automatic plain_rules();
+    logic [127:0] plain;
+    plain = '0;
+    for (int k = 0; k < entry_count; k++)
+      plain[8*k +: 8] = {4'h0, 3'(k % 8), 1'b0};
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int port = 0; port < word_parts; port++) begin
+        lane_words[lane][port].delete();
+        lane_words[lane][port].push_back(10 + port);
+        write_rule(lane, {port[1:0], 6'(10 + port)}, plain);
+      end
+  endtask
+
+  // A pfc_xoff bit that must stay high
+  bit pfc_watch_on;
+  int pfc_watch_bit;
+
+  always @(negedge clk) begin
+    if (pfc_watch_on && pfc_xoff[pfc_watch_bit] !== 1'b1) begin
+      fail($sformatf("pfc_xoff bit %0d fell after edge %0d with the group count above XON", pfc_watch_bit, cycle));
+      pfc_watch_on = 0;
+    end
+  end
+
+  // Nine 240-cell packets in a pool of 4,000 raise PFC at 2,160 cells. Four
+  // releases leave 1,200 cells with LIMIT 2,800 and XON 0, and an XON_OFFSET
+  // of 2,000 then puts XON at 800, so PFC stays set.
+  task automatic test_xon_offset_write();
+    logic [10:0] handle;
+
+    plain_rules();
+    for (int g = 0; g < 2 && g < L; g++) begin
+      int          p;
+      int          lane;
+      int          port;
+      int          lp;
+      int          pin;
+      logic [29:0] base;
+      p    = (g == 0) ? 0 : 3;
+      lane = 2 * p + g;
+      port = (g == 0) ? 0 : 2;
+      lp   = 4 * (lane % 2) + port;
+      pin  = 64 * p + 8 * lp + g;
+      base = 30'h0040_0000 | 30'(g << 8);
+      for (int q = 0; q < group_count; q++)
+        set_pool_size(q, (q == g) ? 4000 : 1048575);
+      set_all_groups(0, 20000, 3000, 0);
+      if (g == 0)
+        enable_all();
+
+      for (int i = 0; i < 9; i++)
+        send(lane, port, g, 240, lane_words[lane][port][0], base + 30'(i));
+      wait_scripts();
+      if (pfc_xoff[pin] !== 1'b1)
+        fail($sformatf("pfc_xoff bit %0d low at 2,160 cells with XOFF 1,840", pin));
+      for (int i = 0; i < 4; i++)
+        release_marked(lane, base + 30'(i), 1, handle);
+      wait_cycles(24);
+      reg_check(part(p, REG_PG_COUNT + 4 * (8 * lp + g)), 32'd1200, 32'hFFFF_FFFF, "PG_COUNT after four releases");
+      reg_check(part(p, REG_LIMIT + 4 * g), 32'd2800, 32'hFFFF_FFFF, "LIMIT after four releases");
+      if (pfc_xoff[pin] !== 1'b1)
+        fail($sformatf("pfc_xoff bit %0d low at 1,200 cells with XON 0", pin));
+
+      pfc_watch_bit = pin;
+      pfc_watch_on  = 1;
+      config_begin(p);
+      reg_write(part(p, REG_XON + 16 * g), 32'd2000);
+      model.xon_offset[p][g] = 2000;
+      config_end(p);
+      wait_cycles(20);
+      if (pfc_watch_on == 0)
+        note($sformatf("XON_OFFSET write of partition %0d group %0d cleared PFC at 1,200 cells", p, g));
+      pfc_watch_on = 0;
+      reg_check(part(p, REG_PFC_STATE + 4 * (lp / 4)), model.pfc_pins(p) >> (32 * (lp / 4)), 32'hFFFF_FFFF,
+                "PFC_STATE after the XON_OFFSET write");
+
+      // At 960 cells LIMIT is 3,040, and the new offset puts XON at 1,040
+      release_marked(lane, base + 30'd4, 1, handle);
+      wait_cycles(24);
+      if (pfc_xoff[pin] !== 1'b0)
+        fail($sformatf("pfc_xoff bit %0d high at 960 cells with XON 1,040", pin));
+      drain();
+      queue_manager(0, 0, 0);
+    end
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: counts, totals and thresholds beyond 18 bits
+  // ==========================================================================
+  task automatic wait_handles_used(input int first_lane, input int last_lane);
+    longint start;
+    start = cycle;
+    for (int lane = first_lane; lane <= last_lane; lane++)
+      while (free_handles[lane].size() != 0 && cycle - start < 5000)
+        @(negedge clk);
+    stop_traffic();
+  endtask
+
+  // Cells of the admitted descriptors that the queue manager holds
+  function automatic int admitted_cells(int first_lane, int last_lane);
+    int cells;
+    cells = 0;
+    for (int lane = first_lane; lane <= last_lane; lane++)
+      for (int i = 0; i < held[lane].size(); i++)
+        if (held[lane][i].admitted)
+          cells += int'(held[lane][i].desc[52:45]);
+    return cells;
+  endfunction
+
+  task automatic test_wide_counts();
+    int admitted;
+
+    // Both lanes of partition 0 send 255-cell lossy packets with every
+    // handle into a lossy pool of 700,000 cells, and nothing is released.
+    // Admission closes on the true total.
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, (g == L) ? 700000 : 0);
+    set_all_groups(0, 0, 0, 0);
+    plain_rules();
+    enable_all();
+    queue_manager(0, 0, 0);
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_active[lane] = 1;
+      lane_rate[lane]   = 100;
+      lane_ports[lane]  = 4'hF;
+      lane_tags[lane]   = 8'hFF << L;
+      length_min[lane]  = 255;
+      length_max[lane]  = 255;
+    end
+    wait_handles_used(0, 1);
+    admitted = admitted_cells(0, 1);
+    if (admitted <= 262143 || model.drop_count[0][0] + model.drop_count[0][1] == 0)
+      fail($sformatf("bench: %0d cells admitted with %0d drops", admitted, model.drop_count[0][0] + model.drop_count[0][1]));
+    if (admitted > 700000 + OVERSHOOT)
+      fail($sformatf("%0d cells admitted to a lossy pool of 700,000 with every handle of partition 0 held, above the size plus %0d",
+                     admitted, OVERSHOOT));
+    note($sformatf("lossy pool of 700,000 cells closed at %0d cells after %0d drops", admitted,
+                   model.drop_count[0][0] + model.drop_count[0][1]));
+    reg_check(spine(REG_TOTAL + 4 * L), 32'(admitted), 32'hFFFF_FFFF, "POOL_TOTAL of the lossy pool against the admitted cells");
+    reg_check(part(0, REG_ERROR), 32'h0, 32'hFFFF_FFFF, "ERROR with every handle of partition 0 held");
+    check_spine();
+    check_partition(0);
+
+    // Half of the handles released, then the rest, so the count falls back
+    // through the wraps of its low 18 bits
+    queue_manager(1, 100, HANDLES / 2);
+    while (held[0].size() > HANDLES / 2 || held[1].size() > HANDLES / 2)
+      @(negedge clk);
+    queue_manager(0, 0, 0);
+    wait_cycles(16);
+    check_spine();
+    check_pool_and_groups(0, L);
+    drain();
+    check_all();
+
+    // One port of 255-cell packets on tag 0 with ALPHA 1 and pools of
+    // 1,048,575 cells. PFC rises near 350,000 cells.
+    set_pool_size(0, 1048575);
+    set_pool_size(1, 1048575);
+    set_all_groups(0, 0, 0, 1);
+    queue_manager(0, 0, 0);
+    lane_active[0] = 1;
+    lane_rate[0]   = 100;
+    lane_ports[0]  = 4'b0001;
+    lane_tags[0]   = 8'h01;
+    length_min[0]  = 255;
+    length_max[0]  = 255;
+    begin
+      longint start;
+      start = cycle;
+      while (pfc_xoff[0] !== 1'b1 && cycle - start < 2200)
+        @(negedge clk);
+    end
+    wait_cycles(20);
+    stop_traffic();
+    admitted = admitted_cells(0, 0);
+    if (pfc_xoff[0] !== 1'b1)
+      fail($sformatf("pfc_xoff of port 0 priority 0 low with %0d cells admitted, XOFF %0d", admitted, model.limit(0, 0)));
+    else
+      note($sformatf("PFC of port 0 priority 0 rose; %0d cells admitted, XOFF %0d", admitted, model.limit(0, 0)));
+    check_pool_and_groups(0, 0);
+    check_partition(0);
+    drain();
+    check_all();
+
+    // Every lane sends on tags 0 to L under minimum guarantees of 1,048,575
+    // with every handle, so each partition holds 1,044,480 cells spread over
+    // its pools, every partition's pool count passes 18 bits and every total
+    // needs 22
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, 1048575);
+    set_all_groups(1048575, 0, 0, 0);
+    queue_manager(0, 0, 0);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_active[lane] = 1;
+      lane_rate[lane]   = 100;
+      lane_ports[lane]  = 4'hF;
+      lane_tags[lane]   = (8'h01 << (L + 1)) - 8'h01;
+      length_min[lane]  = 255;
+      length_max[lane]  = 255;
+    end
+    wait_handles_used(0, lane_count - 1);
+    admitted = admitted_cells(0, lane_count - 1);
+    if (admitted != PARTS * 2 * HANDLES * 255)
+      fail($sformatf("%0d cells admitted under minimum guarantees of 1,048,575, %0d sent", admitted, PARTS * 2 * HANDLES * 255));
+    for (int g = 0; g < group_count; g++) begin
+      if (model.total[g] <= 1048575)
+        fail($sformatf("bench: pool %0d total %0d", g, model.total[g]));
+      for (int p = 0; p < part_count; p++)
+        if (model.pool_count[p][g] <= 262143)
+          fail($sformatf("bench: partition %0d pool %0d count %0d", p, g, model.pool_count[p][g]));
+    end
+    check_all();
+
+    // Releases take every count back to 0 through the wraps
+    drain();
+    check_all();
+  endtask
+
+  // ==========================================================================
+  // Test: XOFF falling past the count of a sender that obeys PFC
+  // ==========================================================================
+  task automatic check_sender(input int lane, input int port, input int g, input string what);
+    int dropped;
+    int p;
+    int lp;
+    p       = lane / 2;
+    lp      = 4 * (lane % 2) + port;
+    dropped = 0;
+    for (int i = 0; i < held[lane].size(); i++)
+      if (!held[lane][i].admitted)
+        dropped++;
+    if (dropped != 0)
+      fail($sformatf("%s: %0d of %0d descriptors of lane %0d port %0d dropped, the first at edge %0d, while the sender obeyed PFC",
+                     what, dropped, held[lane].size(), lane, port, first_drop_edge[p][lp][g]));
+  endtask
+
+  task automatic start_sender(input int lane, input int port, input int g, input int length);
+    first_drop_edge[lane / 2][4 * (lane % 2) + port][g] = -1;
+    lane_active[lane]    = 1;
+    lane_rate[lane]      = 100;
+    lane_ports[lane]     = 4'b0001 << port;
+    lane_tags[lane]      = 8'h01 << g;
+    length_min[lane]     = length;
+    length_max[lane]     = length;
+    lane_pause_bit[lane] = 64 * (lane / 2) + 8 * (4 * (lane % 2) + port) + g;
+  endtask
+
+  task automatic test_xoff_fall();
+    longint start;
+    int     rises;
+
+    // POOL_SIZE of pool 0 written to 0 after about 40 packets of 255 cells,
+    // so XOFF falls from about 90,000 to 0 in one edge. The write's window
+    // leaves the switching edge open, so decisions in it are taken from the
+    // design and only the sender's outcome is judged.
+    plain_rules();
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, 100000);
+    set_all_groups(0, 3000, 0, 0);
+    enable_all();
+    queue_manager(0, 0, 0);
+    start_sender(0, 0, 0, 255);
+    wait_cycles(46);
+    for (int p = 0; p < part_count; p++) begin
+      follow_open[p]++;
+      pfc_mask_open[p]++;
+    end
+    set_pool_size(0, 0);
+    start = cycle;
+    while (pfc_xoff[0] !== 1'b1 && cycle - start < 200)
+      @(negedge clk);
+    if (pfc_xoff[0] !== 1'b1)
+      fail("pfc_xoff of port 0 priority 0 low after POOL_SIZE 0 was written");
+    wait_cycles(16);
+    stop_traffic();
+    for (int p = 0; p < part_count; p++) begin
+      follow_open[p]--;
+      follow_until[p] = cycle;
+      pfc_mask_open[p]--;
+      pfc_mask_until[p] = cycle;
+    end
+    note($sformatf("POOL_SIZE write in traffic: %0d packets held, %0d decisions in the write's window differ from the model's own",
+                   held[0].size(), model.followed_differences));
+    check_sender(0, 0, 0, "pool size written to 0");
+    check_pool_and_groups(0, 0);
+    drain();
+    lane_pause_bit[0] = -1;
+    set_pool_size(0, 100000);
+
+    // Pools of 40,000 cells. An 8-cell sender on group g, with a headroom of
+    // 300, runs alone, then the seven other lanes take 1,785 cells an edge
+    // from pool 1, which sets the limit of both lossless groups. One round
+    // runs in each partition.
+    for (int g = 0; g < group_count; g++)
+      set_pool_size(g, 40000);
+    for (int round = 0; round < 4; round++) begin
+      int lane;
+      int port;
+      int g;
+      int p;
+      lane = 2 * round + round % 2;
+      port = (3 * round) % 4;
+      g    = (round % 2 == 0) ? 0 : L - 1;
+      p    = lane / 2;
+      set_all_groups(0, 3000, 0, 0);
+      set_group(p, g, 0, 300, 0, 0);
+      queue_manager(0, 0, 0);
+      rises = rise_decisions[lane];
+      start_sender(lane, port, g, 8);
+      wait_cycles(random_range(150, 300));
+      for (int other = 0; other < lane_count; other++)
+        if (other != lane) begin
+          lane_active[other] = 1;
+          lane_rate[other]   = 100;
+          lane_ports[other]  = 4'hF;
+          lane_tags[other]   = 8'h02;
+          length_min[other]  = 255;
+          length_max[other]  = 255;
+        end
+      start = cycle;
+      while (pfc_xoff[lane_pause_bit[lane]] !== 1'b1 && cycle - start < 200)
+        @(negedge clk);
+      if (pfc_xoff[lane_pause_bit[lane]] !== 1'b1)
+        fail($sformatf("pfc_xoff bit %0d low with pool 1 full", lane_pause_bit[lane]));
+      wait_cycles(20);
+      stop_traffic();
+      if (rise_decisions[lane] == rises)
+        fail($sformatf("bench: no descriptor of lane %0d decided at the edge at which its PFC rose", lane));
+      check_sender(lane, port, g, $sformatf("pool 1 filled by the other lanes, partition %0d group %0d", p, g));
+      check_spine();
+      check_pool_and_groups(p, g);
+      drain();
+      lane_pause_bit[lane] = -1;
+    end
+    check_all();
+    pfc_fall_at_decision();
+  endtask
+
+  // The counterpart at a fall. Every port holds 1,100 cells of group 0 with
+  // no headroom and an XON offset of 200, and a filler under the minimum of
+  // group 1 then takes pool 1, which sets the limit, down to 1,000 free
+  // cells. PFC rises with a ceiling of 1,100, so the 100-cell packets that
+  // every lane keeps sending are dropped. Each release of a 250-cell filler
+  // packet lifts XOFF by 250, and PFC of every port falls where XOFF reaches
+  // 1,300. The packet decided at that edge is judged by the running rule
+  // (1,200 <= 1,500) and admitted, while the ceiling would drop it.
+  task automatic pfc_fall_at_decision();
+    logic [10:0] handle;
+    logic [29:0] filler;
+
+    filler = 30'h0050_0000;
+    set_pool_size(0, 1048575);
+    set_pool_size(1, 10000);
+    set_all_groups(0, 0, 200, 0);
+    set_group(0, 1, 9000, 0, 0, 0);
+    queue_manager(0, 0, 0);
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int port = 0; port < 4; port++)
+        for (int i = 0; i < 11; i++)
+          send(lane, port, 0, 100, lane_words[lane][port][0], 30'h0051_0000 | 30'(lane << 12) | 30'(port << 8) | 30'(i));
+    wait_scripts();
+    for (int i = 0; i < 36; i++)
+      send(0, 3, 1, 250, lane_words[0][3][0], filler + 30'(i));
+    wait_scripts();
+    wait_cycles(8);
+    if (pfc_xoff[0] !== 1'b1)
+      fail("bench: PFC of port 0 priority 0 clear with pool 1 full");
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_active[lane] = 1;
+      lane_rate[lane]   = 100;
+      lane_ports[lane]  = 4'hF;
+      lane_tags[lane]   = 8'h01;
+      length_min[lane]  = 100;
+      length_max[lane]  = 100;
+    end
+    for (int lane = 0; lane < lane_count; lane++)
+      fall_decisions[lane] = 0;
+    for (int i = 0; i < 4; i++) begin
+      release_marked(0, filler + 30'(i), 1, handle);
+      wait_cycles(20);
+    end
+    stop_traffic();
+    for (int lane = 0; lane < lane_count; lane++)
+      if (fall_decisions[lane] == 0)
+        fail($sformatf("bench: no descriptor of lane %0d decided at the edge at which its PFC fell", lane));
+    drain();
+    check_all();
+  endtask
+
+  // ==========================================================================
   // Model self-test on hand-worked cases
   // ==========================================================================
   longint self_edge;
@@ -2955,15 +4200,16 @@ module anther_tb;
     self_step(m);
     self_expect(m.pfc[0][0][0] && m.ceiling[0][0][0] == 1500, $sformatf("PFC %0b ceiling %0d, 1 and 1500 expected", m.pfc[0][0][0], m.ceiling[0][0][0]));
 
-    // Bounce: last lossless tag saturates, lossy tags keep tag and pool
+    // Bounce: the last lossless tag is demoted, lossy tags keep tag and pool
     m = new();
     m.rule[0][0] = {16{8'b0000_1011}};
     for (int tag = 0; tag < 8; tag++) begin
       lookup_t result;
       result = m.lookup(0, self_desc(0, 1, tag, 0), 0);
       if (tag < L) begin
-        self_expect(int'(result.tag) == ((tag + 1 < L) ? tag + 1 : L - 1) && result.pool == int'(result.tag) && result.group == tag &&
-                    result.priority_value == result.tag, $sformatf("bounce of lossless tag %0d gives tag %0d pool %0d", tag, result.tag, result.pool));
+        self_expect(int'(result.tag) == tag + 1 && result.pool == tag + 1 && result.group == tag &&
+                    result.priority_value == result.tag && result.demoted == (tag == L - 1),
+                    $sformatf("bounce of lossless tag %0d gives tag %0d pool %0d", tag, result.tag, result.pool));
       end else begin
         self_expect(int'(result.tag) == tag && result.pool == L && result.group == L && result.priority_value == 3'd5,
                     $sformatf("bounce of lossy tag %0d gives tag %0d pool %0d priority %0d", tag, result.tag, result.pool, result.priority_value));
@@ -3004,6 +4250,44 @@ module anther_tb;
     self_step(m);
     self_expect(m.pg_count[0][0][L] == 0 && m.error_bits[0] == 4'b0101, $sformatf("underflow: count %0d error %b", m.pg_count[0][0][L], m.error_bits[0]));
 
+    // Demotion: 100 + (8,000 >> 1) + 500 admits up to 4,600 cells
+    m = new();
+    m.pool_size[L - 1] = 100000;
+    m.pool_size[L] = 8000;
+    for (int g = 0; g < L - 1; g++)
+      m.pool_size[g] = 100000;
+    m.min_guarantee[0][L - 1] = 100;
+    m.headroom[0][L - 1] = 500;
+    m.alpha[0][L] = 1;
+    m.min_guarantee[0][L] = 7000;
+    m.headroom[0][L] = 7000;
+    m.rule[0][0]   = {16{8'b0000_1001}};
+    m.rule[0][192] = {16{8'b0000_1001}};
+    m.pg_count[0][0][L - 1] = 4345;
+    self_settle(m);
+    self_expect(!m.pfc[0][0][L - 1], "PFC set below XOFF of the last lossless group");
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(11, 255, L - 1, 0);
+    self_step(m);
+    self_expect(m.out_admit[0] && m.out_lookup[0].demoted && m.pg_count[0][0][L - 1] == 4600 && m.pool_count[0][L] == 255 &&
+                m.pool_count[0][L - 1] == 0, $sformatf("demoted packet up to 4,600: admit %0b group %0d pool %0d",
+                m.out_admit[0], m.pg_count[0][0][L - 1], m.pool_count[0][L]));
+    self_expect(m.record[0][11] == {2'd0, 3'(L - 1), 3'(L), 8'd255}, $sformatf("demoted record %h", m.record[0][11]));
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(12, 1, L - 1, 0);
+    self_step(m);
+    self_expect(!m.out_admit[0], "demoted packet beyond 4,600 admitted");
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(13, 64, L - 1, 3);
+    self_step(m);
+    self_expect(m.out_admit[0] && m.record[0][13] == {2'd3, 3'(L - 1), 3'(L), 8'h40} && (L != 2 || m.record[0][13] == 16'hCA40),
+                $sformatf("record of a demoted packet from port 3 is %h", m.record[0][13]));
+    m.release_valid[0]  = 1;
+    m.release_handle[0] = 11;
+    self_step(m);
+    self_expect(m.pg_count[0][0][L - 1] == 4345 && m.pool_count[0][L] == 64 && m.pool_count[0][L - 1] == 0 && m.error_bits[0] == 0,
+                $sformatf("demoted release leaves group %0d pool %0d", m.pg_count[0][0][L - 1], m.pool_count[0][L]));
+
     // Latched ceiling: minimum 0, alpha 1/4, headroom 400, 4,000 free
     m = new();
     m.pool_size[0] = 4000;
@@ -3038,6 +4322,35 @@ module anther_tb;
       self_expect(m.limit(0, 0) == 2000, $sformatf("limit of group 0 is %0d, 2000 expected", m.limit(0, 0)));
     end
 
+    // Decision at a PFC rise: XOFF falls from 10,000 to 0 in one edge with
+    // 2,000 cells held and a headroom of 300, so the rise latches 2,300
+    m = new();
+    m.pool_size[0] = 12000;
+    m.pool_size[1] = 100000;
+    m.headroom[0][0] = 300;
+    m.pg_count[0][0][0] = 2000;
+    m.pool_count[0][0] = 2000;
+    self_settle(m);
+    self_expect(m.limit(0, 0) == 10000 && !m.pfc[0][0][0], "XOFF of 10,000 with PFC clear");
+    m.pool_size[0] = 0;
+    for (int i = 0; i < LAG; i++)
+      self_step(m);
+    self_expect(!m.pfc[0][0][0], "PFC set before the limit sees the new size");
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(14, 255, 0, 0);
+    self_step(m);
+    self_expect(m.out_admit[0] && m.last_pfc[0] && !m.last_held[0] && m.ceiling[0][0][0] == 2300,
+                $sformatf("packet at the rise: admit %0b PFC %0b before %0b ceiling %0d", m.out_admit[0], m.last_pfc[0],
+                          m.last_held[0], m.ceiling[0][0][0]));
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(15, 45, 0, 0);
+    self_step(m);
+    self_expect(m.out_admit[0] && m.pg_count[0][0][0] == 2300, "packet up to the ceiling latched at the rise");
+    m.decide_valid[0] = 1;
+    m.decide_desc[0]  = self_desc(16, 1, 0, 0);
+    self_step(m);
+    self_expect(!m.out_admit[0], "packet beyond the ceiling latched at the rise");
+
     // XON clamped at the minimum
     m = new();
     m.pool_size[0] = 256;
@@ -3061,8 +4374,9 @@ module anther_tb;
   // ==========================================================================
   // Each test runs in a process of its own to keep the generated functions
   // small.
-  int test_number;
-  bit test_done;
+  int    test_number;
+  bit    test_done;
+  string test_list [$];
 
   initial begin
     wait (test_number == 1);
@@ -3124,16 +4438,59 @@ module anther_tb;
     test_done = 1;
   end
 
+  initial begin
+    wait (test_number == 11);
+    test_demotion();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 12);
+    test_demotion_traffic();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 13);
+    test_axi_reset_response();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 14);
+    test_core_reset_ready();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 15);
+    test_xon_offset_write();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 16);
+    test_wide_counts();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_number == 17);
+    test_xoff_fall();
+    test_done = 1;
+  end
+
   // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
-    monitor_on  = 0;
-    test_number = 0;
-    cycle       = 0;
-    failures    = 0;
-    rst_n       = 1'b0;
-    axi_rst_n   = 1'b0;
+    monitor_on      = 0;
+    test_number     = 0;
+    cycle           = 0;
+    failures        = 0;
+    failures_before = 0;
+    rst_n           = 1'b0;
+    axi_rst_n       = 1'b0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -3154,24 +4511,53 @@ module anther_tb;
     watchdog_cycles = 60000;
     start_bench();
 
-    test_done = 0;
-    case (test_name)
-      "workload":    test_number = 1;
-      "core_reset":  test_number = 2;
-      "axi_reset":   test_number = 3;
-      "rule_access": test_number = 4;
-      "boundary":    test_number = 5;
-      "overshoot":   test_number = 6;
-      "pfc":         test_number = 7;
-      "release":     test_number = 8;
-      "registers":   test_number = 9;
-      "rel_empty":   test_number = 10;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        test_done = 1;
-      end
-    endcase
-    wait (test_done);
+    // A run may name several tests, separated by commas
+    test_list.delete();
+    begin
+      string part;
+      part = "";
+      for (int i = 0; i < test_name.len(); i++)
+        if (test_name[i] == ",") begin
+          test_list.push_back(part);
+          part = "";
+        end else begin
+          part = {part, string'(test_name[i])};
+        end
+      test_list.push_back(part);
+    end
+
+    foreach (test_list[i]) begin
+      if (i != 0)
+        restart_bench();
+      watchdog_cycles = cycle + 60000;
+      failures_before = failures;
+      note($sformatf("test %s begins", test_list[i]));
+      test_done = 0;
+      case (test_list[i])
+        "workload":           test_number = 1;
+        "core_reset":         test_number = 2;
+        "axi_reset":          test_number = 3;
+        "rule_access":        test_number = 4;
+        "boundary":           test_number = 5;
+        "overshoot":          test_number = 6;
+        "pfc":                test_number = 7;
+        "release":            test_number = 8;
+        "registers":          test_number = 9;
+        "rel_empty":          test_number = 10;
+        "demotion":           test_number = 11;
+        "demotion_traffic":   test_number = 12;
+        "axi_reset_response": test_number = 13;
+        "core_reset_ready":   test_number = 14;
+        "xon_offset_write":   test_number = 15;
+        "wide_counts":        test_number = 16;
+        "xoff_fall":          test_number = 17;
+        default: begin
+          fail($sformatf("unknown test %s", test_list[i]));
+          test_done = 1;
+        end
+      endcase
+      wait (test_done);
+    end
 
     wait_cycles(20);
     $display("FIGURE cycles %0d", cycle);
