@@ -25,6 +25,9 @@ export SYNTH_HDL_FRONTEND = slang
 # Starting utilization in percent, read by the floorplan stage. M6 is the
 # partition's top routing layer, and the top owns M7 and above.
 export CORE_UTILIZATION   = 53
+# Outline fixed at RTL freeze from the first synthesis at 53%, width by
+# height in um
+export PARTITION_DIE_UM   = 100.224 158.220
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 

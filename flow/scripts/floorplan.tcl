@@ -76,6 +76,13 @@ set die_width   [expr {$core_area / ($die_height - 2 * $margin) + 2 * $margin}]
 set die_height  [expr {round($die_height / $height_step) * $height_step}]
 set die_width   [expr {round($die_width / $width_step) * $width_step}]
 
+# The outline fixed at RTL freeze takes the place of the derived one, so
+# that the block's floorplan and the partition's pins stay as they are
+# when the netlist grows.
+if {[info exists ::env(PARTITION_DIE_UM)]} {
+  lassign $::env(PARTITION_DIE_UM) die_width die_height
+}
+
 # The SRAM abstracts obstruct M1 to M4 only, so wires cross a column on
 # M6. The tallest column (a rule SRAM and two record SRAMs, or the west
 # column's four record SRAMs with their passages and the middle corridor)
