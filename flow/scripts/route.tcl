@@ -84,13 +84,16 @@ if {$step eq "global"} {
   # Extracted parasitics read slower than this estimate. Setup on the group
   # count to PFC state paths lost 25 ps, and slew on long wires grew by a
   # fifth (record route-partition), so repair here keeps that much in hand.
+  # Every round starts with slew repair, and a last slew and setup pass
+  # without hold repair follows the rounds, because legalisation can move a
+  # round's hold buffers far from their loads. At 54.8% starting
+  # utilization the RULE_DATA nets to both rule SRAMs read up to 1,390 ps
+  # of slew after the third round.
   set setup_margin 30
   set slew_margin  25
   for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    if {$round == 1} {
-      repair_design -slew_margin $slew_margin
-    }
+    repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
     # One hold pass can stop early (RSZ-0064) with buffers still to place;
@@ -108,6 +111,20 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     timing_line $summary "after repair round $round"
     if {[worst_hold] >= 0.0 && [ps [sta::worst_slack_cmd max]] >= -5.0} break
+  }
+
+  if {[ps [sta::worst_slack_cmd max]] < -5.0} {
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    detailed_placement
+    if {[catch {check_placement -verbose} message]} {
+      error "route: placement is not legal after repair: $message"
+    }
+    global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    timing_line $summary "after slew and setup pass"
   }
 
   # Repair leaves a hold miss on a scan input whose driver also feeds a
