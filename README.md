@@ -9,38 +9,44 @@ keeps an accounting record per handle. The block is implemented in ASAP7
 at 1.0 GHz: four `anther_partition` instances (each with 2 rule SRAMs and
 8 record SRAMs) west and east of the `anther_mmu` spine, which holds the
 port registers, the AXI4-Lite slave, the pool totals and the PFC outputs.
+A faster speed grade, 1100 MHz (core clock 0.909 ns, AXI4-Lite clock
+1.818 ns), is built from the same RTL on the same outline and pins, as
+its own pair of levels `anther_partition_1100` and `anther_mmu_1100`.
 
 <img src="doc/images/partition_routed.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed.png" width="200" alt="Routed block top">
 
 *Left: routed partition (run partition-aspect). Right: routed block top
 with its four mirrored partitions and the planned repeaters in the
-channel (run signoff-frozen). Standard cells grey, SRAMs and partitions
-blue, clock cells green, spare cells red, withheld M6 bands light blue,
-pins orange.*
-
-A faster speed grade, 1100 MHz (core clock 0.909 ns, AXI4-Lite clock
-1.818 ns), is built beside the released design on the same outline and
-pins, as its own pair of levels `anther_partition_1100` and
-`anther_mmu_1100` (section "Speed grade 1100 MHz" below).
+channel (run signoff-frozen). Both are layouts of the RTL before release
+2.0. Standard cells grey, SRAMs and partitions blue, clock cells green,
+spare cells red, withheld M6 bands light blue, pins orange.*
 
 ## Targets and results
 
-Both levels are **signed off** and the block is **frozen at commit
-`f6b671b`**. One `make signoff` from an empty build folder in a fresh
-clone of that commit (run signoff-frozen, 2 h 0 min) built both levels to
-GDS and gave SIGNOFF PASS for the partition (29 checks) and for the top
-(30 checks). The own checks passed in the same run: scan shift through
-every chain, four-state reset, flat timing across both levels, and the
-utilization, SLVT, pin-side and clock targets. `make` at that commit
-rebuilds the frozen databases, which are the start of the late change.
-Release 1.0 (commit `c948d04`) adds the late change on all layers, and
-release 1.1 (commit `417dbc6`) adds it on metal only as well. Each was
-built by one `make signoff` from an empty build folder in a fresh clone
-of its commit, which gave SIGNOFF PASS with `--release` for each of its
-configurations and passed every own check, flat timing with each ECO'd
-partition included; `make handoff` in the 1.1 clone wrote and checked
-the views of all three stages. Releases are named by commit; the
-repository holds no tag.
+Release 2.0 (commit (pending), record signoff-release-2.0) is the block
+with five repairs of the RTL and the late change in its own RTL, laid
+out again from synthesis at both speeds on the outline, pins and pin
+order of the earlier releases. Its layouts and sign-off runs are under way in a fresh clone; until
+record signoff-release-2.0 gives their verdicts, no configuration of
+release 2.0 is claimed signed off.
+
+The repairs, each with a bench test that fails on the RTL before it and
+passes after (Anther-MMU Interface, the sections named):
+
+| Fault | Repair | Test |
+|---|---|---|
+| A register reset of one `axi_clk` edge let the abandoned access's response out after it (3.3) | the slave's handshake state also takes the `axi_rst_n` pin | `axi_reset_response` |
+| `ing_ready` and `rel_ready` stayed high after edge e+1 of a core reset, so a transfer at e+2 was lost (3.3) | the readies take the reset from the entry register, low after e+1 | `core_reset_ready` |
+| An `XON_OFFSET` write could clear a set PFC for one edge (5.2) | MIN and the offset registered beside MIN less the offset | `xon_offset_write` |
+| 18-bit counts saturated under legal traffic and admission went on against them (5.5) | counts and thresholds 20 bits, pool totals 22 bits; the 18 `pool_count` pins per pool stay and the spine rebuilds the upper bits | `wide_counts` |
+| A lossless descriptor was dropped at the edge at which a falling XOFF passed its count (5.3) | the decision takes the PFC state and ceiling after its own edge | `xoff_fall` |
+
+The scan shift check now runs on the netlists that sign-off writes from
+the final databases of every level it signs off, after the tree, repair,
+routing and every ECO round, in place of the databases written at chain
+stitching.
+
+Releases are named by commit; the repository holds no tag.
 
 | Release | Commit | Run | What it holds |
 |---|---|---|---|
@@ -49,10 +55,22 @@ repository holds no tag.
 | 1.1 | `417dbc6` | signoff-release-1.1 (3 h 17 min, two jobs) | 1.0 and the metal-only late change: six configurations |
 | 1.1, again | `771b998` | signoff-rerun-1.1 (2 h 55 min, two jobs) | the same six configurations after a comment of one of them changed; every figure as in 1.1 |
 | 1.2 | `125ceef` | signoff-release-1.2 (2 h 28 min from empty at `08fb4a8`, then 29 min 45 s at `125ceef`, three jobs) | the 1100 MHz grade: two configurations, both SIGNOFF PASS with `--release` in the second run |
+| 2.0 | (pending) | signoff-release-2.0 (running) | the repaired design at 1000 and 1100 MHz: four configurations |
 
-The table gives
-each target of the specification against the latest measured figure and
-the run that made it (records in `runs/`).
+The ECO forms of the late change (releases 1.0 and 1.1) are no longer
+built, because the design carries the change from synthesis. Their
+makefiles, scripts, plans and patches stay in `eco/`, their
+configurations in `signoff/` (`anther_partition_eco.toml`,
+`anther_mmu_eco.toml`, `anther_partition_metal.toml`,
+`anther_mmu_metal.toml`), and their test inputs in `tests/cases/`
+(`eco_*`), outside the build and CI. They run at commit `771b998`, with
+`make signoff` there. `make grade-gap` reads release 1.1's sign-off
+folders and likewise needs a build of that commit.
+
+The table gives each target of the specification against the latest
+measured figure and the run that made it (records in `runs/`). Every
+layout figure below is of the layouts of releases before 2.0, on the RTL
+before the repairs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -93,113 +111,51 @@ the run that made it (records in `runs/`).
 
 ## Speed grade 1100 MHz
 
-The grade implements release 1.0's late change from synthesis on, at
-0.909 ns, on the frozen partition and block outlines, pins and pin order
-(Anther-MMU Specification, section 9). Its sources are the patched copy
-of the late change plus the patches and constraints in `grade_1100/`,
-applied in `build/grade_1100/tree`; the released sources are untouched.
-No RTL change was needed: synthesis gives the same netlists as at
-1000 MHz, placed timing was within 5% of the period at both levels, and
-size and threshold repair closed both. The top needed a third routed
-round that swaps flavours alone (launching register to L, four clock
-buffers of the capturing registers to R), for a 20-bit carry chain of
-the pool totals that is SL throughout. The table gives the grade's
-figures beside release 1.1's, slack in ps.
-
-<img src="doc/images/partition_1100_routed.png" width="200" alt="Routed partition, 1100 MHz"> <img src="doc/images/top_1100_routed.png" width="200" alt="Routed block top, 1100 MHz">
-
-*Left: routed partition of the grade (run partition-1100). Right: routed
-block top of the grade (run top-1100). Colours as above.*
-
-| Figure | 1000 MHz (release 1.1) | 1100 MHz | Run |
-|---|---|---|---|
-| Partition setup at SS | +15.0 | +10.9 | partition-1100 |
-| Partition hold at SS and FF | +20.6 and +6.0 | +19.2 and +6.0 | partition-1100 |
-| Top setup at SS | +9.1 | +9.3 | top-1100 |
-| Top hold at SS and FF | +16.5 and +13.1 | +11.0 and +8.6 | top-1100 |
-| Flat setup at SS, hold at SS and FF | +9.1, +16.5, +6.0 | +9.3, +11.0, +5.4 | top-1100 (flat timing check) |
-| SLVT share, partition and top | 11.7%, 10.4% | 10.5%, 12.9% | top-1100 (target check) |
-| Cells placed, partition and top | 24,745 and 10,894 | 25,200 and 10,955 | partition-1100, top-1100 |
-| Cell area, partition and top | 3,281.1 and 2,175.1 um2 | 3,347.7 and 2,183.0 um2 | partition-1100, top-1100 |
-| Power, partition and block (workload, TT, SRAM estimates) | 74.76 and 305.79 mW | 82.09 and 335.83 mW | partition-1100, top-1100 |
-| Static drop VDD, partition and top (estimates) | 0.380%, 0.996% | 0.417%, 1.093% | partition-1100, top-1100 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS with `--release` at both levels (30 and 31 checks) | signoff-release-1.2 |
-
-Before the grade was built, release 1.1's layouts were timed at 0.909 ns
-by class (record gap-1100): the partition read -76.2 ps over 361
-endpoints, the top -54.9 ps over 52, mostly statistics counters, group
-limits, the counter loop, the pool totals and the far row's port paths.
-The review of the grade's section found nine faults, which are design
-review rows 35 to 43.
-
-Release 1.2 is the grade at commit `125ceef` (record
-signoff-release-1.2). `make -j3 signoff-1100 THREADS=6` from an empty
-build folder in a fresh clone of `08fb4a8` built the frozen levels and
-the grade (2 h 28 min), gave SIGNOFF PASS for the partition and passed
-every own check, but the top failed drc and lvs because its final stage
-had merged the frozen partition's GDS. After the fix the clone was
-fast-forwarded to `125ceef` and the same command, run again, rebuilt
-only the top's final stage and gave SIGNOFF PASS with `--release` for
-both configurations (30 and 31 checks) and passed every own check and
-flat timing (29 min 45 s). A single run from an empty build folder at
-`125ceef` was not made.
+The grade is built from the design's RTL at 0.909 ns, on the partition
+and block outlines, pins and pin order of the 1000 MHz levels
+(Anther-MMU Specification, section 9). Its sources are a copy of the
+project's, the grade tree, with the patches and constraints of
+`grade_1100/` applied: the periods of the design descriptions, ABC's
+target for the top, the grade's constraints, a partition route that
+stops the router after 20 iterations and reroutes the nets of its
+markers, and a third routed round on the top that swaps flavours alone.
+Release 1.2 (commit `125ceef`, record signoff-release-1.2) gave SIGNOFF
+PASS with `--release` at both levels on the RTL before the repairs; its
+figures are in records partition-1100 and top-1100. Release 2.0 lays the
+grade out again on the repaired RTL.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the full RTL of
-both levels; the testbench and reference model with the mutants and
-coverage bars met; constraints by mode and level; both levels from RTL
-to GDS, signed off in one `make signoff` from a clean checkout, and the
-own checks. The top's second ECO round places one hold cell beside each
-register whose data pin reads under 10 ps of hold after the first
-round's full reroute (record route-top-hold). `signoff/pending` is empty.
+both levels with the late change and the five repairs; the testbench and
+reference model with a failing-then-passing test for each repair, the
+mutants (30 of 30 and 20 of 20) and coverage (100% of lines, 99.5% of
+branches) on the repaired RTL; constraints by mode and level.
+`signoff/pending` is empty.
 
-The late change is applied beside the frozen flow. The RTL and bench
-patches in `eco/` pass the bench, mutants and coverage on a patched copy
-(record late-change-bench). A scripted ECO on the routed partition
-signs off with its own configuration and a `[frozen]` table against the
-frozen partition (record late-change-eco). The frozen top written again
-with the ECO'd partition's views signs off with its own configuration
-and a `[frozen]` table against the frozen block, which reads no change
-(record late-change-block). Flat timing passes before and after the ECO
-(record flat-timing-eco), and `make handoff` writes the views of both
-stages (record handoff).
+Open, or known to miss:
 
-The same change is also made on metal only, for a partition whose base
-layers are already in the fab (Anther-MMU Specification, section 8.7).
-It rewires 26 spare cells and moves 80 input pins of frozen cells, with
-no cell added, removed, resized or moved and fill untouched. Its
-configuration freezes the base layers and signs off, and so does the
-frozen block written again on its views; flat timing with it passes
-(records late-change-metal and flat-timing-metal). The table compares
-the two forms with the frozen partition, slack in ps.
-
-| Figure | Frozen partition | All-layer ECO (1.0) | Metal-only ECO |
-|---|---|---|---|
-| setup at SS | +15.0 | +14.4 | +14.8 |
-| hold at FF | +6.0 | +6.0 | +6.0 |
-| spare cells used | . | 46 | 26 |
-| cells added, removed, resized, moved | . | 49, 0, 0, 0 | 0, 0, 0, 0 |
-| nets rerouted | . | 214 (bound 230) | 71 (bound 80) |
-| base layers | . | changed (new cells, fill replaced) | unchanged |
-| block on its views, setup and hold | +9.1, +13.1 | +9.1, +13.1 | +9.1, +13.1 |
-| flat timing, hold at FF | +6.0 | +6.4 | +6.0 |
-
-The 1100 MHz grade is closed at both levels: both configurations give
-SIGNOFF PASS with `--release`, the bench and gate simulation pass at
-0.909 ns, and scan shift, four-state reset, targets and flat timing pass
-(record signoff-release-1.2, with the caveat given there). Left open in
-it: the record
-SRAMs' read lost 86 ps of margin against release 1.1 without a traced
-cause (it keeps +109.2 ps, review row 37); four of the top's clock
-buffers are R, against the L that the specification gives clock
-buffers, as useful skew for the pool totals (section 9.3).
-
-Open: the replacement case of review row 28 (a paused group can refill a
-full lossy pool up to its ceiling) waits for an architecture decision,
-as the review table says. `make handoff` is a target of its own, not part
-of `make signoff`; for release 1.1 it ran after `make signoff` in the same
-clean clone (record signoff-release-1.1).
+- The starting utilization of the partition is 54.8% on the repaired
+  netlist (24,851 cells at synthesis), at the outline fixed at RTL freeze
+  from the first synthesis at 53%. The own target check holds it to 53%
+  within 1 point and fails. The outline is kept, as the block's
+  floorplan and the partition's pins require; the partition's cells and
+  margins are checked by sign-off.
+- The repairs' test `wide_counts` checks the first case of the
+  18-bit-count fault against the overshoot bound (at most 712,240 cells
+  in a pool of 700,000) rather than a free space of 0: under the
+  Interface's rules with eight ports charging one lossy pool at ALPHA 0,
+  admission closes at about 624,750 cells with about 75,000 free.
+- The branch of a dropped charge meeting an underflowing release of the
+  same group counter at one edge is not covered by any test.
+- The replacement case of review row 28 (a paused group can refill a full
+  lossy pool up to its ceiling) waits for an architecture decision, as
+  the review table says.
+- Review row 37 (the record SRAMs' read in the 1100 MHz grade lost 86 ps
+  against release 1.1 without a traced cause) stays partly open.
+- Four of the grade top's clock buffers were R in release 1.2, against the
+  L that the specification gives clock buffers, as useful skew for the
+  pool totals (Anther-MMU Specification, section 9.3).
 
 In the functional mode the setup of paths from the scan inputs is not
 timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
@@ -208,9 +164,11 @@ test. Sign-off lists these inputs as a test-only crossing.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that registered `enq_admit` and the AXI
+The RTL was frozen at the commit that registered `enq_admit` and the AXI
 response code with reset. Every later RTL change needs a reason from a
-report, a review or a failing test, given in its commit message.
+report, a review or a failing test, given in its commit message: the
+late change, and the five repairs of release 2.0, each with its failing
+test.
 
 ## Tools
 
@@ -228,29 +186,14 @@ Verilog and KLayout. Nothing else is installed.
 | `make top-place` | top from the partition's views to a placed database in `build/anther_mmu/` |
 | `make partition-final partition-views` | partition from RTL to GDS, SPEF and views in `build/anther_partition/` |
 | `make top-final` | top from the partition's views to the routed database, GDS, netlist and SPEF in `build/anther_mmu/final/` |
-| `make checks` | the own checks: scan shift, four-state reset, flat timing, targets (`make check-selftest` plants a fault in each) |
-| `make signoff` | both levels built to GDS, frozen, after the all-layer late change and after the metal-only one; the sign-off command with `--release` on all six configurations (partition, block, ECO'd partition and block, metal-only partition and block), then the own checks and flat timing with each ECO'd partition |
-| `make eco-tree` | a copy of the frozen sources with the late change's patches in `eco/` applied, in `build/eco_tree/` |
-| `make eco-bench` | the bench of both levels on that copy |
-| `make eco-mutants eco-coverage` | mutants and coverage of the top's configuration on that copy |
-| `make eco-partition` | the late change as a scripted ECO on a copy of the routed partition, in `build/eco_partition/` |
-| `make eco-partition-signoff` | the ECO'd partition's views and `signoff/anther_partition_eco.toml`, with the bench and gate simulation on the patched copy |
-| `make eco-partition-selftest` | each of the ECO's own checks fed a bad input, which it must fail |
-| `make eco-block` | the frozen block's routed database with the ECO'd partition's views and GDS, in `build/eco_mmu/` |
-| `make eco-block-signoff` | `signoff/anther_mmu_eco.toml`, with a `[frozen]` table against the frozen block, and the bench and gate simulation on the patched copy |
-| `make check-flat-timing-eco` | flat timing of the block with the ECO'd partition, with the port budget table |
-| `make eco-metal` | the late change on metal only: spare cells rewired on a copy of the routed partition, no cell added, removed, resized or moved, in `build/metal_partition/` |
-| `make eco-metal-signoff` | the metal-only partition's views and `signoff/anther_partition_metal.toml` (base layers frozen), with the bench and gate simulation on the patched copy |
-| `make eco-metal-plan eco-metal-selftest` | the metal-only plan traced again and compared with the committed one; each of its own checks fed a bad input |
-| `make eco-metal-timing` | load, transition and slack of every net that the metal-only plan touches, frozen and after, at SS and FF |
-| `make eco-metal-block eco-metal-block-signoff` | the frozen block's routed database with the metal-only partition's views and GDS, in `build/metal_mmu/`, and `signoff/anther_mmu_metal.toml` |
-| `make check-flat-timing-metal` | flat timing of the block with the metal-only partition |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, frozen, after the all-layer late change, after the metal-only one and of the 1100 MHz grade, in `build/handoff/frozen/`, `build/handoff/eco/`, `build/handoff/metal/` and `build/handoff/1100/` |
-| `make grade-gap` | release 1.1's layouts timed at 0.909 ns by class: partition alone, top alone on the partition's view, both flat |
-| `make grade-partition grade-top` | the 1100 MHz grade's partition and top from synthesis to GDS and views, in `build/anther_partition_1100/` and `build/anther_mmu_1100/` |
-| `make grade-signoff-partition grade-signoff-top` | `signoff/anther_partition_1100.toml` and `signoff/anther_mmu_1100.toml` with `--release`, and the bench and gate simulation at 0.909 ns on the grade tree |
-| `make grade-checks grade-classes` | the own checks on the grade (scan shift, four-state reset, targets, flat timing at 0.909 ns), and the gap's classes on the grade's sign-off |
-| `make signoff-1100` | release 1.2: the frozen levels and the grade to GDS from an empty build folder, both grade configurations with `--release`, the own checks and flat timing |
+| `make signoff` | both 1000 MHz levels built to GDS, the sign-off command with `--release` on `anther_partition` and `anther_mmu`, then the own checks |
+| `make checks` | the own checks: scan shift through every chain on the netlists that sign-off wrote, four-state reset, flat timing, targets (`make check-selftest` plants a fault in each) |
+| `make grade-partition grade-top` | the 1100 MHz grade's partition and top from synthesis to GDS and views, in `build/anther_partition_1100/` and `build/anther_mmu_1100/`, from the grade tree (`build/grade_1100/tree`: the sources with the patches and constraints of `grade_1100/`) |
+| `make grade-signoff-partition grade-signoff-top` | `signoff/anther_partition_1100.toml` and `signoff/anther_mmu_1100.toml` with `--release`, and the bench and gate simulation at 0.909 ns from the grade tree |
+| `make grade-checks` | the own checks on the grade, with flat timing at 0.909 ns |
+| `make signoff-1100` | the 1000 MHz levels (the start of each grade configuration's `[frozen]` table) and the grade to GDS, both grade configurations with `--release`, the own checks |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels at 1000 and 1100 MHz, in `build/handoff/1000/` and `build/handoff/1100/` |
+| `make grade-classes` | the grade's sign-off timed at 0.909 ns by class (partition alone, top alone on the partition's view, both flat) |
 
 `build/` should be a link to a folder outside the checkout. Stages follow
 the content of their inputs, so a kept `build/` is reused by a fresh
