@@ -206,16 +206,51 @@ if {$step eq "detailed"} {
   detailed_route \
     -output_drc $reports/detailed_route_drc.rpt \
     -save_guide_updates \
+    -droute_end_iter 20 \
     -verbose 1
 
-  check_antennas -report_file $reports/antenna.rpt
-  set markers 0
-  if {[file exists $reports/detailed_route_drc.rpt]} {
-    set channel [open $reports/detailed_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
+  # The router stops after 20 iterations, and the signal nets named in the
+  # markers it leaves lose their wires and are routed again on fresh
+  # guides, twice at most. At 0.909 ns three to seven M4 and M6 spacing
+  # markers stood from the 7th to the 56th iteration, after the repair at
+  # global route had filled the partition's rows.
+  set reroutes {}
+  for {set attempt 0} {1} {incr attempt} {
+    set markers 0
+    set nets {}
+    if {[file exists $reports/detailed_route_drc.rpt]} {
+      set channel [open $reports/detailed_route_drc.rpt]
+      set text [read $channel]
+      close $channel
+      set markers [regexp -all -line {^\s*violation type} $text]
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+    if {!$markers || $attempt == 2 || ![llength $nets]} break
+    lappend reroutes [format "  %-34s %10d" "markers before reroute [expr {$attempt + 1}]" $markers]
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route \
+      -output_drc $reports/detailed_route_drc.rpt \
+      -save_guide_updates \
+      -droute_end_iter 20 \
+      -verbose 1
   }
+
+  check_antennas -report_file $reports/antenna.rpt
   puts $summary "Detailed route"
+  foreach line $reroutes {
+    puts $summary $line
+  }
   puts $summary [format "  %-34s %10d" "router violations" $markers]
   puts $summary [format "  %-34s %10d s" "stage time" [expr {[clock seconds] - $stage_start}]]
   close $summary
