@@ -92,6 +92,78 @@ if {$step eq "repair"} {
   }
 
   # Prints one line of figures and returns the number of misses
+  # Clock pins of the port registers: registers that a port other than
+  # clk, rst_n and scan reaches through combinational cells
+  proc port_register_clock_pins {} {
+    set block [ord::get_db_block]
+    set clock_pins {}
+    set nets {}
+    set seen [dict create]
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match scan_* $name] || $name in {clk rst_n} || [$bterm getNet] eq "NULL"} continue
+      lappend nets [list [$bterm getNet] [$bterm getIoType]]
+    }
+    while {[llength $nets]} {
+      lassign [lindex $nets 0] net direction
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen $direction/[$net getName]]} continue
+      dict set seen $direction/[$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          if {(($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal]))
+              && $clock ni $clock_pins} {
+            lappend clock_pins $clock
+          }
+          continue
+        }
+        if {($direction eq "INPUT" && ![$iterm isInputSignal]) || ($direction eq "OUTPUT" && ![$iterm isOutputSignal])} continue
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+          if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction eq "OUTPUT" && [$other isInputSignal])} {
+            lappend nets [list [$other getNet] $direction]
+          }
+        }
+      }
+    }
+    return $clock_pins
+  }
+
+  # Port registers whose clock arrives more than 40 ps after the port
+  # registers' mean, by leaf net (times in ps, worst of both corners)
+  proc late_port_registers {} {
+    set ports [dict create]
+    foreach iterm [port_register_clock_pins] {
+      dict set ports $iterm 1
+    }
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[dict exists $ports $iterm]} {
+        lappend arrivals [list $iterm [get_property $pin arrival_max_rise]]
+      }
+    }
+    if {![llength $arrivals]} {
+      return {}
+    }
+    set sum 0.0
+    foreach entry $arrivals {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set late [dict create]
+    foreach entry $arrivals {
+      lassign $entry iterm arrival
+      if {$arrival > $mean + 40.0} {
+        dict lappend late [$iterm getNet] $iterm
+      }
+    }
+    return $late
+  }
+
   proc timing_line {channel label} {
     scan_mode free
     set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
@@ -117,7 +189,8 @@ if {$step eq "repair"} {
     "setup" "hold" "slew"]
 
   # A clean database is passed on as it is
-  if {![timing_line $summary "routed, extracted"]} {
+  set late_registers [late_port_registers]
+  if {![timing_line $summary "routed, extracted"] && ![dict size $late_registers]} {
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
     file copy -force $::env(ECO_SPEF) $spef
     file mtime $::env(STAGE_OUTPUT) [clock seconds]
@@ -160,6 +233,49 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
 
   global_route -start_incremental
+
+  # Late port registers get a leaf buffer of their own at their centre, fed
+  # from the parent of their leaf. Six rule-SRAM address registers of lane
+  # 1 on one leaf reached the clock 66 ps after the port registers' mean at
+  # SS, against sign-off's 50 ps (run signoff-release-2.0).
+  set port_leaves 0
+  dict for {leaf iterms} $late_registers {
+    set parent "NULL"
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set parent [$input getNet]
+          }
+        }
+      }
+    }
+    if {$parent eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] eco_port_clock_$port_leaves]
+    set net    [odb::dbNet_create $block eco_port_clock_net_$port_leaves]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_leaves
+  }
+  if {$port_leaves} {
+    timing_line $summary "after $port_leaves port leaf buffers"
+  }
 
   # Clock pins over the limit get a leaf buffer of their own beside them, fed
   # from their clock net. A leaf that the router led round an SRAM column
