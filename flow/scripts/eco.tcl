@@ -251,6 +251,7 @@ if {$step eq "repair"} {
       }
     }
     if {$parent eq "NULL"} continue
+    puts $summary [format "  %-34s %10d" "late port registers, [$leaf getName]" [llength $iterms]]
     set sum_x 0
     set sum_y 0
     foreach iterm $iterms {
@@ -260,8 +261,8 @@ if {$step eq "repair"} {
     }
     set x [expr {$sum_x / [llength $iterms]}]
     set y [expr {$sum_y / [llength $iterms]}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] eco_port_clock_$port_leaves]
-    set net    [odb::dbNet_create $block eco_port_clock_net_$port_leaves]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ${stem}_port_clock_$port_leaves]
+    set net    [odb::dbNet_create $block ${stem}_port_clock_net_$port_leaves]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
