@@ -72,18 +72,18 @@ anther_partition,bench_descriptors_per_cycle_per_partition,2
 anther_partition,bench_releases_per_cycle_per_partition,2
 anther_partition,bench_workload_window_end_ns,9193
 anther_partition,bench_workload_window_start_ns,7193
-anther_partition,cell_area_um2,3835.12
+anther_partition,cell_area_um2,3840.04
 anther_partition,core_area_um2,15303.9
 anther_partition,die_area_um2,15857.4
 anther_partition,excepted_endpoints,0
 anther_partition,exceptions,2
-anther_partition,hold_slack_ns,0.005251
+anther_partition,hold_slack_ns,0.005252
 anther_partition,period_ns,1
-anther_partition,power_mw,75.4278
-anther_partition,setup_slack_ns,0.007414
+anther_partition,power_mw,75.4482
+anther_partition,setup_slack_ns,0.007267
 anther_partition,synth_cells,24851
 anther_partition,timed_endpoints,15874
-anther_partition,wire_length_um,299872
+anther_partition,wire_length_um,299995
 anther_partition_1100,bench_cycles,11521
 anther_partition_1100,bench_descriptors_per_cycle_per_partition,2
 anther_partition_1100,bench_releases_per_cycle_per_partition,2
