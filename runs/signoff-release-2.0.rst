@@ -1,0 +1,140 @@
+.. ==========================================================================
+.. signoff-release-2.0.rst
+.. Layout of the repaired RTL at 1000 and 1100 MHz, and its sign-off
+.. ==========================================================================
+
+signoff-release-2.0
+===================
+
+The run lays out the repaired RTL (the late change in the design's own
+RTL and five repairs) from synthesis at 1000 MHz and at 1100 MHz, on the
+outline, pins and pin order of the earlier releases, in a fresh clone
+with an empty build folder. The clone was fast-forwarded at each fix
+below, and each level restarted from the first stage that the fix
+changed. Thread counts: partition 8 at 1000 MHz and 6 at 1100 MHz, tops
+6, sign-off 2 or 3. Release 2.0 is not closed: the 1000 MHz partition's
+sign-off fails on port skew, the grade's partition does not route clean,
+and neither top was signed off (see the end of this record).
+
+Runs and fixes
+--------------
+
+============  ==============================================  ==========================================
+Commit        Finding                                         Fix
+============  ==============================================  ==========================================
+``a7120d9``   grade partition placed at -98.9 ps (692         ``4002294``: the state that the deciding
+              endpoints), from a group counter through its    edge sets is worked out for the charged
+              XOFF comparator and the admit bit into the      group alone, from the forwarded count and
+              pool counters                                   the group's registered XOFF and XON
+``4002294``   grade partition placed at -29.0 ps (14), the    none needed at placement
+              1000 MHz one at +48.3 ps
+``4002294``   grade detailed route held 3 to 7 M4 and M6      ``ea2f350``: the router stops after 20
+              spacing markers from its 7th to 56th            iterations and the nets of its markers are
+              iteration                                       routed again, twice at most
+``ea2f350``   1000 MHz partition sign-off failed ``goals``    ``f6221c7``: the outline fixed at RTL
+              (``die_area_um2: 16461 (at most 16100)``),      freeze, 100.224 x 158.220 um, at both
+              a 101.952 x 161.460 um die derived from 53%     speeds; starting utilization 54.8%
+              of 24,851 cells
+``f6221c7``   1000 MHz partition global route ended at        ``f8a148a``: slew repair in every round
+              -108.5 ps: hold buffers moved by legalisation   and a last slew and setup pass (+4.8 ps)
+              left RULE_DATA nets with up to 1,067 ps slew
+``f8a148a``   the same change took the grade from -5.7 to     ``73cb74a``: the grade's route patch keeps
+              -130.7 ps at the end of global route            the first-round slew repair (-5.7 ps)
+``73cb74a``   1000 MHz detailed route went from 16,452        ``c071ad7``: the marker reroute moves
+              markers to 9 and held at its 7th iteration      into the partition's route script for
+                                                              both speeds
+============  ==============================================  ==========================================
+
+The 1000 MHz partition's detailed route then ended with 0 markers at
+its 7th iteration (924 s), and the routed ECO repaired -4.0 ps of setup
+and -8.5 ps of FF hold on the first round, with three clock buffers for
+slow clock pins.
+
+The grade's detailed route stopped after 20 iterations with 4 markers,
+and the two reroutes of their nets ended with 7 and then 10 (stage time
+3,495 s)::
+
+    violation type: Metal Spacing
+        srcs: inst:g_lane\[1\].u_record.g_sram\[3\].u_record_sram.u_sram net:g_lane\[0\].u_lookup.rule_write_data\[42\]
+        bbox = (58.5490, 72.7680) - (58.6360, 72.8160) on Layer M4
+    violation type: Short
+        srcs: net:g_lane\[1\].u_record.g_sram\[1\].u_record_sram.read_data\[47\] net:g_lane\[1\].u_record.g_sram\[1\].u_record_sram.read_data\[55\]
+        bbox = (42.8530, 9.2800) - (43.2350, 9.3120) on Layer M6
+
+The markers lie at the M4 edge of a record SRAM and on M6 between the
+withheld bands, after a global-route repair that took the grade from
+-136.3 to -5.7 ps with many buffers. The grade's partition was not
+finished, and its top was not built.
+
+Sign-off of the 1000 MHz partition
+----------------------------------
+
+``signoff run signoff/anther_partition.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions``
+wrote the layout's figures to ``runs/signoff.csv`` (commit
+``3d1ee29``), and ``signoff run signoff/anther_partition.toml --release
+-j 3`` then ran every check (1,126 s)::
+
+    FAIL  clocks       7 of 10 items passed, 743 s
+            fail port_skew/func/SS/clk: 0.065668 ns (at most 0.05), g_lane[1].u_lookup.sram_address[0]$_DFF_P_/CLK at 0.3331, mean 0.2674; 6 of 533 port registers over
+    SIGNOFF FAIL anther_partition (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The six late registers are lane 1's rule-SRAM address registers
+(``sram_address`` bits 0, 1 and 4 to 7) on ``clknet_leaf_212_clk_regs``,
+whose parent net also drives the lane-1 rule SRAM's clock buffer; bits
+2 and 3 sit on another leaf and are within the bar. Every other check
+passed, among them drc, lvs, equivalence, gate simulation, the mutants
+and record. The scan shift simulation passed on the netlist that this
+sign-off wrote::
+
+    SCAN SHIFT PASS partition: 4 chains of 783 to 784 flops (3134 flops) shift 64 bits each, with scan_en high
+
+Commits ``7d442c8`` and ``a0053c6`` give the routed ECO a step for late
+port registers: the registers that a port other than ``clk``, ``rst_n``
+and scan reaches through combinational cells (533, as sign-off counts
+them), and of those each group on one leaf more than 40 ps after their
+mean moves to a new BUFx8 leaf buffer at its centre, fed from the parent
+of that leaf. The partition was built again from its extraction::
+
+    late port registers, clknet_leaf_210_clk_regs          2
+    late port registers, clknet_leaf_208_clk_regs          5
+    late port registers, clknet_leaf_212_clk_regs          6
+    after 3 port leaf buffers     -9.7    -19.4      6.5    -36.6    -36.6      3    166     20
+    ...
+    rerouted, extracted           5.5      0.0      6.3      5.3      5.3      0      0      0
+
+The first round rerouted 351 nets and the second, which moved two lane-0
+groups again without gain, 29, both with no marker. A record run with
+``--only`` on the checks that give the main figures and on clocks then
+passed clocks with nothing under the pending row, which was removed
+(commit ``5ce7278``).
+
+The layout's figures beside release 1.1's frozen partition, slack in ps:
+
+============================  ==================  ==================
+Figure                        release 1.1         this run
+============================  ==================  ==================
+cells at synthesis            22,195              24,851
+cells placed                  24,745              29,487
+cell area                     3,281.1 um2         3,835.1 um2
+starting utilization          52.6%               54.8%
+setup at SS                   +15.0               +7.4
+hold at SS and FF             +20.6 and +6.0      +6.3 and +5.3
+port skew at SS               within 50           65.7
+power (workload, TT)          74.77 mW            75.43 mW
+static drop                   0.380%              0.380%
+wire length                   226,777 um          299,872 um
+============================  ==================  ==================
+
+Not done
+--------
+
+- The 1000 MHz top was built on this partition's views; its sign-off is
+  not part of this record unless given below.
+- The grade's partition and top, their sign-off and the own checks on
+  them.
+- The own checks of the 1000 MHz block (scan shift through the top's
+  chains, four-state reset, flat timing, targets); the partition's
+  starting utilization of 54.8% is known to miss the target check's
+  53% within 1 point.
+- ``make handoff``.
