@@ -55,6 +55,8 @@ gap-1100               both       timing      -76.2    -34,923   .       .      
 partition-1100         partition  sign-off    +10.9    0         +6.0    0         0      15,857 (21)
 top-1100               top        sign-off    +9.3     0         +8.6    0         0      73,475 (22)
 signoff-release-1.2    both       sign-off    +9.3     0         +8.6    0         0      73,475 (23)
+signoff-release-2.0    partition  sign-off    +7.3     0         +5.3    0         0      15,857 (24)
+signoff-release-2.0    partition  detail rt   -5.7     .         +10.1   0         10     15,857 (25)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -112,6 +114,12 @@ Notes to the table:
 23. ``make signoff-1100`` from an empty build folder, finished by a
     second run after the partition GDS fix; SIGNOFF PASS with
     ``--release`` for both grade configurations. Slack is the top's.
+24. The repaired RTL at 1000 MHz on the outline fixed at RTL freeze
+    (starting utilization 54.8%), with the routed ECO's port leaf
+    buffers; SIGNOFF PASS with ``--release``.
+25. The repaired RTL at 1100 MHz; slack is the functional WNS at the end
+    of global route. Detailed routing left 10 markers after two
+    reroutes of their nets, and the stage stopped.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -109,22 +109,33 @@ groups again without gain, 29, both with no marker. A record run with
 passed clocks with nothing under the pending row, which was removed
 (commit ``5ce7278``).
 
-The layout's figures beside release 1.1's frozen partition, slack in ps:
+``signoff run signoff/anther_partition.toml --release -j 4`` at that
+commit (809 s)::
 
-============================  ==================  ==================
-Figure                        release 1.1         this run
-============================  ==================  ==================
-cells at synthesis            22,195              24,851
-cells placed                  24,745              29,487
-cell area                     3,281.1 um2         3,835.1 um2
-starting utilization          52.6%               54.8%
-setup at SS                   +15.0               +7.4
-hold at SS and FF             +20.6 and +6.0      +6.3 and +5.3
-port skew at SS               within 50           65.7
-power (workload, TT)          74.77 mW            75.43 mW
-static drop                   0.380%              0.380%
-wire length                   226,777 um          299,872 um
-============================  ==================  ==================
+    PASS  clocks       10 of 10 items passed, 382 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS anther_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    SCAN SHIFT PASS partition: 4 chains of 783 to 784 flops (3134 flops) shift 64 bits each, with scan_en high
+
+The signed-off layout's figures beside release 1.1's frozen partition
+and this run's first layout, before the port-leaf step, slack in ps:
+
+============================  ==============  ==============  ==============
+Figure                        release 1.1     first layout    signed off
+============================  ==============  ==============  ==============
+cells at synthesis            22,195          24,851          24,851
+cells placed                  24,745          29,487          29,546
+cell area                     3,281.1 um2     3,835.1 um2     3,840.0 um2
+starting utilization          52.6%           54.8%           54.8%
+setup at SS                   +15.0           +7.4            +7.3
+hold at SS and FF             +20.6 and +6.0  +6.3 and +5.3   +6.3 and +5.3
+port skew at SS               within 50       65.7            32.7
+power (workload, TT)          74.77 mW        75.43 mW        75.45 mW
+static drop                   0.380%          0.380%          0.380%
+wire length                   226,777 um      299,872 um      299,995 um
+mutants, lines, branches      .               .               29/30 and 20/20, 99.6%, 98.6%
+============================  ==============  ==============  ==============
 
 Not done
 --------

@@ -26,11 +26,13 @@ spare cells red, withheld M6 bands light blue, pins orange.*
 Release 2.0 is the block with five repairs of the RTL and the late
 change in its own RTL, laid out again from synthesis on the outline,
 pins and pin order of the earlier releases (record
-signoff-release-2.0). It is not closed. The 1000 MHz partition is laid out and its sign-off with `--release`
-is under way; the 1000 MHz top is being built on it; the 1100 MHz
-grade's partition did not route clean (10 markers at the M4 edge of a
-record SRAM and on M6) and its top was not built. The state of each
-level is given in the record.
+signoff-release-2.0). It is not closed. The 1000 MHz partition gives SIGNOFF PASS with `--release` (29
+checks; setup +7.3 ps at SS, hold +6.3 and +5.3 ps at SS and FF, port
+skew 32.7 ps) and its scan chains shift on the netlist that sign-off
+wrote. The 1000 MHz top is being built on it. The 1100 MHz grade's
+partition did not route clean (10 markers at the M4 edge of a record
+SRAM and on M6), and its top was not built. The state of each level is
+given in the record.
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
