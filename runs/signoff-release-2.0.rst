@@ -137,15 +137,34 @@ wire length                   226,777 um      299,872 um      299,995 um
 mutants, lines, branches      .               .               29/30 and 20/20, 99.6%, 98.6%
 ============================  ==============  ==============  ==============
 
+The 1000 MHz top
+----------------
+
+The top was built from the partition's views of 10:35, before the
+port-leaf step: synthesis, placement, the tree, routing and the first
+routed ECO round with its full reroute. The second round read the views
+written after the step, placed 18 hold cells beside north and south port
+registers (setup +24.1 ps, hold +11.4 and +13.6 ps at SS and FF before
+rerouting) and rerouted incrementally. Its first two passes ended with
+one M2 short between a port net and a new hold cell's net::
+
+    violation type: Short
+        srcs: net:u_north_ports/_0503_ net:hold_beside_net_1212887
+        bbox = (101.9740, 194.4360) - (102.0110, 194.4540) on Layer M2
+
+and the third pass was running when the session's time for runs ended.
+The top's final stage and its sign-off were not run, and a top built
+from the committed flow would start again from synthesis on the views
+after the step.
+
 Not done
 --------
 
-- The 1000 MHz top was built on this partition's views; its sign-off is
-  not part of this record unless given below.
+- The 1000 MHz top's final stage, its sign-off and the own checks that
+  need it (scan shift through the top's chains, four-state reset on its
+  netlist, flat timing, targets). The partition's starting utilization
+  of 54.8% is known to miss the target check's 53% within 1 point.
 - The grade's partition and top, their sign-off and the own checks on
   them.
-- The own checks of the 1000 MHz block (scan shift through the top's
-  chains, four-state reset, flat timing, targets); the partition's
-  starting utilization of 54.8% is known to miss the target check's
-  53% within 1 point.
 - ``make handoff``.
+- A run of the whole release from an empty build folder at one commit.

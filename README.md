@@ -29,10 +29,13 @@ pins and pin order of the earlier releases (record
 signoff-release-2.0). It is not closed. The 1000 MHz partition gives SIGNOFF PASS with `--release` (29
 checks; setup +7.3 ps at SS, hold +6.3 and +5.3 ps at SS and FF, port
 skew 32.7 ps) and its scan chains shift on the netlist that sign-off
-wrote. The 1000 MHz top is being built on it. The 1100 MHz grade's
-partition did not route clean (10 markers at the M4 edge of a record
-SRAM and on M6), and its top was not built. The state of each level is
-given in the record.
+wrote. The 1000 MHz top built on it reached its second routed ECO
+round, whose incremental reroute held one M2 short, and was neither
+finished nor signed off. The 1100 MHz grade's partition did not route
+clean (10 markers at the M4 edge of a record SRAM and on M6), and its
+top was not built. Until both levels of both speeds sign off, the
+delivered configurations remain those of releases 1.1 (1000 MHz) and
+1.2 (1100 MHz), on the RTL before the repairs.
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
@@ -59,7 +62,7 @@ Releases are named by commit; the repository holds no tag.
 | 1.1 | `417dbc6` | signoff-release-1.1 (3 h 17 min, two jobs) | 1.0 and the metal-only late change: six configurations |
 | 1.1, again | `771b998` | signoff-rerun-1.1 (2 h 55 min, two jobs) | the same six configurations after a comment of one of them changed; every figure as in 1.1 |
 | 1.2 | `125ceef` | signoff-release-1.2 (2 h 28 min from empty at `08fb4a8`, then 29 min 45 s at `125ceef`, three jobs) | the 1100 MHz grade: two configurations, both SIGNOFF PASS with `--release` in the second run |
-| 2.0 | (pending) | signoff-release-2.0 (running) | the repaired design at 1000 and 1100 MHz: four configurations |
+| 2.0 (not closed) | `18d9a59` and later | signoff-release-2.0 | the repaired design: the 1000 MHz partition signed off with `--release`; the 1000 MHz top and the 1100 MHz grade not finished |
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
@@ -120,13 +123,13 @@ and block outlines, pins and pin order of the 1000 MHz levels
 (Anther-MMU Specification, section 9). Its sources are a copy of the
 project's, the grade tree, with the patches and constraints of
 `grade_1100/` applied: the periods of the design descriptions, ABC's
-target for the top, the grade's constraints, a partition route that
-stops the router after 20 iterations and reroutes the nets of its
-markers, and a third routed round on the top that swaps flavours alone.
-Release 1.2 (commit `125ceef`, record signoff-release-1.2) gave SIGNOFF
-PASS with `--release` at both levels on the RTL before the repairs; its
-figures are in records partition-1100 and top-1100. Release 2.0 lays the
-grade out again on the repaired RTL.
+target for the top, the grade's constraints, slew repair in the first
+global-route round only, and a third routed round on the top that swaps
+flavours alone. Release 1.2 (commit `125ceef`, record
+signoff-release-1.2) gave SIGNOFF PASS with `--release` at both levels
+on the RTL before the repairs; its figures are in records partition-1100
+and top-1100. The run of the grade on the repaired RTL stopped at the
+partition's detailed route (record signoff-release-2.0).
 
 ## What is closed and what is open
 
@@ -139,12 +142,19 @@ branches) on the repaired RTL; constraints by mode and level.
 
 Open, or known to miss:
 
+- Release 2.0 is not closed (record signoff-release-2.0): the 1000 MHz
+  top's second routed ECO round held one M2 short and the top was neither
+  finished nor signed off; the 1100 MHz grade's partition left 10
+  detailed-route markers after two reroutes of their nets, so the grade
+  was not laid out on the repaired RTL. Neither level of the grade nor
+  the 1000 MHz top has the scan shift simulation on its final netlist,
+  and `make handoff` was not run.
 - The starting utilization of the partition is 54.8% on the repaired
   netlist (24,851 cells at synthesis), at the outline fixed at RTL freeze
   from the first synthesis at 53%. The own target check holds it to 53%
-  within 1 point and fails. The outline is kept, as the block's
-  floorplan and the partition's pins require; the partition's cells and
-  margins are checked by sign-off.
+  within 1 point and will fail; it was not run on this layout. The
+  outline is kept, as the block's floorplan and the partition's pins
+  require.
 - The repairs' test `wide_counts` checks the first case of the
   18-bit-count fault against the overshoot bound (at most 712,240 cells
   in a pool of 700,000) rather than a free space of 0: under the
