@@ -152,10 +152,15 @@ one M2 short between a port net and a new hold cell's net::
         srcs: net:u_north_ports/_0503_ net:hold_beside_net_1212887
         bbox = (101.9740, 194.4360) - (102.0110, 194.4540) on Layer M2
 
-and the third pass was running when the session's time for runs ended.
-The top's final stage and its sign-off were not run, and a top built
-from the committed flow would start again from synthesis on the views
-after the step.
+and so did the third, after which the stage stopped (2,215 s, 33 cells
+added, 69 nets rerouted, 1 router violation)::
+
+    make: *** [flow/top.mk:201: build/anther_mmu/5_4_eco.odb] Error 1
+
+The short's hold cell sits beside ``part_ing_desc[90]``, whose hold read
++6.8 ps before it, under the round's 10 ps margin. The top's final stage
+and its sign-off were not run, and a top built from the committed flow
+would start again from synthesis on the views after the step.
 
 Not done
 --------

@@ -29,9 +29,9 @@ pins and pin order of the earlier releases (record
 signoff-release-2.0). It is not closed. The 1000 MHz partition gives SIGNOFF PASS with `--release` (29
 checks; setup +7.3 ps at SS, hold +6.3 and +5.3 ps at SS and FF, port
 skew 32.7 ps) and its scan chains shift on the netlist that sign-off
-wrote. The 1000 MHz top built on it reached its second routed ECO
-round, whose incremental reroute held one M2 short, and was neither
-finished nor signed off. The 1100 MHz grade's partition did not route
+wrote. The 1000 MHz top built on it stopped in its second routed ECO
+round, whose incremental reroute held one M2 short through three
+passes, and was neither finished nor signed off. The 1100 MHz grade's partition did not route
 clean (10 markers at the M4 edge of a record SRAM and on M6), and its
 top was not built. Until both levels of both speeds sign off, the
 delivered configurations remain those of releases 1.1 (1000 MHz) and
@@ -143,8 +143,8 @@ branches) on the repaired RTL; constraints by mode and level.
 Open, or known to miss:
 
 - Release 2.0 is not closed (record signoff-release-2.0): the 1000 MHz
-  top's second routed ECO round held one M2 short and the top was neither
-  finished nor signed off; the 1100 MHz grade's partition left 10
+  top's second routed ECO round held one M2 short through three passes
+  and the top was neither finished nor signed off; the 1100 MHz grade's partition left 10
   detailed-route markers after two reroutes of their nets, so the grade
   was not laid out on the repaired RTL. Neither level of the grade nor
   the 1000 MHz top has the scan shift simulation on its final netlist,
