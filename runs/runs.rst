@@ -57,6 +57,7 @@ top-1100               top        sign-off    +9.3     0         +8.6    0      
 signoff-release-1.2    both       sign-off    +9.3     0         +8.6    0         0      73,475 (23)
 signoff-release-2.0    partition  sign-off    +7.3     0         +5.3    0         0      15,857 (24)
 signoff-release-2.0    partition  detail rt   -5.7     .         +10.1   0         10     15,857 (25)
+signoff-release-2.0    top        routed ECO  +24.1    0         +11.4   0         1      73,475 (26)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -120,6 +121,9 @@ Notes to the table:
 25. The repaired RTL at 1100 MHz; slack is the functional WNS at the end
     of global route. Detailed routing left 10 markers after two
     reroutes of their nets, and the stage stopped.
+26. The 1000 MHz top on run 24's partition; slack and hold before the
+    second routed ECO round's reroute, which held one M2 short through
+    three passes, and the stage stopped.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).
