@@ -449,6 +449,14 @@ dict for {name entry} $held_cells {
   }
 }
 
+# In an incremental round the new cells' pins must find access beside kept
+# wires and kept neighbours: in the second round of run signoff-release-2.0
+# a hold cell legalised against a port strip cell held one M2 short with
+# that cell's net through three passes. New cells of such a round keep one
+# site free on each side.
+if {$reroute eq "incremental" && [llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
 detailed_placement -max_displacement {600 200}
 foreach inst $locked_cells {
   $inst setPlacementStatus PLACED
