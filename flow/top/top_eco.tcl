@@ -455,7 +455,15 @@ dict for {name entry} $held_cells {
 # that cell's net through three passes. New cells of such a round keep one
 # site free on each side.
 if {$reroute eq "incremental" && [llength $new_cells]} {
-  set_placement_padding -instances $new_cells -left 1 -right 1
+  set padded {}
+  foreach inst $new_cells {
+    set sta_inst [sta::find_instance [$inst getName]]
+    if {$sta_inst eq "NULL"} {
+      error "top_eco: new cell [$inst getName] is not in the timing network"
+    }
+    lappend padded $sta_inst
+  }
+  set_placement_padding -instances $padded -left 1 -right 1
 }
 detailed_placement -max_displacement {600 200}
 foreach inst $locked_cells {
