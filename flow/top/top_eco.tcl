@@ -679,6 +679,61 @@ proc hold_routed_guides {} {
   }
 }
 
+# Markers of a detailed-route report as {layer xmin ymin xmax ymax}, in
+# database units
+proc route_marker_boxes {report} {
+  upvar #0 block block
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set boxes {}
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {all x1 y1 x2 y2 layer} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lappend boxes [list $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  }
+  if {[llength $boxes] != [regexp -all -line {^\s*violation type} $text]} {
+    error "top_eco: not every marker of $report has a box"
+  }
+  return $boxes
+}
+
+# Signal nets whose held guides come within margin (database units) of a
+# marker, on its layer or the layers beside it. The router cannot move a
+# kept wire, so the wires round a marker that stood through a pass are
+# handed back with the marker's own nets. Clock nets keep their wires.
+proc nets_near_markers {boxes margin} {
+  upvar #0 held_guides held_guides block block
+  set tech  [$block getTech]
+  set found {}
+  foreach box $boxes {
+    lassign $box layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "top_eco: marker on unknown layer $layer_name"
+    }
+    set level [$layer getRoutingLevel]
+    set x1 [expr {$x1 - $margin}]
+    set y1 [expr {$y1 - $margin}]
+    set x2 [expr {$x2 + $margin}]
+    set y2 [expr {$y2 + $margin}]
+    dict for {name guides} $held_guides {
+      foreach guide $guides {
+        lassign $guide guide_layer via_layer rect congested
+        if {abs([$guide_layer getRoutingLevel] - $level) > 1} continue
+        if {[$rect xMax] < $x1 || [$rect xMin] > $x2 || [$rect yMax] < $y1 || [$rect yMin] > $y2} continue
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND} && $net ni $found} {
+          lappend found $net
+        }
+        break
+      }
+    }
+  }
+  return $found
+}
+
 proc find_pin_net {pin} {
   upvar #0 block block
   set slash     [string last / $pin]
@@ -733,10 +788,23 @@ for {set attempt 1} {1} {incr attempt} {
     }
     break
   }
-  puts $summary [format "  %-34s %10d" "nets handed back after pass $attempt" [llength $handed_back]]
+  set near 0
   if {!$failed} {
     hold_routed_guides
+    # In the second round of run signoff-release-2.0 three M6 and M7
+    # shorts between slew buffers' nets and kept spine nets stood through
+    # two passes that handed back only the markers' nets, so the nets
+    # within 2 um of a marker go back too.
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    foreach net [nets_near_markers [route_marker_boxes $reports/${round}_drc.rpt] [expr {2 * $dbu}]] {
+      if {$net ni $handed_back} {
+        lappend handed_back $net
+        incr near
+      }
+    }
   }
+  puts $summary [format "  %-34s %10d" "nets handed back after pass $attempt" [llength $handed_back]]
+  puts $summary [format "  %-34s %10d" "of them near a marker" $near]
   foreach net $handed_back {
     release_net $net
   }
