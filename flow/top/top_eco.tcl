@@ -700,9 +700,9 @@ proc route_marker_boxes {report} {
 }
 
 # Signal nets whose held guides come within margin (database units) of a
-# marker, on its layer or the layers beside it. The router cannot move a
-# kept wire, so the wires round a marker that stood through a pass are
-# handed back with the marker's own nets. Clock nets keep their wires.
+# marker, on its layer. The router cannot move a kept wire, so the wires
+# round a marker that stood through a pass are handed back with the
+# marker's own nets. Clock nets keep their wires.
 proc nets_near_markers {boxes margin} {
   upvar #0 held_guides held_guides block block
   set tech  [$block getTech]
@@ -721,7 +721,7 @@ proc nets_near_markers {boxes margin} {
     dict for {name guides} $held_guides {
       foreach guide $guides {
         lassign $guide guide_layer via_layer rect congested
-        if {abs([$guide_layer getRoutingLevel] - $level) > 1} continue
+        if {[$guide_layer getRoutingLevel] != $level} continue
         if {[$rect xMax] < $x1 || [$rect xMin] > $x2 || [$rect yMax] < $y1 || [$rect yMin] > $y2} continue
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND} && $net ni $found} {
@@ -794,9 +794,11 @@ for {set attempt 1} {1} {incr attempt} {
     # In the second round of run signoff-release-2.0 three M6 and M7
     # shorts between slew buffers' nets and kept spine nets stood through
     # two passes that handed back only the markers' nets, so the nets
-    # within 2 um of a marker go back too.
+    # within 0.5 um of a marker on its layer go back too. Within 2 um on
+    # its layer and the layers beside it, 103 nets went back and the next
+    # pass still had 98 markers at its 10th iteration (same record).
     set dbu [[$block getTech] getDbUnitsPerMicron]
-    foreach net [nets_near_markers [route_marker_boxes $reports/${round}_drc.rpt] [expr {2 * $dbu}]] {
+    foreach net [nets_near_markers [route_marker_boxes $reports/${round}_drc.rpt] [expr {$dbu / 2}]] {
       if {$net ni $handed_back} {
         lappend handed_back $net
         incr near
