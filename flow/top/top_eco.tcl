@@ -679,59 +679,15 @@ proc hold_routed_guides {} {
   }
 }
 
-# Markers of a detailed-route report as {layer xmin ymin xmax ymax}, in
-# database units
-proc route_marker_boxes {report} {
-  upvar #0 block block
-  set dbu [[$block getTech] getDbUnitsPerMicron]
-  set boxes {}
+# Markers in a detailed-route report
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
   set channel [open $report]
-  set text [read $channel]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
-  foreach {all x1 y1 x2 y2 layer} [regexp -all -inline \
-      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-    lappend boxes [list $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-                     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-  }
-  if {[llength $boxes] != [regexp -all -line {^\s*violation type} $text]} {
-    error "top_eco: not every marker of $report has a box"
-  }
-  return $boxes
-}
-
-# Signal nets whose held guides come within margin (database units) of a
-# marker, on its layer. The router cannot move a kept wire, so the wires
-# round a marker that stood through a pass are handed back with the
-# marker's own nets. Clock nets keep their wires.
-proc nets_near_markers {boxes margin} {
-  upvar #0 held_guides held_guides block block
-  set tech  [$block getTech]
-  set found {}
-  foreach box $boxes {
-    lassign $box layer_name x1 y1 x2 y2
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} {
-      error "top_eco: marker on unknown layer $layer_name"
-    }
-    set level [$layer getRoutingLevel]
-    set x1 [expr {$x1 - $margin}]
-    set y1 [expr {$y1 - $margin}]
-    set x2 [expr {$x2 + $margin}]
-    set y2 [expr {$y2 + $margin}]
-    dict for {name guides} $held_guides {
-      foreach guide $guides {
-        lassign $guide guide_layer via_layer rect congested
-        if {[$guide_layer getRoutingLevel] != $level} continue
-        if {[$rect xMax] < $x1 || [$rect xMin] > $x2 || [$rect yMax] < $y1 || [$rect yMin] > $y2} continue
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND} && $net ni $found} {
-          lappend found $net
-        }
-        break
-      }
-    }
-  }
-  return $found
+  return $count
 }
 
 proc find_pin_net {pin} {
@@ -753,14 +709,24 @@ proc find_pin_net {pin} {
 # the new wires (DRT-1231), or end with violations against kept wires, which
 # it cannot move: a first pass without a limit fell from 17,765 violations to
 # 118 in 14 iterations and then by a few an iteration. Each pass therefore
-# ends after 15 iterations, and the nets in its violations, kept ones too,
-# are handed back to a further pass that routes them alone.
+# ends after 15 iterations. After a stop on pin access the nets of those
+# pins are handed back to a further pass. After violations every signal net
+# but the clock nets loses its wire and is routed again on its held guides,
+# without an iteration limit: in the second round of run
+# signoff-release-2.0 two M6 shorts between a slew buffer's net and kept
+# channel nets stood through passes that handed back the markers' nets
+# (3 and 4 markers), those and the nets within 0.5 um (25), or within 2 um
+# on three layers (98 at the 10th iteration). The guides keep each net's
+# course, so its length and slew stay near the extraction that the round
+# repaired on.
+set whole 0
 for {set attempt 1} {1} {incr attempt} {
+  set limit [expr {$whole ? {} : {-droute_end_iter 15}}]
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
       -output_drc $reports/${round}_drc.rpt \
-      -droute_end_iter 15 \
+      {*}$limit \
       -verbose 1
   } message]
   set log [utl::teeStringEnd]
@@ -773,40 +739,23 @@ for {set attempt 1} {1} {incr attempt} {
     foreach {line pin} $pins {
       lappend handed_back [find_pin_net $pin]
     }
-  } else {
-    foreach name [route_marker_nets $reports/${round}_drc.rpt] {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} {
+  } elseif {!$whole && [marker_count $reports/${round}_drc.rpt]} {
+    hold_routed_guides
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && [$net getWire] ne "NULL"} {
         lappend handed_back $net
       }
     }
+    set whole 1
   }
   if {![llength $handed_back]} break
-  if {$attempt == 3} {
-    if {$failed} {
-      error "top_eco: detailed route failed: $message"
-    }
-    break
-  }
-  set near 0
-  if {!$failed} {
-    hold_routed_guides
-    # In the second round of run signoff-release-2.0 three M6 and M7
-    # shorts between slew buffers' nets and kept spine nets stood through
-    # two passes that handed back only the markers' nets, so the nets
-    # within 0.5 um of a marker on its layer go back too. Within 2 um on
-    # its layer and the layers beside it, 103 nets went back and the next
-    # pass still had 98 markers at its 10th iteration (same record).
-    set dbu [[$block getTech] getDbUnitsPerMicron]
-    foreach net [nets_near_markers [route_marker_boxes $reports/${round}_drc.rpt] [expr {$dbu / 2}]] {
-      if {$net ni $handed_back} {
-        lappend handed_back $net
-        incr near
-      }
-    }
+  if {$attempt == 4} {
+    error "top_eco: detailed route failed: $message"
   }
   puts $summary [format "  %-34s %10d" "nets handed back after pass $attempt" [llength $handed_back]]
-  puts $summary [format "  %-34s %10d" "of them near a marker" $near]
+  if {!$failed && !$whole} {
+    hold_routed_guides
+  }
   foreach net $handed_back {
     release_net $net
   }
