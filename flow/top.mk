@@ -182,7 +182,11 @@ $(TOP_ECO1_SPEF): $(TOP_ECO1_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 # on the first round's own extraction and reroutes only the nets it
 # changed. A second round that also repaired hold (44 endpoints, 50 cells)
 # ended its incremental reroute with a short in the south strip, where the
-# port buffers stand at their pins.
+# port buffers stand at their pins. When a pass of the incremental reroute
+# ends with markers, every signal net but the clock nets is routed again on
+# its held guides (top_eco.tcl): on the repaired RTL the slew buffers' nets
+# held two M6 shorts against kept channel nets (record
+# signoff-release-2.0).
 TOP_ECO2_REPAIR      ?= slew
 TOP_ECO2_SLEW_MARGIN ?= 5
 # The full reroute of the first round moved the clock arrival at
