@@ -224,7 +224,12 @@ if {$step eq "detailed"} {
       close $channel
       set markers [regexp -all -line {^\s*violation type} $text]
       foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet [string map {\\ {}} $name]]
+        # The report escapes brackets as the database names them; a name
+        # without the escapes is tried too.
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
           lappend nets $net
         }
