@@ -184,9 +184,10 @@ $(TOP_ECO1_SPEF): $(TOP_ECO1_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 # ended its incremental reroute with a short in the south strip, where the
 # port buffers stand at their pins. When a pass of the incremental reroute
 # ends with markers, every signal net but the clock nets is routed again on
-# its held guides (top_eco.tcl): on the repaired RTL the slew buffers' nets
-# held two M6 shorts against kept channel nets (record
-# signoff-release-2.0).
+# its held guides (top_eco.tcl). On the repaired RTL a slew buffer's net
+# held two M6 shorts against kept channel nets over the west partition
+# through every pass, that whole reroute too, and the stage stops there
+# (record signoff-release-2.0).
 TOP_ECO2_REPAIR      ?= slew
 TOP_ECO2_SLEW_MARGIN ?= 5
 # The full reroute of the first round moved the clock arrival at

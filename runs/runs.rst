@@ -58,6 +58,8 @@ signoff-release-1.2    both       sign-off    +9.3     0         +8.6    0      
 signoff-release-2.0    partition  sign-off    +7.3     0         +5.3    0         0      15,857 (24)
 signoff-release-2.0    partition  detail rt   -5.7     .         +10.1   0         10     15,857 (25)
 signoff-release-2.0    top        routed ECO  +24.1    0         +11.4   0         1      73,475 (26)
+signoff-release-2.0    top        routed ECO  +14.7    0         +5.5    0         2      73,475 (27)
+signoff-release-2.0    partition  detail rt   -5.7     .         +10.1   0         3      15,857 (28)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -124,6 +126,15 @@ Notes to the table:
 26. The 1000 MHz top on run 24's partition; slack and hold before the
     second routed ECO round's reroute, which held one M2 short through
     three passes, and the stage stopped.
+27. The 1000 MHz top built again from synthesis on the views of run
+    24's signed-off partition; slack and hold on the first round's
+    extraction, before the second round. Its reroute ended with the same
+    two M6 shorts in five forms, the last a reroute of every signal net
+    on its guides, and the stage stopped.
+28. The repaired RTL at 1100 MHz again, with 40 first-pass iterations;
+    three markers, and the reroutes did not run (marker nets not found).
+    Three other global routes of the grade in the same record stopped
+    before detailed routing.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -12,16 +12,17 @@ outline, pins and pin order of the earlier releases, in a fresh clone
 with an empty build folder. The clone was fast-forwarded at each fix
 below, and each level restarted from the first stage that the fix
 changed. Thread counts: partition 8 at 1000 MHz and 6 at 1100 MHz, tops
-6, sign-off 2 or 3. Release 2.0 is not closed: the 1000 MHz partition's
-sign-off fails on port skew, the grade's partition does not route clean,
-and neither top was signed off (see the end of this record).
+6, sign-off 2 or 3. Release 2.0 is not closed: the 1000 MHz partition
+is signed off, but the 1000 MHz top's second routed ECO round ends with
+router markers in every form tried, the grade's partition does not route
+clean, and neither top was signed off (see the end of this record).
 
 Runs and fixes
 --------------
 
-============  ==============================================  ==========================================
+============= ==============================================  ==========================================
 Commit        Finding                                         Fix
-============  ==============================================  ==========================================
+============= ==============================================  ==========================================
 ``a7120d9``   grade partition placed at -98.9 ps (692         ``4002294``: the state that the deciding
               endpoints), from a group counter through its    edge sets is worked out for the charged
               XOFF comparator and the admit bit into the      group alone, from the forwarded count and
@@ -43,7 +44,7 @@ Commit        Finding                                         Fix
 ``73cb74a``   1000 MHz detailed route went from 16,452        ``c071ad7``: the marker reroute moves
               markers to 9 and held at its 7th iteration      into the partition's route script for
                                                               both speeds
-============  ==============================================  ==========================================
+============= ==============================================  ==========================================
 
 The 1000 MHz partition's detailed route then ended with 0 markers at
 its 7th iteration (924 s), and the routed ECO repaired -4.0 ps of setup
@@ -137,8 +138,8 @@ wire length                   226,777 um      299,872 um      299,995 um
 mutants, lines, branches      .               .               29/30 and 20/20, 99.6%, 98.6%
 ============================  ==============  ==============  ==============
 
-The 1000 MHz top
-----------------
+The 1000 MHz top, first build
+-----------------------------
 
 The top was built from the partition's views of 10:35, before the
 port-leaf step: synthesis, placement, the tree, routing and the first
@@ -162,14 +163,129 @@ The short's hold cell sits beside ``part_ing_desc[90]``, whose hold read
 and its sign-off were not run, and a top built from the committed flow
 would start again from synthesis on the views after the step.
 
+The 1000 MHz top, built again
+-----------------------------
+
+The committed flow starts the top from synthesis on the views of the
+signed-off partition (commit ``14c279e`` and later, same clone). Synthesis
+to the first routed ECO round ran without a change; the routing stage
+ended with no marker and the first round, a full reroute, with none::
+
+    routed, extracted             1.4      0.0     13.4      9.2      9.2      0      0     29
+    after hold repair             9.6      0.0     17.4     15.0     15.0      0      0      0
+    cells added 245, nets rerouted 13692, router violations 0
+
+On that round's extraction eight nets broke the 320 ps slew limit at SS
+(worst ``part_rel_handle[72]`` at 473.0 ps, ``wire7093/A`` at 368.5 ps).
+The second round read setup +14.7 ps and hold +6.0 and +5.5 ps, gave six
+north port registers a hold cell each (hold then 72.5 to 80.2 ps), and
+repaired the eight slews with eleven long-wire buffers and one driver
+buffer (18 cells in all). Its incremental reroute was tried five ways,
+and each ended with markers, so the top was again neither finished nor
+signed off:
+
+=========== ==============================================  ===============================
+Commit      Reroute of the second round                     End
+=========== ==============================================  ===============================
+``14c279e`` new cells padded by one site each side          stopped: the padding command
+                                                            took no database instances
+``f28dc9b`` markers' nets handed back, three passes of 15   2, 3, 4 markers
+            iterations
+``2724020`` also the nets within 2 um of a marker on three  2; then 98 at the second
+            layers (103 nets)                               pass's 10th iteration (stopped)
+``1e1476e`` within 0.5 um on the marker's layer (32 nets)   2; then 25 (stopped)
+``47d1369`` every signal net but the clocks routed again    2 after pass 1; 2 after the
+            on its held guides, no iteration limit          whole reroute (13,235 nets,
+                                                            43 min)
+=========== ==============================================  ===============================
+
+The two markers are the same in every form::
+
+    violation type: Short
+        srcs: net:net926 net:net12375
+        bbox = (97.4610, 130.5600) - (97.6430, 130.5920) on Layer M6
+    violation type: Short
+        srcs: net:net12155 net:net12375
+        bbox = (95.4130, 129.8560) - (97.0030, 129.8880) on Layer M6
+
+``net12375`` is new: a long-wire buffer at (104.56, 142.97) in the spine
+drives ``u_north_ports/part_ing_desc[379]`` at (102.88, 12.84), 130 um
+south. ``net926`` and ``net12155`` are kept channel nets whose guides
+run north and south on M7 at x = 91 to 92 um, over the west partitions'
+east edge, and step onto M6 at y = 129.4 to 130.5 um to reach the
+spine. All three cross there on M6 inside the west partition's outline,
+where the top has only the withheld bands; the new net's guide takes the
+same band as the two kept ones. The next step is to keep the round's new
+long nets off M6 over a partition (their guides on M6 only in the spine
+and channels), or to place the long-wire buffers of a split so that the
+new net stays in the spine; neither was run.
+
+The grade's partition, routed again
+-----------------------------------
+
+The grade's partition restarted from its tree at global route each time
+(0.909 ns, 8 threads; the tree's placement and tree as in the first
+layout):
+
+=========== ==============================================  ===============================
+Commit      Change                                          End
+=========== ==============================================  ===============================
+``3f931eb`` M6 global-route adjustment 0.45 (a quarter      global route: 1,581 overflowing
+            over the six usable tracks of a band period),   gcells over the SRAM columns
+            SRAM slivers obstructed on M1 to M4             (M2 404, M4 550, M6 597)
+``f1e2eed`` M6 back to 0.25; 40 first-pass iterations       global route: -282.6 ps after
+                                                            routing, functional +20.8 ps,
+                                                            hold -4.9 ps at FF (a rule data
+                                                            register's SE, -22.8 ps, left
+                                                            by the resizer)
+``fcbbac3`` hold buffers on SE pins as on SI pins           global route passed (+20.8,
+                                                            hold +10.0 ps); detailed route
+                                                            7 markers at the 40th
+                                                            iteration, four of them M4
+                                                            spacing between the sliver
+                                                            obstructions and the SRAMs'
+                                                            corner pins (stopped)
+``91a6b4d`` slivers obstructed from a micron east of the    global route: -67.7 ps (floor
+            west edge                                       -20), one rule SRAM read path
+``1f1b13c`` slivers left out                                global route as in the first
+                                                            layout (-5.7 ps, hold
+                                                            +10.1 ps); detailed route 3
+                                                            markers at the 40th iteration
+=========== ==============================================  ===============================
+
+The last run's three markers::
+
+    violation type: Metal Spacing
+        srcs: obstruction:  net:g_lane\[1\].u_record.g_sram\[0\].u_record_sram.read_data\[26\]
+        bbox = (42.9970, 8.9280) - (44.4350, 8.9600) on Layer M6
+    violation type: Metal Spacing
+        srcs: inst:g_lane\[1\].u_record.g_sram\[3\].u_record_sram.u_sram net:g_lane\[0\].u_lookup.rule_write_data\[42\]
+        bbox = (58.9810, 72.7680) - (59.0680, 72.8160) on Layer M4
+    violation type: Metal Spacing
+        srcs: inst:g_lane\[1\].u_record.g_sram\[3\].u_record_sram.u_sram net:u_regs.control_read\[20\]
+        bbox = (59.6050, 72.7680) - (59.6890, 72.8160) on Layer M4
+
+The first lies beside a withheld band over the west SRAM column, the
+other two in the 0.144 um sliver between the middle column's rule SRAM
+(bottom edge 72.912 um) and the record SRAM below it (top edge 72.768
+um), where global route sees M4 tracks that the detailed router cannot
+use beside both obstructions. The reroutes that should have followed did
+not run: the script looked the markers' nets up by their names without
+the report's escapes, and every bracketed name missed, so the loop ended
+at once. Commit ``6aec6f4`` looks the escaped name up first (on both
+speeds; at 1000 MHz the detailed route ends with no marker, so its result
+is unchanged) and obstructs the slivers for the detailed router only, so
+that global route stays as it was.
+
 Not done
 --------
 
-- The 1000 MHz top's final stage, its sign-off and the own checks that
-  need it (scan shift through the top's chains, four-state reset on its
-  netlist, flat timing, targets). The partition's starting utilization
-  of 54.8% is known to miss the target check's 53% within 1 point.
-- The grade's partition and top, their sign-off and the own checks on
-  them.
+- The 1000 MHz top's second routed ECO round, its final stage and
+  sign-off, and the own checks that need them (scan shift through the
+  top's chains, four-state reset on its netlist, flat timing, targets).
+  The partition's starting utilization of 54.8% is known to miss the
+  target check's 53% within 1 point.
+- The grade's partition past detailed route, its top, their sign-off
+  and the own checks on them.
 - ``make handoff``.
 - A run of the whole release from an empty build folder at one commit.

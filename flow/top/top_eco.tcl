@@ -718,7 +718,9 @@ proc find_pin_net {pin} {
 # (3 and 4 markers), those and the nets within 0.5 um (25), or within 2 um
 # on three layers (98 at the 10th iteration). The guides keep each net's
 # course, so its length and slew stay near the extraction that the round
-# repaired on.
+# repaired on. There the whole reroute ended with the same two shorts,
+# where the new net crosses the kept ones in a withheld M6 band over the
+# west partition; a marker left after it stops the stage.
 set whole 0
 for {set attempt 1} {1} {incr attempt} {
   set limit [expr {$whole ? {} : {-droute_end_iter 15}}]

@@ -26,16 +26,20 @@ spare cells red, withheld M6 bands light blue, pins orange.*
 Release 2.0 is the block with five repairs of the RTL and the late
 change in its own RTL, laid out again from synthesis on the outline,
 pins and pin order of the earlier releases (record
-signoff-release-2.0). It is not closed. The 1000 MHz partition gives SIGNOFF PASS with `--release` (29
-checks; setup +7.3 ps at SS, hold +6.3 and +5.3 ps at SS and FF, port
-skew 32.7 ps) and its scan chains shift on the netlist that sign-off
-wrote. The 1000 MHz top built on it stopped in its second routed ECO
-round, whose incremental reroute held one M2 short through three
-passes, and was neither finished nor signed off. The 1100 MHz grade's partition did not route
-clean (10 markers at the M4 edge of a record SRAM and on M6), and its
-top was not built. Until both levels of both speeds sign off, the
-delivered configurations remain those of releases 1.1 (1000 MHz) and
-1.2 (1100 MHz), on the RTL before the repairs.
+signoff-release-2.0). It is not closed. The 1000 MHz partition gives
+SIGNOFF PASS with `--release` (29 checks; setup +7.3 ps at SS, hold +6.3
+and +5.3 ps at SS and FF, port skew 32.7 ps) and its scan chains shift on
+the netlist that sign-off wrote. The 1000 MHz top, built again from
+synthesis on that partition's views, passed routing and its first routed
+ECO round with no marker, but the second round, which repairs eight slew
+misses and six hold margins, ends with two M6 shorts over the west
+partition's east edge in every reroute tried, a reroute of every signal
+net on its guides among them; it was neither finished nor signed off.
+The 1100 MHz grade's partition still ends its detailed route with
+markers (three at the last run), and its top was not built. Until both
+levels of both speeds sign off, the delivered configurations remain
+those of releases 1.1 (1000 MHz) and 1.2 (1100 MHz), on the RTL before
+the repairs.
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
@@ -62,7 +66,7 @@ Releases are named by commit; the repository holds no tag.
 | 1.1 | `417dbc6` | signoff-release-1.1 (3 h 17 min, two jobs) | 1.0 and the metal-only late change: six configurations |
 | 1.1, again | `771b998` | signoff-rerun-1.1 (2 h 55 min, two jobs) | the same six configurations after a comment of one of them changed; every figure as in 1.1 |
 | 1.2 | `125ceef` | signoff-release-1.2 (2 h 28 min from empty at `08fb4a8`, then 29 min 45 s at `125ceef`, three jobs) | the 1100 MHz grade: two configurations, both SIGNOFF PASS with `--release` in the second run |
-| 2.0 (not closed) | `18d9a59` and later | signoff-release-2.0 | the repaired design: the 1000 MHz partition signed off with `--release`; the 1000 MHz top and the 1100 MHz grade not finished |
+| 2.0 (not closed) | `18d9a59` and later | signoff-release-2.0 | the repaired design: the 1000 MHz partition signed off with `--release` at `5ce7278`; the 1000 MHz top (built again at `47d1369`) and the 1100 MHz grade not finished |
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
@@ -128,8 +132,13 @@ global-route round only, and a third routed round on the top that swaps
 flavours alone. Release 1.2 (commit `125ceef`, record
 signoff-release-1.2) gave SIGNOFF PASS with `--release` at both levels
 on the RTL before the repairs; its figures are in records partition-1100
-and top-1100. The run of the grade on the repaired RTL stopped at the
-partition's detailed route (record signoff-release-2.0).
+and top-1100. The runs of the grade on the repaired RTL stopped at the
+partition's global or detailed route (record signoff-release-2.0). The
+grade's route patch now also buffers scan enable pins that miss hold,
+runs the detailed router's first pass to 40 iterations, obstructs the
+slivers between stacked SRAMs for the detailed router and reroutes the
+nets round each marker; that combination was started but had not ended
+when the record was written.
 
 ## What is closed and what is open
 
@@ -143,12 +152,15 @@ branches) on the repaired RTL; constraints by mode and level.
 Open, or known to miss:
 
 - Release 2.0 is not closed (record signoff-release-2.0): the 1000 MHz
-  top's second routed ECO round held one M2 short through three passes
-  and the top was neither finished nor signed off; the 1100 MHz grade's partition left 10
-  detailed-route markers after two reroutes of their nets, so the grade
-  was not laid out on the repaired RTL. Neither level of the grade nor
-  the 1000 MHz top has the scan shift simulation on its final netlist,
-  and `make handoff` was not run.
+  top's second routed ECO round ends with two M6 shorts where a new
+  long-wire buffer's net crosses two kept channel nets in a withheld band
+  over the west partition, and the top was neither finished nor signed
+  off; the 1100 MHz grade's partition ends its detailed route with
+  markers (a band edge over the west SRAM column, and the sliver between
+  two stacked SRAMs of the middle column), so the grade was not laid out
+  on the repaired RTL. Neither level of the grade nor the 1000 MHz top
+  has the scan shift simulation on its final netlist, and `make handoff`
+  was not run.
 - The starting utilization of the partition is 54.8% on the repaired
   netlist (24,851 cells at synthesis), at the outline fixed at RTL freeze
   from the first synthesis at 53%. The own target check holds it to 53%
