@@ -621,6 +621,21 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 source [file dirname [info script]]/top_grt_model.tcl
 load_partition_model $reports/.. {ss ff}
+# Over a partition the top has M6 only in the withheld bands, which kept
+# wires already take, and this global route does not see kept wires. In
+# run signoff-release-2.0 a slew buffer's new net took a band over the
+# west partition's east edge that two kept channel nets held, and two M6
+# shorts stood through every reroute. The new nets' guides keep off M6
+# over the partitions; they cross them on M7 and change direction in the
+# spine and channels.
+set dbu [[$block getTech] getDbUnitsPerMicron]
+foreach inst $::partition_insts {
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment \
+    [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] \
+    -layer M6 -adjustment 1.0
+}
 swap_partitions $::model_master
 pin_access
 global_route -congestion_report_file $reports/${round}_congestion.rpt -congestion_iterations 5 -allow_congestion
