@@ -60,6 +60,8 @@ signoff-release-2.0    partition  detail rt   -5.7     .         +10.1   0      
 signoff-release-2.0    top        routed ECO  +24.1    0         +11.4   0         1      73,475 (26)
 signoff-release-2.0    top        routed ECO  +14.7    0         +5.5    0         2      73,475 (27)
 signoff-release-2.0    partition  detail rt   -5.7     .         +10.1   0         3      15,857 (28)
+signoff-release-2.0    top        sign-off    +18.8    0         +5.5    0         0      73,475 (29)
+signoff-release-2.0    partition  routed ECO  -43.8    -84.6     -10.9   0         0      15,857 (30)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -135,6 +137,12 @@ Notes to the table:
     three markers, and the reroutes did not run (marker nets not found).
     Three other global routes of the grade in the same record stopped
     before detailed routing.
+29. The 1000 MHz top of note 27 with its second routed ECO round's new
+    nets kept off M6 over the partitions; SIGNOFF PASS with
+    ``--release``, the partition's too at the same commit.
+30. The grade's partition with the SRAM slivers obstructed for the
+    detailed router; no marker, then the first routed ECO round's figures.
+    The second round stopped on a crash of the resizer.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

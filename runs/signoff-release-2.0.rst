@@ -220,6 +220,66 @@ long nets off M6 over a partition (their guides on M6 only in the spine
 and channels), or to place the long-wire buffers of a split so that the
 new net stays in the spine; neither was run.
 
+Commit ``69c93db`` keeps the new nets' guides off M6 over the
+partitions in the incremental global route (the router there does not
+see the kept wires that hold the bands). The second round then ended its
+first pass with no marker at the 6th iteration; its report::
+
+    after hold cells beside registers     14.7      0.0     11.5     10.3     10.3      0      0      0
+    nets given to the router 238, nets rerouted 36, cells added 18, router violations 0
+
+and the final stage read setup +14.6 ps, hold +9.2 and +8.5 ps at SS and
+FF, 11,581 cells and no marker.
+
+Sign-off of the 1000 MHz block
+------------------------------
+
+``signoff run signoff/anther_mmu.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions``
+wrote the block's figures to ``runs/signoff.csv`` (commit ``c59a70e``),
+and ``signoff run signoff/anther_mmu.toml --release -j 4`` at that
+commit then ran every check (about 30 min, drc 1,784 s)::
+
+    PASS  mutants      2 of 2 items passed, 1540 s
+    PASS  drc          3 of 3 items passed, 1784 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS anther_mmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: setup +18.8 ps at SS, hold +5.5, +8.6 and +8.2 ps at SS,
+TT and FF, port skew 25.1 ps, clock skew 40.7 ps, clock slew 20.1 ps,
+static drop 1.005% (7.03 mV), 11,782 cells placed (94,993 at all
+levels), 2,266.0 um2 of cells, 390,593 um of wire, 308.67 mW with the
+partitions, mutants 100% and 100%, 100% of lines and 99.5% of branches.
+The partition's ``--release`` run was repeated at the same commit into a
+folder of its own (``anther_partition_at_top``), since the partition's
+route script had changed in a way that leaves its layout as it was.
+
+``make checks`` on the two levels' sign-off outputs and databases::
+
+    SCAN SHIFT PASS partition: 4 chains of 783 to 784 flops (3134 flops) shift 64 bits each, with scan_en high
+    SCAN SHIFT PASS top: 20 chains of 88 to 784 flops (14470 flops) shift 64 bits each, with scan_en high
+    RESET X PASS: rtl: 0 outputs unknown, 314 cycles watched, 12 controls; netlist: 0 outputs unknown, ...
+    FLAT func  SS  setup      9.1 ps  TNS       0.0 ps  u_part_se/u_admission.g_lane[1].u_lane.s5_ceiling[18]$_DFF_P_/D
+    FLAT func  SS  hold       5.5 ps  TNS       0.0 ps  u_north_ports/part_ing_desc[75]$_DFF_P_/D
+    FLAT func  FF  hold       5.1 ps  TNS       0.0 ps  u_part_se/u_admission.u_group_limits.g_group[0].g_pfc.minimum_q[12]$_DFF_P_/SI
+
+and the target checks (``check-targets``), which fail on two items::
+
+    PASS  SLVT 13.1% (3858 of 29447 cells, ...)                 partition
+    FAIL  starting utilization 54.8% in scan.odb, not 53.0 +/- 1.0%
+    PASS  insertion at SS 285 ps, within 300 ps
+    PASS  SLVT 10.0% (1155 of 11581 cells, ...)                 top
+    PASS  channels: spine north 11.99 um, spine south 11.99 um, channel west 11.89 um, channel east 11.89 um
+    PASS  clk SS insertion 411 to 550 ps, skew 139 ps, mean 462 ps, -7 ps from the target
+    PASS  axi_clk SS insertion 427 to 509 ps, skew 82 ps, mean 467 ps, -1 ps from the target
+    PASS  clk FF insertion 276 to 385 ps, skew 109 ps, mean 313 ps, -16 ps from the target
+    FAIL  axi_clk FF insertion 272 to 324 ps, skew 52 ps, mean 298 ps, -31 ps from the target, beyond 30.0 ps
+
+The starting utilization follows from the outline kept at RTL freeze.
+The ``axi_clk`` tree at FF is 1 ps outside the specification's 30 ps
+window about the partitions' insertion; sign-off's own clock checks
+passed, and no repair of it was run.
+
 The grade's partition, routed again
 -----------------------------------
 
@@ -277,15 +337,28 @@ speeds; at 1000 MHz the detailed route ends with no marker, so its result
 is unchanged) and obstructs the slivers for the detailed router only, so
 that global route stays as it was.
 
+On that commit the detailed route, from the same global route, reached
+no marker at its 17th iteration. The first routed ECO round then gave
+two late port leaves a buffer each and five slow clock pins a clock
+buffer, which moved setup from -14.3 to -70.3 ps; its repair came back to
+-25.9 ps, and its reroute (237 nets, no marker) read::
+
+    rerouted, extracted         -43.8    -84.6     17.8    -10.9      3.1      4      2     17
+
+The second round's setup repair stopped with a segmentation fault in the
+resizer (``rsz::UnbufferMove::doMove`` through
+``Resizer::estimateSlewsAfterBufferRemoval``), as the grade top's own
+setup repair had on its routed database in run top-1100, and the stage
+ended there. The round's setup repair would need to run without buffer
+removal, or the late port registers' leaf buffers to be judged against
+the grade's tighter period before they are placed; neither was run.
+
 Not done
 --------
 
-- The 1000 MHz top's second routed ECO round, its final stage and
-  sign-off, and the own checks that need them (scan shift through the
-  top's chains, four-state reset on its netlist, flat timing, targets).
-  The partition's starting utilization of 54.8% is known to miss the
-  target check's 53% within 1 point.
-- The grade's partition past detailed route, its top, their sign-off
-  and the own checks on them.
-- ``make handoff``.
+- The grade past its partition's first routed ECO round: the second
+  round, its views, its top, their sign-off and the own checks on them.
+- A repair of the ``axi_clk`` tree's FF insertion (1 ps outside the
+  target check's window).
+- ``make handoff`` on the 1000 MHz layouts.
 - A run of the whole release from an empty build folder at one commit.

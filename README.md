@@ -13,33 +13,33 @@ A faster speed grade, 1100 MHz (core clock 0.909 ns, AXI4-Lite clock
 1.818 ns), is built from the same RTL on the same outline and pins, as
 its own pair of levels `anther_partition_1100` and `anther_mmu_1100`.
 
-<img src="doc/images/partition_routed.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed.png" width="200" alt="Routed block top">
+<img src="doc/images/partition_routed_2_0.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed_2_0.png" width="200" alt="Routed block top">
 
-*Left: routed partition (run partition-aspect). Right: routed block top
-with its four mirrored partitions and the planned repeaters in the
-channel (run signoff-frozen). Both are layouts of the RTL before release
-2.0. Standard cells grey, SRAMs and partitions blue, clock cells green,
-spare cells red, withheld M6 bands light blue, pins orange.*
+*Left: routed partition at 1000 MHz. Right: routed block top with its
+four mirrored partitions and the planned repeaters in the spine and the
+channel. Both are the layouts of release 2.0 that signed off (run
+signoff-release-2.0). Standard cells grey, SRAMs and partitions blue,
+clock cells green, spare cells red, withheld M6 bands light blue, pins
+orange. Generated from the final databases by `scripts/layout_dump.tcl`
+and `scripts/layout_picture.py`.*
 
 ## Targets and results
 
 Release 2.0 is the block with five repairs of the RTL and the late
 change in its own RTL, laid out again from synthesis on the outline,
 pins and pin order of the earlier releases (record
-signoff-release-2.0). It is not closed. The 1000 MHz partition gives
-SIGNOFF PASS with `--release` (29 checks; setup +7.3 ps at SS, hold +6.3
-and +5.3 ps at SS and FF, port skew 32.7 ps) and its scan chains shift on
-the netlist that sign-off wrote. The 1000 MHz top, built again from
-synthesis on that partition's views, passed routing and its first routed
-ECO round with no marker, but the second round, which repairs eight slew
-misses and six hold margins, ends with two M6 shorts over the west
-partition's east edge in every reroute tried, a reroute of every signal
-net on its guides among them; it was neither finished nor signed off.
-The 1100 MHz grade's partition still ends its detailed route with
-markers (three at the last run), and its top was not built. Until both
-levels of both speeds sign off, the delivered configurations remain
-those of releases 1.1 (1000 MHz) and 1.2 (1100 MHz), on the RTL before
-the repairs.
+signoff-release-2.0). At 1000 MHz both levels give SIGNOFF PASS with
+`--release` at commit `c59a70e`: the partition (29 checks; setup +7.3 ps
+at SS, hold +6.3 and +5.3 ps at SS and FF, port skew 32.7 ps) and the
+block (30 checks; setup +18.8 ps at SS, hold +5.5 and +8.2 ps at SS and
+FF, port skew 25.1 ps, static drop 1.005%). Scan shift passes through
+every chain of both levels on the netlists that sign-off wrote, and the
+four-state reset simulation passes. The 1100 MHz grade is not closed on
+the repaired RTL: its partition now routes with no marker, but the
+second routed ECO round stopped on a crash of the resizer at -41.4 ps,
+and its top was not built. Its delivered configuration remains release
+1.2, on the RTL before the repairs, so release 2.0 as a whole is not
+closed.
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
@@ -66,7 +66,7 @@ Releases are named by commit; the repository holds no tag.
 | 1.1 | `417dbc6` | signoff-release-1.1 (3 h 17 min, two jobs) | 1.0 and the metal-only late change: six configurations |
 | 1.1, again | `771b998` | signoff-rerun-1.1 (2 h 55 min, two jobs) | the same six configurations after a comment of one of them changed; every figure as in 1.1 |
 | 1.2 | `125ceef` | signoff-release-1.2 (2 h 28 min from empty at `08fb4a8`, then 29 min 45 s at `125ceef`, three jobs) | the 1100 MHz grade: two configurations, both SIGNOFF PASS with `--release` in the second run |
-| 2.0 (not closed) | `18d9a59` and later | signoff-release-2.0 | the repaired design: the 1000 MHz partition signed off with `--release` at `5ce7278`; the 1000 MHz top (built again at `47d1369`) and the 1100 MHz grade not finished |
+| 2.0 (not closed) | `c59a70e` | signoff-release-2.0 | the repaired design at 1000 MHz, partition and block, both SIGNOFF PASS with `--release` (the partition also at `5ce7278`); the 1100 MHz grade not finished |
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
@@ -79,38 +79,39 @@ configurations in `signoff/` (`anther_partition_eco.toml`,
 folders and likewise needs a build of that commit.
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it (records in `runs/`). Every
-layout figure below is of the layouts of releases before 2.0, on the RTL
-before the repairs.
+measured figure and the run that made it (records in `runs/`). Figures
+of run signoff-release-2.0 are of the repaired RTL at 1000 MHz; rows
+that name another run are of the layouts before 2.0 and were not measured
+again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput per partition | 2.0 descriptors and 2.0 releases per cycle | 2.0 and 2.0 | partition-ties (bench) |
 | Latency, north pin to south pin | at most 10 cycles | 8 cycles | bench |
 | Shared free-space lag | at most 6 cycles | 6 cycles | bench (+test=overshoot) |
-| Partition cells at first synthesis | nearest 24,000 (LOSSLESS_TAGS 2 to 6) | 21,468 at LOSSLESS_TAGS = 2 | synth-partition-first |
-| Partition starting utilization | 53% | 52.6% | signoff-frozen |
+| Partition cells at first synthesis | nearest 24,000 (LOSSLESS_TAGS 2 to 6) | 21,468 at LOSSLESS_TAGS = 2 (24,851 on the repaired RTL) | synth-partition-first, signoff-release-2.0 |
+| Partition starting utilization | 53% | 54.8%, misses the target check's 53 +- 1 (outline kept from RTL freeze) | signoff-release-2.0 (target check) |
 | Partition aspect | about 1.6 | 1.58 (100.224 x 158.220 um, 15,857 um2 against 16,100) | partition-aspect |
-| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +15.0 ps | signoff-frozen |
-| Partition hold at SS and FF | slack at least 0 | +20.6 and +6.0 ps | signoff-frozen |
-| Partition clock insertion at SS | 300 ps budget | 173 to 242 ps, skew 68 ps | signoff-frozen (target check) |
-| Partition static IR drop | 1.0% | 0.380% (estimate) | signoff-frozen |
-| Partition DRC, LVS, routing, equivalence | clean | clean | signoff-frozen |
-| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | signoff-frozen |
-| Top global route | no overflow | 0 (3 min 4 s) | route-top-rc |
-| Top detailed route | no violation | none (first ECO round's full reroute, second round's incremental reroute) | signoff-frozen |
-| Top setup at SS | slack at least 0 | +9.1 ps | signoff-frozen |
-| Top hold at SS and FF | slack at least 0 | +16.5 and +13.1 ps | signoff-frozen |
-| Top slew | 320 ps at the slow corner | none over (worst 314.8 ps) | signoff-frozen |
-| Top static IR drop | 2.0% | 0.996% VDD, 0.768% VSS (estimate) | signoff-frozen |
-| Top clock slew and port skew | 60 ps at TT, 50 ps | pass | signoff-frozen |
-| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk +3 and -4 ps, axi_clk +9 and -21 ps | signoff-frozen |
-| Flat timing across both levels | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.0 ps (FF) | signoff-frozen |
-| SLVT share | at most 28% of cells at each level | 11.7% partition, 10.4% top | signoff-frozen |
-| Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-frozen |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-frozen |
-| Coverage | 90% of lines and branches | 99.7% and 99.0% | signoff-frozen |
-| Sign-off | SIGNOFF PASS at each level | PASS at both levels | signoff-frozen |
+| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +7.3 ps | signoff-release-2.0 |
+| Partition hold at SS and FF | slack at least 0 | +6.3 and +5.3 ps | signoff-release-2.0 |
+| Partition clock insertion at SS | 300 ps budget | 195 to 285 ps, skew 90 ps | signoff-release-2.0 (target check) |
+| Partition static IR drop | 1.0% | 0.380% (estimate) | signoff-release-2.0 |
+| Partition DRC, LVS, routing, equivalence | clean | clean | signoff-release-2.0 |
+| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | signoff-release-2.0 |
+| Top global route | no overflow | 0 | signoff-release-2.0 |
+| Top detailed route | no violation | none (first ECO round's full reroute, second round's incremental reroute with new nets kept off M6 over the partitions) | signoff-release-2.0 |
+| Top setup at SS | slack at least 0 | +18.8 ps | signoff-release-2.0 |
+| Top hold at SS and FF | slack at least 0 | +5.5 and +8.2 ps | signoff-release-2.0 |
+| Top slew | 320 ps at the slow corner | none over (sign-off's electrical check) | signoff-release-2.0 |
+| Top static IR drop | 2.0% | 1.005% (estimate) | signoff-release-2.0 |
+| Top clock slew and port skew | 60 ps at TT, 50 ps | 20.1 ps, 25.1 ps | signoff-release-2.0 |
+| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk -7 and -16 ps, axi_clk -1 and -31 ps: `axi_clk` at FF misses by 1 ps | signoff-release-2.0 (target check) |
+| Flat timing across both levels | slack at least 0 | setup +9.1 ps (SS), hold +5.5 ps (SS) and +5.1 ps (FF) | signoff-release-2.0 |
+| SLVT share | at most 28% of cells at each level | 13.1% partition, 10.0% top | signoff-release-2.0 |
+| Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-release-2.0 |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-release-2.0 |
+| Coverage | 90% of lines and branches | 100% and 99.5% (top) | signoff-release-2.0 |
+| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz; the 1100 MHz grade not closed on the repaired RTL | signoff-release-2.0 |
 | Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks (signoff-release-1.1); 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco, signoff-release-1.1 |
 | Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` (1.0), six PASS with `--release` (1.1) | signoff-release, signoff-release-1.1 |
 | Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 cells and 0 nets changed | late-change-block, signoff-release-1.1 |
@@ -132,13 +133,14 @@ global-route round only, and a third routed round on the top that swaps
 flavours alone. Release 1.2 (commit `125ceef`, record
 signoff-release-1.2) gave SIGNOFF PASS with `--release` at both levels
 on the RTL before the repairs; its figures are in records partition-1100
-and top-1100. The runs of the grade on the repaired RTL stopped at the
-partition's global or detailed route (record signoff-release-2.0). The
-grade's route patch now also buffers scan enable pins that miss hold,
-runs the detailed router's first pass to 40 iterations, obstructs the
-slivers between stacked SRAMs for the detailed router and reroutes the
-nets round each marker; that combination was started but had not ended
-when the record was written.
+and top-1100. On the repaired RTL the grade's partition stopped at
+global or detailed route in six runs, and in the seventh it routed with
+no marker and stopped in its second routed ECO round, on a segmentation
+fault of the resizer's setup repair (record signoff-release-2.0). The
+grade's route patch buffers scan enable pins that miss hold, runs the
+detailed router's first pass to 40 iterations, obstructs the slivers
+between stacked SRAMs for the detailed router, and reroutes the nets
+round each marker.
 
 ## What is closed and what is open
 
@@ -146,27 +148,31 @@ Closed: the specification, interface and review table; the full RTL of
 both levels with the late change and the five repairs; the testbench and
 reference model with a failing-then-passing test for each repair, the
 mutants (30 of 30 and 20 of 20) and coverage (100% of lines, 99.5% of
-branches) on the repaired RTL; constraints by mode and level.
-`signoff/pending` is empty.
+branches) on the repaired RTL; constraints by mode and level; the 1000
+MHz partition and block of release 2.0, both SIGNOFF PASS with
+`--release` at `c59a70e`, with scan shift through every chain, the
+four-state reset simulation and flat timing across both levels passing
+(record signoff-release-2.0). `signoff/pending` is empty.
 
 Open, or known to miss:
 
-- Release 2.0 is not closed (record signoff-release-2.0): the 1000 MHz
-  top's second routed ECO round ends with two M6 shorts where a new
-  long-wire buffer's net crosses two kept channel nets in a withheld band
-  over the west partition, and the top was neither finished nor signed
-  off; the 1100 MHz grade's partition ends its detailed route with
-  markers (a band edge over the west SRAM column, and the sliver between
-  two stacked SRAMs of the middle column), so the grade was not laid out
-  on the repaired RTL. Neither level of the grade nor the 1000 MHz top
-  has the scan shift simulation on its final netlist, and `make handoff`
-  was not run.
+- Release 2.0 is not closed (record signoff-release-2.0): the 1100 MHz
+  grade's partition routes, but its first routed ECO round left setup at
+  -43.8 ps and FF hold at -10.9 ps, and the second stopped on a crash of
+  the resizer's setup repair (`UnbufferMove`); the grade's top was not
+  built, its own checks not run. `make handoff` was not run on the 1000
+  MHz layouts, and neither level was built from an empty build folder at
+  one commit: the partition's routing stage and the top's routed ECO
+  changed after the partition was routed, in ways the record shows leave
+  its layout as it was, and the clone kept its databases.
 - The starting utilization of the partition is 54.8% on the repaired
   netlist (24,851 cells at synthesis), at the outline fixed at RTL freeze
   from the first synthesis at 53%. The own target check holds it to 53%
-  within 1 point and will fail; it was not run on this layout. The
-  outline is kept, as the block's floorplan and the partition's pins
-  require.
+  within 1 point and fails (run signoff-release-2.0). The outline is
+  kept, as the block's floorplan and the partition's pins require.
+- The `axi_clk` tree's mean insertion at FF is 31 ps under the
+  partitions' (target 30 ps); the own target check fails on it, and no
+  repair was run. Sign-off's clock checks pass.
 - The repairs' test `wide_counts` checks the first case of the
   18-bit-count fault against the overshoot bound (at most 712,240 cells
   in a pool of 700,000) rather than a free space of 0: under the
