@@ -37,10 +37,9 @@ every chain of both levels on the netlists that sign-off wrote, and the
 four-state reset simulation passes. The 1100 MHz grade is not closed on
 the repaired RTL: its partition now routes with no marker, but the
 second routed ECO round stopped on a crash of the resizer, with setup
-at -41.4 ps,
-and its top was not built. Its delivered configuration remains release
-1.2, on the RTL before the repairs, so release 2.0 as a whole is not
-closed.
+at -41.4 ps, and its top was not built. Its delivered configuration
+remains release 1.2, on the RTL before the repairs, so release 2.0 as a
+whole is not closed.
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
