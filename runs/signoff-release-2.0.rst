@@ -280,6 +280,12 @@ The ``axi_clk`` tree at FF is 1 ps outside the specification's 30 ps
 window about the partitions' insertion; sign-off's own clock checks
 passed, and no repair of it was run.
 
+``make handoff-1000`` then wrote the hand-off of both 1000 MHz levels
+from these layouts (views one corner a session, SPEF of each corner) and
+its check passed, in about 8 minutes at two threads::
+
+    hand-off check: pass, 23 files in build/handoff/1000
+
 The grade's partition, routed again
 -----------------------------------
 
@@ -360,5 +366,5 @@ Not done
   round, its views, its top, their sign-off and the own checks on them.
 - A repair of the ``axi_clk`` tree's FF insertion (1 ps outside the
   target check's window).
-- ``make handoff`` on the 1000 MHz layouts.
+- ``make handoff-1100`` (the grade's hand-off).
 - A run of the whole release from an empty build folder at one commit.

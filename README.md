@@ -160,9 +160,9 @@ Open, or known to miss:
   grade's partition routes, but its first routed ECO round left setup at
   -43.8 ps and FF hold at -10.9 ps, and the second stopped on a crash of
   the resizer's setup repair (`UnbufferMove`); the grade's top was not
-  built, its own checks not run. `make handoff` was not run on the 1000
-  MHz layouts, and neither level was built from an empty build folder at
-  one commit: the partition's routing stage and the top's routed ECO
+  built, its own checks not run, and its hand-off not written
+  (`make handoff-1000` passed on the 1000 MHz layouts). Neither level
+  was built from an empty build folder at one commit: the partition's routing stage and the top's routed ECO
   changed after the partition was routed, in ways the record shows leave
   its layout as it was, and the clone kept its databases.
 - The starting utilization of the partition is 54.8% on the repaired
