@@ -180,9 +180,8 @@ On that round's extraction eight nets broke the 320 ps slew limit at SS
 The second round read setup +14.7 ps and hold +6.0 and +5.5 ps, gave six
 north port registers a hold cell each (hold then 72.5 to 80.2 ps), and
 repaired the eight slews with eleven long-wire buffers and one driver
-buffer (18 cells in all). Its incremental reroute was tried five ways,
-and each ended with markers, so the top was again neither finished nor
-signed off:
+buffer (18 cells in all). Its incremental reroute was tried five ways
+that each ended with markers, and a sixth that routed clean (below):
 
 =========== ==============================================  ===============================
 Commit      Reroute of the second round                     End
@@ -215,10 +214,8 @@ run north and south on M7 at x = 91 to 92 um, over the west partitions'
 east edge, and step onto M6 at y = 129.4 to 130.5 um to reach the
 spine. All three cross there on M6 inside the west partition's outline,
 where the top has only the withheld bands; the new net's guide takes the
-same band as the two kept ones. The next step is to keep the round's new
-long nets off M6 over a partition (their guides on M6 only in the spine
-and channels), or to place the long-wire buffers of a split so that the
-new net stays in the spine; neither was run.
+same band as the two kept ones, since the round's global route for the
+new nets does not see kept wires.
 
 Commit ``69c93db`` keeps the new nets' guides off M6 over the
 partitions in the incremental global route (the router there does not
