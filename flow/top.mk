@@ -186,8 +186,9 @@ $(TOP_ECO1_SPEF): $(TOP_ECO1_ODB) $(TOP_SCRIPTS)/top_eco.tcl
 # ends with markers, every signal net but the clock nets is routed again on
 # its held guides (top_eco.tcl). On the repaired RTL a slew buffer's net
 # held two M6 shorts against kept channel nets over the west partition
-# through every pass, that whole reroute too, and the stage stops there
-# (record signoff-release-2.0).
+# through every pass, that whole reroute too, until the round's global
+# route kept new nets off M6 over the partitions; it then routed clean in
+# its first pass (record signoff-release-2.0).
 TOP_ECO2_REPAIR      ?= slew
 TOP_ECO2_SLEW_MARGIN ?= 5
 # The full reroute of the first round moved the clock arrival at
