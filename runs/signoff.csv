@@ -89,18 +89,18 @@ anther_partition_1100,bench_descriptors_per_cycle_per_partition,2
 anther_partition_1100,bench_releases_per_cycle_per_partition,2
 anther_partition_1100,bench_workload_window_end_ns,8356
 anther_partition_1100,bench_workload_window_start_ns,6538
-anther_partition_1100,cell_area_um2,3347.7
+anther_partition_1100,cell_area_um2,3833.72
 anther_partition_1100,core_area_um2,15303.9
 anther_partition_1100,die_area_um2,15857.4
 anther_partition_1100,excepted_endpoints,0
 anther_partition_1100,exceptions,2
-anther_partition_1100,hold_slack_ns,0.005964
+anther_partition_1100,hold_slack_ns,0.006337
 anther_partition_1100,period_ns,0.909
-anther_partition_1100,power_mw,82.0862
-anther_partition_1100,setup_slack_ns,0.010896
-anther_partition_1100,synth_cells,22020
-anther_partition_1100,timed_endpoints,15026
-anther_partition_1100,wire_length_um,236965
+anther_partition_1100,power_mw,82.8634
+anther_partition_1100,setup_slack_ns,0.011173
+anther_partition_1100,synth_cells,24851
+anther_partition_1100,timed_endpoints,15874
+anther_partition_1100,wire_length_um,295802
 anther_partition_eco,bench_cycles,11521
 anther_partition_eco,bench_descriptors_per_cycle_per_partition,2
 anther_partition_eco,bench_releases_per_cycle_per_partition,2
