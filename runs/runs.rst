@@ -62,6 +62,7 @@ signoff-release-2.0    top        routed ECO  +14.7    0         +5.5    0      
 signoff-release-2.0    partition  detail rt   -5.7     .         +10.1   0         3      15,857 (28)
 signoff-release-2.0    top        sign-off    +18.8    0         +5.5    0         0      73,475 (29)
 signoff-release-2.0    partition  routed ECO  -43.8    -84.6     -10.9   0         0      15,857 (30)
+signoff-release-2.0    partition  sign-off    +11.2    0         +6.3    0         0      15,857 (31)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -143,6 +144,9 @@ Notes to the table:
 30. The grade's partition with the SRAM slivers obstructed for the
     detailed router; no marker, then the first routed ECO round's figures.
     The second round stopped on a crash of the resizer.
+31. The grade's partition of note 30 after the grade's ECO patch (late
+    port registers to a neighbour leaf, placement estimates for changed
+    nets, long-wire repeaters); SIGNOFF PASS with ``--release``.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

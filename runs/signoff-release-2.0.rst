@@ -356,6 +356,76 @@ ended there. The round's setup repair would need to run without buffer
 removal, or the late port registers' leaf buffers to be judged against
 the grade's tighter period before they are placed; neither was run.
 
+The grade's routed ECO
+----------------------
+
+Three causes were read from that round's databases (run
+grade-partition-eco). The parent-fed leaf buffer brought lane 1's three
+late rule SRAM address registers in at 254 ps against the port
+registers' mean of 284 ps and their own 348 ps before, 94 ps earlier,
+which is the step from -14.3 to -70.3 ps on the input paths that they
+capture. The resizer, with no parasitic estimate set, timed the nets
+that it changed with no wire: the first round's setup repair judged
+-25.9 ps where the reroute read -43.8 ps, and in a trial of the second
+round without buffer removal (on a copy of the build, outside the flow)
+``repair_design`` reported ten slew violations as repaired while it
+changed no cell, and the round ended at -30.1 ps with 17 slew pins. And the worst input
+path, ``ing_desc[105]`` to ``g_lane[1].u_lookup.sram_address[5]``, ended
+in a routed wire of 30.2 fF that delayed it by 68.7 ps with a 208 ps
+slew at the register, which a placement estimate puts at a 55 ps slew;
+among the 1,898 nets of 2 to 6 pins over 30 um, the routed capacitance
+is 1.16 times the estimate at the median, 1.7 times at the 90th
+percentile and 5.0 times at most.
+
+The grade's ECO patch (``grade_1100/patches/eco.patch``, commit
+``edfbe3b``) moves a late port register to the leaf of the nearest port
+register of the same tree that arrives no more than 38 ps after the mean,
+within 25 um (a parent-fed buffer stays for one without such a
+neighbour); estimates the nets that repair changes from placement, with
+the routed parasitics read again over them; adds a repeater midway on a
+routed wire whose loads miss their slew limit or whose wire delays a
+setup miss by more than 20 ps (beside the driver where the loads lie on
+several sides); and runs setup repair at a 10 ps margin without buffer
+removal. From the same routed database (0.909 ns, 8 threads)::
+
+    Routed ECO, setup at SS, hold at SS and FF, shift hold at both (ps)
+                                    WNS      TNS  hold SS  hold FF    shift  setup   hold   slew
+      routed, extracted           -14.3    -37.3     18.6      6.3      6.3      5      0    104
+      after 4 moved to a leaf     -35.0    -94.9     14.8    -18.4    -18.4      8      4    104
+      after 5 clock buffers       -35.0    -94.9     12.8    -19.5    -19.5      8     37     67
+      after slew repair           -35.0    -94.9     12.8    -19.5    -19.5      8     38     16
+      after 20 wire repeaters      -1.6     -1.6     12.8    -19.5    -19.5      1     40      0
+      after setup repair           11.1      0.0     12.8    -19.5    -19.5      0     40      0
+      after hold repair            11.1      0.0     18.6      5.4      6.3      0      0      0
+      rerouted, extracted           9.5      0.0     18.2      6.3      6.3      0      0      0
+
+The three address registers went to their siblings' leaf and the rule
+SRAM enable register of lane 1 to a neighbour's; the round added 87 cells,
+resized 10 and rerouted 205 nets with no router marker. The second round
+read +11.2 ps setup with nothing to repair and passed the database on
+unchanged (it times the written parasitics in a session of its own; the
+first round's last line, +9.5 ps, was taken in the session that made
+them). The final database and the three views followed.
+
+Sign-off of the grade's partition
+---------------------------------
+
+``signoff run signoff/anther_partition_1100.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions -j 4``
+wrote the layout's figures to ``runs/signoff.csv`` (commit ``2737956``),
+and ``make grade-signoff-partition GRADE_SIGNOFF_THREADS=4`` at that
+commit then ran every check with ``--release`` (973 s), and the bench
+and gate simulation from the grade tree::
+
+    SIGNOFF PASS anther_partition_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  bench        15 of 15 items passed, 57 s
+    PASS  gatesim      24 of 24 items passed, 262 s
+
+Its figures: setup +11.2 ps at SS (+104.4 TT, +151.5 FF), hold +18.2,
++15.8 and +6.3 ps at SS, TT and FF, port skew 34.2 ps (at most 45.5 ps at
+0.909 ns), clock skew 120.3 ps, clock-pin slew 45.4 ps, static drop
+0.417%, 82.86 mW, 22,133 logic cells.
+
 Not done
 --------
 
