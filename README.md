@@ -34,12 +34,13 @@ at SS, hold +6.3 and +5.3 ps at SS and FF, port skew 32.7 ps) and the
 block (30 checks; setup +18.8 ps at SS, hold +5.5 and +8.2 ps at SS and
 FF, port skew 25.1 ps, static drop 1.005%). Scan shift passes through
 every chain of both levels on the netlists that sign-off wrote, and the
-four-state reset simulation passes. The 1100 MHz grade is not closed on
-the repaired RTL: its partition now routes with no marker, but the
-second routed ECO round stopped on a crash of the resizer, with setup
-at -41.4 ps, and its top was not built. Its delivered configuration
-remains release 1.2, on the RTL before the repairs, so release 2.0 as a
-whole is not closed.
+four-state reset simulation passes. At 1100 MHz the grade's partition
+gives SIGNOFF PASS with `--release` at commit `2737956` (30 checks;
+setup +11.2 ps at SS, hold +18.2 and +6.3 ps at SS and FF, port skew
+34.2 ps), with the bench and gate simulation from the grade tree
+passing; the grade's top on it is not yet signed off, so the grade's
+delivered configuration remains release 1.2, on the RTL before the
+repairs, and release 2.0 as a whole is not closed.
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
@@ -66,7 +67,7 @@ Releases are named by commit; the repository holds no tag.
 | 1.1 | `417dbc6` | signoff-release-1.1 (3 h 17 min, two jobs) | 1.0 and the metal-only late change: six configurations |
 | 1.1, again | `771b998` | signoff-rerun-1.1 (2 h 55 min, two jobs) | the same six configurations after a comment of one of them changed; every figure as in 1.1 |
 | 1.2 | `125ceef` | signoff-release-1.2 (2 h 28 min from empty at `08fb4a8`, then 29 min 45 s at `125ceef`, three jobs) | the 1100 MHz grade: two configurations, both SIGNOFF PASS with `--release` in the second run |
-| 2.0 (not closed) | `c59a70e` | signoff-release-2.0 | the repaired design at 1000 MHz, partition and block, both SIGNOFF PASS with `--release` (the partition also at `5ce7278`); the 1100 MHz grade not finished |
+| 2.0 (not closed) | `c59a70e` | signoff-release-2.0 | the repaired design at 1000 MHz, partition and block, both SIGNOFF PASS with `--release` (the partition also at `5ce7278`); at 1100 MHz the partition SIGNOFF PASS with `--release` at `2737956`, the top not finished |
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
@@ -133,14 +134,16 @@ global-route round only, and a third routed round on the top that swaps
 flavours alone. Release 1.2 (commit `125ceef`, record
 signoff-release-1.2) gave SIGNOFF PASS with `--release` at both levels
 on the RTL before the repairs; its figures are in records partition-1100
-and top-1100. On the repaired RTL the grade's partition stopped at
-global or detailed route in six runs, and in the seventh it routed with
-no marker and stopped in its second routed ECO round, on a segmentation
-fault of the resizer's setup repair (record signoff-release-2.0). The
-grade's route patch buffers scan enable pins that miss hold, runs the
-detailed router's first pass to 40 iterations, obstructs the slivers
-between stacked SRAMs for the detailed router, and reroutes the nets
-round each marker.
+and top-1100. On the repaired RTL the grade's partition routes with no
+marker and gives SIGNOFF PASS with `--release` (record
+signoff-release-2.0). The grade's route patch buffers scan enable pins
+that miss hold, runs the detailed router's first pass to 40 iterations,
+obstructs the slivers between stacked SRAMs for the detailed router, and
+reroutes the nets round each marker. Its ECO patch moves late port
+registers to a neighbouring leaf of the same tree, times the nets that
+repair changes on placement estimates under the routed parasitics, puts
+a repeater on long routed wires that miss slew or delay a setup miss,
+and repairs setup without removing buffers.
 
 ## What is closed and what is open
 
@@ -157,14 +160,11 @@ four-state reset simulation and flat timing across both levels passing
 Open, or known to miss:
 
 - Release 2.0 is not closed (record signoff-release-2.0): the 1100 MHz
-  grade's partition routes, but its first routed ECO round left setup at
-  -43.8 ps and FF hold at -10.9 ps, and the second stopped on a crash of
-  the resizer's setup repair (`UnbufferMove`); the grade's top was not
-  built, its own checks not run, and its hand-off not written
-  (`make handoff-1000` passed on the 1000 MHz layouts). Neither level
-  was built from an empty build folder at one commit: the partition's routing stage and the top's routed ECO
-  changed after the partition was routed, in ways the record shows leave
-  its layout as it was, and the clone kept its databases.
+  grade's partition is signed off, but the grade's top on it is not, its
+  own checks have not run and its hand-off is not written (`make
+  handoff-1000` passed on the 1000 MHz layouts). No level was built from
+  an empty build folder at one commit: the clone kept its databases
+  across fixes that the record shows leave each layout as it was.
 - The starting utilization of the partition is 54.8% on the repaired
   netlist (24,851 cells at synthesis), at the outline fixed at RTL freeze
   from the first synthesis at 53%. The own target check holds it to 53%
