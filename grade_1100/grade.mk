@@ -100,7 +100,16 @@ GRADE_TOP_MAKE = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/Makefile \
 # segmentation fault on the routed database (run top-1100).
 GRADE_TOP_ECO3         := $(GRADE_TOP)/5_5_eco.odb
 GRADE_TOP_SETUP_MARGIN ?= 10
-GRADE_TOP_MAKE += TOP_ECO_ODB=$(GRADE_TOP_ECO3) TOP_ECO_DRC=$(GRADE_TOP)/reports/5_5_eco_drc.rpt
+
+# A fourth round (5_6_eco) puts a repeater midway on each routed wire that
+# misses its slew limit or delays a setup miss by more than 20 ps, with an
+# incremental reroute, and the final stage reads it. The second round's
+# new nets keep off M6 over the partitions, and one that it split at the
+# spine ran 209 um down the spine on M2 to M5 to a south port buffer,
+# which left -62.4 ps after that round and -23.6 ps after the third (run
+# top-1100-wire).
+GRADE_TOP_ECO4         := $(GRADE_TOP)/5_6_eco.odb
+GRADE_TOP_MAKE += TOP_ECO_ODB=$(GRADE_TOP_ECO4) TOP_ECO_DRC=$(GRADE_TOP)/reports/5_6_eco_drc.rpt
 
 $(GRADE_TOP)/5_4_eco.spef: $(GRADE_TOP)/5_4_eco.odb $(GRADE_TREE)/flow/top/top_eco.tcl
 	ECO_STEP=extract ECO_INPUT=$< ECO_SPEF=$@ \
@@ -112,6 +121,17 @@ $(GRADE_TOP_ECO3): $(GRADE_TOP)/5_4_eco.odb $(GRADE_TOP)/5_4_eco.spef $(GRADE_TR
 	  ECO_INPUT=$(GRADE_TOP)/5_4_eco.odb ECO_SPEF=$(GRADE_TOP)/5_4_eco.spef ECO_OUTPUT=$@ \
 	  ECO_NAME=5_5_eco ECO_MARKERS=$(GRADE_TOP)/reports/5_4_eco_drc.rpt \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(GRADE_TOP)/logs/5_5_eco.log $(GRADE_TREE)/flow/top/top_eco.tcl
+
+$(GRADE_TOP)/5_5_eco.spef: $(GRADE_TOP_ECO3) $(GRADE_TREE)/flow/top/top_eco.tcl
+	ECO_STEP=extract ECO_INPUT=$< ECO_SPEF=$@ \
+	  $(TOP_TIME) $(TOP_OPENROAD) -log $(GRADE_TOP)/logs/5_6_extract.log $(GRADE_TREE)/flow/top/top_eco.tcl
+
+$(GRADE_TOP_ECO4): $(GRADE_TOP_ECO3) $(GRADE_TOP)/5_5_eco.spef $(GRADE_TREE)/flow/top/top_eco.tcl \
+                   $(GRADE_TREE)/flow/sdc/anther_mmu.sdc
+	ECO_STEP=repair ECO_REROUTE=incremental ECO_REPAIR=wire \
+	  ECO_INPUT=$(GRADE_TOP_ECO3) ECO_SPEF=$(GRADE_TOP)/5_5_eco.spef ECO_OUTPUT=$@ \
+	  ECO_NAME=5_6_eco ECO_MARKERS=$(GRADE_TOP)/reports/5_5_eco_drc.rpt \
+	  $(TOP_TIME) $(TOP_OPENROAD) -log $(GRADE_TOP)/logs/5_6_eco.log $(GRADE_TREE)/flow/top/top_eco.tcl
 
 grade-top-place: grade-partition
 	$(GRADE_TOP_MAKE) top-place
