@@ -426,6 +426,38 @@ Its figures: setup +11.2 ps at SS (+104.4 TT, +151.5 FF), hold +18.2,
 0.909 ns), clock skew 120.3 ps, clock-pin slew 45.4 ps, static drop
 0.417%, 82.86 mW, 22,133 logic cells.
 
+The grade's top
+---------------
+
+``make grade-top`` then built the grade's top from synthesis on these
+views (6 threads, started at commit ``edfbe3b``; the commits after it
+up to ``b2860bb`` change no input of its stages before the fourth
+round but the top ECO script's new mode, below). After the tree, setup read +10.2
+ps at SS and hold +23.9 ps on placement parasitics; global route ended
+with no overflow at +24.5 ps (hold +12.0 ps, 694 s), and detailed route
+with no violation (1,155 s). The routed rounds (run top-1100-wire)::
+
+    round                 start (WNS, hold SS / FF, slews)    end of the round's reroute
+    5_3 all, full         -13.0, +9.0 / +8.9, 24            +24.4, +10.2 / +10.1, 5 slews (224 cells, 13,268 nets, 2,438 s)
+    5_4 slew, incremental +24.4, 5 slews                    -62.4 on one endpoint, 1 slew (6 cells, 12 nets)
+    5_5 skew, no reroute  -62.4                             -23.6 (one launch register to its L twin)
+    5_6 wire, incremental -23.6, 1 slew                     +26.7, +10.2 / +10.1, no slew (1 cell, 2 nets)
+
+In the second round ``repair_design`` split the net from a channel
+repeater to the south port buffer of ``enq_desc[241]`` at the spine, and
+the new half, kept off M6 over the partitions as new nets of an
+incremental round are, ran 209 um down the spine on M3 (110 um), M2,
+M4 and M5: 43.6 fF, 148 ps of wire delay and a 449 ps slew at the port
+buffer. The flavour swaps of the third round could not repair a wire. A
+fourth round (``grade_1100/patches/top_wire.patch``, commit ``39e2728``,
+with ``get_object_type`` taken out at ``b2860bb``) puts a repeater midway
+on each routed wire that misses its slew limit or delays a setup miss by
+more than 20 ps; it placed one, rerouted its two nets (33 markers after
+the first pass, none after the second), and the final stage read +26.7
+ps at SS, hold +10.2 and +10.1 ps at SS and FF, 11,146 cells, no router
+marker. The first three rounds were kept when the tree's top ECO script
+gained the new mode, which they do not use.
+
 Not done
 --------
 
