@@ -101,9 +101,11 @@ GRADE_TOP_MAKE = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/Makefile \
 GRADE_TOP_ECO3         := $(GRADE_TOP)/5_5_eco.odb
 GRADE_TOP_SETUP_MARGIN ?= 10
 
-# A fourth round (5_6_eco) puts a repeater midway on each routed wire that
-# misses its slew limit or delays a setup miss by more than 20 ps, with an
-# incremental reroute, and the final stage reads it. The second round's
+# A fourth round (5_6_eco) reads the constraints again over the routed
+# parasitics, as sign-off does, puts a repeater midway on each routed wire
+# that misses its slew limit or delays a setup miss by more than 20 ps,
+# repairs hold to 5 ps and reroutes incrementally; the final stage reads
+# it. The second round's
 # new nets keep off M6 over the partitions, and one that it split at the
 # spine ran 209 um down the spine on M2 to M5 to a south port buffer,
 # which left -62.4 ps after that round and -23.6 ps after the third (run
