@@ -441,7 +441,7 @@ with no violation (1,155 s). The routed rounds (run top-1100-wire)::
     5_3 all, full         -13.0, +9.0 / +8.9, 24            +24.4, +10.2 / +10.1, 5 slews (224 cells, 13,268 nets, 2,438 s)
     5_4 slew, incremental +24.4, 5 slews                    -62.4 on one endpoint, 1 slew (6 cells, 12 nets)
     5_5 skew, no reroute  -62.4                             -23.6 (one launch register to its L twin)
-    5_6 wire, incremental -23.6, 1 slew                     +26.7, +10.2 / +10.1, no slew (1 cell, 2 nets)
+    5_6 wire, incremental -23.6, 1 slew                     +26.7, +15.4 / +13.8, no slew (3 cells, 6 nets)
 
 In the second round ``repair_design`` split the net from a channel
 repeater to the south port buffer of ``enq_desc[241]`` at the spine, and
@@ -452,11 +452,20 @@ buffer. The flavour swaps of the third round could not repair a wire. A
 fourth round (``grade_1100/patches/top_wire.patch``, commit ``39e2728``,
 with ``get_object_type`` taken out at ``b2860bb``) puts a repeater midway
 on each routed wire that misses its slew limit or delays a setup miss by
-more than 20 ps; it placed one, rerouted its two nets (33 markers after
-the first pass, none after the second), and the final stage read +26.7
-ps at SS, hold +10.2 and +10.1 ps at SS and FF, 11,146 cells, no router
-marker. The first three rounds were kept when the tree's top ECO script
-gained the new mode, which they do not use.
+more than 20 ps. In its first form it placed one and the final stage read
++26.7 ps at SS and hold +10.2 ps, but sign-off's record run then read
+hold -0.3 ps at SS on ``ing_desc[206]`` to its north port register, and
+setup +21.9 ps: the rounds read the constraints before the parasitics, so
+the port budgets counted from another register than the one at the
+routed mean arrival that sign-off picks. The round now reads the
+constraints again over the routed parasitics (commit ``b96124d``), which
+gave -35.4 ps and hold +0.2 ps, the sign-off's view; the repeater took
+setup to +21.9 ps and two hold buffers took hold to +5.4 and +6.8 ps at
+SS and FF; the reroute of six nets ended with no marker (35 after the
+first pass). The figures in the table's last row are the final stage's,
+which reads the constraints before the parasitics. The first three
+rounds were kept when the tree's top ECO script gained the new mode,
+which they do not use.
 
 Not done
 --------
