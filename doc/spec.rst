@@ -1610,13 +1610,16 @@ set the following:
   simulation run at 0.909 ns
 * a synthesis target of 909 ps for the top, and the top's flavour-swap
   round of section 9.3
+* the partition's routing changes and its routed ECO of section 9.8
+* the top's fourth routed round of section 9.8
 
 The figures of sections 9.2 to 9.6 are records of runs gap-1100,
 partition-1100 and top-1100 and of releases 1.1 and 1.2. They were
 measured on the RTL of those releases, which took the demotion as a patch
 and came before the repairs of the count widths, XON, the decision at a
 PFC rise and the readies at reset (Anther-MMU Interface, sections 3.3,
-3.5 and 5.2 to 5.5).
+3.5 and 5.2 to 5.5). Section 9.8 gives the figures of release 2.0, which builds
+the grade on the repaired RTL.
 
 The grade's limits are those of section 4 at the new period, with each
 top port budget at the share of the period that it has at 1000 MHz, as
@@ -1924,3 +1927,53 @@ and gate simulation run at 0.909 ns. The own checks run on the grade: scan shift
 chain, four-state reset, targets (SLVT share, pin sides, clock targets at
 SS and FF, channel widths) and flat timing across both levels at
 0.909 ns, in the functional and shift modes at SS and FF.
+
+9.8 Release 2.0
+---------------
+
+Release 2.0 builds the grade on the design's RTL with the five repairs
+(Anther-MMU Interface, sections 3.3, 3.5 and 5.2 to 5.5), from synthesis
+on, with the same outline, pins and pin order. Its partition synthesizes
+to 24,851 cells, and its starting utilization on the outline of section
+5.2 is 54.8%.
+
+The partition's detailed router treats the slivers between stacked SRAMs
+(0.144 um) as obstructed on M1 to M4 from a micron east of their west
+edge, runs its first pass to 40 iterations and reroutes the nets round
+each marker; scan enable pins that miss hold get delay buffers as scan
+inputs do. The partition's routed ECO moves late port registers to the
+leaf of the nearest port register of the same tree that arrives no more
+than 38 ps after the port registers' mean, times the nets that it
+changes on placement estimates under the routed parasitics, puts a
+repeater midway on each routed wire that misses its slew limit or delays
+a setup miss by more than 20 ps, and repairs setup at a 10 ps margin
+without removing buffers. Routed wires of the partition carry up to five
+times the capacitance of a placement estimate on their pins (1.16 times
+at the median for nets over 30 um), which the resizer does not see.
+
+The top's fourth routed round reads the constraints again over the
+routed parasitics, so that the port budgets count from the register at
+the routed mean arrival as sign-off reads them, puts a repeater on each
+long routed wire as the partition's ECO does, and repairs hold to 5 ps.
+The second round's new nets keep off M6 over the partitions, and one
+that it split at the spine ran 209 um down the spine on M2 to M5.
+
+Both levels give SIGNOFF PASS with ``--release`` (record
+signoff-release-2.0), slack in ps:
+
+==================  =========  ======================  =========  ===========
+Level               Setup, SS  Hold, SS / TT / FF      Port skew  Static drop
+==================  =========  ======================  =========  ===========
+anther_partition    +11.2      +18.2 / +15.8 / +6.3    34.2       0.417%
+anther_mmu (block)  +21.9      +4.9 / +8.1 / +6.9      33.8       1.103%
+==================  =========  ======================  =========  ===========
+
+The port skew limit is 45.5 ps (5% of the period). Power is 82.86 mW for
+the partition and 339.04 mW for the block. Flat timing across both levels
+reads +11.2 ps of setup at SS (a pool counter of the north-east
+partition), hold +4.9 ps at SS and +5.9 ps at FF, and scan shift
+passes through the partition's 4 chains (3,134 flops) and the block's 20
+chains (14,470 flops) on the netlists that sign-off wrote from the final
+databases. The target check misses the partition's starting utilization
+(54.8% against 53 +- 1%) and the ``axi_clk`` tree's mean insertion at FF,
+34 ps under its target (window 30 ps).

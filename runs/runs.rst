@@ -63,6 +63,8 @@ signoff-release-2.0    partition  detail rt   -5.7     .         +10.1   0      
 signoff-release-2.0    top        sign-off    +18.8    0         +5.5    0         0      73,475 (29)
 signoff-release-2.0    partition  routed ECO  -43.8    -84.6     -10.9   0         0      15,857 (30)
 signoff-release-2.0    partition  sign-off    +11.2    0         +6.3    0         0      15,857 (31)
+signoff-release-2.0    top        routed ECO  -23.6    -23.6     +10.2   0         0      73,475 (32)
+signoff-release-2.0    top        sign-off    +21.9    0         +4.9    0         0      73,475 (33)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -147,6 +149,12 @@ Notes to the table:
 31. The grade's partition of note 30 after the grade's ECO patch (late
     port registers to a neighbour leaf, placement estimates for changed
     nets, long-wire repeaters); SIGNOFF PASS with ``--release``.
+32. The grade's top on note 31's partition after its third routed
+    round: one wire that the second round's split left on the spine's
+    lower layers (record signoff-release-2.0).
+33. The same top after the fourth round (constraints read again over
+    the routed parasitics, one long-wire repeater, two hold buffers);
+    SIGNOFF PASS with ``--release``.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -467,6 +467,36 @@ which reads the constraints before the parasitics. The first three
 rounds were kept when the tree's top ECO script gained the new mode,
 which they do not use.
 
+Sign-off of the grade's top
+---------------------------
+
+``signoff run signoff/anther_mmu_1100.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions -j 6``
+wrote the top's figures (commit ``adb0b06``), and ``make
+grade-signoff-top GRADE_SIGNOFF_THREADS=6`` at that commit ran every
+check with ``--release`` and the bench and gate simulation from the
+grade tree::
+
+    SIGNOFF PASS anther_mmu_1100: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures: setup +21.9 ps at SS (+88.6 TT, +121.3 FF), hold +4.9,
++8.1 and +6.9 ps at SS, TT and FF, port skew 33.8 ps (at most 45.5 ps),
+clock skew 45.8 ps, clock-pin slew 26.5 ps, static drop 1.103%, 339.04
+mW, 94,993 logic cells over all levels.
+
+``make grade-checks`` then ran the own checks on the grade from the tree:
+
+    SCAN SHIFT PASS partition: 4 chains of 783 to 784 flops (3134 flops) shift 64 bits each, with scan_en high
+    SCAN SHIFT PASS top: 20 chains of 88 to 784 flops (14470 flops) shift 64 bits each, with scan_en high
+    RESET X PASS: rtl: 0 outputs unknown, 314 cycles watched, 12 controls; netlist: 0 outputs unknown, ...
+    FLAT TIMING PASS: worst slack in ps func setup 11.2, func SS hold 4.9, shift setup 6925.7, shift SS hold 4.9, func FF hold 5.9, shift FF hold 5.9
+
+The target check fails on the partition's starting utilization (54.8% in
+``scan.odb``, against 53 +- 1%) and on the top's ``axi_clk`` mean
+insertion at FF, 34 ps under its target (window 30 ps); SLVT is 14.5%
+in the partition and 12.6% in the top. ``make handoff-1100`` wrote the
+grade's hand-off from these layouts and its check passed (23 files).
+
 Not done
 --------
 
