@@ -11,11 +11,12 @@ RTL and five repairs) from synthesis at 1000 MHz and at 1100 MHz, on the
 outline, pins and pin order of the earlier releases, in a fresh clone
 with an empty build folder. The clone was fast-forwarded at each fix
 below, and each level restarted from the first stage that the fix
-changed. Thread counts: partition 8 at 1000 MHz and 6 at 1100 MHz, tops
-6, sign-off 2 or 3. Release 2.0 is not closed: the 1000 MHz partition
-is signed off, but the 1000 MHz top's second routed ECO round ends with
-router markers in every form tried, the grade's partition does not route
-clean, and neither top was signed off (see the end of this record).
+changed. Thread counts: partition 8 at 1000 MHz and 6 or 8 at 1100 MHz,
+tops 6, sign-off 2 to 6. The record follows the runs in order; at its
+end all four levels give SIGNOFF PASS with ``--release``: the 1000 MHz
+partition and block at ``c59a70e`` and again at ``adb0b06``, and the
+grade's partition and block at ``adb0b06`` (the partition also at
+``2737956``).
 
 Runs and fixes
 --------------
@@ -497,12 +498,28 @@ insertion at FF, 34 ps under its target (window 30 ps); SLVT is 14.5%
 in the partition and 12.6% in the top. ``make handoff-1100`` wrote the
 grade's hand-off from these layouts and its check passed (23 files).
 
+Sign-off at one commit
+----------------------
+
+At ``adb0b06`` the clone then ran ``signoff run`` with ``--release`` on
+the 1000 MHz partition (``-j 3``) and block (``-j 4``) again, on their
+layouts of the 1000 MHz sign-off above, and ``make
+grade-signoff-partition GRADE_SIGNOFF_THREADS=4`` on the grade's
+partition again::
+
+    SIGNOFF PASS anther_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS anther_mmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS anther_partition_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with every figure as before. All four levels of release 2.0 are signed
+off at that commit; the commits after it change documents only.
+
 Not done
 --------
 
-- The grade past its partition's first routed ECO round: the second
-  round, its views, its top, their sign-off and the own checks on them.
 - A repair of the ``axi_clk`` tree's FF insertion (1 ps outside the
-  target check's window).
-- ``make handoff-1100`` (the grade's hand-off).
-- A run of the whole release from an empty build folder at one commit.
+  target check's window at 1000 MHz, 4 ps at 1100 MHz).
+- A run of the whole release from an empty build folder at one commit:
+  the clone kept its databases across the fixes above, and the grade
+  top's first three routed rounds were kept when its ECO script gained
+  the fourth round's mode.

@@ -29,18 +29,19 @@ Release 2.0 is the block with five repairs of the RTL and the late
 change in its own RTL, laid out again from synthesis on the outline,
 pins and pin order of the earlier releases (record
 signoff-release-2.0). At 1000 MHz both levels give SIGNOFF PASS with
-`--release` at commit `c59a70e`: the partition (29 checks; setup +7.3 ps
+`--release` at commit `c59a70e`, and again at `adb0b06`: the partition (29 checks; setup +7.3 ps
 at SS, hold +6.3 and +5.3 ps at SS and FF, port skew 32.7 ps) and the
 block (30 checks; setup +18.8 ps at SS, hold +5.5 and +8.2 ps at SS and
 FF, port skew 25.1 ps, static drop 1.005%). Scan shift passes through
 every chain of both levels on the netlists that sign-off wrote, and the
-four-state reset simulation passes. At 1100 MHz the grade's partition
-gives SIGNOFF PASS with `--release` at commit `2737956` (30 checks;
-setup +11.2 ps at SS, hold +18.2 and +6.3 ps at SS and FF, port skew
-34.2 ps), with the bench and gate simulation from the grade tree
-passing; the grade's top on it is not yet signed off, so the grade's
-delivered configuration remains release 1.2, on the RTL before the
-repairs, and release 2.0 as a whole is not closed.
+four-state reset simulation passes. At 1100 MHz both grade levels give
+SIGNOFF PASS with `--release`, with the bench and gate simulation from
+the grade tree passing: the partition at `adb0b06` (30 checks; setup
++11.2 ps at SS, hold +18.2 and +6.3 ps at SS and FF, port skew 34.2 ps)
+and the block at `adb0b06` (31 checks; setup +21.9 ps at SS, hold +4.9 and +6.9 ps
+at SS and FF, port skew 33.8 ps, static drop 1.103%). Scan shift passes
+through every chain of both grade levels and flat timing across them
+passes (setup +11.2 ps at SS, hold +4.9 ps at SS and +5.9 ps at FF).
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
@@ -67,7 +68,7 @@ Releases are named by commit; the repository holds no tag.
 | 1.1 | `417dbc6` | signoff-release-1.1 (3 h 17 min, two jobs) | 1.0 and the metal-only late change: six configurations |
 | 1.1, again | `771b998` | signoff-rerun-1.1 (2 h 55 min, two jobs) | the same six configurations after a comment of one of them changed; every figure as in 1.1 |
 | 1.2 | `125ceef` | signoff-release-1.2 (2 h 28 min from empty at `08fb4a8`, then 29 min 45 s at `125ceef`, three jobs) | the 1100 MHz grade: two configurations, both SIGNOFF PASS with `--release` in the second run |
-| 2.0 (not closed) | `c59a70e` | signoff-release-2.0 | the repaired design at 1000 MHz, partition and block, both SIGNOFF PASS with `--release` (the partition also at `5ce7278`); at 1100 MHz the partition SIGNOFF PASS with `--release` at `2737956`, the top not finished |
+| 2.0 | `adb0b06` | signoff-release-2.0 | the repaired design: at 1000 MHz the partition and block SIGNOFF PASS with `--release` at `c59a70e` and again at `adb0b06`; at 1100 MHz the partition (also at `2737956`) and the block at `adb0b06` |
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
@@ -112,7 +113,7 @@ again.
 | Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-release-2.0 |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-release-2.0 |
 | Coverage | 90% of lines and branches | 100% and 99.5% (top) | signoff-release-2.0 |
-| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz; the 1100 MHz grade not closed on the repaired RTL | signoff-release-2.0 |
+| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz and at both levels of the 1100 MHz grade | signoff-release-2.0 |
 | Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks (signoff-release-1.1); 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco, signoff-release-1.1 |
 | Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` (1.0), six PASS with `--release` (1.1) | signoff-release, signoff-release-1.1 |
 | Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 cells and 0 nets changed | late-change-block, signoff-release-1.1 |
@@ -130,12 +131,13 @@ and block outlines, pins and pin order of the 1000 MHz levels
 project's, the grade tree, with the patches and constraints of
 `grade_1100/` applied: the periods of the design descriptions, ABC's
 target for the top, the grade's constraints, slew repair in the first
-global-route round only, and a third routed round on the top that swaps
-flavours alone. Release 1.2 (commit `125ceef`, record
+global-route round only, a third routed round on the top that swaps
+flavours alone, and a fourth that reads the constraints again over the
+routed parasitics, puts repeaters on long routed wires and repairs hold. Release 1.2 (commit `125ceef`, record
 signoff-release-1.2) gave SIGNOFF PASS with `--release` at both levels
 on the RTL before the repairs; its figures are in records partition-1100
-and top-1100. On the repaired RTL the grade's partition routes with no
-marker and gives SIGNOFF PASS with `--release` (record
+and top-1100. Release 2.0 builds the grade on the repaired RTL, and both
+its levels give SIGNOFF PASS with `--release` (record
 signoff-release-2.0). The grade's route patch buffers scan enable pins
 that miss hold, runs the detailed router's first pass to 40 iterations,
 obstructs the slivers between stacked SRAMs for the detailed router, and
@@ -151,28 +153,34 @@ Closed: the specification, interface and review table; the full RTL of
 both levels with the late change and the five repairs; the testbench and
 reference model with a failing-then-passing test for each repair, the
 mutants (30 of 30 and 20 of 20) and coverage (100% of lines, 99.5% of
-branches) on the repaired RTL; constraints by mode and level; the 1000
-MHz partition and block of release 2.0, both SIGNOFF PASS with
-`--release` at `c59a70e`, with scan shift through every chain, the
-four-state reset simulation and flat timing across both levels passing
-(record signoff-release-2.0). `signoff/pending` is empty.
+branches) on the repaired RTL; constraints by mode and level; the
+partition and block of release 2.0 at 1000 MHz and at 1100 MHz, all four
+SIGNOFF PASS with `--release` at `adb0b06`, with scan shift through every
+chain, the four-state reset simulation and flat timing across both
+levels passing at each speed, and the hand-off of both speeds written
+and checked (record signoff-release-2.0). `signoff/pending` is empty.
 
 Open, or known to miss:
 
-- Release 2.0 is not closed (record signoff-release-2.0): the 1100 MHz
-  grade's partition is signed off, but the grade's top on it is not, its
-  own checks have not run and its hand-off is not written (`make
-  handoff-1000` passed on the 1000 MHz layouts). No level was built from
-  an empty build folder at one commit: the clone kept its databases
-  across fixes that the record shows leave each layout as it was.
+- No level was built from an empty build folder at one commit: the
+  clone kept its databases across fixes that the record shows leave each
+  layout as it was, and the grade top's first three routed rounds were
+  kept when its ECO script gained the fourth round's mode.
+- The top's routed ECO rounds before the grade's fourth read the
+  constraints before the routed parasitics, so their port budgets count
+  from another register than sign-off's; at 1100 MHz an input's hold read
+  +10.2 ps there and -0.3 ps in sign-off, which the fourth round repaired.
+  The 1000 MHz top's rounds were not changed, and it signs off with
+  hold +5.5 ps.
 - The starting utilization of the partition is 54.8% on the repaired
   netlist (24,851 cells at synthesis), at the outline fixed at RTL freeze
   from the first synthesis at 53%. The own target check holds it to 53%
   within 1 point and fails (run signoff-release-2.0). The outline is
   kept, as the block's floorplan and the partition's pins require.
 - The `axi_clk` tree's mean insertion at FF is 31 ps under the
-  partitions' (target 30 ps); the own target check fails on it, and no
-  repair was run. Sign-off's clock checks pass.
+  partitions' at 1000 MHz and 34 ps under at 1100 MHz (target 30 ps); the
+  own target check fails on it at both speeds, and no repair was run.
+  Sign-off's clock checks pass.
 - The repairs' test `wide_counts` checks the first case of the
   18-bit-count fault against the overshoot bound (at most 712,240 cells
   in a pool of 700,000) rather than a free space of 0: under the
@@ -185,9 +193,12 @@ Open, or known to miss:
   the review table says.
 - Review row 37 (the record SRAMs' read in the 1100 MHz grade lost 86 ps
   against release 1.1 without a traced cause) stays partly open.
-- Four of the grade top's clock buffers were R in release 1.2, against the
-  L that the specification gives clock buffers, as useful skew for the
-  pool totals (Anther-MMU Specification, section 9.3).
+- At both speeds 19 of the top's clock buffers are SL, against the L that
+  the specification gives clock buffers (section 7.1): the 18 stages of
+  the `axi_clk` delay chain, which section 4.5 builds in SL on purpose,
+  and the `clk` root's wire buffer `wire10785`, which has no stated
+  reason (read on the final databases; 265 clock buffers at 1100 MHz,
+  268 at 1000 MHz).
 
 In the functional mode the setup of paths from the scan inputs is not
 timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
