@@ -72,7 +72,7 @@
       "+test=core_reset,core_reset_ready",
       "+test=axi_reset,axi_reset_response",
       "+test=rule_access",
-      "+test=boundary,wide_counts",
+      "+test=boundary,wide_counts,reset_totals",
       "+test=overshoot,xoff_fall",
       "+test=pfc,xon_offset_write",
       "+test=release",

@@ -255,8 +255,13 @@ four partitions' full pool counts and its free space as ``POOL_SIZE``
 minus the total, clamped at 0. The free space of every pool is returned
 to all four partitions. A partition sends only the low 18 bits of each
 pool count, and the spine rebuilds the two upper bits from the wraps of
-the low bits. This is exact because a pool count moves by at most 510
-cells an edge (two charges or two releases of 255).
+the low bits. Outside a core reset this is exact because a pool count
+moves by at most 510 cells an edge (two charges or two releases of 255).
+At a core reset a count falls to 0 in one edge; the rebuilt bits are
+held at 0 from the edge at which the cleared counts first reach the
+spine, so the fall is not taken as a wrap, and every total, ``POOL_PEAK``
+and ``OVERCOMMIT`` bit after the reset counts from 0, however short the
+reset.
 
 A write to a read-only register that a write does not clear completes
 with OKAY and changes nothing. Bits outside the listed fields read as 0

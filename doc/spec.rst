@@ -313,8 +313,16 @@ D        partition   decision, counters updated
 A partition sends the low 18 bits of each pool count. The spine rebuilds
 the two upper bits from the wraps of the low bits, in registers that load
 at the same edge as the pool input register, so the rebuild adds no lag.
-It is exact because a pool count moves by at most 510 cells an edge (two
-charges or two releases of 255).
+Outside a core reset it is exact because a pool count moves by at most
+510 cells an edge (two charges or two releases of 255). At a core reset
+a count falls to 0 in one edge. The partition's counters clear at the
+third edge after the reset is taken, and the rebuilt bits take their
+reset from the core reset's third delay register, which is low at the
+next edge, the one at which the cleared counts first reach the pool
+input register: the fall is not taken as a wrap, and no upper bit from
+before the reset reaches a total, even after a reset of one edge. The
+peak and ``OVERCOMMIT`` registers leave their reset one edge after the
+totals are summed from cleared counts (bench test ``reset_totals``).
 
 Charges made at the six edges D-5 to D are not seen by a decision at D.
 The lag has no spare cycle, so no repeater register may be added on this

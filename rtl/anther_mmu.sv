@@ -71,6 +71,7 @@ module anther_mmu
   logic                  ready_rst_n;
   logic                  spine_rst_n;
   logic                  totals_rst_n;
+  logic                  upper_rst_n;
   logic                  bridge_rst_n;
   logic                  axi_entry_rst_n;
 
@@ -85,6 +86,7 @@ module anther_mmu
     .ready_rst_n     (ready_rst_n),
     .spine_rst_n     (spine_rst_n),
     .totals_rst_n    (totals_rst_n),
+    .upper_rst_n     (upper_rst_n),
     .bridge_rst_n    (bridge_rst_n),
     .axi_entry_rst_n (axi_entry_rst_n)
   );
@@ -255,7 +257,7 @@ module anther_mmu
 
   anther_pool_totals u_pool_totals (
     .clk           (clk),
-    .rst_n         (totals_rst_n),
+    .rst_n         (upper_rst_n),
     .pool_count    (part_pool_count),
     .pool_size     (pool_size),
     .pool_total    (pool_total),

@@ -31,10 +31,13 @@ module anther_pool_totals
   // Upper count bits
   // ==========================================================================
 
-  // A pool count moves by at most 510 cells an edge, so a wrap of the low
-  // bits shows as their top two bits going from 11 to 00 (up) or from 00 to
-  // 11 (down). The upper bits stay in reset until the partition counts have
-  // cleared.
+  // Outside a core reset a pool count moves by at most 510 cells an edge,
+  // so a wrap of the low bits shows as their top two bits going from 11 to
+  // 00 (up) or from 00 to 11 (down). At a core reset a count falls to 0 in
+  // one edge: rst_n (the third delay register of the core reset) is low at
+  // the edge at which the cleared counts first reach count_q, so that fall
+  // is not taken as a wrap, and the upper bits are 0 from then on, however
+  // short the reset.
   logic [PARTITIONS*GROUPS*UPPER_BITS-1:0] upper_q;
 
   for (genvar k = 0; k < PARTITIONS*GROUPS; k++) begin : g_upper

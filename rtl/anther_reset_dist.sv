@@ -16,6 +16,7 @@ module anther_reset_dist
   output logic                  ready_rst_n,
   output logic                  spine_rst_n,
   output logic                  totals_rst_n,
+  output logic                  upper_rst_n,
   output logic                  bridge_rst_n,
   output logic                  axi_entry_rst_n
 );
@@ -84,6 +85,14 @@ module anther_reset_dist
     .reset_in_n  (spine_release_n),
     .reset_out_n (spine_rst_n)
   );
+
+  // The partition counters clear at the third edge after the reset is
+  // taken. The rebuilt upper count bits take their reset from the third
+  // delay register, low at the edge at which the cleared counts first
+  // reach the spine's input registers, so a fall of the low bits to 0 is
+  // never taken as a wrap and no upper bit from before the reset reaches
+  // a sum, however short the reset.
+  assign upper_rst_n = core_delay_n[3];
 
   // The sum registers hold counts from before the reset until two cycles
   // after the partition counters clear, so the peak and overcommit state

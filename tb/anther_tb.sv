@@ -3952,6 +3952,66 @@ module anther_tb;
   endtask
 
   // ==========================================================================
+  // Test: pool totals across a core reset of one edge
+  // ==========================================================================
+  // Partition 0 holds a lossy pool count whose low 18 bits have their top
+  // two bits at 11, or whose count is past 262,143, when rst_n is low at
+  // one clk edge only. Every total, peak and OVERCOMMIT bit reads 0 after
+  // the reset, since no count after it is above 0.
+  task automatic test_reset_totals();
+    int descriptors[3];
+    int admitted;
+    logic [31:0] data;
+
+    descriptors = '{784, 1177, 3000};
+    plain_rules();
+    foreach (descriptors[i]) begin
+      for (int g = 0; g < group_count; g++)
+        set_pool_size(g, 1048575);
+      set_all_groups(0, 0, 0, 0);
+      set_min(0, L, 1048575);
+      set_enable(0, 1);
+      queue_manager(0, 0, 0);
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_active[lane] = 1;
+        lane_rate[lane]   = 100;
+        lane_ports[lane]  = 4'hF;
+        lane_tags[lane]   = 8'hFF << L;
+        length_min[lane]  = 255;
+        length_max[lane]  = 255;
+      end
+      while (held[0].size() + held[1].size() < descriptors[i])
+        @(negedge clk);
+      stop_traffic();
+      admitted = admitted_cells(0, 1);
+      if (admitted < 196608)
+        fail($sformatf("bench: %0d cells admitted, the low bits' top two are not yet 11", admitted));
+      reg_check(spine(REG_TOTAL + 4 * L), 32'(admitted), 32'hFFFF_FFFF, "POOL_TOTAL of the lossy pool before the reset");
+      check_spine();
+
+      // rst_n low at exactly one edge
+      assert_core_reset();
+      release_core_reset();
+      if (reset_high_edge != reset_low_edge + 1)
+        fail($sformatf("bench: rst_n low from edge %0d to edge %0d, not one edge", reset_low_edge, reset_high_edge));
+      wait_clear();
+      note($sformatf("core reset of one edge with %0d cells in the lossy pool of partition 0", admitted));
+      reg_read(spine(REG_OVERCOMMIT), data);
+      if (data !== 32'h0)
+        fail($sformatf("OVERCOMMIT %h after a core reset of one edge with %0d cells in the lossy pool", data, admitted));
+      check_spine();
+
+      // Old handles back before the next round's enable
+      queue_manager(1, 100, 0);
+      while (old_handles() != 0)
+        @(negedge clk);
+      queue_manager(0, 0, 0);
+      wait_cycles(16);
+      check_all();
+    end
+  endtask
+
+  // ==========================================================================
   // Test: XOFF falling past the count of a sender that obeys PFC
   // ==========================================================================
   task automatic check_sender(input int lane, input int port, input int g, input string what);
@@ -4480,6 +4540,12 @@ module anther_tb;
     test_done = 1;
   end
 
+  initial begin
+    wait (test_number == 18);
+    test_reset_totals();
+    test_done = 1;
+  end
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -4551,6 +4617,7 @@ module anther_tb;
         "xon_offset_write":   test_number = 15;
         "wide_counts":        test_number = 16;
         "xoff_fall":          test_number = 17;
+        "reset_totals":       test_number = 18;
         default: begin
           fail($sformatf("unknown test %s", test_list[i]));
           test_done = 1;

@@ -53,6 +53,7 @@ passes after (Anther-MMU Interface, the sections named):
 | An `XON_OFFSET` write could clear a set PFC for one edge (5.2) | MIN and the offset registered beside MIN less the offset | `xon_offset_write` |
 | 18-bit counts saturated under legal traffic and admission went on against them (5.5) | counts and thresholds 20 bits, pool totals 22 bits; the 18 `pool_count` pins per pool stay and the spine rebuilds the upper bits | `wide_counts` |
 | A lossless descriptor was dropped at the edge at which a falling XOFF passed its count (5.3) | the decision takes the PFC state and ceiling after its own edge | `xoff_fall` |
+| A core reset of one edge left the spine's rebuilt upper pool-count bits from before it in the totals, so `OVERCOMMIT` and `POOL_PEAK` took a total that no count after the reset had (3.3, 3.5) | the rebuilt bits take their reset from the core reset's third delay register, one edge ahead of the peak and `OVERCOMMIT` registers' | `reset_totals` |
 
 The scan shift check now runs on the netlists that sign-off writes from
 the final databases of every level it signs off, after the tree, repair,
