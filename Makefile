@@ -17,6 +17,7 @@ include flow/top.mk
 include scripts/checks.mk
 include grade_1100/grade.mk
 include flow/handoff.mk
+include flow/frozen.mk
 
 .PHONY: all test bench mutants coverage early check-floorplan check-floorplan-selftest signoff views clean
 

@@ -7,15 +7,29 @@ include = "signoff/anther_mmu.limits.toml"
 design = "designs/anther_mmu.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# CI points the partition's views at those of the placed partition
+# CI points the partition's views at those of the placed partition. frozen
+# is the build folder of the frozen release (make frozen-layouts).
 [vars]
 partition_views = "build/anther_partition/views"
 partition_gds   = "build/anther_partition/final/anther_partition.gds"
+frozen          = "build/frozen/build"
 
 [files]
 synth = "build/anther_mmu/orfs/results/asap7/anther_mmu/base/1_2_yosys.v"
 odb   = "build/anther_mmu/final/anther_mmu.odb"
 gds   = "build/anther_mmu/final/anther_mmu.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen outline and pins
+# ----------------------------------------------------------------------------
+
+# Each release after the frozen one lays the block out again from
+# synthesis, on the frozen release's outline, pins and pin order, which the
+# chip's floorplan relies on.
+[frozen]
+start  = "$frozen/anther_mmu/final/anther_mmu.odb"
+keep   = ["outline", "pins", "pin_order"]
+reason = "releases after the frozen one (commit f6b671b) rebuild the block from synthesis on its outline and pins (Anther-MMU Specification, section 5.5)"
 
 # ----------------------------------------------------------------------------
 # Modes

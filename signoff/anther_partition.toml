@@ -6,10 +6,26 @@
 include = "signoff/anther_partition.limits.toml"
 design = "designs/anther_partition.json"
 
+# Build folder of the frozen release (make frozen-layouts)
+[vars]
+frozen = "build/frozen/build"
+
 [files]
 synth = "build/anther_partition/results/1_synth.v"
 odb   = "build/anther_partition/final/anther_partition.odb"
 gds   = "build/anther_partition/final/anther_partition.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen outline and pins
+# ----------------------------------------------------------------------------
+
+# Each release after the frozen one lays the partition out again from
+# synthesis, on the frozen release's outline, pins and pin order, which the
+# block's floorplan and all four instances rely on.
+[frozen]
+start  = "$frozen/anther_partition/final/anther_partition.odb"
+keep   = ["outline", "pins", "pin_order"]
+reason = "releases after the frozen one (commit f6b671b) rebuild the partition from synthesis on its outline and pins (Anther-MMU Specification, sections 5.2 and 5.4)"
 
 # ----------------------------------------------------------------------------
 # Modes
