@@ -80,10 +80,11 @@ early: $(PARTITION_BUILD)/placed.odb $(CI_NETLIST)
 # Sign-off of both levels, partition first
 # ----------------------------------------------------------------------------
 
-# Both levels are built to GDS first. Every check runs even when an earlier
-# one fails, and the target fails if any did. The top's sign-off reads the
-# partition's.
-signoff: partition-final partition-views top-final
+# Both levels are built to GDS first, and the frozen release's layouts,
+# which both configurations' [frozen] tables compare with (flow/frozen.mk).
+# Every check runs even when an earlier one fails, and the target fails if
+# any did. The top's sign-off reads the partition's.
+signoff: partition-final partition-views top-final frozen-layouts
 	@status=0; \
 	$(SIGNOFF) signoff/anther_partition.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_partition || status=1; \
 	$(SIGNOFF) signoff/anther_mmu.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_mmu || status=1; \

@@ -725,18 +725,24 @@ proc find_pin_net {pin} {
 # it cannot move: a first pass without a limit fell from 17,765 violations to
 # 118 in 14 iterations and then by a few an iteration. Each pass therefore
 # ends after 15 iterations. After a stop on pin access the nets of those
-# pins are handed back to a further pass. After violations every signal net
-# but the clock nets loses its wire and is routed again on its held guides,
-# without an iteration limit: in the second round of run
-# signoff-release-2.0 two M6 shorts between a slew buffer's net and kept
-# channel nets stood through passes that handed back the markers' nets
-# (3 and 4 markers), those and the nets within 0.5 um (25), or within 2 um
-# on three layers (98 at the 10th iteration). The guides keep each net's
-# course, so its length and slew stay near the extraction that the round
-# repaired on. There the whole reroute ended with the same two shorts,
-# where the new net crosses the kept ones in a withheld M6 band over the
-# west partition; a marker left after it stops the stage.
+# pins are handed back to a further pass. After violations of the first
+# pass the signal nets of its markers, kept ones too, lose their wires and
+# are routed again on their held guides in a second pass of 15 iterations.
+# Violations after that take every signal net but the clock nets, which
+# are routed again on their held guides without an iteration limit. The
+# guides keep each net's course, so its length and slew stay near the
+# extraction that the round repaired on. A marker left after that stops
+# the stage. In the second round of run signoff-release-2.0 two M6 shorts
+# between a slew buffer's new net and kept channel nets, in a withheld M6
+# band over the west partition, stood through passes that handed back the
+# markers' nets and the nets near them, and through the whole reroute;
+# the new nets now keep off M6 over the partitions (above). In the second
+# round of run signoff-release-2.1 one M2 short in the spine between a new
+# slew buffer's net and a kept spine net stood through the first pass, and
+# the whole reroute that followed it at once still held 374 violations on
+# M6, V6 and M7 at its fifth iteration, falling by about ten an iteration.
 set whole 0
+set markers_handed 0
 for {set attempt 1} {1} {incr attempt} {
   set limit [expr {$whole ? {} : {-droute_end_iter 15}}]
   utl::teeStringBegin
@@ -756,7 +762,19 @@ for {set attempt 1} {1} {incr attempt} {
     foreach {line pin} $pins {
       lappend handed_back [find_pin_net $pin]
     }
-  } elseif {!$whole && [marker_count $reports/${round}_drc.rpt]} {
+  } elseif {!$whole && !$markers_handed && [marker_count $reports/${round}_drc.rpt]} {
+    foreach name [route_marker_nets $reports/${round}_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "top_eco: marker net $name is not in the database"
+      }
+      if {![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}} {
+        lappend handed_back $net
+      }
+    }
+    set markers_handed 1
+  }
+  if {!$failed && !$whole && ![llength $handed_back] && [marker_count $reports/${round}_drc.rpt]} {
     hold_routed_guides
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -766,7 +784,7 @@ for {set attempt 1} {1} {incr attempt} {
     set whole 1
   }
   if {![llength $handed_back]} break
-  if {$attempt == 4} {
+  if {$attempt == 5} {
     error "top_eco: detailed route failed: $message"
   }
   puts $summary [format "  %-34s %10d" "nets handed back after pass $attempt" [llength $handed_back]]
