@@ -727,7 +727,9 @@ proc find_pin_net {pin} {
 # ends after 15 iterations. After a stop on pin access the nets of those
 # pins are handed back to a further pass. After violations of the first
 # pass the signal nets of its markers, kept ones too, lose their wires and
-# are routed again on their held guides in a second pass of 15 iterations.
+# are routed again on their held guides in a second pass of 15 iterations;
+# a new cell on one of those nets first moves four sites away from its
+# marker and is legalised, and its nets are handed back as well.
 # Violations after that take every signal net but the clock nets, which
 # are routed again on their held guides without an iteration limit. The
 # guides keep each net's course, so its length and slew stay near the
@@ -740,9 +742,11 @@ proc find_pin_net {pin} {
 # round of run signoff-release-2.1 one M2 short in the spine between a new
 # slew buffer's net and a kept spine net stood through the first pass, and
 # the whole reroute that followed it at once still held 374 violations on
-# M6, V6 and M7 at its fifth iteration, falling by about ten an iteration.
+# M6, V6 and M7 at its fifth iteration, falling by about ten an iteration;
+# handing back both nets alone left the same short in the same place.
 set whole 0
 set markers_handed 0
+set moved_from [dict create]
 for {set attempt 1} {1} {incr attempt} {
   set limit [expr {$whole ? {} : {-droute_end_iter 15}}]
   utl::teeStringBegin
@@ -771,6 +775,80 @@ for {set attempt 1} {1} {incr attempt} {
       if {![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}} {
         lappend handed_back $net
       }
+    }
+    # A new cell on a marker's net moves four sites away from the marker,
+    # on its row, and is legalised with one free site on each side while
+    # every other cell is locked; all its nets go back to the router with
+    # the markers' own
+    set marker_boxes {}
+    set channel [open $reports/${round}_drc.rpt]
+    foreach {all x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $channel]] {
+      lappend marker_boxes [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    }
+    close $channel
+    set marker_cells {}
+    foreach net $handed_back {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $new_cells $inst] >= 0 && [lsearch -exact $marker_cells $inst] < 0} {
+          lappend marker_cells $inst
+        }
+      }
+    }
+    if {[llength $marker_cells]} {
+      set dbu  [[$block getTech] getDbUnitsPerMicron]
+      set site [[lindex [$block getRows] 0] getSite]
+      set site_step [expr {4 * [$site getWidth]}]
+      set relocked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $marker_cells $inst] < 0} {
+          $inst setPlacementStatus LOCKED
+          lappend relocked $inst
+        }
+      }
+      set padded {}
+      foreach inst $marker_cells {
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set nearest {}
+        set best 1e9
+        foreach marker $marker_boxes {
+          lassign $marker mx my
+          set distance [expr {hypot($mx - $cx, $my - $cy)}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest $marker
+          }
+        }
+        lassign [$inst getLocation] x y
+        if {[llength $nearest] && [lindex $nearest 0] >= $cx} {
+          $inst setLocation [expr {$x - $site_step}] $y
+        } else {
+          $inst setLocation [expr {$x + $site_step}] $y
+        }
+        lappend padded [sta::find_instance [$inst getName]]
+        dict set moved_from [$inst getName] [list $x $y]
+      }
+      set_placement_padding -instances $padded -left 1 -right 1
+      detailed_placement -max_displacement {600 200}
+      foreach inst $marker_cells {
+        lassign [dict get $moved_from [$inst getName]] x y
+        puts $summary [format "  %-34s %s from (%.3f %.3f) to (%.3f %.3f) um" "new cell placed again" [$inst getName] \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+          [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}]]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $handed_back $net] < 0} {
+            lappend handed_back $net
+          }
+        }
+      }
+      foreach inst $relocked {
+        $inst setPlacementStatus PLACED
+      }
+      check_placement -verbose
     }
     set markers_handed 1
   }
