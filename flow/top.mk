@@ -203,10 +203,18 @@ TOP_ECO2_HOLD_BESIDE      ?= 10
 TOP_ECO2_HOLD_CELL        ?= BUFx2_ASAP7_75t_R
 TOP_ECO2_HOLD_SETUP_FLOOR ?= 30
 
+# The second round's new cells keep two free sites on each side. With one,
+# a slew buffer of the 1000 MHz top's second round in run
+# signoff-release-2.1 landed in the spine where one M2 short between its
+# net and a kept spine net stood through every pass, its nets and the
+# kept net's handed back, and the cell moved four sites along its row
+# (the legaliser took it back).
+TOP_ECO2_PADDING          ?= 2
+
 $(TOP_ECO2_ODB): $(TOP_ECO1_ODB) $(TOP_ECO1_SPEF) $(TOP_ECO_DEPS) $(TOP_SCRIPTS)/top_hold_beside.tcl
 	ECO_STEP=repair ECO_REROUTE=incremental ECO_REPAIR=$(TOP_ECO2_REPAIR) ECO_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) ECO_INPUT=$(TOP_ECO1_ODB) ECO_SPEF=$(TOP_ECO1_SPEF) ECO_OUTPUT=$@ \
 	  ECO_HOLD_BESIDE=$(TOP_ECO2_HOLD_BESIDE) ECO_HOLD_CELL=$(TOP_ECO2_HOLD_CELL) ECO_HOLD_SETUP_FLOOR=$(TOP_ECO2_HOLD_SETUP_FLOOR) \
-	  ECO_NAME=5_4_eco ECO_MARKERS=$(TOP_REPORTS)/5_3_eco_drc.rpt \
+	  ECO_NEW_CELL_PADDING=$(TOP_ECO2_PADDING) ECO_NAME=5_4_eco ECO_MARKERS=$(TOP_REPORTS)/5_3_eco_drc.rpt \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_4_eco.log $(TOP_SCRIPTS)/top_eco.tcl
 
 top-final: $(TOP_FINAL_ODB) $(TOP_FINAL_GDS)

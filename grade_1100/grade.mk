@@ -113,6 +113,11 @@ GRADE_TOP_SETUP_MARGIN ?= 10
 GRADE_TOP_ECO4         := $(GRADE_TOP)/5_6_eco.odb
 GRADE_TOP_MAKE += TOP_ECO_ODB=$(GRADE_TOP_ECO4) TOP_ECO_DRC=$(GRADE_TOP)/reports/5_6_eco_drc.rpt
 
+# The grade's second round keeps one free site beside each new cell, as
+# in run signoff-release-2.1, where its router ended the first pass with
+# no marker.
+GRADE_TOP_MAKE += TOP_ECO2_PADDING=1
+
 $(GRADE_TOP)/5_4_eco.spef: $(GRADE_TOP)/5_4_eco.odb $(GRADE_TREE)/flow/top/top_eco.tcl
 	ECO_STEP=extract ECO_INPUT=$< ECO_SPEF=$@ \
 	  $(TOP_TIME) $(TOP_OPENROAD) -log $(GRADE_TOP)/logs/5_5_extract.log $(GRADE_TREE)/flow/top/top_eco.tcl

@@ -452,8 +452,9 @@ dict for {name entry} $held_cells {
 # In an incremental round the new cells' pins must find access beside kept
 # wires and kept neighbours: in the second round of run signoff-release-2.0
 # a hold cell legalised against a port strip cell held one M2 short with
-# that cell's net through three passes. New cells of such a round keep one
-# site free on each side.
+# that cell's net through three passes. New cells of such a round keep
+# ECO_NEW_CELL_PADDING sites free on each side (default 1).
+set new_cell_padding [expr {[info exists ::env(ECO_NEW_CELL_PADDING)] ? $::env(ECO_NEW_CELL_PADDING) : 1}]
 if {$reroute eq "incremental" && [llength $new_cells]} {
   set padded {}
   foreach inst $new_cells {
@@ -463,7 +464,7 @@ if {$reroute eq "incremental" && [llength $new_cells]} {
     }
     lappend padded $sta_inst
   }
-  set_placement_padding -instances $padded -left 1 -right 1
+  set_placement_padding -instances $padded -left $new_cell_padding -right $new_cell_padding
 }
 detailed_placement -max_displacement {600 200}
 foreach inst $locked_cells {
