@@ -4,35 +4,35 @@ anther_mmu,bench_descriptors_per_cycle_per_partition,2
 anther_mmu,bench_releases_per_cycle_per_partition,2
 anther_mmu,bench_workload_window_end_ns,9193
 anther_mmu,bench_workload_window_start_ns,7193
-anther_mmu,cell_area_um2,2265.98
+anther_mmu,cell_area_um2,2254.07
 anther_mmu,core_area_um2,73245.8
 anther_mmu,die_area_um2,73475.2
 anther_mmu,excepted_endpoints,20
 anther_mmu,exceptions,3
-anther_mmu,hold_slack_ns,0.00553
+anther_mmu,hold_slack_ns,0.007615
 anther_mmu,period_ns,1
-anther_mmu,power_mw,308.665
-anther_mmu,setup_slack_ns,0.018816
+anther_mmu,power_mw,308.635
+anther_mmu,setup_slack_ns,0.028445
 anther_mmu,synth_cells,6849
 anther_mmu,timed_endpoints,11220
-anther_mmu,wire_length_um,390593
+anther_mmu,wire_length_um,389496
 anther_mmu_1100,bench_cycles,11521
 anther_mmu_1100,bench_descriptors_per_cycle_per_partition,2
 anther_mmu_1100,bench_releases_per_cycle_per_partition,2
 anther_mmu_1100,bench_workload_window_end_ns,8356
 anther_mmu_1100,bench_workload_window_start_ns,6538
-anther_mmu_1100,cell_area_um2,2222.44
+anther_mmu_1100,cell_area_um2,2221.71
 anther_mmu_1100,core_area_um2,73245.8
 anther_mmu_1100,die_area_um2,73475.2
 anther_mmu_1100,excepted_endpoints,20
 anther_mmu_1100,exceptions,3
-anther_mmu_1100,hold_slack_ns,0.004901
+anther_mmu_1100,hold_slack_ns,0.003875
 anther_mmu_1100,period_ns,0.909
-anther_mmu_1100,power_mw,339.04
-anther_mmu_1100,setup_slack_ns,0.021938
+anther_mmu_1100,power_mw,339.053
+anther_mmu_1100,setup_slack_ns,0.009205
 anther_mmu_1100,synth_cells,6849
 anther_mmu_1100,timed_endpoints,11220
-anther_mmu_1100,wire_length_um,387727
+anther_mmu_1100,wire_length_um,387940
 anther_mmu_eco,bench_cycles,11521
 anther_mmu_eco,bench_descriptors_per_cycle_per_partition,2
 anther_mmu_eco,bench_releases_per_cycle_per_partition,2
