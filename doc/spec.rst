@@ -1626,7 +1626,7 @@ partition-1100 and top-1100 and of releases 1.1 and 1.2. They were
 measured on the RTL of those releases, which took the demotion as a patch
 and came before the repairs of the count widths, XON, the decision at a
 PFC rise and the readies at reset (Anther-MMU Interface, sections 3.3,
-3.5 and 5.2 to 5.5). Section 9.8 gives the figures of release 2.0, which builds
+3.5 and 5.2 to 5.5). Section 9.8 gives the figures of release 2.1, which builds
 the grade on the repaired RTL.
 
 The grade's limits are those of section 4 at the new period, with each
@@ -1936,14 +1936,15 @@ chain, four-state reset, targets (SLVT share, pin sides, clock targets at
 SS and FF, channel widths) and flat timing across both levels at
 0.909 ns, in the functional and shift modes at SS and FF.
 
-9.8 Release 2.0
+9.8 Release 2.1
 ---------------
 
-Release 2.0 builds the grade on the design's RTL with the five repairs
-(Anther-MMU Interface, sections 3.3, 3.5 and 5.2 to 5.5), from synthesis
-on, with the same outline, pins and pin order. Its partition synthesizes
-to 24,851 cells, and its starting utilization on the outline of section
-5.2 is 54.8%.
+Release 2.1 builds the grade on the design's RTL with the six repairs
+(Anther-MMU Interface, sections 3.3, 3.5 and 5.2 to 5.5), with the same
+outline, pins and pin order. The partition's layout is that of release
+2.0, whose netlist equals this RTL's: it synthesizes to 24,851 cells,
+and its starting utilization on the outline of section 5.2 is 54.8%.
+The top is laid out again from synthesis.
 
 The partition's detailed router treats the slivers between stacked SRAMs
 (0.144 um) as obstructed on M1 to M4 from a micron east of their west
@@ -1963,25 +1964,26 @@ The top's fourth routed round reads the constraints again over the
 routed parasitics, so that the port budgets count from the register at
 the routed mean arrival as sign-off reads them, puts a repeater on each
 long routed wire as the partition's ECO does, and repairs hold to 5 ps.
-The second round's new nets keep off M6 over the partitions, and one
-that it split at the spine ran 209 um down the spine on M2 to M5.
+The second round's new nets keep off M6 over the partitions, and its new
+cells keep one free site on each side. On release 2.1's top the second
+round added two hold cells, and the third and fourth rounds found
+nothing to repair and passed the database on unchanged.
 
 Both levels give SIGNOFF PASS with ``--release`` (record
-signoff-release-2.0), slack in ps:
+signoff-release-2.1), slack in ps:
 
 ==================  =========  ======================  =========  ===========
 Level               Setup, SS  Hold, SS / TT / FF      Port skew  Static drop
 ==================  =========  ======================  =========  ===========
 anther_partition    +11.2      +18.2 / +15.8 / +6.3    34.2       0.417%
-anther_mmu (block)  +21.9      +4.9 / +8.1 / +6.9      33.8       1.103%
+anther_mmu (block)  +9.2       +3.9 / +6.5 / +5.3      23.4       1.103%
 ==================  =========  ======================  =========  ===========
 
 The port skew limit is 45.5 ps (5% of the period). Power is 82.86 mW for
-the partition and 339.04 mW for the block. Flat timing across both levels
-reads +11.2 ps of setup at SS (a pool counter of the north-east
-partition), hold +4.9 ps at SS and +5.9 ps at FF, and scan shift
-passes through the partition's 4 chains (3,134 flops) and the block's 20
-chains (14,470 flops) on the netlists that sign-off wrote from the final
-databases. The target check misses the partition's starting utilization
-(54.8% against 53 +- 1%) and the ``axi_clk`` tree's mean insertion at FF,
-34 ps under its target (window 30 ps).
+the partition and 339.05 mW for the block. Flat timing across both levels
+reads +9.2 ps of setup at SS, hold +3.9 ps at SS and +5.1 ps at FF, and
+scan shift passes through the partition's 4 chains (3,134 flops) and the
+block's 20 chains (14,470 flops) on the netlists that sign-off wrote
+from the final databases. The target check misses the partition's
+starting utilization (54.8% against 53 +- 1%) and the ``axi_clk`` tree's
+mean insertion at FF, 37 ps under its target (window 30 ps).

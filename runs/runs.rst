@@ -65,6 +65,10 @@ signoff-release-2.0    partition  routed ECO  -43.8    -84.6     -10.9   0      
 signoff-release-2.0    partition  sign-off    +11.2    0         +6.3    0         0      15,857 (31)
 signoff-release-2.0    top        routed ECO  -23.6    -23.6     +10.2   0         0      73,475 (32)
 signoff-release-2.0    top        sign-off    +21.9    0         +4.9    0         0      73,475 (33)
+signoff-release-2.1    top        routed ECO  +29.6    0         +8.0    0         0      73,475 (34)
+signoff-release-2.1    top        sign-off    +28.4    0         +7.6    0         0      73,475 (35)
+signoff-release-2.1    top        routed ECO  +7.5     0         +12.0   0         0      73,475 (36)
+signoff-release-2.1    top        sign-off    +9.2     0         +3.9    0         0      73,475 (37)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -155,6 +159,15 @@ Notes to the table:
 33. The same top after the fourth round (constraints read again over
     the routed parasitics, one long-wire repeater, two hold buffers);
     SIGNOFF PASS with ``--release``.
+34. The 1000 MHz top of release 2.1, from synthesis on the mended RTL
+    and release 2.0's partition, after its second routed round (the
+    third attempt of that round, with two free sites beside each new
+    cell; the first two held one M2 short in the spine).
+35. That top's sign-off record run; figures of the release run in
+    record signoff-release-2.1.
+36. The grade's top of release 2.1, from synthesis, after its second
+    routed round; the third and fourth rounds had nothing to repair.
+37. That top's sign-off record run.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -13,35 +13,44 @@ A faster speed grade, 1100 MHz (core clock 0.909 ns, AXI4-Lite clock
 1.818 ns), is built from the same RTL on the same outline and pins, as
 its own pair of levels `anther_partition_1100` and `anther_mmu_1100`.
 
-<img src="doc/images/partition_routed_2_0.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed_2_0.png" width="200" alt="Routed block top">
+<img src="doc/images/partition_routed_2_0.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed_2_1.png" width="200" alt="Routed block top">
 
-*Left: routed partition at 1000 MHz. Right: routed block top with its
-four mirrored partitions and the planned repeaters in the spine and the
-channel. Both are the layouts of release 2.0 that signed off (run
-signoff-release-2.0). Standard cells grey, SRAMs and partitions blue,
-clock cells green, spare cells red, withheld M6 bands light blue, pins
-orange. Generated from the final databases by `scripts/layout_dump.tcl`
-and `scripts/layout_picture.py`.*
+*Left: routed partition at 1000 MHz, built in release 2.0 and kept in
+release 2.1. Right: routed block top of release 2.1 with its four
+mirrored partitions and the planned repeaters in the spine and the
+channel (run signoff-release-2.1). Standard cells grey, SRAMs and
+partitions blue, clock cells green, spare cells red, withheld M6 bands
+light blue, pins orange. Generated from the final databases by
+`scripts/layout_dump.tcl` and `scripts/layout_picture.py`.*
 
 ## Targets and results
 
-Release 2.0 is the block with five repairs of the RTL and the late
-change in its own RTL, laid out again from synthesis on the outline,
-pins and pin order of the earlier releases (record
-signoff-release-2.0). At 1000 MHz both levels give SIGNOFF PASS with
-`--release` at commit `c59a70e`, and again at `adb0b06`: the partition (29 checks; setup +7.3 ps
-at SS, hold +6.3 and +5.3 ps at SS and FF, port skew 32.7 ps) and the
-block (30 checks; setup +18.8 ps at SS, hold +5.5 and +8.2 ps at SS and
-FF, port skew 25.1 ps, static drop 1.005%). Scan shift passes through
-every chain of both levels on the netlists that sign-off wrote, and the
-four-state reset simulation passes. At 1100 MHz both grade levels give
-SIGNOFF PASS with `--release`, with the bench and gate simulation from
-the grade tree passing: the partition at `adb0b06` (30 checks; setup
-+11.2 ps at SS, hold +18.2 and +6.3 ps at SS and FF, port skew 34.2 ps)
-and the block at `adb0b06` (31 checks; setup +21.9 ps at SS, hold +4.9 and +6.9 ps
-at SS and FF, port skew 33.8 ps, static drop 1.103%). Scan shift passes
-through every chain of both grade levels and flat timing across them
-passes (setup +11.2 ps at SS, hold +4.9 ps at SS and +5.9 ps at FF).
+Release 2.1 is release 2.0 with one more repair of the RTL, in the
+spine: the rebuilt upper pool-count bits now clear across a core reset
+of one edge (Anther-MMU Interface, sections 3.3 and 3.5). Both tops are
+laid out again from synthesis; both partitions, whose netlists are
+unchanged, keep release 2.0's layouts (record signoff-release-2.1).
+All four levels give SIGNOFF PASS with `--release`, and the sign-off of
+both 1000 MHz levels now compares their outline, pins and pin order with
+the frozen release's layouts (`[frozen]`, 0 changes at each level). At
+1000 MHz: the partition (30 checks; setup +7.3 ps at SS, hold +6.3 and
++5.3 ps at SS and FF, port skew 32.7 ps) and the block (31 checks; setup
++28.4 ps at SS, hold +7.6 and +8.0 ps at SS and FF, port skew 18.9 ps,
+static drop 1.005%). At 1100 MHz, with the bench and gate simulation
+from the grade tree passing: the partition (30 checks; setup +11.2 ps at
+SS, hold +18.2 and +6.3 ps at SS and FF, port skew 34.2 ps) and the
+block (31 checks; setup +9.2 ps at SS, hold +3.9 and +5.3 ps at SS and
+FF, port skew 23.4 ps, static drop 1.103%). The tops signed off at
+`c55ecb5`, the partitions at `dc4218f`; the commits between change only
+the top's routed ECO script, the top's and the grade's makefiles and
+`runs/signoff.csv`. Scan shift
+passes through every chain of both levels at both speeds on the
+netlists that sign-off wrote, the four-state reset simulation passes,
+and flat timing across both levels passes (1000 MHz: setup +9.2 ps at
+SS, hold +7.6 ps at SS and +5.1 ps at FF; 1100 MHz: setup +9.2 ps, hold
++3.9 and +5.1 ps). The own target check fails at both speeds, on the
+partition's starting utilization and the `axi_clk` tree's FF insertion
+(below).
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
@@ -70,6 +79,7 @@ Releases are named by commit; the repository holds no tag.
 | 1.1, again | `771b998` | signoff-rerun-1.1 (2 h 55 min, two jobs) | the same six configurations after a comment of one of them changed; every figure as in 1.1 |
 | 1.2 | `125ceef` | signoff-release-1.2 (2 h 28 min from empty at `08fb4a8`, then 29 min 45 s at `125ceef`, three jobs) | the 1100 MHz grade: two configurations, both SIGNOFF PASS with `--release` in the second run |
 | 2.0 | `adb0b06` | signoff-release-2.0 | the repaired design: at 1000 MHz the partition and block SIGNOFF PASS with `--release` at `c59a70e` and again at `adb0b06`; at 1100 MHz the partition (also at `2737956`) and the block at `adb0b06` |
+| 2.1 | `c55ecb5` | signoff-release-2.1 | 2.0 with the pool totals' reset mended, both tops laid out again, the partitions kept; all four levels SIGNOFF PASS with `--release` (partitions at `dc4218f`), the 1000 MHz levels with `[frozen]` against the frozen release |
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
@@ -78,14 +88,16 @@ configurations in `signoff/` (`anther_partition_eco.toml`,
 `anther_mmu_eco.toml`, `anther_partition_metal.toml`,
 `anther_mmu_metal.toml`), and their test inputs in `tests/cases/`
 (`eco_*`), outside the build and CI. They run at commit `771b998`, with
-`make signoff` there. `make grade-gap` reads release 1.1's sign-off
+`make signoff` there. Release 2.1 takes no further ECO script or patch
+out of the build: the grade top's third and fourth routed rounds still
+run, and on release 2.1's top they found nothing to repair. `make grade-gap` reads release 1.1's sign-off
 folders and likewise needs a build of that commit.
 
 The table gives each target of the specification against the latest
 measured figure and the run that made it (records in `runs/`). Figures
-of run signoff-release-2.0 are of the repaired RTL at 1000 MHz; rows
-that name another run are of the layouts before 2.0 and were not measured
-again.
+of run signoff-release-2.1 are of release 2.1 at 1000 MHz, whose
+partition is release 2.0's layout; rows that name an older run were not
+measured again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -93,28 +105,29 @@ again.
 | Latency, north pin to south pin | at most 10 cycles | 8 cycles | bench |
 | Shared free-space lag | at most 6 cycles | 6 cycles | bench (+test=overshoot) |
 | Partition cells at first synthesis | nearest 24,000 (LOSSLESS_TAGS 2 to 6) | 21,468 at LOSSLESS_TAGS = 2 (24,851 on the repaired RTL) | synth-partition-first, signoff-release-2.0 |
-| Partition starting utilization | 53% | 54.8%, misses the target check's 53 +- 1 (outline kept from RTL freeze) | signoff-release-2.0 (target check) |
+| Partition starting utilization | 53% | 54.8%, misses the target check's 53 +- 1 (outline kept from RTL freeze) | signoff-release-2.1 (target check) |
 | Partition aspect | about 1.6 | 1.58 (100.224 x 158.220 um, 15,857 um2 against 16,100) | partition-aspect |
-| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +7.3 ps | signoff-release-2.0 |
-| Partition hold at SS and FF | slack at least 0 | +6.3 and +5.3 ps | signoff-release-2.0 |
-| Partition clock insertion at SS | 300 ps budget | 195 to 285 ps, skew 90 ps | signoff-release-2.0 (target check) |
-| Partition static IR drop | 1.0% | 0.380% (estimate) | signoff-release-2.0 |
-| Partition DRC, LVS, routing, equivalence | clean | clean | signoff-release-2.0 |
-| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | signoff-release-2.0 |
-| Top global route | no overflow | 0 | signoff-release-2.0 |
-| Top detailed route | no violation | none (first ECO round's full reroute, second round's incremental reroute with new nets kept off M6 over the partitions) | signoff-release-2.0 |
-| Top setup at SS | slack at least 0 | +18.8 ps | signoff-release-2.0 |
-| Top hold at SS and FF | slack at least 0 | +5.5 and +8.2 ps | signoff-release-2.0 |
-| Top slew | 320 ps at the slow corner | none over (sign-off's electrical check) | signoff-release-2.0 |
-| Top static IR drop | 2.0% | 1.005% (estimate) | signoff-release-2.0 |
-| Top clock slew and port skew | 60 ps at TT, 50 ps | 20.1 ps, 25.1 ps | signoff-release-2.0 |
-| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk -7 and -16 ps, axi_clk -1 and -31 ps: `axi_clk` at FF misses by 1 ps | signoff-release-2.0 (target check) |
-| Flat timing across both levels | slack at least 0 | setup +9.1 ps (SS), hold +5.5 ps (SS) and +5.1 ps (FF) | signoff-release-2.0 |
-| SLVT share | at most 28% of cells at each level | 13.1% partition, 10.0% top | signoff-release-2.0 |
-| Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-release-2.0 |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-release-2.0 |
-| Coverage | 90% of lines and branches | 100% and 99.5% (top) | signoff-release-2.0 |
-| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz and at both levels of the 1100 MHz grade | signoff-release-2.0 |
+| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +7.3 ps | signoff-release-2.1 |
+| Partition hold at SS and FF | slack at least 0 | +6.3 and +5.3 ps | signoff-release-2.1 |
+| Partition clock insertion at SS | 300 ps budget | 195 to 285 ps, skew 90 ps | signoff-release-2.1 (target check) |
+| Partition static IR drop | 1.0% | 0.380% (estimate) | signoff-release-2.1 |
+| Partition DRC, LVS, routing, equivalence | clean | clean | signoff-release-2.1 |
+| Outline, pins and pin order against the frozen release | unchanged | 0 changes at the partition and at the block | signoff-release-2.1 |
+| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | signoff-release-2.1 |
+| Top global route | no overflow | 0 | signoff-release-2.1 |
+| Top detailed route | no violation | none (first ECO round's full reroute, second round's incremental reroute with new nets kept off M6 over the partitions and two free sites beside each new cell) | signoff-release-2.1 |
+| Top setup at SS | slack at least 0 | +28.4 ps | signoff-release-2.1 |
+| Top hold at SS and FF | slack at least 0 | +7.6 and +8.0 ps | signoff-release-2.1 |
+| Top slew | 320 ps at the slow corner | none over, worst 303.6 ps (sign-off's electrical check) | signoff-release-2.1 |
+| Top static IR drop | 2.0% | 1.005% (estimate) | signoff-release-2.1 |
+| Top clock slew and port skew | 60 ps at TT, 50 ps | 33.3 ps, 18.9 ps | signoff-release-2.1 |
+| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk -10 and -19 ps, axi_clk -28 and -48 ps: `axi_clk` at FF misses by 18 ps | signoff-release-2.1 (target check) |
+| Flat timing across both levels | slack at least 0 | setup +9.2 ps (SS), hold +7.6 ps (SS) and +5.1 ps (FF) | signoff-release-2.1 |
+| SLVT share | at most 28% of cells at each level | 13.1% partition, 10.1% top | signoff-release-2.1 |
+| Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-release-2.1 |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-release-2.1 |
+| Coverage | 90% of lines and branches | 100% and 99.5% (top) | signoff-release-2.1 |
+| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz and at both levels of the 1100 MHz grade | signoff-release-2.1 |
 | Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks (signoff-release-1.1); 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco, signoff-release-1.1 |
 | Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` (1.0), six PASS with `--release` (1.1) | signoff-release, signoff-release-1.1 |
 | Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 cells and 0 nets changed | late-change-block, signoff-release-1.1 |
@@ -137,9 +150,10 @@ flavours alone, and a fourth that reads the constraints again over the
 routed parasitics, puts repeaters on long routed wires and repairs hold. Release 1.2 (commit `125ceef`, record
 signoff-release-1.2) gave SIGNOFF PASS with `--release` at both levels
 on the RTL before the repairs; its figures are in records partition-1100
-and top-1100. Release 2.0 builds the grade on the repaired RTL, and both
+and top-1100. Release 2.1 builds the grade on the repaired RTL, and both
 its levels give SIGNOFF PASS with `--release` (record
-signoff-release-2.0). The grade's route patch buffers scan enable pins
+signoff-release-2.1); its top's third and fourth rounds found nothing to
+repair and passed the database on unchanged. The grade's route patch buffers scan enable pins
 that miss hold, runs the detailed router's first pass to 40 iterations,
 obstructs the slivers between stacked SRAMs for the detailed router, and
 reroutes the nets round each marker. Its ECO patch moves late port
@@ -151,37 +165,47 @@ and repairs setup without removing buffers.
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the full RTL of
-both levels with the late change and the five repairs; the testbench and
+both levels with the late change and the six repairs; the testbench and
 reference model with a failing-then-passing test for each repair, the
 mutants (30 of 30 and 20 of 20) and coverage (100% of lines, 99.5% of
 branches) on the repaired RTL; constraints by mode and level; the
-partition and block of release 2.0 at 1000 MHz and at 1100 MHz, all four
-SIGNOFF PASS with `--release` at `adb0b06`, with scan shift through every
-chain, the four-state reset simulation and flat timing across both
-levels passing at each speed, and the hand-off of both speeds written
-and checked (record signoff-release-2.0). `signoff/pending` is empty.
+partition and block of release 2.1 at 1000 MHz and at 1100 MHz, all four
+SIGNOFF PASS with `--release`, the 1000 MHz levels with their outline,
+pins and pin order compared with the frozen release's layouts, with scan
+shift through every chain, the four-state reset simulation and flat
+timing across both levels passing at each speed, and the hand-off of
+both speeds written and checked (record signoff-release-2.1).
+`signoff/pending` is empty.
 
 Open, or known to miss:
 
-- No level was built from an empty build folder at one commit: the
-  clone kept its databases across fixes that the record shows leave each
-  layout as it was, and the grade top's first three routed rounds were
-  kept when its ECO script gained the fourth round's mode.
+- No level was built from an empty build folder at one commit. The
+  partitions of both speeds are release 2.0's layouts, built across that
+  release's fixes and kept because their netlists equal this release's.
+  The tops were built from synthesis in one clone; the grade's tree copy
+  of the routed ECO script was dated back after each change to it, since
+  the grade's rounds took no changed path, and the 1000 MHz top's second
+  round ran three times (record signoff-release-2.1).
+- The partitions signed off at `dc4218f` and the tops at `c55ecb5`; the
+  commits between change only the top's routed ECO script, the top's
+  and the grade's makefiles and `runs/signoff.csv`.
 - The top's routed ECO rounds before the grade's fourth read the
   constraints before the routed parasitics, so their port budgets count
   from another register than sign-off's; at 1100 MHz an input's hold read
   +10.2 ps there and -0.3 ps in sign-off, which the fourth round repaired.
   The 1000 MHz top's rounds were not changed, and it signs off with
-  hold +5.5 ps.
+  hold +7.6 ps.
 - The starting utilization of the partition is 54.8% on the repaired
   netlist (24,851 cells at synthesis), at the outline fixed at RTL freeze
   from the first synthesis at 53%. The own target check holds it to 53%
-  within 1 point and fails (run signoff-release-2.0). The outline is
+  within 1 point and fails (run signoff-release-2.1). The outline is
   kept, as the block's floorplan and the partition's pins require.
-- The `axi_clk` tree's mean insertion at FF is 31 ps under the
-  partitions' at 1000 MHz and 34 ps under at 1100 MHz (target 30 ps); the
+- The `axi_clk` tree's mean insertion at FF is 48 ps under the
+  partitions' at 1000 MHz and 37 ps under at 1100 MHz (target 30 ps); the
   own target check fails on it at both speeds, and no repair was run.
-  Sign-off's clock checks pass.
+  Release 2.1's 1000 MHz top built 17 SL stages in the `axi_clk` delay
+  chain where release 2.0's built 18, which took that tree's FF mean
+  from 31 to 48 ps under. Sign-off's clock checks pass.
 - The repairs' test `wide_counts` checks the first case of the
   18-bit-count fault against the overshoot bound (at most 712,240 cells
   in a pool of 700,000) rather than a free space of 0: under the
@@ -194,12 +218,12 @@ Open, or known to miss:
   the review table says.
 - Review row 37 (the record SRAMs' read in the 1100 MHz grade lost 86 ps
   against release 1.1 without a traced cause) stays partly open.
-- At both speeds 19 of the top's clock buffers are SL, against the L that
-  the specification gives clock buffers (section 7.1): the 18 stages of
-  the `axi_clk` delay chain, which section 4.5 builds in SL on purpose,
-  and the `clk` root's wire buffer `wire10785`, which has no stated
-  reason (read on the final databases; 265 clock buffers at 1100 MHz,
-  268 at 1000 MHz).
+- Of the top's clock buffers, 18 of 263 at 1000 MHz and 19 of 265 at
+  1100 MHz are SL, against the L that the specification gives clock
+  buffers (section 7.1): the stages of the `axi_clk` delay chain (17 and
+  18), which section 4.5 builds in SL on purpose, and one `clk` root
+  wire buffer (`wire10775`, `wire10815`), which has no stated reason
+  (read on release 2.1's final databases).
 
 In the functional mode the setup of paths from the scan inputs is not
 timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
@@ -211,8 +235,8 @@ test. Sign-off lists these inputs as a test-only crossing.
 The RTL was frozen at the commit that registered `enq_admit` and the AXI
 response code with reset. Every later RTL change needs a reason from a
 report, a review or a failing test, given in its commit message: the
-late change, and the five repairs of release 2.0, each with its failing
-test.
+late change, the five repairs of release 2.0 and the repair of release
+2.1, each with its failing test.
 
 ## Tools
 
