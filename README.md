@@ -25,6 +25,14 @@ light blue, pins orange. Generated from the final databases by
 
 ## Targets and results
 
+The design is not signed off. The project's own target check fails at
+both speeds, on the partition's starting utilization (54.8% against
+53 +- 1%) and on the `axi_clk` tree's mean insertion at FF (48 ps under
+its target at 1000 MHz and 37 ps under at 1100 MHz, against 30 ps), and
+no single run of `make signoff` from a clean checkout has given SIGNOFF
+PASS at every level with every own check passing. Each miss stands in
+`signoff/pending` with its figure and cause.
+
 Release 2.1 is release 2.0 with one more repair of the RTL, in the
 spine: the rebuilt upper pool-count bits now clear across a core reset
 of one edge (Anther-MMU Interface, sections 3.3 and 3.5). Both tops are
@@ -174,8 +182,10 @@ SIGNOFF PASS with `--release`, the 1000 MHz levels with their outline,
 pins and pin order compared with the frozen release's layouts, with scan
 shift through every chain, the four-state reset simulation and flat
 timing across both levels passing at each speed, and the hand-off of
-both speeds written and checked (record signoff-release-2.1).
-`signoff/pending` is empty.
+both speeds written and checked (record signoff-release-2.1). The
+design is nevertheless not signed off, since the own target check fails
+and the levels were not built and signed off in one run from a clean
+checkout (below); `signoff/pending` lists the target check's misses.
 
 Open, or known to miss:
 
