@@ -340,23 +340,15 @@ foreach key {partitions clk axi_clk} {
   }
 }
 
-# How much later the reference is than the clock, by corner
+# How much later the target (the partitions' registers) is than the clock,
+# by corner. Both register trees are sized against the target itself.
 proc lateness { means clock } {
   upvar #0 corners corners
-  set reference [expr {$clock == "clk" ? "partitions" : "clk"}]
   set errors {}
   foreach corner $corners {
-    dict set errors $corner [expr {[dict get $means $reference $corner] - [dict get $means $clock $corner]}]
+    dict set errors $corner [expr {[dict get $means partitions $corner] - [dict get $means $clock $corner]}]
   }
   return $errors
-}
-
-proc worst_error { errors } {
-  set worst 0.0
-  dict for {corner error} $errors {
-    set worst [expr {max($worst, abs($error))}]
-  }
-  return $worst
 }
 
 proc report_latencies { label means } {
@@ -466,10 +458,93 @@ foreach gate $gates {
     [$gate getName] $stages [expr {-[gate_lateness $gate] * 1e12}]]
 }
 
-# The clk registers are delayed to the partitions, or the partitions to the
-# registers when these are the later. axi_clk is then brought to the clk
-# registers. One stage gives the delay of a stage, the rest follow at once,
-# and single stages then trim toward the worse corner while it improves.
+# ----------------------------------------------------------------------------
+# Sizing the delay chains against the target
+# ----------------------------------------------------------------------------
+
+# Specification 4.5: a tree is balanced when the mean arrival of its
+# registers lies within 30 ps of the target at SS and at FF. Integration
+# Notes 1.3 measure that on this database with placement estimates and the
+# platform's wire RC, which gives clock wires 51 ohm/um: the trunk to the
+# partitions and the clk tree read 20 to 30 ps later there than with the
+# M5 clock wires and global-route offsets above, while the compact axi_clk
+# tree reads about the same. A chain sized on the global-route estimate
+# alone, and for axi_clk against the clk registers rather than the target,
+# left the axi_clk registers 29 ps under the clk registers and 48 ps under
+# the target at FF on that measure (run signoff-release-2.1).
+set balance_window 30e-12
+set platform_rc    $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Mean arrivals as the target check measures them
+proc planned_latencies { } {
+  source $::platform_rc
+  set means [measure_latencies]
+  set_top_parasitics
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  return $means
+}
+
+# Offsets of a clock's registers from the target, by measure and corner:
+# planned (the target check's) and routed (placement plus the global-route
+# offsets), in seconds.
+proc target_offsets { clock } {
+  upvar #0 corners corners
+  set offsets {}
+  set measures [list planned [planned_latencies] routed [add_offsets [measure_latencies]]]
+  foreach {measure means} $measures {
+    foreach corner $corners {
+      dict set offsets $measure $corner [expr {[dict get $means $clock $corner] - [dict get $means partitions $corner]}]
+    }
+  }
+  return $offsets
+}
+
+# A chain is better the less its planned offsets exceed the window, and
+# then the nearer both measures lie to the target at both corners: the
+# planned measure is the specification's, the routed one the nearer to the
+# extracted layout. Returned in ps.
+proc balance_cost { offsets } {
+  set excess 0.0
+  dict for {corner offset} [dict get $offsets planned] {
+    set excess [expr {max($excess, abs($offset) - $::balance_window)}]
+  }
+  set worst 0.0
+  foreach measure {planned routed} {
+    dict for {corner offset} [dict get $offsets $measure] {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+  return [expr {($excess * 1000.0 + $worst) * 1e12}]
+}
+
+proc report_offsets { label clock offsets } {
+  upvar #0 corners corners
+  set words {}
+  foreach measure {planned routed} {
+    foreach corner $corners {
+      lappend words [format "%s %s %+6.1f" $measure $corner [expr {[dict get $offsets $measure $corner] * 1e12}]]
+    }
+  }
+  puts [format "%-8s %-7s from the target: %s ps" $label $clock [join $words {, }]]
+}
+
+proc newest_stage { } {
+  upvar #0 block block delay_count delay_count
+  return [$block findInst clk_delay_$delay_count]
+}
+
+# The clk registers are delayed to the target, or the partitions (and with
+# them the target) to the registers when these are the later. The axi_clk
+# registers are delayed to the target. One stage gives the delay of a
+# stage and the rest follow at once; whole stages are then added or taken
+# away while the cost above falls. An SL stage of the axi_clk chain moves
+# its mean about 20 ps at SS and 13 ps at FF on the planned measure, which
+# can leave one corner at the edge of the window, so the newest stage may
+# then take another buffer of the chain's flavour, or one more stage be
+# added in one, for a part step. Timing repair and legalisation after the
+# sizing moved the axi_clk registers a further 8 to 12 ps later at both
+# corners (run signoff-release-2.2).
 set register_head [$block findInst clk_register_head]
 set split_buffer  [$block findInst clk_split]
 set axi_head      [$block findInst axi_clk_register_head]
@@ -481,8 +556,10 @@ set axi_head      [$block findInst axi_clk_register_head]
 # stages, which move FF about 18 ps later for the same delay at SS.
 set clk_delay_cell $delay_cell
 set axi_delay_cell [regsub {_ASAP7_75t_[A-Z]+$} $delay_cell _ASAP7_75t_SL]
+set trim_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8}
 foreach clock {clk axi_clk} {
   set delay_cell [expr {$clock eq "axi_clk" ? $axi_delay_cell : $clk_delay_cell}]
+  set flavour    [regsub {^.*(_ASAP7_75t_[A-Z]+)$} $delay_cell {\1}]
   set errors [lateness $means $clock]
   set late   [expr {[dict get $errors ss] > 0}]
   if {$clock == "clk"} {
@@ -490,7 +567,8 @@ foreach clock {clk axi_clk} {
   } elseif {$late} {
     set target $axi_head
   } else {
-    puts "axi_clk registers are later than the clk registers by [format %.1f [expr {-[dict get $errors ss] * 1e12}]] ps"
+    puts "axi_clk registers are later than the target by [format %.1f [expr {-[dict get $errors ss] * 1e12}]] ps"
+    report_offsets unsized $clock [target_offsets $clock]
     continue
   }
 
@@ -502,40 +580,78 @@ foreach clock {clk axi_clk} {
   for {set stage 0} {$stage < $more} {incr stage} {
     add_delay_stage $target
   }
-  set means  [add_offsets [measure_latencies]]
-  set errors [lateness $means $clock]
+  set stages [expr {$more + 1}]
+  set offsets [target_offsets $clock]
+  set cost [balance_cost $offsets]
+  report_offsets "$stages st" $clock $offsets
 
-  for {set trim 0} {$trim < 20} {incr trim} {
-    set before [worst_error $errors]
-    set worst_corner ss
-    dict for {corner error} $errors {
-      if {abs($error) > abs([dict get $errors $worst_corner])} {
-        set worst_corner $corner
+  # Whole stages: more while the cost falls, else fewer while it falls.
+  set moved 0
+  while {$stages < 60} {
+    add_delay_stage $target
+    set trial [target_offsets $clock]
+    report_offsets "[expr {$stages + 1}] st" $clock $trial
+    if {[balance_cost $trial] >= $cost} {
+      remove_delay_stage $target
+      break
+    }
+    incr stages
+    set offsets $trial
+    set cost [balance_cost $trial]
+    set moved 1
+  }
+  while {!$moved && $stages > 1} {
+    remove_delay_stage $target
+    set trial [target_offsets $clock]
+    report_offsets "[expr {$stages - 1}] st" $clock $trial
+    if {[balance_cost $trial] >= $cost} {
+      add_delay_stage $target
+      break
+    }
+    incr stages -1
+    set offsets $trial
+    set cost [balance_cost $trial]
+  }
+
+  # Part step: the newest stage in another size, or one more stage in one.
+  set best_cell [[[newest_stage] getMaster] getName]
+  set best_extra 0
+  foreach extra {0 1} {
+    if {$extra} {
+      add_delay_stage $target
+    }
+    set stage_inst [newest_stage]
+    set own_cell [[$stage_inst getMaster] getName]
+    foreach size $trim_sizes {
+      set cell $size$flavour
+      if {!$extra && $cell eq $own_cell} {
+        continue
+      }
+      $stage_inst swapMaster [$db findMaster $cell]
+      set trial [target_offsets $clock]
+      report_offsets "$cell[expr {$extra ? " +1" : ""}]" $clock $trial
+      if {[balance_cost $trial] < $cost} {
+        set cost [balance_cost $trial]
+        set offsets $trial
+        set best_cell $cell
+        set best_extra $extra
       }
     }
-    set more_late [expr {[dict get $errors $worst_corner] > 0}]
-    if {$more_late == $late} {
-      add_delay_stage $target
-      set means [add_offsets [measure_latencies]]
-      set errors [lateness $means $clock]
-      if {[worst_error $errors] >= $before} {
+    if {$extra} {
+      if {$best_extra} {
+        [newest_stage] swapMaster [$db findMaster $best_cell]
+      } else {
         remove_delay_stage $target
-        set means  [add_offsets [measure_latencies]]
-        set errors [lateness $means $clock]
-        break
       }
-    } else {
-      remove_delay_stage $target
-      set means [add_offsets [measure_latencies]]
-      set errors [lateness $means $clock]
-      if {[worst_error $errors] >= $before} {
-        add_delay_stage $target
-        set means  [add_offsets [measure_latencies]]
-        set errors [lateness $means $clock]
-        break
-      }
+    }
+    if {!$best_extra} {
+      [newest_stage] swapMaster [$db findMaster $best_cell]
     }
   }
+  set stages [expr {$stages + $best_extra}]
+  report_offsets sized $clock $offsets
+  puts [format "%s chain: %d stages, the newest in %s, cost %.1f" $clock $stages $best_cell $cost]
+  set means [add_offsets [measure_latencies]]
 }
 
 report_latencies balanced $means
@@ -613,6 +729,8 @@ set means [add_offsets [measure_latencies]]
 report_latencies final $means
 set routed_means [routed_latencies]
 report_latencies routed $routed_means
+set planned_means [planned_latencies]
+report_latencies planned $planned_means
 
 set summary [open $reports/4_cts_summary.rpt w]
 puts $summary "slack on placement parasitics, mean clock arrivals on a fresh global route"
@@ -622,6 +740,17 @@ foreach corner $corners {
     [expr {[dict get $routed_means partitions $corner] * 1e12}] \
     [expr {[dict get $routed_means clk $corner] * 1e12}] \
     [expr {[dict get $routed_means axi_clk $corner] * 1e12}]]
+}
+puts $summary "mean clock arrivals as the target check measures them, placement estimate with the platform's wire RC"
+foreach corner $corners {
+  set target [dict get $planned_means partitions $corner]
+  set words {}
+  foreach clock {clk axi_clk} {
+    set offset [expr {([dict get $planned_means $clock $corner] - $target) * 1e12}]
+    lappend words [format "%s registers %6.1f (%+5.1f%s)" $clock [expr {[dict get $planned_means $clock $corner] * 1e12}] \
+      $offset [expr {abs($offset) > $balance_window * 1e12 ? ", outside the window" : ""}]]
+  }
+  puts $summary [format "%-3s  target %6.1f  %s ps" $corner [expr {$target * 1e12}] [join $words {  }]]
 }
 puts $summary "delay stages $delay_count"
 close $summary
