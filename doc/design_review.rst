@@ -183,7 +183,14 @@ The faults found in the plan are listed in the following table.
        the clocks, sign-off passes hold (+4.6 ps at FF), the least
        slack from ``axi_clk`` to ``clk`` is +12.7 ps at FF at the top,
        and the target check reads ``clk`` 54 ps and ``axi_clk`` 46 ps
-       late at SS, both within 30 ps at FF (run route-top-long)
+       late at SS, both within 30 ps at FF (run route-top-long); with
+       the ``axi_clk`` chain sized against the ``clk`` registers, the
+       target check read ``axi_clk`` 48 ps (1000 MHz) and 37 ps
+       (1100 MHz) early at FF (run signoff-release-2.1); with both
+       chains sized against the target on the target check's measure
+       it reads +11 and -23 ps at the 1000 MHz tree stage and +25 and
+       -16 ps on the signed-off 1100 MHz block, whose flat timing
+       passes (run signoff-release-2.2)
 
 2. Admission and record rules
 =============================

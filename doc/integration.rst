@@ -107,25 +107,34 @@ registers to one target. The target is the mean latency at the four
 partitions' ``clk`` pins plus the partition's insertion, taken as the mean
 of the early and late clock tree paths of the partition's timing view at
 that corner. A tree counts as balanced when the mean arrival of its
-registers lies within 30 ps of the target. At SS the target is 408 ps,
-217 ps at the partition pins plus 191 ps from the view (clock tree paths
-of 157 and 225 ps), and at FF it is 287 ps, 168 ps plus 118 ps (97 and
-140 ps). The target check reads the tree-stage database with placement
-estimates, and its figures for run signoff-clean are given in the
-following table, in ps.
+registers lies within 30 ps of the target. At SS the target is 468 ps,
+220 ps at the partition pins plus 249 ps from the view (clock tree paths
+of 182 and 315 ps), and at FF it is 329 ps, 171 ps plus 158 ps (108 and
+208 ps). The target check reads the tree-stage database with placement
+estimates and the platform's wire RC. Its figures for the block's layout,
+that of run signoff-release-2.1, are given in the following table, in ps.
 
 ======  ========  ======  ==================  ======  ======
 Corner  Tree      Target  Registers           Mean    Offset
 ======  ========  ======  ==================  ======  ======
-SS      clk       408     346 to 468          411     +3
-SS      axi_clk   408     385 to 461          417     +9
-FF      clk       287     242 to 326          283     -4
-FF      axi_clk   287     245 to 294          266     -21
+SS      clk       468     412 to 511          458     -10
+SS      axi_clk   468     406 to 488          440     -28
+FF      clk       329     276 to 348          310     -19
+FF      axi_clk   329     259 to 311          281     -48
 ======  ========  ======  ==================  ======  ======
 
-No target is set or checked at TT. The routed partition pins read 166 to
-192 ps at SS, against the 217 ps of the placement estimate, so chip-level
-clock planning should use the routed figures of section 1.2.
+The ``axi_clk`` tree misses the window at FF by 18 ps; its delay chain
+was sized against the ``clk`` registers rather than the target. The tree
+stage now sizes both chains against the target on the target check's
+measure (Anther-MMU Specification, section 4.5). On release 2.1's placed
+block it gave ``axi_clk`` +11 ps at SS and -23 ps at FF, but that layout
+did not finish routing (run signoff-release-2.2), so the block delivered
+is still release 2.1's.
+
+No target is set or checked at TT. In run signoff-clean the routed
+partition pins read 166 to 192 ps at SS, against 217 ps on that run's
+placement estimate, so chip-level clock planning should use the routed
+figures of section 1.2.
 
 1.4 Skew between the clock pins
 -------------------------------

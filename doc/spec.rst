@@ -524,7 +524,21 @@ balanced when the mean clock arrival of its registers lies within 30 ps
 (one setup uncertainty) of the target. The spread of each tree is reported
 beside it.
 
-Both trees are brought to the target with chains of BUFx4 delay stages.
+Both trees are brought to the target with chains of delay stages. The
+tree stage sizes each chain against the target itself on two measures:
+the target check's, a placement estimate with the platform's wire RC
+(Anther-MMU Integration Notes, section 1.3), and a global-route estimate,
+a placement estimate with M5 clock wires plus each clock's offset on a
+global route of the database. Whole stages are added or taken away while
+the planned offsets' excess over the 30 ps window falls, and then while
+the worst offset on either measure falls; the newest stage may then take
+another buffer size of its chain's flavour, or one more stage be added,
+for a part step. The planned measure reads the trunk and the ``clk``
+tree 20 to 30 ps later than the global-route estimate, and the short
+``axi_clk`` tree about the same, so an ``axi_clk`` tree inside the window
+on the planned measure reads up to 40 ps late at SS on the global-route
+estimate (run signoff-release-2.2).
+
 The ``axi_clk`` registers are reached almost only through such stages,
 while about a third of the partitions' latency is wire, which is as slow
 at FF as at SS. A BUFx4 stage in SL keeps 56% of its SS delay at FF,
@@ -1626,7 +1640,7 @@ partition-1100 and top-1100 and of releases 1.1 and 1.2. They were
 measured on the RTL of those releases, which took the demotion as a patch
 and came before the repairs of the count widths, XON, the decision at a
 PFC rise and the readies at reset (Anther-MMU Interface, sections 3.3,
-3.5 and 5.2 to 5.5). Section 9.8 gives the figures of release 2.1, which builds
+3.5 and 5.2 to 5.5). Section 9.8 gives the figures of release 2.2, which builds
 the grade on the repaired RTL.
 
 The grade's limits are those of section 4 at the new period, with each
@@ -1803,8 +1817,9 @@ route-top-channel, and the enqueue outputs closed by repair.
 
 The clock trees are built as at 1.0 GHz (section 4.5). The partition's
 register latency at SS is 174 to 228 ps with 54 ps of skew, inside the
-300 ps budget. The top's ``clk`` registers are 2 ps from their target at
-SS and 10 ps at FF, and the ``axi_clk`` registers 6 and 26 ps.
+300 ps budget. In release 2.2 the top's ``clk`` registers lie +5 ps from
+their target at SS and -11 ps at FF, and the ``axi_clk`` registers +25
+and -16 ps.
 
 No RTL change was made. Placed timing at both levels was within 5% of
 the period, and every remaining miss closed by size, threshold or clock
@@ -1936,15 +1951,18 @@ chain, four-state reset, targets (SLVT share, pin sides, clock targets at
 SS and FF, channel widths) and flat timing across both levels at
 0.909 ns, in the functional and shift modes at SS and FF.
 
-9.8 Release 2.1
+9.8 Release 2.2
 ---------------
 
-Release 2.1 builds the grade on the design's RTL with the six repairs
-(Anther-MMU Interface, sections 3.3, 3.5 and 5.2 to 5.5), with the same
-outline, pins and pin order. The partition's layout is that of release
-2.0, whose netlist equals this RTL's: it synthesizes to 24,851 cells,
-and its starting utilization on the outline of section 5.2 is 54.8%.
-The top is laid out again from synthesis.
+The grade is built on the design's RTL with the six repairs (Anther-MMU
+Interface, sections 3.3, 3.5 and 5.2 to 5.5), with the same outline,
+pins and pin order. The partition's layout is that of release 2.0, whose
+netlist equals this RTL's: it synthesizes to 24,851 cells, and its
+starting utilization on the outline of section 5.2 is 54.8%. The top is
+release 2.2's, laid out again from the tree stage of release 2.1's
+placed top with both delay chains sized against the target (section
+4.5): five L stages on ``clk``, the newest a BUFx6f, and 20 SL stages on
+``axi_clk``, the newest a BUFx6f.
 
 The partition's detailed router treats the slivers between stacked SRAMs
 (0.144 um) as obstructed on M1 to M4 from a micron east of their west
@@ -1965,25 +1983,28 @@ routed parasitics, so that the port budgets count from the register at
 the routed mean arrival as sign-off reads them, puts a repeater on each
 long routed wire as the partition's ECO does, and repairs hold to 5 ps.
 The second round's new nets keep off M6 over the partitions, and its new
-cells keep one free site on each side. On release 2.1's top the second
-round added two hold cells, and the third and fourth rounds found
-nothing to repair and passed the database on unchanged.
+cells keep one free site on each side. On release 2.2's top the second
+round swapped two cells' flavours and added three hold cells, and the
+third and fourth rounds found nothing to repair and passed the database
+on unchanged.
 
-Both levels give SIGNOFF PASS with ``--release`` (record
-signoff-release-2.1), slack in ps:
+Both levels give SIGNOFF PASS with ``--release`` (the partition in
+record signoff-release-2.1, the block in record signoff-release-2.2),
+slack in ps:
 
 ==================  =========  ======================  =========  ===========
 Level               Setup, SS  Hold, SS / TT / FF      Port skew  Static drop
 ==================  =========  ======================  =========  ===========
 anther_partition    +11.2      +18.2 / +15.8 / +6.3    34.2       0.417%
-anther_mmu (block)  +9.2       +3.9 / +6.5 / +5.3      23.4       1.103%
+anther_mmu (block)  +10.9      +6.7 / +10.2 / +9.1     26.0       1.103%
 ==================  =========  ======================  =========  ===========
 
 The port skew limit is 45.5 ps (5% of the period). Power is 82.86 mW for
-the partition and 339.05 mW for the block. Flat timing across both levels
-reads +9.2 ps of setup at SS, hold +3.9 ps at SS and +5.1 ps at FF, and
+the partition and 339.04 mW for the block. Flat timing across both levels
+reads +10.9 ps of setup at SS, hold +6.7 ps at SS and +5.8 ps at FF, and
 scan shift passes through the partition's 4 chains (3,134 flops) and the
 block's 20 chains (14,470 flops) on the netlists that sign-off wrote
 from the final databases. The target check misses the partition's
-starting utilization (54.8% against 53 +- 1%) and the ``axi_clk`` tree's
-mean insertion at FF, 37 ps under its target (window 30 ps).
+starting utilization (54.8% against 53 +- 1%) and passes the top's
+trees: ``clk`` +5 ps at SS and -11 ps at FF from its target, ``axi_clk``
++25 and -16 ps.

@@ -69,6 +69,9 @@ signoff-release-2.1    top        routed ECO  +29.6    0         +8.0    0      
 signoff-release-2.1    top        sign-off    +28.4    0         +7.6    0         0      73,475 (35)
 signoff-release-2.1    top        routed ECO  +7.5     0         +12.0   0         0      73,475 (36)
 signoff-release-2.1    top        sign-off    +9.2     0         +3.9    0         0      73,475 (37)
+signoff-release-2.2    top        routed ECO  +20.0    0         +4.6    0         11     73,475 (38)
+signoff-release-2.2    top        routed ECO  +2.0     0         +14.1   0         0      73,475 (39)
+signoff-release-2.2    top        sign-off    +10.9    0         +6.7    0         0      73,475 (40)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -168,6 +171,16 @@ Notes to the table:
 36. The grade's top of release 2.1, from synthesis, after its second
     routed round; the third and fourth rounds had nothing to repair.
 37. That top's sign-off record run.
+38. The 1000 MHz top of release 2.2, laid out again from the tree stage
+    with both delay chains sized against the balance target, in its
+    second routed round: slack and hold on the first round's extraction;
+    the round's reroute ended with 11 violations and the stage stopped
+    (record signoff-release-2.2).
+39. The grade's top of release 2.2, from the same tree stage, after its
+    second routed round; the third and fourth rounds had nothing to
+    repair.
+40. That top's sign-off record run; SIGNOFF PASS with ``--release`` in
+    record signoff-release-2.2.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -25,40 +25,52 @@ light blue, pins orange. Generated from the final databases by
 
 ## Targets and results
 
-The design is not signed off. The project's own target check fails at
-both speeds, on the partition's starting utilization (54.8% against
-53 +- 1%) and on the `axi_clk` tree's mean insertion at FF (48 ps under
-its target at 1000 MHz and 37 ps under at 1100 MHz, against 30 ps), and
-no single run of `make signoff` from a clean checkout has given SIGNOFF
+The design is not signed off. The project's own target check fails on
+the partition's starting utilization at both speeds (54.8% against
+53 +- 1%) and, at 1000 MHz, on the `axi_clk` tree's mean insertion at
+FF (48 ps under its target, against 30 ps, on release 2.1's block). No
+single run of `make signoff` from a clean checkout has given SIGNOFF
 PASS at every level with every own check passing. Each miss stands in
 `signoff/pending` with its figure and cause.
 
-Release 2.1 is release 2.0 with one more repair of the RTL, in the
-spine: the rebuilt upper pool-count bits now clear across a core reset
-of one edge (Anther-MMU Interface, sections 3.3 and 3.5). Both tops are
-laid out again from synthesis; both partitions, whose netlists are
-unchanged, keep release 2.0's layouts (record signoff-release-2.1).
-All four levels give SIGNOFF PASS with `--release`, and the sign-off of
-both 1000 MHz levels now compares their outline, pins and pin order with
-the frozen release's layouts (`[frozen]`, 0 changes at each level). At
+Release 2.2 mends the tree stage's sizing of the top's delay chains:
+both are now sized against the balance target on the target check's
+own measure, where the `axi_clk` chain had been sized against the top's
+`clk` registers (Anther-MMU Specification, section 4.5; commit
+`e0cf875`). Both tops were laid out again from the tree stage on
+release 2.1's placed databases (record signoff-release-2.2). The
+1100 MHz grade's top gives SIGNOFF PASS with `--release` (31 checks;
+setup +10.9 ps at SS, hold +6.7 and +9.1 ps at SS and FF, port skew
+26.0 ps, static drop 1.103%), with the bench and gate simulation from the
+grade tree passing, and the target check passes both its trees
+(`axi_clk` +25 ps at SS and -16 ps at FF). The 1000 MHz top's tree stage
+passes the target check too (`axi_clk` +11 ps at SS and -23 ps at FF),
+but the layout's second routed ECO round ended with 11 router violations
+and wrote no database. The 1000 MHz block is therefore still release
+2.1's layout, built at `c55ecb5`, and its miss stands; at this commit
+`make top-final` stops in that round.
+
+The levels delivered are release 2.1's partition and block at 1000 MHz,
+and at 1100 MHz release 2.1's partition and release 2.2's block. Release
+2.1 is release 2.0 with one more repair of the RTL, in the spine: the
+rebuilt upper pool-count bits now clear across a core reset of one edge
+(Anther-MMU Interface, sections 3.3 and 3.5). It laid out both tops
+again from synthesis, and both partitions, whose netlists are
+unchanged, kept release 2.0's layouts (record signoff-release-2.1).
+Those levels give SIGNOFF PASS with `--release`, and the sign-off of
+both 1000 MHz levels compares their outline, pins and pin order with the
+frozen release's layouts (`[frozen]`, 0 changes at each level). At
 1000 MHz: the partition (30 checks; setup +7.3 ps at SS, hold +6.3 and
 +5.3 ps at SS and FF, port skew 32.7 ps) and the block (31 checks; setup
 +28.4 ps at SS, hold +7.6 and +8.0 ps at SS and FF, port skew 18.9 ps,
-static drop 1.005%). At 1100 MHz, with the bench and gate simulation
-from the grade tree passing: the partition (30 checks; setup +11.2 ps at
-SS, hold +18.2 and +6.3 ps at SS and FF, port skew 34.2 ps) and the
-block (31 checks; setup +9.2 ps at SS, hold +3.9 and +5.3 ps at SS and
-FF, port skew 23.4 ps, static drop 1.103%). The tops signed off at
-`c55ecb5`, the partitions at `dc4218f`; the commits between change only
-the top's routed ECO script, the top's and the grade's makefiles and
-`runs/signoff.csv`. Scan shift
-passes through every chain of both levels at both speeds on the
-netlists that sign-off wrote, the four-state reset simulation passes,
-and flat timing across both levels passes (1000 MHz: setup +9.2 ps at
-SS, hold +7.6 ps at SS and +5.1 ps at FF; 1100 MHz: setup +9.2 ps, hold
-+3.9 and +5.1 ps). The own target check fails at both speeds, on the
-partition's starting utilization and the `axi_clk` tree's FF insertion
-(below).
+static drop 1.005%). At 1100 MHz the partition (30 checks; setup
++11.2 ps at SS, hold +18.2 and +6.3 ps at SS and FF, port skew 34.2 ps).
+The partitions gave SIGNOFF PASS at `dc4218f`, the 1000 MHz block at `c55ecb5`
+and the 1100 MHz block at `80a748c`. Scan shift passes through every
+chain of both levels at both speeds on the netlists that sign-off wrote,
+the four-state reset simulation passes, and flat timing across both
+levels passes (1000 MHz, release 2.1: setup +9.2 ps at SS, hold +7.6 ps
+at SS and +5.1 ps at FF; 1100 MHz, release 2.2: setup +10.9 ps at SS, hold +6.7 ps at SS and +5.8 ps at FF).
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
@@ -88,6 +100,7 @@ Releases are named by commit; the repository holds no tag.
 | 1.2 | `125ceef` | signoff-release-1.2 (2 h 28 min from empty at `08fb4a8`, then 29 min 45 s at `125ceef`, three jobs) | the 1100 MHz grade: two configurations, both SIGNOFF PASS with `--release` in the second run |
 | 2.0 | `adb0b06` | signoff-release-2.0 | the repaired design: at 1000 MHz the partition and block SIGNOFF PASS with `--release` at `c59a70e` and again at `adb0b06`; at 1100 MHz the partition (also at `2737956`) and the block at `adb0b06` |
 | 2.1 | `c55ecb5` | signoff-release-2.1 | 2.0 with the pool totals' reset mended, both tops laid out again, the partitions kept; all four levels SIGNOFF PASS with `--release` (partitions at `dc4218f`), the 1000 MHz levels with `[frozen]` against the frozen release |
+| 2.2 | `80a748c` | signoff-release-2.2 | 2.1 with the top's delay chains sized against the balance target; the 1100 MHz top laid out again and SIGNOFF PASS with `--release` at `80a748c`; the 1000 MHz top's relayout stopped in its second routed round, so the 1000 MHz levels stay release 2.1's |
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
@@ -96,9 +109,10 @@ configurations in `signoff/` (`anther_partition_eco.toml`,
 `anther_mmu_eco.toml`, `anther_partition_metal.toml`,
 `anther_mmu_metal.toml`), and their test inputs in `tests/cases/`
 (`eco_*`), outside the build and CI. They run at commit `771b998`, with
-`make signoff` there. Release 2.1 takes no further ECO script or patch
-out of the build: the grade top's third and fourth routed rounds still
-run, and on release 2.1's top they found nothing to repair. `make grade-gap` reads release 1.1's sign-off
+`make signoff` there. Releases 2.1 and 2.2 take no further ECO script or
+patch out of the build: the grade top's third and fourth routed rounds
+still run, and on the grade tops of both releases they found nothing to
+repair. `make grade-gap` reads release 1.1's sign-off
 folders and likewise needs a build of that commit.
 
 The table gives each target of the specification against the latest
@@ -129,13 +143,13 @@ measured again.
 | Top slew | 320 ps at the slow corner | none over, worst 303.6 ps (sign-off's electrical check) | signoff-release-2.1 |
 | Top static IR drop | 2.0% | 1.005% (estimate) | signoff-release-2.1 |
 | Top clock slew and port skew | 60 ps at TT, 50 ps | 33.3 ps, 18.9 ps | signoff-release-2.1 |
-| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk -10 and -19 ps, axi_clk -28 and -48 ps: `axi_clk` at FF misses by 18 ps | signoff-release-2.1 (target check) |
+| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk -10 and -19 ps, axi_clk -28 and -48 ps: `axi_clk` at FF misses by 18 ps (release 2.1's block). The mended tree stage gives axi_clk +11 and -23 ps on a layout that did not finish routing; the 1100 MHz block of release 2.2: clk +5 and -11 ps, axi_clk +25 and -16 ps | signoff-release-2.1, signoff-release-2.2 (target check) |
 | Flat timing across both levels | slack at least 0 | setup +9.2 ps (SS), hold +7.6 ps (SS) and +5.1 ps (FF) | signoff-release-2.1 |
 | SLVT share | at most 28% of cells at each level | 13.1% partition, 10.1% top | signoff-release-2.1 |
 | Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-release-2.1 |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-release-2.1 |
 | Coverage | 90% of lines and branches | 100% and 99.5% (top) | signoff-release-2.1 |
-| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz and at both levels of the 1100 MHz grade | signoff-release-2.1 |
+| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz (release 2.1) and at both levels of the 1100 MHz grade (partition of release 2.1, block of release 2.2); the design is not signed off while the target check fails | signoff-release-2.1, signoff-release-2.2 |
 | Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks (signoff-release-1.1); 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco, signoff-release-1.1 |
 | Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` (1.0), six PASS with `--release` (1.1) | signoff-release, signoff-release-1.1 |
 | Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 cells and 0 nets changed | late-change-block, signoff-release-1.1 |
@@ -158,10 +172,12 @@ flavours alone, and a fourth that reads the constraints again over the
 routed parasitics, puts repeaters on long routed wires and repairs hold. Release 1.2 (commit `125ceef`, record
 signoff-release-1.2) gave SIGNOFF PASS with `--release` at both levels
 on the RTL before the repairs; its figures are in records partition-1100
-and top-1100. Release 2.1 builds the grade on the repaired RTL, and both
-its levels give SIGNOFF PASS with `--release` (record
-signoff-release-2.1); its top's third and fourth rounds found nothing to
-repair and passed the database on unchanged. The grade's route patch buffers scan enable pins
+and top-1100. Release 2.1 builds the grade on the repaired RTL, and its
+partition gives SIGNOFF PASS with `--release` (record
+signoff-release-2.1). Release 2.2 lays the grade's top out again from
+the mended tree stage, and it gives SIGNOFF PASS with `--release`
+(record signoff-release-2.2); its third and fourth rounds found nothing
+to repair and passed the database on unchanged. The grade's route patch buffers scan enable pins
 that miss hold, runs the detailed router's first pass to 40 iterations,
 obstructs the slivers between stacked SRAMs for the detailed router, and
 reroutes the nets round each marker. Its ECO patch moves late port
@@ -176,46 +192,72 @@ Closed: the specification, interface and review table; the full RTL of
 both levels with the late change and the six repairs; the testbench and
 reference model with a failing-then-passing test for each repair, the
 mutants (30 of 30 and 20 of 20) and coverage (100% of lines, 99.5% of
-branches) on the repaired RTL; constraints by mode and level; the
-partition and block of release 2.1 at 1000 MHz and at 1100 MHz, all four
-SIGNOFF PASS with `--release`, the 1000 MHz levels with their outline,
-pins and pin order compared with the frozen release's layouts, with scan
-shift through every chain, the four-state reset simulation and flat
-timing across both levels passing at each speed, and the hand-off of
-both speeds written and checked (record signoff-release-2.1). The
-design is nevertheless not signed off, since the own target check fails
-and the levels were not built and signed off in one run from a clean
-checkout (below); `signoff/pending` lists the target check's misses.
+branches) on the repaired RTL; constraints by mode and level; the tree
+stage's sizing of both delay chains against the balance target; the
+levels delivered (release 2.1's partition and block at 1000 MHz, release
+2.1's partition and release 2.2's block at 1100 MHz), each SIGNOFF PASS
+with `--release`, with their outline, pins and pin order compared with
+the frozen release's or the 1000 MHz levels' layouts, scan shift through
+every chain, the four-state reset simulation and flat timing across
+both levels passing at each speed, and the hand-off of both speeds
+written and checked (records signoff-release-2.1 and
+signoff-release-2.2).
+
+The design is not signed off: the own target check fails, and the
+levels were not built and signed off in one run from a clean checkout.
+`signoff/pending` lists the target check's misses.
 
 Open, or known to miss:
 
-- No level was built from an empty build folder at one commit. The
-  partitions of both speeds are release 2.0's layouts, built across that
-  release's fixes and kept because their netlists equal this release's.
-  The tops were built from synthesis in one clone; the grade's tree copy
-  of the routed ECO script was dated back after each change to it, since
-  the grade's rounds took no changed path, and the 1000 MHz top's second
-  round ran three times (record signoff-release-2.1).
-- The partitions signed off at `dc4218f` and the tops at `c55ecb5`; the
-  commits between change only the top's routed ECO script, the top's
-  and the grade's makefiles and `runs/signoff.csv`.
-- The top's routed ECO rounds before the grade's fourth read the
-  constraints before the routed parasitics, so their port budgets count
-  from another register than sign-off's; at 1100 MHz an input's hold read
-  +10.2 ps there and -0.3 ps in sign-off, which the fourth round repaired.
-  The 1000 MHz top's rounds were not changed, and it signs off with
-  hold +7.6 ps.
+- The 1000 MHz top's relayout with the mended tree stage (run
+  signoff-release-2.2) stopped in its second routed ECO round with 11
+  router violations: four M2 spacings between long spine nets and the
+  east partition `u_part_se` at x 112.199 um, where a wire turning to
+  the spine's easternmost M3 track ends 13 nm from the partition's M2
+  obstruction (the first round ended on one of the same kind), six M6
+  and M7 shorts and a V6 cut spacing at the west partitions' east edge,
+  and one M2 short at a new hold cell. At this commit `make top-final`
+  at 1000 MHz stops there, and the 1000 MHz block delivered is release
+  2.1's, built at `c55ecb5`. No fix was tried in that run.
+- The `axi_clk` tree's mean insertion at FF in that block is 48 ps
+  under its target (window 30 ps; row `targets-top` of
+  `signoff/pending`): its tree stage sized the delay chain against the
+  `clk` registers. Sign-off's clock checks pass.
 - The starting utilization of the partition is 54.8% on the repaired
   netlist (24,851 cells at synthesis), at the outline fixed at RTL freeze
   from the first synthesis at 53%. The own target check holds it to 53%
-  within 1 point and fails (run signoff-release-2.1). The outline is
-  kept, as the block's floorplan and the partition's pins require.
-- The `axi_clk` tree's mean insertion at FF is 48 ps under the
-  partitions' at 1000 MHz and 37 ps under at 1100 MHz (target 30 ps); the
-  own target check fails on it at both speeds, and no repair was run.
-  Release 2.1's 1000 MHz top built 17 SL stages in the `axi_clk` delay
-  chain where release 2.0's built 18, which took that tree's FF mean
-  from 31 to 48 ps under. Sign-off's clock checks pass.
+  within 1 point and fails at both speeds (row `targets-partition`). The
+  outline is kept, as the block's floorplan and the partition's pins
+  require.
+- Balanced on the target check's measure, whose clock wires have the
+  platform's 51 ohm/um, the `axi_clk` registers of the 1100 MHz block
+  arrive 34 ps after its `clk` registers at SS and 25 ps after them at
+  FF in sign-off (21 and 16 ps in release 2.1), and 30 to 40 ps after
+  the target at SS on the tree stage's global-route estimate. Hold on the
+  paths into the `axi_clk` registers took more buffers (239 at global
+  route against 144). The tree stage sizes the chains before timing
+  repair, which moved the `axi_clk` mean 8 to 12 ps later; the 1100 MHz
+  block's SS offset ends 5 ps inside the window.
+- No level was built from an empty build folder at one commit. The
+  partitions of both speeds are release 2.0's layouts, built across that
+  release's fixes and kept because their netlists equal later releases'.
+  The tops of release 2.1 were built from synthesis in one clone; the
+  grade's tree copy of the routed ECO script was dated back after each
+  change to it, since the grade's rounds took no changed path, and the
+  1000 MHz top's second round ran three times (record
+  signoff-release-2.1). Release 2.2's tops started from release 2.1's
+  placed databases.
+- The levels gave SIGNOFF PASS at three commits: the partitions at `dc4218f`,
+  the 1000 MHz block at `c55ecb5` and the 1100 MHz block at `80a748c`.
+  The commits between change the top's routed ECO script and tree stage,
+  the top's and the grade's makefiles, `runs/signoff.csv`, the pending
+  list and documents.
+- The top's routed ECO rounds before the grade's fourth read the
+  constraints before the routed parasitics, so their port budgets count
+  from another register than sign-off's; at 1100 MHz an input's hold read
+  +10.2 ps there and -0.3 ps in sign-off in release 2.0, which the
+  fourth round repaired. The 1000 MHz top's rounds were not changed, and
+  it signs off with hold +7.6 ps.
 - The repairs' test `wide_counts` checks the first case of the
   18-bit-count fault against the overshoot bound (at most 712,240 cells
   in a pool of 700,000) rather than a free space of 0: under the
@@ -228,12 +270,14 @@ Open, or known to miss:
   the review table says.
 - Review row 37 (the record SRAMs' read in the 1100 MHz grade lost 86 ps
   against release 1.1 without a traced cause) stays partly open.
-- Of the top's clock buffers, 18 of 263 at 1000 MHz and 19 of 265 at
-  1100 MHz are SL, against the L that the specification gives clock
-  buffers (section 7.1): the stages of the `axi_clk` delay chain (17 and
-  18), which section 4.5 builds in SL on purpose, and one `clk` root
-  wire buffer (`wire10775`, `wire10815`), which has no stated reason
-  (read on release 2.1's final databases).
+- Of the top's clock buffers, 18 of 263 in the 1000 MHz block and 21 of
+  268 in the 1100 MHz block are SL, against the L that the specification
+  gives clock buffers (section 7.1): the stages of the `axi_clk` delay
+  chain (17 and 20), which section 4.5 builds in SL on purpose, and one
+  `clk` root wire buffer (`wire10775`, `wire10815`), which has no stated
+  reason (read on the final databases).
+- The tree stage's log labels a candidate chain with one more stage by
+  a trailing `1` after the cell name, where `+1` was meant.
 
 In the functional mode the setup of paths from the scan inputs is not
 timed (Anther-MMU Specification, section 4.4): `scan_en` is 0 there, and
