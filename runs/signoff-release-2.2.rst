@@ -100,8 +100,10 @@ The stage stopped (``top_eco: detailed route left 11 violations``) and
 wrote no database.
 
 Every spacing marker lies on M2 at x 112.199 um, where a wire turning to
-the spine's easternmost M3 track ends 13 nm from the partition's M2
-obstruction; the first round ended on the same kind of marker. The spine
+the spine's easternmost M3 track (x 112.185 um in the track grid of
+``5_3_eco.odb``, 27 nm from the partition's edge at 112.212 um) ends
+13 nm from the partition's M2 obstruction; the first round ended on the
+same kind of marker. The spine
 now holds more cells than in release 2.1 (393 hold buffers at global
 route, against 165), since the later ``axi_clk`` takes hold from the
 paths out of the ``clk`` registers. No fix was tried in this run: the
