@@ -731,7 +731,10 @@ proc find_pin_net {pin} {
 # are routed again on their held guides in a second pass of 15 iterations;
 # a new cell on one of those nets first moves four sites away from its
 # marker and is legalised, and its nets are handed back as well.
-# Violations after that take every signal net but the clock nets, which
+# Violations after that hand back, with the markers' nets, every signal
+# net whose guides come within 1 um of a marker on its layer or the layers
+# beside it, in a third pass of 15 iterations. Violations after that take
+# every signal net but the clock nets, which
 # are routed again on their held guides without an iteration limit. The
 # guides keep each net's course, so its length and slew stay near the
 # extraction that the round repaired on. A marker left after that stops
@@ -747,6 +750,7 @@ proc find_pin_net {pin} {
 # handing back both nets alone left the same short in the same place.
 set whole 0
 set markers_handed 0
+set near_handed 0
 set moved_from [dict create]
 for {set attempt 1} {1} {incr attempt} {
   set limit [expr {$whole ? {} : {-droute_end_iter 15}}]
@@ -852,6 +856,70 @@ for {set attempt 1} {1} {incr attempt} {
       check_placement -verbose
     }
     set markers_handed 1
+  } elseif {!$whole && !$near_handed && [marker_count $reports/${round}_drc.rpt]} {
+    # Markers left after the markers' own nets went back: the signal nets
+    # whose guides come within 1 um of a marker, on its layer or the
+    # layers beside it, go back to the router with the markers' nets, so
+    # that it can move the kept wires round them. Clock nets keep their
+    # wires. Handing back the markers' nets alone kept the same markers
+    # (records signoff-release-2.1 and signoff-release-2.2), and the whole
+    # reroute that followed ended with more (11 from 3).
+    hold_routed_guides
+    set tech [$block getTech]
+    set dbu  [$tech getDbUnitsPerMicron]
+    set channel [open $reports/${round}_drc.rpt]
+    set text [read $channel]
+    close $channel
+    set windows {}
+    foreach {all x1 y1 x2 y2 layer_name} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "top_eco: marker layer $layer_name is not in the technology"
+      }
+      # A cut layer's marker counts for the routing layers on both sides
+      set level [$layer getRoutingLevel]
+      if {$level == 0} {
+        set level [expr {[[$layer getLowerLayer] getRoutingLevel] + 0.5}]
+      }
+      lappend windows [list $level \
+        [expr {round(($x1 - 1.0) * $dbu)}] [expr {round(($y1 - 1.0) * $dbu)}] \
+        [expr {round(($x2 + 1.0) * $dbu)}] [expr {round(($y2 + 1.0) * $dbu)}]]
+    }
+    if {![llength $windows]} {
+      error "top_eco: no marker box read from $reports/${round}_drc.rpt"
+    }
+    foreach name [route_marker_nets $reports/${round}_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}} {
+        lappend handed_back $net
+      }
+    }
+    set near 0
+    dict for {name guides} $held_guides {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      if {[lsearch -exact $handed_back $net] >= 0} continue
+      set found 0
+      foreach guide $guides {
+        lassign $guide layer via_layer box congested
+        set level [$layer getRoutingLevel]
+        foreach window $windows {
+          lassign $window marker_level x1 y1 x2 y2
+          if {abs($level - $marker_level) > 1} continue
+          if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+          set found 1
+          break
+        }
+        if {$found} break
+      }
+      if {$found} {
+        lappend handed_back $net
+        incr near
+      }
+    }
+    puts $summary [format "  %-34s %10d" "nets near the markers" $near]
+    set near_handed 1
   }
   if {!$failed && !$whole && ![llength $handed_back] && [marker_count $reports/${round}_drc.rpt]} {
     hold_routed_guides

@@ -162,6 +162,74 @@ read_db $::env(TOP_GRT_ODB)
 set block [ord::get_db_block]
 source [file dirname [info script]]/top_checks.tcl
 
+# ----------------------------------------------------------------------------
+# M3 tracks beside the partitions' sides
+# ----------------------------------------------------------------------------
+
+# A partition's abstract obstructs M1 to M5 over its whole outline. A V2 on
+# an M3 track whose centre lies closer to a partition's west or east side
+# than the M2 spacing plus the via's M2 reach along the track (18 + 14 nm)
+# ends its M2 wire inside the spacing of the partition's M2 obstruction.
+# The spine's easternmost M3 track lies 27 nm from the east partitions'
+# west side, and the router left M2 spacing markers there at x 112.199 um,
+# 13 nm from the side, through every pass of an ECO round's reroute (record
+# signoff-release-2.2). Each such track gets an M3 routing obstruction
+# along the partition's side, from the track's far wire edge to the side,
+# so that no V2 lands on it; the next track keeps the M3 spacing to the
+# obstruction. The obstructions stay in the database for the ECO rounds.
+proc block_partition_side_tracks {} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set m2    [$tech findLayer M2]
+  set m3    [$tech findLayer M3]
+  set via   [$tech findVia VIA23]
+  if {$via eq "NULL"} {
+    error "top_route: no VIA23 in the technology"
+  }
+  set reach 0
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m2} {
+      set reach [expr {max($reach, -[$box xMin], [$box xMax])}]
+    }
+  }
+  if {$reach == 0} {
+    error "top_route: VIA23 has no M2 shape"
+  }
+  set limit [expr {[$m2 getSpacing] + $reach}]
+  set half  [expr {[$m3 getWidth] / 2}]
+  set grid  [$block findTrackGrid $m3]
+  if {$grid eq "NULL"} {
+    error "top_route: no M3 track grid"
+  }
+  set tracks [$grid getGridX]
+  set dbu    [$tech getDbUnitsPerMicron]
+  set count  0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach x $tracks {
+      set low  ""
+      if {$x < [$box xMin] && [$box xMin] - $x < $limit} {
+        set low  [expr {$x - $half}]
+        set high [$box xMin]
+      } elseif {$x > [$box xMax] && $x - [$box xMax] < $limit} {
+        set low  [$box xMax]
+        set high [expr {$x + $half}]
+      }
+      if {$low eq ""} continue
+      odb::dbObstruction_create $block $m3 $low [$box yMin] $high [$box yMax]
+      incr count
+      puts [format "M3 track at x %.3f um beside %s blocked from %.3f to %.3f um" \
+        [expr {double($x) / $dbu}] [$inst getName] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+    }
+  }
+  if {$count == 0} {
+    error "top_route: no partition found beside the M3 tracks"
+  }
+  puts "M3 tracks blocked beside the partitions' sides: $count"
+}
+block_partition_side_tracks
+
 # The router ends after 40 iterations. On this block it fell to 3 shorts on
 # M6 at a partition's edge by its 29th iteration and kept them to its 59th;
 # its 60th iteration, on stubborn tiles, had run for over 20 minutes at 90%
