@@ -80,15 +80,21 @@ early: $(PARTITION_BUILD)/placed.odb $(CI_NETLIST)
 # Sign-off of both levels, partition first
 # ----------------------------------------------------------------------------
 
-# Both levels are built to GDS first, and the frozen release's layouts,
-# which both configurations' [frozen] tables compare with (flow/frozen.mk).
-# Every check runs even when an earlier one fails, and the target fails if
-# any did. The top's sign-off reads the partition's.
-signoff: partition-final partition-views top-final frozen-layouts
+# Every configuration whose figures runs/signoff.csv records is signed off:
+# both levels at 1000 MHz (anther_partition, anther_mmu) and the 1100 MHz
+# grade's (anther_partition_1100, anther_mmu_1100). All four levels are
+# built to GDS first, and the frozen release's layouts, which the [frozen]
+# tables compare with (flow/frozen.mk). Every sign-off and own check runs
+# even when an earlier one fails, and the target fails if any did. Each
+# top's sign-off reads its partition's.
+signoff: partition-final partition-views top-final frozen-layouts grade-top
 	@status=0; \
 	$(SIGNOFF) signoff/anther_partition.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_partition || status=1; \
 	$(SIGNOFF) signoff/anther_mmu.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_mmu || status=1; \
+	$(MAKE) --no-print-directory grade-signoff-partition || status=1; \
+	$(MAKE) --no-print-directory grade-signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 clean:

@@ -104,15 +104,17 @@ Releases are named by commit; the repository holds no tag.
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
-makefiles, scripts, plans and patches stay in `eco/`, their
-configurations in `signoff/` (`anther_partition_eco.toml`,
-`anther_mmu_eco.toml`, `anther_partition_metal.toml`,
-`anther_mmu_metal.toml`), and their test inputs in `tests/cases/`
-(`eco_*`), outside the build and CI. They run at commit `771b998`, with
-`make signoff` there. Releases 2.1 and 2.2 take no further ECO script or
-patch out of the build: the grade top's third and fourth routed rounds
-still run, and on the grade tops of both releases they found nothing to
-repair. `make grade-gap` reads release 1.1's sign-off
+makefiles, scripts, plans and patches stay in `eco/`, and their test
+inputs in `tests/cases/` (`eco_*`), outside the build and CI. Their four
+sign-off configurations (`anther_partition_eco`, `anther_mmu_eco`,
+`anther_partition_metal`, `anther_mmu_metal`) and recorded figures are
+not in this tree, since they sign off release 1.1's design, whose bench
+lacks the repairs below: they stand at commit `771b998` and run with
+`make signoff` there. `runs/signoff.csv` records the four configurations
+that `make signoff` signs off here. Releases 2.1 and 2.2 take no further
+ECO script or patch out of the build: the grade top's third and fourth
+routed rounds still run, and on the grade tops of both releases they
+found nothing to repair. `make grade-gap` reads release 1.1's sign-off
 folders and likewise needs a build of that commit.
 
 The table gives each target of the specification against the latest
@@ -309,7 +311,7 @@ Verilog and KLayout. Nothing else is installed.
 | `make partition-final partition-views` | partition from RTL to GDS, SPEF and views in `build/anther_partition/` |
 | `make top-final` | top from the partition's views to the routed database, GDS, netlist and SPEF in `build/anther_mmu/final/` |
 | `make frozen-layouts` | the frozen release's partition and block (commit `f6b671b`, from the repository's history) built to their final databases in `build/frozen/`, for the `[frozen]` tables of both 1000 MHz configurations |
-| `make signoff` | both 1000 MHz levels built to GDS, the frozen release's layouts, the sign-off command with `--release` on `anther_partition` and `anther_mmu`, then the own checks |
+| `make signoff` | all four levels built to GDS (partition and block at 1000 MHz and in the 1100 MHz grade) and the frozen release's layouts, the sign-off command with `--release` on `anther_partition`, `anther_mmu`, `anther_partition_1100` and `anther_mmu_1100` (the grade's with the bench and gate simulation from the grade tree), then the own checks of both speeds; every step runs, and the target fails if any did |
 | `make checks` | the own checks: scan shift through every chain on the netlists that sign-off wrote, four-state reset, flat timing, targets (`make check-selftest` plants a fault in each) |
 | `make grade-partition grade-top` | the 1100 MHz grade's partition and top from synthesis to GDS and views, in `build/anther_partition_1100/` and `build/anther_mmu_1100/`, from the grade tree (`build/grade_1100/tree`: the sources with the patches and constraints of `grade_1100/`) |
 | `make grade-signoff-partition grade-signoff-top` | `signoff/anther_partition_1100.toml` and `signoff/anther_mmu_1100.toml` with `--release`, and the bench and gate simulation at 0.909 ns from the grade tree |
