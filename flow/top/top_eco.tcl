@@ -860,10 +860,8 @@ for {set attempt 1} {1} {incr attempt} {
     # Markers left after the markers' own nets went back: the signal nets
     # whose guides come within 1 um of a marker, on its layer or the
     # layers beside it, go back to the router with the markers' nets, so
-    # that it can move the kept wires round them. Clock nets keep their
-    # wires. Handing back the markers' nets alone kept the same markers
-    # (records signoff-release-2.1 and signoff-release-2.2), and the whole
-    # reroute that followed ended with more (11 from 3).
+    # that it can move the kept wires round them, before any whole reroute.
+    # Clock nets keep their wires.
     hold_routed_guides
     set tech [$block getTech]
     set dbu  [$tech getDbUnitsPerMicron]

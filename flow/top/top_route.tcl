@@ -169,14 +169,13 @@ source [file dirname [info script]]/top_checks.tcl
 # A partition's abstract obstructs M1 to M5 over its whole outline. A V2 on
 # an M3 track whose centre lies closer to a partition's west or east side
 # than the M2 spacing plus the via's M2 reach along the track (18 + 14 nm)
-# ends its M2 wire inside the spacing of the partition's M2 obstruction.
-# The spine's easternmost M3 track lies 27 nm from the east partitions'
-# west side, and the router left M2 spacing markers there at x 112.199 um,
-# 13 nm from the side, through every pass of an ECO round's reroute (record
-# signoff-release-2.2). Each such track gets an M3 routing obstruction
-# along the partition's side, from the track's far wire edge to the side,
-# so that no V2 lands on it; the next track keeps the M3 spacing to the
-# obstruction. The obstructions stay in the database for the ECO rounds.
+# ends its M2 wire inside the spacing of the partition's M2 obstruction,
+# and the router does not clear such a marker by itself: the spine's
+# easternmost M3 track lies 27 nm from the east partitions' west side.
+# Each such track gets an M3 routing obstruction along the partition's
+# side, from the track's far wire edge to the side, so that no V2 lands on
+# it; the next track keeps the M3 spacing to the obstruction. The
+# obstructions stay in the database for the ECO rounds.
 proc block_partition_side_tracks {} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]
