@@ -82,19 +82,48 @@ early: $(PARTITION_BUILD)/placed.odb $(CI_NETLIST)
 
 # Every configuration whose figures runs/signoff.csv records is signed off:
 # both levels at 1000 MHz (anther_partition, anther_mmu) and the 1100 MHz
-# grade's (anther_partition_1100, anther_mmu_1100). All four levels are
-# built to GDS first, and the frozen release's layouts, which the [frozen]
-# tables compare with (flow/frozen.mk). Every sign-off and own check runs
-# even when an earlier one fails, and the target fails if any did. Each
-# top's sign-off reads its partition's.
-signoff: partition-final partition-views top-final frozen-layouts grade-top
+# grade's (anther_partition_1100, anther_mmu_1100), the grade's with the
+# bench and gate simulation from the grade tree. All four levels are built
+# to GDS first, and the frozen release's layouts, which the [frozen] tables
+# compare with (flow/frozen.mk). Each top's sign-off reads its partition's,
+# and the own checks read both levels' sign-off folders. Each step writes
+# its exit status to build/signoff/status and does not stop the others;
+# the target prints every step's status and fails if any step did. With
+# make -j the two speeds' steps run side by side.
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_STEPS  := anther_partition anther_mmu anther_partition_1100 anther_mmu_1100 checks grade_checks
+
+# Step name, command
+signoff_step = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); ( $(2) ); echo $$? > $(SIGNOFF_STATUS)/$(1)
+
+.PHONY: signoff-partition-1000 signoff-mmu-1000 signoff-checks-1000 \
+        signoff-partition-1100 signoff-mmu-1100 signoff-checks-1100
+
+signoff-partition-1000: partition-final partition-views frozen-layouts
+	@$(call signoff_step,anther_partition,$(SIGNOFF) signoff/anther_partition.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_partition)
+
+signoff-mmu-1000: signoff-partition-1000 top-final frozen-layouts
+	@$(call signoff_step,anther_mmu,$(SIGNOFF) signoff/anther_mmu.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_mmu)
+
+signoff-checks-1000: signoff-mmu-1000
+	@$(call signoff_step,checks,$(MAKE) --no-print-directory checks)
+
+signoff-partition-1100: partition-final grade-partition
+	@$(call signoff_step,anther_partition_1100,$(MAKE) --no-print-directory grade-signoff-partition)
+
+signoff-mmu-1100: signoff-partition-1100 top-final grade-top
+	@$(call signoff_step,anther_mmu_1100,$(MAKE) --no-print-directory grade-signoff-top)
+
+signoff-checks-1100: signoff-mmu-1100
+	@$(call signoff_step,grade_checks,$(MAKE) --no-print-directory grade-checks)
+
+signoff: signoff-checks-1000 signoff-checks-1100
 	@status=0; \
-	$(SIGNOFF) signoff/anther_partition.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_partition || status=1; \
-	$(SIGNOFF) signoff/anther_mmu.toml $(RELEASE) -j $(THREADS) --out build/signoff/anther_mmu || status=1; \
-	$(MAKE) --no-print-directory grade-signoff-partition || status=1; \
-	$(MAKE) --no-print-directory grade-signoff-top || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo "no status"); \
+	  echo "signoff: $$step exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -311,7 +311,7 @@ Verilog and KLayout. Nothing else is installed.
 | `make partition-final partition-views` | partition from RTL to GDS, SPEF and views in `build/anther_partition/` |
 | `make top-final` | top from the partition's views to the routed database, GDS, netlist and SPEF in `build/anther_mmu/final/` |
 | `make frozen-layouts` | the frozen release's partition and block (commit `f6b671b`, from the repository's history) built to their final databases in `build/frozen/`, for the `[frozen]` tables of both 1000 MHz configurations |
-| `make signoff` | all four levels built to GDS (partition and block at 1000 MHz and in the 1100 MHz grade) and the frozen release's layouts, the sign-off command with `--release` on `anther_partition`, `anther_mmu`, `anther_partition_1100` and `anther_mmu_1100` (the grade's with the bench and gate simulation from the grade tree), then the own checks of both speeds; every step runs, and the target fails if any did |
+| `make -j4 signoff` | all four levels built to GDS (partition and block at 1000 MHz and in the 1100 MHz grade) and the frozen release's layouts, the sign-off command with `--release` on `anther_partition`, `anther_mmu`, `anther_partition_1100` and `anther_mmu_1100` (the grade's with the bench and gate simulation from the grade tree), then the own checks of both speeds; each step writes its exit status to `build/signoff/status`, every step runs, and the target prints each step's status and fails if any failed |
 | `make checks` | the own checks: scan shift through every chain on the netlists that sign-off wrote, four-state reset, flat timing, targets (`make check-selftest` plants a fault in each) |
 | `make grade-partition grade-top` | the 1100 MHz grade's partition and top from synthesis to GDS and views, in `build/anther_partition_1100/` and `build/anther_mmu_1100/`, from the grade tree (`build/grade_1100/tree`: the sources with the patches and constraints of `grade_1100/`) |
 | `make grade-signoff-partition grade-signoff-top` | `signoff/anther_partition_1100.toml` and `signoff/anther_mmu_1100.toml` with `--release`, and the bench and gate simulation at 0.909 ns from the grade tree |
