@@ -856,6 +856,30 @@ the real abstract is put back for repair and detailed routing (run
 route-top-model). Even in the copy the router keeps only about 35% of M6
 over the partitions, close to the third that the bands hold.
 
+The abstract obstructs M1 to M5 over the whole partition, up to its
+outline. A V2 on an M3 track whose centre lies within 32 nm of a
+partition's west or east side (the M2 spacing of 18 nm plus the 14 nm
+that the via's M2 shape reaches along its track) would end an M2 wire
+inside the spacing of that obstruction. The spine's easternmost M3 track
+lies 27 nm from the east partitions' west side, and the M3 track nearest
+the west partitions' east side 9 nm from it. The top's detailed-route
+stage therefore obstructs M3 on each such track, from the track's far
+wire edge to the partition's side (four tracks, one beside each
+partition), so that no V2 lands there; the next track keeps the M3
+spacing to the obstruction, and the obstructions stay in the database
+for the routed ECO rounds.
+
+A routed ECO round that reroutes only the nets it changed hands the
+markers left after its first pass back to the router with their nets,
+kept ones too. Markers left after that hand back, with the markers'
+nets, every signal net whose guides come within 1 um of a marker on its
+layer or the layers beside it, so that the router can move kept wires
+round them; only then does every signal net but the clock nets go back.
+Violations that the last pass leaves stay in the round's database, which
+is written: a later round reroutes their nets, the final stage reports
+the last round's markers, and sign-off's DRC and routing checks judge
+what is left.
+
 5.7 Long nets and repeaters
 ---------------------------
 
