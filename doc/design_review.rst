@@ -190,7 +190,9 @@ The faults found in the plan are listed in the following table.
        chains sized against the target on the target check's measure
        it reads +11 and -23 ps at the 1000 MHz tree stage and +25 and
        -16 ps on the signed-off 1100 MHz block, whose flat timing
-       passes (run signoff-release-2.2)
+       passes (run signoff-release-2.2), and +11 and -23 ps on the
+       signed-off 1000 MHz block of release 2.3, whose flat timing
+       passes with hold +5.0 ps at FF (run signoff-release-2.3)
 
 2. Admission and record rules
 =============================

@@ -112,24 +112,20 @@ registers lies within 30 ps of the target. At SS the target is 468 ps,
 of 182 and 315 ps), and at FF it is 329 ps, 171 ps plus 158 ps (108 and
 208 ps). The target check reads the tree-stage database with placement
 estimates and the platform's wire RC. Its figures for the block's layout,
-that of run signoff-release-2.1, are given in the following table, in ps.
+that of run signoff-release-2.3, are given in the following table, in ps.
 
 ======  ========  ======  ==================  ======  ======
 Corner  Tree      Target  Registers           Mean    Offset
 ======  ========  ======  ==================  ======  ======
 SS      clk       468     412 to 511          458     -10
-SS      axi_clk   468     406 to 488          440     -28
+SS      axi_clk   468     444 to 529          480     +11
 FF      clk       329     276 to 348          310     -19
-FF      axi_clk   329     259 to 311          281     -48
+FF      axi_clk   329     283 to 338          306     -23
 ======  ========  ======  ==================  ======  ======
 
-The ``axi_clk`` tree misses the window at FF by 18 ps; its delay chain
-was sized against the ``clk`` registers rather than the target. The tree
-stage now sizes both chains against the target on the target check's
-measure (Anther-MMU Specification, section 4.5). On release 2.1's placed
-block it gave ``axi_clk`` +11 ps at SS and -23 ps at FF, but that layout
-did not finish routing (run signoff-release-2.2), so the block delivered
-is still release 2.1's.
+The tree stage sizes both delay chains against the target on the target
+check's measure (Anther-MMU Specification, section 4.5), and both trees
+lie inside the window at both corners.
 
 No target is set or checked at TT. In run signoff-clean the routed
 partition pins read 166 to 192 ps at SS, against 217 ps on that run's

@@ -72,6 +72,8 @@ signoff-release-2.1    top        sign-off    +9.2     0         +3.9    0      
 signoff-release-2.2    top        routed ECO  +20.0    0         +4.6    0         11     73,475 (38)
 signoff-release-2.2    top        routed ECO  +2.0     0         +14.1   0         0      73,475 (39)
 signoff-release-2.2    top        sign-off    +10.9    0         +6.7    0         0      73,475 (40)
+signoff-release-2.3    top        routed ECO  +22.0    0         +10.3   0         0      73,475 (41)
+signoff-release-2.3    top        sign-off    +21.8    0         +5.0    0         0      73,475 (42)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -181,6 +183,12 @@ Notes to the table:
     repair.
 40. That top's sign-off record run; SIGNOFF PASS with ``--release`` in
     record signoff-release-2.2.
+41. The 1000 MHz top of release 2.3, from an empty build folder with the
+    M3 tracks beside the partitions' sides obstructed, after its second
+    routed round: the first round's full reroute ended with three M6 and
+    M7 shorts over ``u_part_sw``, and the second round's first pass
+    routed clean (record signoff-release-2.3).
+42. That top's sign-off record run.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -4,18 +4,18 @@ anther_mmu,bench_descriptors_per_cycle_per_partition,2
 anther_mmu,bench_releases_per_cycle_per_partition,2
 anther_mmu,bench_workload_window_end_ns,9193
 anther_mmu,bench_workload_window_start_ns,7193
-anther_mmu,cell_area_um2,2254.07
+anther_mmu,cell_area_um2,2263.22
 anther_mmu,core_area_um2,73245.8
 anther_mmu,die_area_um2,73475.2
 anther_mmu,excepted_endpoints,20
 anther_mmu,exceptions,3
-anther_mmu,hold_slack_ns,0.007615
+anther_mmu,hold_slack_ns,0.004995
 anther_mmu,period_ns,1
-anther_mmu,power_mw,308.635
-anther_mmu,setup_slack_ns,0.028445
+anther_mmu,power_mw,308.633
+anther_mmu,setup_slack_ns,0.02183
 anther_mmu,synth_cells,6849
 anther_mmu,timed_endpoints,11220
-anther_mmu,wire_length_um,389496
+anther_mmu,wire_length_um,388727
 anther_mmu_1100,bench_cycles,11521
 anther_mmu_1100,bench_descriptors_per_cycle_per_partition,2
 anther_mmu_1100,bench_releases_per_cycle_per_partition,2

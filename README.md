@@ -13,64 +13,68 @@ A faster speed grade, 1100 MHz (core clock 0.909 ns, AXI4-Lite clock
 1.818 ns), is built from the same RTL on the same outline and pins, as
 its own pair of levels `anther_partition_1100` and `anther_mmu_1100`.
 
-<img src="doc/images/partition_routed_2_0.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed_2_1.png" width="200" alt="Routed block top">
+<img src="doc/images/partition_routed_2_0.png" width="200" alt="Routed partition"> <img src="doc/images/top_routed_2_3.png" width="200" alt="Routed block top">
 
-*Left: routed partition at 1000 MHz, built in release 2.0 and kept in
-release 2.1. Right: routed block top of release 2.1 with its four
-mirrored partitions and the planned repeaters in the spine and the
-channel (run signoff-release-2.1). Standard cells grey, SRAMs and
-partitions blue, clock cells green, spare cells red, withheld M6 bands
-light blue, pins orange. Generated from the final databases by
-`scripts/layout_dump.tcl` and `scripts/layout_picture.py`.*
+*Left: routed partition at 1000 MHz, built in release 2.0 (release 2.3
+built it again with the same sign-off figures). Right: routed block top at 1000 MHz of
+release 2.3 with its four mirrored partitions and the planned repeaters
+in the spine and the channel (run signoff-release-2.3). Standard cells
+grey, SRAMs and partitions blue, clock cells green, spare cells red,
+withheld M6 bands light blue, pins orange. Generated from the final
+databases by `scripts/layout_dump.tcl` and `scripts/layout_picture.py`.*
 
 ## Targets and results
 
 The design is not signed off. The project's own target check fails on
 the partition's starting utilization at both speeds (54.8% against
-53 +- 1%) and, at 1000 MHz, on the `axi_clk` tree's mean insertion at
-FF (48 ps under its target, against 30 ps, on release 2.1's block). No
-single run of `make signoff` from a clean checkout has given SIGNOFF
-PASS at every level with every own check passing. Each miss stands in
-`signoff/pending` with its figure and cause.
+53 +- 1%; row `targets-partition` of `signoff/pending`, with its cause),
+and the 1100 MHz block of this release had not finished its build when
+the release was recorded, so it has no sign-off.
 
-Release 2.2 mends the tree stage's sizing of the top's delay chains:
-both are now sized against the balance target on the target check's
-own measure, where the `axi_clk` chain had been sized against the top's
-`clk` registers (Anther-MMU Specification, section 4.5; commit
-`e0cf875`). Both tops were laid out again from the tree stage on
-release 2.1's placed databases (record signoff-release-2.2). The
-1100 MHz grade's top gives SIGNOFF PASS with `--release` (31 checks;
-setup +10.9 ps at SS, hold +6.7 and +9.1 ps at SS and FF, port skew
-26.0 ps, static drop 1.103%), with the bench and gate simulation from the
-grade tree passing, and the target check passes both its trees
-(`axi_clk` +25 ps at SS and -16 ps at FF). The 1000 MHz top's tree stage
-passes the target check too (`axi_clk` +11 ps at SS and -23 ps at FF),
-but the layout's second routed ECO round ended with 11 router violations
-and wrote no database. The 1000 MHz block is therefore still release
-2.1's layout, built at `c55ecb5`, and its miss stands; at this commit
-`make top-final` stops in that round.
+Release 2.3 (record signoff-release-2.3) is built from an empty build
+folder by `make signoff`'s targets. Its top routing keeps M3 off the
+track beside each partition's spine side where a V2 would end M2 inside
+the spacing of the partition's obstruction, and a routed ECO round's
+incremental reroute hands back the nets near its markers before it
+reroutes every signal net; violations that its last pass leaves stay in
+the written database for the final stage and sign-off to judge, so the
+flow no longer stops in that round (Anther-MMU Specification, section
+5.6). `make signoff` builds and signs off the four levels that
+`runs/signoff.csv` records, at both speeds. This release ran its build
+and its steps one target at a time in one clone (record
+signoff-release-2.3):
 
-The levels delivered are release 2.1's partition and block at 1000 MHz,
-and at 1100 MHz release 2.1's partition and release 2.2's block. Release
-2.1 is release 2.0 with one more repair of the RTL, in the spine: the
-rebuilt upper pool-count bits now clear across a core reset of one edge
-(Anther-MMU Interface, sections 3.3 and 3.5). It laid out both tops
-again from synthesis, and both partitions, whose netlists are
-unchanged, kept release 2.0's layouts (record signoff-release-2.1).
-Those levels give SIGNOFF PASS with `--release`, and the sign-off of
-both 1000 MHz levels compares their outline, pins and pin order with the
-frozen release's layouts (`[frozen]`, 0 changes at each level). At
-1000 MHz: the partition (30 checks; setup +7.3 ps at SS, hold +6.3 and
-+5.3 ps at SS and FF, port skew 32.7 ps) and the block (31 checks; setup
-+28.4 ps at SS, hold +7.6 and +8.0 ps at SS and FF, port skew 18.9 ps,
-static drop 1.005%). At 1100 MHz the partition (30 checks; setup
-+11.2 ps at SS, hold +18.2 and +6.3 ps at SS and FF, port skew 34.2 ps).
-The partitions gave SIGNOFF PASS at `dc4218f`, the 1000 MHz block at `c55ecb5`
-and the 1100 MHz block at `80a748c`. Scan shift passes through every
-chain of both levels at both speeds on the netlists that sign-off wrote,
-the four-state reset simulation passes, and flat timing across both
-levels passes (1000 MHz, release 2.1: setup +9.2 ps at SS, hold +7.6 ps
-at SS and +5.1 ps at FF; 1100 MHz, release 2.2: setup +10.9 ps at SS, hold +6.7 ps at SS and +5.8 ps at FF).
+- Both partitions came out equal to release 2.1's and give SIGNOFF PASS
+  with `--release` (30 checks each; 1000 MHz: setup +7.3 ps at SS, hold
+  +6.3 and +5.3 ps at SS and FF, port skew 32.7 ps; 1100 MHz: setup
+  +11.2 ps, hold +18.2 and +6.3 ps, port skew 34.2 ps).
+- The 1000 MHz block routed clean: its first routed round's full reroute
+  ended with three M6 and M7 shorts over `u_part_sw`, and the second
+  round's first pass rerouted 33 nets with no violation. The block gives
+  SIGNOFF PASS with `--release` at `190eb9a` (31 checks; setup +21.8 ps
+  at SS, hold +5.4 and +5.0 ps at SS and FF, port skew 18.3 ps, clock
+  slew 32.9 ps, static drop 1.005%, 308.63 mW, `[frozen]` 0 changes).
+  The target check passes both its trees (`clk` -10 and -19 ps, `axi_clk`
+  +11 and -23 ps from the target at SS and FF).
+- The 1100 MHz grade's block was still being built when this release
+  was recorded: its first routed round's full reroute had three
+  violations left at its 50th iteration. Its sign-off and the grade's
+  own checks had not run, so the 1100 MHz block of this commit is not
+  signed off; release 2.2's block (commit `80a748c`, SIGNOFF PASS with
+  `--release`) was built without the M3 obstructions.
+
+Release 2.2 sized both delay chains of the top's tree stage against the
+balance target on the target check's own measure (Specification, section
+4.5; commit `e0cf875`), and release 2.1 is release 2.0 with one more
+repair of the RTL, in the spine: the rebuilt upper pool-count bits clear
+across a core reset of one edge (Anther-MMU Interface, sections 3.3 and
+3.5). Their layouts and figures stand in records signoff-release-2.1 and
+signoff-release-2.2; the levels that this commit delivers are release
+2.3's. At 1000 MHz, scan shift passes through every chain of both levels
+on the netlists that sign-off wrote (4 chains of 3,134 flops, 20 chains
+of 14,470 flops), the four-state reset simulation passes, and flat timing
+across both levels passes (setup +9.4 ps at SS, hold +5.4 ps at SS and
++5.0 ps at FF).
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
@@ -101,6 +105,7 @@ Releases are named by commit; the repository holds no tag.
 | 2.0 | `adb0b06` | signoff-release-2.0 | the repaired design: at 1000 MHz the partition and block SIGNOFF PASS with `--release` at `c59a70e` and again at `adb0b06`; at 1100 MHz the partition (also at `2737956`) and the block at `adb0b06` |
 | 2.1 | `c55ecb5` | signoff-release-2.1 | 2.0 with the pool totals' reset mended, both tops laid out again, the partitions kept; all four levels SIGNOFF PASS with `--release` (partitions at `dc4218f`), the 1000 MHz levels with `[frozen]` against the frozen release |
 | 2.2 | `80a748c` | signoff-release-2.2 | 2.1 with the top's delay chains sized against the balance target; the 1100 MHz top laid out again and SIGNOFF PASS with `--release` at `80a748c`; the 1000 MHz top's relayout stopped in its second routed round, so the 1000 MHz levels stay release 2.1's |
+| 2.3 | `190eb9a` | signoff-release-2.3 | every level from an empty build folder, with the top's router kept off the M3 tracks beside the partitions' sides and a third reroute pass in the routed ECO rounds; both partitions (at `27a95bd`) and the 1000 MHz block SIGNOFF PASS with `--release`, the 1000 MHz levels with `[frozen]` against the frozen release; the 1100 MHz block's build had not finished when the release was recorded |
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
@@ -119,9 +124,10 @@ folders and likewise needs a build of that commit.
 
 The table gives each target of the specification against the latest
 measured figure and the run that made it (records in `runs/`). Figures
-of run signoff-release-2.1 are of release 2.1 at 1000 MHz, whose
-partition is release 2.0's layout; rows that name an older run were not
-measured again.
+of run signoff-release-2.3 are of release 2.3 at 1000 MHz, whose
+partition equals release 2.0's layout in every sign-off figure, and rows
+that name run signoff-release-2.1 give the same partition's figures;
+rows that name an older run were not measured again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -129,29 +135,29 @@ measured again.
 | Latency, north pin to south pin | at most 10 cycles | 8 cycles | bench |
 | Shared free-space lag | at most 6 cycles | 6 cycles | bench (+test=overshoot) |
 | Partition cells at first synthesis | nearest 24,000 (LOSSLESS_TAGS 2 to 6) | 21,468 at LOSSLESS_TAGS = 2 (24,851 on the repaired RTL) | synth-partition-first, signoff-release-2.0 |
-| Partition starting utilization | 53% | 54.8%, misses the target check's 53 +- 1 (outline kept from RTL freeze) | signoff-release-2.1 (target check) |
+| Partition starting utilization | 53% | 54.8%, misses the target check's 53 +- 1 (outline kept from RTL freeze) | signoff-release-2.3 (target check) |
 | Partition aspect | about 1.6 | 1.58 (100.224 x 158.220 um, 15,857 um2 against 16,100) | partition-aspect |
-| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +7.3 ps | signoff-release-2.1 |
-| Partition hold at SS and FF | slack at least 0 | +6.3 and +5.3 ps | signoff-release-2.1 |
+| Partition setup at SS, with OCV and uncertainty | slack at least 0 | +7.3 ps | signoff-release-2.3 |
+| Partition hold at SS and FF | slack at least 0 | +6.3 and +5.3 ps | signoff-release-2.3 |
 | Partition clock insertion at SS | 300 ps budget | 195 to 285 ps, skew 90 ps | signoff-release-2.1 (target check) |
-| Partition static IR drop | 1.0% | 0.380% (estimate) | signoff-release-2.1 |
-| Partition DRC, LVS, routing, equivalence | clean | clean | signoff-release-2.1 |
-| Outline, pins and pin order against the frozen release | unchanged | 0 changes at the partition and at the block | signoff-release-2.1 |
-| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | signoff-release-2.1 |
-| Top global route | no overflow | 0 | signoff-release-2.1 |
-| Top detailed route | no violation | none (first ECO round's full reroute, second round's incremental reroute with new nets kept off M6 over the partitions and two free sites beside each new cell) | signoff-release-2.1 |
-| Top setup at SS | slack at least 0 | +28.4 ps | signoff-release-2.1 |
-| Top hold at SS and FF | slack at least 0 | +7.6 and +8.0 ps | signoff-release-2.1 |
-| Top slew | 320 ps at the slow corner | none over, worst 303.6 ps (sign-off's electrical check) | signoff-release-2.1 |
-| Top static IR drop | 2.0% | 1.005% (estimate) | signoff-release-2.1 |
-| Top clock slew and port skew | 60 ps at TT, 50 ps | 33.3 ps, 18.9 ps | signoff-release-2.1 |
-| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk -10 and -19 ps, axi_clk -28 and -48 ps: `axi_clk` at FF misses by 18 ps (release 2.1's block). The mended tree stage gives axi_clk +11 and -23 ps on a layout that did not finish routing; the 1100 MHz block of release 2.2: clk +5 and -11 ps, axi_clk +25 and -16 ps | signoff-release-2.1, signoff-release-2.2 (target check) |
-| Flat timing across both levels | slack at least 0 | setup +9.2 ps (SS), hold +7.6 ps (SS) and +5.1 ps (FF) | signoff-release-2.1 |
-| SLVT share | at most 28% of cells at each level | 13.1% partition, 10.1% top | signoff-release-2.1 |
-| Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-release-2.1 |
-| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-release-2.1 |
+| Partition static IR drop | 1.0% | 0.380% (estimate) | signoff-release-2.3 |
+| Partition DRC, LVS, routing, equivalence | clean | clean | signoff-release-2.3 |
+| Outline, pins and pin order against the frozen release | unchanged | 0 changes at the partition and at the block | signoff-release-2.3 |
+| Block outline | at most 75,000 um2 | 212.436 x 345.870 um, 73,475 um2 | signoff-release-2.3 |
+| Top global route | no overflow | 0 | signoff-release-2.3 |
+| Top detailed route | no violation | none: routing stage clean at its third iteration; the first ECO round's full reroute left three M6 and M7 shorts, which the second round's incremental reroute cleared in its first pass (M3 kept off the tracks beside the partitions' sides) | signoff-release-2.3 |
+| Top setup at SS | slack at least 0 | +21.8 ps | signoff-release-2.3 |
+| Top hold at SS and FF | slack at least 0 | +5.4 and +5.0 ps | signoff-release-2.3 |
+| Top slew | 320 ps at the slow corner | none over (sign-off's electrical check) | signoff-release-2.3 |
+| Top static IR drop | 2.0% | 1.005% (estimate) | signoff-release-2.3 |
+| Top clock slew and port skew | 60 ps at TT, 50 ps | 32.9 ps, 18.3 ps | signoff-release-2.3 |
+| Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk -10 and -19 ps, axi_clk +11 and -23 ps (1000 MHz block) | signoff-release-2.3 (target check) |
+| Flat timing across both levels | slack at least 0 | setup +9.4 ps (SS), hold +5.4 ps (SS) and +5.0 ps (FF) | signoff-release-2.3 |
+| SLVT share | at most 28% of cells at each level | 13.1% partition, 10.0% top | signoff-release-2.3 (target check) |
+| Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-release-2.3 |
+| Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-release-2.3 |
 | Coverage | 90% of lines and branches | 100% and 99.5% (top) | signoff-release-2.1 |
-| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz (release 2.1) and at both levels of the 1100 MHz grade (partition of release 2.1, block of release 2.2); the design is not signed off while the target check fails | signoff-release-2.1, signoff-release-2.2 |
+| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz and at the 1100 MHz grade's partition; the 1100 MHz block of release 2.3 not signed off (its build had not finished; release 2.2's block gave PASS with `--release`) | signoff-release-2.3 |
 | Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks (signoff-release-1.1); 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco, signoff-release-1.1 |
 | Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` (1.0), six PASS with `--release` (1.1) | signoff-release, signoff-release-1.1 |
 | Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 cells and 0 nets changed | late-change-block, signoff-release-1.1 |
@@ -195,36 +201,22 @@ both levels with the late change and the six repairs; the testbench and
 reference model with a failing-then-passing test for each repair, the
 mutants (30 of 30 and 20 of 20) and coverage (100% of lines, 99.5% of
 branches) on the repaired RTL; constraints by mode and level; the tree
-stage's sizing of both delay chains against the balance target; the
-levels delivered (release 2.1's partition and block at 1000 MHz, release
-2.1's partition and release 2.2's block at 1100 MHz), each SIGNOFF PASS
-with `--release`, with their outline, pins and pin order compared with
-the frozen release's or the 1000 MHz levels' layouts, scan shift through
-every chain, the four-state reset simulation and flat timing across
-both levels passing at each speed, and the hand-off of both speeds
-written and checked (records signoff-release-2.1 and
-signoff-release-2.2).
+stage's sizing of both delay chains against the balance target; a flow
+that builds every level from an empty build folder and runs the sign-off
+command and the own checks on all four levels (`make signoff`); release
+2.3's partitions at both speeds and its 1000 MHz block, each SIGNOFF PASS
+with `--release`, the 1000 MHz levels' outline, pins and pin order
+compared with the frozen release's layouts, and at 1000 MHz scan shift
+through every chain, the four-state reset simulation and flat timing
+across both levels passing (record signoff-release-2.3). The hand-off
+was last written and checked for releases 2.1 and 2.2 (record
+signoff-release-2.2), not for release 2.3's levels.
 
-The design is not signed off: the own target check fails, and the
-levels were not built and signed off in one run from a clean checkout.
-`signoff/pending` lists the target check's misses.
+The design is not signed off: the own target check fails on the
+partition's starting utilization. `signoff/pending` lists that miss.
 
 Open, or known to miss:
 
-- The 1000 MHz top's relayout with the mended tree stage (run
-  signoff-release-2.2) stopped in its second routed ECO round with 11
-  router violations: four M2 spacings between long spine nets and the
-  east partition `u_part_se` at x 112.199 um, where a wire turning to
-  the spine's easternmost M3 track ends 13 nm from the partition's M2
-  obstruction (the first round ended on one of the same kind), six M6
-  and M7 shorts and a V6 cut spacing at the west partitions' east edge,
-  and one M2 short at a new hold cell. At this commit `make top-final`
-  at 1000 MHz stops there, and the 1000 MHz block delivered is release
-  2.1's, built at `c55ecb5`. No fix was tried in that run.
-- The `axi_clk` tree's mean insertion at FF in that block is 48 ps
-  under its target (window 30 ps; row `targets-top` of
-  `signoff/pending`): its tree stage sized the delay chain against the
-  `clk` registers. Sign-off's clock checks pass.
 - The starting utilization of the partition is 54.8% on the repaired
   netlist (24,851 cells at synthesis), at the outline fixed at RTL freeze
   from the first synthesis at 53%. The own target check holds it to 53%
@@ -232,34 +224,30 @@ Open, or known to miss:
   outline is kept, as the block's floorplan and the partition's pins
   require.
 - Balanced on the target check's measure, whose clock wires have the
-  platform's 51 ohm/um, the `axi_clk` registers of the 1100 MHz block
-  arrive 34 ps after its `clk` registers at SS and 25 ps after them at
-  FF in sign-off (21 and 16 ps in release 2.1), and 30 to 40 ps after
-  the target at SS on the tree stage's global-route estimate. Hold on the
-  paths into the `axi_clk` registers took more buffers (239 at global
-  route against 144). The tree stage sizes the chains before timing
-  repair, which moved the `axi_clk` mean 8 to 12 ps later; the 1100 MHz
-  block's SS offset ends 5 ps inside the window.
-- No level was built from an empty build folder at one commit. The
-  partitions of both speeds are release 2.0's layouts, built across that
-  release's fixes and kept because their netlists equal later releases'.
-  The tops of release 2.1 were built from synthesis in one clone; the
-  grade's tree copy of the routed ECO script was dated back after each
-  change to it, since the grade's rounds took no changed path, and the
-  1000 MHz top's second round ran three times (record
-  signoff-release-2.1). Release 2.2's tops started from release 2.1's
-  placed databases.
-- The levels gave SIGNOFF PASS at three commits: the partitions at `dc4218f`,
-  the 1000 MHz block at `c55ecb5` and the 1100 MHz block at `80a748c`.
-  The commits between change the top's routed ECO script and tree stage,
-  the top's and the grade's makefiles, `runs/signoff.csv`, the pending
-  list and documents.
+  platform's 51 ohm/um, the `axi_clk` registers arrive after the `clk`
+  registers in sign-off: by 45 ps at SS and 34 ps at FF in the 1000 MHz
+  block of release 2.3, and by 34 and 25 ps in the 1100 MHz block of
+  release 2.2 (21 and 16 ps in release 2.1). Hold on the paths into the
+  `axi_clk` registers takes more buffers (393 and 239 at global route,
+  against 165 and 144 in release 2.1). The tree stage sizes the chains
+  before timing repair, which moved the `axi_clk` mean 8 to 12 ps later;
+  the 1100 MHz block's SS offset ended 5 ps inside the window in release
+  2.2.
+- Release 2.3's levels were built from an empty build folder in one
+  clone, not at one commit: the partitions and the frozen release's
+  layouts at `3aca484`, the tops from synthesis at `27a95bd` and from their
+  second routed round at `190eb9a`. Every stage ran with the content of
+  its inputs at this commit (record signoff-release-2.3). The
+  partitions gave SIGNOFF PASS at `27a95bd` and the 1000 MHz block at
+  `190eb9a`; the commits after those change the specification, the
+  records, the pending list, this file and the 1000 MHz block's figures
+  in `runs/signoff.csv`.
 - The top's routed ECO rounds before the grade's fourth read the
   constraints before the routed parasitics, so their port budgets count
   from another register than sign-off's; at 1100 MHz an input's hold read
   +10.2 ps there and -0.3 ps in sign-off in release 2.0, which the
-  fourth round repaired. The 1000 MHz top's rounds were not changed, and
-  it signs off with hold +7.6 ps.
+  fourth round repaired. The 1000 MHz top has no such round, and it
+  signs off with hold +5.4 and +5.0 ps at SS and FF in release 2.3.
 - The repairs' test `wide_counts` checks the first case of the
   18-bit-count fault against the overshoot bound (at most 712,240 cells
   in a pool of 700,000) rather than a free space of 0: under the
