@@ -2032,3 +2032,11 @@ from the final databases. The target check misses the partition's
 starting utilization (54.8% against 53 +- 1%) and passes the top's
 trees: ``clk`` +5 ps at SS and -11 ps at FF from its target, ``axi_clk``
 +25 and -16 ps.
+
+Release 2.3 builds the grade again from an empty build folder, with the
+top's M3 obstructions beside the partitions' sides of section 5.6. The
+partition equals release 2.0's in every sign-off figure, and the block
+gives SIGNOFF PASS with ``--release`` with setup +11.6 ps at SS, hold
++6.7 / +8.7 / +7.6 ps at SS, TT and FF, port skew 25.9 ps, static drop
+1.103% and 339.03 mW; the target check passes its trees with the same
+offsets as above (record signoff-release-2.3).

@@ -74,6 +74,8 @@ signoff-release-2.2    top        routed ECO  +2.0     0         +14.1   0      
 signoff-release-2.2    top        sign-off    +10.9    0         +6.7    0         0      73,475 (40)
 signoff-release-2.3    top        routed ECO  +22.0    0         +10.3   0         0      73,475 (41)
 signoff-release-2.3    top        sign-off    +21.8    0         +5.0    0         0      73,475 (42)
+signoff-release-2.3    top        routed ECO  +11.6    0         +6.2    0         0      73,475 (43)
+signoff-release-2.3    top        sign-off    +11.6    0         +6.7    0         0      73,475 (44)
 =====================  =========  ==========  =======  ========  ======  ========  =====  ===========
 
 Notes to the table:
@@ -189,6 +191,12 @@ Notes to the table:
     M7 shorts over ``u_part_sw``, and the second round's first pass
     routed clean (record signoff-release-2.3).
 42. That top's sign-off record run.
+43. The grade's top of release 2.3, from an empty build folder, after
+    its fourth routed round: the first round's full reroute ended with
+    three violations, the second round's first pass routed clean, and
+    the fourth rerouted two nets clean.
+44. That top's sign-off record run; SIGNOFF PASS with ``--release`` in
+    record signoff-release-2.3.
 
 Hold is the worse of SS and FF once a tree is built. The partition's
 detailed route stopped on SRAM pin access (record cts-partition).

@@ -149,17 +149,51 @@ signoff-release-2.2 (239 hold buffers, setup +25.1 ps, hold +11.8 ps on
 the estimate) and routed clean at its third iteration. Its first routed
 round read and repaired as in that record (setup +8.9 ps, hold +2.9 /
 +6.9 to +15.6 / +15.1 ps); its full reroute fell from 1,039 violations at
-its first iteration to 78 by its tenth and to 3 by its 50th, M6 and M7
+its first iteration to 78 by its tenth and to 3 by its 50th (M6 and M7
 shorts and V6 cut spacings over the partitions beside the spine at y 120
-to 137 um. The round had not ended when this record was written, so the
-grade's second to fourth rounds, its final stage, its sign-off and its
-own checks had not run, and the 1100 MHz block of this release is not
-signed off.
+to 137 um), kept those three to its 64th, and took 4 h 18 min (the stage
+15,469 s). The second round (setup +11.5 ps, hold +0.8 / +4.2 ps; three
+hold cells beside ``part_ing_desc`` registers, hold to +12.9 / +14.2 ps)
+rerouted 26 nets, its first pass clean at its sixth iteration (1,185 to
+0). The third round swapped three cells' flavours (setup -12.0 to
++11.5 ps) and the fourth read the constraints again over the routed
+parasitics (hold +6.2 / +7.8 ps), put one repeater on a long wire and
+rerouted two nets clean. The final stage reports no router marker.
+
+The grade tree's bench and gate simulation pass (16 of 16 and 24 of 24
+items). The target check on this build (``check-targets`` of ``make
+grade-checks``) passes the top::
+
+    PASS  clk SS insertion 424 to 530 ps, skew 106 ps, mean 473 ps, +5 ps from the target
+    PASS  axi_clk SS insertion 457 to 541 ps, skew 84 ps, mean 493 ps, +25 ps from the target
+    PASS  clk FF insertion 284 to 361 ps, skew 76 ps, mean 319 ps, -11 ps from the target
+    PASS  axi_clk FF insertion 291 to 345 ps, skew 54 ps, mean 314 ps, -16 ps from the target
+    TARGETS PASS top: SLVT 12.6%, pin sides, clock trees at SS and FF
+
+and fails the partition on its starting utilization alone (54.8%; SLVT
+14.5%, insertion at SS 274 ps).
+
+The sign-off command with ``--release``, as ``make signoff`` runs it
+(``-j 6``), at ``9287c3e`` with release 2.2's figures still in
+``runs/signoff.csv``, and beside it a run with ``--record`` that wrote
+this block's figures to that file::
+
+    SIGNOFF PASS anther_mmu_1100: 31 passed; not applicable: antenna, rebuilt, faults
+
+Setup +11.6 ps at SS; hold +6.7, +8.7 and +7.6 ps at SS, TT and FF; port
+skew 25.9 ps (limit 45.5 ps); clock slew 47.9 ps; static drop 1.103%;
+339.03 mW; cell area 2,221.5 um2; 385,569 um of wire; DRC 0; ``[frozen]``
+3 of 3 items against the 1000 MHz levels. The registers' mean clock
+arrival: ``clk`` 455.1 ps at SS and 284.3 ps at FF, ``axi_clk`` 493.5 and
+312.1 ps, so ``axi_clk`` arrives 38 and 28 ps after ``clk``.
 
 Not run
 -------
 
-``make signoff`` as one command was not run to its end: its steps ran
-as the targets and commands above, in the clone, while the 1100 MHz
-block was still being built. The hand-off (``make handoff``) was not
-written for this release's levels.
+``make signoff`` as one command was not run to its end: its build and
+its steps ran as the targets and commands above, one at a time in the
+clone, the 1100 MHz block's sign-off after the first version of this
+record was committed.
+The grade's own checks other than the target check (scan shift, reset and
+flat timing at 0.909 ns) were not run on this build, and the hand-off
+(``make handoff``) was not written for this release's levels.

@@ -21,18 +21,18 @@ anther_mmu_1100,bench_descriptors_per_cycle_per_partition,2
 anther_mmu_1100,bench_releases_per_cycle_per_partition,2
 anther_mmu_1100,bench_workload_window_end_ns,8356
 anther_mmu_1100,bench_workload_window_start_ns,6538
-anther_mmu_1100,cell_area_um2,2221.76
+anther_mmu_1100,cell_area_um2,2221.45
 anther_mmu_1100,core_area_um2,73245.8
 anther_mmu_1100,die_area_um2,73475.2
 anther_mmu_1100,excepted_endpoints,20
 anther_mmu_1100,exceptions,3
-anther_mmu_1100,hold_slack_ns,0.00672
+anther_mmu_1100,hold_slack_ns,0.006743
 anther_mmu_1100,period_ns,0.909
-anther_mmu_1100,power_mw,339.039
-anther_mmu_1100,setup_slack_ns,0.010929
+anther_mmu_1100,power_mw,339.034
+anther_mmu_1100,setup_slack_ns,0.011599
 anther_mmu_1100,synth_cells,6849
 anther_mmu_1100,timed_endpoints,11220
-anther_mmu_1100,wire_length_um,385906
+anther_mmu_1100,wire_length_um,385569
 anther_partition,bench_cycles,11521
 anther_partition,bench_descriptors_per_cycle_per_partition,2
 anther_partition,bench_releases_per_cycle_per_partition,2

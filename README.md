@@ -27,9 +27,7 @@ databases by `scripts/layout_dump.tcl` and `scripts/layout_picture.py`.*
 
 The design is not signed off. The project's own target check fails on
 the partition's starting utilization at both speeds (54.8% against
-53 +- 1%; row `targets-partition` of `signoff/pending`, with its cause),
-and the 1100 MHz block of this release had not finished its build when
-the release was recorded, so it has no sign-off.
+53 +- 1%; row `targets-partition` of `signoff/pending`, with its cause).
 
 Release 2.3 (record signoff-release-2.3) is built from an empty build
 folder by `make signoff`'s targets. Its top routing keeps M3 off the
@@ -56,12 +54,16 @@ signoff-release-2.3):
   slew 32.9 ps, static drop 1.005%, 308.63 mW, `[frozen]` 0 changes).
   The target check passes both its trees (`clk` -10 and -19 ps, `axi_clk`
   +11 and -23 ps from the target at SS and FF).
-- The 1100 MHz grade's block was still being built when this release
-  was recorded: its first routed round's full reroute had three
-  violations left at its 50th iteration. Its sign-off and the grade's
-  own checks had not run, so the 1100 MHz block of this commit is not
-  signed off; release 2.2's block (commit `80a748c`, SIGNOFF PASS with
-  `--release`) was built without the M3 obstructions.
+- The 1100 MHz grade's block routed clean: its first routed round's full
+  reroute ended with three M6 and M7 shorts and V6 cut spacings over the
+  partitions beside the spine, its second round's first pass rerouted
+  26 nets with no violation, and its fourth rerouted two nets clean. It
+  gives SIGNOFF PASS with `--release` at `9287c3e` (31 checks; setup
+  +11.6 ps at SS, hold +6.7 and +7.6 ps at SS and FF, port skew 25.9 ps,
+  static drop 1.103%, 339.03 mW, `[frozen]` 0 changes against the
+  1000 MHz levels), with the grade tree's bench and gate simulation
+  passing, and the target check passes both its trees (`clk` +5 and
+  -11 ps, `axi_clk` +25 and -16 ps).
 
 Release 2.2 sized both delay chains of the top's tree stage against the
 balance target on the target check's own measure (Specification, section
@@ -105,7 +107,7 @@ Releases are named by commit; the repository holds no tag.
 | 2.0 | `adb0b06` | signoff-release-2.0 | the repaired design: at 1000 MHz the partition and block SIGNOFF PASS with `--release` at `c59a70e` and again at `adb0b06`; at 1100 MHz the partition (also at `2737956`) and the block at `adb0b06` |
 | 2.1 | `c55ecb5` | signoff-release-2.1 | 2.0 with the pool totals' reset mended, both tops laid out again, the partitions kept; all four levels SIGNOFF PASS with `--release` (partitions at `dc4218f`), the 1000 MHz levels with `[frozen]` against the frozen release |
 | 2.2 | `80a748c` | signoff-release-2.2 | 2.1 with the top's delay chains sized against the balance target; the 1100 MHz top laid out again and SIGNOFF PASS with `--release` at `80a748c`; the 1000 MHz top's relayout stopped in its second routed round, so the 1000 MHz levels stay release 2.1's |
-| 2.3 | `190eb9a` | signoff-release-2.3 | every level from an empty build folder, with the top's router kept off the M3 tracks beside the partitions' sides and a third reroute pass in the routed ECO rounds; both partitions (at `27a95bd`) and the 1000 MHz block SIGNOFF PASS with `--release`, the 1000 MHz levels with `[frozen]` against the frozen release; the 1100 MHz block's build had not finished when the release was recorded |
+| 2.3 | `190eb9a` | signoff-release-2.3 | every level from an empty build folder, with the top's router kept off the M3 tracks beside the partitions' sides and a third reroute pass in the routed ECO rounds; both partitions (at `27a95bd`) and the 1000 MHz block SIGNOFF PASS with `--release`, the 1000 MHz levels with `[frozen]` against the frozen release; the 1100 MHz block SIGNOFF PASS with `--release` at `9287c3e` |
 
 The ECO forms of the late change (releases 1.0 and 1.1) are no longer
 built, because the design carries the change from synthesis. Their
@@ -157,7 +159,7 @@ rows that name an older run were not measured again.
 | Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-release-2.3 |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-release-2.3 |
 | Coverage | 90% of lines and branches | 100% and 99.5% (top) | signoff-release-2.1 |
-| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at both levels at 1000 MHz and at the 1100 MHz grade's partition; the 1100 MHz block of release 2.3 not signed off (its build had not finished; release 2.2's block gave PASS with `--release`) | signoff-release-2.3 |
+| Sign-off | SIGNOFF PASS at each level | PASS with `--release` at all four levels (release 2.3); the design is not signed off while the target check fails | signoff-release-2.3 |
 | Late-change ECO on the routed partition | SIGNOFF PASS of its own configuration | PASS, 30 checks (signoff-release-1.1); 46 spares, 49 new cells, 0 moved, 214 nets rerouted | late-change-eco, signoff-release-1.1 |
 | Late-change ECO, release run | SIGNOFF PASS of every configuration | four PASS with `--release` (1.0), six PASS with `--release` (1.1) | signoff-release, signoff-release-1.1 |
 | Block on the ECO'd partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 cells and 0 nets changed | late-change-block, signoff-release-1.1 |
@@ -204,8 +206,7 @@ branches) on the repaired RTL; constraints by mode and level; the tree
 stage's sizing of both delay chains against the balance target; a flow
 that builds every level from an empty build folder and runs the sign-off
 command and the own checks on all four levels (`make signoff`); release
-2.3's partitions at both speeds and its 1000 MHz block, each SIGNOFF PASS
-with `--release`, the 1000 MHz levels' outline, pins and pin order
+2.3's four levels, each SIGNOFF PASS with `--release`, the 1000 MHz levels' outline, pins and pin order
 compared with the frozen release's layouts, and at 1000 MHz scan shift
 through every chain, the four-state reset simulation and flat timing
 across both levels passing (record signoff-release-2.3). The hand-off
@@ -226,22 +227,23 @@ Open, or known to miss:
 - Balanced on the target check's measure, whose clock wires have the
   platform's 51 ohm/um, the `axi_clk` registers arrive after the `clk`
   registers in sign-off: by 45 ps at SS and 34 ps at FF in the 1000 MHz
-  block of release 2.3, and by 34 and 25 ps in the 1100 MHz block of
-  release 2.2 (21 and 16 ps in release 2.1). Hold on the paths into the
+  block of release 2.3, and by 38 and 28 ps in its 1100 MHz block (21
+  and 16 ps in release 2.1's 1100 MHz block). Hold on the paths into the
   `axi_clk` registers takes more buffers (393 and 239 at global route,
   against 165 and 144 in release 2.1). The tree stage sizes the chains
   before timing repair, which moved the `axi_clk` mean 8 to 12 ps later;
-  the 1100 MHz block's SS offset ended 5 ps inside the window in release
-  2.2.
+  the 1100 MHz block's SS offset ends 5 ps inside the window.
 - Release 2.3's levels were built from an empty build folder in one
   clone, not at one commit: the partitions and the frozen release's
   layouts at `3aca484`, the tops from synthesis at `27a95bd` and from their
   second routed round at `190eb9a`. Every stage ran with the content of
   its inputs at this commit (record signoff-release-2.3). The
-  partitions gave SIGNOFF PASS at `27a95bd` and the 1000 MHz block at
-  `190eb9a`; the commits after those change the specification, the
-  records, the pending list, this file and the 1000 MHz block's figures
-  in `runs/signoff.csv`.
+  partitions gave SIGNOFF PASS at `27a95bd`, the 1000 MHz block at
+  `190eb9a` and the 1100 MHz block at `9287c3e`; the commits between
+  change the specification, the records, the pending list, this file
+  and the blocks' figures in `runs/signoff.csv`. The grade's own checks
+  other than the target check (scan shift, reset and flat timing at
+  0.909 ns) were not run on release 2.3's 1100 MHz levels.
 - The top's routed ECO rounds before the grade's fourth read the
   constraints before the routed parasitics, so their port budgets count
   from another register than sign-off's; at 1100 MHz an input's hold read
