@@ -187,6 +187,14 @@ skew 25.9 ps (limit 45.5 ps); clock slew 47.9 ps; static drop 1.103%;
 arrival: ``clk`` 455.1 ps at SS and 284.3 ps at FF, ``axi_clk`` 493.5 and
 312.1 ps, so ``axi_clk`` arrives 38 and 28 ps after ``clk``.
 
+The grade's own checks (``make grade-checks``' scan, reset and flat
+timing targets, run after the sign-off): scan shift passes through the
+partition's 4 chains (3,134 flops) and the block's 20 chains (14,470
+flops), the four-state reset simulation passes, and flat timing at
+0.909 ns passes::
+
+    FLAT TIMING PASS: worst slack in ps func setup 11.2, func SS hold 6.7, shift setup 6922.7, shift SS hold 6.7, func FF hold 5.4, shift FF hold 5.4 (inputs routed netlists and extracted parasitics)
+
 Not run
 -------
 
@@ -194,6 +202,5 @@ Not run
 its steps ran as the targets and commands above, one at a time in the
 clone, the 1100 MHz block's sign-off after the first version of this
 record was committed.
-The grade's own checks other than the target check (scan shift, reset and
-flat timing at 0.909 ns) were not run on this build, and the hand-off
+The hand-off
 (``make handoff``) was not written for this release's levels.

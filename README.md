@@ -72,11 +72,12 @@ repair of the RTL, in the spine: the rebuilt upper pool-count bits clear
 across a core reset of one edge (Anther-MMU Interface, sections 3.3 and
 3.5). Their layouts and figures stand in records signoff-release-2.1 and
 signoff-release-2.2; the levels that this commit delivers are release
-2.3's. At 1000 MHz, scan shift passes through every chain of both levels
-on the netlists that sign-off wrote (4 chains of 3,134 flops, 20 chains
-of 14,470 flops), the four-state reset simulation passes, and flat timing
-across both levels passes (setup +9.4 ps at SS, hold +5.4 ps at SS and
-+5.0 ps at FF).
+2.3's. At both speeds, scan shift passes through every chain of both
+levels on the netlists that sign-off wrote (4 chains of 3,134 flops, 20
+chains of 14,470 flops), the four-state reset simulation passes, and flat
+timing across both levels passes (1000 MHz: setup +9.4 ps at SS, hold
++5.4 ps at SS and +5.0 ps at FF; 1100 MHz: setup +11.2 ps, hold +6.7 and
++5.4 ps).
 
 The repairs, each with a bench test that fails on the RTL before it and
 passes after (Anther-MMU Interface, the sections named):
@@ -154,7 +155,7 @@ rows that name an older run were not measured again.
 | Top static IR drop | 2.0% | 1.005% (estimate) | signoff-release-2.3 |
 | Top clock slew and port skew | 60 ps at TT, 50 ps | 32.9 ps, 18.3 ps | signoff-release-2.3 |
 | Clock targets (`clk`, `axi_clk` mean within 30 ps of the partitions' insertion) | SS and FF | clk -10 and -19 ps, axi_clk +11 and -23 ps (1000 MHz block) | signoff-release-2.3 (target check) |
-| Flat timing across both levels | slack at least 0 | setup +9.4 ps (SS), hold +5.4 ps (SS) and +5.0 ps (FF) | signoff-release-2.3 |
+| Flat timing across both levels | slack at least 0 | setup +9.4 ps (SS), hold +5.4 ps (SS) and +5.0 ps (FF); 1100 MHz: +11.2, +6.7 and +5.4 ps | signoff-release-2.3 |
 | SLVT share | at most 28% of cells at each level | 13.1% partition, 10.0% top | signoff-release-2.3 (target check) |
 | Spine and channel width | at most 12 um | 11.99 and 11.89 um | signoff-release-2.3 |
 | Mutants | 26 of 30 and 14 of 20 | top 30/30, 20/20; partition 29/30, 20/20 | signoff-release-2.3 |
@@ -207,8 +208,8 @@ stage's sizing of both delay chains against the balance target; a flow
 that builds every level from an empty build folder and runs the sign-off
 command and the own checks on all four levels (`make signoff`); release
 2.3's four levels, each SIGNOFF PASS with `--release`, the 1000 MHz levels' outline, pins and pin order
-compared with the frozen release's layouts, and at 1000 MHz scan shift
-through every chain, the four-state reset simulation and flat timing
+compared with the frozen release's layouts, and at both speeds scan
+shift through every chain, the four-state reset simulation and flat timing
 across both levels passing (record signoff-release-2.3). The hand-off
 was last written and checked for releases 2.1 and 2.2 (record
 signoff-release-2.2), not for release 2.3's levels.
@@ -241,9 +242,7 @@ Open, or known to miss:
   partitions gave SIGNOFF PASS at `27a95bd`, the 1000 MHz block at
   `190eb9a` and the 1100 MHz block at `9287c3e`; the commits between
   change the specification, the records, the pending list, this file
-  and the blocks' figures in `runs/signoff.csv`. The grade's own checks
-  other than the target check (scan shift, reset and flat timing at
-  0.909 ns) were not run on release 2.3's 1100 MHz levels.
+  and the blocks' figures in `runs/signoff.csv`.
 - The top's routed ECO rounds before the grade's fourth read the
   constraints before the routed parasitics, so their port budgets count
   from another register than sign-off's; at 1100 MHz an input's hold read
