@@ -21,9 +21,9 @@ speeds, 1000 MHz (``anther_partition`` and ``anther_mmu``) and the
 the outlines, pins and pin order of the layouts of releases 1.0 to 1.2.
 
 Measured figures are those of the 1000 MHz layouts of releases 1.0 to
-1.2, from run signoff-clean unless another run is named. No figure of the
-layouts built from the current RTL is given here. In run signoff-frozen
-both levels gave SIGNOFF PASS and flat timing across both levels passed.
+1.2, from run signoff-clean unless another run is named; section 1.3
+gives release 2.3's block, of run signoff-release-2.3. In run
+signoff-frozen both levels gave SIGNOFF PASS and flat timing across both levels passed.
 That top differs from the one of run signoff-clean by four hold cells
 placed beside spine registers (run route-top-hold), so its clock
 insertion, grid and drop equal the figures given here, and its worst
@@ -69,8 +69,8 @@ Each pin drives its own tree in the spine. The ``clk`` tree reaches the
 top's 1,810 registers and the ``clk`` pins of the four partitions, and
 each partition carries it on to its own 2,958 registers and 10 SRAMs. The
 ``axi_clk`` tree reaches 88 registers. Both trees are brought to their
-target with chains of BUFx4 delay stages (Anther-MMU Specification,
-section 4.5).
+target with chains of BUFx4 delay stages, the newest of which may take
+another size (Anther-MMU Specification, section 4.5).
 
 The insertion delays from the block's clock pins are given in the
 following table, in ps, with the mean in parentheses. Each figure is the

@@ -261,12 +261,12 @@ Open, or known to miss:
   the review table says.
 - Review row 37 (the record SRAMs' read in the 1100 MHz grade lost 86 ps
   against release 1.1 without a traced cause) stays partly open.
-- Of the top's clock buffers, 18 of 263 in the 1000 MHz block and 21 of
+- Of the top's clock buffers, 20 of 265 in the 1000 MHz block and 21 of
   268 in the 1100 MHz block are SL, against the L that the specification
   gives clock buffers (section 7.1): the stages of the `axi_clk` delay
-  chain (17 and 20), which section 4.5 builds in SL on purpose, and one
+  chain (19 and 20), which section 4.5 builds in SL on purpose, and one
   `clk` root wire buffer (`wire10775`, `wire10815`), which has no stated
-  reason (read on the final databases).
+  reason (read on the final databases of run signoff-release-2.3).
 - The tree stage's log labels a candidate chain with one more stage by
   a trailing `1` after the cell name, where `+1` was meant.
 
