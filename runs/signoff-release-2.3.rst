@@ -195,12 +195,46 @@ flops), the four-state reset simulation passes, and flat timing at
 
     FLAT TIMING PASS: worst slack in ps func setup 11.2, func SS hold 6.7, shift setup 6922.7, shift SS hold 6.7, func FF hold 5.4, shift FF hold 5.4 (inputs routed netlists and extracted parasitics)
 
+make signoff as one command
+---------------------------
+
+At ``893530c``, in a fresh clone over this record's build folder (every
+file of the clone and of the grade tree dated before the build, so that
+no stage ran again; the grade tree written again by content, unchanged),
+``make -j4 signoff`` ran every step to its end in 1 h 08 min (peak
+5.6 GB)::
+
+    signoff: anther_partition exit 0
+    signoff: anther_mmu exit 0
+    signoff: anther_partition_1100 exit 0
+    signoff: anther_mmu_1100 exit 0
+    signoff: checks exit 2
+    signoff: grade_checks exit 2
+
+and exited with 2. The four sign-offs gave SIGNOFF PASS with
+``--release`` (30, 31, 30 and 31 checks; the grade tree's bench and gate
+simulation pass), with every figure of their reports equal to
+``runs/signoff.csv``. Both own-check steps fail on the target check's
+partition utilization alone (54.8%): scan shift, the four-state reset
+and flat timing pass at both speeds with the figures above, and the
+target check passes both tops.
+
+From an empty build folder at ``893530c``, ``make -j2
+signoff-checks-1000`` stopped after 3 minutes, while the partition's
+synthesis ran::
+
+    make[1]: *** No rule to make target '/work/.../build/anther_partition/final/anther_partition.gds', needed by 'build/anther_mmu/final/anther_mmu.odb'.  Stop.
+    make: *** [flow/frozen.mk:22: frozen-layouts] Error 2
+
+The frozen release's flow took the partition GDS and placed database
+that this tree's ``flow/top.mk`` exports; ``make frozen-layouts`` now
+takes them out of its environment (commit ``4c25552``). The frozen
+block's final database, which the ``[frozen]`` tables read, does not
+depend on the partition GDS, so no sign-off above changes with it.
+
 Not run
 -------
 
-``make signoff`` as one command was not run to its end: its build and
-its steps ran as the targets and commands above, one at a time in the
-clone, the 1100 MHz block's sign-off after the first version of this
-record was committed.
-The hand-off
-(``make handoff``) was not written for this release's levels.
+``make signoff`` was not run from an empty build folder to its end.
+The hand-off (``make handoff``) was not written for this release's
+levels.

@@ -39,8 +39,10 @@ the written database for the final stage and sign-off to judge, so the
 flow no longer stops in that round (Anther-MMU Specification, section
 5.6). `make signoff` builds and signs off the four levels that
 `runs/signoff.csv` records, at both speeds. This release ran its build
-and its steps one target at a time in one clone (record
-signoff-release-2.3):
+one target at a time in one clone; over that build, `make -j4 signoff`
+then ran as one command to its end in 1 h 08 min, the four sign-offs
+exiting 0 and both own-check steps 2, on the partition's utilization
+alone (record signoff-release-2.3):
 
 - Both partitions came out equal to release 2.1's and give SIGNOFF PASS
   with `--release` (30 checks each; 1000 MHz: setup +7.3 ps at SS, hold
@@ -238,7 +240,12 @@ Open, or known to miss:
   clone, not at one commit: the partitions and the frozen release's
   layouts at `3aca484`, the tops from synthesis at `27a95bd` and from their
   second routed round at `190eb9a`. Every stage ran with the content of
-  its inputs at this commit (record signoff-release-2.3). The
+  its inputs at this commit (record signoff-release-2.3), except that
+  the frozen block's GDS merged this tree's partition GDS, not the
+  frozen partition's, as `make frozen-layouts` did before `4c25552`
+  (the `[frozen]` tables read its final database, which does not
+  depend on it). `make signoff` has not been run from an empty build
+  folder to its end. The
   partitions gave SIGNOFF PASS at `27a95bd`, the 1000 MHz block at
   `190eb9a` and the 1100 MHz block at `9287c3e`; the commits between
   change the specification, the records, the pending list, this file
