@@ -170,7 +170,7 @@ rows that name an older run were not measured again.
 | Late change on metal only | SIGNOFF PASS of its own configuration, base layers frozen | PASS, 30 checks (signoff-release-1.1); 26 spares, 0 cells added, removed, resized or moved, 71 nets rerouted; setup +14.8 ps (SS), hold +6.0 ps (FF) | late-change-metal, signoff-release-1.1 |
 | Block on the metal-only partition | SIGNOFF PASS of its own configuration, top unchanged | PASS, 31 checks (signoff-release-1.1); `[frozen]` 0 changes on outline, pins, placement and M1 to M9 | late-change-metal, signoff-release-1.1 |
 | Flat timing with the metal-only partition | slack at least 0 | setup +9.1 ps (SS), hold +16.5 ps (SS) and +6.0 ps (FF) | flat-timing-metal |
-| CI time | about 20 minutes | make test 610 s in a fresh clone with an empty build folder and HOME, at `491e53b` | .ci/run |
+| CI time | about 20 minutes | make test 838 s in a fresh clone with an empty build folder and HOME, at `653312e` | .ci/run |
 
 ## Speed grade 1100 MHz
 
