@@ -232,9 +232,38 @@ takes them out of its environment (commit ``4c25552``). The frozen
 block's final database, which the ``[frozen]`` tables read, does not
 depend on the partition GDS, so no sign-off above changes with it.
 
+The 1000 MHz half from an empty build folder
+--------------------------------------------
+
+At ``653312e``, in a fresh clone with an empty build folder,
+``make -j2 signoff-checks-1000`` ran every stage and step of the
+1000 MHz levels at that one commit to its end in 4 h 37 min (largest
+process 10.0 GB): the frozen release's partition and block, then the
+partition, its views and the block. The block's first routed ECO
+round's full reroute ended with three violations and its second round's
+detailed route with none. The steps wrote::
+
+    anther_partition exit 0
+    anther_mmu exit 0
+    checks exit 2
+
+The partition (30 checks) and the block (31 checks) gave SIGNOFF PASS
+with ``--release``, ``[frozen]`` 0 changes, and every recorded figure
+equal to ``runs/signoff.csv`` (block: setup +21.8 ps at SS, hold +5.4
+and +5.0 ps at SS and FF, 308.63 mW, 388,727 um of wire). The own
+checks fail on the target check's partition utilization alone (54.8%);
+scan shift through every chain (4 and 20 chains), the four-state reset
+and flat timing (setup +9.4 ps, hold +5.4 and +5.0 ps) pass, and the
+target check passes the top (``clk`` -10 and -19 ps, ``axi_clk`` +11
+and -23 ps from the target at SS and FF). The target
+``signoff-checks-1000`` writes each step's status and exits 0; only
+``make signoff`` judges them.
+
 Not run
 -------
 
-``make signoff`` was not run from an empty build folder to its end.
+``make signoff`` was not run from an empty build folder to its end: its
+1100 MHz half (``signoff-checks-1100``) was not run from an empty build
+folder at one commit.
 The hand-off (``make handoff``) was not written for this release's
 levels.

@@ -42,7 +42,10 @@ flow no longer stops in that round (Anther-MMU Specification, section
 one target at a time in one clone; over that build, `make -j4 signoff`
 then ran as one command to its end in 1 h 08 min, the four sign-offs
 exiting 0 and both own-check steps 2, on the partition's utilization
-alone (record signoff-release-2.3):
+alone. From an empty build folder at `653312e`, the 1000 MHz half
+(`make signoff-checks-1000`) ran to its end in 4 h 37 min with the same
+step results and every recorded figure equal (record
+signoff-release-2.3):
 
 - Both partitions came out equal to release 2.1's and give SIGNOFF PASS
   with `--release` (30 checks each; 1000 MHz: setup +7.3 ps at SS, hold
@@ -244,8 +247,10 @@ Open, or known to miss:
   the frozen block's GDS merged this tree's partition GDS, not the
   frozen partition's, as `make frozen-layouts` did before `4c25552`
   (the `[frozen]` tables read its final database, which does not
-  depend on it). `make signoff` has not been run from an empty build
-  folder to its end. The
+  depend on it). The 1000 MHz levels were built again from an empty
+  build folder at `653312e` alone, with every recorded figure equal;
+  `make signoff` has not been run from an empty build folder to its
+  end, since its 1100 MHz half was not run that way. The
   partitions gave SIGNOFF PASS at `27a95bd`, the 1000 MHz block at
   `190eb9a` and the 1100 MHz block at `9287c3e`; the commits between
   change the specification, the records, the pending list, this file
